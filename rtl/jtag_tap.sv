@@ -1,0 +1,172 @@
+module jtag_tap
+  import brayer_pkg::*;
+(
+  input  logic        tck,
+  input  logic        reset,
+  input  logic        tms,
+  input  logic        tdi,
+  output logic        tdo,
+  input  logic        core_in_reset,
+  input  logic        done_toggle,
+  input  logic        results_valid,
+  input  logic        mbist_active,
+  input  logic [11:0] fail,
+  input  logic [11:0] untested,
+  output logic        start_toggle,
+  output logic [11:0] mbist_select,
+  output logic        mbist_power_first
+);
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CMD = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+
+  // controller states
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
+  localparam logic [3:0] RUN_TEST_IDLE    = 4'd1;
+  localparam logic [3:0] SELECT_DR        = 4'd2;
+  localparam logic [3:0] CAPTURE_DR       = 4'd3;
+  localparam logic [3:0] SHIFT_DR         = 4'd4;
+  localparam logic [3:0] EXIT1_DR         = 4'd5;
+  localparam logic [3:0] PAUSE_DR         = 4'd6;
+  localparam logic [3:0] EXIT2_DR         = 4'd7;
+  localparam logic [3:0] UPDATE_DR        = 4'd8;
+  localparam logic [3:0] SELECT_IR        = 4'd9;
+  localparam logic [3:0] CAPTURE_IR       = 4'd10;
+  localparam logic [3:0] SHIFT_IR         = 4'd11;
+  localparam logic [3:0] EXIT1_IR         = 4'd12;
+  localparam logic [3:0] PAUSE_IR         = 4'd13;
+  localparam logic [3:0] EXIT2_IR         = 4'd14;
+  localparam logic [3:0] UPDATE_IR        = 4'd15;
+
+  logic [3:0]  state;
+  logic [3:0]  next_state;
+  logic [3:0]  ir;
+  logic [3:0]  ir_shift;
+  logic [37:0] dr;
+  logic        tdo_bit;
+  logic [11:0] fail_seen;
+  logic [11:0] untested_seen;
+  logic        done_seen;
+
+  logic pending;
+  logic busy;
+  logic results_settled;
+
+  // controller
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        next_state = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       next_state = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         next_state = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         next_state = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         next_state = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         next_state = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       next_state = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         next_state = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         next_state = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         next_state = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         next_state = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          next_state = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= next_state;
+    end
+  end
+
+  // instruction register
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      ir <= IR_IDCODE;
+      ir_shift <= '0;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: ir <= IR_IDCODE;
+        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
+        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR:        ir <= ir_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // mbist status, copied only while the clk side holds it still
+  assign pending = start_toggle != done_toggle;
+  assign busy = pending || mbist_active;
+  assign results_settled = results_valid && !busy;
+
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      fail_seen <= '0;
+      untested_seen <= '0;
+      done_seen <= 1'b0;
+    end else begin
+      done_seen <= results_settled;
+      if (results_settled) begin
+        fail_seen <= fail;
+        untested_seen <= untested;
+      end
+    end
+  end
+
+  // data registers share one shift register, each from bit 0 up
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      dr <= '0;
+    end else if (state == CAPTURE_DR) begin
+      case (ir)
+        IR_IDCODE:       dr <= 38'(TAP_IDCODE);
+        IR_MBIST_CMD:    dr <= 38'({mbist_power_first, 1'b0, mbist_select});
+        IR_MBIST_STATUS: dr <= 38'({busy, done_seen, untested_seen & {12{done_seen}}, fail_seen & {12{done_seen}}});
+        IR_BYPASS:       dr <= '0;
+        default:         dr <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (ir)
+        IR_IDCODE:       dr[31:0] <= {tdi, dr[31:1]};
+        IR_MBIST_CMD:    dr[15:0] <= {tdi, dr[15:1]};
+        IR_MBIST_STATUS: dr[37:0] <= {tdi, dr[37:1]};
+        default:         dr[0] <= tdi;
+      endcase
+    end
+  end
+
+  // mbist command, held still from its toggle until done comes back
+  always_ff @(posedge tck) begin
+    if (reset) begin
+      start_toggle <= core_in_reset ? 1'b0 : done_toggle;
+      mbist_select <= '0;
+      mbist_power_first <= 1'b0;
+    end else if (state == UPDATE_DR && ir == IR_MBIST_CMD && !busy) begin
+      mbist_select <= dr[11:0];
+      mbist_power_first <= dr[13];
+      if (dr[12]) begin
+        start_toggle <= !start_toggle;
+      end
+    end
+  end
+
+  // tdo changes on the falling edge of tck, as the standard asks
+  assign tdo_bit = (state == SHIFT_IR) ? ir_shift[0] : (state == SHIFT_DR) ? dr[0] : 1'b0;
+
+  always_ff @(negedge tck) begin
+    if (reset) begin
+      tdo <= 1'b0;
+    end else begin
+      tdo <= tdo_bit;
+    end
+  end
+
+endmodule
