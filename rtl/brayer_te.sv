@@ -338,8 +338,9 @@ module brayer_te #(
   assign functional_reset = core_reset || mbist_active;
   assign strip_reset = functional_reset || switched_reset;
 
-  // no handshake completes while the logic behind a port is in reset
-  assign port_enable = rst_n && !functional_reset;
+  // no handshake completes while the logic behind a port is in reset; the
+  // synchronizer output falls with rst_n, so only reset_sync sees the raw pin
+  assign port_enable = !functional_reset;
   assign strip_port_enable = port_enable && strip_on && !switched_reset;
   assign strip_port_block = !strip_port_enable;
 
@@ -361,7 +362,7 @@ module brayer_te #(
   power_ctrl u_power_ctrl (
     .clk                 (clk),
     .reset               (core_reset),
-    .reset_async_n       (rst_n),
+    .reset_async_n       (!core_reset),
     .pwr_sw_good_sync    (pwr_sw_good_sync),
     .power_down_start    (power_down_start),
     .power_up_start      (power_up_start),
@@ -387,7 +388,7 @@ module brayer_te #(
   );
 
   // the strip is isolated in reset, so the regulator may switch it off
-  assign pwr_sw_ready = power_ready || !rst_n;
+  assign pwr_sw_ready = power_ready || core_reset;
 
   // crossings between tck and clk
   sync_cell u_start_toggle_sync (
