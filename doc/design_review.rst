@@ -1,0 +1,253 @@
+Brayer-TE design review
+=======================
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it: area and pin counts against the
+floorplan, budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. A second review of the plan added six cases. Each
+row gives the failing case, its severity, the fix now in the specification or
+the reason for none, and the run that covers it. A run marked planned has not
+yet been run on the design. ``make model`` is the pair of Murphi models
+described in the Brayer-TE specification, Protocol models, which pass.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With the context bank chosen by the lowest bit of the queue pair, a
+       host that uses only queue pairs 0, 2, 4 and 6 sends every operation to
+       bank 0, which then has 1.0 to 1.5 operations a cycle to serve, and the
+       links fall to about 0.67 words a cycle.
+     - Contexts are indexed by connection, and the bank is the link's lowest
+       bit, so each bank serves two links whatever queue pairs the host uses:
+       four operations in nine cycles at full load. The segment descriptor
+       carries the host address, so the drain needs no context operation.
+     - test=workload with even queue pairs only (planned); ``make model``
+   * - R2
+     - high
+     - Seven-word segments with two connections interleaved on a link close a
+       partial beat at every segment, 2.5 beats a segment and 1.25 beats a
+       cycle on the write master, so RX falls to about 0.8 words a cycle; the
+       same on reads for unaligned one-segment sends.
+     - The segment length counts payload words, so an eight-word segment is
+       two whole beats on 32-byte aligned buffers in any interleaving. The
+       drain merges consecutive segments of one connection. The specification
+       gives the rate of interleaved nine-word segments: three beats for ten
+       link words, 0.83 words a cycle on each of four links.
+     - test=workload with interleaved connections on every link (planned);
+       test=nine prints the nine-word rate (planned)
+   * - R3
+     - high
+     - A configuration packet or a send entry in the first cycle after reset
+       meets route entries and contexts without a valid bit, so the macro's
+       power-up or March contents give a wrong sequence check or a segment
+       with an unknown sequence number on CPort 0.
+     - Every route entry and every context has a valid flag cleared by reset,
+       and an operation on an invalid context starts from zeros. CPort 0 of
+       link 0 keeps its sequence numbers in reset flops. There is no reverse
+       map. Unmapped queue pairs are refused with UNMAPPED.
+     - test=config with a configuration segment and a send entry in the first
+       cycle after reset and an unmapped queue pair (planned); gate-level runs
+       from random starts (planned); ``make model``
+   * - R4
+     - medium
+     - With link 1 idle and links 0, 2 and 3 at full load, the TX context
+       operation and the AR request of a new entry on link 1 wait behind the
+       other requesters, and the first word leaves near cycle 15.
+     - The empty link queue is bypassed. Context operations wait at most four
+       cycles at their bank, and the read request is granted round robin among
+       four links. The budget is 4 cycles to the AR handshake and 2 after the
+       last beat, 6 with 2 of margin; three other read requests in the same
+       cycle would add 3, which the latency run must show not to happen in
+       practice or the read master must give a new entry priority.
+     - test=latency, both conditions, FIGURE entry_to_segment_cycles
+       (planned)
+   * - R5
+     - high
+     - Drain-then-isolate never ends, or ends with data lost: a window holds
+       data for a used-up buffer while receive entries are refused, a queued
+       send has no credit, the receive port keeps accepting within granted
+       credit, an entry between lookup and push is neither sent nor refused,
+       or a segment still arriving when the clamps close is counted as
+       delivered.
+     - Sends are refused at the lookup, and the ingress stages are waited
+       for. Credit grants stop, the receive port closes at a segment boundary
+       once the queued sends are done, and the window drains before the clamps
+       close. Receive entries are still accepted. DRAIN_TIMEOUT aborts what is
+       left, with ABORTED for each send.
+     - test=power in mid-traffic: exhausted buffer, zero credit, an entry
+       between lookup and push (planned); ``make model``
+   * - R6
+     - high
+     - In a two-device product VDD_SW is off at power-on, and when ``rst_n``
+       releases with the clamps open, about 700 floating outputs drive context
+       requests and AXI valids; the same after ``rst_n`` alone following a
+       power-down, and after a quick off and on while the rail is still up.
+     - Isolation is the reset state of ``power_ctrl``. The clamp enable is
+       also forced by ``rst_n`` low, before any clock edge, and by a low
+       synchronized ``pwr_sw_good``. After a signalled power-down the power-up
+       waits to see ``pwr_sw_good`` low. ``power_ctrl`` never acts on status
+       read through the clamps.
+     - four-state run with the outputs of links 2 and 3 unknown from time zero
+       (planned); power-down simulation on the final netlist (planned);
+       test=power with a quick off, on, off (planned)
+   * - R7
+     - medium
+     - ``rst_n`` falls just before an edge with ``wq_valid`` and ``wq_ready``
+       high: the host counts the entry taken while the ingress loads its
+       reset value. AXI valids stay high into reset, and owed W beats are
+       matched to the next burst.
+     - Every ready and valid output is forced low by ``rst_n`` low without a
+       clock edge. ``rst_n`` is ARESETn of both masters, and AW and W of a
+       beat are offered together. A segment cut by a reset is skipped up to
+       the next ``first``.
+     - test=resets: each reset alone in mid-traffic at its minimum length, an
+       access in the first cycle after it, assertions that no handshake
+       completes in reset (planned)
+   * - R8
+     - medium
+     - MBIST done and a fail bit cross from ``clk`` to ``tck`` in separate
+       synchronizers, so the TAP can capture done with the fail bit still 0;
+       start and macro select cross apart; MBIST can start during traffic;
+       the four strip macros always fail in a two-device product.
+     - One request toggle and one acknowledge toggle, the bundle held stable
+       while it crosses, fail and untested settled before done. MBIST runs
+       with the functional logic held in reset, and ``rst_n`` follows it.
+       Macros of an isolated strip are skipped and reported untested.
+     - test=mbist through the TAP, strip on and isolated (planned); MBIST
+       simulation on the final netlist (planned); sign-off crossings check
+       (planned)
+   * - R9
+     - medium
+     - An error response on the second beat of a segment arrives after the
+       segment's header has left, so the payload is silently wrong or the
+       connection falls out of sequence.
+     - A header leaves only once every beat that its segment spans has
+       arrived, and carries the error bit.
+     - test=errors with an error response on a later beat (planned)
+   * - R10
+     - high
+     - A 68 um strip with the four window macros side by side: 66.9 um of
+       macros leave 1.5 um for two pin channels of hold buffers, halos and
+       logic, while the strip's contents need about 91 um.
+     - Each link's macros are stacked in a column, links 2 and 3 mirrored with
+       the logic between them. The strip is the wider of 42.08 um of columns
+       plus logic and the width that holds its contents at 56%, about 77 um
+       at the estimate, measured from the synthesized area.
+     - floorplan check on the trial placement: macro legality, orientation,
+       region contents, utilization (planned)
+   * - R11
+     - medium
+     - Cells are underestimated: the plan's own storage is at least 12,500
+       flops; 15,000 to 20,000 flops need about 10,000 um2 and a core near
+       29,000 um2, not 24,000; about 5,800 hold buffers at the macro inputs are
+       not budgeted.
+     - The outline is computed from the measured first synthesis. Hold
+       buffers are budgeted, and the pin channels are sized for them. The
+       locked cell ceiling stays at twice the estimate, and ``WQ_DEPTH`` holds
+       the count near 50,000.
+     - cell count and area of the first synthesis recorded in runs/
+       (planned); floorplan check of utilization (planned)
+   * - R12
+     - medium
+     - Every bump over the strip carries VDD_SW, so VSS is fed from always-on
+       sites only and carries the whole block's current: 2.2 to 4.7% drop on
+       VSS at 1.25 times the power, against a limit that sign-off applies to
+       every supply net.
+     - The bump map gives most always-on sites to VSS, with VSS straps on the
+       lower layers and one VSS joined in metal. An IR run on every net, VSS
+       first, sets the bump offset before the outline is frozen.
+     - IR run on the first placed database (planned); sign-off ir (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - Six sends on a connection without credit fill link 0's queue and the
+       sixth waits in the ingress, so ``wq_ready`` falls. The receive entry
+       whose buffer would let the device return credit cannot enter, and the
+       other links get no entries either.
+     - ``wq_space[3:0]`` tells the host which link queues can take one more
+       send, counting every entry in the ingress as a send for each link.
+       Receive entries never enter a link queue, so a host that obeys
+       ``wq_space`` always gets them through.
+     - test=credit: six sends on a creditless connection obeying
+       ``wq_space``, then a receive entry and entries for links 1 to 3, all
+       taken before the credit arrives (planned)
+   * - S2
+     - high
+     - ``rst_n`` pulsed after word 4 of a nine-word segment on link 0 while
+       the UniPro stack offers word 5: with only valid, data and last, the
+       receiver cannot tell payload from a header, and an all-zero word
+       parses as a CPort 0 header. Discarding up to the next last after
+       every reset instead loses a good configuration segment.
+     - ``first`` on both link ports. After reset the receiver drops words
+       until ``first``, and a ``first`` before ``last`` ends the cut segment
+       with TRUNCATED. A reset in mid-send leaves the port idle, and the next
+       segment starts with ``first``.
+     - test=resets: ``rst_n`` after word 4 of a nine-word segment, words 5
+       onward still offered, then a configuration segment (planned)
+   * - S3
+     - medium
+     - One nine-word segment into a 64-word buffer and then silence: the
+       drain writes two whole beats and holds word 9, because a partial beat
+       closes only at a change of connection or at the buffer's end.
+     - A partial beat is also closed when no word has joined it for
+       DRAIN_FLUSH_CYCLES = 16 cycles. The window is word-addressed, so a
+       single word is written alone.
+     - test=flush: one nine-word segment, then silence; all nine words in
+       memory within 31 cycles of the last (planned)
+   * - S4
+     - high
+     - Link 2 has credit for two segments and a send of eight queued. The
+       power-down closes ``link2_rx_ready`` at the next boundary, and the
+       credit for the other six, returned promptly by the device, waits in the
+       UniPro stack until the timeout aborts an accepted send.
+     - The receive port stays open, with no new grants, until the queued
+       sends are done; only then does it close at a segment boundary. The
+       link protocol model fails its liveness check without this rule.
+     - test=power: two segments of credit, a send of eight, all eight sent
+       with no ABORTED (planned); ``make model``
+   * - S5
+     - high
+     - MBIST holds ``power_ctrl`` in reset with the rest of the functional
+       logic, which isolates the strip, so the four window macros of links 2
+       and 3 are always skipped.
+     - ``power_ctrl`` is exempt from the MBIST reset, and the command bit
+       "power up the strip first" makes it run the power-up handshake. During
+       MBIST with the strip on, its clock runs and its clamps are open, with
+       its functional logic in reset.
+     - test=mbist: strip on, all twelve macros tested and passing; strip
+       isolated, eight tested and four untested (planned)
+   * - S6
+     - medium
+     - Both halves of the MBIST request toggle start at 0. After a run,
+       ``rst_n`` alone returns the ``clk`` half to 0 while the TAP's half
+       stays at 1, so the ``clk`` side sees a new request and runs MBIST
+       again; ``trst_n`` alone does the same from the other side.
+     - While its own domain is in reset, each toggle register loads the
+       synchronized toggle that it is compared with, and 0 when it also sees
+       the other domain in reset. Results are kept through either reset alone.
+     - test=mbist and test=crossing: a run, then ``rst_n`` alone, then
+       ``trst_n`` alone, with MBIST not running again and traffic working
+       (planned)

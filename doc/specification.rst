@@ -1,0 +1,1340 @@
+Brayer-TE specification
+=======================
+
+Brayer-TE is the transport engine of the storage bridge chiplet. It connects
+the host die's fabric to up to four UniPro-attached storage devices. The host
+posts 128-bit work entries. A send entry becomes a series of segments, each a
+64-bit header with a 16-bit sequence number followed by payload read from host
+memory through a 256-bit AXI4 read master. A receive entry posts a buffer into
+which the engine writes, in order, the payload that the device sends on that
+connection, through a common 256-bit AXI4 write master. Each of the four link
+slices moves one 64-bit word a cycle in each direction, all four at once.
+Configuration arrives in-band on CPort 0 of link 0.
+
+The engine is one flat block, ``brayer_te``, in ASAP7 at 900 MHz, with about
+50,000 cells and 12 SRAM macros. Links 2 and 3 and their four window macros sit
+on the switched supply VDD_SW in a fenced strip at the east end of the core,
+and everything else is always on (VDD). The ports, field layouts and registers
+are given in the Brayer-TE interface. This document gives the
+function, the pipelines and the physical plan.
+
+Data flow
+---------
+
+Data moves from the south edge, where the link ports are, to the north edge,
+where the AXI and work-entry ports are.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Domain
+     - Function
+   * - ``wq_ingress``
+     - 1
+     - VDD
+     - work-entry port, decode, route lookup, push to the link queues, receive
+       posting, event queue
+   * - ``route_table``
+     - 1
+     - VDD
+     - queue pair to connection, 256 entries of {valid, link, CPort} in flops
+   * - ``ctx_engine``
+     - 1
+     - VDD
+     - 256 connection contexts in two banks, arbitration and the
+       read-modify-write pipeline with forwarding
+   * - ``axi_read_master``
+     - 1
+     - VDD
+     - AXI4 read master for the four link TX paths
+   * - ``axi_write_master``
+     - 1
+     - VDD
+     - AXI4 write master for the four drain paths, RECV_DONE and
+       WRITE_ERROR events
+   * - ``cfg_agent``
+     - 1
+     - VDD
+     - configuration commands from CPort 0 of link 0, registers and counters
+   * - ``power_ctrl``
+     - 1
+     - VDD
+     - drain-then-isolate and power-up sequences of VDD_SW
+   * - ``iso_clamp``
+     - 2 (``u_link2_clamp``, ``u_link3_clamp``)
+     - VDD
+     - AND clamps on every VDD_SW output that enters VDD
+   * - ``mbist_ctrl``
+     - 1
+     - VDD
+     - March C- test of the 12 macros
+   * - ``jtag_tap``
+     - 1
+     - VDD (``tck``)
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and MBIST access
+   * - ``cport_link``
+     - 4 (``u_link0`` to ``u_link3``)
+     - links 0, 1 VDD; links 2, 3 VDD_SW
+     - one link slice: ``link_work_queue``, ``link_tx``, ``link_rx``,
+       ``rx_window``, ``rx_drain``
+
+The SRAMs, clock gates and synchronizers sit behind wrappers: ``ctx_ram``
+(fakeregfile_128x64), ``window_ram`` (fakeram_256x64), ``clock_gate``
+(ICGx1_ASAP7_75t_R), ``sync_cell`` (two flops) and ``reset_sync``.
+
+Send
+~~~~
+
+A send entry is accepted on ``wq_*`` in cycle 0, its queue pair is looked up
+in cycle 1, and it is pushed to its link's queue in cycle 2. An empty queue
+passes it straight to ``link_tx``, which forms the first AXI read request and
+the context operation of the first segment in the same cycle. The read and the
+context operation run in parallel. The read master fetches whole 32-byte beats
+into the link's payload buffer, and ``link_tx`` cuts the stream into segments
+of the entry's segment length (the last one may be shorter). For each segment
+the context engine reserves the sequence number and takes the credit. The
+header leaves once the context answer is in and every beat that the segment
+spans has arrived, so that an AXI error on any of them still sets the header's
+error bit. SEND_DONE follows the last segment of the entry.
+
+Receive
+~~~~~~~
+
+A receive entry is looked up like a send and posted to its connection's
+context through the fifth context port (it never enters a link queue). On the
+link, ``link_rx`` registers the port, parses each header and asks the context
+engine whether the segment is in sequence and within credit. Payload words are
+written to the link's reassembly window as they arrive, before the verdict. A
+descriptor of each finished segment (connection, words, host address, whether
+to deliver) then goes to a flop FIFO beside the window, so the drain needs no
+context access. ``rx_drain`` reads the window in arrival order, packs words
+into 256-bit beats at their host addresses with byte strobes, merges
+consecutive segments of one connection into whole beats, and hands the beats to
+the write master. RECV_DONE follows the write response of the beat that ends a
+buffer.
+
+Configuration
+~~~~~~~~~~~~~
+
+Link 0 hands segments on CPort 0 to ``cfg_agent`` instead of the write master.
+CPort 0 of link 0 keeps its sequence numbers in reset flops and has no credit
+accounting, so configuration works in the first cycle after reset. Each
+payload word is one command. Writes set routes, context fields, the drain
+timeout and power control. Read responses leave on link 0 TX as one CPort 0
+segment per configuration segment that held reads.
+
+Connections and contexts
+------------------------
+
+A connection is a link and a CPort, numbered ``{link[1:0], cport[5:0]}``, so
+there are 256. The route table maps each of the 256 queue pairs that the host
+names to a connection, with a valid bit that reset clears. Contexts are indexed
+by connection, so the receive path finds a context from its own link number
+and the header's CPort, with no reverse map.
+
+The contexts live in two banks. Bank b (``link[0]``) holds the connections of
+links b and b + 2, so each bank serves exactly two links whatever queue pairs
+the host uses. A bank is two fakeregfile_128x64 macros side by side (A and B),
+128 rows of 128 bits, and the row of a connection is ``{link[1], cport}``.
+
+.. list-table:: Context fields
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+   * - A
+     - [44:0]
+     - word address (byte address [47:3]) of the next received word
+   * - A
+     - [60:45]
+     - remaining words of the posted buffer
+   * - A
+     - [61]
+     - buffer open
+   * - A
+     - [63:62]
+     - spare, written 0
+   * - B
+     - [15:0]
+     - ``tx_seq``, next sequence number to send
+   * - B
+     - [31:16]
+     - ``tx_credit``, words the peer can take
+   * - B
+     - [47:32]
+     - ``rx_seq``, next expected sequence number
+   * - B
+     - [63:48]
+     - ``owed``, credit posted and not yet granted to the peer
+
+Each context also has a valid flag in flops, 256 in all, which reset clears.
+An operation on an invalid context starts from all fields 0, whatever the
+macros hold after power-up or MBIST, and the first write of the row sets the
+flag. No sequence number, credit or buffer therefore depends on macro
+contents that the engine has not written.
+
+Segments, sequence numbers and credit
+-------------------------------------
+
+A segment is one 64-bit header word followed by its payload words. The header
+carries the CPort, the sequence number, the payload length in words (0 to
+31), the credit return and an error bit, as laid out in the Brayer-TE
+interface, Segment header. The segment length counts payload words only, so
+an eight-word segment is nine words on the link. ``first`` marks the header
+and ``last`` the final word, both on a credit-only segment.
+
+Sequence numbers count data segments per connection and direction, wrap at
+16 bits and are compared for equality only. A credit-only segment (payload
+length 0) uses no sequence number and is not checked.
+
+Credit is counted in 64-bit words of posted receive buffer. The rules are
+these:
+
+#. Posting a buffer of L words opens it (address, remaining = L) and adds L to
+   ``owed``, saturating at 65535. A connection holds at most one open buffer,
+   and a receive entry for a connection whose buffer is open is refused with
+   RECV_BUSY.
+#. Every header that the engine sends on a connection, data or credit-only,
+   carries the whole ``owed`` as its credit return and sets ``owed`` to 0.
+   The credit is taken out of ``owed`` by the segment's context operation,
+   not when the header leaves.
+#. A received data segment of n words is accepted only if its sequence number
+   equals ``rx_seq``, the buffer is open, and ``n + owed <= remaining``
+   (remaining less owed is the credit granted to the peer and not yet used).
+   An accepted segment advances ``rx_seq``, the address and ``remaining``,
+   and closes the buffer when ``remaining`` reaches 0.
+#. The TX side sends a segment of n words only if ``tx_credit >= n``, and
+   then advances ``tx_seq`` and subtracts n. A refused operation changes
+   nothing and is retried when the link receives a credit return, or after 16
+   cycles.
+#. The credit return of every accepted data segment and of every credit-only
+   segment received on the connection is added to ``tx_credit``, saturating.
+   A rejected segment changes nothing, its credit return included.
+#. A link with owed credit on any connection sends a credit-only segment for
+   the lowest such CPort when no data segment can use the context port, and
+   after every fourth data segment in a row, so credit never waits for
+   traffic.
+#. CPort 0 of link 0 has no credit accounting in either direction. Its
+   headers carry credit return 0.
+
+While drain-then-isolate holds the credit of links 2 and 3 (``credit_stop``),
+their data operations leave ``owed`` in place, their headers carry credit
+return 0 and they send no credit-only segments.
+
+Units
+-----
+
+wq_ingress
+~~~~~~~~~~
+
+The ingress is a two-stage pipeline behind a registered port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - port
+     - ``wq_valid`` and ``wq_ready`` high: the entry is registered
+   * - 1
+     - accept
+     - decode, route lookup (``route_table`` answers from flops), refusal
+       reason
+   * - 2
+     - push
+     - a send is pushed to its link queue when the queue has room; a receive
+       is handed to the post port; a refusal becomes an event
+   * - 3 on
+     - post
+     - the post port answers three cycles after its grant; RECV_BUSY becomes
+       an event
+
+An entry is refused, in this order, as BAD_ENTRY (opcode 00 or 11, length 0,
+segment words 0 on a send, address not 32-byte aligned), UNMAPPED (route not
+valid) or LINK_OFF (a send for a link that ``power_ctrl`` has turned off). A
+refusal never waits, so it never holds ``wq_ready`` low. ``wq_ready`` falls only
+while the push stage holds a send whose link queue is full, or a receive whose
+post has not been granted. The post port has one operation outstanding.
+
+``wq_space[N]`` is registered: in cycle t+1 it is high when ``queue_free[N]``
+of cycle t exceeds the number of entries in the two stages in cycle t, plus
+one if an entry is accepted in cycle t, whatever their kind or link. A send
+offered while the bit is high has at least that many slots ahead of it and can
+meet only those entries, so it finds a slot when it reaches the push stage. A
+host that offers a send only while its link's bit is high therefore never sees
+``wq_ready`` fall for a full queue, and receive entries and entries for other
+links always get through. With the queue and both stages empty the rule admits
+``WQ_DEPTH`` sends in consecutive cycles. While links 2 and 3 are isolated
+their ``queue_free`` is clamped to 0, so ``wq_space[3:2]`` is 0.
+
+``ingress_busy[N]`` is high while the push stage holds a send for link N that
+was not refused. The accept stage does not count, because its link is not yet
+known. A send that leaves the accept stage while ``link_off[N]`` is high is
+refused, so once ``ingress_busy[N]`` has been low with ``link_off[N]`` high, no
+send for link N is pushed until ``link_off[N]`` falls. An entry that waits in
+the accept stage is looked up again every cycle, and the lookup of the cycle
+in which it moves on decides it.
+
+The event queue holds eight events (seven in a FIFO and one in the port
+register). Its seven sources (the four links, the write master, refusals and
+post responses) each have a slot for one event, and a round robin grants one
+full slot a cycle, except that a new refusal takes the grant when the refusal
+slot is still full. No post is made while the post-response slot is full, so
+a RECV_BUSY never waits for a slot. An event handed over in cycle t is on
+``wq_evt`` in cycle t+2 at the earliest. When it is full,
+each new event is dropped and counted (``event_dropped``, EVENT_DROPS), so
+no source is held back by a host that stops taking events.
+
+route_table
+~~~~~~~~~~~
+
+The route table holds 256 entries of {valid, link, CPort}. Only the valid
+bits are reset, and link and CPort read as 0 while an entry is invalid. The
+lookup is combinational from the flops and registered by ``wq_ingress``. A
+write from ``cfg_agent`` takes effect at the end of its cycle, so a lookup in
+the same cycle sees the old entry and a lookup in the next cycle the new one.
+
+ctx_engine
+~~~~~~~~~~
+
+Each bank has five request ports: TX and RX of each of its two links, and a
+fifth port for receive posting and configuration, which reach the bank of
+``conn[6]`` (the link's lowest bit) and take turns when both wait. A requester holds ``req_valid`` and its fields until
+``req_ready``, has at most one operation outstanding, and may raise its next
+request in the cycle of its response. The response is a one-cycle
+``resp_valid`` pulse. The response fields of the two links of a bank come
+from one register set and are valid only with that link's ``resp_valid``.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Operation
+     - Rule
+     - Response
+   * - TX segment
+     - if ``tx_credit >= words``: ``tx_seq`` + 1, ``tx_credit`` - ``words``,
+       ``owed`` to 0 unless ``hold_credit``; otherwise nothing changes
+     - ``ok``; ``seq`` = ``tx_seq`` before; ``credit`` = ``owed`` before when
+       accepted without ``hold_credit``, else 0
+   * - TX credit-only
+     - ``owed`` to 0 unless ``hold_credit``
+     - ``ok`` = 1; ``credit`` as for a segment
+   * - RX credit-only (words 0)
+     - ``tx_credit`` + ``credit``, saturating; always accepted
+     - status 0
+   * - RX data segment
+     - sequence check (status 1), then open buffer and
+       ``words + owed <= remaining`` without wrap (status 2); if accepted:
+       ``tx_credit`` + ``credit`` saturating, ``rx_seq`` + 1, address +
+       ``words``, ``remaining`` - ``words``, buffer closes at 0
+     - status; ``addr`` before the operation; ``last`` when the segment
+       fills the buffer
+   * - POST
+     - if the buffer is open nothing changes; else address, ``remaining`` =
+       length, open, ``owed`` + length saturating
+     - status 1 (busy) or 0
+   * - configuration write
+     - the named field (0 ``tx_seq``, 1 ``tx_credit``, 2 ``rx_seq``,
+       3 ``owed``) takes the 16-bit data
+     - the field before the write
+   * - configuration read
+     - nothing changes
+     - the field
+
+Each bank grants one request per cycle, round robin over its five ports, with
+``req_ready`` in the cycle of the grant. The pipeline never stalls, so a
+request valid in cycle t is granted by cycle t + 4, and a post or
+configuration request by cycle t + 9 (the other of the two may go first once).
+Operations on one connection take effect in grant order, whatever their port.
+
+.. list-table:: Pipeline of an operation granted in cycle t
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - t
+     - A
+     - arbitration and ``req_ready``; grant and operands registered
+   * - t+1
+     - R
+     - registered row at the macro read port; row compared with stages U and
+       W; valid flag read; the macro takes the row at the end of the cycle
+   * - t+2
+     - U
+     - macro data; the forwarding mux picks the input; checks and new context
+       formed; response fields registered
+   * - t+3
+     - W
+     - ``resp_valid``; write decision completed; row, valid flag and owed flag
+       written at the end of the cycle
+   * - t+4
+     - X
+     - the written context held for forwarding
+
+The response comes exactly three cycles after the grant. Two older operations
+can change a row after the macro has read it: the one granted a cycle earlier
+writes a cycle after the read, and the one granted two cycles earlier writes at
+the same edge as the read, when the macro returns the old word. Stage U
+therefore takes its input from the newest of W and X that matches the row and
+was written, else the macro data when the context is valid, else zeros. An
+operation that is refused or changes nothing (a failed segment, a rejected RX
+segment, a busy POST, a read) is not written and is passed over by forwarding.
+
+Stage U is the design's critical loop: 1111 ps less 33 ps setup uncertainty
+and a 240 ps macro read (218 ps typical plus 10%) leaves 838 ps for the
+forwarding mux, the update and the flop setup. The sums in U are 8 bits wide.
+Each 16-bit result leaves U as its low byte, its upper byte and the upper byte
+with the carry or borrow, and W picks one from flops. The room check is
+completed in W, before the row is written. The address is the one field longer
+than 16 bits. Its bits [23:8] are settled in W like the upper bytes, and its
+bits [44:24] may be forwarded one increment behind when the address has just
+crossed a multiple of 2^24 words, with a flag that U passes on. This is safe
+because a buffer holds fewer than 65536 words and so crosses such a boundary at
+most once, and a POST clears the flag. The macro, stage X and ``rx_resp_addr``
+always receive the full address.
+
+Each connection has an owed flag in flops, written with the row. ``owed_any[N]``
+and ``owed_cport[N]`` (lowest CPort of link N with owed credit) are registered
+and reflect every operation granted five or more cycles earlier. A credit-only
+request made on an older value is answered with credit 0, which the link
+drops.
+
+A reset of one cycle clears the valid and owed flags, the stage valid bits,
+the arbiters and the owed outputs. Operations in flight are dropped without a
+response.
+
+axi_read_master
+~~~~~~~~~~~~~~~
+
+The read master takes one request a cycle from the four links in round robin,
+as an INCR burst of 1 to 16 beats (``arlen`` at most 15) that never crosses a
+4 KB page, with ``arid`` = link. The AR channel has a port register and one
+skid entry, so ``rd_req_ready`` does not depend on ``axi_arready``. A request
+granted in cycle c is on AR in cycle c+1 when the port register is free, and a
+waiting link is granted after at most three grants to other links. R beats
+are registered at the port and routed to their link by ``rid`` with no
+backpressure (``rready`` is high outside reset), which is why a link requests
+only what its payload buffer can take. ``read_busy[N]`` is high from a grant
+to the last beat of link N's bursts. An error response sets ``rd_beat_err``
+for that beat and pulses ``axi_error``.
+
+axi_write_master
+~~~~~~~~~~~~~~~~
+
+The write master takes drain beats from the four links, registered again on
+arrival (``wr_ready[N]`` is high while link N's input register is empty, one
+beat in two cycles, which a drain never exceeds), and sends each as a
+single-beat burst, AW and W loaded together and each held until its own
+handshake, with ``awid`` = link and ``wlast`` = 1. It picks in round robin
+among links that have a tracking entry (eight per link) and room in its
+32-entry event queue, where every beat holds one entry from its AW to its response
+and a buffer-end beat two. The master therefore never loses an event, and with
+the host taking events it keeps one beat a cycle while B returns within 24
+cycles of the W handshake. ``bready`` is high outside reset. A response is
+matched to the oldest beat of its ID. An error response raises WRITE_ERROR,
+and the response of a beat marked ``buffer_end`` raises RECV_DONE after it.
+``write_busy[N]`` is high while link N's input register holds a beat or a beat
+of link N waits for its response.
+
+cfg_agent
+~~~~~~~~~
+
+Command words arrive on ``cfg_rx_*`` at most one a cycle with no
+backpressure. They are registered, decoded and pushed into a 32-entry command
+FIFO. A configuration segment holds at most 31 commands, so the FIFO cannot
+overflow while the configuring side keeps one configuration segment
+outstanding: it sends the next only after the response segment of the
+previous one, and ends a segment with a read when another must follow. A word
+that arrives while 32 commands wait is lost. Commands execute one at a time in
+arrival order, so a read returns the effect of every earlier write. A register
+read returns the value of the cycle in which the command starts, and a route
+write is in the table at the end of the next cycle. A context access waits for
+the fifth port's response, after a write as well as a read. Each read gives
+one response word, held until the next read or the end of the segment shows
+whether it is the last, and the words of one segment leave as one response
+segment on ``cfg_tx_*``, at most one every second cycle. A segment without a
+read gets no response. ``link_tx`` of link 0 collects the words up to
+``cfg_tx_last``, because the header carries the length, and sends them as one
+CPort 0 segment between data segments.
+
+The counters are 16 bits, stop at 0xFFFF and clear when read. A pulse in the
+cycle of the read is counted after the clear. SEQ_ERRORS, CREDIT_ERRORS and
+TRUNCATED add one for each link that pulses in a cycle. AXI_ERRORS counts
+cycles with an ``axi_error`` pulse of either master, so a read error and a
+write error in one cycle count once.
+
+cport_link
+~~~~~~~~~~
+
+The link slice registers its UniPro ports in both directions and registers
+the drain beat before the write master.
+
+.. list-table:: Storage of one link
+   :header-rows: 1
+
+   * - Store
+     - Size
+     - Held in
+   * - link queue
+     - ``WQ_DEPTH`` entries of 70 bits
+     - flops
+   * - entries in flight in ``link_tx``
+     - 4
+     - flops
+   * - payload buffer
+     - 9 beats of 256 bits
+     - flops
+   * - answered segments
+     - 2
+     - flops
+   * - transmit port stage
+     - 2 words
+     - flops
+   * - header and end queues of ``link_rx``
+     - 4 and 8 entries
+     - flops
+   * - reassembly window
+     - 512 words
+     - two 256x64 macros
+   * - segment descriptors
+     - 4
+     - flops
+   * - drain
+     - one beat under assembly, one offered
+     - flops
+
+``link_work_queue`` holds send entries in order, ``WQ_DEPTH`` deep (4, set
+after the first synthesis within 2 to 8). An entry pushed into an empty queue
+reaches ``link_tx`` in the same cycle. ``queue_free`` counts the free slots
+after this cycle's pops, without this cycle's push.
+
+``link_tx`` takes an entry when its read requester and segment generator are
+free and fewer than four entries are in flight. The read requester reads the
+send buffer as a stream of whole beats into nine payload slots, which is the
+most a 31-word segment can span (starting at word 2 or 3 of a beat). A request
+covers at most the free slots, the rest of the entry and the rest of the 4 KB
+page, and is made when two slots are free or the rest fits, which keeps the
+link at one word a cycle with AXI read latency up to 16 cycles for segments of
+up to 16 words. The generator
+makes one context operation per segment, one at a time. A refused
+operation is retried after a credit return on the link or after 16 cycles, and
+later segments wait behind it. Answered segments wait in a two-entry queue.
+Headers and payload pass through a two-word port stage, the only logic that
+uses ``tx_ready`` in the cycle it arrives.
+
+``link_rx`` registers ``rx_valid``, ``rx_first``, ``rx_last`` and ``rx_data``
+with the value of ``rx_ready`` in that cycle and takes a word only where both
+were high. ``rx_ready`` is a flop, high only while the window has room for
+three more words and the header and end queues for three more entries, since
+three words can be on their way when it falls. A word with ``first`` is a
+header. Its record goes to the RX context port, through the header queue when
+the port is busy. A segment is whole when ``last`` comes with its final word.
+When its verdict and its end are both known, a descriptor is pushed that
+either delivers the segment or makes the drain skip it. Credit-only segments
+need only the context operation. CPort 0 segments of link 0 are checked
+against the configuration sequence flop and delivered whole to ``cfg_rx_*``,
+or not at all. After reset, and after a malformed segment, words are dropped
+until one with ``first``.
+
+``rx_window`` is a ring of 512 words. Word k is in the even or the odd macro
+(bit 0 of k) at row k[8:1]. The receive path writes one word a cycle and
+alternates between the macros, and the drain reads the other macro in the same
+cycle. When the drain needs the macro being written it waits one cycle, after
+which the two run in step, so both move one word a cycle. Space is counted
+from the drain's read pointer, and a skipped segment frees its words at once.
+
+``rx_drain`` reads delivered words in window order, takes each word's
+connection and address from the head descriptor, and places it in lane
+``address[1:0]`` of the beat at ``address[44:2]``. A word joins the open beat
+only if it has the same connection, the same beat address and the next lane,
+so consecutive segments of one connection whose addresses continue are merged.
+A beat closes when lane 3 is filled, when the next word does not continue it,
+when its last word ends the buffer (``buffer_end``), or when no word has
+joined it for DRAIN_FLUSH_CYCLES = 16 cycles. Lanes that a beat does not cover
+are zero and their strobes low.
+
+power_ctrl and iso_clamp
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``power_ctrl`` runs the sequences described under Power domains. Every output
+of ``u_link2`` and ``u_link3`` that enters always-on logic passes through an
+``iso_clamp`` at the top level, one AND2x2_ASAP7_75t_R for each bit, with the
+link output ANDed with the inverse of ``iso_enable``. A closed clamp gives 0.
+Each link has 489 clamped bits (queue space 4, TX context request 14, RX
+context request 44, read request 48, drain beat 339, event 33, idle status 2,
+counter pulses 3, MBIST 2), 978 clamps in all. The link ports of links 2 and 3
+go to UniPro stacks on VDD_SW and need no clamp. Their ready and valid bits
+pass through ``u_link2_port_gate`` and ``u_link3_port_gate``, two AND cells
+each in the strip, which hold them low in reset or while the strip is not
+powered.
+
+mbist_ctrl and jtag_tap
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``mbist_ctrl`` tests the selected macros one at a time, in ascending macro
+number, with March C- and solid data: up (w0), up (r0, w1), up (r1, w0),
+down (r0, w1), down (r1, w0), up (r0). A read takes an address cycle and a
+compare cycle, and a write never shares a cycle with a compare, so each
+address costs 15 cycles: 1,920 cycles for a context macro, 3,840 for a window
+macro and about 38,400 (43 us) for all twelve. A run holds the functional
+logic in reset from the cycle its command is taken until it ends;
+``power_ctrl`` is exempt. If the command asks to power the strip first and it
+is not powered, the power-up sequence runs, and the run waits for it for at
+most 2^20 cycles. A window macro of links 2 or 3 is skipped and reported
+untested while the strip is not powered. With the strip powered, its clock
+runs and its clamps are open during MBIST, with its functional logic in reset.
+Results are kept through the core reset and cleared by a new command or by
+``rst_n`` and ``trst_n`` together. ``rst_n`` must be applied after MBIST
+before traffic.
+
+``jtag_tap`` is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction
+register and the instructions and registers given in the Brayer-TE interface.
+There is no boundary-scan register. ``tdo`` changes on the falling edge of
+``tck`` and is driven low outside the shift states.
+
+The request toggle (``tck`` to ``clk``) and acknowledge toggle (``clk`` to
+``tck``) cross through ``sync_cell`` instances with the command bundle held
+stable while it crosses, and the fail and untested bits settle at least one
+``clk`` cycle before ``results_valid``. While its own domain is in reset, each
+toggle register loads the synchronized toggle that it is compared with, and it
+loads 0 when it also sees the other domain in reset. A reset of either domain
+alone therefore neither creates nor loses a toggle edge.
+
+Errors, events and counters
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Context
+     - Data
+     - Event, counter
+   * - malformed entry
+     - untouched
+     - none
+     - BAD_ENTRY; REFUSED
+   * - unmapped queue pair
+     - untouched
+     - none
+     - UNMAPPED; REFUSED
+   * - send for a link that is off
+     - untouched
+     - none
+     - LINK_OFF; REFUSED
+   * - receive entry for an open buffer
+     - unchanged
+     - none
+     - RECV_BUSY
+   * - received segment out of sequence
+     - unchanged
+     - skipped
+     - SEQ_ERROR with the received number; SEQ_ERRORS
+   * - received segment beyond credit or with no open buffer
+     - unchanged
+     - skipped
+     - CREDIT_ERROR with its length; CREDIT_ERRORS
+   * - cut segment (``first`` before its final word, ``last`` early or
+       missing), malformed header
+     - updated if it was accepted
+     - skipped
+     - TRUNCATED with the link; TRUNCATED
+   * - AXI read error on a send
+     - updated
+     - sent with the header error bit
+     - READ_ERROR, then SEND_DONE; AXI_ERRORS
+   * - AXI write error
+     - updated
+     - written
+     - WRITE_ERROR; AXI_ERRORS
+   * - send aborted by the drain timeout
+     - segments answered and not sent stay counted
+     - not sent
+     - ABORTED with the remaining words; ABORTS (once per sequence)
+   * - event queue full
+     -
+     -
+     - event lost; EVENT_DROPS
+
+A received segment whose header has the error bit set is delivered like any
+other, and READ_ERROR is raised for its connection. An accepted segment that
+is later cut has moved the sequence number and the buffer address on, and its
+place in the buffer stays unwritten. If it ended the buffer, no RECV_DONE
+follows.
+
+Power domains and sequences
+---------------------------
+
+VDD_SW feeds ``u_link2``, ``u_link3``, their four window macros and the two
+port gates. Both domains share VSS. The package regulator switches VDD_SW, so
+the block has no power switch, and the power intent is written in UPF with an
+isolation strategy that describes the clamps already in the RTL.
+
+``power_ctrl`` starts isolated: clamps closed, strip clock stopped, switched
+reset asserted, ``pwr_sw_ready`` high and links 2 and 3 off at the lookup. It
+is reset by the core reset only, not by MBIST. The clamp enable is
+
+``iso_enable = isolation state | !rst_n | !pwr_sw_good (synchronized)``
+
+so the clamps are closed before the first clock edge after power-on, during
+any core reset, and whenever the synchronized ``pwr_sw_good`` is low.
+``power_ctrl`` acts on its own state and always-on signals only. The idle
+signals of links 2 and 3 (``tx_idle``, ``rx_idle``) come through the clamps,
+where a closed clamp reads 0 (busy), so a clamped input can only hold a step
+and never end it.
+
+Power-up
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clamps
+     - Strip clock
+     - Switched reset
+     - ``pwr_sw_ready``
+     - Leaves when
+   * - isolated
+     - closed
+     - stopped
+     - asserted
+     - 1
+     - POWER_CONTROL bit 1 is written, or MBIST asks for power
+   * - wait for the rail
+     - closed
+     - stopped
+     - asserted
+     - 0
+     - synchronized ``pwr_sw_good`` high, seen low first after a signalled
+       power-down; a power-down write returns to isolated
+   * - reset hold
+     - closed
+     - running
+     - asserted
+     - 0
+     - 8 cycles have passed and links 2 and 3 have no read outstanding
+   * - reset release
+     - closed
+     - running
+     - released
+     - 0
+     - the next cycle
+   * - powered
+     - open
+     - running
+     - released
+     - 0
+     - POWER_CONTROL bit 0 is written
+
+A power-down is signalled whenever ``pwr_sw_ready`` rises from one of these
+steps. The regulator must then hold ``pwr_sw_good`` low for at least three
+``clk`` cycles before raising it again. The reset state does not count as a
+signalled power-down, so a product that keeps VDD_SW on can power the strip up
+directly after ``rst_n``. After ``rst_n`` alone following a power-down, a rail
+that is still falling can be taken as good. The clamps then close again as
+soon as the synchronized ``pwr_sw_good`` falls and the strip returns to
+isolated, so only the power-up is lost, and POWER_STATUS shows it. The reset
+hold waits for outstanding reads of links 2 and 3 because read beats are routed
+by link number and a beat of a read made before the power-down must not
+reach the new link.
+
+Drain-then-isolate
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Sends
+     - Credit grants
+     - ``rx_ready``
+     - Leaves when (held 4 cycles)
+   * - 1 ingress
+     - refused (LINK_OFF)
+     - normal
+     - open
+     - ``ingress_busy[3:2]`` is 0
+   * - 2 sends
+     - refused
+     - stopped
+     - open
+     - ``tx_idle[3:2]`` is 1 and ``read_busy[3:2]`` is 0
+   * - 3 receive
+     - refused
+     - stopped
+     - closed at a segment boundary
+     - ``rx_idle[3:2]`` is 1 and ``write_busy[3:2]`` is 0
+   * - 4 clamp
+     - refused
+     - stopped
+     - closed
+     - the clamps close; next cycle
+   * - 5 clock
+     - refused
+     - stopped
+     - closed
+     - the strip clock stops; next cycle
+   * - 6 reset
+     - refused
+     - stopped
+     - closed
+     - the switched reset is asserted; ``pwr_sw_ready`` rises
+
+Each step ends only after its idle inputs have held for four cycles, so that
+an entry or request in transit between two units is seen. Receive entries are
+accepted throughout. ``rx_ready`` stays open while queued sends still need the
+credit returns that arrive in received headers, and closes only when the link
+has no send left (second review case S4). ``tx_idle`` means the queue,
+``link_tx``, the port stage and the context port are empty and no read is
+outstanding. ``rx_idle`` means the port closed at a segment boundary and the
+header queue, window, descriptors and drain are empty. While closing,
+``link_rx`` takes a word only every other cycle, so that each ``last`` is seen
+before the next ``rx_ready`` is decided.
+
+DRAIN_TIMEOUT (reset value 4096 cycles) bounds steps 1 to 3, counted from the
+write that starts the sequence. On expiry ``power_ctrl`` holds ``abort[3:2]``
+high: the links stop passing words to the port stage, leave a half-sent
+segment cut, raise ABORTED for each entry in flight and each queued entry,
+absorb outstanding read beats, and close ``rx_ready``. The abort step ends when
+``tx_idle[3:2]`` is 1 and ``read_busy[3:2]`` is 0 for four cycles, or after a
+further DRAIN_TIMEOUT cycles, and the sequence goes on at step 4. Words still
+in the windows of links 2 and 3 are lost. POWER_STATUS bit 2 is raised and
+stays set until the next sequence starts, and ABORTS counts one. After a
+power-down that timed out, the contexts of links 2 and 3 count segments that
+were answered but never sent, so ``tx_seq``, ``tx_credit``, ``rx_seq`` and
+``owed`` of every connection of those links must be rewritten by
+configuration before traffic resumes.
+
+If the synchronized ``pwr_sw_good`` falls while the strip is powered or being
+drained, the clamps close at once and the sequence jumps to step 4. A write of
+POWER_CONTROL that does not apply to the current step is ignored (bit 1
+outside the isolated step, bit 0 outside the powered step), except that bit 0
+during the rail wait or the reset hold returns to isolated.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Loads
+   * - ``clk``
+     - 1.111 ns (900 MHz); 10 ns in scan_shift
+     - all always-on logic, the twelve macros and the strip clock gate
+   * - ``strip_clk``
+     - as ``clk``
+     - ``u_link2`` and ``u_link3`` with their window macros
+   * - ``tck``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ``jtag_tap`` and its synchronizers
+
+``strip_clk`` is the output of ``u_strip_clock_gate``, placed on the always-on
+side of the strip boundary, with its enable from ``power_ctrl`` and its test
+enable on ``test_mode``. A change of the enable takes effect at the second
+rising edge after the enable register changes. Every flop takes the rising
+edge, except the ``tdo`` flop, which takes the falling edge of ``tck``.
+
+Every flop uses a synchronous, active-high reset. The only asynchronous flops
+are the two stages of each ``reset_sync``, which assert their output as soon as
+the reset pin falls and release it on the second rising edge after the pin
+rises. In ``test_mode`` the synchronizer is bypassed so that scan controls the
+reset. The low level of ``rst_n`` also acts at once through gates at the top
+level: every ready and valid output, and ``wq_space``, is ANDed with ``rst_n``
+and with the inverse of the functional reset, so no handshake completes while
+the logic behind a port is in reset. The ready and valid outputs of links 2
+and 3 are also ANDed with the strip state. The clamp enable and
+``pwr_sw_ready`` are forced high by ``rst_n`` low in the same way.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Minimum length
+   * - core reset
+     - ``rst_n`` through ``u_core_reset_sync``
+     - every unit on ``clk``, ``power_ctrl`` and ``mbist_ctrl``; ARESETn of
+       both AXI masters
+     - ``rst_n`` low across 4 rising edges of ``clk``, with ``clk`` running
+   * - functional reset
+     - core reset or ``mbist_active``
+     - every functional unit
+     - as long as MBIST runs
+   * - strip reset
+     - functional reset or the switched reset of ``power_ctrl``
+     - ``u_link2``, ``u_link3``
+     - 8 edges of ``strip_clk``, timed by ``power_ctrl``
+   * - TAP reset
+     - ``trst_n`` through ``u_tap_reset_sync``
+     - ``jtag_tap``
+     - ``trst_n`` low across 4 rising edges of ``tck``, with ``tck`` running
+   * - power-on
+     - ``rst_n`` and ``trst_n`` together
+     - both toggles load 0, MBIST results cleared
+     - both low across 4 rising edges of ``tck`` (160 ns), both clocks running
+
+Each unit on ``clk`` needs one reset edge. Four edges cover the two-flop
+synchronizers on ``clk`` (``pwr_sw_good``, the MBIST request toggle, the TAP
+reset), which need two edges to hold valid values, and the acknowledge toggle,
+which needs a third to load. ``reset_sync`` adds two edges after the release.
+The context pipeline, the link pipelines and the AXI port registers are
+cleared by their first edge, and the top-level gates hold every handshake off
+from the moment ``rst_n`` falls. The same reasoning on ``tck`` gives four
+edges for ``trst_n``. The strip reset must be at least three cycles, the
+context response latency, so that a response to an operation that a link
+made before its reset never reaches it after the reset (found by the
+context pipeline model); ``power_ctrl`` holds it for eight.
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Handshake outputs fall, clamps close and ``pwr_sw_ready`` rises at
+       once. On the next edge every unit on ``clk`` is reset and
+       ``power_ctrl`` returns to its isolated state. Routes, contexts and
+       CPort 0 sequence numbers restart invalid or 0. An MBIST run in
+       progress stops and its unfinished macros are reported untested;
+       results are kept. The acknowledge toggle follows the request toggle,
+       so no run starts after the release. The TAP is not affected.
+   * - ``trst_n`` alone
+     - The TAP goes to Test-Logic-Reset with IDCODE selected and the MBIST
+       command register cleared. The request toggle follows the acknowledge
+       toggle, so no run starts. A run in progress goes on.
+   * - both together
+     - As each alone; both toggles load 0 and the MBIST results are cleared.
+   * - strip reset
+     - ``u_link2`` and ``u_link3`` only, from isolation until the power-up
+       sequence releases it.
+   * - MBIST
+     - Every functional unit is held in reset until the run ends. ``rst_n``
+       must still be applied after MBIST before traffic.
+
+After a core reset the link ports behave as follows. ``link_rx`` drops words
+until one with ``first``, so the rest of a cut segment is never taken for a
+header, and a configuration segment in the first cycle after reset is
+accepted. ``link_tx`` leaves a half-sent segment cut, and its next segment
+starts with ``first``. Requests, answers and beats in flight in the read
+master, the context engine and the write master are lost, and the window,
+descriptors and payload buffers restart empty. The AXI masters are reset by
+the same reset as their ARESETn, so no burst spans a reset from the block's
+side.
+
+An MBIST command that reaches ``clk`` while the core is in reset is
+acknowledged without running, and the status then reads done with every
+selected macro untested. The TAP needs ``tck`` edges to reset: with ``trst_n``
+low and ``tck`` stopped the TAP holds no defined state, and ``mbist_ctrl``
+ignores its toggle while it sees the TAP in reset.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Timed
+   * - func
+     - 0
+     - 0
+     - all units at 900 MHz; the clamps follow ``power_ctrl``
+   * - func_sw_off
+     - 0
+     - 0
+     - as func with the clamps closed; always-on logic only
+   * - scan_shift
+     - 1
+     - 1
+     - shift at 100 MHz on ``clk``; strip clock gate forced on, reset
+       synchronizers bypassed
+   * - mbist
+     - 0
+     - 0
+     - ``mbist_ctrl`` and the macro test paths at 900 MHz, functional logic
+       in reset
+
+The flow stitches eight scan chains, 0 to 5 in the always-on logic, 6 in
+link 2 and 7 in link 3, so no chain crosses the strip boundary.
+
+Crossings between ``clk`` and ``tck`` use ``sync_cell`` instances at the top
+level for ``start_toggle``, ``done_toggle``, ``results_valid``,
+``mbist_active`` and each domain's reset as seen by the other, and
+``pwr_sw_good`` crosses into ``clk`` through ``u_pwr_good_sync``. The MBIST
+select and power bits are held from the ``tck`` edge of the request toggle and
+taken at least two ``clk`` edges later. The held data must reach its capturing
+flops within one period of the capturing clock, which the constraints give as
+a maximum delay.
+
+Protocol models
+---------------
+
+The link protocol and the context pipeline were model-checked in Murphi
+(``model/murphi``, run by ``make model`` with the rumur checker, outside CI).
+Both models run at the smallest size at which requests collide. Every check
+of both models was seen to fail on a model with one rule taken out or one
+step broken, so none passes for want of reach.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time (4 threads)
+     - Result
+   * - ``link_protocol.m``
+     - 2,758,437
+     - 12,599,988
+     - about 30 s
+     - no error, liveness holds
+   * - ``context_pipeline.m``
+     - 261,888
+     - 4,070,474
+     - about 10 s
+     - no error
+
+Link protocol model
+~~~~~~~~~~~~~~~~~~~
+
+One connection of one link: the engine's link slice (ingress stages, link
+queue, ``link_tx`` with its read and its reserved segment, context fields,
+``link_rx``, window, drain, ``power_ctrl``) against a device that keeps the
+same rules, joined by two word queues (the UniPro stacks) of two words each.
+Each side sends three payload words in segments of one or two words, the
+device's buffer and the credit counts are two words, and the window holds two
+words. Words and headers move one at a time with ``first`` and ``last``, and a
+word that a state does not expect (payload where a header is due, a header
+inside a segment, ``last`` on the wrong word, a sequence or credit error
+between two correct ends) is an error. Sequence numbers are two bits and start
+at 3 and 2, so both directions wrap within the exchange. Two bits are enough
+because the check compares for equality only and at most three data segments
+of one direction are in flight (two in the word queue and one reserved), so a
+lost, repeated or extra segment changes the number.
+
+The model checks that no word is lost, repeated or reordered in either
+direction, that credit never goes negative, that the credit and sequence
+numbers held by each end always equal what the other end granted or sent,
+that isolation never cuts a segment and leaves no accepted word behind, that
+with a healthy device every accepted send leaves before isolation with no
+abort, and that the exchange always ends: every word delivered without a
+power-down, isolation with one (liveness). A device that stops returning credit
+during the drain exercises the timeout.
+
+It leaves out the bank pipeline (context operations are atomic here), the AXI
+timing and write responses (the drain writes at once and a read is one event
+per entry), resets and cut segments, the configuration CPort, the flush timer,
+the four-cycle hold of the idle inputs, faulty devices other than one that
+stops returning credit, and more than one connection. Words already in the
+UniPro stack at isolation are delivered by it.
+
+Context pipeline model
+~~~~~~~~~~~~~~~~~~~~~~
+
+One bank, one step per clock cycle, with the stages A, R, U, W and X, the
+round robin arbiter, the valid flags, the macro with its read-during-write
+behaviour, and forwarding from W and X only. Requesters are TX and RX of
+link 0 (one connection, row 0) and of link 2 (one connection, row 1) and the
+post and configuration port, which reaches both rows. Each requester may
+request in any cycle in which it is allowed to, including the cycle of its own
+response, and the outcome of each operation (written or refused) is a free
+choice. A core reset, a core reset after MBIST (macro contents unknown) and a
+strip reset of link 2 may come in any cycle.
+
+The context is abstracted to a version number that every written operation
+advances (three values, plus the reset value and unknown macro contents). An
+atomic reference copy takes each operation in grant order, and the input of
+every update must equal it. The model checks this, that an idle bank holds the
+reference, that each response reaches the requester that owns the operation
+while it waits for it, and that a request is granted within four cycles of
+round robin.
+
+It leaves out the field arithmetic, the address carry that is forwarded one
+increment behind, the owed flags, the MBIST port and the second bank. Post and
+configuration are one requester, so the nine-cycle bound of the fifth port is
+derived, not checked. Connections of one link that share no row behave like
+the two links' connections here, since the pipeline compares rows only.
+
+Findings and rules
+~~~~~~~~~~~~~~~~~~
+
+Each rule below was confirmed by a counterexample when it was taken out of a
+model. Every counterexample is a bench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Counterexample without it
+   * - ``rx_ready`` stays open until the queued sends are done
+     - power-down with a send short of credit: the credit returns wait in the
+       closed port and the sequence ends only by the timeout
+   * - ``rx_ready`` falls only between segments
+     - a segment arriving at the close is cut and its words are lost
+   * - ``tx_idle`` includes the port stage
+     - isolation while the payload of the last segment is still leaving
+   * - step 3 waits for the window and the drain
+     - words accepted before the close never reach memory
+   * - the abort step waits for ``read_busy``
+     - beats of a read outstanding at the timeout arrive after isolation
+   * - contexts of links 2 and 3 are rewritten after a timed-out power-down
+     - a segment answered and then aborted leaves ``tx_seq`` one ahead of the
+       device and its credit spent
+   * - stage U forwards from X
+     - a POST granted in cycle t and an RX operation on the same connection in
+       cycle t + 2: the macro returns the old row at the write edge
+   * - stage U forwards from W, and W before X
+     - operations on one connection in consecutive cycles, and three in a row
+   * - forwarding passes over an operation that was not written
+     - a refused operation's tentative update reaches the next operation
+   * - the valid flag is read with the row
+     - the first operation after reset or MBIST reads the macro's contents
+   * - the strip reset lasts at least three cycles
+     - a response to an operation granted just before a two-cycle strip reset
+       reaches link 2 in the first cycle after it
+
+What the models left open was decided as follows. A credit-only segment may be
+sent whenever no answered data segment is ready for the port, which includes
+the time a send waits for credit; the model passes with credit-only segments
+only when ``link_tx`` holds no entry as well, because a correct peer returns
+credit on its own, so the choice was made for latency and not for liveness.
+Stopping credit grants during the drain and accepting receive entries during
+the drain are not needed for any property checked; both are kept because they
+bound the data that arrives after the close is requested and let software post
+buffers without tracking the sequence. The timeout gives up the window and
+cuts a segment on the port, which the model accepts only with the context
+rewrite above.
+
+Floorplan and clocking
+----------------------
+
+The block is a 3:2 rectangle sized from the first synthesis at 56%
+utilization, with standard cells and macros counted over the core and a
+2.16 um margin between die and core. The floorplan follows the data flow from
+the link ports on the south edge to the AXI and work-entry ports on the north
+edge, with the TAP on the west edge. Every size below follows from the
+measured synthesis through the formulas given, and the floorplan script
+computes them again on each run.
+
+Outline
+~~~~~~~
+
+The macros take 6,741.5 um2: eight fakeram_256x64 of 16.72 x 42.0 um
+(702.24 um2 each) and four fakeregfile_128x64 of 8.36 x 33.6 um (280.90 um2
+each). The core area is
+
+``A_core = (A_cells + 6741.5 um2) / 0.56``
+
+and the die height H solves ``(1.5 H - 4.32 um)(H - 4.32 um) = A_core``, with
+the die width 1.5 H, both snapped to 2.16 um. The plan's estimate of 15,000 to
+20,000 flops gives 9,000 to 10,500 um2 of cells, so a core of 28,100 to
+30,800 um2. At 10,000 um2 of cells the core is 29,900 um2 and the die about
+217 x 145 um. Hold buffers at the macro inputs come on top: about five for
+each of the 74 inputs of a window macro and the 80 untied inputs of a context
+macro (its write mask is tied), 4,560 in all, about 330 um2 as BUFx2 cells.
+Along a pin edge of 42.0 or 33.6 um they fill a 3.24 um channel to 20% and
+27%, which leaves tracks for the pins' own wires. Scan flops, which are larger
+than the plain flops of the synthesis, also come after the measure.
+
+.. list-table:: Outline from the first synthesis (measured figures are
+   entered from the first synthesis run recorded in runs/)
+   :header-rows: 1
+
+   * - Quantity
+     - Estimate
+     - Measured
+   * - cells at synthesis
+     - 50,000
+     - not yet measured
+   * - standard cell area ``A_cells``
+     - 9,000 to 10,500 um2
+     - not yet measured
+   * - cell area of links 2 and 3
+     - 3,200 um2
+     - not yet measured
+   * - core area ``A_core``
+     - 28,100 to 30,800 um2
+     - from the formula
+   * - die
+     - about 217 x 145 um
+     - from the formula
+   * - ``WQ_DEPTH``
+     - 4
+     - set to bring the count nearest 50,000
+
+Switched strip
+~~~~~~~~~~~~~~
+
+The strip is the east part of the core, full height, an exclusive region with
+its own grid. Each of links 2 and 3 has its two window macros stacked in a
+column with pin edges facing the link's logic, the two columns at the strip's
+outer edges and the logic between them. Each column needs the macro width, a
+1.08 um halo on its back and a 3.24 um pin channel for the hold buffers along
+its pin edge, so the columns alone take
+
+``W_columns = 2 (16.72 + 1.08 + 3.24) um = 42.08 um``
+
+and the strip is the wider of the columns with two 2.16 um logic columns and
+the width that holds its contents at 56%:
+
+``W_strip = max(W_columns + 4.32 um, (A_cells,strip + 2808.96 um2) / (0.56 H_core))``
+
+With 3,200 um2 of cells in links 2 and 3 and a core height of 140 um, the
+second term gives 76.6 um, so the strip is about 77 um wide and the two
+logic columns between the macro columns share about 35 um. A column of two window macros is
+84 um plus halos, which leaves about 50 um of the strip's height above the
+macros for logic. The clamps (978 AND cells) and the strip clock gate sit in a
+channel on the always-on side of the boundary, at most 35% utilized, at least
+2.16 um wide.
+
+Always-on region
+~~~~~~~~~~~~~~~~
+
+The windows of links 0 and 1 are placed the same way just west of the strip,
+mirrored. The two context banks sit in the middle of the always-on region,
+north of links 0 and 1, pin edges facing the ``ctx_engine`` logic between them.
+The north band holds ``axi_write_master``, ``axi_read_master``,
+``wq_ingress`` and ``route_table`` along the north pins, with port registers
+at the edge. ``jtag_tap``, ``mbist_ctrl``, ``cfg_agent`` and ``power_ctrl`` sit
+near the west edge. Macros keep their pin edge vertical, because the pins are
+on M4, which runs horizontally. Signals route on M2 to M7, and M8 and M9 carry
+the two power meshes, which share one VSS joined in metal. Bumps sit at 45 um
+pitch, centred on the die, and every bump over the strip carries VDD_SW, so
+VSS is fed from always-on sites only and the bump map gives most of those to
+VSS, because VSS returns the current of both domains. The strip's grid has
+the same pattern as the core's, and its VSS straps are joined to the core's
+across the boundary. Rows that cross the boundary are split there, with a
+two-site gap on the always-on side, so the VDD and VDD_SW rails never touch.
+Link ports sit on the south edge under their own logic, AXI and work-entry
+ports on the north edge west of the strip, and clock, reset, TAP, scan and
+power ports on the west edge.
+
+Clock tree and timing margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` is one tree. Its branch into the strip starts at ``u_strip_clock_gate``
+in the clamp channel, so the gate is always on and the strip's subtree is
+balanced behind one ICG delay. The macro clock pins hang on the register tree
+with the flops that face them. ``tck`` is a separate small tree near the west
+edge. Every path is timed at SS (0.63 V, 100 C) with 33 ps setup and 8 ps hold
+uncertainty and 5% OCV (10% on the macros, whose views are typical only), and
+hold is also met at FF.
+
+Every functional port is registered, so the path between a port and its flop
+has the period less the external budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - External budget
+     - Left inside
+   * - link ports
+     - 445 ps
+     - 633 ps
+   * - work entries and events
+     - 500 ps
+     - 578 ps
+   * - AXI inputs
+     - 610 ps
+     - 468 ps
+   * - AXI outputs
+     - 555 ps
+     - 523 ps
+   * - other ``clk`` ports (40%)
+     - 444 ps
+     - 634 ps
+
+The context loop in stage U is the tightest internal path, with 838 ps after
+the macro read, as derived under ctx_engine.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The requirement is at most 8 cycles from the acceptance of a send entry to the
+first word of its first segment on an idle link with credit, less the AXI read
+latency, which counts from the AR handshake to the last R beat of the first
+segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Step
+   * - 0
+     - ``wq_ingress``
+     - entry accepted
+   * - 1
+     - ``wq_ingress``
+     - decode and route lookup
+   * - 2
+     - ``wq_ingress``, ``link_tx``
+     - push through the empty queue; read request and TX operation formed
+   * - 3
+     - read master, context engine
+     - requests granted
+   * - 4
+     - read master
+     - AR handshake
+   * - B
+     - AXI
+     - last R beat of the first segment (B = 5 + L for a two-beat segment)
+   * - B + 1
+     - ``link_tx``
+     - beat in the payload buffer; header decided and loaded into the port
+       stage
+   * - B + 2
+     - link port
+     - header on ``linkN_tx`` with ``first``
+
+The budget is therefore 4 cycles up to the AR handshake and 2 after the last
+beat, 6 in all, with 2 cycles of margin. The TX operation answers in cycle 6 on
+an idle bank. At full load on the other links it may wait up to 4 cycles at the
+bank, which stays hidden while the first beat comes at least 4 cycles after the
+AR handshake. The read request may wait at the read master's round robin, one
+cycle for each other link whose request falls in the same cycle. Three such
+requests in one cycle would give 9 cycles, one over the limit. The latency run
+measures the worse of the other links idle and at full load.
+
+Throughput
+~~~~~~~~~~
+
+Each link moves one word a cycle each way, so an eight-word segment takes nine
+cycles and delivers eight payload words, two whole beats with 32-byte aligned
+buffers in any interleaving of connections. Four links then move
+4 x 8 / 9 words a cycle, 8/9 of a beat, so each AXI master runs at 8/9 of its
+peak. Credit-only segments, one after every four data segments while credit is
+owed, take link cycles but no AXI beat.
+
+With interleaved connections and nine-word segments, each segment is ten link
+words and its nine words span three beats at every alignment (two whole and one
+partial), since the drain closes a partial beat at each change of connection.
+One link then needs 0.3 beats a cycle, and four links 1.2, which the single W
+channel cannot carry, so each link is held to 1/1.2 = 0.83 words a cycle. The
+same holds on the read side for sends of a single nine-word segment, while long
+entries of nine-word segments are read as a stream and run at one word a cycle.
+The nine-word run prints the measured rate. Segments longer than 16 words are
+sent correctly, but the nine payload slots no longer hide a read latency of 16
+cycles, which gives about 0.76 words a cycle at 24 words and 0.6 at 31.
+
+IR drop
+~~~~~~~
+
+Static IR drop scales with current, so the limit of 3% at 1.25 times the
+workload power is 3% / 1.25 = 2.4% at the workload power, on VDD and on
+VDD_SW, and sign-off holds VSS to the same. The workload is the sustained run
+of the testbench (all links full duplex, eight-word segments). The SRAM power is
+estimated at 2.0 mW for each 256x64 and 2.5 mW for each 128x64 two-port, so
+18 mW on VDD (four window and four context macros) and 8 mW on VDD_SW, and is
+added to the macros' own views. The bump array's offset is chosen with an IR
+run on every net, VSS first, before the outline is frozen.
