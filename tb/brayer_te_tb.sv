@@ -1,0 +1,2457 @@
+`timescale 1ns/1ps
+
+module brayer_te_tb;
+
+  // minimum reset lengths, in rising edges of clk and tck
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int TAP_RESET_CYCLES = 4;
+  // tck edges for which the released trst_n still holds the TAP through its synchronizer
+  localparam int TAP_RESET_SYNC_EDGES = 2;
+
+  localparam int DRAIN_FLUSH_CYCLES = 16;
+  localparam int FLUSH_PIPELINE_CYCLES = 24;
+  localparam int LATENCY_LIMIT = 8;
+  localparam real WORDS_PER_CYCLE_LIMIT = 1.0;
+
+  // event codes
+  localparam logic [3:0] BAD_ENTRY = 4'd1;
+  localparam logic [3:0] UNMAPPED = 4'd2;
+  localparam logic [3:0] LINK_OFF = 4'd3;
+  localparam logic [3:0] RECV_BUSY = 4'd4;
+  localparam logic [3:0] SEND_DONE = 4'd5;
+  localparam logic [3:0] RECV_DONE = 4'd6;
+  localparam logic [3:0] SEQ_ERROR = 4'd7;
+  localparam logic [3:0] CREDIT_ERROR = 4'd8;
+  localparam logic [3:0] READ_ERROR = 4'd9;
+  localparam logic [3:0] WRITE_ERROR = 4'd10;
+  localparam logic [3:0] ABORTED = 4'd11;
+  localparam logic [3:0] TRUNCATED = 4'd12;
+
+  // configuration registers
+  localparam logic [23:0] REG_ID = 24'h000000;
+  localparam logic [23:0] REG_POWER_CONTROL = 24'h000001;
+  localparam logic [23:0] REG_POWER_STATUS = 24'h000002;
+  localparam logic [23:0] REG_DRAIN_TIMEOUT = 24'h000003;
+  localparam logic [23:0] REG_SEQ_ERRORS = 24'h000010;
+  localparam logic [23:0] REG_CREDIT_ERRORS = 24'h000011;
+  localparam logic [23:0] REG_REFUSED = 24'h000012;
+  localparam logic [23:0] REG_EVENT_DROPS = 24'h000013;
+  localparam logic [23:0] REG_AXI_ERRORS = 24'h000014;
+  localparam logic [23:0] REG_ABORTS = 24'h000015;
+  localparam logic [23:0] REG_TRUNCATED = 24'h000016;
+  localparam logic [23:0] REG_ROUTE = 24'h001000;
+  localparam logic [23:0] REG_CONTEXT = 24'h002000;
+  localparam logic [31:0] ID_VALUE = 32'hB7A7_0001;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_MBIST_CMD = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1B7A_E001;
+
+  localparam logic [47:0] SEND_BASE = 48'hA000_0000_0000;
+  localparam logic [47:0] RECEIVE_BASE = 48'h5000_0000_0000;
+
+  // run options
+  string test = "workload";
+  int seed = 1;
+  logic trace = 0;
+  real period_ns = 1.111;
+  longint watchdog_cycles = 200000;
+
+  // clocks and resets
+  logic clk = 0;
+  logic tck = 0;
+  logic rst_n = 0;
+  logic trst_n = 0;
+  logic [63:0] cycle = 0;
+  logic armed = 0;
+  logic [3:0] link_armed = 4'b0011;
+
+  // engine ports
+  logic wq_valid;
+  logic [127:0] wq_entry;
+  logic wq_ready;
+  logic [3:0] wq_space;
+  logic wq_evt_valid;
+  logic wq_evt_ready;
+  logic [31:0] wq_evt_data;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [47:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic [1:0] axi_arid;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [255:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic [1:0] axi_rid;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [47:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic [1:0] axi_awid;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic [1:0] axi_bid;
+  logic [3:0] link_rx_valid;
+  logic [3:0] link_rx_first;
+  logic [3:0] link_rx_last;
+  logic [63:0] link_rx_data [4];
+  logic [3:0] link_rx_ready;
+  logic [3:0] link_tx_valid;
+  logic [3:0] link_tx_first;
+  logic [3:0] link_tx_last;
+  logic [63:0] link_tx_data [4];
+  logic [3:0] link_tx_ready;
+  logic pwr_sw_good;
+  logic pwr_sw_ready;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+
+  brayer_te dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .wq_valid(wq_valid),
+    .wq_entry(wq_entry),
+    .wq_ready(wq_ready),
+    .wq_space(wq_space),
+    .wq_evt_valid(wq_evt_valid),
+    .wq_evt_ready(wq_evt_ready),
+    .wq_evt_data(wq_evt_data),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arid(axi_arid),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rid(axi_rid),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awid(axi_awid),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_bid(axi_bid),
+    .link0_rx_valid(link_rx_valid[0]),
+    .link0_rx_first(link_rx_first[0]),
+    .link0_rx_last(link_rx_last[0]),
+    .link0_rx_data(link_rx_data[0]),
+    .link0_rx_ready(link_rx_ready[0]),
+    .link0_tx_valid(link_tx_valid[0]),
+    .link0_tx_first(link_tx_first[0]),
+    .link0_tx_last(link_tx_last[0]),
+    .link0_tx_data(link_tx_data[0]),
+    .link0_tx_ready(link_tx_ready[0]),
+    .link1_rx_valid(link_rx_valid[1]),
+    .link1_rx_first(link_rx_first[1]),
+    .link1_rx_last(link_rx_last[1]),
+    .link1_rx_data(link_rx_data[1]),
+    .link1_rx_ready(link_rx_ready[1]),
+    .link1_tx_valid(link_tx_valid[1]),
+    .link1_tx_first(link_tx_first[1]),
+    .link1_tx_last(link_tx_last[1]),
+    .link1_tx_data(link_tx_data[1]),
+    .link1_tx_ready(link_tx_ready[1]),
+    .link2_rx_valid(link_rx_valid[2]),
+    .link2_rx_first(link_rx_first[2]),
+    .link2_rx_last(link_rx_last[2]),
+    .link2_rx_data(link_rx_data[2]),
+    .link2_rx_ready(link_rx_ready[2]),
+    .link2_tx_valid(link_tx_valid[2]),
+    .link2_tx_first(link_tx_first[2]),
+    .link2_tx_last(link_tx_last[2]),
+    .link2_tx_data(link_tx_data[2]),
+    .link2_tx_ready(link_tx_ready[2]),
+    .link3_rx_valid(link_rx_valid[3]),
+    .link3_rx_first(link_rx_first[3]),
+    .link3_rx_last(link_rx_last[3]),
+    .link3_rx_data(link_rx_data[3]),
+    .link3_rx_ready(link_rx_ready[3]),
+    .link3_tx_valid(link_tx_valid[3]),
+    .link3_tx_first(link_tx_first[3]),
+    .link3_tx_last(link_tx_last[3]),
+    .link3_tx_data(link_tx_data[3]),
+    .link3_tx_ready(link_tx_ready[3]),
+    .pwr_sw_good(pwr_sw_good),
+    .pwr_sw_ready(pwr_sw_ready),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .trst_n(trst_n),
+    .tdo(tdo),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  host_driver host (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(armed),
+    .trace(trace),
+    .cycle(cycle),
+    .wq_valid(wq_valid),
+    .wq_entry(wq_entry),
+    .wq_ready(wq_ready),
+    .wq_space(wq_space),
+    .wq_evt_valid(wq_evt_valid),
+    .wq_evt_ready(wq_evt_ready),
+    .wq_evt_data(wq_evt_data)
+  );
+
+  axi_memory memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(armed),
+    .trace(trace),
+    .cycle(cycle),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .arsize(axi_arsize),
+    .arburst(axi_arburst),
+    .arid(axi_arid),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast),
+    .rid(axi_rid),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .awsize(axi_awsize),
+    .awburst(axi_awburst),
+    .awid(axi_awid),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .bresp(axi_bresp),
+    .bid(axi_bid)
+  );
+
+  tap_driver tap (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  power_regulator regulator (
+    .clk(clk),
+    .armed(armed),
+    .rst_n(rst_n),
+    .pwr_sw_ready(pwr_sw_ready),
+    .pwr_sw_good(pwr_sw_good)
+  );
+
+  // port protocol
+  valid_ready_checker #(.WIDTH(128), .NAME("wq")) check_wq (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(wq_valid), .ready(wq_ready), .payload(wq_entry));
+  valid_ready_checker #(.WIDTH(32), .NAME("wq_evt")) check_evt (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(wq_evt_valid), .ready(wq_evt_ready), .payload(wq_evt_data));
+  valid_ready_checker #(.WIDTH(63), .NAME("axi_ar")) check_ar (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(axi_arvalid), .ready(axi_arready),
+    .payload({axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid}));
+  valid_ready_checker #(.WIDTH(261), .NAME("axi_r")) check_r (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(axi_rvalid), .ready(axi_rready), .payload({axi_rdata, axi_rresp, axi_rlast, axi_rid}));
+  valid_ready_checker #(.WIDTH(63), .NAME("axi_aw")) check_aw (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(axi_awvalid), .ready(axi_awready),
+    .payload({axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid}));
+  valid_ready_checker #(.WIDTH(289), .NAME("axi_w")) check_w (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(axi_wvalid), .ready(axi_wready), .payload({axi_wdata, axi_wstrb, axi_wlast}));
+  valid_ready_checker #(.WIDTH(4), .NAME("axi_b")) check_b (
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .valid(axi_bvalid), .ready(axi_bready), .payload({axi_bresp, axi_bid}));
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #0.001;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #20;
+      tck = 1;
+      #20;
+      tck = 0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  typedef struct packed {
+    logic [47:0] addr;
+    logic [4:0] words;
+    logic last;
+    logic [31:0] tag;
+  } tx_expect_t;
+
+  typedef struct packed {
+    logic [47:0] base;
+    logic [16:0] len;
+  } buffer_t;
+
+  int errors = 0;
+  logic finishing = 0;
+
+  // route map the bench has written
+  int route_conn [256];
+
+  // engine to device, by connection
+  tx_expect_t tx_expect_q [256][$];
+  logic [15:0] tx_seq [256];
+  longint credit_to_engine [256];
+  longint credit_used_by_engine [256];
+  longint send_done_after [256][$];
+  int tx_pending = 0;
+
+  // device to engine, by connection
+  longint posted_total [256];
+  longint credit_from_engine [256];
+  longint credit_used_by_device [256];
+  logic [15:0] device_seq [256];
+  int device_plan [256];
+  int device_segment_words [256];
+  longint device_grant [256];
+  logic grant_in_data_only [256];
+  buffer_t buffer_q [256][$];
+  buffer_t closed_q [256][$];
+  logic [47:0] buffer_next [256];
+  int buffer_left [256];
+  logic buffer_open [256];
+  logic [47:0] active_base [256];
+  int active_len [256];
+  int word_counter = 0;
+
+  // links
+  int link_state [4];
+  logic [3:0] generate_on = 0;
+  logic [3:0] grants_stopped = 0;
+  int generate_cports [4][$];
+  int generate_next [4];
+
+  // entries
+  int entries_accepted = 0;
+  longint entry_accept_cycle [int];
+  longint entry_first_tx_cycle [int];
+  int entry_link [int];
+  int entry_first_words [int];
+  int tag_of_address [logic [47:0]];
+  int maybe_refused_tag [$];
+  int refused_count [int];
+  int maybe_refused_qp [$];
+
+  // events
+  int expect_event [logic [31:0]];
+  int tolerate_event [logic [31:0]];
+  int events_pending = 0;
+
+  // configuration CPort
+  logic [15:0] cfg_device_seq = 0;
+  logic [15:0] cfg_engine_seq = 0;
+  int cfg_outstanding = 0;
+  int cfg_response_segments = 0;
+  logic [63:0] cfg_response_q [$];
+
+  // link states for the entries
+  localparam int LINK_OFF_STATE = 0;
+  localparam int LINK_ON_STATE = 1;
+  localparam int LINK_GOING_ON = 2;
+  localparam int LINK_GOING_OFF = 3;
+
+  // scan bookkeeping
+  int crossing_epoch = 0;
+  longint moved_at_capture = 0;
+  logic abort = 0;
+
+  typedef logic [63:0] cfg_commands_t [$];
+
+  // checks and test sequences are methods, so the simulator builds each once instead of inlining it at every call
+  class Bench;
+
+    `define WAIT_UNTIL(condition, limit, what) \
+      begin \
+        longint wait_start = cycle; \
+        while (!(condition)) begin \
+          @(negedge clk); \
+          if (cycle - wait_start > (limit)) \
+            fatal($sformatf("timeout waiting for %s", what)); \
+        end \
+      end
+
+    // reporting
+    function automatic void fail(input string message);
+      errors++;
+      if (errors <= 30)
+        $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors == 30)
+        $display("ERROR further messages suppressed");
+    endfunction
+
+    function automatic int total_errors();
+      return errors + memory.errors + check_wq.errors + check_evt.errors + check_ar.errors + check_r.errors
+             + check_aw.errors + check_w.errors + check_b.errors
+             + g_link[0].peer.errors + g_link[1].peer.errors + g_link[2].peer.errors + g_link[3].peer.errors
+             + g_link[0].check_rx.errors + g_link[0].check_tx.errors
+             + g_link[1].check_rx.errors + g_link[1].check_tx.errors
+             + g_link[2].check_rx.errors + g_link[2].check_tx.errors
+             + g_link[3].check_rx.errors + g_link[3].check_tx.errors;
+    endfunction
+
+    function automatic void fatal(input string message);
+      fail(message);
+      abort = 1;
+    endfunction
+
+    function automatic longint handshakes_functional();
+      return check_wq.handshakes + check_ar.handshakes + check_aw.handshakes + check_w.handshakes
+             + g_link[0].check_rx.handshakes + g_link[1].check_rx.handshakes
+             + g_link[2].check_rx.handshakes + g_link[3].check_rx.handshakes
+             + g_link[0].check_tx.handshakes + g_link[1].check_tx.handshakes
+             + g_link[2].check_tx.handshakes + g_link[3].check_tx.handshakes;
+    endfunction
+
+    // field encoding
+    function automatic logic [63:0] memory_word(input logic [47:0] address);
+      return {16'hB7A7, address};
+    endfunction
+
+    function automatic logic [63:0] header(input logic [5:0] cport, input logic [15:0] seq, input int words,
+                                           input logic [15:0] credit, input logic error);
+      return {cport, seq, 5'(words), credit, error, 20'd0};
+    endfunction
+
+    function automatic logic [127:0] send_entry(input int qp, input int segment_words, input int words,
+                                                input logic [47:0] address);
+      return {2'b01, 8'(qp), 5'(segment_words), 16'(words), 49'd0, address};
+    endfunction
+
+    function automatic logic [127:0] receive_entry(input int qp, input int words, input logic [47:0] address);
+      return {2'b10, 8'(qp), 5'd0, 16'(words), 49'd0, address};
+    endfunction
+
+    function automatic logic [31:0] event_word(input logic [3:0] code, input int id, input int detail);
+      return {code, 8'(id), 20'(detail)};
+    endfunction
+
+    function automatic logic [47:0] receive_buffer(input int conn, input int index);
+      return RECEIVE_BASE + 48'(conn) * 48'h10_0000 + 48'(index) * 48'h1_0000;
+    endfunction
+
+    function automatic logic [47:0] send_buffer(input int conn, input int index, input int words);
+      return SEND_BASE + 48'(conn) * 48'h100_0000 + 48'(index) * 48'(((words * 8 + 31) / 32) * 32);
+    endfunction
+
+    // expected events
+    function automatic void expect_evt(input logic [31:0] word);
+      if (!expect_event.exists(word))
+        expect_event[word] = 0;
+      expect_event[word]++;
+      events_pending++;
+    endfunction
+
+    function automatic void unexpect_evt(input logic [31:0] word);
+      if (expect_event.exists(word) && expect_event[word] > 0) begin
+        expect_event[word]--;
+        events_pending--;
+      end else begin
+        fail($sformatf("bench withdrew event %h it did not expect", word));
+      end
+    endfunction
+
+    function automatic void tolerate_evt(input logic [31:0] word, input int count);
+      if (!tolerate_event.exists(word))
+        tolerate_event[word] = 0;
+      tolerate_event[word] += count;
+    endfunction
+
+    // bench state at reset
+    function automatic void reset_connection(input int conn);
+      tx_expect_q[conn] = {};
+      tx_seq[conn] = 0;
+      credit_to_engine[conn] = 0;
+      credit_used_by_engine[conn] = 0;
+      send_done_after[conn] = {};
+      posted_total[conn] = 0;
+      credit_from_engine[conn] = 0;
+      credit_used_by_device[conn] = 0;
+      device_seq[conn] = 0;
+      device_plan[conn] = 0;
+      device_segment_words[conn] = 8;
+      device_grant[conn] = 0;
+      grant_in_data_only[conn] = 0;
+      buffer_q[conn] = {};
+      closed_q[conn] = {};
+      buffer_next[conn] = 0;
+      buffer_left[conn] = 0;
+      buffer_open[conn] = 0;
+      active_base[conn] = 0;
+      active_len[conn] = 0;
+    endfunction
+
+    function automatic void reset_bench_state();
+      for (int conn = 0; conn < 256; conn++)
+        reset_connection(conn);
+      for (int qp = 0; qp < 256; qp++)
+        route_conn[qp] = -1;
+      for (int link = 0; link < 4; link++) begin
+        link_state[link] = link < 2 ? LINK_ON_STATE : LINK_OFF_STATE;
+        generate_cports[link] = {};
+        generate_next[link] = 0;
+      end
+      generate_on = 0;
+      grants_stopped = 0;
+      tx_pending = 0;
+      maybe_refused_tag = {};
+      maybe_refused_qp = {};
+      refused_count.delete();
+      expect_event.delete();
+      tolerate_event.delete();
+      events_pending = 0;
+      cfg_device_seq = 0;
+      cfg_engine_seq = 0;
+      cfg_outstanding = 0;
+      cfg_response_q = {};
+    endfunction
+
+    // entries taken by the engine
+    function automatic void entry_accepted(input logic [127:0] entry, input longint at);
+      logic [1:0] opcode = entry[127:126];
+      int qp = int'(entry[125:118]);
+      int segment_words = int'(entry[117:113]);
+      int words = int'(entry[112:97]);
+      logic [47:0] address = entry[47:0];
+      int tag = entries_accepted++;
+      int conn;
+      int link;
+      logic bad;
+
+      entry_accept_cycle[tag] = at;
+      bad = opcode == 2'b00 || opcode == 2'b11 || words == 0 || address[4:0] != 0
+            || (opcode == 2'b01 && segment_words == 0);
+      if (bad) begin
+        expect_evt(event_word(BAD_ENTRY, qp, int'(opcode)));
+        return;
+      end
+      conn = route_conn[qp];
+      if (conn < 0) begin
+        expect_evt(event_word(UNMAPPED, qp, 0));
+        return;
+      end
+      link = conn / 64;
+
+      if (opcode == 2'b10) begin
+        if (buffer_open[conn]) begin
+          if (buffer_left[conn] == 0 && buffer_q[conn].size() == 0)
+            fail($sformatf("bench posted a buffer on connection %0d while its close is in flight", conn));
+          expect_evt(event_word(RECV_BUSY, conn, 0));
+        end else begin
+          buffer_open[conn] = 1;
+          posted_total[conn] += words;
+          if (buffer_left[conn] == 0) begin
+            activate_buffer(conn, address, words);
+          end else begin
+            buffer_q[conn].push_back({address, 17'(words)});
+          end
+        end
+        return;
+      end
+
+      if (link_state[link] == LINK_OFF_STATE) begin
+        expect_evt(event_word(LINK_OFF, qp, link));
+        return;
+      end
+      tag_of_address[address] = tag;
+      entry_link[tag] = link;
+      entry_first_words[tag] = words < segment_words ? words : segment_words;
+      memory.allow_read(2'(link), address, words);
+      for (int offset = 0; offset < words; offset += segment_words) begin
+        int count = words - offset < segment_words ? words - offset : segment_words;
+        tx_expect_q[conn].push_back({address + 48'(8 * offset), 5'(count), offset + segment_words >= words, 32'(tag)});
+        tx_pending++;
+      end
+      expect_evt(event_word(SEND_DONE, conn, 0));
+      if (link_state[link] == LINK_GOING_ON || link_state[link] == LINK_GOING_OFF) begin
+        maybe_refused_tag.push_back(tag);
+        maybe_refused_qp.push_back(qp);
+        tolerate_evt(event_word(LINK_OFF, qp, link), 1);
+      end
+    endfunction
+
+    function automatic void drop_refused(input int index);
+      int tag = maybe_refused_tag[index];
+      int conn = route_conn[maybe_refused_qp[index]];
+      int words;
+      drop_entry_segments(conn, tag, words);
+      unexpect_evt(event_word(SEND_DONE, conn, 0));
+      maybe_refused_tag.delete(index);
+      maybe_refused_qp.delete(index);
+    endfunction
+
+    // after isolation every entry of the power-down either ran or was refused
+    function automatic void resolve_refusals();
+      foreach (refused_count[qp]) begin
+        for (int i = maybe_refused_qp.size() - 1; i >= 0 && refused_count[qp] > 0; i--)
+          if (maybe_refused_qp[i] == qp) begin
+            drop_refused(i);
+            refused_count[qp]--;
+          end
+        if (refused_count[qp] != 0)
+          fail($sformatf("%0d LINK_OFF events for queue pair %0d match no waiting entry", refused_count[qp], qp));
+      end
+      refused_count.delete();
+      if (maybe_refused_tag.size() != 0)
+        fail($sformatf("%0d sends at the power-down neither sent nor refused", maybe_refused_tag.size()));
+    endfunction
+
+    // the entry ran after all
+    function automatic void settle_maybe_refused(input int tag);
+      foreach (maybe_refused_tag[i])
+        if (maybe_refused_tag[i] == tag) begin
+          tolerate_event[event_word(LINK_OFF, maybe_refused_qp[i], entry_link[tag])]--;
+          maybe_refused_tag.delete(i);
+          maybe_refused_qp.delete(i);
+          return;
+        end
+    endfunction
+
+    function automatic void drop_entry_segments(input int conn, input int tag, output int words);
+      int index = 0;
+      words = 0;
+      while (index < tx_expect_q[conn].size()) begin
+        if (int'(tx_expect_q[conn][index].tag) == tag) begin
+          words += int'(tx_expect_q[conn][index].words);
+          tx_expect_q[conn].delete(index);
+          tx_pending--;
+        end else begin
+          index++;
+        end
+      end
+    endfunction
+
+    // segments sent by the engine
+    function automatic void engine_segment(input int link, input logic [63:0] words[$], input longint at,
+                                           input longint at_end);
+      logic [63:0] head = words[0];
+      int cport = int'(head[63:58]);
+      logic [15:0] seq = head[57:42];
+      int count = int'(head[41:37]);
+      logic [15:0] credit = head[36:21];
+      logic error = head[20];
+      int conn = link * 64 + cport;
+      tx_expect_t expected;
+      logic expect_error = 0;
+
+      if (words.size() != count + 1)
+        fail($sformatf("link %0d segment %h has %0d words, header says %0d", link, head, words.size(), count + 1));
+      if (head[19:0] != 0)
+        fail($sformatf("link %0d header %h reserved bits set", link, head));
+
+      if (link == 0 && cport == 0) begin
+        if (seq != cfg_engine_seq)
+          fail($sformatf("configuration response sequence %h, expected %h", seq, cfg_engine_seq));
+        cfg_engine_seq = seq + 1;
+        if (error || credit != 0)
+          fail($sformatf("configuration response header %h with error or credit", head));
+        if (cfg_outstanding == 0)
+          fail($sformatf("configuration response %h that no read asked for", head));
+        else
+          cfg_outstanding--;
+        for (int i = 1; i < words.size(); i++)
+          cfg_response_q.push_back(words[i]);
+        cfg_response_segments++;
+        return;
+      end
+
+      if (credit != 0) begin
+        credit_from_engine[conn] += longint'(credit);
+        if (credit_from_engine[conn] > posted_total[conn])
+          fail($sformatf("connection %0d granted %0d words, only %0d posted", conn, credit_from_engine[conn], posted_total[conn]));
+        if (grants_stopped[link])
+          fail($sformatf("connection %0d granted %0d words while grants are stopped", conn, credit));
+      end
+      if (count == 0) begin
+        if (error)
+          fail($sformatf("credit-only segment %h with error bit", head));
+        return;
+      end
+
+      if (tx_expect_q[conn].size() == 0) begin
+        fail($sformatf("link %0d unexpected segment on connection %0d, header %h", link, conn, head));
+        return;
+      end
+      expected = tx_expect_q[conn].pop_front();
+      tx_pending--;
+      settle_maybe_refused(int'(expected.tag));
+      if (seq != tx_seq[conn])
+        fail($sformatf("connection %0d sequence %h, expected %h", conn, seq, tx_seq[conn]));
+      tx_seq[conn]++;
+      if (count != int'(expected.words))
+        fail($sformatf("connection %0d segment of %0d words, expected %0d", conn, count, expected.words));
+      if (credit_used_by_engine[conn] + count > credit_to_engine[conn])
+        fail($sformatf("connection %0d sent %0d words with %0d credit", conn, count,
+                       credit_to_engine[conn] - credit_used_by_engine[conn]));
+      credit_used_by_engine[conn] += count;
+      for (logic [47:0] beat = expected.addr >> 5; beat <= (expected.addr + 48'(8 * expected.words) - 1) >> 5; beat++)
+        if (memory.read_error.exists(longint'(beat)))
+          expect_error = 1;
+      if (error != expect_error)
+        fail($sformatf("connection %0d segment at %h error bit %0d, expected %0d", conn, expected.addr, error, expect_error));
+      if (!error)
+        for (int i = 1; i < words.size() && i <= int'(expected.words); i++)
+          if (words[i] != memory_word(expected.addr + 48'(8 * (i - 1))))
+            fail($sformatf("connection %0d payload word %0d is %h, expected %h", conn, i - 1, words[i],
+                           memory_word(expected.addr + 48'(8 * (i - 1)))));
+      if (!entry_first_tx_cycle.exists(int'(expected.tag)))
+        entry_first_tx_cycle[int'(expected.tag)] = at;
+      if (expected.last)
+        send_done_after[conn].push_back(at_end);
+    endfunction
+
+    // credit the device delivered in a header the engine took
+    function automatic void device_header_taken(input int link, input logic [63:0] head);
+      int conn = link * 64 + int'(head[63:58]);
+      if (link == 0 && head[63:58] == 0)
+        return;
+      credit_to_engine[conn] += longint'(head[36:21]);
+    endfunction
+
+    // segments sent by the device
+    function automatic void activate_buffer(input int conn, input logic [47:0] base, input int words);
+      buffer_next[conn] = base;
+      buffer_left[conn] = words;
+      active_base[conn] = base;
+      active_len[conn] = words;
+    endfunction
+
+    function automatic void device_words(input int link, input int conn, input int count, input logic [15:0] credit,
+                                input logic accepted, input logic [15:0] seq, output logic [65:0] words[$]);
+      logic [63:0] head = header(6'(conn % 64), seq, count, credit, 1'b0);
+      words = {};
+      words.push_back({1'b1, count == 0, head});
+      for (int i = 0; i < count; i++) begin
+        logic [63:0] value = {8'(conn), seq, 8'(i), 32'(word_counter++)};
+        words.push_back({1'b0, i == count - 1, value});
+        if (accepted) begin
+          if (buffer_left[conn] == 0)
+            fail($sformatf("bench sends on connection %0d with no buffer", conn));
+          memory.expect_word(buffer_next[conn], value, 2'(link));
+          buffer_next[conn] += 8;
+          buffer_left[conn]--;
+          if (buffer_left[conn] == 0) begin
+            closed_q[conn].push_back({active_base[conn], 17'(active_len[conn])});
+            expect_evt(event_word(RECV_DONE, conn, 0));
+            if (buffer_q[conn].size() > 0) begin
+              buffer_t next = buffer_q[conn].pop_front();
+              activate_buffer(conn, next.base, int'(next.len));
+            end
+          end
+        end
+      end
+    endfunction
+
+    function automatic void device_segment(input int link, input int cport, input int count, output logic [65:0] words[$]);
+      int conn = link * 64 + cport;
+      logic [15:0] credit = 0;
+      if (device_grant[conn] > 0) begin
+        credit = device_grant[conn] > 65535 ? 16'hFFFF : 16'(device_grant[conn]);
+        device_grant[conn] -= longint'(credit);
+      end
+      device_words(link, conn, count, credit, 1'b1, device_seq[conn], words);
+      if (count > 0) begin
+        device_seq[conn]++;
+        credit_used_by_device[conn] += count;
+        device_plan[conn] -= count;
+      end
+    endfunction
+
+    // a segment built by the test, where a refused one carries no credit and changes nothing
+    function automatic void device_manual(input int link, input int cport, input logic [15:0] seq, input int count,
+                                 input logic [15:0] credit, input logic accepted);
+      int conn = link * 64 + cport;
+      logic [65:0] words [$];
+      device_words(link, conn, count, credit, accepted, seq, words);
+      if (accepted && count > 0) begin
+        device_seq[conn] = seq + 1;
+        credit_used_by_device[conn] += count;
+      end
+      offer(link, words);
+    endfunction
+
+    function automatic void offer(input int link, input logic [65:0] words[$]);
+      foreach (words[i])
+        case (link)
+          0: g_link[0].peer.offer_q.push_back(words[i]);
+          1: g_link[1].peer.offer_q.push_back(words[i]);
+          2: g_link[2].peer.offer_q.push_back(words[i]);
+          3: g_link[3].peer.offer_q.push_back(words[i]);
+        endcase
+    endfunction
+
+    // next segment of the device traffic on a link, if any can go
+    function automatic void device_next(input int link, output logic [65:0] words[$]);
+      int size = generate_cports[link].size();
+      words = {};
+      for (int step = 0; step < size; step++) begin
+        int cport = generate_cports[link][(generate_next[link] + step) % size];
+        int conn = link * 64 + cport;
+        int count = device_plan[conn] < device_segment_words[conn] ? device_plan[conn] : device_segment_words[conn];
+        longint available = credit_from_engine[conn] - credit_used_by_device[conn];
+        logic grant = device_grant[conn] > 0;
+        if (grant && !grant_in_data_only[conn]) begin
+          device_segment(link, cport, 0, words);
+        end else if (count > 0 && available >= count) begin
+          device_segment(link, cport, count, words);
+        end
+        if (words.size() > 0) begin
+          generate_next[link] = (generate_next[link] + step + 1) % size;
+          return;
+        end
+      end
+    endfunction
+
+    // events
+    function automatic void engine_event(input logic [31:0] word, input longint at);
+      logic [3:0] code = word[31:28];
+      int id = int'(word[27:20]);
+      int detail = int'(word[19:0]);
+
+      if (expect_event.exists(word) && expect_event[word] > 0) begin
+        expect_event[word]--;
+        events_pending--;
+      end else if (tolerate_event.exists(word) && tolerate_event[word] > 0) begin
+        tolerate_event[word]--;
+        // refused entries are the oldest of a power-up and the youngest of a power-down
+        if (code == LINK_OFF) begin
+          if (link_state[detail] == LINK_GOING_OFF) begin
+            if (!refused_count.exists(id))
+              refused_count[id] = 0;
+            refused_count[id]++;
+          end else begin
+            for (int i = 0; i < maybe_refused_qp.size(); i++)
+              if (maybe_refused_qp[i] == id) begin
+                drop_refused(i);
+                break;
+              end
+          end
+        end
+        return;
+      end else begin
+        fail($sformatf("unexpected event %h", word));
+        return;
+      end
+
+      case (code)
+        SEND_DONE: begin
+          if (send_done_after[id].size() == 0)
+            fail($sformatf("SEND_DONE for connection %0d before its last segment left", id));
+          else if (at <= send_done_after[id].pop_front())
+            fail($sformatf("SEND_DONE for connection %0d taken no later than the last word of its send", id));
+          if (expect_event.exists(event_word(READ_ERROR, id, 0)) && expect_event[event_word(READ_ERROR, id, 0)] > 0)
+            fail($sformatf("SEND_DONE for connection %0d before its READ_ERROR", id));
+        end
+        RECV_DONE:
+          if (closed_q[id].size() == 0) begin
+            fail($sformatf("RECV_DONE for connection %0d with no full buffer", id));
+          end else begin
+            buffer_t closed = closed_q[id].pop_front();
+            for (int i = 0; i < int'(closed.len); i++)
+              if (!memory.word_written(closed.base + 48'(8 * i))) begin
+                fail($sformatf("RECV_DONE for connection %0d before word %h was written", id, closed.base + 48'(8 * i)));
+                break;
+              end
+            buffer_open[id] = buffer_q[id].size() > 0 || buffer_left[id] > 0;
+          end
+        ABORTED: begin
+          int words;
+          if (tx_expect_q[id].size() == 0) begin
+            fail($sformatf("ABORTED for connection %0d with no send left", id));
+          end else begin
+            drop_entry_segments(id, int'(tx_expect_q[id][0].tag), words);
+            if (words != detail)
+              fail($sformatf("ABORTED for connection %0d reports %0d words, %0d were left", id, detail, words));
+            unexpect_evt(event_word(SEND_DONE, id, 0));
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // configuration on link 0, CPort 0
+    function automatic void cfg_segment(input logic [63:0] commands[$]);
+      logic reads = 0;
+      foreach (commands[i]) begin
+        if (commands[i][63:56] == 8'h02)
+          reads = 1;
+        if (trace)
+          $display("TRACE %0d CFG %016h", cycle, commands[i]);
+      end
+      if (reads)
+        cfg_outstanding++;
+      g_link[0].peer.offer_q.push_back({1'b1, commands.size() == 0, header(6'd0, cfg_device_seq, commands.size(), 16'd0, 1'b0)});
+      foreach (commands[i])
+        g_link[0].peer.offer_q.push_back({1'b0, i == commands.size() - 1, commands[i]});
+      cfg_device_seq++;
+    endfunction
+
+    function automatic logic [63:0] cfg_write_command(input logic [23:0] address, input logic [31:0] data);
+      return {8'h01, address, data};
+    endfunction
+
+    function automatic logic [63:0] cfg_read_command(input logic [23:0] address);
+      return {8'h02, address, 32'd0};
+    endfunction
+
+    function automatic void cfg_write(input logic [23:0] address, input logic [31:0] data);
+      logic [63:0] commands [$];
+      commands.push_back(cfg_write_command(address, data));
+      cfg_segment(commands);
+    endfunction
+
+    task automatic cfg_read_many(input logic [23:0] addresses[$], output logic [31:0] data[$]);
+      int earlier = cfg_response_segments;
+      cfg_segment(cfg_read_commands(addresses));
+      cfg_wait(earlier);
+      cfg_take(addresses, data);
+    endtask
+
+    function automatic cfg_commands_t cfg_read_commands(input logic [23:0] addresses[$]);
+      cfg_commands_t commands;
+      foreach (addresses[i])
+        commands.push_back(cfg_read_command(addresses[i]));
+      return commands;
+    endfunction
+
+    task automatic cfg_wait(input int earlier);
+      longint start = cycle;
+      while (cfg_response_segments == earlier) begin
+        @(negedge clk);
+        if (cycle - start > 3000)
+          fatal("no configuration response");
+      end
+    endtask
+
+    // one response word for each read, in order
+    function automatic void cfg_take(input logic [23:0] addresses[$], output logic [31:0] data[$]);
+      data = {};
+      foreach (addresses[i]) begin
+        logic [63:0] word = cfg_response_q.size() > 0 ? cfg_response_q.pop_front() : 64'h0;
+        if (word[63:56] != 8'h82 || word[55:32] != addresses[i])
+          fail($sformatf("configuration response %h for read of %h", word, addresses[i]));
+        data.push_back(word[31:0]);
+      end
+      if (cfg_response_q.size() != 0)
+        fail("configuration response too long");
+      cfg_response_q = {};
+    endfunction
+
+    task automatic cfg_read(input logic [23:0] address, output logic [31:0] data);
+      logic [23:0] addresses [$];
+      logic [31:0] values [$];
+      addresses.push_back(address);
+      cfg_read_many(addresses, values);
+      data = values.size() > 0 ? values[0] : 32'hX;
+    endtask
+
+    task automatic cfg_expect(input logic [23:0] address, input logic [31:0] value, input string what);
+      logic [31:0] data;
+      cfg_read(address, data);
+      if (data != value)
+        fail($sformatf("%s reads %h, expected %h", what, data, value));
+    endtask
+
+    function automatic void map_queue_pair(input int qp, input int link, input int cport);
+      route_conn[qp] = link * 64 + cport;
+    endfunction
+
+    function automatic logic [31:0] route_value(input int conn);
+      return conn < 0 ? 32'd0 : 32'h100 | 32'(conn);
+    endfunction
+
+    function automatic void write_routes();
+      logic [63:0] commands [$];
+      for (int qp = 0; qp < 256; qp++)
+        if (route_conn[qp] >= 0) begin
+          commands.push_back(cfg_write_command(REG_ROUTE + 24'(qp), route_value(route_conn[qp])));
+          if (commands.size() == 31) begin
+            cfg_segment(commands);
+            commands = {};
+          end
+        end
+      if (commands.size() > 0)
+        cfg_segment(commands);
+    endfunction
+
+    // a read answers only after every earlier command has been carried out
+    task automatic cfg_sync();
+      cfg_expect(REG_ID, ID_VALUE, "ID");
+    endtask
+
+    function automatic void context_write(input int conn, input int field, input logic [15:0] value);
+      cfg_write(REG_CONTEXT + 24'(conn * 4 + field), 32'(value));
+      case (field)
+        0: tx_seq[conn] = value;
+        1: credit_to_engine[conn] = credit_used_by_engine[conn] + longint'(value);
+        2: device_seq[conn] = value;
+        3: posted_total[conn] = credit_from_engine[conn] + longint'(value);
+      endcase
+    endfunction
+
+    // strip power
+    task automatic power_status(output logic [31:0] status);
+      cfg_read(REG_POWER_STATUS, status);
+      if (!status[0] && !status[1] && !regulator.rail_up && regulator.rail_cycles > 64)
+        fail($sformatf("POWER_STATUS %h shows the strip powered while the rail is not up", status));
+      if (status[3] != pwr_sw_good && regulator.stable_cycles > 64)
+        fail($sformatf("POWER_STATUS %h, pwr_sw_good is %0d", status, pwr_sw_good));
+    endtask
+
+    task automatic strip_power(input logic on, input int limit);
+      logic [31:0] status;
+      longint start = cycle;
+      link_state[2] = on ? LINK_GOING_ON : LINK_GOING_OFF;
+      link_state[3] = on ? LINK_GOING_ON : LINK_GOING_OFF;
+      cfg_write(REG_POWER_CONTROL, on ? 32'h2 : 32'h1);
+      do begin
+        repeat (10) @(negedge clk);
+        power_status(status);
+        if (cycle - start > limit)
+          fatal($sformatf("strip power %s did not finish, POWER_STATUS %h", on ? "up" : "down", status));
+      end while (status[1] || status[0] == on);
+      if (on) begin
+        link_state[2] = LINK_ON_STATE;
+        link_state[3] = LINK_ON_STATE;
+        link_armed[3:2] = 2'b11;
+        g_link[2].peer.powered = 1;
+        g_link[3].peer.powered = 1;
+      end else begin
+        wait_cycles(40);
+        resolve_refusals();
+        link_state[2] = LINK_OFF_STATE;
+        link_state[3] = LINK_OFF_STATE;
+      end
+    endtask
+
+    // resets
+    task automatic core_reset_begin(input logic at_next_edge = 1);
+      if (at_next_edge)
+        @(negedge clk);
+      take_all();
+      for (int link = 0; link < 4; link++)
+        flush_link(link);
+      rst_n = 0;
+      if (trace)
+        $display("TRACE %0d RESET core 1", cycle);
+      host.clear();
+      reset_bench_state();
+      memory.forget_unwritten();
+      for (int link = 0; link < 4; link++)
+        device_keep_current(link);
+    endtask
+
+    task automatic core_reset_end();
+      @(negedge clk);
+      rst_n = 1;
+      if (trace)
+        $display("TRACE %0d RESET core 0", cycle);
+    endtask
+
+    task automatic core_reset(input int cycles);
+      core_reset_begin();
+      repeat (cycles - 1) @(negedge clk);
+      core_reset_end();
+    endtask
+
+    function automatic void flush_link(input int link);
+      case (link)
+        0: g_link[0].peer.cut();
+        1: g_link[1].peer.cut();
+        2: g_link[2].peer.cut();
+        3: g_link[3].peer.cut();
+      endcase
+    endfunction
+
+    // the stack is not reset, so it finishes the segment on its port and drops the ones not begun
+    function automatic void device_keep_current(input int link);
+      case (link)
+        0: keep_current_words(g_link[0].peer.offer_q, g_link[0].peer.presenting, g_link[0].peer.offer_taken);
+        1: keep_current_words(g_link[1].peer.offer_q, g_link[1].peer.presenting, g_link[1].peer.offer_taken);
+        2: keep_current_words(g_link[2].peer.offer_q, g_link[2].peer.presenting, g_link[2].peer.offer_taken);
+        3: keep_current_words(g_link[3].peer.offer_q, g_link[3].peer.presenting, g_link[3].peer.offer_taken);
+      endcase
+    endfunction
+
+    // a word taken at the last edge is still at the head until the stack's own step removes it
+    function automatic void keep_current_words(ref logic [65:0] words[$], ref logic presenting, ref logic taken);
+      int keep = 0;
+      if (taken) begin
+        void'(words.pop_front());
+        taken = 0;
+        presenting = 0;
+      end
+      if (words.size() > 0 && !words[0][65]) begin
+        keep = 1;
+        while (keep < words.size() && !words[keep][65])
+          keep++;
+      end
+      while (words.size() > keep)
+        void'(words.pop_back());
+      if (keep == 0)
+        presenting = 0;
+    endfunction
+
+    task automatic tap_reset(input int cycles);
+      @(negedge tck);
+      trst_n = 0;
+      if (trace)
+        $display("TRACE %0d RESET tap 1", cycle);
+      repeat (cycles) @(negedge tck);
+      trst_n = 1;
+      if (trace)
+        $display("TRACE %0d RESET tap 0", cycle);
+    endtask
+
+    // end of run
+    function automatic void finish_test();
+      int total;
+      if (finishing)
+        return;
+      finishing = 1;
+      total = total_errors();
+      if (total == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", total);
+      $finish;
+    endfunction
+
+    task automatic wait_cycles(input int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    function automatic logic offers_empty();
+      return g_link[0].peer.offer_q.size() == 0 && g_link[1].peer.offer_q.size() == 0
+             && g_link[2].peer.offer_q.size() == 0 && g_link[3].peer.offer_q.size() == 0;
+    endfunction
+
+    function automatic int device_words_left();
+      int count = 0;
+      for (int conn = 0; conn < 256; conn++)
+        if (generate_on[conn / 64])
+          count += device_plan[conn];
+      return count;
+    endfunction
+
+    function automatic logic quiet();
+      return tx_pending == 0 && events_pending == 0 && memory.outstanding == 0 && host.pending() == 0
+             && offers_empty() && cfg_outstanding == 0 && device_words_left() == 0;
+    endfunction
+
+    task automatic wait_quiet(input int limit, input string what);
+      longint start = cycle;
+      while (!quiet()) begin
+        @(negedge clk);
+        if (cycle - start > limit)
+          fatal($sformatf("%s not finished: %0d segments, %0d events, %0d words to memory, %0d entries, %0d device words",
+                          what, tx_pending, events_pending, memory.outstanding, host.pending(), device_words_left()));
+      end
+      wait_cycles(4);
+    endtask
+
+    function automatic void report_missing();
+      int shown = 0;
+      foreach (expect_event[word])
+        if (expect_event[word] > 0 && shown < 6) begin
+          $display("  missing event %h (%0d)", word, expect_event[word]);
+          shown++;
+        end
+      for (int conn = 0; conn < 256; conn++)
+        if (tx_expect_q[conn].size() > 0 && shown < 12) begin
+          $display("  connection %0d: %0d segments not sent, next at %h", conn, tx_expect_q[conn].size(), tx_expect_q[conn][0].addr);
+          shown++;
+        end
+      memory.report_unwritten("at the end");
+    endfunction
+
+    task automatic final_checks();
+      wait_quiet(20000, "traffic");
+      for (int conn = 0; conn < 256; conn++) begin
+        if (send_done_after[conn].size() != 0)
+          fail($sformatf("connection %0d: %0d SEND_DONE events missing", conn, send_done_after[conn].size()));
+        if (link_state[conn / 64] == LINK_ON_STATE && !grants_stopped[conn / 64]
+            && credit_from_engine[conn] != posted_total[conn])
+          fail($sformatf("connection %0d: %0d words posted, %0d granted", conn, posted_total[conn], credit_from_engine[conn]));
+      end
+    endtask
+
+    // start
+    task automatic start_run(input logic strip_rail);
+      reset_bench_state();
+      regulator.set_rail(strip_rail);
+      g_link[2].peer.powered = strip_rail;
+      g_link[3].peer.powered = strip_rail;
+      rst_n = 0;
+      trst_n = 0;
+      if (trace)
+        $display("TRACE %0d RESET both 1", cycle);
+      repeat (2) @(posedge clk);
+      armed = 1;
+      repeat (CORE_RESET_CYCLES) @(negedge clk);
+      repeat (TAP_RESET_CYCLES) @(negedge tck);
+    endtask
+
+    task automatic release_both();
+      @(negedge clk);
+      rst_n = 1;
+      if (trace)
+        $display("TRACE %0d RESET core 0", cycle);
+      @(negedge tck);
+      trst_n = 1;
+      if (trace)
+        $display("TRACE %0d RESET tap 0", cycle);
+    endtask
+
+    // common steps
+    task automatic bring_up(input logic strip);
+      write_routes();
+      cfg_sync();
+      if (strip)
+        strip_power(1, 3000);
+    endtask
+
+    function automatic void post_buffer(input int qp, input int words, input logic [47:0] address);
+      host.other_q.push_back(receive_entry(qp, words, address));
+    endfunction
+
+    function automatic void queue_send(input int qp, input int segment_words, input int words, input logic [47:0] address);
+      host.send_q[route_conn[qp] / 64].push_back(send_entry(qp, segment_words, words, address));
+    endfunction
+
+    function automatic longint link_words(input int direction);
+      case (direction)
+        0: return g_link[0].peer.words_to_engine;
+        1: return g_link[1].peer.words_to_engine;
+        2: return g_link[2].peer.words_to_engine;
+        3: return g_link[3].peer.words_to_engine;
+        4: return g_link[0].peer.words_from_engine;
+        5: return g_link[1].peer.words_from_engine;
+        6: return g_link[2].peer.words_from_engine;
+        default: return g_link[3].peer.words_from_engine;
+      endcase
+    endfunction
+
+    function automatic void set_tx_ready(input int link, input int percent);
+      case (link)
+        0: g_link[0].peer.tx_ready_pct = percent;
+        1: g_link[1].peer.tx_ready_pct = percent;
+        2: g_link[2].peer.tx_ready_pct = percent;
+        3: g_link[3].peer.tx_ready_pct = percent;
+      endcase
+    endfunction
+
+    function automatic void set_gap(input int link, input int percent);
+      case (link)
+        0: g_link[0].peer.gap_pct = percent;
+        1: g_link[1].peer.gap_pct = percent;
+        2: g_link[2].peer.gap_pct = percent;
+        3: g_link[3].peer.gap_pct = percent;
+      endcase
+    endfunction
+
+    // traffic both ways on one connection
+    function automatic void connection_traffic(input int qp, input int segment_words, input int segments, input int epoch);
+      int conn = route_conn[qp];
+      int link = conn / 64;
+      device_plan[conn] += segments * segment_words;
+      device_segment_words[conn] = segment_words;
+      device_grant[conn] += segments * segment_words;
+      if (!(generate_cports[link].size() > 0 && (conn % 64) inside {generate_cports[link]}))
+        generate_cports[link].push_back(conn % 64);
+      post_buffer(qp, segments * segment_words, receive_buffer(conn, epoch));
+      for (int s = 0; s < segments; s++)
+        queue_send(qp, segment_words, segment_words, send_buffer(conn, epoch * 256 + s, segment_words));
+    endfunction
+
+    // drop the sends still in the host and the device words not yet generated
+    function automatic void stop_traffic();
+      for (int link = 0; link < 4; link++)
+        host.send_q[link] = {};
+      for (int conn = 0; conn < 256; conn++) begin
+        device_plan[conn] = 0;
+        device_grant[conn] = 0;
+      end
+    endfunction
+
+    // TAP and MBIST
+    task automatic tap_idcode(input string where);
+      logic [63:0] out;
+      logic [3:0] captured;
+      tap.scan_ir(IR_IDCODE, captured);
+      if (captured[1:0] != 2'b01)
+        fail($sformatf("%s: IR capture %b, expected xx01", where, captured));
+      tap.scan_dr(32, 64'h0, out);
+      if (out[31:0] != IDCODE_VALUE)
+        fail($sformatf("%s: IDCODE %h", where, out[31:0]));
+    endtask
+
+    // the first DR scan after a TAP reset reads IDCODE
+    task automatic tap_first_access(input string where);
+      logic [63:0] out;
+      repeat (TAP_RESET_SYNC_EDGES) tap.step(1);
+      tap.step(0);
+      tap.scan_dr(32, 64'h0, out);
+      if (out[31:0] != IDCODE_VALUE)
+        fail($sformatf("%s: first scan after trst_n reads %h, expected IDCODE", where, out[31:0]));
+    endtask
+
+    task automatic mbist_start(input logic [11:0] select, input logic power_first);
+      logic [63:0] out;
+      logic [3:0] captured;
+      tap.scan_ir(IR_MBIST_CMD, captured);
+      tap.scan_dr(16, 64'({2'b00, power_first, 1'b1, select}), out);
+    endtask
+
+    task automatic mbist_status(output logic [37:0] status);
+      logic [63:0] out;
+      logic [3:0] captured;
+      tap.scan_ir(IR_MBIST_STATUS, captured);
+      fork
+        tap.scan_dr(38, 64'h0, out);
+        begin
+          @(tap.capture_entered);
+          moved_at_capture = handshakes_functional();
+        end
+      join
+      status = out[37:0];
+      if (status[37:26] != 0)
+        fail($sformatf("MBIST_STATUS reserved bits %h", status[37:26]));
+    endtask
+
+    task automatic mbist_wait(input int limit, output logic [37:0] status, output longint busy_first,
+                              output longint busy_last, output longint moved_first, output longint moved_last);
+      longint start = cycle;
+      busy_first = -1;
+      busy_last = -1;
+      do begin
+        mbist_status(status);
+        if (status[25]) begin
+          if (busy_first < 0) begin
+            busy_first = cycle;
+            moved_first = moved_at_capture;
+          end
+          busy_last = cycle;
+          moved_last = moved_at_capture;
+        end
+        if (cycle - start > limit)
+          fatal($sformatf("MBIST still busy, status %h", status));
+      end while (status[25] || !status[24]);
+    endtask
+
+    task automatic mbist_idle(input string where);
+      logic [37:0] status;
+      mbist_status(status);
+      if (status[25])
+        fail($sformatf("%s: MBIST runs again, status %h", where, status));
+    endtask
+
+    // figures
+    function automatic int entry_latency(input logic [47:0] address);
+      int tag = tag_of_address[address];
+      int link = entry_link[tag];
+      longint first_key = longint'({address[47:5], 2'(link)});
+      logic [47:0] last_word = address + 48'(8 * entry_first_words[tag] - 8);
+      longint last_key = longint'({last_word[47:5], 2'(link)});
+      if (!entry_first_tx_cycle.exists(tag) || !memory.ar_cycle_of.exists(first_key) || !memory.r_cycle_of.exists(last_key))
+        return 1000;
+      return int'((entry_first_tx_cycle[tag] - entry_accept_cycle[tag]) - (memory.r_cycle_of[last_key] - memory.ar_cycle_of[first_key]));
+    endfunction
+
+    task automatic measure_rate(input string figure, input real limit);
+      longint first [8];
+      longint last [8];
+      longint window_start;
+      real rate;
+      real least = 1.0e9;
+      int window = 900;
+      `WAIT_UNTIL(link_words(0) >= 200 && link_words(1) >= 200 && link_words(2) >= 200 && link_words(3) >= 200
+                  && link_words(4) >= 200 && link_words(5) >= 200 && link_words(6) >= 200 && link_words(7) >= 200,
+                  4000, "traffic on every link")
+      for (int d = 0; d < 8; d++)
+        first[d] = link_words(d);
+      window_start = cycle;
+      wait_cycles(window);
+      for (int d = 0; d < 8; d++)
+        last[d] = link_words(d);
+      wait_cycles(20);
+      for (int d = 0; d < 8; d++) begin
+        rate = real'(last[d] - first[d]) / real'(window);
+        if (rate < least)
+          least = rate;
+        if (link_words(d) == last[d])
+          fail($sformatf("link %0d %s stopped inside the measuring window", d % 4, d < 4 ? "rx" : "tx"));
+        $display("link %0d %s: %0.4f words per cycle, cycles %0d to %0d", d % 4, d < 4 ? "rx" : "tx", rate,
+                 window_start, window_start + window);
+      end
+      $display("FIGURE %s %0.4f", figure, least);
+      if (least < limit)
+        fail($sformatf("%s %0.4f below %0.2f", figure, least, limit));
+    endtask
+
+    // workload and nine-word segments
+    task automatic test_traffic(input int segment_words, input int segments, input string figure, input real limit);
+      int qps [$];
+      for (int link = 0; link < 4; link++)
+        for (int k = 0; k < 4; k++) begin
+          int qp = 2 * (4 * link + k);
+          map_queue_pair(qp, link, 1 + 9 * k + link);
+          qps.push_back(qp);
+        end
+      release_both();
+      bring_up(1);
+      for (int s = 0; s < segments; s++)
+        foreach (qps[i])
+          queue_send(qps[i], segment_words, segment_words, send_buffer(route_conn[qps[i]], s, segment_words));
+      foreach (qps[i]) begin
+        int conn = route_conn[qps[i]];
+        device_plan[conn] = segments * segment_words;
+        device_segment_words[conn] = segment_words;
+        device_grant[conn] = segments * segment_words;
+        generate_cports[conn / 64].push_back(conn % 64);
+        post_buffer(qps[i], segments * segment_words, receive_buffer(conn, 0));
+      end
+      generate_on = 4'hF;
+      measure_rate(figure, limit);
+      final_checks();
+    endtask
+
+    // latency
+    task automatic latency_sample(input int qp, input logic [47:0] address, inout int worst, input string condition);
+      int value;
+      queue_send(qp, 8, 8, address);
+      `WAIT_UNTIL(tag_of_address.exists(address) && entry_first_tx_cycle.exists(tag_of_address[address]), 2000,
+                  "the measured segment")
+      wait_cycles(40);
+      value = entry_latency(address);
+      if (value > worst)
+        worst = value;
+      if (trace)
+        $display("latency %s link %0d: %0d cycles", condition, route_conn[qp] / 64, value);
+    endtask
+
+    task automatic test_latency();
+      int worst_idle = 0;
+      int worst_loaded = 0;
+      int worst;
+      int loaded [$];
+      for (int link = 0; link < 4; link++) begin
+        map_queue_pair(40 + 2 * link, link, 33);
+        if (link != 1) begin
+          map_queue_pair(2 + 4 * link, link, 3);
+          map_queue_pair(4 + 4 * link, link, 4);
+          loaded.push_back(2 + 4 * link);
+          loaded.push_back(4 + 4 * link);
+        end
+      end
+      release_both();
+      bring_up(1);
+
+      for (int link = 0; link < 4; link++) begin
+        device_grant[link * 64 + 33] = 64;
+        generate_cports[link].push_back(33);
+      end
+      generate_on = 4'hF;
+      `WAIT_UNTIL(credit_to_engine[33] >= 64 && credit_to_engine[97] >= 64 && credit_to_engine[161] >= 64
+                  && credit_to_engine[225] >= 64, 1000, "credit for the measured connections")
+      wait_cycles(40);
+
+      // other links idle
+      for (int link = 0; link < 4; link++)
+        for (int k = 0; k < 2; k++) begin
+          latency_sample(40 + 2 * link, send_buffer(link * 64 + 33, k, 8), worst_idle, "idle");
+          wait_quiet(2000, "idle sample");
+        end
+
+      // links 0, 2 and 3 at full load both ways
+      foreach (loaded[i])
+        connection_traffic(loaded[i], 8, 60, 1);
+      wait_cycles(300);
+      for (int k = 0; k < 4; k++) begin
+        longint earlier [8];
+        for (int d = 0; d < 8; d++)
+          earlier[d] = link_words(d);
+        latency_sample(42, send_buffer(97, 10 + k, 8), worst_loaded, "loaded");
+        for (int d = 0; d < 8; d++)
+          if (d != 1 && d != 5 && link_words(d) - earlier[d] < 30)
+            fail($sformatf("link %0d not loaded during the latency sample", d % 4));
+        wait_cycles(60);
+      end
+      worst = worst_idle > worst_loaded ? worst_idle : worst_loaded;
+      $display("latency idle %0d loaded %0d", worst_idle, worst_loaded);
+      $display("FIGURE entry_to_segment_cycles %0d", worst);
+      if (worst > LATENCY_LIMIT)
+        fail($sformatf("entry to segment %0d cycles, limit %0d", worst, LATENCY_LIMIT));
+      final_checks();
+    endtask
+
+    // configuration run
+    task automatic cfg_collect(input logic [23:0] addresses[$], input int earlier, output logic [31:0] data[$]);
+      cfg_wait(earlier);
+      cfg_take(addresses, data);
+    endtask
+
+    task automatic expect_counters(input logic [31:0] seq_errors, input logic [31:0] credit_errors,
+                                   input logic [31:0] refused, input logic [31:0] axi_errors,
+                                   input logic [31:0] aborts, input logic [31:0] truncated, input string where);
+      logic [23:0] addresses [$] = '{REG_SEQ_ERRORS, REG_CREDIT_ERRORS, REG_REFUSED, REG_AXI_ERRORS, REG_ABORTS, REG_TRUNCATED};
+      logic [31:0] expected [$] = '{seq_errors, credit_errors, refused, axi_errors, aborts, truncated};
+      logic [31:0] data [$];
+      cfg_read_many(addresses, data);
+      foreach (expected[i])
+        if (data[i] != expected[i])
+          fail($sformatf("%s: counter %h reads %0d, expected %0d", where, addresses[i], data[i], expected[i]));
+      cfg_read_many(addresses, data);
+      foreach (data[i])
+        if (data[i] != 0)
+          fail($sformatf("%s: counter %h reads %0d after a read", where, addresses[i], data[i]));
+    endtask
+
+    task automatic test_config();
+      logic [63:0] commands [$];
+      logic [23:0] addresses [$];
+      logic [31:0] data [$];
+      logic [31:0] value;
+      int earlier;
+      int received;
+      int dropped;
+
+      // a packet and an entry in the first cycle after reset
+      commands.push_back(cfg_write_command(REG_ROUTE + 24'd4, route_value(71)));
+      commands.push_back(cfg_read_command(REG_ID));
+      commands.push_back(cfg_read_command(REG_ROUTE + 24'd4));
+      addresses = '{REG_ID, REG_ROUTE + 24'd4};
+      earlier = cfg_response_segments;
+      cfg_segment(commands);
+      host.other_q.push_back(send_entry(4, 8, 8, send_buffer(71, 0, 8)));
+      release_both();
+      cfg_collect(addresses, earlier, data);
+      if (data[0] != ID_VALUE || data[1] != route_value(71))
+        fail($sformatf("first packet reads ID %h route %h", data[0], data[1]));
+      map_queue_pair(4, 1, 7);
+      `WAIT_UNTIL(events_pending == 0, 200, "UNMAPPED for the entry of the first cycle")
+
+      // routes
+      map_queue_pair(6, 0, 12);
+      map_queue_pair(8, 1, 12);
+      map_queue_pair(10, 0, 13);
+      map_queue_pair(12, 2, 5);
+      map_queue_pair(200, 1, 40);
+      map_queue_pair(255, 0, 63);
+      write_routes();
+      addresses = '{REG_ROUTE + 24'd6, REG_ROUTE + 24'd8, REG_ROUTE + 24'd200, REG_ROUTE + 24'd255, REG_ROUTE + 24'd7, REG_ROUTE + 24'd4};
+      cfg_read_many(addresses, data);
+      foreach (addresses[i])
+        if (data[i] != route_value(route_conn[addresses[i][7:0]]))
+          fail($sformatf("route %0d reads %h", addresses[i][7:0], data[i]));
+
+      // a send on a fresh context starts at sequence 0
+      device_grant[71] = 16;
+      generate_cports[1].push_back(7);
+      generate_on = 4'h3;
+      `WAIT_UNTIL(credit_to_engine[71] == 16, 500, "credit on connection 71")
+      queue_send(4, 8, 16, send_buffer(71, 1, 16));
+      wait_quiet(2000, "first send");
+
+      // context fields
+      context_write(12, 0, 16'h1234);
+      context_write(12, 1, 16'h0010);
+      context_write(12, 2, 16'hABCD);
+      context_write(12, 3, 16'h0000);
+      addresses = '{REG_CONTEXT + 24'd48, REG_CONTEXT + 24'd49, REG_CONTEXT + 24'd50, REG_CONTEXT + 24'd51};
+      cfg_read_many(addresses, data);
+      if (data[0] != 32'h1234 || data[1] != 32'h10 || data[2] != 32'hABCD || data[3] != 0)
+        fail($sformatf("context 12 reads %h %h %h %h", data[0], data[1], data[2], data[3]));
+      queue_send(6, 8, 16, send_buffer(12, 0, 16));
+      wait_quiet(2000, "send on the written context");
+      addresses = '{REG_CONTEXT + 24'd48, REG_CONTEXT + 24'd49};
+      cfg_read_many(addresses, data);
+      if (data[0] != 32'h1236 || data[1] != 0)
+        fail($sformatf("context 12 after two segments reads %h %h", data[0], data[1]));
+      post_buffer(6, 8, receive_buffer(12, 0));
+      device_plan[12] = 8;
+      generate_cports[0].push_back(12);
+      wait_quiet(2000, "receive on the written context");
+      cfg_expect(REG_CONTEXT + 24'd50, 32'hABCE, "rx_seq of connection 12");
+      context_write(76, 3, 16'h0020);
+      `WAIT_UNTIL(credit_from_engine[76] == 32, 500, "owed credit written by configuration")
+
+      // registers
+      expect_counters(0, 0, 1, 0, 0, 0, "after reset");
+      cfg_expect(REG_EVENT_DROPS, 0, "EVENT_DROPS");
+      cfg_expect(REG_DRAIN_TIMEOUT, 4096, "DRAIN_TIMEOUT");
+      cfg_write(REG_DRAIN_TIMEOUT, 1000);
+      cfg_expect(REG_DRAIN_TIMEOUT, 1000, "DRAIN_TIMEOUT written");
+      cfg_expect(REG_POWER_STATUS, 32'h9, "POWER_STATUS with the strip isolated");
+
+      // unmapped queue pairs never hold wq_ready
+      wait_quiet(500, "registers");
+      host.longest_wait = 0;
+      for (int qp = 100; qp < 112; qp++)
+        host.other_q.push_back(send_entry(qp, 8, 8, send_buffer(0, qp, 8)));
+      host.other_q.push_back(send_entry(12, 8, 8, send_buffer(133, 0, 8)));
+      wait_quiet(500, "unmapped entries");
+      if (host.longest_wait != 0)
+        fail($sformatf("wq_ready held an unmapped or link-off entry for %0d cycles", host.longest_wait));
+      expect_counters(0, 0, 13, 0, 0, 0, "after refusals");
+
+      // events dropped while the host takes none
+      host.evt_ready_pct = 0;
+      for (int i = 0; i < 12; i++)
+        host.other_q.push_back(send_entry(120, 8, 8, send_buffer(0, 120, 8)));
+      `WAIT_UNTIL(host.pending() == 0, 500, "entries while events wait")
+      wait_cycles(40);
+      host.evt_ready_pct = 100;
+      wait_cycles(40);
+      received = 12 - expect_event[event_word(UNMAPPED, 120, 0)];
+      cfg_read(REG_EVENT_DROPS, value);
+      dropped = int'(value);
+      if (received + dropped != 12 || dropped == 0)
+        fail($sformatf("12 events raised, %0d taken and %0d counted dropped", received, dropped));
+      repeat (12 - received)
+        unexpect_evt(event_word(UNMAPPED, 120, 0));
+      cfg_expect(REG_EVENT_DROPS, 0, "EVENT_DROPS after a read");
+      cfg_expect(REG_REFUSED, 12, "REFUSED");
+
+      // bad entries
+      host.other_q.push_back({2'b00, 8'd6, 5'd8, 16'd8, 49'd0, send_buffer(12, 9, 8)});
+      host.other_q.push_back({2'b11, 8'd6, 5'd8, 16'd8, 49'd0, send_buffer(12, 9, 8)});
+      host.other_q.push_back(send_entry(6, 0, 8, send_buffer(12, 9, 8)));
+      host.other_q.push_back(send_entry(6, 8, 0, send_buffer(12, 9, 8)));
+      host.other_q.push_back(send_entry(6, 8, 8, send_buffer(12, 9, 8) + 48'h8));
+      host.other_q.push_back(receive_entry(6, 0, receive_buffer(12, 3)));
+      host.other_q.push_back(receive_entry(6, 8, receive_buffer(12, 3) + 48'h10));
+      wait_quiet(500, "bad entries");
+      expect_counters(0, 0, 7, 0, 0, 0, "after bad entries");
+
+      // a second buffer while the first is open
+      post_buffer(10, 32, receive_buffer(13, 0));
+      post_buffer(10, 32, receive_buffer(13, 1));
+      device_plan[13] = 32;
+      generate_cports[0].push_back(13);
+      final_checks();
+    endtask
+
+    // errors
+    task automatic test_errors();
+      logic [65:0] words [$];
+      logic [47:0] address;
+      release_both();
+      map_queue_pair(10, 1, 5);
+      map_queue_pair(12, 0, 9);
+      map_queue_pair(16, 0, 17);
+      map_queue_pair(18, 1, 20);
+      map_queue_pair(20, 1, 21);
+      bring_up(0);
+
+      // sequence wrap both ways
+      context_write(69, 0, 16'hFFFD);
+      context_write(69, 2, 16'hFFFD);
+      cfg_sync();
+      post_buffer(10, 64, receive_buffer(69, 0));
+      device_plan[69] = 32;
+      device_grant[69] = 24;
+      generate_cports[1].push_back(5);
+      generate_on = 4'h3;
+      for (int s = 0; s < 5; s++)
+        queue_send(10, 8, 8, send_buffer(69, s, 8));
+      `WAIT_UNTIL(device_plan[69] == 0 && tx_expect_q[69].size() == 2 && memory.outstanding == 0, 2000, "wrapped traffic")
+      generate_on[1] = 0;
+      wait_cycles(20);
+
+      // sequence error, credit error, missing buffer, credit-only with any sequence
+      expect_evt(event_word(SEQ_ERROR, 69, 16'h0002));
+      device_manual(1, 5, 16'h0002, 8, 0, 0);
+      device_manual(1, 5, 16'h0001, 8, 0, 1);
+      expect_evt(event_word(CREDIT_ERROR, 69, 25));
+      device_manual(1, 5, 16'h0002, 25, 0, 0);
+      device_manual(1, 5, 16'h0002, 24, 0, 1);
+      `WAIT_UNTIL(memory.outstanding == 0 && closed_q[69].size() == 0, 2000, "the buffer filled after the errors")
+      expect_evt(event_word(CREDIT_ERROR, 69, 4));
+      device_manual(1, 5, 16'h0003, 4, 0, 0);
+      device_manual(1, 5, 16'h7777, 0, 16, 1);
+      wait_quiet(2000, "sends after the credit-only segment");
+
+      // read error on the second beat of a segment
+      device_grant[9] = 16;
+      generate_cports[0].push_back(9);
+      generate_on = 4'h3;
+      `WAIT_UNTIL(credit_to_engine[9] == 16, 500, "credit on connection 9")
+      address = send_buffer(9, 0, 16);
+      memory.read_error[longint'(address >> 5) + 1] = 1;
+      expect_evt(event_word(READ_ERROR, 9, 0));
+      queue_send(12, 8, 16, address);
+      wait_quiet(2000, "send with a read error");
+
+      // write error on the first beat of a buffer
+      post_buffer(16, 16, receive_buffer(17, 0));
+      memory.write_error[longint'(receive_buffer(17, 0) >> 5)] = 1;
+      expect_evt(event_word(WRITE_ERROR, 17, 0));
+      device_plan[17] = 16;
+      generate_cports[0].push_back(17);
+      wait_quiet(2000, "receive with a write error");
+
+      // a segment cut by the next first
+      post_buffer(18, 16, receive_buffer(84, 0));
+      post_buffer(20, 24, receive_buffer(85, 0));
+      `WAIT_UNTIL(credit_from_engine[84] == 16 && credit_from_engine[85] == 24, 500, "credit on connections 84 and 85")
+      generate_on = 0;
+      device_words(1, 84, 8, 0, 0, 16'h0000, words);
+      words = words[0:2];
+      offer(1, words);
+      expect_evt(event_word(TRUNCATED, 1, 0));
+      device_manual(1, 21, 16'h0000, 8, 0, 1);
+      device_manual(1, 21, 16'h0001, 8, 0, 1);
+
+      // a received segment with the error bit is delivered and reported
+      device_words(1, 85, 8, 0, 1, 16'h0002, words);
+      words[0][20] = 1;
+      device_seq[85] = 16'h0003;
+      credit_used_by_device[85] += 8;
+      offer(1, words);
+      expect_evt(event_word(READ_ERROR, 85, 0));
+      wait_quiet(2000, "segments after a cut one");
+
+      expect_counters(1, 2, 0, 2, 0, 1, "after errors");
+      final_checks();
+    endtask
+
+    // resets run
+    function automatic void reset_traffic(input int epoch, input int segments);
+      for (int qp = 2; qp <= 8; qp += 2)
+        connection_traffic(qp, 8, segments, epoch);
+      generate_on = 4'h3;
+    endfunction
+
+    function automatic void reset_routes();
+      map_queue_pair(2, 0, 3);
+      map_queue_pair(4, 0, 4);
+      map_queue_pair(6, 1, 3);
+      map_queue_pair(8, 1, 4);
+    endfunction
+
+    // a configuration packet and a send entry wait on their ports for the end of the reset
+    function automatic void first_cycle_accesses(output int earlier, output logic [23:0] addresses[$]);
+      logic [63:0] commands [$];
+      commands.push_back(cfg_read_command(REG_ID));
+      commands.push_back(cfg_read_command(REG_ROUTE + 24'h80));
+      commands.push_back(cfg_read_command(REG_POWER_STATUS));
+      addresses = '{REG_ID, REG_ROUTE + 24'h80, REG_POWER_STATUS};
+      earlier = cfg_response_segments;
+      cfg_segment(commands);
+      host.other_q.push_back(send_entry(2, 8, 8, send_buffer(3, 200, 8)));
+    endfunction
+
+    task automatic check_first_cycle_accesses(input int earlier, input logic [23:0] addresses[$], input string where);
+      logic [31:0] data [$];
+      cfg_collect(addresses, earlier, data);
+      if (data[0] != ID_VALUE || data[1] != 0 || data[2][1:0] != 2'b01)
+        fail($sformatf("%s: first packet reads ID %h route %h POWER_STATUS %h", where, data[0], data[1], data[2]));
+      `WAIT_UNTIL(events_pending == 0, 300, "UNMAPPED after reset")
+    endtask
+
+    task automatic test_resets();
+      int earlier;
+      logic [23:0] addresses [$];
+      logic [65:0] words [$];
+      longint taken;
+
+      release_both();
+      tap.test_logic_reset();
+      reset_routes();
+      bring_up(0);
+      set_tx_ready(0, 60);
+      reset_traffic(0, 40);
+      wait_cycles(300);
+
+      // rst_n alone in mid-traffic, with a TAP scan running across it
+      fork
+        tap_idcode("IDCODE across rst_n");
+        begin
+          wait_cycles(300);
+          core_reset_begin();
+          first_cycle_accesses(earlier, addresses);
+          wait_cycles(CORE_RESET_CYCLES - 1);
+          core_reset_end();
+          check_first_cycle_accesses(earlier, addresses, "rst_n alone");
+        end
+      join
+      reset_routes();
+      bring_up(0);
+      reset_traffic(1, 20);
+      wait_quiet(8000, "traffic after rst_n");
+
+      // trst_n alone in mid-traffic, cutting a scan
+      reset_traffic(2, 40);
+      wait_cycles(200);
+      fork
+        begin
+          logic [63:0] out;
+          tap.scan_dr(32, 64'h0, out);
+        end
+        begin
+          repeat (12) @(negedge tck);
+          tap.abort = 1;
+          tap_reset(TAP_RESET_CYCLES);
+          tap.abort = 0;
+        end
+      join
+      tap_first_access("trst_n alone");
+      wait_quiet(8000, "traffic across trst_n");
+
+      // both together
+      reset_traffic(3, 40);
+      wait_cycles(300);
+      @(negedge tck);
+      trst_n = 0;
+      core_reset_begin();
+      if (trace)
+        $display("TRACE %0d RESET tap 1", cycle);
+      first_cycle_accesses(earlier, addresses);
+      repeat (TAP_RESET_CYCLES) @(negedge tck);
+      trst_n = 1;
+      if (trace)
+        $display("TRACE %0d RESET tap 0", cycle);
+      core_reset_end();
+      fork
+        tap_first_access("both resets");
+        check_first_cycle_accesses(earlier, addresses, "both resets");
+      join
+      reset_routes();
+      bring_up(0);
+      reset_traffic(4, 10);
+      wait_quiet(8000, "traffic after both resets");
+
+      // rst_n after word 4 of a nine-word segment, the stack offering the rest
+      set_tx_ready(0, 50);
+      queue_send(4, 8, 64, send_buffer(4, 300, 64));
+      device_grant[4] = 64;
+      post_buffer(2, 64, receive_buffer(3, 5));
+      `WAIT_UNTIL(host.pending() == 0 && credit_from_engine[3] == posted_total[3], 1000, "credit on connection 3")
+      generate_on = 4'h0;
+      `WAIT_UNTIL(g_link[0].peer.offer_q.size() == 0, 1000, "link 0 idle")
+      `WAIT_UNTIL(g_link[0].peer.words_from_engine > 20, 1000, "a send under way")
+      device_words(0, 3, 9, 0, 0, device_seq[3], words);
+      words[4][63:0] = header(6'd0, 16'd0, 4, 16'd0, 1'b0);
+      words[5][63:0] = cfg_write_command(REG_ROUTE + 24'h80, 32'h1C9);
+      words[6][63:0] = cfg_write_command(REG_POWER_CONTROL, 32'h2);
+      words[7][63:0] = cfg_write_command(REG_ROUTE + 24'h81, 32'h1C9);
+      words[8][63:0] = cfg_read_command(REG_ID);
+      taken = g_link[0].peer.words_to_engine;
+      offer(0, words);
+      `WAIT_UNTIL(g_link[0].peer.words_to_engine == taken + 4, 500, "word 4 of the cut segment")
+      core_reset_begin(0);
+      first_cycle_accesses(earlier, addresses);
+      wait_cycles(CORE_RESET_CYCLES - 1);
+      core_reset_end();
+      check_first_cycle_accesses(earlier, addresses, "rst_n inside a segment");
+      set_tx_ready(0, 100);
+      reset_routes();
+      bring_up(0);
+      reset_traffic(5, 10);
+      final_checks();
+    endtask
+
+    // transfers between tck and clk
+    task automatic crossing_check(input string where);
+      reset_routes();
+      bring_up(0);
+      reset_traffic(crossing_epoch++, 4);
+      wait_quiet(4000, where);
+      mbist_idle(where);
+    endtask
+
+    task automatic test_crossing();
+      logic [37:0] status;
+      longint busy_first;
+      longint busy_last;
+      longint moved_first;
+      longint moved_last;
+
+      release_both();
+      tap.test_logic_reset();
+      tap_idcode("IDCODE");
+      reset_routes();
+      bring_up(0);
+
+      // MBIST, then rst_n alone, then trst_n alone
+      mbist_start(12'h001, 1'b0);
+      mbist_wait(20000, status, busy_first, busy_last, moved_first, moved_last);
+      if (status[11:0] != 0 || status[23:12] != 0)
+        fail($sformatf("MBIST of macro 0: status %h", status));
+      core_reset(CORE_RESET_CYCLES);
+      crossing_check("rst_n after MBIST");
+      reset_traffic(crossing_epoch++, 30);
+      wait_cycles(100);
+      tap_reset(TAP_RESET_CYCLES);
+      tap_first_access("trst_n after MBIST");
+      wait_quiet(4000, "traffic across trst_n after MBIST");
+      mbist_idle("trst_n after MBIST");
+      crossing_check("trst_n after MBIST");
+
+      // rst_n in each clk cycle of the start request crossing
+      for (int offset = 0; offset < 26; offset++) begin
+        fork
+          mbist_start(12'h001, 1'b0);
+          begin
+            @(tap.update_entered);
+            repeat (offset) @(negedge clk);
+            core_reset(CORE_RESET_CYCLES);
+          end
+        join
+        wait_cycles(2000);
+        mbist_status(status);
+        if (status[25])
+          mbist_wait(20000, status, busy_first, busy_last, moved_first, moved_last);
+        // a run cut by the reset, or a command taken in reset, reports its macro untested
+        if (!status[24] || status[11:0] != 0 || status[23:13] != 0)
+          fail($sformatf("rst_n at offset %0d: MBIST status %h", offset, status));
+        core_reset(CORE_RESET_CYCLES);
+        crossing_check($sformatf("rst_n at offset %0d", offset));
+      end
+
+      // trst_n in each tck cycle of the request and its acknowledge
+      for (int offset = 0; offset < 6; offset++) begin
+        fork
+          mbist_start(12'h001, 1'b0);
+          begin
+            @(tap.update_entered);
+            repeat (offset) @(negedge tck);
+            tap_reset(TAP_RESET_CYCLES);
+          end
+        join
+        tap_first_access($sformatf("trst_n at offset %0d", offset));
+        wait_cycles(2000);
+        mbist_status(status);
+        if (status[25])
+          mbist_wait(20000, status, busy_first, busy_last, moved_first, moved_last);
+        if (status[11:0] != 0 || status[23:13] != 0)
+          fail($sformatf("trst_n at offset %0d: MBIST status %h", offset, status));
+        core_reset(CORE_RESET_CYCLES);
+        crossing_check($sformatf("trst_n at offset %0d", offset));
+      end
+      final_checks();
+    endtask
+
+    // power
+    function automatic void background(input int epoch);
+      for (int qp = 2; qp <= 8; qp += 2)
+        connection_traffic(qp, 8, 150, epoch);
+      generate_on[1:0] = 2'b11;
+      set_gap(0, 40);
+      set_gap(1, 40);
+      set_tx_ready(0, 70);
+      set_tx_ready(1, 70);
+    endfunction
+
+    function automatic void strip_checks(input logic on);
+      link_armed[3:2] = {on, on};
+    endfunction
+
+    task automatic wait_rail(input logic up);
+      `WAIT_UNTIL(regulator.rail_up == up && (up || !pwr_sw_good), 2000, up ? "the rail to rise" : "the rail to fall")
+      g_link[2].peer.powered = up;
+      g_link[3].peer.powered = up;
+    endtask
+
+    task automatic power_down(input int limit, output logic [31:0] status);
+      longint start = cycle;
+      link_state[2] = LINK_GOING_OFF;
+      link_state[3] = LINK_GOING_OFF;
+      cfg_write(REG_POWER_CONTROL, 32'h1);
+      do begin
+        wait_cycles(8);
+        power_status(status);
+        if (status[1])
+          grants_stopped[3:2] = 2'b11;
+        if (cycle - start > limit)
+          fatal($sformatf("power-down did not finish, POWER_STATUS %h", status));
+      end while (status[1] || !status[0]);
+      if (!pwr_sw_ready)
+        fail("pwr_sw_ready low after power-down");
+      wait_cycles(40);
+      resolve_refusals();
+      link_state[2] = LINK_OFF_STATE;
+      link_state[3] = LINK_OFF_STATE;
+      generate_on[3:2] = 2'b00;
+      strip_checks(0);
+    endtask
+
+    task automatic power_up();
+      grants_stopped[3:2] = 2'b00;
+      fork
+        strip_power(1, 3000);
+        wait_rail(1);
+      join
+      strip_checks(1);
+    endtask
+
+    task automatic test_power();
+      logic [31:0] status;
+      int switch_offs;
+      release_both();
+      reset_routes();
+      map_queue_pair(20, 2, 5);
+      map_queue_pair(22, 2, 6);
+      map_queue_pair(24, 2, 7);
+      map_queue_pair(26, 3, 5);
+      map_queue_pair(28, 3, 6);
+      switch_offs = regulator.switch_offs;
+      bring_up(1);
+      strip_checks(1);
+      background(0);
+
+      // exhausted buffer, sends short of credit, entries at the lookup
+      post_buffer(20, 16, receive_buffer(133, 0));
+      device_plan[133] = 16;
+      generate_cports[2].push_back(5);
+      device_grant[134] = 16;
+      generate_cports[2].push_back(6);
+      device_grant[197] = 128;
+      generate_cports[3].push_back(5);
+      generate_on[3:2] = 2'b11;
+      queue_send(22, 8, 64, send_buffer(134, 0, 64));
+      `WAIT_UNTIL(tx_expect_q[134].size() == 6 && device_plan[133] == 0 && credit_to_engine[197] == 128, 2000,
+                  "two segments of the long send")
+      wait_cycles(10);
+      fork
+        power_down(6000, status);
+        begin
+          // sends for link 3 across the moment the write takes effect, offered whatever wq_space says
+          for (int i = 0; i < 16; i++) begin
+            host.other_q.push_back(send_entry(26, 8, 8, send_buffer(197, i, 8)));
+            wait_cycles(3);
+          end
+          `WAIT_UNTIL(grants_stopped[2], 2000, "the power-down under way")
+          post_buffer(24, 32, receive_buffer(135, 0));
+          wait_cycles(30);
+          device_grant[134] = 48;
+        end
+      join
+      if (status[2])
+        fail($sformatf("power-down timed out, POWER_STATUS %h", status));
+      if (tx_expect_q[134].size() != 0)
+        fail($sformatf("%0d segments of the long send left at isolation", tx_expect_q[134].size()));
+      for (int i = 0; i < 16; i++)
+        if (!memory.word_written(receive_buffer(133, 0) + 48'(8 * i)))
+          fail("exhausted buffer not drained before isolation");
+
+      // off, with links 0 and 1 running
+      wait_rail(0);
+      host.other_q.push_back(send_entry(20, 8, 8, send_buffer(133, 0, 8)));
+      wait_cycles(300);
+
+      // on, then a quick off, on, off, the power-up asked while the rail still falls
+      power_up();
+      if (regulator.switch_offs == switch_offs)
+        fail("strip powered up without the rail going down");
+      wait_cycles(50);
+      regulator.off_cycles = 400;
+      switch_offs = regulator.switch_offs;
+      power_down(3000, status);
+      if (regulator.rail_up || !pwr_sw_good)
+        fail("rail no longer falling when the quick power-up is asked");
+      power_up();
+      if (regulator.switch_offs == switch_offs)
+        fail("quick power-up finished without the rail going down");
+      regulator.off_cycles = 40;
+      wait_cycles(20);
+      power_down(3000, status);
+      wait_rail(0);
+
+      // rst_n alone with the rail off
+      core_reset(CORE_RESET_CYCLES);
+      reset_routes();
+      map_queue_pair(28, 3, 6);
+      write_routes();
+      cfg_sync();
+      power_status(status);
+      if (!status[0] || status[3])
+        fail($sformatf("after rst_n with the rail off POWER_STATUS reads %h", status));
+      power_up();
+      background(1);
+
+      // a send that never gets credit runs into the timeout
+      cfg_write(REG_DRAIN_TIMEOUT, 300);
+      queue_send(28, 8, 16, send_buffer(198, 0, 16));
+      wait_cycles(60);
+      expect_evt(event_word(ABORTED, 198, 16));
+      power_down(3000, status);
+      if (!status[2])
+        fail($sformatf("power-down with a stuck send did not time out, POWER_STATUS %h", status));
+      wait_quiet(4000, "abort");
+      cfg_expect(REG_ABORTS, 1, "ABORTS");
+      stop_traffic();
+      final_checks();
+    endtask
+
+    // MBIST run
+    // entries offered during the run must wait for its end
+    task automatic mbist_run(input logic [11:0] select, input logic power_first, input logic [11:0] untested,
+                             input string where);
+      logic [37:0] status;
+      longint busy_first;
+      longint busy_last;
+      longint moved_first;
+      longint moved_last;
+      mbist_start(select, power_first);
+      host.other_q.push_back(send_entry(201, 8, 8, send_buffer(0, 201, 8)));
+      device_manual(1, 5, 16'h0000, 0, 16'h0001, 1'b1);
+      mbist_wait(120000, status, busy_first, busy_last, moved_first, moved_last);
+      if (status[11:0] != 0 || status[23:12] != untested)
+        fail($sformatf("%s: fail %h untested %h, expected fail 000 untested %h", where, status[11:0], status[23:12], untested));
+      if (busy_first == busy_last)
+        fail($sformatf("%s: MBIST seen busy in fewer than two status scans", where));
+      if (moved_last != moved_first)
+        fail($sformatf("%s: %0d transfers on functional ports while MBIST ran", where, moved_last - moved_first));
+    endtask
+
+    task automatic mbist_traffic(input int epoch);
+      reset_routes();
+      bring_up(0);
+      reset_traffic(epoch, 6);
+      wait_quiet(4000, "traffic after MBIST");
+    endtask
+
+    task automatic test_mbist();
+      logic [63:0] out;
+      logic [3:0] captured;
+      release_both();
+
+      // identification and bypass
+      tap_first_access("first scan");
+      tap.scan_ir(IR_BYPASS, captured);
+      if (captured[1:0] != 2'b01)
+        fail($sformatf("IR capture %b", captured));
+      tap.scan_dr(9, 64'h1A5, out);
+      if (out[8:0] != 9'h14A)
+        fail($sformatf("BYPASS returns %h for %h", out[8:0], 9'h1A5));
+      tap_idcode("IDCODE instruction");
+
+      // strip on
+      reset_routes();
+      bring_up(1);
+      mbist_traffic(0);
+      mbist_run(12'hFFF, 1'b0, 12'h000, "strip on");
+      core_reset(CORE_RESET_CYCLES);
+      mbist_idle("rst_n after MBIST");
+      mbist_traffic(1);
+
+      // strip isolated
+      mbist_run(12'hFFF, 1'b0, 12'hF00, "strip isolated");
+      core_reset(CORE_RESET_CYCLES);
+      mbist_traffic(2);
+
+      // strip isolated, powered up by the command
+      mbist_run(12'hFFF, 1'b1, 12'h000, "power up first");
+      core_reset(CORE_RESET_CYCLES);
+      mbist_traffic(3);
+      tap_reset(TAP_RESET_CYCLES);
+      tap_first_access("trst_n after MBIST");
+      mbist_idle("trst_n after MBIST");
+      mbist_traffic(4);
+      final_checks();
+    endtask
+
+    // credit held back by the device
+    task automatic test_credit();
+      longint start;
+      release_both();
+      map_queue_pair(40, 0, 7);
+      map_queue_pair(42, 1, 7);
+      map_queue_pair(44, 2, 7);
+      map_queue_pair(46, 3, 7);
+      bring_up(1);
+      for (int link = 1; link < 4; link++) begin
+        device_grant[link * 64 + 7] = 16;
+        generate_cports[link].push_back(7);
+      end
+      generate_cports[0].push_back(7);
+      grant_in_data_only[7] = 1;
+      generate_on = 4'hF;
+      `WAIT_UNTIL(credit_to_engine[71] == 16 && credit_to_engine[135] == 16 && credit_to_engine[199] == 16, 1000,
+                  "credit on links 1 to 3")
+
+      // sends without credit, obeying wq_space, until the host holds one back
+      host.longest_wait = 0;
+      for (int s = 0; s < 12; s++)
+        queue_send(40, 8, 8, send_buffer(7, s, 8));
+      `WAIT_UNTIL(host.send_q[0].size() > 0 && !host.presenting && !wq_space[0], 200, "a send held back by wq_space")
+      wait_cycles(20);
+      if (host.send_q[0].size() == 0)
+        fail("wq_space let every send of a connection without credit in");
+
+      // a receive entry and entries on the other links all get through
+      post_buffer(40, 96, receive_buffer(7, 0));
+      for (int link = 1; link < 4; link++)
+        queue_send(40 + 2 * link, 8, 16, send_buffer(link * 64 + 7, 0, 16));
+      `WAIT_UNTIL(host.other_q.size() == 0 && host.send_q[1].size() == 0 && host.send_q[2].size() == 0
+                  && host.send_q[3].size() == 0, 200, "entries behind the stuck sends")
+      if (host.longest_wait > 16)
+        fail($sformatf("an entry obeying wq_space waited %0d cycles", host.longest_wait));
+      `WAIT_UNTIL(tx_expect_q[71].size() == 0 && tx_expect_q[135].size() == 0 && tx_expect_q[199].size() == 0, 500,
+                  "sends on links 1 to 3")
+
+      // credit arrives in the header of a data segment
+      `WAIT_UNTIL(credit_from_engine[7] == 96, 500, "credit for the posted buffer")
+      device_plan[7] = 96;
+      device_grant[7] = 96;
+      final_checks();
+    endtask
+
+    // short message flushed from the drain
+    task automatic test_flush();
+      longint last_word;
+      longint written_by;
+      logic [47:0] base = receive_buffer(73, 0);
+      release_both();
+      map_queue_pair(50, 1, 9);
+      map_queue_pair(52, 0, 9);
+      bring_up(0);
+      post_buffer(50, 64, base);
+      post_buffer(52, 64, receive_buffer(9, 0));
+      `WAIT_UNTIL(credit_from_engine[73] == 64 && credit_from_engine[9] == 64, 500, "credit for the buffers")
+      for (int round = 0; round < 2; round++) begin
+        device_manual(1, 9, device_seq[73], 9, 0, 1);
+        device_manual(0, 9, device_seq[9], 5, 0, 1);
+        `WAIT_UNTIL(g_link[1].peer.offer_q.size() == 0 && g_link[0].peer.offer_q.size() == 0, 200, "the short segments")
+        last_word = g_link[1].peer.last_to_engine_cycle > g_link[0].peer.last_to_engine_cycle
+                    ? g_link[1].peer.last_to_engine_cycle : g_link[0].peer.last_to_engine_cycle;
+        `WAIT_UNTIL(memory.outstanding == 0, DRAIN_FLUSH_CYCLES + FLUSH_PIPELINE_CYCLES + 200, "the short segments in memory")
+        written_by = memory.last_write_cycle - last_word;
+        $display("round %0d: last word in memory %0d cycles after it arrived", round, written_by);
+        if (written_by > DRAIN_FLUSH_CYCLES + FLUSH_PIPELINE_CYCLES)
+          fail($sformatf("last word reached memory %0d cycles after it arrived, bound %0d", written_by,
+                         DRAIN_FLUSH_CYCLES + FLUSH_PIPELINE_CYCLES));
+        wait_cycles(40);
+      end
+      device_plan[73] = 64 - 18;
+      device_plan[9] = 64 - 10;
+      generate_cports[1].push_back(9);
+      generate_cports[0].push_back(9);
+      generate_on = 4'h3;
+      final_checks();
+    endtask
+
+    // collection from the bench modules
+    function automatic void take_all();
+      while (host.accepted_q.size() > 0)
+        entry_accepted(host.accepted_q.pop_front(), host.accepted_cycle_q.pop_front());
+      take_link(0);
+      take_link(1);
+      take_link(2);
+      take_link(3);
+      while (host.event_q.size() > 0)
+        engine_event(host.event_q.pop_front(), host.event_cycle_q.pop_front());
+    endfunction
+
+    function automatic void take_link(input int link);
+      case (link)
+        0: take_segments(0, g_link[0].peer.segment_word_q, g_link[0].peer.segment_size_q,
+                         g_link[0].peer.segment_cycle_q, g_link[0].peer.segment_end_q, g_link[0].peer.header_q);
+        1: take_segments(1, g_link[1].peer.segment_word_q, g_link[1].peer.segment_size_q,
+                         g_link[1].peer.segment_cycle_q, g_link[1].peer.segment_end_q, g_link[1].peer.header_q);
+        2: take_segments(2, g_link[2].peer.segment_word_q, g_link[2].peer.segment_size_q,
+                         g_link[2].peer.segment_cycle_q, g_link[2].peer.segment_end_q, g_link[2].peer.header_q);
+        3: take_segments(3, g_link[3].peer.segment_word_q, g_link[3].peer.segment_size_q,
+                         g_link[3].peer.segment_cycle_q, g_link[3].peer.segment_end_q, g_link[3].peer.header_q);
+      endcase
+    endfunction
+
+    function automatic void take_segments(input int link, ref logic [63:0] word_q[$], ref int size_q[$],
+                                          ref longint cycle_q[$], ref longint end_q[$], ref logic [63:0] header_q[$]);
+      logic [63:0] segment [$];
+      while (size_q.size() > 0) begin
+        segment = {};
+        repeat (size_q.pop_front())
+          segment.push_back(word_q.pop_front());
+        engine_segment(link, segment, cycle_q.pop_front(), end_q.pop_front());
+      end
+      while (header_q.size() > 0)
+        device_header_taken(link, header_q.pop_front());
+    endfunction
+
+  endclass
+
+  Bench bench = new;
+
+  // a fatal error stops the run, and the report and the verdict come from this process
+  initial begin
+    wait (abort);
+    bench.report_missing();
+    bench.finish_test();
+  end
+
+  // links 2 and 3 reach the always-on side only while the rail is up and pwr_sw_ready is low
+  always @(negedge clk)
+    memory.forbid_id[3:2] <= {2{armed && rst_n && (pwr_sw_ready || !regulator.rail_up)}};
+
+  // a strip that takes a falling rail as good opens its ports too early
+  always @(posedge clk)
+    if (armed && rst_n && (link_rx_ready[2] || link_rx_ready[3]) && !regulator.rail_up)
+      bench.fail($sformatf("link %0d rx_ready high while the rail is not up", link_rx_ready[2] ? 2 : 3));
+
+  // one process, so that an entry comes before its segments and a segment before its events
+  always @(negedge clk)
+    bench.take_all();
+
+  // link peers, their checkers and the device traffic
+  for (genvar l = 0; l < 4; l++) begin : g_link
+    link_peer #(.LINK(l)) peer (
+      .clk(clk),
+      .rst_n(rst_n),
+      .armed(armed),
+      .enable(link_armed),
+      .trace(trace),
+      .cycle(cycle),
+      .rx_valid(link_rx_valid[l]),
+      .rx_first(link_rx_first[l]),
+      .rx_last(link_rx_last[l]),
+      .rx_data(link_rx_data[l]),
+      .rx_ready(link_rx_ready[l]),
+      .tx_valid(link_tx_valid[l]),
+      .tx_first(link_tx_first[l]),
+      .tx_last(link_tx_last[l]),
+      .tx_data(link_tx_data[l]),
+      .tx_ready(link_tx_ready[l])
+    );
+
+    valid_ready_checker #(.WIDTH(66), .NAME("link_rx"), .INDEX(l)) check_rx (
+      .clk(clk), .rst_n(rst_n), .armed(armed), .enable(link_armed[l]), .cycle(cycle),
+      .valid(link_rx_valid[l]), .ready(link_rx_ready[l]),
+      .payload({link_rx_first[l], link_rx_last[l], link_rx_data[l]}));
+    valid_ready_checker #(.WIDTH(66), .NAME("link_tx"), .INDEX(l)) check_tx (
+      .clk(clk), .rst_n(rst_n), .armed(armed), .enable(link_armed[l]), .cycle(cycle),
+      .valid(link_tx_valid[l]), .ready(link_tx_ready[l]),
+      .payload({link_tx_first[l], link_tx_last[l], link_tx_data[l]}));
+
+    always @(negedge clk) begin
+      logic [65:0] words [$];
+      if (generate_on[l] && rst_n && peer.offer_q.size() < 2) begin
+        bench.device_next(l, words);
+        foreach (words[i])
+          peer.offer_q.push_back(words[i]);
+      end
+    end
+  end
+
+  // watchdog
+  initial begin
+    wait (armed);
+    forever begin
+      @(negedge clk);
+      if (cycle > watchdog_cycles)
+        bench.fatal($sformatf("watchdog: test %s still running after %0d cycles", test, watchdog_cycles));
+      if (bench.total_errors() >= 40)
+        bench.fatal("too many errors");
+    end
+  end
+
+  // test selection
+  initial begin
+    #0.002;
+    case (test)
+      "workload": watchdog_cycles = 20000;
+      "nine": watchdog_cycles = 20000;
+      "latency": watchdog_cycles = 20000;
+      "config": watchdog_cycles = 30000;
+      "errors": watchdog_cycles = 30000;
+      "resets": watchdog_cycles = 60000;
+      "crossing": watchdog_cycles = 400000;
+      "power": watchdog_cycles = 60000;
+      "mbist": watchdog_cycles = 200000;
+      "credit": watchdog_cycles = 20000;
+      "flush": watchdog_cycles = 20000;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test);
+        $finish;
+      end
+    endcase
+    bench.start_run(1);
+    case (test)
+      "workload": bench.test_traffic(8, 50, "link_words_per_cycle", WORDS_PER_CYCLE_LIMIT);
+      "nine": bench.test_traffic(9, 45, "nine_word_words_per_cycle", 0.0);
+      "latency": bench.test_latency();
+      "config": bench.test_config();
+      "errors": bench.test_errors();
+      "resets": bench.test_resets();
+      "crossing": bench.test_crossing();
+      "power": bench.test_power();
+      "mbist": bench.test_mbist();
+      "credit": bench.test_credit();
+      "flush": bench.test_flush();
+      default: ;
+    endcase
+    bench.finish_test();
+  end
+
+endmodule
