@@ -42,7 +42,6 @@ module jtag_tap
   localparam logic [3:0] UPDATE_IR        = 4'd15;
 
   logic [3:0]  state;
-  logic [3:0]  next_state;
   logic [3:0]  ir;
   logic [3:0]  ir_shift;
   logic [37:0] dr;
@@ -56,33 +55,35 @@ module jtag_tap
   logic results_settled;
 
   // controller
-  always_comb begin
-    case (state)
-      TEST_LOGIC_RESET: next_state = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
-      RUN_TEST_IDLE:    next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_DR:        next_state = tms ? SELECT_IR : CAPTURE_DR;
-      CAPTURE_DR:       next_state = tms ? EXIT1_DR : SHIFT_DR;
-      SHIFT_DR:         next_state = tms ? EXIT1_DR : SHIFT_DR;
-      EXIT1_DR:         next_state = tms ? UPDATE_DR : PAUSE_DR;
-      PAUSE_DR:         next_state = tms ? EXIT2_DR : PAUSE_DR;
-      EXIT2_DR:         next_state = tms ? UPDATE_DR : SHIFT_DR;
-      UPDATE_DR:        next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
-      SELECT_IR:        next_state = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
-      CAPTURE_IR:       next_state = tms ? EXIT1_IR : SHIFT_IR;
-      SHIFT_IR:         next_state = tms ? EXIT1_IR : SHIFT_IR;
-      EXIT1_IR:         next_state = tms ? UPDATE_IR : PAUSE_IR;
-      PAUSE_IR:         next_state = tms ? EXIT2_IR : PAUSE_IR;
-      EXIT2_IR:         next_state = tms ? UPDATE_IR : SHIFT_IR;
-      UPDATE_IR:        next_state = tms ? SELECT_DR : RUN_TEST_IDLE;
-      default:          next_state = TEST_LOGIC_RESET;
+  // tms is read inside the state flop, because Verilator left a separate next-state net
+  // stale after tms changed on the falling edge
+  function automatic logic [3:0] advance(input logic [3:0] current, input logic mode);
+    case (current)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         return mode ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        return mode ? SELECT_DR : RUN_TEST_IDLE;
+      default:          return TEST_LOGIC_RESET;
     endcase
-  end
+  endfunction
 
   always_ff @(posedge tck) begin
     if (reset) begin
       state <= TEST_LOGIC_RESET;
     end else begin
-      state <= next_state;
+      state <= advance(state, tms);
     end
   end
 

@@ -221,7 +221,12 @@ module link_tx
   logic [5:0]       emit_cport;
   logic             entry_error;
   logic             send_done_pending;
+  logic             done_waiting;
   logic [5:0]       done_cport;
+  logic             done_error;
+  logic             end_leaves;
+  logic             abort_end;
+  logic [15:0]      end_words_held;
   logic             bypass_beat;
   logic             beats_ready;
   logic [3:0]       present_beats;
@@ -254,10 +259,13 @@ module link_tx
   logic [TX_DEPTH-1:0] tx_slot_valid;
   logic [TX_DEPTH-1:0] tx_slot_first;
   logic [TX_DEPTH-1:0] tx_slot_last;
+  logic [TX_DEPTH-1:0] tx_slot_end;
+  logic                tx_push_end;
   logic [63:0]         tx_slot_data [TX_DEPTH];
   logic [TX_DEPTH:0]   shift_valid;
   logic [TX_DEPTH:0]   shift_first;
   logic [TX_DEPTH:0]   shift_last;
+  logic [TX_DEPTH:0]   shift_end;
   logic [63:0]         shift_data [TX_DEPTH+1];
 
   logic idle_now;
@@ -293,8 +301,8 @@ module link_tx
   end
 
   assign abort_done = abort_mode && !abort && ledger_empty && !entry_valid && outstanding == 4'd0 && form_beats == 4'd0
-                      && port_state == PORT_IDLE && ready_empty && !send_done_pending;
-  assign abort_walk = abort_mode && !send_done_pending && !event_full;
+                      && port_state == PORT_IDLE && ready_empty && !send_done_pending && !done_waiting;
+  assign abort_walk = abort_mode && !send_done_pending && !event_full && !done_waiting;
   assign abort_ledger = abort_walk && !ledger_empty;
   assign take_abort = abort_walk && ledger_empty && entry_valid;
 
@@ -755,7 +763,7 @@ module link_tx
   assign start_data = emit_state == EMIT_HEADER && emit_go && !ready_empty && !head_credit_only && beats_ready;
   assign segment_end = emit_state == EMIT_DATA && emit_count == 5'd1;
   assign entry_end = segment_end && emit_last_entry && !emit_config;
-  assign event_room_end = event_count <= 2'(EVENT_DEPTH - 2) && !send_done_pending;
+  assign event_room_end = event_count <= 2'(EVENT_DEPTH - 2) && !send_done_pending && !done_waiting;
   assign data_word_push = emit_state == EMIT_DATA && emit_go && (!entry_end || event_room_end);
   assign slot_release = data_word_push && (read_word == 2'd3 || (segment_end && emit_last_entry));
   assign ready_pop = start_credit || start_data || (abort_mode && !ready_empty);
@@ -796,19 +804,36 @@ module link_tx
   end
 
   // events
+  // the event room taken with the last word of an entry stays reserved until that word leaves the port,
+  // because the stack may hold tx_ready low for any time
+  assign end_leaves = tx_pop && tx_slot_end[0] && done_waiting;
+  assign abort_end = abort_mode && done_waiting && !end_leaves && !send_done_pending && !event_full;
+  assign end_words_held = (tx_slot_end[1] && !tx_slot_first[0] && !tx_pop) ? 16'd2 : 16'd1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      send_done_pending <= 1'b0;
-    end else if (send_done_pending) begin
-      send_done_pending <= 1'b0;
-    end else if (data_word_push && entry_end && entry_error) begin
-      send_done_pending <= 1'b1;
+      done_waiting <= 1'b0;
+    end else if (data_word_push && entry_end) begin
+      done_waiting <= 1'b1;
+    end else if (end_leaves || abort_end) begin
+      done_waiting <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_word_push && entry_end) begin
       done_cport <= emit_cport;
+      done_error <= entry_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_done_pending <= 1'b0;
+    end else if (send_done_pending) begin
+      send_done_pending <= 1'b0;
+    end else if (end_leaves && done_error) begin
+      send_done_pending <= 1'b1;
     end
   end
 
@@ -818,13 +843,16 @@ module link_tx
     if (send_done_pending) begin
       event_push = 1'b1;
       event_push_data = {EVT_SEND_DONE, LINK_ID, done_cport, 20'd0};
-    end else if (data_word_push && entry_end) begin
+    end else if (end_leaves) begin
       event_push = 1'b1;
-      if (entry_error) begin
-        event_push_data = {EVT_READ_ERROR, LINK_ID, emit_cport, 20'd0};
+      if (done_error) begin
+        event_push_data = {EVT_READ_ERROR, LINK_ID, done_cport, 20'd0};
       end else begin
-        event_push_data = {EVT_SEND_DONE, LINK_ID, emit_cport, 20'd0};
+        event_push_data = {EVT_SEND_DONE, LINK_ID, done_cport, 20'd0};
       end
+    end else if (abort_end) begin
+      event_push = 1'b1;
+      event_push_data = {EVT_ABORTED, LINK_ID, done_cport, 4'd0, end_words_held};
     end else if (abort_ledger) begin
       event_push = 1'b1;
       event_push_data = {EVT_ABORTED, LINK_ID, ledger_head[21:16], 4'd0, ledger_head[15:0] - head_sent};
@@ -863,6 +891,7 @@ module link_tx
   end
 
   assign tx_push = start_credit || start_data || data_word_push;
+  assign tx_push_end = data_word_push && entry_end;
   assign tx_pop = tx_slot_valid[0] && tx_ready;
 
   always_comb begin
@@ -876,6 +905,7 @@ module link_tx
   assign shift_valid = {1'b0, tx_slot_valid};
   assign shift_first = {1'b0, tx_slot_first};
   assign shift_last = {1'b0, tx_slot_last};
+  assign shift_end = {1'b0, tx_slot_end};
 
   always_comb begin
     for (int i = 0; i < TX_DEPTH; i++) begin
@@ -904,6 +934,21 @@ module link_tx
     end
   end
 
+  // end of entry marks, dropped once an abort has reported their entry
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TX_DEPTH; i++) begin
+      if (reset || abort_end) begin
+        tx_slot_end[i] <= 1'b0;
+      end else if (tx_pop && shift_valid[i+1]) begin
+        tx_slot_end[i] <= shift_end[i+1];
+      end else if (tx_push && tx_fill == 2'(i)) begin
+        tx_slot_end[i] <= tx_push_end;
+      end else if (tx_pop) begin
+        tx_slot_end[i] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < TX_DEPTH; i++) begin
       if (tx_pop && shift_valid[i+1]) begin
@@ -922,7 +967,7 @@ module link_tx
   // idle, registered for power control
   assign idle_now = !abort_mode && !entry_valid && ledger_empty && ra_idle && outstanding == 4'd0 && form_beats == 4'd0
                     && !gen_busy && !op_valid && port_state == PORT_IDLE && ready_empty
-                    && emit_state == EMIT_HEADER && tx_slot_valid == '0 && !send_done_pending
+                    && emit_state == EMIT_HEADER && tx_slot_valid == '0 && !send_done_pending && !done_waiting
                     && config_state == CONFIG_IDLE;
 
   always_ff @(posedge clk) begin
