@@ -381,7 +381,9 @@ already has an open buffer is refused with RECV_BUSY. A send on CPort 0 of
 link 0 is sent without credit and numbered by the configuration sequence.
 
 ``wq_ready`` is low only while the entry in the push stage is a send whose link
-queue is full or a receive whose post is not yet granted. ``wq_space[N]`` is
+queue is full or a receive whose post is not yet granted, and in the cycle
+after a configuration read of a route met the lookup of an entry, if the
+accept stage then holds an entry (see Requests that meet). ``wq_space[N]`` is
 high only when link N's queue can take one more send even if every entry
 inside the ingress is a send for link N. A host that offers a send for link N
 only while ``wq_space[N]`` is high never holds ``wq_ready`` low for a full
@@ -534,11 +536,12 @@ CPort 0 transmit sequence, which reset sets to 0. A segment without a read
 gets no response. Commands execute one at a time in arrival order, so a read
 returns the effect of every earlier write.
 
-The command FIFO holds 32 commands and a segment at most 31. The configuring
-side must keep one configuration segment outstanding: it sends the next one
-only after the response segment of the previous one, and ends a segment with a
-read (of ID, for instance) when another must follow. A word that arrives while
-32 commands wait is lost.
+A segment holds at most 31 commands. The configuring side must keep one
+configuration segment outstanding: it sends the next one only after the
+response segment of the previous one, and ends a segment with a read (of ID,
+for instance) when another must follow. The agent then holds every segment,
+one command in execution and up to 30 in its command FIFO. A word that arrives
+while 30 commands wait is lost.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -775,8 +778,16 @@ request has the effect it would have alone in that order.
      - the write master takes them round robin; order between links free, in
        order within a link
    * - read requests of several links
-     - round robin at the read master; R beats of different IDs may
-       interleave in any way that AXI allows
+     - the first read of a send entry on an idle link (no send, read or
+       segment of the link in progress) is issued first, the lowest link
+       first among several; other reads are issued in round robin. R beats of
+       different IDs may interleave in any way that AXI allows
+   * - a configuration read of a route and the lookup of an entry in the
+       same cycle
+     - the lookup goes first; the read takes the route table in the next
+       cycle, in which an entry in the accept stage waits and ``wq_ready`` is
+       low. The read returns the route as left by every earlier command, since
+       only configuration writes change it
    * - a configuration response and data segments on link 0
      - the response segment goes between two data segments, once the reads of
        the send entry in progress have arrived; order against other data

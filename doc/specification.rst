@@ -97,7 +97,8 @@ of the entry's segment length (the last one may be shorter). For each segment
 the context engine reserves the sequence number and takes the credit. The
 header leaves once the context answer is in and every beat that the segment
 spans has arrived, so that an AXI error on any of them still sets the header's
-error bit. SEND_DONE follows the last segment of the entry.
+error bit. SEND_DONE is raised when the last word of the entry leaves the
+link port.
 
 Receive
 ~~~~~~~
@@ -259,7 +260,9 @@ segment words 0 on a send, address not 32-byte aligned), UNMAPPED (route not
 valid) or LINK_OFF (a send for a link that ``power_ctrl`` has turned off). A
 refusal never waits, so it never holds ``wq_ready`` low. ``wq_ready`` falls only
 while the push stage holds a send whose link queue is full, or a receive whose
-post has not been granted. The post port has one operation outstanding.
+post has not been granted, and for one cycle when a configuration read takes
+the route table from an entry in the accept stage (see route_table). The post
+port has one operation outstanding.
 
 ``wq_space[N]`` is registered: in cycle t+1 it is high when ``queue_free[N]``
 of cycle t exceeds the number of entries in the two stages in cycle t, plus
@@ -277,8 +280,7 @@ was not refused. The accept stage does not count, because its link is not yet
 known. A send that leaves the accept stage while ``link_off[N]`` is high is
 refused, so once ``ingress_busy[N]`` has been low with ``link_off[N]`` high, no
 send for link N is pushed until ``link_off[N]`` falls. An entry that waits in
-the accept stage is looked up again every cycle, and the lookup of the cycle
-in which it moves on decides it.
+the accept stage is decided by the lookup of the cycle in which it moves on.
 
 The event queue holds eight events (seven in a FIFO and one in the port
 register). Its seven sources (the four links, the write master, refusals and
@@ -293,11 +295,37 @@ no source is held back by a host that stops taking events.
 route_table
 ~~~~~~~~~~~
 
-The route table holds 256 entries of {valid, link, CPort}. Only the valid
-bits are reset, and link and CPort read as 0 while an entry is invalid. The
-lookup is combinational from the flops and registered by ``wq_ingress``. A
-write from ``cfg_agent`` takes effect at the end of its cycle, so a lookup in
-the same cycle sees the old entry and a lookup in the next cycle the new one.
+The route table holds 256 entries of {valid, link, CPort} in flops. Only the
+valid bits are reset, and link and CPort read as 0 while an entry is invalid.
+One read multiplexer serves the lookups of ``wq_ingress`` and the route reads
+of ``cfg_agent``. Its output is combinational from the flops and registered by
+the reader. A write from ``cfg_agent`` takes effect at the end of its cycle, so
+a lookup in the same cycle sees the old entry and a lookup in the next cycle
+the new one.
+
+``wq_ingress`` requests a lookup (``lookup_request``) in every cycle in which
+the accept stage holds an entry that the push stage can take. ``cfg_agent``
+holds ``read_valid`` until ``read_ready``. The lookup has priority, but a read
+that loses once is served in the next cycle, in which the lookup is refused
+(``lookup_ready`` low). A read therefore waits at most one cycle, and a lookup
+is refused at most once for each read. ``lookup_ready_next`` gives the refusal
+a cycle ahead, so that ``wq_ingress`` can hold ``wq_ready`` low for it.
+
+.. list-table:: Use of the read multiplexer
+   :header-rows: 1
+
+   * - Requests in cycle t
+     - Served in cycle t
+     - Cycle t+1
+   * - lookup only, or read only
+     - the request
+     - as requested
+   * - lookup and read
+     - lookup
+     - read served, lookup refused
+   * - any, after a read lost in t-1
+     - read, lookup refused
+     - as requested
 
 ctx_engine
 ~~~~~~~~~~
@@ -412,12 +440,29 @@ response.
 axi_read_master
 ~~~~~~~~~~~~~~~
 
-The read master takes one request a cycle from the four links in round robin,
-as an INCR burst of 1 to 16 beats (``arlen`` at most 15) that never crosses a
-4 KB page, with ``arid`` = link. The AR channel has a port register and one
-skid entry, so ``rd_req_ready`` does not depend on ``axi_arready``. A request
-granted in cycle c is on AR in cycle c+1 when the port register is free, and a
-waiting link is granted after at most three grants to other links. R beats
+The read master takes one request a cycle from the four links, as an INCR
+burst of 1 to 16 beats (``arlen`` at most 15) that never crosses a 4 KB page,
+with ``arid`` = link. The AR channel has a port register and one skid entry,
+so ``rd_req_ready`` does not depend on ``axi_arready``. A request granted in
+cycle c is on AR in cycle c+1 when the port register is free.
+
+A link's first request after its ``tx_idle`` was high is the first read of a
+send entry on an idle link. The master keeps a flag for each link, set by
+``tx_idle`` and cleared by the link's next grant, and grants flagged requests
+ahead of the others, the lowest link first. The remaining requests are granted
+in round robin, and a flagged grant leaves the round robin's order unchanged.
+``tx_idle`` of links 2 and 3 comes through the clamps and reads 0 (busy) while
+the strip is isolated.
+
+While ``axi_arready`` is high the skid entry stays empty, and a first request
+is granted in the cycle it is raised. Another flagged request cannot be waiting
+then, because ``wq_ingress`` pushes one entry a cycle and an idle link takes
+its entry in the push cycle, so two first requests are never raised in one
+cycle. Any other request waits for at most three round robin grants and at
+most one flagged grant of each other link, since a link is flagged again only
+after its reads have returned and its segments have left, at least eight
+cycles after its previous grant. It is therefore granted at most six cycles
+after it is raised. R beats
 are registered at the port and routed to their link by ``rid`` with no
 backpressure (``rready`` is high outside reset), which is why a link requests
 only what its payload buffer can take. ``read_busy[N]`` is high from a grant
@@ -446,16 +491,24 @@ cfg_agent
 ~~~~~~~~~
 
 Command words arrive on ``cfg_rx_*`` at most one a cycle with no
-backpressure. They are registered, decoded and pushed into a 32-entry command
-FIFO. A configuration segment holds at most 31 commands, so the FIFO cannot
-overflow while the configuring side keeps one configuration segment
-outstanding: it sends the next only after the response segment of the
-previous one, and ends a segment with a read when another must follow. A word
-that arrives while 32 commands wait is lost. Commands execute one at a time in
-arrival order, so a read returns the effect of every earlier write. A register
-read returns the value of the cycle in which the command starts, and a route
-write is in the table at the end of the next cycle. A context access waits for
-the fifth port's response, after a write as well as a read. Each read gives
+backpressure. They are registered, decoded and pushed into a 30-entry command
+FIFO, from which one command at a time moves into execution. The configuring
+side keeps one configuration segment outstanding: it sends the next only after
+the response segment of the previous one, and ends a segment with a read when
+another must follow. Every segment therefore finds the agent idle, and its
+first command moves into execution as its second word is pushed. A segment
+holds at most 31 commands, so at most 30 wait in the FIFO. Fewer entries would
+not do, because the first command may be unable to finish before the last word
+arrives (a context access, or a read while the response port is held). A word
+that arrives while 30 commands wait is lost.
+
+Commands execute one at a time in arrival order, so a read returns the effect
+of every earlier write. A register read returns the value of the cycle in
+which the command starts, and a route write is in the table at the end of the
+next cycle. A context access waits for the fifth port's response, after a
+write as well as a read. A route read waits for the route table (one cycle at
+most, see route_table) and registers its result, so it takes two or three
+cycles. Each read gives
 one response word, held until the next read or the end of the segment shows
 whether it is the last, and the words of one segment leave as one response
 segment on ``cfg_tx_*``, at most one every second cycle. A segment without a
@@ -526,7 +579,11 @@ makes one context operation per segment, one at a time. A refused
 operation is retried after a credit return on the link or after 16 cycles, and
 later segments wait behind it. Answered segments wait in a two-entry queue.
 Headers and payload pass through a two-word port stage, the only logic that
-uses ``tx_ready`` in the cycle it arrives.
+uses ``tx_ready`` in the cycle it arrives. The last word of an entry carries a
+mark through the stage, and SEND_DONE (after READ_ERROR if a read of the entry
+failed) enters the link's event queue at the edge where that word is taken.
+Room for both events is reserved when the word enters the stage, because the
+stack can hold ``tx_ready`` low for any time.
 
 ``link_rx`` registers ``rx_valid``, ``rx_first``, ``rx_last`` and ``rx_data``
 with the value of ``rx_ready`` in that cycle and takes a word only where both
@@ -802,7 +859,10 @@ DRAIN_TIMEOUT (reset value 4096 cycles) bounds steps 1 to 3, counted from the
 write that starts the sequence. On expiry ``power_ctrl`` holds ``abort[3:2]``
 high: the links stop passing words to the port stage, leave a half-sent
 segment cut, raise ABORTED for each entry in flight and each queued entry,
-absorb outstanding read beats, and close ``rx_ready``. The abort step ends when
+absorb outstanding read beats, and close ``rx_ready``. An entry whose last
+word is still in the port stage counts as in flight: it raises ABORTED with
+the one or two words of it still held there, and no SEND_DONE follows even if
+the stack takes them before isolation. The abort step ends when
 ``tx_idle[3:2]`` is 1 and ``read_busy[3:2]`` is 0 for four cycles, or after a
 further DRAIN_TIMEOUT cycles, and the sequence goes on at step 4. Words still
 in the windows of links 2 and 3 are lost. POWER_STATUS bit 2 is raised and
@@ -1282,7 +1342,8 @@ segment.
      - push through the empty queue; read request and TX operation formed
    * - 3
      - read master, context engine
-     - requests granted
+     - read request granted as the first of an idle link; TX operation
+       granted
    * - 4
      - read master
      - AR handshake
@@ -1298,13 +1359,22 @@ segment.
      - header on ``linkN_tx`` with ``first``
 
 The budget is therefore 4 cycles up to the AR handshake and 2 after the last
-beat, 6 in all, with 2 cycles of margin. The TX operation answers in cycle 6 on
-an idle bank. At full load on the other links it may wait up to 4 cycles at the
-bank, which stays hidden while the first beat comes at least 4 cycles after the
-AR handshake. The read request may wait at the read master's round robin, one
-cycle for each other link whose request falls in the same cycle. Three such
-requests in one cycle would give 9 cycles, one over the limit. The latency run
-measures the worse of the other links idle and at full load.
+beat, 6 in all, with 2 cycles of margin, whatever the other links do. It rests
+on three conditions:
+
+- The read request is the link's first since it was idle, so the read master
+  grants it in the cycle it is raised, ahead of the other links' requests (see
+  axi_read_master). This holds while the slave takes AR requests without wait
+  (``axi_arready`` high), as in the latency run. Under plain round robin, three
+  other requests raised in cycle 3 would each go first and give 9 cycles.
+- The TX operation answers in cycle 6 on an idle bank. At full load on the
+  other links it may wait up to 4 cycles at the bank, which stays hidden while
+  the first beat comes at least 4 cycles after the AR handshake.
+- A configuration read of a route that meets a lookup takes the route table in
+  the next cycle. An entry then in the accept stage moves on a cycle later, so
+  the entry accepted in the cycle of that lookup takes 7 cycles.
+
+The latency run measures the worse of the other links idle and at full load.
 
 Throughput
 ~~~~~~~~~~

@@ -6,6 +6,7 @@ module axi_read_master (
   input  logic [171:0] rd_req_addr,
   input  logic [15:0]  rd_req_len,
   output logic [3:0]   rd_req_ready,
+  input  logic [3:0]   tx_idle,
 
   output logic [3:0]   rd_beat_valid,
   output logic [255:0] rd_beat_data,
@@ -32,6 +33,10 @@ module axi_read_master (
 );
 
   // request arbitration
+  logic [3:0]  first_pending;
+  logic [3:0]  first_valid;
+  logic [3:0]  first_grant;
+  logic [3:0]  rotate_grant;
   logic [3:0]  grant;
   logic        take;
   logic [1:0]  take_link;
@@ -58,6 +63,27 @@ module axi_read_master (
 
   logic [3:0]  outstanding [4];
 
+  // a link's first request after it was idle opens a new send entry
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_pending <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (rd_req_ready[n] && rd_req_valid[n]) begin
+          first_pending[n] <= 1'b0;
+        end else if (tx_idle[n]) begin
+          first_pending[n] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // first requests go ahead of the round robin, lowest link first, and leave
+  // its pointer alone. a link raises one only after all its reads have
+  // returned and its segments have left, so they cannot starve the others.
+  assign first_valid = rd_req_valid & first_pending;
+  assign first_grant = first_valid & (~first_valid + 4'd1);
+
   // the skid entry decouples rd_req_ready from axi_arready
   rr_arbiter #(
     .N(4)
@@ -65,9 +91,11 @@ module axi_read_master (
     .clk(clk),
     .reset(reset),
     .request(rd_req_valid),
-    .advance(!skid_valid),
-    .grant(grant)
+    .advance(!skid_valid && first_valid == '0),
+    .grant(rotate_grant)
   );
+
+  assign grant = first_valid != '0 ? first_grant : rotate_grant;
 
   assign rd_req_ready = (reset || skid_valid) ? 4'd0 : grant;
   assign take = |rd_req_ready && |rd_req_valid;

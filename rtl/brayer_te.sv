@@ -220,6 +220,9 @@ module brayer_te #(
   logic [3:0]  ingress_wq_space;
   logic        ingress_evt_valid;
   logic [7:0]  lookup_qp;
+  logic        lookup_request;
+  logic        lookup_ready;
+  logic        lookup_ready_next;
   logic        lookup_valid;
   logic [1:0]  lookup_link;
   logic [5:0]  lookup_cport;
@@ -240,7 +243,9 @@ module brayer_te #(
   logic        route_write_valid;
   logic [7:0]  route_write_qp;
   logic [8:0]  route_write_data;
+  logic        route_read_valid;
   logic [7:0]  route_read_qp;
+  logic        route_read_ready;
   logic [8:0]  route_read_data;
 
   // context engine
@@ -474,6 +479,8 @@ module brayer_te #(
     .reset            (functional_reset),
     .wq_valid         (wq_valid),
     .wq_entry         (wq_entry),
+    .lookup_ready     (lookup_ready),
+    .lookup_ready_next (lookup_ready_next),
     .lookup_valid     (lookup_valid),
     .lookup_link      (lookup_link),
     .lookup_cport     (lookup_cport),
@@ -490,6 +497,7 @@ module brayer_te #(
     .wq_ready         (ingress_wq_ready),
     .wq_space         (ingress_wq_space),
     .lookup_qp        (lookup_qp),
+    .lookup_request   (lookup_request),
     .push_valid       (push_valid),
     .push_entry       (push_entry),
     .post_valid       (post_valid),
@@ -506,17 +514,22 @@ module brayer_te #(
   );
 
   route_table u_route_table (
-    .clk          (clk),
-    .reset        (functional_reset),
-    .lookup_qp    (lookup_qp),
-    .write_valid  (route_write_valid),
-    .write_qp     (route_write_qp),
-    .write_data   (route_write_data),
-    .read_qp      (route_read_qp),
-    .lookup_valid (lookup_valid),
-    .lookup_link  (lookup_link),
-    .lookup_cport (lookup_cport),
-    .read_data    (route_read_data)
+    .clk               (clk),
+    .reset             (functional_reset),
+    .lookup_qp         (lookup_qp),
+    .lookup_request    (lookup_request),
+    .write_valid       (route_write_valid),
+    .write_qp          (route_write_qp),
+    .write_data        (route_write_data),
+    .read_valid        (route_read_valid),
+    .read_qp           (route_read_qp),
+    .lookup_ready      (lookup_ready),
+    .lookup_ready_next (lookup_ready_next),
+    .lookup_valid      (lookup_valid),
+    .lookup_link       (lookup_link),
+    .lookup_cport      (lookup_cport),
+    .read_ready        (route_read_ready),
+    .read_data         (route_read_data)
   );
 
   ctx_engine u_ctx_engine (
@@ -574,6 +587,7 @@ module brayer_te #(
     .rd_req_valid  (rd_req_valid),
     .rd_req_addr   (rd_req_addr),
     .rd_req_len    (rd_req_len),
+    .tx_idle       ({link_seen[3].tx_idle, link_seen[2].tx_idle, link_seen[1].tx_idle, link_seen[0].tx_idle}),
     .axi_arready   (axi_arready),
     .axi_rvalid    (axi_rvalid),
     .axi_rdata     (axi_rdata),
@@ -636,6 +650,7 @@ module brayer_te #(
     .cfg_rx_data       (cfg_rx_data),
     .cfg_rx_last       (cfg_rx_last),
     .cfg_tx_ready      (cfg_tx_ready),
+    .route_read_ready  (route_read_ready),
     .route_read_data   (route_read_data),
     .ctx_ready         (ctx_ready),
     .ctx_resp_valid    (ctx_resp_valid),
@@ -654,6 +669,7 @@ module brayer_te #(
     .route_write_valid (route_write_valid),
     .route_write_qp    (route_write_qp),
     .route_write_data  (route_write_data),
+    .route_read_valid  (route_read_valid),
     .route_read_qp     (route_read_qp),
     .ctx_valid         (ctx_valid),
     .ctx_write         (ctx_write),

@@ -16,7 +16,9 @@ module cfg_agent
   output logic        route_write_valid,
   output logic [7:0]  route_write_qp,
   output logic [8:0]  route_write_data,
+  output logic        route_read_valid,
   output logic [7:0]  route_read_qp,
+  input  logic        route_read_ready,
   input  logic [8:0]  route_read_data,
 
   output logic        ctx_valid,
@@ -42,7 +44,7 @@ module cfg_agent
   input  logic        aborted
 );
 
-  localparam int COMMAND_DEPTH = 32;
+  localparam int COMMAND_DEPTH = 30;
   localparam int COUNTERS = 7;
 
   localparam logic [2:0] CLASS_NONE = 3'd0;
@@ -88,9 +90,9 @@ module cfg_agent
   logic        e_have;
   logic [31:0] e_data;
   logic        e_wait;
+  logic        e_route_read;
   logic        e_done;
   logic        e_free;
-  logic [31:0] e_result;
 
   // read responses
   logic        hold_valid;
@@ -107,7 +109,6 @@ module cfg_agent
   logic        route_write_valid_q;
   logic [7:0]  route_write_qp_q;
   logic [8:0]  route_write_data_q;
-  logic [7:0]  route_read_qp_q;
   logic        ctx_valid_q;
   logic        ctx_write_q;
   logic [7:0]  ctx_conn_q;
@@ -170,7 +171,9 @@ module cfg_agent
   // a read keeps the upper address bits for its response, a write its data
   assign rx_entry = {rx_read, rx_opcode == CFG_WRITE, rx_last_q, rx_class, rx_address[9:0], rx_read ? {2'b00, rx_address[23:10]} : rx_data_q[15:0]};
 
-  // words that arrive while the fifo is full are lost
+  // a segment finds the agent idle and holds at most 31 commands, and the
+  // first is in execution before the last arrives, so 30 entries are enough.
+  // words that arrive while the fifo is full are lost.
   flop_fifo #(
     .WIDTH(32),
     .DEPTH(COMMAND_DEPTH)
@@ -199,14 +202,19 @@ module cfg_agent
     endcase
   end
 
-  assign e_wait = e_class == CLASS_CONTEXT && (e_read || e_write) && !e_have;
+  assign e_route_read = e_read && e_class == CLASS_ROUTE;
+  assign e_wait = (e_route_read || (e_class == CLASS_CONTEXT && (e_read || e_write))) && !e_have;
   assign tx_free = !tx_valid_q || cfg_tx_ready;
   // a read needs an empty port register, so cfg_tx_ready stays off the load path
   assign response_room = !hold_valid || !tx_valid_q;
   assign e_done = e_valid && !flush_pending && !e_wait && (!e_read || response_room);
   assign e_free = !e_valid || e_done;
   assign fifo_pop = e_free && !fifo_empty;
-  assign e_result = e_class == CLASS_ROUTE ? {23'd0, route_read_data} : e_data;
+
+  // route reads share the table's multiplexer with the lookup and are
+  // registered like context responses
+  assign route_read_valid = e_valid && e_route_read && !e_have;
+  assign route_read_qp = e_low[7:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -227,6 +235,8 @@ module cfg_agent
       e_data <= head_value;
     end else if (ctx_resp_valid) begin
       e_data <= {16'd0, ctx_resp_data};
+    end else if (route_read_valid && route_read_ready) begin
+      e_data <= {23'd0, route_read_data};
     end
   end
 
@@ -235,7 +245,7 @@ module cfg_agent
       e_have <= 1'b0;
     end else if (fifo_pop) begin
       e_have <= 1'b0;
-    end else if (ctx_resp_valid) begin
+    end else if (ctx_resp_valid || (route_read_valid && route_read_ready)) begin
       e_have <= 1'b1;
     end
   end
@@ -261,9 +271,6 @@ module cfg_agent
     if (fifo_pop && head_write && head_class == CLASS_ROUTE) begin
       route_write_qp_q <= head_low[7:0];
       route_write_data_q <= head_upper[8:0];
-    end
-    if (fifo_pop && head_read && head_class == CLASS_ROUTE) begin
-      route_read_qp_q <= head_low[7:0];
     end
   end
 
@@ -317,7 +324,7 @@ module cfg_agent
 
   always_ff @(posedge clk) begin
     if (read_done) begin
-      hold_word <= {e_upper[13:0], e_low, e_result};
+      hold_word <= {e_upper[13:0], e_low, e_data};
     end
     if ((read_done || flush_go) && hold_valid) begin
       tx_word_q <= hold_word;
@@ -332,7 +339,6 @@ module cfg_agent
   assign route_write_valid = route_write_valid_q;
   assign route_write_qp = route_write_qp_q;
   assign route_write_data = route_write_data_q;
-  assign route_read_qp = route_read_qp_q;
   assign ctx_valid = ctx_valid_q;
   assign ctx_write = ctx_write_q;
   assign ctx_conn = ctx_conn_q;

@@ -10,6 +10,9 @@ module wq_ingress
   output logic [3:0]   wq_space,
 
   output logic [7:0]   lookup_qp,
+  output logic         lookup_request,
+  input  logic         lookup_ready,
+  input  logic         lookup_ready_next,
   input  logic         lookup_valid,
   input  logic [1:0]   lookup_link,
   input  logic [5:0]   lookup_cport,
@@ -151,13 +154,14 @@ module wq_ingress
   // push stage moves on without waiting for a post handshake, so that
   // post_ready from the context engine reaches only b_valid
   assign b_free = !b_valid || b_reason != REASON_NONE || (b_send && room_q[b_link]);
-  assign a_moves = a_valid && b_free;
+  assign lookup_request = a_valid && b_free;
+  assign a_moves = lookup_request && lookup_ready;
   assign a_valid_next = accept || (a_valid && !a_moves);
   assign post_taken = post_valid && post_ready;
 
   always_comb begin
     if (b_free) begin
-      b_valid_next = a_valid;
+      b_valid_next = a_moves;
       b_send_next = a_send;
       b_reason_next = a_reason;
       b_link_next = lookup_link;
@@ -213,7 +217,7 @@ module wq_ingress
       room_q <= '0;
       space_q <= '0;
     end else begin
-      ready_q <= !(a_valid_next && !b_free_next);
+      ready_q <= !(a_valid_next && !(b_free_next && lookup_ready_next));
       room_q <= room_next;
       for (int n = 0; n < 4; n++) begin
         space_q[n] <= queue_free[4*n +: 4] > {2'd0, occupancy};
