@@ -100,6 +100,8 @@ module axi_memory (
   logic b_taken = 0;
   longint aw_count = 0;
   longint w_count = 0;
+  logic aw_waiting = 0;
+  logic w_waiting = 0;
 
   initial begin
     arready = 0;
@@ -221,6 +223,8 @@ module axi_memory (
   endfunction
 
   always @(negedge rst_n) begin
+    aw_waiting = 0;
+    w_waiting = 0;
     read_q = {};
     aw_q = {};
     w_q = {};
@@ -262,6 +266,12 @@ module axi_memory (
         read_q.push_back({arid, araddr[47:5], arlen, 64'(cycle + read_latency)});
       end
 
+      // each beat's AW and W are offered together, and either handshake may come first
+      if ((awvalid && !aw_waiting) != (wvalid && !w_waiting))
+        report($sformatf("AW offered %0d and W offered %0d in the same cycle", awvalid && !aw_waiting, wvalid && !w_waiting));
+      aw_waiting = awvalid && !awready;
+      w_waiting = wvalid && !wready;
+
       if (awvalid && awready) begin
         aw_count++;
         if (forbid_id[awid])
@@ -271,8 +281,6 @@ module axi_memory (
       if (wvalid && wready) begin
         w_count++;
         w_q.push_back({wdata, wstrb, wlast});
-        if (w_count > aw_count)
-          report("write data ahead of its address");
       end
       while (aw_q.size() > 0 && w_q.size() > 0) begin
         write_beat(aw_q[0], w_q[0]);

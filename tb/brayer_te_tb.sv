@@ -7,10 +7,14 @@ module brayer_te_tb;
   localparam int TAP_RESET_CYCLES = 4;
   // tck edges for which the released trst_n still holds the TAP through its synchronizer
   localparam int TAP_RESET_SYNC_EDGES = 2;
+  localparam int CORE_RESET_SYNC_EDGES = 2;
+  localparam real TCK_PERIOD_NS = 40.0;
 
   localparam int DRAIN_FLUSH_CYCLES = 16;
   localparam int FLUSH_PIPELINE_CYCLES = 24;
   localparam int LATENCY_LIMIT = 8;
+  // configuration latency of the power-down write, the four-cycle idle hold of the abort step and steps 4 to 6
+  localparam int ABORT_MARGIN_CYCLES = 64;
   localparam real WORDS_PER_CYCLE_LIMIT = 1.0;
 
   // event codes
@@ -272,6 +276,7 @@ module brayer_te_tb;
 
   tap_driver tap (
     .tck(tck),
+    .trst_n(trst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo)
@@ -287,27 +292,27 @@ module brayer_te_tb;
 
   // port protocol
   valid_ready_checker #(.WIDTH(128), .NAME("wq")) check_wq (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(wq_valid), .ready(wq_ready), .payload(wq_entry));
   valid_ready_checker #(.WIDTH(32), .NAME("wq_evt")) check_evt (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(wq_evt_valid), .ready(wq_evt_ready), .payload(wq_evt_data));
   valid_ready_checker #(.WIDTH(63), .NAME("axi_ar")) check_ar (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(axi_arvalid), .ready(axi_arready),
     .payload({axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arid}));
   valid_ready_checker #(.WIDTH(261), .NAME("axi_r")) check_r (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(axi_rvalid), .ready(axi_rready), .payload({axi_rdata, axi_rresp, axi_rlast, axi_rid}));
   valid_ready_checker #(.WIDTH(63), .NAME("axi_aw")) check_aw (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(axi_awvalid), .ready(axi_awready),
     .payload({axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid}));
   valid_ready_checker #(.WIDTH(289), .NAME("axi_w")) check_w (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(axi_wvalid), .ready(axi_wready), .payload({axi_wdata, axi_wstrb, axi_wlast}));
   valid_ready_checker #(.WIDTH(4), .NAME("axi_b")) check_b (
-    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .cycle(cycle),
+    .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(axi_bvalid), .ready(axi_bready), .payload({axi_bresp, axi_bid}));
 
   initial begin
@@ -330,9 +335,9 @@ module brayer_te_tb;
 
   initial begin
     forever begin
-      #20;
+      #(TCK_PERIOD_NS / 2.0);
       tck = 1;
-      #20;
+      #(TCK_PERIOD_NS / 2.0);
       tck = 0;
     end
   end
@@ -365,6 +370,7 @@ module brayer_te_tb;
   longint credit_used_by_engine [256];
   longint send_done_after [256][$];
   int tx_pending = 0;
+  int port_stage_words [256];
 
   // device to engine, by connection
   longint posted_total [256];
@@ -452,7 +458,7 @@ module brayer_te_tb;
     function automatic int total_errors();
       return errors + memory.errors + check_wq.errors + check_evt.errors + check_ar.errors + check_r.errors
              + check_aw.errors + check_w.errors + check_b.errors
-             + g_link[0].peer.errors + g_link[1].peer.errors + g_link[2].peer.errors + g_link[3].peer.errors
+             + g_link[0].peer.errors + g_link[1].peer.errors + g_link[2].peer.errors + g_link[3].peer.errors + tap.errors
              + g_link[0].check_rx.errors + g_link[0].check_tx.errors
              + g_link[1].check_rx.errors + g_link[1].check_tx.errors
              + g_link[2].check_rx.errors + g_link[2].check_tx.errors
@@ -495,12 +501,13 @@ module brayer_te_tb;
       return {code, 8'(id), 20'(detail)};
     endfunction
 
+    // buffers spread the connection over the upper address bits, so that every address bit is exercised
     function automatic logic [47:0] receive_buffer(input int conn, input int index);
-      return RECEIVE_BASE + 48'(conn) * 48'h10_0000 + 48'(index) * 48'h1_0000;
+      return {RECEIVE_BASE[47:44], 8'(conn), ~8'(conn), 8'(index * 29), 4'(index), 16'h0000};
     endfunction
 
     function automatic logic [47:0] send_buffer(input int conn, input int index, input int words);
-      return SEND_BASE + 48'(conn) * 48'h100_0000 + 48'(index) * 48'(((words * 8 + 31) / 32) * 32);
+      return {SEND_BASE[47:44], 4'(conn), ~8'(conn), 8'(conn), 24'(index * (((words * 8 + 31) / 32) * 32))};
     endfunction
 
     // expected events
@@ -533,6 +540,7 @@ module brayer_te_tb;
       credit_to_engine[conn] = 0;
       credit_used_by_engine[conn] = 0;
       send_done_after[conn] = {};
+      port_stage_words[conn] = 0;
       posted_total[conn] = 0;
       credit_from_engine[conn] = 0;
       credit_used_by_device[conn] = 0;
@@ -734,6 +742,9 @@ module brayer_te_tb;
       if (count == 0) begin
         if (error)
           fail($sformatf("credit-only segment %h with error bit", head));
+        // a credit-only answer of credit 0 is dropped by the link
+        if (credit == 0)
+          fail($sformatf("link %0d credit-only segment %h without credit", link, head));
         return;
       end
 
@@ -895,8 +906,8 @@ module brayer_te_tb;
                 break;
               end
           end
+          return;
         end
-        return;
       end else begin
         fail($sformatf("unexpected event %h", word));
         return;
@@ -912,7 +923,9 @@ module brayer_te_tb;
             fail($sformatf("SEND_DONE for connection %0d before its READ_ERROR", id));
         end
         RECV_DONE:
-          if (closed_q[id].size() == 0) begin
+          if (expect_event.exists(event_word(WRITE_ERROR, id, 0)) && expect_event[event_word(WRITE_ERROR, id, 0)] > 0) begin
+            fail($sformatf("RECV_DONE for connection %0d before its WRITE_ERROR", id));
+          end else if (closed_q[id].size() == 0) begin
             fail($sformatf("RECV_DONE for connection %0d with no full buffer", id));
           end else begin
             buffer_t closed = closed_q[id].pop_front();
@@ -925,10 +938,15 @@ module brayer_te_tb;
           end
         ABORTED: begin
           int words;
+          int tag;
           if (tx_expect_q[id].size() == 0) begin
             fail($sformatf("ABORTED for connection %0d with no send left", id));
           end else begin
-            drop_entry_segments(id, int'(tx_expect_q[id][0].tag), words);
+            tag = int'(tx_expect_q[id][0].tag);
+            settle_maybe_refused(tag);
+            drop_entry_segments(id, tag, words);
+            words -= open_payload(id / 64, id % 64) + port_stage_words[id];
+            port_stage_words[id] = 0;
             if (words != detail)
               fail($sformatf("ABORTED for connection %0d reports %0d words, %0d were left", id, detail, words));
             unexpect_evt(event_word(SEND_DONE, id, 0));
@@ -1122,6 +1140,24 @@ module brayer_te_tb;
       repeat (cycles - 1) @(negedge clk);
       core_reset_end();
     endtask
+
+    function automatic int open_payload(input int link, input int cport);
+      case (link)
+        0: return g_link[0].peer.open_payload(cport);
+        1: return g_link[1].peer.open_payload(cport);
+        2: return g_link[2].peer.open_payload(cport);
+        default: return g_link[3].peer.open_payload(cport);
+      endcase
+    endfunction
+
+    function automatic void set_tx_hold(input int link, input longint words);
+      case (link)
+        0: g_link[0].peer.tx_hold_at = words;
+        1: g_link[1].peer.tx_hold_at = words;
+        2: g_link[2].peer.tx_hold_at = words;
+        3: g_link[3].peer.tx_hold_at = words;
+      endcase
+    endfunction
 
     function automatic void flush_link(input int link);
       case (link)
@@ -1368,6 +1404,7 @@ module brayer_te_tb;
     task automatic mbist_start(input logic [11:0] select, input logic power_first);
       logic [63:0] out;
       logic [3:0] captured;
+      mbist_window = 1;
       tap.scan_ir(IR_MBIST_CMD, captured);
       tap.scan_dr(16, 64'({2'b00, power_first, 1'b1, select}), out);
     endtask
@@ -1375,17 +1412,84 @@ module brayer_te_tb;
     task automatic mbist_status(output logic [37:0] status);
       logic [63:0] out;
       logic [3:0] captured;
+      longint captures;
       tap.scan_ir(IR_MBIST_STATUS, captured);
+      captures = tap.dr_captures;
       fork
         tap.scan_dr(38, 64'h0, out);
         begin
-          @(tap.capture_entered);
+          wait (tap.dr_captures != captures);
           moved_at_capture = handshakes_functional();
         end
       join
       status = out[37:0];
+      if (status[24] && !status[25])
+        mbist_window = 0;
       if (status[37:26] != 0)
         fail($sformatf("MBIST_STATUS reserved bits %h", status[37:26]));
+    endtask
+
+    // every state of the TAP controller and every instruction code
+    task automatic tap_walk();
+      logic [63:0] out;
+      logic [3:0] captured;
+      logic [3:0] others [4] = '{4'b0000, 4'b0110, 4'b1010, 4'b0111};
+
+      // IR paused half way and left through Pause-IR, then DR straight from Update-IR, paused and ended the same way
+      tap.scan(1'b1, 4, 64'(IR_IDCODE), 2, 1'b1, 1'b0, 1'b1, out);
+      if (out[1:0] != 2'b01)
+        fail($sformatf("paused IR scan captured %b", out[3:0]));
+      tap.scan(1'b0, 32, 64'h0, 13, 1'b1, 1'b1, 1'b1, out);
+      if (out[31:0] != IDCODE_VALUE)
+        fail($sformatf("paused IDCODE scan reads %h", out[31:0]));
+      tap.scan(1'b0, 32, 64'h0, -1, 1'b0, 1'b1, 1'b0, out);
+      if (out[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE scan from Update-DR reads %h", out[31:0]));
+
+      // an IR updated with what it captured selects IDCODE, and so does Test-Logic-Reset through Select-IR
+      tap.scan_ir(IR_BYPASS, captured);
+      tap.capture_update(1'b1);
+      tap.scan_dr(32, 64'h0, out);
+      if (out[31:0] != IDCODE_VALUE)
+        fail($sformatf("IR loaded from its capture: DR reads %h, expected IDCODE", out[31:0]));
+      tap.scan_ir(IR_BYPASS, captured);
+      tap.reset_through_select_ir();
+      tap.scan_dr(32, 64'h0, out);
+      if (out[31:0] != IDCODE_VALUE)
+        fail($sformatf("Test-Logic-Reset through Select-IR: DR reads %h, expected IDCODE", out[31:0]));
+
+      // codes without a register of their own are BYPASS
+      foreach (others[i]) begin
+        tap.scan_ir(others[i], captured);
+        tap.scan_dr(9, 64'h1A5, out);
+        if (out[8:0] != 9'h14A)
+          fail($sformatf("instruction %b returns %h for %h, expected BYPASS", others[i], out[8:0], 9'h1A5));
+      end
+
+      // a command without start keeps select and power, reads back, and starts nothing
+      tap.scan_ir(IR_MBIST_CMD, captured);
+      tap.scan_dr(16, 64'h25A3, out);
+      tap.scan_dr(16, 64'h0CC3, out);
+      if (out[15:0] != 16'h25A3)
+        fail($sformatf("MBIST_CMD reads %h after 25A3 was written", out[15:0]));
+      tap.capture_update(1'b0);
+      tap.scan_dr(16, 64'h0000, out);
+      if (out[15:0] != 16'h0CC3)
+        fail($sformatf("MBIST_CMD reads %h after it was updated from its capture, expected 0CC3", out[15:0]));
+      mbist_idle("MBIST_CMD without start");
+    endtask
+
+    // a command while a run is busy is ignored
+    task automatic mbist_busy_command(input logic [11:0] select, input logic power_first);
+      logic [63:0] out;
+      logic [3:0] captured;
+      tap.scan_ir(IR_MBIST_CMD, captured);
+      tap.scan_dr(16, 64'h1001, out);
+      if (out[15:0] != {2'b00, power_first, 1'b0, select})
+        fail($sformatf("MBIST_CMD reads %h during the run of %h", out[15:0], {2'b00, power_first, 1'b0, select}));
+      tap.scan_dr(16, 64'h1001, out);
+      if (out[15:0] != {2'b00, power_first, 1'b0, select})
+        fail($sformatf("MBIST_CMD written during a run: reads %h, expected %h", out[15:0], {2'b00, power_first, 1'b0, select}));
     endtask
 
     task automatic mbist_wait(input int limit, output logic [37:0] status, output longint busy_first,
@@ -1395,6 +1499,8 @@ module brayer_te_tb;
       busy_last = -1;
       do begin
         mbist_status(status);
+        if (status[25] && status[24:0] != 0)
+          fail($sformatf("MBIST_STATUS %h: done or results while busy", status));
         if (status[25]) begin
           if (busy_first < 0) begin
             busy_first = cycle;
@@ -1481,8 +1587,13 @@ module brayer_te_tb;
         post_buffer(qps[i], segments * segment_words, receive_buffer(conn, 0));
       end
       generate_on = 4'hF;
+      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 200, "the receive entries")
+      host.longest_wait = 0;
       measure_rate(figure, limit);
       final_checks();
+      // sends offered only while wq_space allows, and no route read or post, never meet a low wq_ready
+      if (host.longest_wait != 0)
+        fail($sformatf("a send offered under wq_space waited %0d cycles for wq_ready", host.longest_wait));
     endtask
 
     // latency
@@ -1580,6 +1691,9 @@ module brayer_te_tb;
       logic [63:0] commands [$];
       logic [23:0] addresses [$];
       logic [31:0] data [$];
+      logic [31:0] expected [$];
+      logic [65:0] words [$];
+      logic [31:0] status;
       logic [31:0] value;
       int earlier;
       int received;
@@ -1693,18 +1807,131 @@ module brayer_te_tb;
       wait_quiet(500, "bad entries");
       expect_counters(0, 0, 7, 0, 0, 0, "after bad entries");
 
+      // writes to read-only and unknown addresses and other opcodes change nothing; other addresses read 0
+      commands = '{cfg_write_command(REG_ID, 32'h1234_5678), {8'h03, REG_DRAIN_TIMEOUT, 32'h55},
+                   cfg_write_command(REG_POWER_STATUS, 32'hF), {8'h00, REG_ROUTE + 24'd6, 32'h1FF},
+                   cfg_write_command(REG_SEQ_ERRORS, 32'h5), cfg_write_command(24'h000004, 32'h7),
+                   {8'h81, REG_ROUTE + 24'd8, 32'h0}};
+      cfg_segment(commands);
+      addresses = '{REG_ID, REG_POWER_CONTROL, REG_DRAIN_TIMEOUT, REG_SEQ_ERRORS, REG_ROUTE + 24'd6, REG_ROUTE + 24'd8,
+                    24'h000004, 24'h00000F, 24'h000017, REG_ROUTE + 24'h100, REG_CONTEXT + 24'h3FF, REG_CONTEXT + 24'h400,
+                    24'hFFFFFF};
+      commands = cfg_read_commands(addresses);
+      commands.insert(3, {8'h7F, REG_DRAIN_TIMEOUT, 32'h66});
+      earlier = cfg_response_segments;
+      cfg_segment(commands);
+      cfg_collect(addresses, earlier, data);
+      expected = '{ID_VALUE, 0, 1000, 0, route_value(route_conn[6]), route_value(route_conn[8]), 0, 0, 0, 0, 0, 0, 0};
+      foreach (addresses[i])
+        if (data[i] != expected[i])
+          fail($sformatf("register %h reads %h, expected %h", addresses[i], data[i], expected[i]));
+
+      // counters and the drain timer stop at their top: 65545 refusals with the host taking no event, while a
+      // segment that never ends holds a power-down with DRAIN_TIMEOUT 65535
+      map_queue_pair(14, 2, 9);
+      write_routes();
+      cfg_sync();
+      strip_power(1, 3000);
+      strip_checks(1);
+      post_buffer(14, 32, receive_buffer(137, 0));
+      `WAIT_UNTIL(credit_from_engine[137] == 32, 500, "credit on connection 137")
+      device_words(2, 137, 8, 0, 0, device_seq[137], words);
+      words = words[0:3];
+      offer(2, words);
+      tolerate_evt(event_word(TRUNCATED, 2, 0), 1);
+      `WAIT_UNTIL(g_link[2].peer.offer_q.size() == 0, 200, "the unfinished segment")
+      cfg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+      cfg_sync();
+      host.evt_ready_pct = 0;
+      for (int i = 0; i < 65545; i++)
+        host.other_q.push_back(send_entry(121, 8, 8, send_buffer(0, 121, 8)));
+      power_down(140000, status);
+      if (!status[2])
+        fail($sformatf("power-down with an unfinished segment and DRAIN_TIMEOUT 65535 did not time out, POWER_STATUS %h",
+                       status));
+      `WAIT_UNTIL(host.pending() == 0, 2000, "the refused entries")
+      wait_cycles(20);
+      host.evt_ready_pct = 100;
+      wait_cycles(40);
+      received = 65545 - expect_event[event_word(UNMAPPED, 121, 0)];
+      if (received != 8)
+        fail($sformatf("%0d events taken after the event queue filled, it holds 8", received));
+      repeat (65545 - received)
+        unexpect_evt(event_word(UNMAPPED, 121, 0));
+      addresses = '{REG_REFUSED, REG_EVENT_DROPS, REG_ABORTS};
+      cfg_read_many(addresses, data);
+      if (data[0] != 32'hFFFF || data[1] != 32'hFFFF || data[2] != 1)
+        fail($sformatf("REFUSED %h EVENT_DROPS %h ABORTS %h after 65545 refusals and a timeout", data[0], data[1], data[2]));
+      cfg_read_many(addresses, data);
+      if (data[0] != 0 || data[1] != 0 || data[2] != 0)
+        fail($sformatf("REFUSED %h EVENT_DROPS %h ABORTS %h after a read", data[0], data[1], data[2]));
+      cfg_write(REG_DRAIN_TIMEOUT, 1000);
+
+      // context accesses through the fifth port while receive entries post to both banks; owed is left out,
+      // since a credit-only segment may grant it before the read
+      for (int i = 0; i < 10; i++)
+        map_queue_pair(60 + i, i % 2, 20 + i);
+      write_routes();
+      cfg_sync();
+      commands = {};
+      addresses = {};
+      for (int i = 0; i < 15; i++) begin
+        int conn = 64 * (i % 2) + 30 + i;
+        commands.push_back(cfg_write_command(REG_CONTEXT + 24'(conn * 4 + i % 3), 32'h5A00 + 32'(i)));
+        addresses.push_back(REG_CONTEXT + 24'(conn * 4 + i % 3));
+        case (i % 3)
+          0: tx_seq[conn] = 16'h5A00 + 16'(i);
+          1: credit_to_engine[conn] = 64'h5A00 + i;
+          default: device_seq[conn] = 16'h5A00 + 16'(i);
+        endcase
+      end
+      foreach (addresses[i])
+        commands.push_back(cfg_read_command(addresses[i]));
+      earlier = cfg_response_segments;
+      cfg_segment(commands);
+      `WAIT_UNTIL(g_link[0].peer.offer_q.size() < 24, 100, "the context commands")
+      for (int i = 0; i < 10; i++)
+        post_buffer(60 + i, 16, receive_buffer(64 * (i % 2) + 20 + i, 0));
+      cfg_collect(addresses, earlier, data);
+      foreach (data[i])
+        if (data[i] != 32'h5A00 + 32'(i))
+          fail($sformatf("context %h reads %h during posts, expected %h", addresses[i], data[i], 32'h5A00 + 32'(i)));
+      `WAIT_UNTIL(credit_from_engine[20] == 16 && credit_from_engine[93] == 16, 1000, "credit for the posted buffers")
+
       // a second buffer while the first is open
       post_buffer(10, 32, receive_buffer(13, 0));
       post_buffer(10, 32, receive_buffer(13, 1));
       device_plan[13] = 32;
       generate_cports[0].push_back(13);
       final_checks();
+
+      // every route, valid or not, read back after the traffic is done
+      for (int qp = 0; qp < 256; qp++)
+        route_conn[qp] = qp % 16 == 5 ? -1 : (qp * 167 + 89) % 256;
+      commands = {};
+      for (int qp = 0; qp < 256; qp++) begin
+        commands.push_back(cfg_write_command(REG_ROUTE + 24'(qp), route_conn[qp] < 0 ? 32'h0AB : route_value(route_conn[qp])));
+        if (commands.size() == 31 || qp == 255) begin
+          cfg_segment(commands);
+          commands = {};
+        end
+      end
+      for (int first = 0; first < 256; first += 31) begin
+        addresses = {};
+        for (int qp = first; qp < first + 31 && qp < 256; qp++)
+          addresses.push_back(REG_ROUTE + 24'(qp));
+        cfg_read_many(addresses, data);
+        foreach (data[i])
+          if (data[i] != route_value(route_conn[first + i]))
+            fail($sformatf("route %0d reads %h, expected %h", first + i, data[i], route_value(route_conn[first + i])));
+      end
     endtask
 
     // errors
     task automatic test_errors();
       logic [65:0] words [$];
       logic [47:0] address;
+      logic [47:0] carry_bases [3] = '{48'h7654_3210_0800, 48'h7654_3218_0000, 48'h7654_3800_0000};
       release_both();
       map_queue_pair(10, 1, 5);
       map_queue_pair(12, 0, 9);
@@ -1781,7 +2008,60 @@ module brayer_te_tb;
       expect_evt(event_word(READ_ERROR, 85, 0));
       wait_quiet(2000, "segments after a cut one");
 
-      expect_counters(1, 2, 0, 2, 0, 1, "after errors");
+      // write error on the beat that ends a buffer: WRITE_ERROR, then RECV_DONE
+      post_buffer(16, 16, receive_buffer(17, 1));
+      memory.write_error[longint'(receive_buffer(17, 1) >> 5) + 3] = 1;
+      expect_evt(event_word(WRITE_ERROR, 17, 0));
+      device_plan[17] = 16;
+      generate_on = 4'h3;
+      wait_quiet(2000, "receive with a write error at its end");
+
+      // buffers whose word address carries into bits 8, 16 and 24, filled by back-to-back short segments, so
+      // that each update takes the address forwarded from the one before
+      map_queue_pair(34, 1, 40);
+      map_queue_pair(36, 0, 40);
+      write_routes();
+      cfg_sync();
+      generate_cports[1].push_back(40);
+      generate_cports[0].push_back(40);
+      foreach (carry_bases[i]) begin
+        device_segment_words[104] = i == 1 ? 2 : 1;
+        device_segment_words[40] = i == 1 ? 1 : 2;
+        post_buffer(34, 32, carry_bases[i] - 48'd64);
+        post_buffer(36, 32, carry_bases[i] - 48'd64 + 48'h1_0000_0000);
+        device_plan[104] += 32;
+        device_plan[40] += 32;
+        generate_on = 4'h3;
+        wait_quiet(2000, $sformatf("receive across the carry at %h", carry_bases[i]));
+      end
+
+      // every AXI channel held back by the slave, with traffic both ways on links 0 and 1
+      map_queue_pair(30, 0, 30);
+      map_queue_pair(32, 1, 30);
+      write_routes();
+      cfg_sync();
+      memory.arready_pct = 30;
+      memory.awready_pct = 40;
+      memory.wready_pct = 40;
+      connection_traffic(30, 8, 12, 2);
+      connection_traffic(32, 5, 12, 2);
+      generate_on = 4'h3;
+      wait_quiet(6000, "traffic with AXI backpressure");
+      memory.arready_pct = 100;
+      memory.awready_pct = 100;
+      memory.wready_pct = 100;
+
+      // refusals in every cycle take the event queue, so link 1 must hold its sequence errors until they stop
+      for (int i = 0; i < 40; i++)
+        host.other_q.push_back(send_entry(122, 8, 8, send_buffer(0, 122, 8)));
+      `WAIT_UNTIL(host.other_q.size() < 36, 100, "the refused entries")
+      for (int k = 0; k < 4; k++) begin
+        expect_evt(event_word(SEQ_ERROR, 69, 16'h1230 + k));
+        device_manual(1, 5, 16'h1230 + 16'(k), 1, 0, 0);
+      end
+      wait_quiet(2000, "sequence errors behind refusals");
+
+      expect_counters(5, 2, 40, 3, 0, 1, "after errors");
       final_checks();
     endtask
 
@@ -1817,6 +2097,30 @@ module brayer_te_tb;
       if (data[0] != ID_VALUE || data[1] != 0 || data[2][1:0] != 2'b01)
         fail($sformatf("%s: first packet reads ID %h route %h POWER_STATUS %h", where, data[0], data[1], data[2]));
       `WAIT_UNTIL(events_pending == 0, 300, "UNMAPPED after reset")
+    endtask
+
+    // test_mode bypasses the synchronizer, so wq_ready rises earlier after rst_n
+    task automatic test_mode_release();
+      int edges [2];
+      wait_quiet(2000, "traffic before the test_mode reset");
+      for (int mode = 0; mode < 2; mode++) begin
+        test_mode = 1'(mode);
+        core_reset_begin();
+        wait_cycles(CORE_RESET_CYCLES - 1);
+        core_reset_end();
+        edges[mode] = 0;
+        while (!wq_ready && edges[mode] < 20) begin
+          @(negedge clk);
+          edges[mode]++;
+        end
+        wait_cycles(10);
+      end
+      test_mode = 0;
+      if (edges[1] >= edges[0] || edges[0] > CORE_RESET_SYNC_EDGES + 1)
+        fail($sformatf("wq_ready after rst_n: %0d edges, %0d with test_mode", edges[0], edges[1]));
+      if (trace)
+        $display("wq_ready after rst_n: %0d edges, %0d with test_mode", edges[0], edges[1]);
+      core_reset(CORE_RESET_CYCLES);
     endtask
 
     task automatic test_resets();
@@ -1915,6 +2219,7 @@ module brayer_te_tb;
       core_reset_end();
       check_first_cycle_accesses(earlier, addresses, "rst_n inside a segment");
       set_tx_ready(0, 100);
+      test_mode_release();
       reset_routes();
       bring_up(0);
       reset_traffic(5, 10);
@@ -1930,8 +2235,29 @@ module brayer_te_tb;
       mbist_idle(where);
     endtask
 
+    // the request toggle changes at the tck edge that leaves Update-DR, one tck period after the driver
+    // counts Update-DR entered. rst_n falls half a clk period before clk edge number offset after that tck
+    // edge (offset 1 is the first edge that can sample the toggle, 0 and below come earlier)
+    task automatic core_reset_at_request(input int offset);
+      realtime toggle_time = $realtime + TCK_PERIOD_NS;
+      realtime edge_time;
+      realtime clock_period;
+      int edges;
+      @(posedge clk);
+      edge_time = $realtime;
+      @(posedge clk);
+      clock_period = $realtime - edge_time;
+      edges = int'($floor((toggle_time - $realtime) / clock_period)) + 1;
+      repeat (edges + offset - 2) @(posedge clk);
+      core_reset(CORE_RESET_CYCLES);
+      if (rst_n_fall_time <= toggle_time + (offset - 1.5) * clock_period
+          || rst_n_fall_time > toggle_time + (offset - 0.5) * clock_period)
+        fail($sformatf("rst_n for offset %0d fell at %0t, request toggle at %0t", offset, rst_n_fall_time, toggle_time));
+    endtask
+
     task automatic test_crossing();
       logic [37:0] status;
+      longint updates;
       longint busy_first;
       longint busy_last;
       longint moved_first;
@@ -1958,14 +2284,14 @@ module brayer_te_tb;
       mbist_idle("trst_n after MBIST");
       crossing_check("trst_n after MBIST");
 
-      // rst_n in each clk cycle of the start request crossing
-      for (int offset = 0; offset < 26; offset++) begin
+      // rst_n in each clk cycle of the start request crossing, from 5 edges before the toggle to 20 after
+      for (int offset = -5; offset <= 20; offset++) begin
+        updates = tap.dr_updates;
         fork
           mbist_start(12'h001, 1'b0);
           begin
-            @(tap.update_entered);
-            repeat (offset) @(negedge clk);
-            core_reset(CORE_RESET_CYCLES);
+            wait (tap.dr_updates != updates);
+            core_reset_at_request(offset);
           end
         join
         wait_cycles(2000);
@@ -1981,10 +2307,11 @@ module brayer_te_tb;
 
       // trst_n in each tck cycle of the request and its acknowledge
       for (int offset = 0; offset < 6; offset++) begin
+        updates = tap.dr_updates;
         fork
           mbist_start(12'h001, 1'b0);
           begin
-            @(tap.update_entered);
+            wait (tap.dr_updates != updates);
             repeat (offset) @(negedge tck);
             tap_reset(TAP_RESET_CYCLES);
           end
@@ -2023,7 +2350,8 @@ module brayer_te_tb;
       g_link[3].peer.powered = up;
     endtask
 
-    task automatic power_down(input int limit, output logic [31:0] status);
+    // a timed-out power-down whose links can empty after the abort is isolated within the timeout and a margin
+    task automatic power_down(input int limit, output logic [31:0] status, input int timeout = -1);
       longint start = cycle;
       link_state[2] = LINK_GOING_OFF;
       link_state[3] = LINK_GOING_OFF;
@@ -2038,6 +2366,9 @@ module brayer_te_tb;
       end while (status[1] || !status[0]);
       if (!pwr_sw_ready)
         fail("pwr_sw_ready low after power-down");
+      if (timeout >= 0 && ready_rise_cycle - start > timeout + ABORT_MARGIN_CYCLES)
+        fail($sformatf("isolated %0d cycles after a power-down write with DRAIN_TIMEOUT %0d and nothing left after the abort",
+                       ready_rise_cycle - start, timeout));
       wait_cycles(40);
       resolve_refusals();
       link_state[2] = LINK_OFF_STATE;
@@ -2065,9 +2396,11 @@ module brayer_te_tb;
       map_queue_pair(24, 2, 7);
       map_queue_pair(26, 3, 5);
       map_queue_pair(28, 3, 6);
+      write_routes();
+      cfg_sync();
+      cut_power_ups();
       switch_offs = regulator.switch_offs;
-      bring_up(1);
-      strip_checks(1);
+      power_up();
       background(0);
 
       // exhausted buffer, sends short of credit, entries at the lookup
@@ -2145,13 +2478,217 @@ module brayer_te_tb;
       queue_send(28, 8, 16, send_buffer(198, 0, 16));
       wait_cycles(60);
       expect_evt(event_word(ABORTED, 198, 16));
-      power_down(3000, status);
+      power_down(3000, status, 300);
       if (!status[2])
         fail($sformatf("power-down with a stuck send did not time out, POWER_STATUS %h", status));
       wait_quiet(4000, "abort");
       cfg_expect(REG_ABORTS, 1, "ABORTS");
+      wait_rail(0);
+      power_faults();
       stop_traffic();
       final_checks();
+    endtask
+
+    // the rail fails without a power-down
+    // the stacks on the rail go quiet, and their outputs float once the clamps have had time to close
+    task automatic lose_rail();
+      rail_lost_cycle = cycle;
+      regulator.fault = 1;
+      regulator.set_rail(0);
+      g_link[2].peer.offer_q = {};
+      g_link[3].peer.offer_q = {};
+      wait_cycles(4);
+      g_link[2].peer.powered = 0;
+      g_link[3].peer.powered = 0;
+      strip_checks(0);
+      link_state[2] = LINK_OFF_STATE;
+      link_state[3] = LINK_OFF_STATE;
+      generate_on[3:2] = 2'b00;
+    endtask
+
+    task automatic wait_isolated(input int limit, output logic [31:0] status);
+      longint start = cycle;
+      do begin
+        wait_cycles(8);
+        power_status(status);
+        if (cycle - start > limit)
+          fatal($sformatf("strip not isolated, POWER_STATUS %h", status));
+      end while (status[1] || !status[0]);
+      if (!pwr_sw_ready)
+        fail("pwr_sw_ready low with the strip isolated");
+    endtask
+
+    // a power-up cut by a power-down in the reset hold (rail already up) and in the rail wait (rail falling)
+    task automatic cut_power_ups();
+      logic [31:0] status;
+      logic [63:0] commands [$];
+      strip_closed = 1;
+      for (int round = 0; round < 2; round++) begin
+        commands = '{cfg_write_command(REG_POWER_CONTROL, 32'h2), cfg_write_command(REG_POWER_CONTROL, 32'h1)};
+        cfg_segment(commands);
+        cfg_sync();
+        wait_isolated(500, status);
+        if (status[2])
+          fail($sformatf("power-up cut by a power-down: POWER_STATUS %h", status));
+        wait_cycles(20);
+      end
+      wait_rail(0);
+      strip_closed = 0;
+    endtask
+
+    // the sequence goes straight to the clamps, with no abort
+    task automatic rail_lost_in_drain(input int after);
+      logic [31:0] status;
+      link_state[2] = LINK_GOING_OFF;
+      link_state[3] = LINK_GOING_OFF;
+      cfg_write(REG_POWER_CONTROL, 32'h1);
+      do begin
+        wait_cycles(8);
+        power_status(status);
+      end while (!status[1]);
+      wait_cycles(after);
+      lose_rail();
+      wait_isolated(500, status);
+      if (status[2])
+        fail($sformatf("rail lost in the drain reported as a timeout, POWER_STATUS %h", status));
+    endtask
+
+    // drain timeouts and rail failures, on connections that the run has not used
+    task automatic power_faults();
+      logic [31:0] status;
+      logic [65:0] words [$];
+      int tag;
+      int dropped;
+      map_queue_pair(40, 2, 10);
+      map_queue_pair(42, 2, 11);
+      map_queue_pair(44, 3, 10);
+      map_queue_pair(46, 3, 11);
+      map_queue_pair(48, 2, 12);
+      write_routes();
+      cfg_sync();
+
+      // sends cut in the port stage when the drain timeout hits, in the middle of a segment and at the last word
+      power_up();
+      device_grant[202] = 64;
+      generate_cports[3].push_back(10);
+      generate_on[3] = 1;
+      `WAIT_UNTIL(credit_to_engine[202] == 64, 500, "credit on connection 202")
+      cfg_write(REG_DRAIN_TIMEOUT, 200);
+      for (int round = 0; round < 2; round++) begin
+        int words = round == 0 ? 32 : 16;
+        int taken = round == 0 ? 11 : 14;
+        if (round == 1) begin
+          power_up();
+          context_write(202, 0, tx_seq[202]);
+          context_write(202, 1, 16'd48);
+          cfg_sync();
+        end
+        set_tx_hold(3, g_link[3].peer.words_from_engine + taken + 2);
+        queue_send(44, 8, words, send_buffer(202, round, words));
+        `WAIT_UNTIL(g_link[3].peer.words_from_engine == g_link[3].peer.tx_hold_at, 500, "the send held by the stack")
+        wait_cycles(20);
+        // the two-word port stage is full behind the held stack. Its words count as sent, except that an
+        // entry whose last word is there reports the words held
+        port_stage_words[202] = round == 0 ? 2 : 0;
+        expect_evt(event_word(ABORTED, 202, round == 0 ? words - taken - 2 : 2));
+        power_down(3000, status);
+        if (!status[2])
+          fail($sformatf("power-down with a held send did not time out, POWER_STATUS %h", status));
+        flush_link(3);
+        set_tx_hold(3, -1);
+        cfg_expect(REG_ABORTS, 1, "ABORTS after a held send");
+        wait_rail(0);
+      end
+
+      // a received segment that never ends holds the receive step until the timeout
+      power_up();
+      post_buffer(40, 32, receive_buffer(138, 0));
+      `WAIT_UNTIL(credit_from_engine[138] == 32, 500, "credit on connection 138")
+      device_words(2, 138, 8, 0, 0, device_seq[138], words);
+      words = words[0:3];
+      offer(2, words);
+      tolerate_evt(event_word(TRUNCATED, 2, 0), 1);
+      `WAIT_UNTIL(g_link[2].peer.offer_q.size() == 0, 200, "the unfinished segment")
+      power_down(3000, status, 200);
+      if (!status[2])
+        fail($sformatf("power-down with an unfinished segment did not time out, POWER_STATUS %h", status));
+      cfg_expect(REG_ABORTS, 1, "ABORTS after an unfinished segment");
+      wait_rail(0);
+
+      // sends without credit fill link 2's queue and the push stage, so the ingress step times out
+      power_up();
+      link_state[2] = LINK_GOING_OFF;
+      for (int i = 0; i < 16; i++)
+        host.other_q.push_back(send_entry(42, 8, 8, send_buffer(139, i, 8)));
+      tolerate_evt(event_word(ABORTED, 139, 8), 16);
+      begin
+        int left = host.other_q.size();
+        longint still = cycle;
+        while (cycle - still < 60) begin
+          wait_cycles(1);
+          if (host.other_q.size() != left) begin
+            left = host.other_q.size();
+            still = cycle;
+          end
+          if (left == 0)
+            fatal("sixteen sends for a link without credit all taken");
+        end
+      end
+      power_down(3000, status, 200);
+      if (!status[2])
+        fail($sformatf("power-down with a full link queue did not time out, POWER_STATUS %h", status));
+      if (tx_expect_q[139].size() != 0)
+        fail($sformatf("%0d segments for connection 139 neither aborted nor refused", tx_expect_q[139].size()));
+      cfg_expect(REG_ABORTS, 1, "ABORTS after a full link queue");
+      wait_rail(0);
+
+      // the rail lost in each cycle from the rail wait to the powered step
+      for (int offset = 0; offset < 16; offset++) begin
+        cfg_write(REG_POWER_CONTROL, 32'h2);
+        `WAIT_UNTIL(regulator.rail_up, 500, "the rail to rise")
+        g_link[2].peer.powered = 1;
+        g_link[3].peer.powered = 1;
+        wait_cycles(offset);
+        lose_rail();
+        wait_isolated(500, status);
+        regulator.fault = 0;
+      end
+      power_up();
+
+      // the rail lost in the receive step, with a segment that never ends
+      post_buffer(48, 32, receive_buffer(140, 0));
+      `WAIT_UNTIL(credit_from_engine[140] == 32, 500, "credit on connection 140")
+      device_words(2, 140, 8, 0, 0, 16'h0000, words);
+      words = words[0:3];
+      offer(2, words);
+      `WAIT_UNTIL(g_link[2].peer.offer_q.size() == 0, 200, "the unfinished segment")
+      cfg_write(REG_DRAIN_TIMEOUT, 4096);
+      rail_lost_in_drain(100);
+      regulator.fault = 0;
+
+      // the rail lost in the sends step, with a send waiting for credit on link 3
+      power_up();
+      queue_send(46, 8, 16, send_buffer(203, 0, 16));
+      `WAIT_UNTIL(host.pending() == 0, 200, "the send without credit")
+      wait_cycles(60);
+      rail_lost_in_drain(20);
+      tag = int'(tx_expect_q[203][0].tag);
+      drop_entry_segments(203, tag, dropped);
+      unexpect_evt(event_word(SEND_DONE, 203, 0));
+      cfg_expect(REG_ABORTS, 0, "ABORTS after a rail lost in the drain");
+
+      // the rail lost in the ingress step, with sends for link 2 from a host that ignores wq_space. A send
+      // held in the push stage for the isolated link keeps wq_ready low, so the run ends with rst_n
+      regulator.fault = 0;
+      power_up();
+      for (int i = 0; i < 16; i++)
+        host.other_q.push_back(send_entry(42, 8, 8, send_buffer(139, 16 + i, 8)));
+      link_state[2] = LINK_GOING_OFF;
+      `WAIT_UNTIL(host.other_q.size() < 12, 200, "sends for link 2")
+      wait_cycles(60);
+      rail_lost_in_drain(100);
+      regulator.fault = 0;
+      core_reset(CORE_RESET_CYCLES);
     endtask
 
     // MBIST run
@@ -2164,6 +2701,7 @@ module brayer_te_tb;
       longint moved_first;
       longint moved_last;
       mbist_start(select, power_first);
+      mbist_busy_command(select, power_first);
       host.other_q.push_back(send_entry(201, 8, 8, send_buffer(0, 201, 8)));
       device_manual(1, 5, 16'h0000, 0, 16'h0001, 1'b1);
       mbist_wait(120000, status, busy_first, busy_last, moved_first, moved_last);
@@ -2185,6 +2723,11 @@ module brayer_te_tb;
     task automatic test_mbist();
       logic [63:0] out;
       logic [3:0] captured;
+      logic [37:0] status;
+      longint busy_first;
+      longint busy_last;
+      longint moved_first;
+      longint moved_last;
       release_both();
 
       // identification and bypass
@@ -2196,6 +2739,7 @@ module brayer_te_tb;
       if (out[8:0] != 9'h14A)
         fail($sformatf("BYPASS returns %h for %h", out[8:0], 9'h1A5));
       tap_idcode("IDCODE instruction");
+      tap_walk();
 
       // strip on
       reset_routes();
@@ -2219,12 +2763,25 @@ module brayer_te_tb;
       tap_first_access("trst_n after MBIST");
       mbist_idle("trst_n after MBIST");
       mbist_traffic(4);
+
+      // the rail lost while MBIST tests the strip macros it powered up: macro 8 is done, 10 and 11 untested
+      mbist_start(12'hF00, 1'b1);
+      wait_cycles(5000);
+      lose_rail();
+      mbist_wait(20000, status, busy_first, busy_last, moved_first, moved_last);
+      if (status[11:0] != 0 || status[23:22] != 2'b11 || status[20] || status[19:12] != 0)
+        fail($sformatf("rail lost during MBIST: fail %h untested %h", status[11:0], status[23:12]));
+      regulator.fault = 0;
+      core_reset(CORE_RESET_CYCLES);
+      mbist_traffic(5);
       final_checks();
     endtask
 
     // credit held back by the device
     task automatic test_credit();
       longint start;
+      logic [23:0] addresses [$];
+      logic [31:0] data [$];
       release_both();
       map_queue_pair(40, 0, 7);
       map_queue_pair(42, 1, 7);
@@ -2265,8 +2822,68 @@ module brayer_te_tb;
       `WAIT_UNTIL(credit_from_engine[7] == 96, 500, "credit for the posted buffer")
       device_plan[7] = 96;
       device_grant[7] = 96;
+      wait_quiet(3000, "sends after credit");
+
+      // on every link: a segment cut by the next first, one whose last comes early, one whose last is missing,
+      // a sequence error and a credit error, then a whole segment
+      map_queue_pair(48, 0, 8);
+      write_routes();
+      cfg_sync();
+      for (int link = 0; link < 4; link++)
+        post_buffer(link == 0 ? 48 : 40 + 2 * link, 32, receive_buffer(link * 64 + 8 - (link == 0 ? 0 : 1), 1));
+      `WAIT_UNTIL(credit_from_engine[8] == 32 && credit_from_engine[71] == 32 && credit_from_engine[135] == 32
+                  && credit_from_engine[199] == 32, 1000, "credit for the malformed segments")
+      generate_on = 4'h0;
+      for (int link = 0; link < 4; link++) begin
+        int cport = link == 0 ? 8 : 7;
+        int conn = link * 64 + cport;
+        for (int kind = 0; kind < 3; kind++) begin
+          expect_evt(event_word(TRUNCATED, link, 0));
+          device_cut(link, cport, kind);
+        end
+        // headers that break the framing, out of sequence so that the context stays as it is either way
+        expect_evt(event_word(TRUNCATED, link, 0));
+        tolerate_evt(event_word(SEQ_ERROR, conn, int'(device_seq[conn] + 16'd9)), 1);
+        offer(link, '{{1'b1, 1'b1, header(6'(cport), device_seq[conn] + 16'd9, 4, 16'd0, 1'b0)}});
+        expect_evt(event_word(TRUNCATED, link, 0));
+        offer(link, '{{1'b1, 1'b0, header(6'(cport), device_seq[conn] + 16'd9, 0, 16'd0, 1'b0)}, {1'b0, 1'b1, 64'h0BAD}});
+        expect_evt(event_word(SEQ_ERROR, conn, int'(device_seq[conn] + 16'd7)));
+        device_manual(link, cport, device_seq[conn] + 16'd7, 2, 0, 0);
+        expect_evt(event_word(CREDIT_ERROR, conn, 31));
+        device_manual(link, cport, device_seq[conn], 31, 0, 0);
+        device_manual(link, cport, device_seq[conn], 4, 0, 1);
+      end
+      wait_quiet(3000, "malformed segments");
+      addresses = '{REG_SEQ_ERRORS, REG_CREDIT_ERRORS, REG_TRUNCATED};
+      cfg_read_many(addresses, data);
+      if (data[0] < 4 || data[0] > 8 || data[1] != 4 || data[2] != 20)
+        fail($sformatf("SEQ_ERRORS %0d CREDIT_ERRORS %0d TRUNCATED %0d after malformed segments", data[0], data[1], data[2]));
       final_checks();
     endtask
+
+    // an accepted header moves the context on, and a segment cut after it leaves its words unwritten. The kinds
+    // are a first before the last word, a last two words early, and a last missing from the final word
+    function automatic void device_cut(input int link, input int cport, input int kind);
+      int conn = link * 64 + cport;
+      logic [65:0] words [$];
+      device_words(link, conn, 4, 0, 0, device_seq[conn], words);
+      case (kind)
+        0: words = words[0:2];
+        1: begin
+          words = words[0:2];
+          words[2][64] = 1;
+        end
+        default: begin
+          words[4][64] = 0;
+          words.push_back({1'b0, 1'b1, 64'h0BAD});
+        end
+      endcase
+      offer(link, words);
+      device_seq[conn]++;
+      credit_used_by_device[conn] += 4;
+      buffer_next[conn] += 48'd32;
+      buffer_left[conn] -= 4;
+    endfunction
 
     // short message flushed from the drain
     task automatic test_flush();
@@ -2355,10 +2972,43 @@ module brayer_te_tb;
   always @(negedge clk)
     memory.forbid_id[3:2] <= {2{armed && rst_n && (pwr_sw_ready || !regulator.rail_up)}};
 
-  // a strip that takes a falling rail as good opens its ports too early
+  // a strip that takes a falling rail as good opens its ports too early; a rail lost at once is seen through the
+  // synchronizer, so the ports may stay open for the three edges that it and the state register take
+  longint rail_lost_cycle = -1000;
+  longint ready_rise_cycle = 0;
+  logic ready_before = 1;
+  always @(posedge clk) begin
+    if (pwr_sw_ready && !ready_before)
+      ready_rise_cycle = cycle;
+    ready_before = pwr_sw_ready;
+  end
+  logic strip_closed = 0;
   always @(posedge clk)
-    if (armed && rst_n && (link_rx_ready[2] || link_rx_ready[3]) && !regulator.rail_up)
-      bench.fail($sformatf("link %0d rx_ready high while the rail is not up", link_rx_ready[2] ? 2 : 3));
+    if (armed && rst_n && (link_rx_ready[2] || link_rx_ready[3])) begin
+      if (!regulator.rail_up && cycle > rail_lost_cycle + 3)
+        bench.fail($sformatf("link %0d rx_ready high while the rail is not up", link_rx_ready[2] ? 2 : 3));
+      if (strip_closed)
+        bench.fail($sformatf("link %0d rx_ready high while the strip is not powered", link_rx_ready[2] ? 2 : 3));
+    end
+
+  // levels outside reset: rready and bready high from the third edge after rst_n rises, unless MBIST may hold
+  // the functional logic, wq_space low for three edges after rst_n rises, and wq_space[3:2] low while isolated
+  logic mbist_window = 0;
+  int edges_out_of_reset = 0;
+  always @(posedge clk) begin
+    if (armed && rst_n) begin
+      if (edges_out_of_reset >= 3 && !mbist_window && !(axi_rready && axi_bready))
+        bench.fail($sformatf("rready %b bready %b outside reset", axi_rready, axi_bready));
+      if (edges_out_of_reset < 3 && !test_mode && wq_space != 0)
+        bench.fail($sformatf("wq_space %h in the first cycle after reset", wq_space));
+      if (pwr_sw_ready && wq_space[3:2] != 0)
+        bench.fail($sformatf("wq_space %h with the strip isolated", wq_space));
+    end
+    if (!rst_n)
+      edges_out_of_reset <= 0;
+    else if (edges_out_of_reset < 3)
+      edges_out_of_reset <= edges_out_of_reset + 1;
+  end
 
   // one process, so that an entry comes before its segments and a segment before its events
   always @(negedge clk)
@@ -2386,11 +3036,11 @@ module brayer_te_tb;
     );
 
     valid_ready_checker #(.WIDTH(66), .NAME("link_rx"), .INDEX(l)) check_rx (
-      .clk(clk), .rst_n(rst_n), .armed(armed), .enable(link_armed[l]), .cycle(cycle),
+      .clk(clk), .rst_n(rst_n), .armed(armed), .enable(link_armed[l]), .excuse(1'b0), .cycle(cycle),
       .valid(link_rx_valid[l]), .ready(link_rx_ready[l]),
       .payload({link_rx_first[l], link_rx_last[l], link_rx_data[l]}));
     valid_ready_checker #(.WIDTH(66), .NAME("link_tx"), .INDEX(l)) check_tx (
-      .clk(clk), .rst_n(rst_n), .armed(armed), .enable(link_armed[l]), .cycle(cycle),
+      .clk(clk), .rst_n(rst_n), .armed(armed), .enable(link_armed[l]), .excuse(l >= 2 && pwr_sw_ready), .cycle(cycle),
       .valid(link_tx_valid[l]), .ready(link_tx_ready[l]),
       .payload({link_tx_first[l], link_tx_last[l], link_tx_data[l]}));
 
@@ -2403,6 +3053,11 @@ module brayer_te_tb;
       end
     end
   end
+
+  // where the last core reset began, to place the crossing run's pulses
+  realtime rst_n_fall_time = 0;
+  always @(negedge rst_n)
+    rst_n_fall_time = $realtime;
 
   // watchdog
   initial begin
@@ -2423,7 +3078,7 @@ module brayer_te_tb;
       "workload": watchdog_cycles = 20000;
       "nine": watchdog_cycles = 20000;
       "latency": watchdog_cycles = 20000;
-      "config": watchdog_cycles = 30000;
+      "config": watchdog_cycles = 180000;
       "errors": watchdog_cycles = 30000;
       "resets": watchdog_cycles = 60000;
       "crossing": watchdog_cycles = 400000;

@@ -39,6 +39,8 @@ module link_peer #(
   longint assembly_cycle = 0;
   logic assembly_open = 0;
   int tx_ready_pct = 100;
+  // the stack stops taking words once this many have come from the engine
+  longint tx_hold_at = -1;
   int errors = 0;
 
   // headers the engine took, for credit delivered
@@ -106,6 +108,13 @@ module link_peer #(
       segment_end_q.push_back(cycle);
       assembly_open = 0;
     end
+  endfunction
+
+  // payload words of a segment that the engine has begun and not ended, for its CPort
+  function automatic int open_payload(input int cport);
+    if (!assembly_open || int'(assembly[0][63:58]) != cport)
+      return 0;
+    return assembly.size() - 1;
   endfunction
 
   // a segment the engine was sending when it was reset is gone
@@ -183,6 +192,8 @@ module link_peer #(
         rx_last = 0;
       end
       tx_ready = $urandom_range(99) < tx_ready_pct;
+      if (tx_hold_at >= 0 && words_from_engine >= tx_hold_at)
+        tx_ready = 0;
     end
   end
 

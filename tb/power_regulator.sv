@@ -18,6 +18,8 @@ module power_regulator (
   logic off_request = 0;
   logic last_ready = 1;
   int switch_offs = 0;
+  // a failed rail stays off whatever pwr_sw_ready asks
+  logic fault = 0;
 
   logic rail_up;
   int stable_cycles = 0;
@@ -65,11 +67,14 @@ module power_regulator (
           state = RAIL_OFF;
           switch_offs++;
         end
-      RAIL_OFF:
-        if (follow && !pwr_sw_ready) begin
+      RAIL_OFF: begin
+        // a request to switch off a rail that is already off is void
+        off_request = 0;
+        if (follow && !pwr_sw_ready && !fault) begin
           state = RAIL_RISING;
           count = on_cycles;
         end
+      end
       RAIL_RISING:
         if (count > 0) begin
           count--;

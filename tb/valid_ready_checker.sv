@@ -12,11 +12,16 @@ module valid_ready_checker #(
   input logic [63:0] cycle,
   input logic valid,
   input logic ready,
+  // a valid that falls before ready is allowed when this rises within EXCUSE_CYCLES (a port closed by isolation)
+  input logic excuse,
   input logic [WIDTH-1:0] payload
 );
 
+  localparam int EXCUSE_CYCLES = 4;
+
   int errors = 0;
   longint handshakes = 0;
+  int dropped_for = -1;
   logic waiting = 0;
   logic [WIDTH-1:0] waiting_payload;
 
@@ -29,14 +34,25 @@ module valid_ready_checker #(
   always @(posedge clk) begin
     if (!armed || !enable) begin
       waiting <= 0;
+      dropped_for <= -1;
     end else if (!rst_n) begin
       assert (!(valid && ready))
       else report("handshake completed while rst_n is low");
       waiting <= 0;
+      dropped_for <= -1;
     end else begin
+      if (dropped_for >= 0) begin
+        if (excuse)
+          dropped_for <= -1;
+        else if (dropped_for == EXCUSE_CYCLES) begin
+          report("valid fell before ready");
+          dropped_for <= -1;
+        end else
+          dropped_for <= dropped_for + 1;
+      end
       if (waiting) begin
-        assert (valid)
-        else report("valid fell before ready");
+        if (!valid)
+          dropped_for <= excuse ? -1 : 0;
         assert (!valid || payload == waiting_payload)
         else report("payload changed while valid waited for ready");
       end

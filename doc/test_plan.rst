@@ -1,0 +1,351 @@
+Brayer-TE testbench plan
+========================
+
+The testbench ``brayer_te_tb`` drives ``brayer_te`` through its ports only. A
+host model offers work entries and takes events, an AXI slave answers reads
+from a memory in which the 64-bit word at byte address ``a`` reads
+``{16'hB7A7, a[47:0]}``, and four UniPro stack models exchange segments with
+the engine. A regulator model answers the power handshake, and the TAP is
+driven on ``tck`` at 40 ns with TMS and TDI changed 10 ns after the rising
+edge, inside the 16 ns input budget. Configuration segments travel on CPort 0
+of link 0. The bench is built by ``make -f tb/bench.mk bench`` and runs once
+for each entry of the list printed by ``make -f tb/bench.mk bench-plusargs``,
+with ``+period_ns=1.111`` added. The eleven runs take about 4 s together (3.7 s in the sign-off bench check).
+
+Send and receive buffers spread the connection number over the upper address
+bits (receive buffers carry it in bits [43:28], send buffers in bits
+[43:24]), so every address bit of the AXI ports, the contexts and the clamped
+drain and read paths of links 2 and 3 is exercised.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Where
+   * - valid held until ready and payload stable while it waits, on the
+       work-entry, event, AR, R, AW, W and B ports and on all eight link
+       ports; a valid of links 2 and 3 may fall only within four cycles of
+       ``pwr_sw_ready`` rising, where isolation closes the port
+     - ``valid_ready_checker``
+   * - no transfer completes on any of those ports while ``rst_n`` is low
+     - ``valid_ready_checker``
+   * - AR: size 32 bytes, INCR, at most 16 beats, 32-byte aligned, no 4 KB
+       crossing, every beat inside a send buffer of link ``arid``
+     - ``axi_memory``
+   * - AW and W: single-beat INCR bursts, ``wlast``, each beat's AW and W
+       offered in the same cycle (either handshake may come first), whole
+       8-byte strobe lanes, unwritten lanes zero, ``bready`` and ``rready``
+       high while a response waits
+     - ``axi_memory``
+   * - every written word expected, written once, with the right data and
+       ``awid``; every expected word written by the end
+     - ``axi_memory``
+   * - every segment from the engine: ``first`` and ``last``, length,
+       reserved bits, CPort, sequence number, payload against memory, error
+       bit exactly when a spanned beat had an error response, words within
+       the credit that the device returned; a credit-only segment carries
+       credit
+     - bench, per link and connection
+   * - credit returned by the engine never exceeds the buffers posted (and
+       configured ``owed``), none while grants are stopped, all of it by the
+       end
+     - bench
+   * - every event expected; SEND_DONE only after the last word of its send
+       has left, READ_ERROR before SEND_DONE, WRITE_ERROR before the RECV_DONE
+       of its buffer, RECV_DONE only once the whole buffer is written; ABORTED
+       with the words not sent; no expected event missing at the end
+     - bench
+   * - no AR or AW of links 2 and 3 while ``pwr_sw_ready`` is high or the rail
+       is down; no ``rx_ready`` of links 2 and 3 while the rail is not up
+       (three edges allowed after a rail failure, for the synchronizer)
+     - bench
+   * - ``axi_rready`` and ``axi_bready`` high from the third edge after
+       ``rst_n`` rises, except while an MBIST command may hold the functional
+       logic; ``wq_space`` 0 for three edges after ``rst_n`` rises, and
+       ``wq_space[3:2]`` 0 while ``pwr_sw_ready`` is high
+     - bench
+   * - ``tdo`` low outside Shift-DR and Shift-IR, against a model of the TAP
+       controller driven by TMS and ``trst_n``
+     - ``tap_driver``
+   * - configuration responses: sequence from 0 after each reset, credit 0,
+       one word per read in command order
+     - bench
+   * - watchdog per run, and no run ends with work outstanding
+     - bench
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 10 8 14
+
+   * - Run
+     - What it does and checks
+     - Findings
+     - Cases
+     - Status
+   * - ``+test=workload``
+     - All four links full duplex with eight-word segments, four connections
+       a link interleaved segment by segment both ways, even queue pairs 0 to
+       30 only, read latency 12 cycles, AXI always ready. Prints
+       ``FIGURE link_words_per_cycle``, the least of the eight link directions
+       over a 900-cycle window, and fails below 1.0. Once the receive entries
+       are in, no send offered under ``wq_space`` waits for ``wq_ready``.
+       Activity for power.
+     - R1, R2
+     -
+     - pass, 1.0000
+   * - ``+test=latency``
+     - Entry acceptance to the first word of the first segment, less the
+       cycles from the AR handshake to the last R beat of that segment: two
+       sends on each link with the others idle, four on link 1 with links 0,
+       2 and 3 at full load. Prints ``FIGURE entry_to_segment_cycles`` (the
+       worse) and fails above 8.
+     - R4
+     -
+     - pass, 6
+   * - ``+test=nine``
+     - As the workload with nine-word segments and single-segment sends,
+       some of whose reads cross a 4 KB page. Prints
+       ``FIGURE nine_word_words_per_cycle``; the specification expects 0.83.
+     - R2
+     -
+     - pass, 0.8333
+   * - ``+test=config``
+     - A configuration packet (route write and reads) and a send entry
+       offered in the last reset cycle: the send is refused UNMAPPED, the
+       response has sequence 0. Route writes and read-back, a send on a fresh
+       context at sequence 0, context writes and reads used by traffic,
+       written ``owed`` granted, ID, counters cleared on read, DRAIN_TIMEOUT,
+       POWER_STATUS, twelve unmapped sends and a LINK_OFF send with
+       ``wq_ready`` never low, events dropped against EVENT_DROPS, seven
+       malformed entries (BAD_ENTRY), RECV_BUSY. Writes to read-only and
+       unknown addresses and commands with other opcodes change nothing,
+       POWER_CONTROL and unknown addresses read 0. 65,545 refusals with the
+       host taking no event: eight events arrive, REFUSED and EVENT_DROPS stop
+       at 0xFFFF and clear on read, while a received segment that never ends
+       holds a power-down with DRAIN_TIMEOUT 0xFFFF until it times out
+       (ABORTS 1). Fifteen context writes and reads through the fifth port
+       while ten receive entries post to both banks. All 256 routes written,
+       some invalid, and read back.
+     - R3
+     -
+     - pass
+   * - ``+test=errors``
+     - Sequence wrap from 16'hFFFD both ways, a sequence error, a credit
+       error, a segment with no buffer, a credit-only segment with any
+       sequence number whose credit releases waiting sends, SLVERR on the
+       second beat of a segment (header error bit, READ_ERROR, AXI_ERRORS),
+       SLVERR on the first and on the last write beat of a buffer
+       (WRITE_ERROR, then RECV_DONE), a segment cut by the next ``first``
+       (TRUNCATED), a received segment with the error bit (delivered,
+       READ_ERROR). Buffers on both banks whose word address carries into
+       bits 8, 16 and 24, filled by one- and two-word segments back to back.
+       AR, AW and W ready 30 to 40% of cycles with traffic both ways on links
+       0 and 1. Four sequence errors on link 1 while refusals take the event
+       queue in every cycle. Counters.
+     - R9
+     -
+     - pass
+   * - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
+     - From a random start state: ``rst_n`` alone for 4 edges in mid-traffic
+       while a TAP scan runs across it, ``trst_n`` alone for 4 ``tck`` edges
+       in mid-traffic cutting a scan (traffic must be undisturbed), both
+       together; an entry and a configuration packet waiting on their ports
+       at each release and an IDCODE scan in the first cycle the TAP leaves
+       reset; ``rst_n`` after word 4 of a nine-word segment while the stack
+       offers words 5 to 9 (made to look like configuration commands), then
+       a configuration segment; a send cut on the transmit side. ``rst_n``
+       with and without ``test_mode``: the ports open no later than the third
+       edge, and earlier with the synchronizer bypassed.
+     - R3, R7
+     - S2
+     - pass
+   * - ``+test=crossing``
+     - MBIST of macro 0, then ``rst_n`` alone, then ``trst_n`` alone, with
+       traffic and an idle MBIST_STATUS after each. Then an MBIST command with
+       ``rst_n`` falling half a ``clk`` period before each of the 26 ``clk``
+       edges from 5 before to 20 after the ``tck`` edge that leaves
+       Update-DR (where the request toggle changes), the placement checked
+       against that edge in every pass; and with ``trst_n`` falling at each of
+       the 6 falling ``tck`` edges from the one in Update-DR on, across the
+       request and its acknowledge. Each is followed by the status (done, no
+       fail, untested only for the selected macro), a reset and a check that
+       MBIST does not run again.
+     - R7, R8
+     - S6
+     - pass
+   * - ``+test=power``
+     - A power-up cut by a power-down in the reset hold (rail already up)
+       and in the rail wait. Links 0 and 1 keep traffic with stalls
+       throughout. Power-down of links 2 and 3 with a just-filled buffer
+       still draining, a send of eight segments holding credit for two (the
+       device returns the rest during the drain; all must leave, no ABORTED),
+       sixteen sends for link 3 across the moment the write takes effect
+       (each sent in full or refused with LINK_OFF), a receive entry during
+       the drain (no credit granted until power-up). Off with noise on the
+       stacks' ports and a LINK_OFF send, on, then a quick off and on with the
+       power-up asked while the rail is still falling, off again, ``rst_n``
+       with the rail off, on, and a send that never gets credit: timeout,
+       ABORTED with its 16 words, POWER_STATUS bit 2, ABORTS. Then drain
+       timeouts with a send held by the stack in the middle of a segment (the
+       two words in the port stage count as sent) and at its last word
+       (ABORTED with the two words held, no SEND_DONE), with a received segment
+       that never ends, and with link 2's queue and push stage full of sends
+       without credit; a timed-out power-down with nothing left after the
+       abort must be isolated within DRAIN_TIMEOUT and 64 cycles of its write.
+       The rail failing at each of 16 cycles from its rise through the reset
+       hold into the powered step, and in the receive, sends and ingress
+       steps of a drain, each going to isolation without an abort.
+     - R5, R6
+     - S4
+     - fail: abort step
+   * - ``+test=mbist``
+     - IDCODE as the first scan after ``trst_n``, IR capture, BYPASS, IDCODE
+       instruction; every TAP state (Pause and Exit2 of both paths, Capture
+       to Exit1, Update to Select-DR, Select-IR to Test-Logic-Reset), other
+       instruction codes acting as BYPASS, an MBIST_CMD without start read
+       back and starting nothing. MBIST of all twelve macros with the strip
+       powered by configuration (none failed or untested), with the strip
+       isolated (8 to 11 untested), and with the strip isolated and the
+       command's power-up bit (none untested); a command during each run is
+       ignored and MBIST_STATUS shows no result while busy; an entry and a
+       segment offered during each run must not move while MBIST is busy;
+       traffic after each ``rst_n`` starts from sequence 0; ``rst_n`` and
+       ``trst_n`` after MBIST do not start it again. The rail failing while
+       MBIST tests the strip macros it powered up: macro 8 passes, 10 and 11
+       untested.
+     - R3, R8
+     - S5, S6
+     - pass
+   * - ``+test=credit``
+     - Twelve sends without credit on link 0 offered only while
+       ``wq_space[0]`` is high, until the host holds one back; then a receive
+       entry for that connection and sends on links 1 to 3 must all be
+       accepted within 16 cycles and the sends of links 1 to 3 complete;
+       credit then arrives in a data segment's header and all twelve leave.
+       On every link: a segment cut by the next ``first``, a ``last`` two
+       words early, a ``last`` missing from the final word, a header with
+       ``last`` and four words, a credit-only header without ``last`` (each
+       TRUNCATED), a sequence error, a credit error and a whole segment
+       after them.
+     -
+     - S1
+     - pass
+   * - ``+test=flush``
+     - A nine-word segment into a 64-word buffer on link 1 (and a five-word
+       one on link 0), then silence: the last word must reach memory within
+       16 + 24 cycles of its arrival; repeated so that later data continues
+       at the next word, then the buffers are filled to RECV_DONE.
+     - R2
+     - S3
+     - pass, 33 cycles
+
+Findings R10 to R12 concern the floorplan, the cell count and the power grid
+and are not covered by the testbench.
+
+Misses on the RTL as it stands
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Run
+     - Case
+     - Observed
+   * - power
+     - drain timeout with nothing left after the abort
+     - The abort step always runs for a further DRAIN_TIMEOUT: isolation
+       comes 418 and 422 cycles after the write with DRAIN_TIMEOUT 200, 640
+       with 300, and 131,086 with 65,535 in the configuration run, against
+       "the abort step ends when ``tx_idle[3:2]`` is 1 and ``read_busy[3:2]``
+       is 0 for four cycles" (Power domains and sequences, Drain-then-isolate).
+   * - resets, crossing, mbist (mutants and gate-level runs)
+     - every TAP scan, on the RTL as Yosys reads it
+     - The TAP acts one ``tck`` late: the first bit of a DR scan leaves on
+       ``tdo`` at the second falling edge in Shift-DR instead of the first,
+       so IR capture reads 4'b0010, IDCODE 32'h36F5C002 and BYPASS delays two
+       bits. It does so whether TMS and TDI change at the falling edge or
+       10 ns after the rising edge, and whatever the timing of ``trst_n``.
+       The RTL simulated as written is correct, so the mutant check fails on
+       its run without a mutant.
+
+Observations that the specification leaves open and the bench does not
+judge:
+
+- With ``test_mode`` high the ports open one ``clk`` edge after ``rst_n``
+  rises where they open on the third edge without it, one edge earlier; a
+  bypass of both synchronizer stages would give two.
+- When the rail fails in the ingress step of a drain while a send for link 2
+  from a host that ignores ``wq_space`` waits in the push stage for a full
+  queue, ``wq_ready`` stays low (more than 3,000 cycles seen) until the strip
+  is powered again or ``rst_n``, so a product that keeps the strip off after
+  the failure cannot post entries.
+- ABORTED counts the words in the port stage as sent, except for an entry
+  whose last word is there, which reports the words held. The bench follows
+  this reading of Drain-then-isolate.
+
+Coverage
+--------
+
+``signoff run signoff/brayer_te.toml --only coverage`` needs every run to pass,
+so it was run with the isolation-time check of the power run switched off.
+All runs together reach 99.58% of lines and 99.39% of branches. Points not
+reached:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - ``link_tx.sv:635`` (case default), ``mbist_ctrl.sv:242`` (case
+       default), ``power_ctrl.sv:146`` (case default)
+     - defaults of state cases that no input sequence from the specification
+       reached
+   * - ``mbist_ctrl.sv:142`` (mismatch during compare)
+     - needs a macro that fails March C-; the behavioural macro models never
+       fail
+   * - ``power_ctrl.sv:172`` (idle count held at its limit)
+     - not reached while the abort step waits out its timeout (see Misses)
+
+Mutants
+-------
+
+The mutant check stops at its run without a mutant (the TAP miss above). A
+run of the check on the eight runs that do not use the TAP, with the
+isolation-time check switched off, caught 25 of 30 mutants over all modules
+(26 needed) and 16 of 20 in control logic (14 needed). Seven of its nine
+survivors can be reached only through the TAP, so they await the TAP fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Reason it survives
+   * - ``jtag_tap.sv:153`` (MBIST select bit 8), ``jtag_tap.sv:97`` (IR not
+       reset in Test-Logic-Reset), ``window_ram.sv:39`` (compare of link 3's
+       even macro), ``mbist_ctrl.sv:182`` and ``mbist_ctrl.sv:163`` (macro
+       count and enable)
+     - reached only by the TAP runs; the MBIST_CMD read-back, the
+       Test-Logic-Reset walk and the strip-on MBIST result of test=mbist
+       check each of them
+   * - ``mbist_ctrl.sv:107`` (address bit 6 after a lost strip or reset),
+       ``mbist_ctrl.sv:90`` (March elements all descending)
+     - reached only by the TAP runs; a fault-free macro still passes
+       March C- with an address bit changed or the order reversed, so these
+       may need a macro model that can be made to fail
+   * - ``power_ctrl.sv:83``, ``!mbist_active`` stuck at 1 in the power-down
+       start
+     - the start pulse comes from ``cfg_agent``, which MBIST holds in reset;
+       the specification does not say what a power-down written as MBIST
+       starts does
+   * - ``link_tx.sv:674``, credit-only cooldown of link 3 one cycle shorter
+     - an earlier credit-only request is answered with credit 0, which the
+       link drops, so no port shows it
