@@ -653,7 +653,12 @@ before traffic.
 ``jtag_tap`` is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction
 register and the instructions and registers given in the Brayer-TE interface.
 There is no boundary-scan register. ``tdo`` changes on the falling edge of
-``tck`` and is driven low outside the shift states.
+``tck`` and is driven low outside the shift states. ``tms`` and ``tdi`` are
+each taken on the rising edge by a flop with no logic in front of it, and the
+controller state and the shift registers are decoded from these flops and
+from registers that hold their values before that edge. A simulator that
+evaluates the logic between a pin and a flop only at the clock edge then sees
+the same TAP in the RTL and in the netlist.
 
 The request toggle (``tck`` to ``clk``) and acknowledge toggle (``clk`` to
 ``tck``) cross through ``sync_cell`` instances with the command bundle held
@@ -827,7 +832,8 @@ Drain-then-isolate
      - refused
      - stopped
      - closed at a segment boundary
-     - ``rx_idle[3:2]`` is 1 and ``write_busy[3:2]`` is 0
+     - ``rx_idle[3:2]`` is 1, ``write_busy[3:2]`` is 0 and links 2 and 3
+       offer no event
    * - 4 clamp
      - refused
      - stopped
@@ -853,19 +859,28 @@ has no send left (second review case S4). ``tx_idle`` means the queue,
 outstanding. ``rx_idle`` means the port closed at a segment boundary and the
 header queue, window, descriptors and drain are empty. While closing,
 ``link_rx`` takes a word only every other cycle, so that each ``last`` is seen
-before the next ``rx_ready`` is decided.
+before the next ``rx_ready`` is decided. The last step before the clamps close
+also waits until ``evt_valid`` of links 2 and 3 is low, because an event still
+held in a link is lost at isolation. A host that stops taking events therefore
+holds that step until the timeout.
 
 DRAIN_TIMEOUT (reset value 4096 cycles) bounds steps 1 to 3, counted from the
-write that starts the sequence. On expiry ``power_ctrl`` holds ``abort[3:2]``
-high: the links stop passing words to the port stage, leave a half-sent
-segment cut, raise ABORTED for each entry in flight and each queued entry,
-absorb outstanding read beats, and close ``rx_ready``. An entry whose last
-word is still in the port stage counts as in flight: it raises ABORTED with
-the one or two words of it still held there, and no SEND_DONE follows even if
-the stack takes them before isolation. The abort step ends when
-``tx_idle[3:2]`` is 1 and ``read_busy[3:2]`` is 0 for four cycles, or after a
-further DRAIN_TIMEOUT cycles, and the sequence goes on at step 4. Words still
-in the windows of links 2 and 3 are lost. POWER_STATUS bit 2 is raised and
+write that starts the sequence. On expiry ``power_ctrl`` raises ``abort[3:2]``
+and the abort step begins. The links stop passing words to the port stage,
+leave a half-sent segment cut, raise ABORTED for each entry in flight and each
+queued entry, and absorb outstanding read beats. An entry whose last word is
+still in the port stage counts as in flight: it raises ABORTED with the one or
+two words of it still held there, and no SEND_DONE follows even if the stack
+takes them before isolation. ``abort`` stays high until ``ingress_busy[3:2]``
+has been 0 for four cycles, so that a send waiting in the push stage of
+``wq_ingress`` still reaches its link queue and is aborted there. It then
+falls, because a link keeps ``tx_idle`` low until ``abort`` has fallen and its
+own abort has finished. The abort step ends when ``tx_idle[3:2]`` is 1,
+``read_busy[3:2]`` is 0 and links 2 and 3 offer no event, all held for four
+cycles after ``abort`` has fallen, or after a further DRAIN_TIMEOUT cycles, and
+the sequence goes on at step 4. ``rx_ready`` is closed while ``abort`` is high.
+Afterwards it opens only to finish a segment in progress, as in step 3. Words
+still in the windows of links 2 and 3 are lost. POWER_STATUS bit 2 is raised and
 stays set until the next sequence starts, and ABORTS counts one. After a
 power-down that timed out, the contexts of links 2 and 3 count segments that
 were answered but never sent, so ``tx_seq``, ``tx_credit``, ``rx_seq`` and
@@ -877,6 +892,18 @@ drained, the clamps close at once and the sequence jumps to step 4. A write of
 POWER_CONTROL that does not apply to the current step is ignored (bit 1
 outside the isolated step, bit 0 outside the powered step), except that bit 0
 during the rail wait or the reset hold returns to isolated.
+
+MBIST neither resets ``power_ctrl`` nor gates the POWER_CONTROL writes that
+reach it. ``cfg_agent`` is held in reset from the first cycle of a run, so the
+last write that can reach ``power_ctrl`` is one whose pulse arrives in that
+cycle, and it is carried out like any other. A sequence that is under way when
+a run starts, or that this write starts, goes on during the run. A window
+macro of links 2 and 3 is tested if the strip is powered when its turn comes,
+and is reported untested if it is not, or if the strip loses power during its
+test. A power-down during a run finds links 2 and 3 in reset with ``tx_idle``
+low, so the strip is isolated only after the drain timeout and a further
+DRAIN_TIMEOUT cycles in the abort step. The core reset that must follow MBIST
+returns ``power_ctrl`` to isolated in every case.
 
 Clocks, resets and modes
 ------------------------

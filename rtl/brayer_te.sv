@@ -1,5 +1,5 @@
 module brayer_te #(
-  parameter int WQ_DEPTH = 4
+  parameter int WQ_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -377,8 +377,8 @@ module brayer_te #(
     .link_rx_idle        (link_rx_idle[3:2]),
     .read_busy           (read_busy[3:2]),
     .write_busy          (write_busy[3:2]),
+    .link_event_valid    (link_evt_valid[3:2]),
     .mbist_power_request (mbist_power_request),
-    .mbist_active        (mbist_active),
     .iso_enable          (iso_enable),
     .strip_clock_enable  (strip_clock_enable),
     .strip_reset         (switched_reset),

@@ -41,10 +41,18 @@ module jtag_tap
   localparam logic [3:0] EXIT2_IR         = 4'd14;
   localparam logic [3:0] UPDATE_IR        = 4'd15;
 
+  logic        tms_sample;
+  logic        tdi_sample;
+  logic        reset_seen;
+  logic [3:0]  state_before;
   logic [3:0]  state;
   logic [3:0]  ir;
+  logic [3:0]  ir_shift_held;
   logic [3:0]  ir_shift;
+  logic [37:0] dr_held;
   logic [37:0] dr;
+  logic        shift_ir_pending;
+  logic        shift_dr_pending;
   logic        tdo_bit;
   logic [11:0] fail_seen;
   logic [11:0] untested_seen;
@@ -54,9 +62,16 @@ module jtag_tap
   logic busy;
   logic results_settled;
 
+  // tms and tdi go straight into flops. the testbench changes them between edges, and with
+  // logic in front of the flops Verilator ran the synthesized netlist on the pins of one edge
+  // earlier. the state and the shift registers are decoded from these samples instead
+  always_ff @(posedge tck) begin
+    tms_sample <= tms;
+    tdi_sample <= tdi;
+    reset_seen <= reset;
+  end
+
   // controller
-  // tms is read inside the state flop, because Verilator left a separate next-state net
-  // stale after tms changed on the falling edge
   function automatic logic [3:0] advance(input logic [3:0] current, input logic mode);
     case (current)
       TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
@@ -79,24 +94,28 @@ module jtag_tap
     endcase
   endfunction
 
+  assign state = reset_seen ? TEST_LOGIC_RESET : advance(state_before, tms_sample);
+
   always_ff @(posedge tck) begin
-    if (reset) begin
-      state <= TEST_LOGIC_RESET;
-    end else begin
-      state <= advance(state, tms);
-    end
+    state_before <= state;
   end
 
+  // a shift edge leaves its tdi bit in tdi_sample until the next edge folds it in
+  assign shift_ir_pending = !reset_seen && state_before == SHIFT_IR;
+  assign shift_dr_pending = !reset_seen && state_before == SHIFT_DR;
+
   // instruction register
+  assign ir_shift = shift_ir_pending ? {tdi_sample, ir_shift_held[3:1]} : ir_shift_held;
+
   always_ff @(posedge tck) begin
     if (reset) begin
       ir <= IR_IDCODE;
-      ir_shift <= '0;
+      ir_shift_held <= '0;
     end else begin
+      ir_shift_held <= ir_shift;
       case (state)
         TEST_LOGIC_RESET: ir <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        CAPTURE_IR:       ir_shift_held <= IR_CAPTURE;
         UPDATE_IR:        ir <= ir_shift;
         default:          ;
       endcase
@@ -123,24 +142,31 @@ module jtag_tap
   end
 
   // data registers share one shift register, each from bit 0 up
+  always_comb begin
+    dr = dr_held;
+    if (shift_dr_pending) begin
+      case (ir)
+        IR_IDCODE:       dr[31:0] = {tdi_sample, dr_held[31:1]};
+        IR_MBIST_CMD:    dr[15:0] = {tdi_sample, dr_held[15:1]};
+        IR_MBIST_STATUS: dr[37:0] = {tdi_sample, dr_held[37:1]};
+        default:         dr[0] = tdi_sample;
+      endcase
+    end
+  end
+
   always_ff @(posedge tck) begin
     if (reset) begin
-      dr <= '0;
+      dr_held <= '0;
     end else if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE:       dr <= 38'(TAP_IDCODE);
-        IR_MBIST_CMD:    dr <= 38'({mbist_power_first, 1'b0, mbist_select});
-        IR_MBIST_STATUS: dr <= 38'({busy, done_seen, untested_seen & {12{done_seen}}, fail_seen & {12{done_seen}}});
-        IR_BYPASS:       dr <= '0;
-        default:         dr <= '0;
+        IR_IDCODE:       dr_held <= 38'(TAP_IDCODE);
+        IR_MBIST_CMD:    dr_held <= 38'({mbist_power_first, 1'b0, mbist_select});
+        IR_MBIST_STATUS: dr_held <= 38'({busy, done_seen, untested_seen & {12{done_seen}}, fail_seen & {12{done_seen}}});
+        IR_BYPASS:       dr_held <= '0;
+        default:         dr_held <= '0;
       endcase
-    end else if (state == SHIFT_DR) begin
-      case (ir)
-        IR_IDCODE:       dr[31:0] <= {tdi, dr[31:1]};
-        IR_MBIST_CMD:    dr[15:0] <= {tdi, dr[15:1]};
-        IR_MBIST_STATUS: dr[37:0] <= {tdi, dr[37:1]};
-        default:         dr[0] <= tdi;
-      endcase
+    end else begin
+      dr_held <= dr;
     end
   end
 

@@ -11,8 +11,8 @@ module power_ctrl (
   input  logic [3:2]  link_rx_idle,
   input  logic [3:2]  read_busy,
   input  logic [3:2]  write_busy,
+  input  logic [3:2]  link_event_valid,
   input  logic        mbist_power_request,
-  input  logic        mbist_active,
   output logic        iso_enable,
   output logic        strip_clock_enable,
   output logic        strip_reset,
@@ -76,12 +76,13 @@ module power_ctrl (
   logic phase_idle;
   logic idle_held;
   logic timer_clear;
+  logic abort_release;
 
   assign good = pwr_sw_good_sync;
 
-  // configuration cannot reach here during mbist, so only mbist may power up then
-  assign start_down = power_down_start && !mbist_active;
-  assign start_up = (power_up_start && !mbist_active) || mbist_power_request;
+  // mbist does not gate the writes, and cfg_agent is in reset while it runs
+  assign start_down = power_down_start;
+  assign start_up = power_up_start || mbist_power_request;
 
   assign timer_expired = timer >= drain_timeout;
 
@@ -90,14 +91,20 @@ module power_ctrl (
     case (state)
       DRAIN_INGRESS: phase_idle = !(|ingress_busy);
       DRAIN_SEND:    phase_idle = (&link_tx_idle) && !(|read_busy);
-      DRAIN_RECEIVE: phase_idle = (&link_rx_idle) && !(|write_busy);
-      DRAIN_ABORT:   phase_idle = (&link_tx_idle) && !(|read_busy);
+      DRAIN_RECEIVE: phase_idle = (&link_rx_idle) && !(|write_busy) && !(|link_event_valid);
+      DRAIN_ABORT:   phase_idle = controls.abort_sends ? !(|ingress_busy)
+                                                       : (&link_tx_idle) && !(|read_busy) && !(|link_event_valid);
       default:       phase_idle = 1'b0;
     endcase
   end
 
   // a phase ends only after its idle inputs have held for four cycles
   assign idle_held = phase_idle && (idle_count == IDLE_HOLD_CYCLES);
+
+  // abort stays high until the push stage holds no send for the strip, so that every entry
+  // that reaches a link queue is still aborted there, and then falls, since a link reports
+  // idle only after abort has fallen
+  assign abort_release = (state == DRAIN_ABORT) && controls.abort_sends && idle_held;
 
   // sequence
   always_comb begin
@@ -138,7 +145,8 @@ module power_ctrl (
         else if (idle_held) next_state = ISOLATE_CLAMP;
       end
       DRAIN_ABORT: begin
-        if (!good || timer_expired || idle_held) next_state = ISOLATE_CLAMP;
+        if (!good || timer_expired) next_state = ISOLATE_CLAMP;
+        else if (idle_held && !controls.abort_sends) next_state = ISOLATE_CLAMP;
       end
       ISOLATE_CLAMP: next_state = ISOLATE_CLOCK;
       ISOLATE_CLOCK: next_state = ISOLATE_RESET;
@@ -167,7 +175,7 @@ module power_ctrl (
         timer <= timer + 16'd1;
       end
 
-      if (next_state != state || !phase_idle) begin
+      if (next_state != state || !phase_idle || abort_release) begin
         idle_count <= '0;
       end else if (idle_count != IDLE_HOLD_CYCLES) begin
         idle_count <= idle_count + 2'd1;
@@ -247,7 +255,7 @@ module power_ctrl (
         next_controls.open = 1'b1;
         next_controls.credit_stop = 1'b1;
         next_controls.rx_close = 1'b1;
-        next_controls.abort_sends = 1'b1;
+        next_controls.abort_sends = (state != DRAIN_ABORT) || (controls.abort_sends && !abort_release);
       end
       ISOLATE_CLAMP: begin
         next_controls.clock = 1'b1;

@@ -2481,7 +2481,7 @@ module brayer_te_tb;
       power_down(3000, status, 300);
       if (!status[2])
         fail($sformatf("power-down with a stuck send did not time out, POWER_STATUS %h", status));
-      wait_quiet(4000, "abort");
+      wait_quiet(8000, "abort");
       cfg_expect(REG_ABORTS, 1, "ABORTS");
       wait_rail(0);
       power_faults();
