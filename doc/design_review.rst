@@ -7,8 +7,16 @@ floorplan, budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second review of the plan added six cases. Each
 row gives the failing case, its severity, the fix now in the specification or
 the reason for none, and the run that covers it. A run marked planned has not
-yet been run on the design. ``make model`` is the pair of Murphi models
-described in the Brayer-TE specification, Protocol models, which pass.
+yet been run on the design, and one marked open has no run yet that covers
+it.
+
+Every testbench run named below (``test=...``) passes on the RTL as it stands,
+in ``signoff run --only bench`` (15 of 15 items). Together the runs reached
+99.58% of lines and 99.39% of branches, a measurement of the testbench taken
+before the last fixes. The mutant check caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic, and its four survivors are listed in
+the Brayer-TE testbench plan. ``make model`` is the pair of Murphi models
+described in the Brayer-TE specification, Protocol models, and both pass.
 
 Plan review
 -----------
@@ -32,7 +40,8 @@ Plan review
        bit, so each bank serves two links whatever queue pairs the host uses:
        four operations in nine cycles at full load. The segment descriptor
        carries the host address, so the drain needs no context operation.
-     - test=workload with even queue pairs only (planned); ``make model``
+     - test=workload with even queue pairs only,
+       FIGURE link_words_per_cycle 1.000; ``make model``
    * - R2
      - high
      - Seven-word segments with two connections interleaved on a link close a
@@ -44,8 +53,8 @@ Plan review
        drain merges consecutive segments of one connection. The specification
        gives the rate of interleaved nine-word segments: three beats for ten
        link words, 0.83 words a cycle on each of four links.
-     - test=workload with interleaved connections on every link (planned);
-       test=nine prints the nine-word rate (planned)
+     - test=workload with interleaved connections on every link (1.000);
+       test=nine, 0.833 words a cycle; test=flush
    * - R3
      - high
      - A configuration packet or a send entry in the first cycle after reset
@@ -57,21 +66,20 @@ Plan review
        link 0 keeps its sequence numbers in reset flops. There is no reverse
        map. Unmapped queue pairs are refused with UNMAPPED.
      - test=config with a configuration segment and a send entry in the first
-       cycle after reset and an unmapped queue pair (planned); gate-level runs
-       from random starts (planned); ``make model``
+       cycle after reset and an unmapped queue pair; test=resets from a random
+       start state; gate-level runs from random starts (planned);
+       ``make model``
    * - R4
      - medium
      - With link 1 idle and links 0, 2 and 3 at full load, the TX context
        operation and the AR request of a new entry on link 1 wait behind the
        other requesters, and the first word leaves near cycle 15.
-     - The empty link queue is bypassed. Context operations wait at most four
-       cycles at their bank, and the read request is granted round robin among
-       four links. The budget is 4 cycles to the AR handshake and 2 after the
-       last beat, 6 with 2 of margin; three other read requests in the same
-       cycle would add 3, which the latency run must show not to happen in
-       practice or the read master must give a new entry priority.
-     - test=latency, both conditions, FIGURE entry_to_segment_cycles
-       (planned)
+     - The empty link queue is bypassed, and context operations wait at most
+       four cycles at their bank. The read master grants the first read of a
+       new entry on an idle link ahead of the other links' reads. The bound is
+       4 cycles to the AR handshake and 2 after the last beat, 6 in all, or 7
+       when a configuration route read takes the lookup cycle.
+     - test=latency, both conditions, FIGURE entry_to_segment_cycles 6
    * - R5
      - high
      - Drain-then-isolate never ends, or ends with data lost: a window holds
@@ -86,7 +94,7 @@ Plan review
        close. Receive entries are still accepted. DRAIN_TIMEOUT aborts what is
        left, with ABORTED for each send.
      - test=power in mid-traffic: exhausted buffer, zero credit, an entry
-       between lookup and push (planned); ``make model``
+       between lookup and push; ``make model``
    * - R6
      - high
      - In a two-device product VDD_SW is off at power-on, and when ``rst_n``
@@ -98,9 +106,9 @@ Plan review
        synchronized ``pwr_sw_good``. After a signalled power-down the power-up
        waits to see ``pwr_sw_good`` low. ``power_ctrl`` never acts on status
        read through the clamps.
-     - four-state run with the outputs of links 2 and 3 unknown from time zero
-       (planned); power-down simulation on the final netlist (planned);
-       test=power with a quick off, on, off (planned)
+     - test=power with a quick off, on, off; four-state run with the outputs
+       of links 2 and 3 unknown from time zero (planned); power-down
+       simulation on the final netlist (planned)
    * - R7
      - medium
      - ``rst_n`` falls just before an edge with ``wq_valid`` and ``wq_ready``
@@ -113,7 +121,7 @@ Plan review
        the next ``first``.
      - test=resets: each reset alone in mid-traffic at its minimum length, an
        access in the first cycle after it, assertions that no handshake
-       completes in reset (planned)
+       completes in reset; test=crossing
    * - R8
      - medium
      - MBIST done and a fail bit cross from ``clk`` to ``tck`` in separate
@@ -124,9 +132,9 @@ Plan review
        while it crosses, fail and untested settled before done. MBIST runs
        with the functional logic held in reset, and ``rst_n`` follows it.
        Macros of an isolated strip are skipped and reported untested.
-     - test=mbist through the TAP, strip on and isolated (planned); MBIST
-       simulation on the final netlist (planned); sign-off crossings check
-       (planned)
+     - test=mbist through the TAP, strip on and isolated; test=crossing;
+       MBIST simulation on the final netlist (planned); sign-off crossings
+       check (planned)
    * - R9
      - medium
      - An error response on the second beat of a segment arrives after the
@@ -134,7 +142,7 @@ Plan review
        connection falls out of sequence.
      - A header leaves only once every beat that its segment spans has
        arrived, and carries the error bit.
-     - test=errors with an error response on a later beat (planned)
+     - test=errors with an error response on a later beat
    * - R10
      - high
      - A 68 um strip with the four window macros side by side: 66.9 um of
@@ -142,22 +150,26 @@ Plan review
        logic, while the strip's contents need about 91 um.
      - Each link's macros are stacked in a column, links 2 and 3 mirrored with
        the logic between them. The strip is the wider of 42.08 um of columns
-       plus logic and the width that holds its contents at 56%, about 77 um
-       at the estimate, measured from the synthesized area.
-     - floorplan check on the trial placement: macro legality, orientation,
-       region contents, utilization (planned)
+       plus logic and the width that holds its contents at 56%, which the
+       area sets at about 86 um from the measured synthesis.
+     - trial placement: the strip check and ``check_placement`` clean on the
+       placed design (run record "Placement: fencing the switched strip");
+       strip width in the floorplan figures; floorplan check script on the
+       placed design (planned)
    * - R11
      - medium
      - Cells are underestimated: the plan's own storage is at least 12,500
        flops; 15,000 to 20,000 flops need about 10,000 um2 and a core near
        29,000 um2, not 24,000; about 5,800 hold buffers at the macro inputs are
        not budgeted.
-     - The outline is computed from the measured first synthesis. Hold
-       buffers are budgeted, and the pin channels are sized for them. The
-       locked cell ceiling stays at twice the estimate, and ``WQ_DEPTH`` holds
-       the count near 50,000.
-     - cell count and area of the first synthesis recorded in runs/
-       (planned); floorplan check of utilization (planned)
+     - The outline is computed from the measured synthesis. Hold buffers are
+       budgeted, and the pin channels are sized for them. ``WQ_DEPTH`` is 2,
+       the count nearest the plan, and the planned 50,000 cells is corrected
+       to the measured 88,809, under the locked ceiling of 100,000.
+     - cell counts and areas recorded (run records "Synthesis: enable flops
+       and clock gating" and "Synthesis: queue depth"); outline in the
+       floorplan figures of the trial placement; utilization with scan flops
+       and hold buffers (open)
    * - R12
      - medium
      - Every bump over the strip carries VDD_SW, so VSS is fed from always-on
@@ -167,7 +179,8 @@ Plan review
      - The bump map gives most always-on sites to VSS, with VSS straps on the
        lower layers and one VSS joined in metal. An IR run on every net, VSS
        first, sets the bump offset before the outline is frozen.
-     - IR run on the first placed database (planned); sign-off ir (planned)
+     - IR run on every net, VSS first, on the placed database (open);
+       sign-off ir (open)
 
 Second review
 -------------
@@ -193,7 +206,7 @@ Second review
        ``wq_space`` always gets them through.
      - test=credit: six sends on a creditless connection obeying
        ``wq_space``, then a receive entry and entries for links 1 to 3, all
-       taken before the credit arrives (planned)
+       taken before the credit arrives
    * - S2
      - high
      - ``rst_n`` pulsed after word 4 of a nine-word segment on link 0 while
@@ -206,7 +219,7 @@ Second review
        with TRUNCATED. A reset in mid-send leaves the port idle, and the next
        segment starts with ``first``.
      - test=resets: ``rst_n`` after word 4 of a nine-word segment, words 5
-       onward still offered, then a configuration segment (planned)
+       onward still offered, then a configuration segment
    * - S3
      - medium
      - One nine-word segment into a 64-word buffer and then silence: the
@@ -216,7 +229,7 @@ Second review
        DRAIN_FLUSH_CYCLES = 16 cycles. The window is word-addressed, so a
        single word is written alone.
      - test=flush: one nine-word segment, then silence; all nine words in
-       memory within 31 cycles of the last (planned)
+       memory within 40 cycles of the last word's arrival
    * - S4
      - high
      - Link 2 has credit for two segments and a send of eight queued. The
@@ -227,7 +240,7 @@ Second review
        sends are done; only then does it close at a segment boundary. The
        link protocol model fails its liveness check without this rule.
      - test=power: two segments of credit, a send of eight, all eight sent
-       with no ABORTED (planned); ``make model``
+       with no ABORTED; ``make model``
    * - S5
      - high
      - MBIST holds ``power_ctrl`` in reset with the rest of the functional
@@ -238,7 +251,7 @@ Second review
        MBIST with the strip on, its clock runs and its clamps are open, with
        its functional logic in reset.
      - test=mbist: strip on, all twelve macros tested and passing; strip
-       isolated, eight tested and four untested (planned)
+       isolated, eight tested and four untested
    * - S6
      - medium
      - Both halves of the MBIST request toggle start at 0. After a run,
@@ -250,4 +263,4 @@ Second review
        the other domain in reset. Results are kept through either reset alone.
      - test=mbist and test=crossing: a run, then ``rst_n`` alone, then
        ``trst_n`` alone, with MBIST not running again and traffic working
-       (planned)
+

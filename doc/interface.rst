@@ -784,10 +784,10 @@ request has the effect it would have alone in that order.
        different IDs may interleave in any way that AXI allows
    * - a configuration read of a route and the lookup of an entry in the
        same cycle
-     - the lookup goes first; the read takes the route table in the next
-       cycle, in which an entry in the accept stage waits and ``wq_ready`` is
-       low. The read returns the route as left by every earlier command, since
-       only configuration writes change it
+     - the lookup goes first, and the read takes the route table in the next
+       cycle, which holds an entry then in the accept stage back by one cycle
+       (see Work entry for ``wq_ready``). The read returns the route as left
+       by every earlier command, since only configuration writes change it
    * - a configuration response and data segments on link 0
      - the response segment goes between two data segments, once the reads of
        the send entry in progress have arrived; order against other data
@@ -800,6 +800,12 @@ request has the effect it would have alone in that order.
        ignored; bit 0 during the rail wait or reset hold returns to isolated
    * - an MBIST command while MBIST is busy
      - ignored at Update-DR
+   * - a POWER_CONTROL write and the start of an MBIST run
+     - the configuration agent is held in reset from the first cycle of the
+       run, so a write that has executed by that cycle is carried out like any
+       other and the sequence it starts goes on during the run. Commands of the
+       segment not yet executed are lost with their responses. Which comes
+       first is free, since the start crosses from ``tck``
    * - a received credit return and a send refused for credit on the same
        connection
      - the refused send retries after the credit return or after 16 cycles,

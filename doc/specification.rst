@@ -11,10 +11,11 @@ connection, through a common 256-bit AXI4 write master. Each of the four link
 slices moves one 64-bit word a cycle in each direction, all four at once.
 Configuration arrives in-band on CPort 0 of link 0.
 
-The engine is one flat block, ``brayer_te``, in ASAP7 at 900 MHz, with about
-50,000 cells and 12 SRAM macros. Links 2 and 3 and their four window macros sit
-on the switched supply VDD_SW in a fenced strip at the east end of the core,
-and everything else is always on (VDD). The ports, field layouts and registers
+The engine is one flat block, ``brayer_te``, in ASAP7 at 900 MHz, with 12 SRAM
+macros and 88,809 cells at synthesis (see Floorplan and clocking, Size). Links
+2 and 3 and their four window macros sit on the switched supply VDD_SW in a
+fenced strip at the east end of the core, and everything else is always on
+(VDD). The ports, field layouts and registers
 are given in the Brayer-TE interface. This document gives the
 function, the pipelines and the physical plan.
 
@@ -258,10 +259,8 @@ The ingress is a two-stage pipeline behind a registered port.
 An entry is refused, in this order, as BAD_ENTRY (opcode 00 or 11, length 0,
 segment words 0 on a send, address not 32-byte aligned), UNMAPPED (route not
 valid) or LINK_OFF (a send for a link that ``power_ctrl`` has turned off). A
-refusal never waits, so it never holds ``wq_ready`` low. ``wq_ready`` falls only
-while the push stage holds a send whose link queue is full, or a receive whose
-post has not been granted, and for one cycle when a configuration read takes
-the route table from an entry in the accept stage (see route_table). The post
+refusal never waits, so it never holds ``wq_ready`` low. The cases in which
+``wq_ready`` is low are listed in the Brayer-TE interface, Work entry. The post
 port has one operation outstanding.
 
 ``wq_space[N]`` is registered: in cycle t+1 it is high when ``queue_free[N]``
@@ -562,9 +561,10 @@ the drain beat before the write master.
      - one beat under assembly, one offered
      - flops
 
-``link_work_queue`` holds send entries in order, ``WQ_DEPTH`` deep (4, set
-after the first synthesis within 2 to 8). An entry pushed into an empty queue
-reaches ``link_tx`` in the same cycle. ``queue_free`` counts the free slots
+``link_work_queue`` holds send entries in order, ``WQ_DEPTH`` deep. The
+parameter of ``brayer_te`` may be 2 to 8 and is 2 (see Floorplan and clocking,
+Size). An entry pushed into an empty queue reaches ``link_tx`` in the same
+cycle. ``queue_free`` counts the free slots
 after this cycle's pops, without this cycle's push.
 
 ``link_tx`` takes an entry when its read requester and segment generator are
@@ -833,7 +833,7 @@ Drain-then-isolate
      - stopped
      - closed at a segment boundary
      - ``rx_idle[3:2]`` is 1, ``write_busy[3:2]`` is 0 and links 2 and 3
-       offer no event
+       hold no event
    * - 4 clamp
      - refused
      - stopped
@@ -854,15 +854,15 @@ Each step ends only after its idle inputs have held for four cycles, so that
 an entry or request in transit between two units is seen. Receive entries are
 accepted throughout. ``rx_ready`` stays open while queued sends still need the
 credit returns that arrive in received headers, and closes only when the link
-has no send left (second review case S4). ``tx_idle`` means the queue,
+has no send left (Brayer-TE design review, S4). ``tx_idle`` means the queue,
 ``link_tx``, the port stage and the context port are empty and no read is
 outstanding. ``rx_idle`` means the port closed at a segment boundary and the
 header queue, window, descriptors and drain are empty. While closing,
 ``link_rx`` takes a word only every other cycle, so that each ``last`` is seen
-before the next ``rx_ready`` is decided. The last step before the clamps close
-also waits until ``evt_valid`` of links 2 and 3 is low, because an event still
-held in a link is lost at isolation. A host that stops taking events therefore
-holds that step until the timeout.
+before the next ``rx_ready`` is decided. Step 3 and the abort step wait for
+the events of links 2 and 3 (``evt_valid`` low) because an event still held in
+a link is lost at isolation, so a host that stops taking events holds either
+step until its timeout.
 
 DRAIN_TIMEOUT (reset value 4096 cycles) bounds steps 1 to 3, counted from the
 write that starts the sequence. On expiry ``power_ctrl`` raises ``abort[3:2]``
@@ -875,17 +875,17 @@ takes them before isolation. ``abort`` stays high until ``ingress_busy[3:2]``
 has been 0 for four cycles, so that a send waiting in the push stage of
 ``wq_ingress`` still reaches its link queue and is aborted there. It then
 falls, because a link keeps ``tx_idle`` low until ``abort`` has fallen and its
-own abort has finished. The abort step ends when ``tx_idle[3:2]`` is 1,
-``read_busy[3:2]`` is 0 and links 2 and 3 offer no event, all held for four
-cycles after ``abort`` has fallen, or after a further DRAIN_TIMEOUT cycles, and
-the sequence goes on at step 4. ``rx_ready`` is closed while ``abort`` is high.
-Afterwards it opens only to finish a segment in progress, as in step 3. Words
-still in the windows of links 2 and 3 are lost. POWER_STATUS bit 2 is raised and
-stays set until the next sequence starts, and ABORTS counts one. After a
-power-down that timed out, the contexts of links 2 and 3 count segments that
-were answered but never sent, so ``tx_seq``, ``tx_credit``, ``rx_seq`` and
-``owed`` of every connection of those links must be rewritten by
-configuration before traffic resumes.
+own abort has finished. The abort step ends as soon as ``tx_idle[3:2]`` is 1,
+``read_busy[3:2]`` is 0 and links 2 and 3 hold no event, all held for four
+cycles after ``abort`` has fallen, and at the latest after a further
+DRAIN_TIMEOUT cycles. The sequence then goes on at step 4. ``rx_ready`` is
+closed while ``abort`` is high. Afterwards it opens only to finish a segment
+in progress, as in step 3. Words still in the windows of links 2 and 3 are
+lost. POWER_STATUS bit 2 is raised and stays set until the next sequence
+starts, and ABORTS counts one. After a power-down that timed out, the contexts
+of links 2 and 3 count segments that were answered but never sent, so
+``tx_seq``, ``tx_credit``, ``rx_seq`` and ``owed`` of every connection of
+those links must be rewritten by configuration before traffic resumes.
 
 If the synchronized ``pwr_sw_good`` falls while the strip is powered or being
 drained, the clamps close at once and the sequence jumps to step 4. A write of
@@ -894,16 +894,15 @@ outside the isolated step, bit 0 outside the powered step), except that bit 0
 during the rail wait or the reset hold returns to isolated.
 
 MBIST neither resets ``power_ctrl`` nor gates the POWER_CONTROL writes that
-reach it. ``cfg_agent`` is held in reset from the first cycle of a run, so the
-last write that can reach ``power_ctrl`` is one whose pulse arrives in that
-cycle, and it is carried out like any other. A sequence that is under way when
-a run starts, or that this write starts, goes on during the run. A window
-macro of links 2 and 3 is tested if the strip is powered when its turn comes,
-and is reported untested if it is not, or if the strip loses power during its
-test. A power-down during a run finds links 2 and 3 in reset with ``tx_idle``
-low, so the strip is isolated only after the drain timeout and a further
-DRAIN_TIMEOUT cycles in the abort step. The core reset that must follow MBIST
-returns ``power_ctrl`` to isolated in every case.
+reach it, and a sequence that is under way when a run starts goes on during
+the run. A POWER_CONTROL write that meets the start of a run is covered in the
+Brayer-TE interface, Requests that meet. A window macro of links 2 and 3 is
+tested if the strip is powered when its turn comes, and is reported untested
+if it is not, or if the strip loses power during its test. A power-down during
+a run finds links 2 and 3 in reset with ``tx_idle`` low, so the strip is
+isolated only after the drain timeout and a further DRAIN_TIMEOUT cycles in
+the abort step. The core reset that must follow MBIST returns ``power_ctrl``
+to isolated in every case.
 
 Clocks, resets and modes
 ------------------------
@@ -1204,13 +1203,53 @@ rewrite above.
 Floorplan and clocking
 ----------------------
 
-The block is a 3:2 rectangle sized from the first synthesis at 56%
+The block is a 3:2 rectangle sized from the measured synthesis at 56%
 utilization, with standard cells and macros counted over the core and a
 2.16 um margin between die and core. The floorplan follows the data flow from
 the link ports on the south edge to the AXI and work-entry ports on the north
 edge, with the TAP on the west edge. Every size below follows from the
-measured synthesis through the formulas given, and the floorplan script
-computes them again on each run.
+measured synthesis through the formulas given. The floorplan script
+(``flow/floorplan.tcl``) computes them again on each run and prints the exact
+die, core, strip and clamp channel of that run to
+``build/flow/floorplan/floorplan.json``.
+
+Size
+~~~~
+
+ASAP7 has no flop with an enable, so the first synthesis built every enabled
+register from a plain flop and a feedback multiplexer, and gave 192,205 cells.
+Synthesis now replaces each set of at least eight flops that share an enable
+by one ICGx1_ASAP7_75t_R, with its test enable tied low until the scan stage,
+which gave 92,830 cells (run record "Synthesis: enable flops and clock
+gating"). ``WQ_DEPTH`` then sets the count (run record "Synthesis: queue
+depth").
+
+.. list-table:: Synthesis with clock gating
+   :header-rows: 1
+
+   * - ``WQ_DEPTH``
+     - Cells
+     - Flops
+     - Cell area
+   * - 2
+     - 88,809
+     - 29,118
+     - 14,289 um2
+   * - 4
+     - 91,137
+     - 29,694
+     - 14,610 um2
+   * - 8
+     - 94,372
+     - 30,830
+     - 15,098 um2
+
+``WQ_DEPTH`` is 2, which gives the count nearest the plan. The plan's figure
+of 50,000 cells is corrected to the measured one, because the plan counted
+15,000 to 20,000 flops and the design has about 29,000, most of them in the
+link payload buffers (nine 256-bit beats a link), the drain registers, the
+write master's input registers and the route table. Nothing was padded or cut,
+and the locked ceiling of 100,000 cells holds at synthesis.
 
 Outline
 ~~~~~~~
@@ -1222,41 +1261,33 @@ each). The core area is
 ``A_core = (A_cells + 6741.5 um2) / 0.56``
 
 and the die height H solves ``(1.5 H - 4.32 um)(H - 4.32 um) = A_core``, with
-the die width 1.5 H, both snapped to 2.16 um. The plan's estimate of 15,000 to
-20,000 flops gives 9,000 to 10,500 um2 of cells, so a core of 28,100 to
-30,800 um2. At 10,000 um2 of cells the core is 29,900 um2 and the die about
-217 x 145 um. Hold buffers at the macro inputs come on top: about five for
-each of the 74 inputs of a window macro and the 80 untied inputs of a context
-macro (its write mask is tied), 4,560 in all, about 330 um2 as BUFx2 cells.
-Along a pin edge of 42.0 or 33.6 um they fill a 3.24 um channel to 20% and
-27%, which leaves tracks for the pins' own wires. Scan flops, which are larger
-than the plain flops of the synthesis, also come after the measure.
+the die width 1.5 H, both snapped to 2.16 um.
 
-.. list-table:: Outline from the first synthesis (measured figures are
-   entered from the first synthesis run recorded in runs/)
+.. list-table:: Outline from the synthesis at ``WQ_DEPTH`` 2 with the link
+   hierarchy kept
    :header-rows: 1
 
    * - Quantity
-     - Estimate
-     - Measured
-   * - cells at synthesis
-     - 50,000
-     - not yet measured
+     - Value
+   * - cells
+     - 89,214
    * - standard cell area ``A_cells``
-     - 9,000 to 10,500 um2
-     - not yet measured
-   * - cell area of links 2 and 3
-     - 3,200 um2
-     - not yet measured
+     - 14,309 um2
    * - core area ``A_core``
-     - 28,100 to 30,800 um2
-     - from the formula
+     - (14,309 + 6,741.5) / 0.56 = 37,590 um2
    * - die
-     - about 217 x 145 um
-     - from the formula
-   * - ``WQ_DEPTH``
-     - 4
-     - set to bring the count nearest 50,000
+     - about 244 x 162 um (core about 240 x 158 um)
+   * - switched strip
+     - about 86 um wide, full core height
+   * - clamp channel
+     - 2.16 um wide, 978 clamps
+
+Scan flops, which are larger than the plain flops of the synthesis, and hold
+buffers come after this measure. The hold buffers at the macro inputs are
+about five for each of the 74 inputs of a window macro and the 80 untied
+inputs of a context macro (its write mask is tied), 4,560 in all, about
+330 um2 as BUFx2 cells. Along a pin edge of 42.0 or 33.6 um they fill a
+3.24 um channel to 20% and 27%, which leaves tracks for the pins' own wires.
 
 Switched strip
 ~~~~~~~~~~~~~~
@@ -1275,13 +1306,22 @@ the width that holds its contents at 56%:
 
 ``W_strip = max(W_columns + 4.32 um, (A_cells,strip + 2808.96 um2) / (0.56 H_core))``
 
-With 3,200 um2 of cells in links 2 and 3 and a core height of 140 um, the
-second term gives 76.6 um, so the strip is about 77 um wide and the two
-logic columns between the macro columns share about 35 um. A column of two window macros is
-84 um plus halos, which leaves about 50 um of the strip's height above the
-macros for logic. The clamps (978 AND cells) and the strip clock gate sit in a
-channel on the always-on side of the boundary, at most 35% utilized, at least
-2.16 um wide.
+At the synthesis above the area term governs over the columns and gives the
+strip width in the outline table, so each logic column between the macro
+columns is about 22 um wide. A column of two window macros is 84 um plus
+halos, which leaves about 70 um of the strip's height above the macros for
+logic.
+
+The clamps (978 AND2x2 cells, about 86 um2) and the strip clock gate sit in a
+channel just west of the strip, sized at 35% utilization with a floor of
+2.16 um. They would need 1.56 um at that utilization, so the floor sets the
+width. The clamps are placed by script in the channel, each at the height of
+the net it clamps, and legalized there.
+
+For global placement the strip's members (``u_link2``, ``u_link3`` and their
+port gates) are a group fenced to the strip region, and detailed placement
+legalizes one domain at a time with the other domain fixed (run record
+"Placement: fencing the switched strip").
 
 Always-on region
 ~~~~~~~~~~~~~~~~
@@ -1401,7 +1441,8 @@ on three conditions:
   the next cycle. An entry then in the accept stage moves on a cycle later, so
   the entry accepted in the cycle of that lookup takes 7 cycles.
 
-The latency run measures the worse of the other links idle and at full load.
+The latency run takes the worse of the other links idle and at full load and
+measures 6 cycles.
 
 Throughput
 ~~~~~~~~~~
@@ -1411,18 +1452,20 @@ cycles and delivers eight payload words, two whole beats with 32-byte aligned
 buffers in any interleaving of connections. Four links then move
 4 x 8 / 9 words a cycle, 8/9 of a beat, so each AXI master runs at 8/9 of its
 peak. Credit-only segments, one after every four data segments while credit is
-owed, take link cycles but no AXI beat.
+owed, take link cycles but no AXI beat. The workload run measures 1.000 word a
+cycle in the slowest of the eight link directions.
 
 With interleaved connections and nine-word segments, each segment is ten link
-words and its nine words span three beats at every alignment (two whole and one
-partial), since the drain closes a partial beat at each change of connection.
-One link then needs 0.3 beats a cycle, and four links 1.2, which the single W
-channel cannot carry, so each link is held to 1/1.2 = 0.83 words a cycle. The
-same holds on the read side for sends of a single nine-word segment, while long
-entries of nine-word segments are read as a stream and run at one word a cycle.
-The nine-word run prints the measured rate. Segments longer than 16 words are
-sent correctly, but the nine payload slots no longer hide a read latency of 16
-cycles, which gives about 0.76 words a cycle at 24 words and 0.6 at 31.
+words and its nine words span three beats at every alignment (two whole and
+one partial), since the drain closes a partial beat at each change of
+connection. One link then needs 0.3 beats a cycle, and four links 1.2, which
+the single W channel cannot carry, so each link is held to 1/1.2 = 0.83 words
+a cycle. The same holds on the read side for sends of a single nine-word
+segment, while long entries of nine-word segments are read as a stream and run
+at one word a cycle. The nine-word run measures 0.833 words a cycle. Segments
+longer than 16 words are sent correctly, but the nine payload slots no longer
+hide a read latency of 16 cycles, which gives about 0.76 words a cycle at 24
+words and 0.6 at 31.
 
 IR drop
 ~~~~~~~

@@ -10,7 +10,15 @@ driven on ``tck`` at 40 ns with TMS and TDI changed 10 ns after the rising
 edge, inside the 16 ns input budget. Configuration segments travel on CPort 0
 of link 0. The bench is built by ``make -f tb/bench.mk bench`` and runs once
 for each entry of the list printed by ``make -f tb/bench.mk bench-plusargs``,
-with ``+period_ns=1.111`` added. The eleven runs take about 4 s together (3.7 s in the sign-off bench check).
+with ``+period_ns=1.111`` added. The eleven runs take about 4 s together, and
+the sign-off bench check, which builds the bench first, 32 s.
+
+The behavioural model of the window macro (fakeram_256x64) takes
+``+ram_fault=PATH:AGGRESSOR:VICTIM``, which gives every instance whose path
+contains PATH a coupling fault: bit 0 of row AGGRESSOR rising from 0 to 1 sets
+bit 0 of row VICTIM. March C- finds such a fault in either address order, in
+its first ascending element when the aggressor row is the lower one. Without
+the option the model is a plain RAM.
 
 Send and receive buffers spread the connection number over the upper address
 bits (receive buffers carry it in bits [43:28], send buffers in bits
@@ -203,22 +211,26 @@ Runs
        steps of a drain, each going to isolation without an abort.
      - R5, R6
      - S4
-     - fail: abort step
-   * - ``+test=mbist``
+     - pass
+   * - ``+test=mbist +ram_fault=u_link3.u_window.u_window_odd:0:1``
      - IDCODE as the first scan after ``trst_n``, IR capture, BYPASS, IDCODE
        instruction; every TAP state (Pause and Exit2 of both paths, Capture
        to Exit1, Update to Select-DR, Select-IR to Test-Logic-Reset), other
        instruction codes acting as BYPASS, an MBIST_CMD without start read
        back and starting nothing. MBIST of all twelve macros with the strip
-       powered by configuration (none failed or untested), with the strip
-       isolated (8 to 11 untested), and with the strip isolated and the
-       command's power-up bit (none untested); a command during each run is
-       ignored and MBIST_STATUS shows no result while busy; an entry and a
-       segment offered during each run must not move while MBIST is busy;
-       traffic after each ``rst_n`` starts from sequence 0; ``rst_n`` and
-       ``trst_n`` after MBIST do not start it again. The rail failing while
-       MBIST tests the strip macros it powered up: macro 8 passes, 10 and 11
-       untested.
+       powered by configuration, with the strip isolated (8 to 11 untested),
+       and with the strip isolated and the command's power-up bit (none
+       untested). Macro 11 (link 3, odd window) carries a coupling fault from
+       row 0 to row 1, so each run that tests it must report it failed and no
+       other macro. Each run must end no sooner than 15 cycles for every row
+       of the tested macros (38,400 for all twelve, 23,040 with the strip
+       isolated), taking the status capture that first shows done, and must
+       not still be busy 5% after that. A command during each run is ignored
+       and MBIST_STATUS shows no result while busy; an entry and a segment
+       offered during each run must not move while MBIST is busy; traffic
+       after each ``rst_n`` starts from sequence 0; ``rst_n`` and ``trst_n``
+       after MBIST do not start it again. The rail failing while MBIST tests
+       the strip macros it powered up: macro 8 passes, 10 and 11 untested.
      - R3, R8
      - S5, S6
      - pass
