@@ -76,7 +76,7 @@
    "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
    "+test=crossing",
    "+test=power",
-   "+test=mbist",
+   "+test=mbist +ram_fault=u_link3.u_window.u_window_odd:0:1",
    "+test=credit",
    "+test=flush"
   ],

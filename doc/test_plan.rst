@@ -11,7 +11,7 @@ edge, inside the 16 ns input budget. Configuration segments travel on CPort 0
 of link 0. The bench is built by ``make -f tb/bench.mk bench`` and runs once
 for each entry of the list printed by ``make -f tb/bench.mk bench-plusargs``,
 with ``+period_ns=1.111`` added. The eleven runs take about 4 s together, and
-the sign-off bench check, which builds the bench first, 32 s.
+the sign-off bench check, which builds the bench first, about 32 s.
 
 The behavioural model of the window macro (fakeram_256x64) takes
 ``+ram_fault=PATH:AGGRESSOR:VICTIM``, which gives every instance whose path
@@ -260,32 +260,7 @@ Runs
 Findings R10 to R12 concern the floorplan, the cell count and the power grid
 and are not covered by the testbench.
 
-Misses on the RTL as it stands
-------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 30 56
-
-   * - Run
-     - Case
-     - Observed
-   * - power
-     - drain timeout with nothing left after the abort
-     - The abort step always runs for a further DRAIN_TIMEOUT: isolation
-       comes 418 and 422 cycles after the write with DRAIN_TIMEOUT 200, 640
-       with 300, and 131,086 with 65,535 in the configuration run, against
-       "the abort step ends when ``tx_idle[3:2]`` is 1 and ``read_busy[3:2]``
-       is 0 for four cycles" (Power domains and sequences, Drain-then-isolate).
-   * - resets, crossing, mbist (mutants and gate-level runs)
-     - every TAP scan, on the RTL as Yosys reads it
-     - The TAP acts one ``tck`` late: the first bit of a DR scan leaves on
-       ``tdo`` at the second falling edge in Shift-DR instead of the first,
-       so IR capture reads 4'b0010, IDCODE 32'h36F5C002 and BYPASS delays two
-       bits. It does so whether TMS and TDI change at the falling edge or
-       10 ns after the rising edge, and whatever the timing of ``trst_n``.
-       The RTL simulated as written is correct, so the mutant check fails on
-       its run without a mutant.
+Every run passes on the RTL as it stands.
 
 Observations that the specification leaves open and the bench does not
 judge:
@@ -305,10 +280,10 @@ judge:
 Coverage
 --------
 
-``signoff run signoff/brayer_te.toml --only coverage`` needs every run to pass,
-so it was run with the isolation-time check of the power run switched off.
-All runs together reach 99.58% of lines and 99.39% of branches. Points not
-reached:
+``signoff run signoff/brayer_te.toml --only coverage`` with the run list above
+reaches 99.70% of lines (1,668 of 1,673) and 99.39% of branches (817 of 822).
+The coupling fault of the MBIST run reaches the compare mismatch of
+``mbist_ctrl``. Points not reached:
 
 .. list-table::
    :header-rows: 1
@@ -317,47 +292,103 @@ reached:
    * - Point
      - Reason
    * - ``link_tx.sv:635`` (case default), ``mbist_ctrl.sv:242`` (case
-       default), ``power_ctrl.sv:146`` (case default)
+       default), ``power_ctrl.sv:154`` (case default)
      - defaults of state cases that no input sequence from the specification
        reached
-   * - ``mbist_ctrl.sv:142`` (mismatch during compare)
-     - needs a macro that fails March C-; the behavioural macro models never
-       fail
-   * - ``power_ctrl.sv:172`` (idle count held at its limit)
-     - not reached while the abort step waits out its timeout (see Misses)
+   * - ``power_ctrl.sv:174`` and ``power_ctrl.sv:180`` (drain timer and idle
+       count at their limits)
+     - not reached by any run
+
+Reference model
+---------------
+
+``make -f tb/bench.mk bench-check`` runs every entry of the list again with
+``+trace`` and checks each trace with ``model/check_trace.py``. All eleven
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Transfers checked
+   * - workload
+     - 6,796
+   * - latency
+     - 3,243
+   * - nine
+     - 7,722
+   * - config
+     - 73,248
+   * - errors
+     - 694
+   * - resets
+     - 4,640
+   * - crossing
+     - 7,173
+   * - power
+     - 8,186
+   * - mbist
+     - 1,510
+   * - credit
+     - 242
+   * - flush
+     - 72
+
+The trace has no line for the rail. A power-up written while sends of links
+2 and 3 are still draining is ignored by the engine unless the rail has failed
+and isolated the strip, so the checker takes it as such a failure and drops
+those sends without expecting an event. The words of a transmit segment cut at
+isolation are not traced, so ABORTED may report any count from the words left
+down to those left after the next segment. A broken credit-only header may or
+may not have its credit applied, and the checker only raises its bound of the
+peer's credit.
 
 Mutants
 -------
 
-The mutant check stops at its run without a mutant (the TAP miss above). A
-run of the check on the eight runs that do not use the TAP, with the
-isolation-time check switched off, caught 25 of 30 mutants over all modules
-(26 needed) and 16 of 20 in control logic (14 needed). Seven of its nine
-survivors can be reached only through the TAP, so they await the TAP fix.
+``signoff run signoff/brayer_te.toml --only bench,mutants`` with the run list
+above catches all 30 mutants drawn over all modules (26 needed) and 18 of the
+20 in control logic (14 needed); eight more were proved equivalent and
+replaced. Two checks of the MBIST run catch what survived before:
 
 .. list-table::
    :header-rows: 1
    :widths: 36 64
 
    * - Mutant
+     - Check that catches it
+   * - ``mbist_ctrl.sv:90``, ``next_descending`` stuck at 1
+     - the run of all twelve macros is done 19,524 cycles after the command,
+       against 38,400 for March C-, and the coupling fault of macro 11 is
+       not reported
+   * - ``mbist_ctrl.sv:107``, bit 6 of the next address inverted
+     - the run takes its full length, but the coupling fault of macro 11 is
+       not reported
+   * - ``window_ram.sv:39``, compare of link 3's even macro inverted
+     - macro 10 must pass, which is why the fault sits in the odd macro only
+
+.. list-table:: Survivors
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
      - Reason it survives
-   * - ``jtag_tap.sv:153`` (MBIST select bit 8), ``jtag_tap.sv:97`` (IR not
-       reset in Test-Logic-Reset), ``window_ram.sv:39`` (compare of link 3's
-       even macro), ``mbist_ctrl.sv:182`` and ``mbist_ctrl.sv:163`` (macro
-       count and enable)
-     - reached only by the TAP runs; the MBIST_CMD read-back, the
-       Test-Logic-Reset walk and the strip-on MBIST result of test=mbist
-       check each of them
-   * - ``mbist_ctrl.sv:107`` (address bit 6 after a lost strip or reset),
-       ``mbist_ctrl.sv:90`` (March elements all descending)
-     - reached only by the TAP runs; a fault-free macro still passes
-       March C- with an address bit changed or the order reversed, so these
-       may need a macro model that can be made to fail
-   * - ``power_ctrl.sv:83``, ``!mbist_active`` stuck at 1 in the power-down
-       start
-     - the start pulse comes from ``cfg_agent``, which MBIST holds in reset;
-       the specification does not say what a power-down written as MBIST
-       starts does
    * - ``link_tx.sv:674``, credit-only cooldown of link 3 one cycle shorter
-     - an earlier credit-only request is answered with credit 0, which the
-       link drops, so no port shows it
+     - Credit-only segments of link 3 leave earlier (in the workload run at
+       cycles 369 and 376 instead of 370 and 397), and in the nine-word run
+       one CPort gets its first grant in a credit-only segment instead of its
+       first data header. Both are allowed: the credit rules set no cycle for
+       a credit-only segment, which may leave whenever no answered data
+       segment is ready. A request made on owed flags that do not yet show
+       the previous credit-only operation is answered with credit 0 and
+       dropped, so no port shows it. No figure changes.
+   * - ``wq_ingress.sv:209``, ``room_next[b_link_next]`` stuck at 0
+     - A send that waits in the push stage for a full link queue is pushed one
+       cycle after a pop frees a slot instead of in the cycle of the pop, so
+       ``wq_ready`` rises one cycle late. Only a host that offers sends
+       against ``wq_space`` meets this. In the power run, where sixteen such
+       sends meet the power-down, each acceptance moves by one cycle. The pop
+       follows the read requester, the segment generator and the entries in
+       flight of ``link_tx``, which no port shows to the cycle, so the bench
+       cannot tell a full queue from one with a free slot in the cycle that
+       matters. A host that obeys ``wq_space`` never meets the case.

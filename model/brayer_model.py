@@ -12,6 +12,7 @@ STRIP_LINKS = (2, 3)
 
 DRAIN_FLUSH_CYCLES = 16
 DRAIN_TIMEOUT_RESET = 4096
+COUNTER_MAX = 0xFFFF
 ID_VALUE = 0xB7A70001
 MEMORY_TAG = 0xB7A7
 
@@ -413,7 +414,7 @@ class Counters:
 
     def count(self, name, amount=1):
         index = COUNTER_NAMES.index(name)
-        self.values[index] = (self.values[index] + amount) & 0xFFFFFFFF
+        self.values[index] = min(self.values[index] + amount, COUNTER_MAX)
 
     def read(self, index):
         value = self.values[index]
@@ -546,6 +547,9 @@ class Engine:
             for index, data in enumerate(payload):
                 end = closed and index == len(payload) - 1
                 result.writes.append((first + index, data, end))
+            # a segment marked bad by its sender is still delivered
+            if header.error and payload:
+                result.events.append(self.raise_event(Event(READ_ERROR, conn, 0)))
         return result
 
     def receive_configuration(self, header, payload):
@@ -588,7 +592,8 @@ class Engine:
         if kind == "drain_timeout":
             return self.drain_timeout
         if kind == "route":
-            return self.routes[index]
+            value = self.routes[index]
+            return value if value & 0x100 else 0
         if kind == "context":
             context = self.contexts.get(index >> 2)
             return context.read_field(index & 3) if context else 0
@@ -616,8 +621,8 @@ class Engine:
             for job in self.queues[link]:
                 aborted.append(self.raise_event(Event(ABORTED, job.conn, job.length - job.words_sent)))
             self.queues[link].clear()
-        if aborted:
-            self.counters.count("ABORTS", len(aborted))
+        if timed_out:
+            self.counters.count("ABORTS")
         self.draining = False
         self.strip_on = False
         self.timed_out = timed_out

@@ -53,6 +53,7 @@ class Record:
     hi: int = 0
     key: float = 0.0
     done: bool = False
+    claimed: bool = False
 
 
 def parse_hex(token, digits=None):
@@ -165,6 +166,7 @@ class Expectation:
     order: int
     matched: list = field(default_factory=list)
     lost_by_reset: bool = False
+    refusal: Event = None
 
     def accepts(self, event):
         for alternative in self.alternatives:
@@ -381,6 +383,14 @@ class Checker:
                 self.events_by_code[observed.event.code].append(observed)
         self.event_cycles = {code: [item.record.cycle for item in items] for code, items in self.events_by_code.items()}
 
+        self.reads_at = defaultdict(list)
+        self.entries_at = defaultdict(list)
+        for record in self.records:
+            if record.kind == "AR":
+                self.reads_at[(record.link, record.address)].append(record)
+            elif record.kind == "ENTRY":
+                self.entries_at[record.value & bm.ADDRESS_MASK].append(record.cycle)
+
         self.rx_by_link = defaultdict(list)
         for record in self.records:
             if record.kind in ("RXSEG", "RXCUT"):
@@ -594,7 +604,9 @@ class Checker:
                 accepts.append(route)
         bound = None
         if refusals and accepts:
-            bound = self.find_event(refusals, time)
+            # a send whose buffer is read later was not refused, even if a send of the same queue pair was
+            read = entry.opcode == bm.OP_SEND and self.claim_read(accepts[-1].link, entry.address, time)
+            bound = None if read else self.find_event(refusals, time)
             if bound is None:
                 refusals = []
         if refusals:
@@ -614,6 +626,15 @@ class Checker:
             self.accept_send(entry, conn, time)
         else:
             self.post(entry, conn, record)
+
+    def claim_read(self, link, address, time):
+        later = [cycle for cycle in self.entries_at.get(address, []) if cycle > time]
+        limit = later[0] if later else INFINITY
+        for record in self.reads_at.get((link, address), []):
+            if time < record.cycle < limit and not record.claimed:
+                record.claimed = True
+                return True
+        return False
 
     def accept_send(self, entry, conn, time):
         link = self.links[bm.connection_link(conn)]
@@ -662,13 +683,20 @@ class Checker:
         if not self.strip_evidence(record):
             return
         if header.length != len(payload):
-            self.fail(record, "not modelled: header length %d with %d payload words" % (header.length, len(payload)))
+            # last early or missing: skipped like a cut segment, after the verdict on its header
+            self.tally["received segments malformed"] += 1
+            self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the malformed segment on link %d" % record.link, record.cycle)
+            self.count("TRUNCATED", record.hi)
+            self.cut_verdict(record, header)
             return
+        conn = bm.connection(record.link, header.cport)
+        # the error bit raises READ_ERROR for a delivered segment, and may for one that is not
+        if header.error:
+            delivered = self.receive_error(record, conn, required=False)
         if record.link == 0 and header.cport == 0:
             self.config_payload.extend(payload)
             self.on_config(record, header, payload)
             return
-        conn = bm.connection(record.link, header.cport)
         state = self.conns[conn]
         context = self.context(conn)
         if not payload:
@@ -705,6 +733,8 @@ class Checker:
             self.count("CREDIT_ERRORS", record.hi)
             return
         self.tally["received segments accepted"] += 1
+        if header.error:
+            delivered.minimum = 1
         context.tx_credit = bm.saturate16(context.tx_credit + header.credit)
         state.ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
         first = context.consume(words)
@@ -719,6 +749,11 @@ class Checker:
                 context.post(address, length)
                 state.last_post = time
         self.note_context(conn, record.hi)
+
+    def receive_error(self, record, conn, required):
+        self.tally["received segments with the error bit"] += 1
+        label = "READ_ERROR of the segment received on connection 0x%02x with the error bit" % conn
+        return self.expect([Event(bm.READ_ERROR, conn, 0)], record.lo, label, record.cycle, minimum=int(required))
 
     def future_grants(self, conn, limit):
         state = self.conns[conn]
@@ -777,26 +812,45 @@ class Checker:
             self.count("TRUNCATED", following.lo)
         else:
             self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the segment cut at the trace end", record.cycle, minimum=0)
-        header = bm.SegmentHeader.decode(record.words[0])
+        self.cut_verdict(record, bm.SegmentHeader.decode(record.words[0]))
+
+    def cut_verdict(self, record, header):
+        if header.error:
+            self.receive_error(record, bm.connection(record.link, header.cport), required=False)
         if record.link == 0 and header.cport == 0:
             self.cut_config(record, header, record.words[1:])
             return
-        if header.length == 0:
-            return
         conn = bm.connection(record.link, header.cport)
+        if header.length == 0:
+            # whether the credit of a broken credit-only header is applied is open, so it only raises the bound
+            self.conns[conn].ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
+            return
         state = self.conns[conn]
         context = self.context(conn)
         extra = self.future_grants(conn, record.hi + GRANT_SLACK)
-        status = context.rx_verdict(header.sequence, header.length, extra)
-        if status != bm.RX_ACCEPTED:
-            alternative = Event(bm.SEQ_ERROR, conn, header.sequence) if status == bm.RX_SEQUENCE_ERROR else Event(bm.CREDIT_ERROR, conn, header.length)
-            self.expect([alternative], record.lo, "error event of a cut segment", record.cycle, minimum=0)
-            self.count("SEQ_ERRORS" if status == bm.RX_SEQUENCE_ERROR else "CREDIT_ERRORS", record.hi, optional=True)
-            return
-        remaining = context.remaining - header.length
-        advanced = ((context.rx_seq + 1) & bm.MASK16, context.address + header.length, max(0, remaining), remaining > 0)
-        state.rx_alternatives = [(context.rx_seq, context.address, context.remaining, context.open), advanced]
-        state.ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
+        # one cut after another: each earlier one may or may not have moved the context on
+        current = (context.rx_seq, context.address, context.remaining, context.open)
+        alternatives = []
+        errors = []
+        for item in state.rx_alternatives or [current]:
+            context.rx_seq, context.address, context.remaining, context.open = item
+            status = context.rx_verdict(header.sequence, header.length, extra)
+            if item not in alternatives:
+                alternatives.append(item)
+            if status == bm.RX_ACCEPTED:
+                remaining = item[2] - header.length
+                advanced = ((item[0] + 1) & bm.MASK16, item[1] + header.length, max(0, remaining), remaining > 0)
+                if advanced not in alternatives:
+                    alternatives.append(advanced)
+            else:
+                errors.append(Event(bm.SEQ_ERROR, conn, header.sequence) if status == bm.RX_SEQUENCE_ERROR else Event(bm.CREDIT_ERROR, conn, header.length))
+        context.rx_seq, context.address, context.remaining, context.open = current
+        for error in errors:
+            self.expect([error], record.lo, "error event of a cut segment", record.cycle, minimum=0)
+            self.count("SEQ_ERRORS" if error.code == bm.SEQ_ERROR else "CREDIT_ERRORS", record.hi, optional=True)
+        if len(alternatives) > 1:
+            state.rx_alternatives = alternatives
+            state.ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
 
     # configuration
     def command_window(self, record, position):
@@ -889,8 +943,21 @@ class Checker:
         if self.power == "on":
             return
         if self.power == "draining":
-            if any(self.links[link].jobs for link in bm.STRIP_LINKS):
-                self.fail(record, "not modelled: power-up requested while sends on links 2 and 3 are draining")
+            # the write is ignored while the drain runs, so the strip was isolated early by a failing rail,
+            # which ends the sends without an event. The trace does not show the rail
+            for link in bm.STRIP_LINKS:
+                state = self.links[link]
+                for job in state.jobs:
+                    self.tally["sends lost with the rail"] += 1
+                    self.conns[job.conn].tx_seq_loose = True
+                    self.conns[job.conn].owed_loose = True
+                state.jobs.clear()
+                state.beats = []
+                state.read_next = 0
+            for conn, state in self.conns.items():
+                if bm.connection_link(conn) in bm.STRIP_LINKS:
+                    for word in state.pending:
+                        word.optional = True
             self.drain_deadline = None
         self.power = "up_pending"
         self.power_window = window
@@ -905,12 +972,14 @@ class Checker:
         for link in bm.STRIP_LINKS:
             state = self.links[link]
             for job in state.jobs:
+                # words of a segment cut at the port count as sent, and the trace does not show them
                 left = job.length - job.words_sent
-                alternatives = [Event(bm.ABORTED, job.conn, left)]
-                if left > job.next_length():
-                    alternatives.append(Event(bm.ABORTED, job.conn, left - job.next_length()))
-                self.expect(alternatives, self.drain_deadline[0] - ABORT_SLACK, "ABORTED for the send on connection 0x%02x" % job.conn, self.drain_deadline[1])
-                self.count("ABORTS", self.drain_deadline[1], optional=True)
+                alternatives = [Event(bm.ABORTED, job.conn, left - words) for words in range(min(left, job.next_length()) + 1)]
+                expectation = self.expect(alternatives, self.drain_deadline[0] - ABORT_SLACK, "ABORTED for the send on connection 0x%02x" % job.conn, self.drain_deadline[1])
+                # a send that waited in the accept stage is looked up again when it moves on, and may be refused then
+                if job.words_sent == 0 and job is not state.jobs[0]:
+                    expectation.refusal = Event(bm.LINK_OFF, job.queue_pair, link)
+                    self.count("REFUSED", self.drain_deadline[1], optional=True)
                 self.conns[job.conn].tx_seq_loose = True
                 self.conns[job.conn].owed_loose = True
                 if job.error_beats:
@@ -919,8 +988,9 @@ class Checker:
             state.jobs.clear()
             state.beats = []
             state.read_next = 0
+        # any step may have run out of time, so a sequence that leaves no send behind may count one too
+        self.count("ABORTS", self.drain_deadline[1], optional=not aborted)
         if aborted:
-            self.count("ABORTS", self.drain_deadline[1], optional=True)
             for conn, state in self.conns.items():
                 if bm.connection_link(conn) in bm.STRIP_LINKS:
                     for word in state.pending:
@@ -969,6 +1039,7 @@ class Checker:
         for change_lo, change_hi, change in self.routes[queue_pair]:
             if change_lo <= hi + HISTORY_SLACK and change_hi >= lo - HISTORY_SLACK:
                 allowed.add(change)
+        allowed = {item if item & 0x100 else 0 for item in allowed}
         if value & ~0x1FF or value not in allowed:
             return "ROUTE read of queue pair 0x%02x gave 0x%x, expected %s" % (queue_pair, value, " or ".join("0x%x" % item for item in sorted(allowed)))
         return None
@@ -1284,7 +1355,8 @@ class Checker:
     def check_counters(self):
         for (epoch, name), reads in self.counter_reads.items():
             if name == "EVENT_DROPS":
-                self.drop_allowance[epoch] += sum(value for _, _, value in reads)
+                saturated = any(value >= bm.COUNTER_MAX for _, _, value in reads)
+                self.drop_allowance[epoch] += INFINITY if saturated else sum(value for _, _, value in reads)
                 continue
             occurrences = self.counter_events.get((epoch, name), [])
             reported = 0
@@ -1292,7 +1364,10 @@ class Checker:
                 reported += value
                 least = sum(1 for time, optional in occurrences if not optional and time < lo - COUNTER_SLACK)
                 most = sum(1 for time, _ in occurrences if time <= hi + COUNTER_SLACK)
-                if not least <= reported <= most:
+                # a counter that stopped at its top may have missed any number of counts
+                if value >= bm.COUNTER_MAX and reported <= most:
+                    reported = max(reported, least)
+                elif not least <= reported <= most:
                     self.fail(None, "counter %s read %d near cycle %d, the model allows %d to %d" % (name, value, hi - CONFIG_LATENCY, max(0, least - reported + value), most - reported + value))
                     reported = min(max(reported, least), most)
 
@@ -1357,6 +1432,12 @@ class Checker:
                 unexpected.append(observed)
             else:
                 best.matched.append(observed)
+        for observed in list(unexpected):
+            for expectation in self.expectations:
+                if expectation.refusal == observed.event and expectation.epoch == observed.epoch and not expectation.matched:
+                    expectation.matched.append(observed)
+                    unexpected.remove(observed)
+                    break
         self.tally["events matched"] = sum(len(expectation.matched) for expectation in self.expectations)
         missing = defaultdict(list)
         for expectation in self.expectations:

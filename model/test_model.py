@@ -181,6 +181,21 @@ def test_receive_errors_change_nothing():
     assert (context.rx_seq, context.tx_credit, context.remaining) == (4, 0, 8)
 
 
+def test_received_error_bit_is_delivered_and_reported():
+    engine = bm.Engine()
+    route(engine, 2, 1, 3)
+    engine.submit(receive(2, 12))
+    engine.next_segment(1)
+    bad = bm.SegmentHeader(3, 0, 8, 0, error=1).encode()
+    result = engine.receive(1, [bad] + list(range(8)))
+    assert result.status == bm.RX_ACCEPTED
+    assert [write[0] for write in result.writes] == [0x4000 + index for index in range(8)]
+    assert result.events == [Event(bm.READ_ERROR, 0x43, 0)]
+    result = engine.receive(1, [bm.SegmentHeader(3, 5, 4, 0, error=1).encode()] + list(range(4)))
+    assert result.events == [Event(bm.SEQ_ERROR, 0x43, 5)]
+    assert not result.writes
+
+
 def test_credit_only_segment():
     context = bm.Context(rx_seq=3, tx_credit=0xFFF0)
     assert context.rx_segment(99, 0, 0x100)[0] == bm.RX_ACCEPTED
@@ -210,6 +225,17 @@ def test_configuration_registers():
         bm.response_word(bm.CONTEXT_BASE + 0x82 * 4 + 1, 0),
     ]
     assert engine.context(0x81).owed == 77 and engine.context(0x81).valid
+
+
+def test_invalid_route_and_counters_at_their_top():
+    engine = bm.Engine()
+    configure(engine, [command(bm.CFG_WRITE, bm.ROUTE_BASE + 9, 0x0AB)])
+    assert engine.routes[9] == 0x0AB
+    assert engine.config_read(bm.ROUTE_BASE + 9) == 0
+    for _ in range(0x10005):
+        engine.submit(send(9, 8))
+    assert engine.config_read(bm.COUNTER_BASE + 2) == 0xFFFF
+    assert engine.config_read(bm.COUNTER_BASE + 2) == 0
 
 
 def test_configuration_sequence():
@@ -309,6 +335,9 @@ BAD = {
     "bad_write_data.trace": "payload word at 0x10018 is 0x1111000000000009",
     "bad_no_credit.trace": "sent without credit",
     "bad_missing_event.trace": "missing event: SEND_DONE",
+    "bad_receive_error.trace": "missing event: READ_ERROR of the segment received on connection 0x43",
+    "bad_malformed.trace": "missing event: TRUNCATED for the malformed segment on link 1",
+    "bad_route_read.trace": "ROUTE read of queue pair 0x05 gave 0xab, expected 0x0",
     "bad_credit_return.trace": "credit return 9 on connection 0x43 exceeds the owed credit 8",
     "bad_unknown_line.trace": "unknown kind 'TXBEAT'",
     "bad_unparsed_line.trace": "expected 32 hex digits",

@@ -20,13 +20,13 @@ define BENCH_PLUSARGS
 +test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3
 +test=crossing
 +test=power
-+test=mbist
++test=mbist +ram_fault=u_link3.u_window.u_window_odd:0:1
 +test=credit
 +test=flush
 endef
 export BENCH_PLUSARGS
 
-.PHONY: bench bench-build bench-trace bench-plusargs
+.PHONY: bench bench-build bench-trace bench-check bench-plusargs
 
 bench-build: $(BENCH_SIM)
 
@@ -55,6 +55,16 @@ bench: $(BENCH_SIM)
 
 bench-trace: $(BENCH_SIM)
 	$(BENCH_SIM) +test=workload +trace +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/workload.trace
+
+# every run again with +trace, each trace checked by the reference model
+bench-check: $(BENCH_SIM)
+	@failed=0; \
+	printf '%s\n' "$$BENCH_PLUSARGS" | { while IFS= read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  $(BENCH_SIM) $$args +trace +period_ns=$(BENCH_PERIOD_NS) > "$(BENCH_DIR)/$$name.trace" 2>&1; \
+	  python3 model/check_trace.py "$(BENCH_DIR)/$$name.trace" > "$(BENCH_DIR)/$$name.check" 2>&1 || failed=1; \
+	  printf '%-60s %s\n' "$$args" "$$(tail -1 "$(BENCH_DIR)/$$name.check")"; \
+	done; exit $$failed; }
 
 bench-plusargs:
 	@printf '%s\n' "$$BENCH_PLUSARGS" | sed 's/.*/"&"/' | paste -sd, | sed 's/^/[/; s/$$/]/'

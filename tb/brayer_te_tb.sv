@@ -13,6 +13,9 @@ module brayer_te_tb;
   localparam int DRAIN_FLUSH_CYCLES = 16;
   localparam int FLUSH_PIPELINE_CYCLES = 24;
   localparam int LATENCY_LIMIT = 8;
+  // March C- costs 15 cycles a row. The run may start up to two tck periods before the command scan returns
+  localparam int MARCH_CYCLES_PER_ROW = 15;
+  localparam int MARCH_START_CYCLES = 80;
   // configuration latency of the power-down write, the four-cycle idle hold of the abort step and steps 4 to 6
   localparam int ABORT_MARGIN_CYCLES = 64;
   localparam real WORDS_PER_CYCLE_LIMIT = 1.0;
@@ -63,6 +66,8 @@ module brayer_te_tb;
   logic trace = 0;
   real period_ns = 1.111;
   longint watchdog_cycles = 200000;
+  // window macros given a coupling fault by +ram_fault, which March C- must report
+  logic [11:0] faulty_macros = 0;
 
   // clocks and resets
   logic clk = 0;
@@ -315,12 +320,27 @@ module brayer_te_tb;
     .clk(clk), .rst_n(rst_n), .armed(armed), .enable(1'b1), .excuse(1'b0), .cycle(cycle),
     .valid(axi_bvalid), .ready(axi_bready), .payload({axi_bresp, axi_bid}));
 
+  string fault;
+
+  function automatic logic contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+    if ($value$plusargs("ram_fault=%s", fault))
+      for (int link = 0; link < 4; link++)
+        if (fault.substr(0, 6) == $sformatf("u_link%0d", link))
+          for (int side = 0; side < 2; side++)
+            if (!contains(fault, side == 0 ? "u_window_odd" : "u_window_even"))
+              faulty_macros[4 + 2 * link + side] = 1'b1;
   end
 
   initial begin
@@ -429,6 +449,7 @@ module brayer_te_tb;
   // scan bookkeeping
   int crossing_epoch = 0;
   longint moved_at_capture = 0;
+  longint status_capture_cycle = 0;
   logic abort = 0;
 
   typedef logic [63:0] cfg_commands_t [$];
@@ -1420,6 +1441,7 @@ module brayer_te_tb;
         begin
           wait (tap.dr_captures != captures);
           moved_at_capture = handshakes_functional();
+          status_capture_cycle = cycle;
         end
       join
       status = out[37:0];
@@ -1503,10 +1525,10 @@ module brayer_te_tb;
           fail($sformatf("MBIST_STATUS %h: done or results while busy", status));
         if (status[25]) begin
           if (busy_first < 0) begin
-            busy_first = cycle;
+            busy_first = status_capture_cycle;
             moved_first = moved_at_capture;
           end
-          busy_last = cycle;
+          busy_last = status_capture_cycle;
           moved_last = moved_at_capture;
         end
         if (cycle - start > limit)
@@ -2700,13 +2722,30 @@ module brayer_te_tb;
       longint busy_last;
       longint moved_first;
       longint moved_last;
+      longint start;
+      longint length = 0;
+      for (int macro = 0; macro < 12; macro++)
+        if (select[macro] && !untested[macro])
+          length += macro < 4 ? MARCH_CYCLES_PER_ROW * 128 : MARCH_CYCLES_PER_ROW * 256;
       mbist_start(select, power_first);
+      start = cycle;
       mbist_busy_command(select, power_first);
       host.other_q.push_back(send_entry(201, 8, 8, send_buffer(0, 201, 8)));
       device_manual(1, 5, 16'h0000, 0, 16'h0001, 1'b1);
       mbist_wait(120000, status, busy_first, busy_last, moved_first, moved_last);
-      if (status[11:0] != 0 || status[23:12] != untested)
-        fail($sformatf("%s: fail %h untested %h, expected fail 000 untested %h", where, status[11:0], status[23:12], untested));
+      if (status[11:0] != (faulty_macros & select & ~untested) || status[23:12] != untested)
+        fail($sformatf("%s: fail %h untested %h, expected fail %h untested %h", where, status[11:0], status[23:12],
+                       faulty_macros & select & ~untested, untested));
+      // every row of every tested macro takes its March cycles, so the run can end neither sooner nor much later
+      if (trace)
+        $display("MBIST %s: busy at %0d, done at %0d cycles after the command, March length %0d", where,
+                 busy_last - start, status_capture_cycle - start, length);
+      if (status_capture_cycle - start < length - MARCH_START_CYCLES)
+        fail($sformatf("%s: MBIST done %0d cycles after the command, the March of the tested macros takes %0d", where,
+                       status_capture_cycle - start, length));
+      if (busy_last - start > length + length / 20)
+        fail($sformatf("%s: MBIST still busy %0d cycles after the command, the March of the tested macros takes %0d",
+                       where, busy_last - start, length));
       if (busy_first == busy_last)
         fail($sformatf("%s: MBIST seen busy in fewer than two status scans", where));
       if (moved_last != moved_first)
