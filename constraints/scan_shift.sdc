@@ -1,0 +1,32 @@
+set clk_period 10000
+source constraints/clocks.tcl
+
+# scan shift: every scan flop takes SI, resets come straight from the ports and clock gates are open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# the strip's clock gate has SE held at 1 here, and OpenSTA passes no edge through such a gate,
+# so its output gets a clock of its own that follows clk
+create_generated_clock -name strip_clk -source [get_pins u_strip_clock_gate.u_icg/CLK] -combinational [get_pins u_strip_clock_gate.u_icg/GCLK]
+set_clock_uncertainty -setup 33 [get_clocks strip_clk]
+set_clock_uncertainty -hold 8 [get_clocks strip_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks strip_clk]
+}
+
+# every port 4 ns from its clock
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set test_clock [at_mean_arrival tck]
+set core_inputs [get_ports -filter "direction == input && name != clk && name != tck && name != tms && name != tdi && name != trst_n" *]
+set core_outputs [get_ports -filter "direction == output && name != tdo" *]
+set_input_delay {*}$core_clock -max 4000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 4000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+set_input_delay {*}$test_clock -max 4000 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$test_clock -min 0 [get_ports {tms tdi trst_n}]
+set_output_delay {*}$test_clock -max 4000 [get_ports tdo]
+set_output_delay {*}$test_clock -min 0 [get_ports tdo]
+
+source constraints/crossings.tcl

@@ -1,0 +1,99 @@
+FLOW_DIR ?= build/flow
+FLOW_DESIGN := brayer_te
+OPENROAD ?= openroad -no_init -no_splash -threads 8 -exit
+OPENROAD_GUI ?= xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -threads 8 -gui
+YOSYS ?= yosys
+WQ_DEPTH ?= 2
+FLOW_MODES := func func_sw_off scan_shift mbist
+
+FLOW_COMMON := flow/setup.tcl
+FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+
+.PHONY: synth floorplan gplace place cts route ci-flow ci-floorplan flow-force
+.DELETE_ON_ERROR:
+flow-force:
+
+# each stage runs again only when the checksum of its inputs changes
+define flow_inputs
+$(FLOW_DIR)/$(1)/inputs.sha256: $(2) flow-force
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "WQ_DEPTH=$(WQ_DEPTH)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run one openroad script of a stage, and show the end of its log when it fails
+define flow_openroad
+$(OPENROAD) $(1) > $(FLOW_DIR)/$(2).log 2>&1 || { tail -30 $(FLOW_DIR)/$(2).log; exit 1; }
+endef
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/synth.tcl $(FLOW_COMMON)
+FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/$(FLOW_DESIGN).v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_COMMON)
+GPLACE_INPUTS := $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb flow/global_place.tcl flow/scan.tcl flow/pins.tcl $(FLOW_COMMON)
+CHECK_INPUTS := $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb $(FLOW_DIR)/gplace/$(FLOW_DESIGN).def flow/report.tcl scripts/check_floorplan.py $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+PLACE_INPUTS := $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb flow/place.tcl flow/report.tcl flow/picture.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+CTS_INPUTS := $(FLOW_DIR)/place/$(FLOW_DESIGN).odb flow/cts.tcl flow/report.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+ROUTE_INPUTS := $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb flow/route.tcl flow/report.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+
+$(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
+$(eval $(call flow_inputs,floorplan,$(FLOORPLAN_INPUTS)))
+$(eval $(call flow_inputs,gplace,$(GPLACE_INPUTS)))
+$(eval $(call flow_inputs,check,$(CHECK_INPUTS)))
+$(eval $(call flow_inputs,place,$(PLACE_INPUTS)))
+$(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
+$(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
+
+$(FLOW_DIR)/synth/$(FLOW_DESIGN).v: $(FLOW_DIR)/synth/inputs.sha256
+	TMPDIR=/tmp WQ_DEPTH=$(WQ_DEPTH) $(YOSYS) -q -l $(FLOW_DIR)/synth/log.txt -c flow/synth.tcl
+	cat $(FLOW_DIR)/synth/cells.txt
+
+$(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb: $(FLOW_DIR)/floorplan/inputs.sha256
+	$(call flow_openroad,flow/floorplan.tcl,floorplan/floorplan)
+
+$(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb: $(FLOW_DIR)/gplace/inputs.sha256
+	$(call flow_openroad,flow/global_place.tcl,gplace/global_place)
+
+$(FLOW_DIR)/gplace/$(FLOW_DESIGN).def: $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb
+
+# every mode's constraints read strictly and checked for unconstrained endpoints
+$(FLOW_DIR)/check/passed: $(FLOW_DIR)/check/inputs.sha256
+	for mode in $(FLOW_MODES); do \
+	  STAGE=gplace MODE=$$mode CHECK_ONLY=1 $(call flow_openroad,flow/report.tcl,check/$$mode); \
+	done
+	touch $@
+
+$(FLOW_DIR)/place/$(FLOW_DESIGN).odb: $(FLOW_DIR)/place/inputs.sha256
+	$(call flow_openroad,flow/place.tcl,place/place)
+
+# placed timing in the modes that run at speed, and the picture
+$(FLOW_DIR)/place/reports.done: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
+	for mode in func mbist; do \
+	  STAGE=place MODE=$$mode $(call flow_openroad,flow/report.tcl,place/report_$$mode); \
+	  cat $(FLOW_DIR)/place/reports/$$mode.ss.summary.txt; \
+	done
+	STAGE=place $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+	touch $@
+
+$(FLOW_DIR)/cts/$(FLOW_DESIGN).odb: $(FLOW_DIR)/cts/inputs.sha256
+	$(call flow_openroad,flow/cts.tcl,cts/cts)
+
+$(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha256
+	$(call flow_openroad,flow/route.tcl,route/route)
+
+synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
+floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb
+gplace: $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb
+place: $(FLOW_DIR)/place/reports.done
+cts: $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb
+route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
+
+# continuous integration stops after global placement
+ci-flow: $(FLOW_DIR)/check/passed
+
+# the check must pass on the placed design and fail on its bad case
+ci-floorplan: gplace
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/gplace/$(FLOW_DESIGN).def
+	if python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def \
+	  --floorplan tests/cases/floorplan/bad_floorplan.json --chains tests/cases/floorplan/bad_chains.json \
+	  > $(FLOW_DIR)/check/bad_case.txt 2>&1; then \
+	  echo "check_floorplan passed its bad case"; exit 1; fi
+	tail -1 $(FLOW_DIR)/check/bad_case.txt

@@ -1,0 +1,13 @@
+source [file dirname [info script]]/setup.tcl
+
+set stage $::env(STAGE)
+open_stage $stage ss
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+gui::fit
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Regions" visible true
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 800 $build/$stage/$design.png
+exit

@@ -1,0 +1,283 @@
+set design brayer_te
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root [file normalize [file dirname [info script]]/..]
+set build $root/build/flow
+
+set_thread_count 8
+
+# libraries
+set vt_tags {L R SL}
+set vt_names {LVT RVT SLVT}
+set macro_masters {fakeram_256x64 fakeregfile_128x64}
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+}
+
+proc corner_libs {corner} {
+  global platform vt_names macro_masters
+  set upper [string toupper $corner]
+  set libs {}
+  foreach vt $vt_names {
+    foreach group {INVBUF SIMPLE AO OA} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${upper}_nldm_$date.lib.gz
+    }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${upper}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    lappend libs $platform/lib/NLDM/$master.lib
+  }
+  return $libs
+}
+
+# corners
+proc read_libraries {corners} {
+  source $::platform/liberty_suppressions.tcl
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
+  } else {
+    foreach lib [corner_libs [lindex $corners 0]] { read_liberty $lib }
+  }
+}
+
+proc read_technology {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+}
+
+# cells kept out of synthesis and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set tap_master TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+
+# layers and rc
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+
+proc set_rc {} {
+  source $::platform/setRC.tcl
+  # the platform leaves M8 and M9 without resistance, which stops the grid analysis; these are the extraction rules' values
+  set_layer_rc -layer M8 -resistance 8.4e-03
+  set_layer_rc -layer M9 -resistance 8.9e-03
+  # clock nets are routed on M5 and up, whose resistance is well below the platform's average
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# stage databases and constraints
+proc stage_db {stage} { return $::build/$stage/$::design.odb }
+
+proc open_stage {stage corners} {
+  read_libraries $corners
+  read_db [stage_db $stage]
+  set_rc
+}
+
+proc save_stage {stage} {
+  file mkdir $::build/$stage
+  write_db [stage_db $stage]
+}
+
+# read the sdc and stop on any constraint that matches nothing
+proc read_constraints {mode} {
+  file mkdir $::build/sdc
+  set log $::build/sdc/$mode.log
+  tee -file $log "read_sdc $::root/constraints/$mode.sdc"
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set missing [regexp -all -inline -line {^\[WARNING STA-0[0-9]+\].*(?:not found|no valid objects|no objects).*$} $text]
+  if {[llength $missing]} {
+    error "constraints/$mode.sdc names what does not exist:\n[join $missing \n]"
+  }
+}
+
+# switched strip membership
+proc strip_member {inst} {
+  set region [$inst getRegion]
+  return [expr {$region ne "NULL" && [$region getName] eq "strip"}]
+}
+
+# a new buffer joins the strip when everything it drives is in the strip, a clamp input or a port of links 2 and 3
+proc join_strip_buffers {before} {
+  set block [ord::get_db_block]
+  set strip [$block findRegion strip]
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend fresh $inst }
+  }
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $fresh {
+      if {[strip_member $inst]} continue
+      set inside 1
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          incr loads
+          set other [$load getInst]
+          set clamp_input [expr {[$other getRegion] ne "NULL" && [[$other getRegion] getName] eq "clamp" && [[$load getMTerm] getName] eq "A"}]
+          if {![strip_member $other] && !$clamp_input} { set inside 0 }
+        }
+        foreach bterm [$net getBTerms] {
+          incr loads
+          if {![string match {link[23]_*} [$bterm getName]]} { set inside 0 }
+        }
+      }
+      if {$inside && $loads} {
+        $strip addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "strip: [llength $fresh] new instances, $joined joined the strip"
+}
+
+# always-on cells that repair dropped inside the strip or the clamp channel move to
+# just west of the channel, so that the legalizer needs only a short search
+proc evict_from_strip {} {
+  set block [ord::get_db_block]
+  set west [[lindex [[$block findRegion clamp] getBoundaries] 0] xMin]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set strip_box [lindex [[$block findRegion strip] getBoundaries] 0]
+  set moved 0
+  foreach inst [[$block findRegion strip] getRegionInsts] {
+    if {[$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= [$strip_box xMin]} continue
+    $inst setLocation [expr {[$strip_box xMin] + 2 * $site}] $y
+    incr moved
+  }
+  puts "strip: $moved strip instances moved in"
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width <= $west} continue
+    $inst setLocation [expr {$west - $width - 2 * $site}] $y
+    incr moved
+  }
+  puts "strip: $moved always-on instances moved out"
+}
+
+# the legalizer keeps region members inside only through groups, where it is very
+# slow at this size, so each domain is legalized alone: the other domains' cells are
+# frozen and placement blockages cover the core outside the domain's columns
+proc legalize_by_domain {} {
+  set block [ord::get_db_block]
+  evict_from_strip
+  foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+  set core [$block getCoreArea]
+  set strip_box [lindex [[$block findRegion strip] getBoundaries] 0]
+  set clamp_box [lindex [[$block findRegion clamp] getBoundaries] 0]
+  set columns [dict create \
+    strip [list [$strip_box xMin] [$core xMax]] \
+    clamp [list [$clamp_box xMin] [$clamp_box xMax]] \
+    always_on [list [$core xMin] [$clamp_box xMin]]]
+  foreach domain {strip clamp always_on} {
+    set frozen {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed]} continue
+      set region [$inst getRegion]
+      set member [expr {$region eq "NULL" ? "always_on" : [$region getName]}]
+      if {$member ne $domain} {
+        $inst setPlacementStatus FIRM
+        lappend frozen $inst
+      }
+    }
+    lassign [dict get $columns $domain] left right
+    set blockages {}
+    if {$left > [$core xMin]} {
+      lappend blockages [odb::dbBlockage_create $block [$core xMin] [$core yMin] $left [$core yMax]]
+    }
+    if {$right < [$core xMax]} {
+      lappend blockages [odb::dbBlockage_create $block $right [$core yMin] [$core xMax] [$core yMax]]
+    }
+    detailed_placement
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    foreach inst $frozen { $inst setPlacementStatus PLACED }
+  }
+}
+
+# no always-on cell inside the strip, and no strip cell outside it
+proc check_strip {} {
+  set block [ord::get_db_block]
+  set box [lindex [[$block findRegion strip] getBoundaries] 0]
+  set wrong {}
+  foreach inst [$block getInsts] {
+    set bbox [$inst getBBox]
+    set inside [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+    set overlaps [expr {[$bbox xMax] > [$box xMin] && [$bbox xMin] < [$box xMax]}]
+    if {[strip_member $inst] ? !$inside : $overlaps} { lappend wrong [$inst getName] }
+  }
+  if {[llength $wrong]} { error "[llength $wrong] instances on the wrong side of the strip boundary: [lrange $wrong 0 20]" }
+}
+
+# every supply pin on its domain's net
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  global_connect
+  set switched [$block findNet VDD_SW]
+  set counts [dict create VDD 0 VDD_SW 0 VSS 0]
+  set wrong {}
+  foreach inst [$block getInsts] {
+    set member [strip_member $inst]
+    if {$member} { [$inst findITerm VDD] connect $switched }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set want [expr {$type eq "GROUND" ? "VSS" : $member ? "VDD_SW" : "VDD"}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        lappend wrong "[$inst getName]/[[$iterm getMTerm] getName]"
+      } else {
+        dict incr counts $want
+      }
+    }
+  }
+  puts "supplies: [join [lmap {net count} $counts {format "%s %d pins" $net $count}] {, }]"
+  if {[llength $wrong]} { error "[llength $wrong] supply pins off their net: [lrange $wrong 0 20]" }
+}
+
+# macros inside the core and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed]} { error "macro [$inst getName] is not fixed" }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro [$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+  }
+  puts "macros: [llength $macros] fixed inside the core, none overlapping"
+}
