@@ -1,0 +1,48 @@
+Placement: reset and clamp-enable paths
+=======================================
+
+With the strip fenced and legal, placed timing at SS (5% OCV, 33 ps setup
+uncertainty, ideal clocks) misses the -55 ps target. Every endpoint worse
+than -55 ps starts at the core reset synchronizer.
+
+.. code-block:: text
+
+   slack_ps  start_unit           end_unit             path
+     -112.7  u_core_reset_sync    u_axi_read_master    u_core_reset_sync.stage2_n_reg/QN -> u_axi_read_master.port_addr[0]_reg/D
+     -101.6  u_core_reset_sync    u_power_ctrl         u_core_reset_sync.stage2_n_reg/QN -> u_power_ctrl.timer[6]_reg/D
+
+The synchronizer's output is the reset of about 29,000 registers and, through
+power_ctrl's asynchronous force, the enable of all 978 clamps. Repair builds
+both nets as chains of BUFx16f buffers, each driving 17 loads, so the far end
+of the clamp channel sees the enable about 600 ps after the clock. The worst
+path continues from a clamp of link 3's read request through the read
+master's arbiter into its AR address register.
+
+Three changes were tried. Driving the clamp enable from the middle of the
+channel's height kept the chains. A fanout limit of 24 for repair made the
+worst slack -212.8 ps. Moving link 0's window column so that its pins face
+its logic (which the floorplan check requires) made the reset reach the read
+master later, from -69.8 to -112.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - worst slack (ps)
+     - total negative slack (ps)
+   * - link 0 and 1 columns facing each other
+     - -69.8
+     - -2,603.5
+   * - link 0 column facing its logic (committed)
+     - -112.7
+     - -17,560.7
+   * - as committed, with a fanout limit of 24
+     - -212.8
+     - -76,532.2
+
+The cause is in the RTL: one register drives every reset and the clamp
+enable across the die in one cycle. The fix that follows is a registered copy
+of the reset in each unit, kept apart in synthesis (Yosys merges equal
+registers, even under a keep attribute on their output), and a register
+stage for the clamped requests at the read master. Neither is made yet, so
+the placed-slack target stays open.

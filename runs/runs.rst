@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis. Hold is at SS with ideal
+clocks, before any clock tree. Routing has not been run, so overflow and DRC
+are not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synthesis, no clock gating, WQ_DEPTH 4
+     - before 23d07de
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 24,914
+     - Synthesis: enable flops and clock gating
+   * - synthesis with clock gating, WQ_DEPTH 2, 4, 8
+     - ee9be90
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 14,289 to 15,098
+     - Synthesis: queue depth
+   * - placement, strip legalized by domain, link columns facing
+     - 9a9e337
+     - detailed placement
+     - -69.8
+     - -2,603.5
+     - -7.7
+     - not run
+     - not run
+     - 17,837
+     - Placement: fencing the switched strip
+   * - placement as committed (flow of f509fb8)
+     - 9a9e337
+     - detailed placement
+     - -112.7
+     - -17,560.7
+     - -7.7
+     - not run
+     - not run
+     - 17,859
+     - Placement: reset and clamp-enable paths
+   * - placement with a fanout limit of 24
+     - 9a9e337
+     - detailed placement
+     - -212.8
+     - -76,532.2
+     - -7.7
+     - not run
+     - not run
+     - 17,918
+     - Placement: reset and clamp-enable paths

@@ -10,35 +10,68 @@ in a fenced strip at the east end of the core.
 
 ![placement](runs/place.png)
 
-The design is **not signed off**. The layout has reached detailed placement;
-clock tree, routing, GDS and the full `signoff run` are open.
+The design is **not signed off**. The layout has reached detailed placement
+and misses the placed-slack target; clock tree, routing, GDS and the full
+`signoff run` have not been run.
 
 ## Targets against results
 
-| target (specification) | result | source |
+Figures come from the RTL of commit 9a9e337 and the flow of commit f509fb8,
+in the runs named in the last column (see `runs/runs.rst`). Timing figures
+rest on the typical-only macro views and are estimates.
+
+| target (specification) | result | run |
 |---|---|---|
-| core clock 900 MHz at SS, setup uncertainty 33 ps, 5% OCV | placed WNS RESULT_WNS | run RESULT_RUN |
-| hold uncertainty 8 ps, hold also met at FF | not measured (no clock tree yet) | |
-| one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle (least of eight directions) | bench run `test=workload` |
-| at most 8 cycles from entry to first segment word | 6 cycles | bench run `test=latency` |
-| SLVT at most 35% of instances | RESULT_SLVT at synthesis | run RESULT_RUN |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; placed WNS no worse than -55 ps | **missed**: -112.7 ps in func and mbist after placement, every failing path from the core reset synchronizer | placement as committed |
+| hold uncertainty 8 ps, hold met at FF | not measured (no clock tree) | |
+| one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
+| at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
+| SLVT at most 35% of instances | 9.3% after placement repair (flow's count, no own script yet) | placement as committed |
 | static IR drop at most 3% at 1.25 x workload power | not measured | |
-| no always-on instance inside the strip | held by the placement stage's own check | run RESULT_RUN |
-| cells about 50,000 (planned) | RESULT_CELLS at synthesis, WQ_DEPTH 2 | run RESULT_RUN |
+| no always-on instance inside the strip | held by the placement stage's strip check | placement as committed |
+| about 50,000 cells (planned) | 89,214 at synthesis with WQ_DEPTH 2; the specification corrects the planned size | synthesis, queue depth |
+| MBIST and power-down simulations on the final netlist | not run (no final netlist) | |
+
+Verification status: all eleven bench runs pass under `signoff run --only bench`;
+mutants 30 of 30 and 18 of 20 caught, with two control survivors listed in
+`doc/test_plan.rst`; line coverage 99.7% and branch coverage 99.4% in the
+bench's own measurement; both Murphi models pass; the reference model accepts
+the traces of all eleven runs.
+
+## What is closed and what is open
+
+Closed: specification, interface and review documents; the RTL of every unit
+at full size; the testbench and reference model; constraints for the four
+modes; synthesis, floorplan, power grid, global placement with scan stitching,
+and detailed placement with the strip fenced.
+
+Open:
+- placed slack (-112.7 ps against -55 ps), caused by one reset register
+  driving the whole die and the clamp enable (`runs/place-reset-paths.rst`);
+- clock tree, routing, fill, GDS, IR maps and every layout, timing and deck
+  check of `signoff run`;
+- the project's own scripts for scan shift, four-state reset, SLVT share,
+  always-on cells in the strip, clamps, and the final-netlist power-down and
+  MBIST simulations;
+- coverage in CI and the RTL freeze.
+- `flow/brayer_te.upf` states the power intent for hand-off, but OpenROAD's
+  `read_upf` rejects its supply commands, so the flow builds the strip's
+  region, rows and supplies in its own Tcl and does not read the UPF.
 
 ## Using the repository
 
 The sign-off tool `signoff` (installed on the machine) is required; only its
 SIGNOFF PASS counts as signed off. The flow needs OpenROAD, Yosys with
-read_slang, Verilator and Icarus Verilog as installed, and the ASAP7 platform
-of OpenROAD-flow-scripts in `$FLOW_HOME`.
+read_slang, Verilator and Icarus Verilog as installed, rumur for the Murphi
+models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command of CI: reference-model tests, `signoff run --only lock,design,bench`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make check` | the test command of CI: reference-model tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
+| `make -f tb/bench.mk bench-check` | runs every bench run with traces and checks them against the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving a database under `build/flow/` |
+| `make synth`, `make floorplan`, `make gplace`, `make place` | the flow stages, each saving a database under `build/flow/` |
 
 `build/` holds every result and is never committed.
 
@@ -49,9 +82,10 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, macro models, kit-cell models for own runs |
 | `model/` | Python reference model and trace checker, Murphi models |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, and the flow's own view |
 | `flow/` | Tcl flow library and the UPF |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, test plan |
-| `runs/` | run table, run records and pictures |
+| `runs/` | run table, run records and the placement picture |
 | `scripts/` | the project's own checks |
+| `tests/cases/` | inputs written for the project's own checks |
