@@ -19,3 +19,12 @@ set_false_path -hold -from $command -to [get_clocks clk]
 set results [get_cells {u_mbist_ctrl.fail*_reg u_mbist_ctrl.untested*_reg}]
 set_max_delay $clk_period -ignore_clock_latency -from $results -to [get_clocks tck]
 set_false_path -hold -from $results -to [get_clocks tck]
+
+# chain 5 passes from clk to tck through its lockup latch, which only the tester's shift
+# clocking uses, so the step into the first tck flop is bounded like any other crossing;
+# the latch exists once the flow has stitched the chains
+set lockup [get_cells -quiet scan_lockup_5]
+if {[llength $lockup]} {
+  set_max_delay $clk_period -ignore_clock_latency -from $lockup -to [get_clocks tck]
+  set_false_path -hold -from $lockup -to [get_clocks tck]
+}

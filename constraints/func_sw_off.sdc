@@ -5,9 +5,11 @@ source constraints/clocks.tcl
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# links 2 and 3 isolated: power_ctrl holds iso_enable high, so the B pin of every clamp
-# (its inverse) is held low and no path from the strip reaches always-on logic
-set_case_analysis 0 [get_pins {u_link2_clamp.g_bit*.u_and/B u_link3_clamp.g_bit*.u_and/B}]
+# links 2 and 3 isolated: every clamp holds its output low, so no path from the strip
+# reaches always-on logic. The arcs through the clamps' data inputs are disabled rather
+# than the clamp enable held by case analysis, because the constants would then stop
+# always-on clock gates whose enables follow the strip and leave their registers untimed
+set_disable_timing -from A -to Y [get_cells {u_link2_clamp.g_bit*.u_and u_link3_clamp.g_bit*.u_and}]
 
 source constraints/ports_at_speed.tcl
 source constraints/resets.tcl

@@ -19,14 +19,15 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set test_clock [at_mean_arrival tck]
 set core_inputs [get_ports -filter "direction == input && name != clk && name != tck && name != tms && name != tdi && name != trst_n" *]
-set core_outputs [get_ports -filter "direction == output && name != tdo" *]
+set core_outputs [get_ports -filter "direction == output && name != tdo && name != scan_out\[5\]" *]
 set_input_delay {*}$core_clock -max 4000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 set_input_delay {*}$test_clock -max 4000 [get_ports {tms tdi trst_n}]
 set_input_delay {*}$test_clock -min 0 [get_ports {tms tdi trst_n}]
-set_output_delay {*}$test_clock -max 4000 [get_ports tdo]
-set_output_delay {*}$test_clock -min 0 [get_ports tdo]
+# chain 5 ends on tck flops, so its output follows tck
+set_output_delay {*}$test_clock -max 4000 [get_ports {tdo scan_out[5]}]
+set_output_delay {*}$test_clock -min 0 [get_ports {tdo scan_out[5]}]
 
 source constraints/crossings.tcl

@@ -30,6 +30,7 @@ proc root_of {net} {
     set inst [$driver getInst]
     if {[dict exists $::before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { return $net }
     set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return NULL }
   }
 }
 set buffers {}
@@ -37,13 +38,14 @@ foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} { lappend buffers $inst }
 }
 foreach pair $macro_clocks {
-  lassign $pair iterm root
+  lassign $pair iterm clock_root
   lassign [[$iterm getInst] getLocation] x y
-  set best $root
+  set best $clock_root
   set distance inf
   foreach buffer $buffers {
+    # the tree builder's dummy loads are buffers with nothing on their output
     set net [[$buffer findITerm Y] getNet]
-    if {[root_of $net] ne $root} continue
+    if {$net eq "NULL" || [root_of $net] ne $clock_root} continue
     lassign [$buffer getLocation] buffer_x buffer_y
     set length [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$length < $distance} {
@@ -61,7 +63,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 join_strip_buffers $before
-detailed_placement
+legalize_by_domain
 check_strip
 check_placement -verbose
 check_supplies

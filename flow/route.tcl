@@ -13,13 +13,13 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 join_strip_buffers $before
-detailed_placement
+legalize_by_domain
 check_strip
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental
 
 # fill cells inside the strip join it, then every new cell goes on its domain's supply

@@ -41,8 +41,28 @@ master later, from -69.8 to -112.7 ps.
      - -76,532.2
 
 The cause is in the RTL: one register drives every reset and the clamp
-enable across the die in one cycle. The fix that follows is a registered copy
-of the reset in each unit, kept apart in synthesis (Yosys merges equal
-registers, even under a keep attribute on their output), and a register
-stage for the clamped requests at the read master. Neither is made yet, so
-the placed-slack target stays open.
+enable across the die in one cycle. A trial on a working copy gave each unit
+a registered copy of the reset (kept apart in synthesis by a keep attribute
+on the registers, since Yosys merges equal registers and a keep on their
+output wire does not stop it) and fed power_ctrl's asynchronous clamp force
+from a second reset synchronizer. The copies removed every failing path of
+the reset tree but for five, and the bench passed with the units leaving
+reset one edge later. The second synchronizer was a mistake: power_ctrl uses
+its asynchronous reset in its timer logic too, and the synchronizer was
+placed with the clamps at the east edge, so 167 paths from it into
+power_ctrl failed by up to 238.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - worst slack (ps)
+     - endpoints worse than -55 ps
+   * - reset copies and a clamp synchronizer
+     - -238.5
+     - 174 (167 from the clamp synchronizer, 4 from a reset copy)
+
+The trial was not committed. The next change is the reset copies alone, with
+the clamp force kept on the core synchronizer and a register stage for the
+clamped requests at the read master, so the placed-slack target stays
+open.
