@@ -68,3 +68,8 @@ are not measured.
      - not run
      - 17,918
      - Placement: reset and clamp-enable paths
+
+``place.png`` is the placement of the committed flow, drawn by
+``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with
+ImageMagick's ``convert -resize 800x -colors 64``. The strip is the shaded
+east part, with the clamp channel along its west edge.
