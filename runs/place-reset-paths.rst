@@ -61,8 +61,15 @@ power_ctrl failed by up to 238.5 ps.
    * - reset copies and a clamp synchronizer
      - -238.5
      - 174 (167 from the clamp synchronizer, 4 from a reset copy)
+   * - reset copies alone, clamp force on the core synchronizer
+     - -146.9
+     - 61 (60 from the core synchronizer into power_ctrl)
 
-The trial was not committed. The next change is the reset copies alone, with
-the clamp force kept on the core synchronizer and a register stage for the
-clamped requests at the read master, so the placed-slack target stays
-open.
+With the copies alone, total negative slack fell from -17,560.7 to
+-8,199.0 ps, but the core synchronizer now drives only the copies, the port
+gates at the north and south edges, the clamp force and power_ctrl, and the
+placer put it where power_ctrl's timer, whose logic also reads the
+asynchronous reset, is 147 ps short. Neither trial was committed. The next
+change is a copy of the reset for power_ctrl's synchronous logic, with the
+asynchronous force kept apart from the timer, and a register stage for the
+clamped requests at the read master, so the placed-slack target stays open.

@@ -58,6 +58,16 @@ are not measured.
      - not run
      - 17,859
      - Placement: reset and clamp-enable paths
+   * - trial: reset copies alone (not committed)
+     - 9a9e337 and a working copy
+     - detailed placement
+     - -146.9
+     - -8,199.0
+     - -7.7
+     - not run
+     - not run
+     - 17,870
+     - Placement: reset and clamp-enable paths
    * - placement with a fanout limit of 24
      - 9a9e337
      - detailed placement
