@@ -1,13 +1,14 @@
 set clk_period 10000
 source constraints/clocks.tcl
 
-# scan shift: every scan flop takes SI, resets come straight from the ports and clock gates are open
-set_case_analysis 1 [get_ports scan_en]
+# scan shift: resets come straight from the ports and clock gates are open. scan_en is
+# left free, because held at 1 it would hold the SE pin of every clock gate that scan
+# opens, and OpenSTA passes no edge through a gate whose SE is constant 1. Shift and
+# capture paths are then both timed at the shift period, which covers the shift paths
 set_case_analysis 1 [get_ports test_mode]
 
-# the strip's clock gate has SE held at 1 here, and OpenSTA passes no edge through such a gate,
-# so its output gets a clock of its own that follows clk
-create_generated_clock -name strip_clk -source [get_pins u_strip_clock_gate.u_icg/CLK] -combinational [get_pins u_strip_clock_gate.u_icg/GCLK]
+# the strip's clock gate has SE on test_mode, so its output gets a clock of its own
+create_generated_clock -name strip_clk -source [get_ports clk] -divide_by 1 [get_pins u_strip_clock_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 33 [get_clocks strip_clk]
 set_clock_uncertainty -hold 8 [get_clocks strip_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

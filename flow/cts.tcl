@@ -56,6 +56,9 @@ foreach pair $macro_clocks {
   $iterm connect $best
 }
 
+# repair leaves the strip's clock gate at the size the RTL gives it, since a larger gate no longer fits among the clamps
+set_dont_touch [get_cells u_strip_clock_gate.u_icg]
+
 # budgets from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints flow

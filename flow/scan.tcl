@@ -46,6 +46,21 @@ foreach inst [$scan_block getInsts] {
 }
 puts "scan: $swapped flops swapped, [llength $unscanned] left without scan (asynchronous reset): $unscanned"
 
+# clock gates that synthesis inserted have SE tied low; scan_en opens them, so that every flop shifts
+set opened 0
+foreach inst [$scan_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    $enable connect $scan_enable
+    incr opened
+  }
+}
+puts "scan: $opened clock gates opened by scan_en"
+
 # flops by domain and clock
 proc scan_flops {} {
   set found {}
