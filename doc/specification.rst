@@ -1037,7 +1037,7 @@ ignores its toggle while it sees the TAP in reset.
    * - func_sw_off
      - 0
      - 0
-     - as func with the clamps closed; always-on logic only
+     - as func with the clamps' data arcs disabled; always-on logic only
    * - scan_shift
      - 1
      - 1
@@ -1050,7 +1050,14 @@ ignores its toggle while it sees the TAP in reset.
        in reset
 
 The flow stitches eight scan chains, 0 to 5 in the always-on logic, 6 in
-link 2 and 7 in link 3, so no chain crosses the strip boundary.
+link 2 and 7 in link 3, so no chain crosses the strip boundary. The clock
+gates that synthesis inserts take ``scan_en`` on their test enable, so every
+flop shifts. The scan_shift constraints leave ``scan_en`` free rather than
+holding it at 1, because a timer passes no edge through a clock gate whose
+test enable is held at 1. Shift and capture paths are then both timed at the
+shift period. func_sw_off closes the clamps by disabling their data arcs,
+not by holding their enable, for the same reason: constants from the clamps
+would stop always-on clock gates and leave their registers untimed.
 
 Crossings between ``clk`` and ``tck`` use ``sync_cell`` instances at the top
 level for ``start_toggle``, ``done_toggle``, ``results_valid``,
