@@ -15,6 +15,14 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# the strip's clock in scan_shift, where test_mode holds its clock gate open and the
+# timer needs a clock at the gate's output; the core clock's shift figures
+[[timing.clock]]
+name = ["strip_clk"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
