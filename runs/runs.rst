@@ -68,6 +68,16 @@ are not measured.
      - not run
      - 17,870
      - Placement: reset and clamp-enable paths
+   * - placement, clock gates opened by scan_en (flow of 33befc5)
+     - 9a9e337
+     - detailed placement
+     - -113.8
+     - -17,471.8
+     - -7.7
+     - not run
+     - not run
+     - 17,863
+     - Placement: reset and clamp-enable paths
    * - placement with a fanout limit of 24
      - 9a9e337
      - detailed placement

@@ -16,19 +16,19 @@ and misses the placed-slack target; clock tree, routing, GDS and the full
 
 ## Targets against results
 
-Figures come from the RTL of commit 9a9e337 and the flow of commit f509fb8,
+Figures come from the RTL of commit 9a9e337 and the flow of commit 33befc5,
 in the runs named in the last column (see `runs/runs.rst`). Timing figures
 rest on the typical-only macro views and are estimates.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; placed WNS no worse than -55 ps | **missed**: -112.7 ps in func and mbist after placement, every failing path from the core reset synchronizer | placement as committed |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; placed WNS no worse than -55 ps | **missed**: -113.8 ps in func and mbist after placement (TNS -17.5 ns), every failing path from the core reset synchronizer | placement, clock gates opened by scan_en |
 | hold uncertainty 8 ps, hold met at FF | not measured (no clock tree) | |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
-| SLVT at most 35% of instances | 9.3% after placement repair (flow's count, no own script yet) | placement as committed |
+| SLVT at most 35% of instances | 9.3% after placement repair (flow's count, no own script yet) | placement, clock gates opened by scan_en |
 | static IR drop at most 3% at 1.25 x workload power | not measured | |
-| no always-on instance inside the strip | held by the placement stage's strip check | placement as committed |
+| no always-on instance inside the strip | held by the placement stage's strip check | placement, clock gates opened by scan_en |
 | about 50,000 cells (planned) | 89,214 at synthesis with WQ_DEPTH 2; the specification corrects the planned size | synthesis, queue depth |
 | MBIST and power-down simulations on the final netlist | not run (no final netlist) | |
 
@@ -46,7 +46,7 @@ modes; synthesis, floorplan, power grid, global placement with scan stitching,
 and detailed placement with the strip fenced.
 
 Open:
-- placed slack (-112.7 ps against -55 ps), caused by one reset register
+- placed slack (-113.8 ps against -55 ps), caused by one reset register
   driving the whole die and the clamp enable (`runs/place-reset-paths.rst`);
 - clock tree, routing, fill, GDS, IR maps and every layout, timing and deck
   check of `signoff run`;
