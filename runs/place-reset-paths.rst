@@ -2,8 +2,10 @@ Placement: reset and clamp-enable paths
 =======================================
 
 With the strip fenced and legal, placed timing at SS (5% OCV, 33 ps setup
-uncertainty, ideal clocks) misses the -55 ps target. Every endpoint worse
-than -55 ps starts at the core reset synchronizer.
+uncertainty, ideal clocks) misses the -55 ps target. The worst endpoints
+start at the core reset synchronizer. In the run of the flow of commit
+33befc5, 92 of the 115 endpoints worse than -55 ps start there and 18 at
+mbist_ctrl's register that holds the functional logic in reset.
 
 .. code-block:: text
 

@@ -22,7 +22,7 @@ rest on the typical-only macro views and are estimates.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; placed WNS no worse than -55 ps | **missed**: -113.8 ps in func and mbist after placement (TNS -17.5 ns), every failing path from the core reset synchronizer | placement, clock gates opened by scan_en |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; placed WNS no worse than -55 ps | **missed**: -113.8 ps in func and mbist after placement (TNS -17.5 ns); of the 115 endpoints worse than -55 ps, 92 start at the core reset synchronizer and 18 at MBIST's functional-reset register | placement, clock gates opened by scan_en |
 | hold uncertainty 8 ps, hold met at FF | not measured (no clock tree) | |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
@@ -46,8 +46,8 @@ modes; synthesis, floorplan, power grid, global placement with scan stitching,
 and detailed placement with the strip fenced.
 
 Open:
-- placed slack (-113.8 ps against -55 ps), caused by one reset register
-  driving the whole die and the clamp enable (`runs/place-reset-paths.rst`);
+- placed slack (-113.8 ps against -55 ps), caused mainly by one reset
+  register driving the whole die and the clamp enable (`runs/place-reset-paths.rst`);
 - clock tree, routing, fill, GDS, IR maps and every layout, timing and deck
   check of `signoff run`;
 - the project's own scripts for scan shift, four-state reset, SLVT share,
