@@ -622,14 +622,18 @@ power_ctrl and iso_clamp
 ``power_ctrl`` runs the sequences described under Power domains. Every output
 of ``u_link2`` and ``u_link3`` that enters always-on logic passes through an
 ``iso_clamp`` at the top level, one AND2x2_ASAP7_75t_R for each bit, with the
-link output ANDed with the inverse of ``iso_enable``. A closed clamp gives 0.
+link output ANDed with the inverse of its clamp enable. A closed clamp gives 0.
+The enable has 16 copies, ``iso_enable[7:0]`` for link 2 and
+``iso_enable[15:8]`` for link 3, each serving about 61 consecutive bits, so
+that no net reaches all 978 clamps along the 160 um channel.
 Each link has 489 clamped bits (queue space 4, TX context request 14, RX
 context request 44, read request 48, drain beat 339, event 33, idle status 2,
 counter pulses 3, MBIST 2), 978 clamps in all. The link ports of links 2 and 3
-go to UniPro stacks on VDD_SW and need no clamp. Their ready and valid bits
-pass through ``u_link2_port_gate`` and ``u_link3_port_gate``, two AND cells
-each in the strip, which hold them low in reset or while the strip is not
-powered.
+go to UniPro stacks on VDD_SW and need no clamp. Their ready, valid, first
+and last bits pass through ``u_link2_port_gate`` and ``u_link3_port_gate``,
+four AND cells each in the strip, which hold them low in reset or while the
+strip is not powered. First and last are gated too, because the strip's
+registers are not reset while its clock is stopped.
 
 mbist_ctrl and jtag_tap
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -740,12 +744,15 @@ isolation strategy that describes the clamps already in the RTL.
 
 ``power_ctrl`` starts isolated: clamps closed, strip clock stopped, switched
 reset asserted, ``pwr_sw_ready`` high and links 2 and 3 off at the lookup. It
-is reset by the core reset only, not by MBIST. The clamp enable is
+is reset by the core reset only, not by MBIST. Each of the 16 copies of the
+clamp enable is
 
-``iso_enable = isolation state | !rst_n | !pwr_sw_good (synchronized)``
+``iso_enable[n] = isolation register n | !rst_n | !pwr_sw_good (synchronized)``
 
 so the clamps are closed before the first clock edge after power-on, during
-any core reset, and whenever the synchronized ``pwr_sw_good`` is low.
+any core reset, and whenever the synchronized ``pwr_sw_good`` is low. The 16
+isolation registers load the isolation bit of the next state together with
+the state register and are set by the reset of ``power_ctrl``.
 ``power_ctrl`` acts on its own state and always-on signals only. The idle
 signals of links 2 and 3 (``tx_idle``, ``rx_idle``) come through the clamps,
 where a closed clamp reads 0 (busy), so a clamped input can only hold a step
@@ -933,8 +940,12 @@ Every flop uses a synchronous, active-high reset. The only asynchronous flops
 are the two stages of each ``reset_sync``, which assert their output as soon as
 the reset pin falls and release it on the second rising edge after the pin
 rises. In ``test_mode`` the synchronizer is bypassed so that scan controls the
-reset. The low level of ``rst_n`` also acts at once through gates at the top
-level: every ready and valid output, and ``wq_space``, is ANDed with ``rst_n``
+reset. Each unit on ``clk`` takes its reset from a register of its own at the
+top level (the functional reset for the functional units, the strip reset for
+links 2 and 3, the core reset for ``power_ctrl``), so a unit enters and leaves
+reset one edge after the signal that the table below names. The copies keep
+every unit's reset net short. The low level of ``rst_n`` also acts at once
+through gates at the top level: every ready and valid output, and ``wq_space``, is ANDed with ``rst_n``
 and with the inverse of the functional reset, so no handshake completes while
 the logic behind a port is in reset. The ready and valid outputs of links 2
 and 3 are also ANDed with the strip state. The clamp enable and
@@ -972,9 +983,10 @@ and 3 are also ANDed with the strip state. The clamp enable and
 Each unit on ``clk`` needs one reset edge. Four edges cover the two-flop
 synchronizers on ``clk`` (``pwr_sw_good``, the MBIST request toggle, the TAP
 reset), which need two edges to hold valid values, and the acknowledge toggle,
-which needs a third to load. ``reset_sync`` adds two edges after the release.
-The context pipeline, the link pipelines and the AXI port registers are
-cleared by their first edge, and the top-level gates hold every handshake off
+which needs a third to load. ``reset_sync`` adds two edges after the release,
+and the units' reset copies one more. The context pipeline, the link
+pipelines and the AXI port registers are cleared by the second edge, after
+their reset copy has loaded, and the top-level gates hold every handshake off
 from the moment ``rst_n`` falls. The same reasoning on ``tck`` gives four
 edges for ``trst_n``. The strip reset must be at least three cycles, the
 context response latency, so that a response to an operation that a link
@@ -988,8 +1000,9 @@ context pipeline model); ``power_ctrl`` holds it for eight.
      - Effect
    * - ``rst_n`` alone
      - Handshake outputs fall, clamps close and ``pwr_sw_ready`` rises at
-       once. On the next edge every unit on ``clk`` is reset and
-       ``power_ctrl`` returns to its isolated state. Routes, contexts and
+       once. On the next edge the reset copies load, and on the edge after
+       every unit on ``clk`` is reset and ``power_ctrl`` returns to its
+       isolated state. Routes, contexts and
        CPort 0 sequence numbers restart invalid or 0. An MBIST run in
        progress stops and its unfinished macros are reported untested;
        results are kept. The acknowledge toggle follows the request toggle,
@@ -1050,7 +1063,10 @@ ignores its toggle while it sees the TAP in reset.
        in reset
 
 The flow stitches eight scan chains, 0 to 5 in the always-on logic, 6 in
-link 2 and 7 in link 3, so no chain crosses the strip boundary. The clock
+link 2 and 7 in link 3, so no chain crosses the strip boundary. Chains 6 and
+7 leave the strip through ``u_scan_clamp``, two clamps in the channel whose
+enable is ``iso_enable[0]`` held low by ``test_mode``, so that a chain's last
+flop reaches ``scan_out[7:6]`` only through a clamp. The clock
 gates that synthesis inserts take ``scan_en`` on their test enable, so every
 flop shifts. The scan_shift constraints leave ``scan_en`` free rather than
 holding it at 1, because a timer passes no edge through a clock gate whose

@@ -111,7 +111,7 @@ set strip_utilization [expr {($strip_cell_area + $strip_macro_area) / ($strip_wi
 # clamp channel on the always-on side of the boundary
 set clamps {}
 foreach inst $cells {
-  if {[regexp {^u_link[23]_clamp\..*\.u_and$} [$inst getName]]} { lappend clamps $inst }
+  if {[regexp {^u_(link[23]|scan)_clamp\..*\.u_and$} [$inst getName]]} { lappend clamps $inst }
 }
 set strip_gate [$block findInst u_strip_clock_gate.u_icg]
 set clamp_utilization 0.35

@@ -1,7 +1,9 @@
 FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+export FLOW_DIR FLOW_THREADS
 FLOW_DESIGN := brayer_te
-OPENROAD ?= openroad -no_init -no_splash -threads 8 -exit
-OPENROAD_GUI ?= xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -threads 8 -gui
+OPENROAD ?= openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_GUI ?= xvfb-run -a -s "-screen 0 1600x1200x24" openroad -no_init -no_splash -threads $(FLOW_THREADS) -gui
 YOSYS ?= yosys
 WQ_DEPTH ?= 2
 FLOW_MODES := func func_sw_off scan_shift mbist
@@ -9,7 +11,7 @@ FLOW_MODES := func func_sw_off scan_shift mbist
 FLOW_COMMON := flow/setup.tcl
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan gplace place cts route ci-flow ci-floorplan flow-force
+.PHONY: synth floorplan gplace place cts route eco final ci-flow ci-floorplan flow-force
 .DELETE_ON_ERROR:
 flow-force:
 
@@ -31,8 +33,10 @@ FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/$(FLOW_DESIGN).v flow/floorplan.tcl flow/m
 GPLACE_INPUTS := $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb flow/global_place.tcl flow/scan.tcl flow/pins.tcl $(FLOW_COMMON)
 CHECK_INPUTS := $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb $(FLOW_DIR)/gplace/$(FLOW_DESIGN).def flow/report.tcl scripts/check_floorplan.py $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 PLACE_INPUTS := $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb flow/place.tcl flow/report.tcl flow/picture.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
-CTS_INPUTS := $(FLOW_DIR)/place/$(FLOW_DESIGN).odb flow/cts.tcl flow/report.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
-ROUTE_INPUTS := $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb flow/route.tcl flow/report.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+CTS_INPUTS := $(FLOW_DIR)/place/$(FLOW_DESIGN).odb flow/cts.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+ROUTE_INPUTS := $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb flow/route.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+ECO_INPUTS := $(FLOW_DIR)/route/$(FLOW_DESIGN).odb flow/eco.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+FINAL_INPUTS := $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb flow/finish.tcl $(FLOW_COMMON)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
 $(eval $(call flow_inputs,floorplan,$(FLOORPLAN_INPUTS)))
@@ -41,6 +45,8 @@ $(eval $(call flow_inputs,check,$(CHECK_INPUTS)))
 $(eval $(call flow_inputs,place,$(PLACE_INPUTS)))
 $(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
 $(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
+$(eval $(call flow_inputs,eco,$(ECO_INPUTS)))
+$(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
 
 $(FLOW_DIR)/synth/$(FLOW_DESIGN).v: $(FLOW_DIR)/synth/inputs.sha256
 	TMPDIR=/tmp WQ_DEPTH=$(WQ_DEPTH) $(YOSYS) -q -l $(FLOW_DIR)/synth/log.txt -c flow/synth.tcl
@@ -76,8 +82,17 @@ $(FLOW_DIR)/place/reports.done: $(FLOW_DIR)/place/$(FLOW_DESIGN).odb
 $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb: $(FLOW_DIR)/cts/inputs.sha256
 	$(call flow_openroad,flow/cts.tcl,cts/cts)
 
+# global routing and its repair save the groute database on the way
 $(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha256
 	$(call flow_openroad,flow/route.tcl,route/route)
+
+$(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/inputs.sha256
+	$(call flow_openroad,flow/eco.tcl,eco/eco)
+
+$(FLOW_DIR)/final/$(FLOW_DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
+	$(call flow_openroad,flow/finish.tcl,final/finish)
+
+$(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
 
 synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb
@@ -85,13 +100,16 @@ gplace: $(FLOW_DIR)/gplace/$(FLOW_DESIGN).odb
 place: $(FLOW_DIR)/place/reports.done
 cts: $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb
 route: $(FLOW_DIR)/route/$(FLOW_DESIGN).odb
+eco: $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb
+final: $(FLOW_DIR)/final/$(FLOW_DESIGN).gds
 
 # continuous integration stops after global placement
 ci-flow: $(FLOW_DIR)/check/passed
 
 # the check must pass on the placed design and fail on its bad case
 ci-floorplan: gplace
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/gplace/$(FLOW_DESIGN).def
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/gplace/$(FLOW_DESIGN).def \
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.json --chains $(FLOW_DIR)/gplace/scan_chains.json
 	if python3 scripts/check_floorplan.py --def tests/cases/floorplan/bad.def \
 	  --floorplan tests/cases/floorplan/bad_floorplan.json --chains tests/cases/floorplan/bad_chains.json \
 	  > $(FLOW_DIR)/check/bad_case.txt 2>&1; then \

@@ -160,9 +160,21 @@ for {set index 0} {$index < 8} {incr index} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set out [$scan_block findBTerm "scan_out\[$index\]"]
-  $out disconnect
-  $out connect $previous
+  set clamp [$scan_block findInst [format {u_scan_clamp.g_bit\[%d\].u_and} [expr {$index - 6}]]]
+  if {$index >= 6 && $clamp ne "NULL"} {
+    # a strip chain leaves through its clamp; the tie cell that held the clamp goes
+    set tie [[$clamp findITerm A] getNet]
+    [$clamp findITerm A] disconnect
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+      odb::dbNet_destroy $tie
+    }
+    [$clamp findITerm A] connect $previous
+  } else {
+    set out [$scan_block findBTerm "scan_out\[$index\]"]
+    $out disconnect
+    $out connect $previous
+  }
 }
 
 # chain record for the checks

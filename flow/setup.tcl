@@ -1,9 +1,9 @@
 set design brayer_te
 set platform $::env(FLOW_HOME)/platforms/asap7
 set root [file normalize [file dirname [info script]]/..]
-set build $root/build/flow
+set build [file normalize [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "$root/build/flow"}]]
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # libraries
 set vt_tags {L R SL}
@@ -280,4 +280,17 @@ proc check_macros {} {
     }
   }
   puts "macros: [llength $macros] fixed inside the core, none overlapping"
+}
+
+# setup at the slow corner, hold at both, in ps, with the count of failing endpoints
+proc report_slack {label} {
+  set line "$label:"
+  foreach {corner check} {ss max ss min ff min} {
+    set scene [sta::find_scene $corner]
+    set worst [expr {[sta::worst_slack_scene $scene $check] * 1e12}]
+    set total [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]
+    append line [format " %s %s %.1f (tns %.1f)" $corner [expr {$check eq "max" ? "setup" : "hold"}] $worst $total]
+  }
+  append line [format ", failing setup %d hold %d" [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  puts $line
 }

@@ -3,7 +3,7 @@ yosys -import
 set root [file normalize [file dirname [info script]]/..]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "brayer_te"}]
-set out [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "$root/build/flow/synth"}]
+set out [expr {[info exists ::env(FLOW_DIR)] ? "[file normalize $::env(FLOW_DIR)]/synth" : "$root/build/flow/synth"}]
 set period_ps 1111
 file mkdir $out
 
@@ -42,6 +42,12 @@ if {[info exists ::env(WQ_DEPTH)] && $top eq "brayer_te"} {
 read_slang --best-effort-hierarchy --top $top --ignore-assertions {*}$parameters {*}$sources
 setattr -unset init
 hierarchy -check -top $top
+
+# the units' reset copies stay separate registers: merged, one register would
+# again drive the reset of every flop on the die
+yosys proc
+setattr -set keep 1 w:reset_copy_* %ci1 c:* %i
+setattr -set keep 1 w:iso_hold %ci1 c:* %i
 
 # generic synthesis, flattened once the flops carry names inside their modules, because
 # flattening first names a register after the shortest net it drives, often a top-level wire

@@ -150,14 +150,26 @@ module brayer_te #(
   logic tap_reset;
   logic functional_reset;
   logic strip_reset;
+  logic reset_copy_ingress;
+  logic reset_copy_route;
+  logic reset_copy_context;
+  logic reset_copy_read;
+  logic reset_copy_write;
+  logic reset_copy_config;
+  logic reset_copy_link0;
+  logic reset_copy_link1;
+  logic reset_copy_link2;
+  logic reset_copy_link3;
+  logic reset_copy_power;
   logic strip_clk;
   logic port_enable;
   logic strip_port_enable;
   logic strip_port_block;
+  logic scan_clamp_enable;
 
   // power control
   logic       pwr_sw_good_sync;
-  logic       iso_enable;
+  logic [15:0] iso_enable;
   logic       strip_clock_enable;
   logic       switched_reset;
   logic       strip_on;
@@ -201,6 +213,8 @@ module brayer_te #(
   link_out_t [3:0] link_seen;
   logic [3:0]  link_rx_ready;
   logic [3:0]  link_tx_valid;
+  logic [3:2]  link_tx_first;
+  logic [3:2]  link_tx_last;
   logic [3:1]  unused_cfg_tx_ready;
   logic [3:1]  unused_cfg_rx_valid;
   logic [255:64] unused_cfg_rx_data;
@@ -343,6 +357,23 @@ module brayer_te #(
   assign functional_reset = core_reset || mbist_active;
   assign strip_reset = functional_reset || switched_reset;
 
+  // each unit takes its own registered copy of the reset, so that no single
+  // register reaches every flop of the die within one cycle; synthesis keeps
+  // the copies apart
+  always_ff @(posedge clk) begin
+    reset_copy_ingress <= functional_reset;
+    reset_copy_route <= functional_reset;
+    reset_copy_context <= functional_reset;
+    reset_copy_read <= functional_reset;
+    reset_copy_write <= functional_reset;
+    reset_copy_config <= functional_reset;
+    reset_copy_link0 <= functional_reset;
+    reset_copy_link1 <= functional_reset;
+    reset_copy_link2 <= strip_reset;
+    reset_copy_link3 <= strip_reset;
+    reset_copy_power <= core_reset;
+  end
+
   // no handshake completes while the logic behind a port is in reset; the
   // synchronizer output falls with rst_n, so only reset_sync sees the raw pin
   assign port_enable = !functional_reset;
@@ -364,9 +395,11 @@ module brayer_te #(
     .q   (pwr_sw_good_sync)
   );
 
-  power_ctrl u_power_ctrl (
+  power_ctrl #(
+    .ISO_COPIES (16)
+  ) u_power_ctrl (
     .clk                 (clk),
-    .reset               (core_reset),
+    .reset               (reset_copy_power),
     .reset_async_n       (!core_reset),
     .pwr_sw_good_sync    (pwr_sw_good_sync),
     .power_down_start    (power_down_start),
@@ -476,7 +509,7 @@ module brayer_te #(
   // host side
   wq_ingress u_wq_ingress (
     .clk              (clk),
-    .reset            (functional_reset),
+    .reset            (reset_copy_ingress),
     .wq_valid         (wq_valid),
     .wq_entry         (wq_entry),
     .lookup_ready     (lookup_ready),
@@ -515,7 +548,7 @@ module brayer_te #(
 
   route_table u_route_table (
     .clk               (clk),
-    .reset             (functional_reset),
+    .reset             (reset_copy_route),
     .lookup_qp         (lookup_qp),
     .lookup_request    (lookup_request),
     .write_valid       (route_write_valid),
@@ -534,7 +567,7 @@ module brayer_te #(
 
   ctx_engine u_ctx_engine (
     .clk                (clk),
-    .reset              (functional_reset),
+    .reset              (reset_copy_context),
     .tx_req_valid       (tx_req_valid),
     .tx_req_credit_only (tx_req_credit_only),
     .tx_req_hold_credit (tx_req_hold_credit),
@@ -583,7 +616,7 @@ module brayer_te #(
 
   axi_read_master u_axi_read_master (
     .clk           (clk),
-    .reset         (functional_reset),
+    .reset         (reset_copy_read),
     .rd_req_valid  (rd_req_valid),
     .rd_req_addr   (rd_req_addr),
     .rd_req_len    (rd_req_len),
@@ -612,7 +645,7 @@ module brayer_te #(
 
   axi_write_master u_axi_write_master (
     .clk           (clk),
-    .reset         (functional_reset),
+    .reset         (reset_copy_write),
     .wr_valid      (wr_valid),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
@@ -645,7 +678,7 @@ module brayer_te #(
 
   cfg_agent u_cfg_agent (
     .clk               (clk),
-    .reset             (functional_reset),
+    .reset             (reset_copy_config),
     .cfg_rx_valid      (cfg_rx_valid),
     .cfg_rx_data       (cfg_rx_data),
     .cfg_rx_last       (cfg_rx_last),
@@ -687,7 +720,7 @@ module brayer_te #(
     .WQ_DEPTH (WQ_DEPTH)
   ) u_link0 (
     .clk                (clk),
-    .reset              (functional_reset),
+    .reset              (reset_copy_link0),
     .push_valid         (push_valid[0]),
     .push_entry         (push_entry),
     .tx_req_ready       (tx_req_ready[0]),
@@ -770,7 +803,7 @@ module brayer_te #(
     .WQ_DEPTH (WQ_DEPTH)
   ) u_link1 (
     .clk                (clk),
-    .reset              (functional_reset),
+    .reset              (reset_copy_link1),
     .push_valid         (push_valid[1]),
     .push_entry         (push_entry),
     .tx_req_ready       (tx_req_ready[1]),
@@ -853,7 +886,7 @@ module brayer_te #(
     .WQ_DEPTH (WQ_DEPTH)
   ) u_link2 (
     .clk                (strip_clk),
-    .reset              (strip_reset),
+    .reset              (reset_copy_link2),
     .push_valid         (push_valid[2]),
     .push_entry         (push_entry),
     .tx_req_ready       (tx_req_ready[2]),
@@ -914,8 +947,8 @@ module brayer_te #(
     .wr_buffer_end      (link_out[2].wr_buffer_end),
     .rx_ready           (link_rx_ready[2]),
     .tx_valid           (link_tx_valid[2]),
-    .tx_first           (link2_tx_first),
-    .tx_last            (link2_tx_last),
+    .tx_first           (link_tx_first[2]),
+    .tx_last            (link_tx_last[2]),
     .tx_data            (link2_tx_data),
     .evt_valid          (link_out[2].evt_valid),
     .evt_data           (link_out[2].evt_data),
@@ -936,7 +969,7 @@ module brayer_te #(
     .WQ_DEPTH (WQ_DEPTH)
   ) u_link3 (
     .clk                (strip_clk),
-    .reset              (strip_reset),
+    .reset              (reset_copy_link3),
     .push_valid         (push_valid[3]),
     .push_entry         (push_entry),
     .tx_req_ready       (tx_req_ready[3]),
@@ -997,8 +1030,8 @@ module brayer_te #(
     .wr_buffer_end      (link_out[3].wr_buffer_end),
     .rx_ready           (link_rx_ready[3]),
     .tx_valid           (link_tx_valid[3]),
-    .tx_first           (link3_tx_first),
-    .tx_last            (link3_tx_last),
+    .tx_first           (link_tx_first[3]),
+    .tx_last            (link_tx_last[3]),
     .tx_data            (link3_tx_data),
     .evt_valid          (link_out[3].evt_valid),
     .evt_data           (link_out[3].evt_data),
@@ -1020,17 +1053,19 @@ module brayer_te #(
 
   // clamps on every strip output that enters always-on logic
   iso_clamp #(
-    .WIDTH ($bits(link_out_t))
+    .WIDTH   ($bits(link_out_t)),
+    .ENABLES (8)
   ) u_link2_clamp (
-    .iso_enable (iso_enable),
+    .iso_enable (iso_enable[7:0]),
     .data_in    (link_out[2]),
     .data_out   (link_seen[2])
   );
 
   iso_clamp #(
-    .WIDTH ($bits(link_out_t))
+    .WIDTH   ($bits(link_out_t)),
+    .ENABLES (8)
   ) u_link3_clamp (
-    .iso_enable (iso_enable),
+    .iso_enable (iso_enable[15:8]),
     .data_in    (link_out[3]),
     .data_out   (link_seen[3])
   );
@@ -1083,24 +1118,36 @@ module brayer_te #(
   assign link1_rx_ready = link_rx_ready[1] && port_enable;
   assign link1_tx_valid = link_tx_valid[1] && port_enable;
 
-  // links 2 and 3 face stacks on the switched supply, so these gates sit in the strip and need no clamp
+  // links 2 and 3 face stacks on the switched supply, so these gates sit in the strip and need no clamp;
+  // first and last are gated with valid, since the strip's registers hold no reset while its clock is stopped
   iso_clamp #(
-    .WIDTH (2)
+    .WIDTH (4)
   ) u_link2_port_gate (
     .iso_enable (strip_port_block),
-    .data_in    ({link_rx_ready[2], link_tx_valid[2]}),
-    .data_out   ({link2_rx_ready, link2_tx_valid})
+    .data_in    ({link_rx_ready[2], link_tx_valid[2], link_tx_first[2], link_tx_last[2]}),
+    .data_out   ({link2_rx_ready, link2_tx_valid, link2_tx_first, link2_tx_last})
   );
 
   iso_clamp #(
-    .WIDTH (2)
+    .WIDTH (4)
   ) u_link3_port_gate (
     .iso_enable (strip_port_block),
-    .data_in    ({link_rx_ready[3], link_tx_valid[3]}),
-    .data_out   ({link3_rx_ready, link3_tx_valid})
+    .data_in    ({link_rx_ready[3], link_tx_valid[3], link_tx_first[3], link_tx_last[3]}),
+    .data_out   ({link3_rx_ready, link3_tx_valid, link3_tx_first, link3_tx_last})
   );
 
-  // chains are stitched by the flow
-  assign scan_out = '0;
+  // chains are stitched by the flow; chains 6 and 7 run through links 2 and 3 and end
+  // at these clamps, which pass in test mode
+  assign scan_clamp_enable = iso_enable[0] && !test_mode;
+
+  iso_clamp #(
+    .WIDTH (2)
+  ) u_scan_clamp (
+    .iso_enable (scan_clamp_enable),
+    .data_in    (2'b00),
+    .data_out   (scan_out[7:6])
+  );
+
+  assign scan_out[5:0] = '0;
 
 endmodule

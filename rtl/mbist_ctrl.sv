@@ -208,7 +208,7 @@ module mbist_ctrl (
             phase <= WRITE;
           end else if (!element_end) begin
             address <= descending ? address - 8'd1 : address + 8'd1;
-            phase <= (element == 3'd0) ? WRITE : READ;
+            phase <= phase_t'((element == 3'd0) ? WRITE : READ);
           end else if (element != 3'd5) begin
             element <= next_element;
             address <= next_descending ? last_address : 8'd0;

@@ -1,4 +1,6 @@
-module power_ctrl (
+module power_ctrl #(
+  parameter int ISO_COPIES = 16
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        reset_async_n,
@@ -13,7 +15,7 @@ module power_ctrl (
   input  logic [3:2]  write_busy,
   input  logic [3:2]  link_event_valid,
   input  logic        mbist_power_request,
-  output logic        iso_enable,
+  output logic [ISO_COPIES-1:0] iso_enable,
   output logic        strip_clock_enable,
   output logic        strip_reset,
   output logic [3:2]  link_off,
@@ -68,6 +70,8 @@ module power_ctrl (
   logic        timed_out;
   controls_t   controls;
   controls_t   next_controls;
+  logic [ISO_COPIES-1:0] iso_hold;
+  logic        iso_force;
 
   logic good;
   logic start_down;
@@ -275,8 +279,21 @@ module power_ctrl (
     end
   end
 
+  // the clamp enable has a register of its own for each group of clamps, so that no
+  // register drives all of them; synthesis keeps the copies apart
+  for (genvar n = 0; n < ISO_COPIES; n++) begin : g_iso
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        iso_hold[n] <= 1'b1;
+      end else begin
+        iso_hold[n] <= next_controls.iso;
+      end
+    end
+  end
+
   // clamps close with the asynchronous reset, before any clock edge
-  assign iso_enable = controls.iso || !reset_async_n || !good;
+  assign iso_force = !reset_async_n || !good;
+  assign iso_enable = iso_hold | {ISO_COPIES{iso_force}};
 
   assign strip_clock_enable = controls.clock;
   assign strip_reset = controls.strip_reset;

@@ -260,6 +260,10 @@ def check(design, floorplan, chains, setup_text, sizes):
                 break
             previous = pin_nets.get((name, into[1]), set())
         else:
+            # a strip chain leaves through its clamp
+            clamp = f"u_scan_clamp.g_bit[{index - 6}].u_and"
+            if want_unit and previous & pin_nets.get((clamp, "A"), set()):
+                previous = pin_nets.get((clamp, "Y"), set())
             if not previous & pin_nets.get(("PIN", f"scan_out[{index}]"), set()):
                 problems.append(f"scan chain {index} does not reach scan_out[{index}]")
 

@@ -2138,7 +2138,8 @@ module brayer_te_tb;
         wait_cycles(10);
       end
       test_mode = 0;
-      if (edges[1] >= edges[0] || edges[0] > CORE_RESET_SYNC_EDGES + 1)
+      // two synchronizer edges, the unit's reset copy, then the ingress register
+      if (edges[1] >= edges[0] || edges[0] > CORE_RESET_SYNC_EDGES + 2)
         fail($sformatf("wq_ready after rst_n: %0d edges, %0d with test_mode", edges[0], edges[1]));
       if (trace)
         $display("wq_ready after rst_n: %0d edges, %0d with test_mode", edges[0], edges[1]);
@@ -3030,22 +3031,23 @@ module brayer_te_tb;
         bench.fail($sformatf("link %0d rx_ready high while the strip is not powered", link_rx_ready[2] ? 2 : 3));
     end
 
-  // levels outside reset: rready and bready high from the third edge after rst_n rises, unless MBIST may hold
-  // the functional logic, wq_space low for three edges after rst_n rises, and wq_space[3:2] low while isolated
+  // levels outside reset: rready and bready high from the fourth edge after rst_n rises (two synchronizer
+  // stages, the unit's reset copy, then the unit's own register), unless MBIST may hold the functional logic,
+  // wq_space low for four edges after rst_n rises, and wq_space[3:2] low while isolated
   logic mbist_window = 0;
   int edges_out_of_reset = 0;
   always @(posedge clk) begin
     if (armed && rst_n) begin
-      if (edges_out_of_reset >= 3 && !mbist_window && !(axi_rready && axi_bready))
+      if (edges_out_of_reset >= 4 && !mbist_window && !(axi_rready && axi_bready))
         bench.fail($sformatf("rready %b bready %b outside reset", axi_rready, axi_bready));
-      if (edges_out_of_reset < 3 && !test_mode && wq_space != 0)
+      if (edges_out_of_reset < 4 && !test_mode && wq_space != 0)
         bench.fail($sformatf("wq_space %h in the first cycle after reset", wq_space));
       if (pwr_sw_ready && wq_space[3:2] != 0)
         bench.fail($sformatf("wq_space %h with the strip isolated", wq_space));
     end
     if (!rst_n)
       edges_out_of_reset <= 0;
-    else if (edges_out_of_reset < 3)
+    else if (edges_out_of_reset < 4)
       edges_out_of_reset <= edges_out_of_reset + 1;
   end
 
