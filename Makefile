@@ -4,18 +4,28 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/brayer_te.toml
 
-.PHONY: check ci-signoff ci-early clean
+.PHONY: check ci-signoff ci-early ci-own signoff clean
 
 # the test command of CI
-check: model-test ci-signoff ci-flow ci-early ci-floorplan
+check: model-test ci-signoff ci-flow ci-early ci-floorplan ci-own
 
-# lock, design, bench and mutants, each judged by signoff
+# lock, design, bench, mutants and coverage, each judged by signoff
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 
 # constraints and taps of the placed database in every mode and corner
 ci-early: gplace
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/gplace/brayer_te.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/brayer_te.odb --out build/signoff/early
+
+# the flow to gds, then every check on it; the configuration's bump list must be the grid's
+signoff: final
+	@diff <(grep '^sources\.' $(FLOW_DIR)/pdn/sources.toml) <(grep '^sources\.' $(SIGNOFF_CONFIG)) || \
+	  { echo "the power sources in $(SIGNOFF_CONFIG) differ from $(FLOW_DIR)/pdn/sources.toml"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(FLOW_DIR))
+
+# the project's own checks on their bad cases, and the four-state run on the synthesized netlist
+ci-own: synth
+	$(MAKE) -f scripts/own_checks.mk own-checks-bad fourstate FOURSTATE_NETLIST=$(FLOW_DIR)/synth/brayer_te.v
 
 include tb/bench.mk
 include model/model.mk

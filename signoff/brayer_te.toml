@@ -2,10 +2,21 @@ include = "signoff/brayer_te.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's build folder; a run on another folder gives -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/brayer_te.v"
-odb = "build/flow/final/brayer_te.odb"
-gds = "build/flow/final/brayer_te.gds"
+synth = "$flow/synth/brayer_te.v"
+odb = "$flow/final/brayer_te.odb"
+gds = "$flow/final/brayer_te.gds"
+
+# bumps as the power grid stage writes them to pdn/sources.toml, one point on each M9 strap
+# under a 16 um pad; make signoff stops when the two lists differ
+[power]
+sources.VDD = [["M9", 39.920, 81.000], ["M9", 29.120, 81.000], ["M9", 83.120, 36.000], ["M9", 72.320, 36.000], ["M9", 83.120, 126.000], ["M9", 72.320, 126.000], ["M9", 126.320, 81.000], ["M9", 115.520, 81.000]]
+sources.VDD_SW = [["M9", 171.680, 36.000], ["M9", 160.880, 36.000], ["M9", 171.680, 81.000], ["M9", 160.880, 81.000], ["M9", 171.680, 126.000], ["M9", 160.880, 126.000], ["M9", 214.880, 36.000], ["M9", 204.080, 36.000], ["M9", 214.880, 81.000], ["M9", 204.080, 81.000], ["M9", 214.880, 126.000], ["M9", 204.080, 126.000]]
+sources.VSS = [["M9", 36.720, 36.000], ["M9", 25.920, 36.000], ["M9", 36.720, 126.000], ["M9", 25.920, 126.000], ["M9", 79.920, 81.000], ["M9", 69.120, 81.000], ["M9", 123.120, 36.000], ["M9", 123.120, 126.000]]
 
 [[macro]]
 name = "fakeregfile_128x64"
