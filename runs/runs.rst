@@ -88,8 +88,28 @@ are not measured.
      - not run
      - 17,918
      - Placement: reset and clamp-enable paths
+   * - placement, reset copies, clamp enable merged by synthesis
+     - working copy of the reset-copy change
+     - detailed placement
+     - -78.7
+     - -1,819.2
+     - -7.7
+     - not run
+     - not run
+     - 17,897
+     - Placement: reset copies and clamp-enable copies
+   * - placement, reset copies and 16 clamp-enable copies
+     - 0cc5d3d
+     - detailed placement
+     - -3.6
+     - -3.6
+     - -7.7
+     - not run
+     - not run
+     - 17,847
+     - Placement: reset copies and clamp-enable copies
 
-``place.png`` is the placement of the committed flow, drawn by
+``place.png`` is the placement of commit 0cc5d3d, drawn by
 ``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with
 ImageMagick's ``convert -resize 800x -colors 64``. The strip is the shaded
 east part, with the clamp channel along its west edge.
