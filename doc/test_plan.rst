@@ -66,6 +66,10 @@ Checks in every run
        of its buffer, RECV_DONE only once the whole buffer is written; ABORTED
        with the words not sent; no expected event missing at the end
      - bench
+   * - ``wq_ready`` high while the ingress holds only sends offered under
+       ``wq_space`` and no route read is under way (workload, nine-word and
+       credit runs)
+     - bench
    * - no AR or AW of links 2 and 3 while ``pwr_sw_ready`` is high or the rail
        is down; no ``rx_ready`` of links 2 and 3 while the rail is not up
        (three edges allowed after a rail failure, for the synchronizer)
@@ -347,9 +351,9 @@ Mutants
 -------
 
 ``signoff run signoff/brayer_te.toml --only bench,mutants`` with the run list
-above catches all 30 mutants drawn over all modules (26 needed) and 18 of the
-20 in control logic (14 needed); eight more were proved equivalent and
-replaced. Two checks of the MBIST run catch what survived before:
+above catches all 30 mutants drawn over all modules (26 needed) and 19 of the
+20 in control logic (14 needed). Eight more were proved equivalent and
+replaced. The checks below catch mutants that survived earlier runs.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +370,17 @@ replaced. Two checks of the MBIST run catch what survived before:
        not reported
    * - ``window_ram.sv:39``, compare of link 3's even macro inverted
      - macro 10 must pass, which is why the fault sits in the odd macro only
+   * - ``wq_ingress.sv:209``, ``room_next[b_link_next]`` stuck at 0
+     - ``wq_ready`` must stay high while the ingress holds only sends offered
+       under ``wq_space`` and no route read is under way, because it may fall
+       only for a send that finds its queue full, a receive waiting for its
+       post or a route read that met a lookup (Brayer-TE interface, Work
+       entry). The mutant holds ``wq_ready`` low in the cycle after two
+       entries are taken back to back when the first is a send with room. The
+       credit run meets this with its first two sends (``wq_ready`` low in
+       cycle 275), and the workload and nine-word runs meet it after the
+       receive entries are in, where the check starts 32 cycles after the
+       last one is taken.
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -374,21 +389,21 @@ replaced. Two checks of the MBIST run catch what survived before:
    * - Mutant
      - Reason it survives
    * - ``link_tx.sv:674``, credit-only cooldown of link 3 one cycle shorter
-     - Credit-only segments of link 3 leave earlier (in the workload run at
-       cycles 369 and 376 instead of 370 and 397), and in the nine-word run
-       one CPort gets its first grant in a credit-only segment instead of its
-       first data header. Both are allowed: the credit rules set no cycle for
-       a credit-only segment, which may leave whenever no answered data
-       segment is ready. A request made on owed flags that do not yet show
-       the previous credit-only operation is answered with credit 0 and
-       dropped, so no port shows it. No figure changes.
-   * - ``wq_ingress.sv:209``, ``room_next[b_link_next]`` stuck at 0
-     - A send that waits in the push stage for a full link queue is pushed one
-       cycle after a pop frees a slot instead of in the cycle of the pop, so
-       ``wq_ready`` rises one cycle late. Only a host that offers sends
-       against ``wq_space`` meets this. In the power run, where sixteen such
-       sends meet the power-down, each acceptance moves by one cycle. The pop
-       follows the read requester, the segment generator and the entries in
-       flight of ``link_tx``, which no port shows to the cycle, so the bench
-       cannot tell a full queue from one with a free slot in the cycle that
-       matters. A host that obeys ``wq_space`` never meets the case.
+     - The only change at the ports is that a credit-only segment of link 3
+       can follow the previous credit-only segment one cycle sooner, 7 cycles
+       apart on an idle port instead of 8. In the workload run the segments
+       for CPorts 13 and 22 leave at cycles 369 and 376 instead of 370 and
+       397, where a data segment that took the context port first goes
+       between them, and in the nine-word run CPort 31 gets its first grant
+       in a credit-only segment instead of its first data header. The
+       specification lets a credit-only segment leave whenever no answered
+       data segment is ready for the port and gives no spacing between
+       credit-only segments. The shorter wait still makes the next request
+       six cycles after the grant of the previous one, and the owed flags
+       reflect every operation granted five or more cycles earlier, so every
+       request sees the previous grant, goes to the lowest owed CPort and
+       carries credit. The reference model accepts the traces of the
+       workload, nine-word, credit and power runs with the mutant. No stated
+       rate, count, order or acceptance rule tells the two apart, so no port
+       check can catch it without a requirement that the documents do not
+       make.

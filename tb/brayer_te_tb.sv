@@ -427,6 +427,9 @@ module brayer_te_tb;
   int maybe_refused_tag [$];
   int refused_count [int];
   int maybe_refused_qp [$];
+  // cycles in which the ingress holds only sends offered under wq_space, and no route read is under way
+  longint sends_only_from = -1;
+  longint sends_only_to = -1;
 
   // events
   int expect_event [logic [31:0]];
@@ -1611,8 +1614,12 @@ module brayer_te_tb;
       generate_on = 4'hF;
       `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 200, "the receive entries")
       host.longest_wait = 0;
+      // the last receive entry may still wait in the push stage for its post
+      sends_only_from = cycle + 32;
+      sends_only_to = watchdog_cycles;
       measure_rate(figure, limit);
       final_checks();
+      sends_only_to = cycle;
       // sends offered only while wq_space allows, and no route read or post, never meet a low wq_ready
       if (host.longest_wait != 0)
         fail($sformatf("a send offered under wq_space waited %0d cycles for wq_ready", host.longest_wait));
@@ -2840,10 +2847,13 @@ module brayer_te_tb;
 
       // sends without credit, obeying wq_space, until the host holds one back
       host.longest_wait = 0;
+      sends_only_from = cycle;
+      sends_only_to = watchdog_cycles;
       for (int s = 0; s < 12; s++)
         queue_send(40, 8, 8, send_buffer(7, s, 8));
       `WAIT_UNTIL(host.send_q[0].size() > 0 && !host.presenting && !wq_space[0], 200, "a send held back by wq_space")
       wait_cycles(20);
+      sends_only_to = cycle;
       if (host.send_q[0].size() == 0)
         fail("wq_space let every send of a connection without credit in");
 
@@ -3050,6 +3060,13 @@ module brayer_te_tb;
     else if (edges_out_of_reset < 4)
       edges_out_of_reset <= edges_out_of_reset + 1;
   end
+
+  // wq_ready falls only for a send that finds its queue full, a receive waiting for its post, or a route read
+  // that met a lookup. Sends offered under wq_space always find a slot, so with nothing else about it stays high,
+  // also in the cycle after two entries were taken back to back
+  always @(posedge clk)
+    if (armed && rst_n && cycle >= sends_only_from && cycle < sends_only_to && !wq_ready)
+      bench.fail("wq_ready low with only sends offered under wq_space in the ingress");
 
   // one process, so that an entry comes before its segments and a segment before its events
   always @(negedge clk)
