@@ -34,7 +34,8 @@ rest on the typical-only macro views and are estimates.
 | no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs (`tb/fourstate`, Icarus, synthesized netlist) | `make ci-own` |
 
 Verification status: all eleven bench runs pass under `signoff run --only bench`;
-mutants 30 of 30 and 18 of 20 caught, with two control survivors listed in
+mutants 30 of 30 and 19 of 20 caught, with the one control survivor (105,
+the spacing of credit-only segments, which no document constrains) listed in
 `doc/test_plan.rst`; line coverage 99.7% and branch coverage 99.4% under
 `signoff run --only coverage`, now part of CI; both Murphi models pass; the reference model accepts
 the traces of all eleven runs.
@@ -56,8 +57,7 @@ Open:
   check of `signoff run`;
 - the project's own scan-shift, power-down and MBIST simulations on the
   final netlist;
-- mutant survivors 105 and 106 without a test that sees them, and the RTL
-  freeze.
+- the RTL freeze.
 - `flow/brayer_te.upf` states the power intent for hand-off, but OpenROAD's
   `read_upf` rejects its supply commands, so the flow builds the strip's
   region, rows and supplies in its own Tcl and does not read the UPF.
