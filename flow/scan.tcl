@@ -171,8 +171,14 @@ for {set index 0} {$index < 8} {incr index} {
     }
     [$clamp findITerm A] connect $previous
   } else {
+    # the buffer that held the port low goes with its net, which would otherwise keep the port's name
     set out [$scan_block findBTerm "scan_out\[$index\]"]
+    set held [$out getNet]
     $out disconnect
+    if {$held ne "NULL" && [llength [$held getITerms]] == 1 && [llength [$held getBTerms]] == 0} {
+      odb::dbInst_destroy [[lindex [$held getITerms] 0] getInst]
+      odb::dbNet_destroy $held
+    }
     $out connect $previous
   }
 }
