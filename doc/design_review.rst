@@ -106,9 +106,10 @@ Plan review
        synchronized ``pwr_sw_good``. After a signalled power-down the power-up
        waits to see ``pwr_sw_good`` low. ``power_ctrl`` never acts on status
        read through the clamps.
-     - test=power with a quick off, on, off; four-state run with the outputs
-       of links 2 and 3 unknown from time zero (planned); power-down
-       simulation on the final netlist (planned)
+     - test=power with a quick off, on, off; four-state run of the
+       synthesized netlist with every net of links 2 and 3 unknown from time
+       zero (``tb/fourstate``, in CI); power-down simulation on the final
+       netlist (planned)
    * - R7
      - medium
      - ``rst_n`` falls just before an edge with ``wq_valid`` and ``wq_ready``
@@ -134,7 +135,8 @@ Plan review
        Macros of an isolated strip are skipped and reported untested.
      - test=mbist through the TAP, strip on and isolated; test=crossing;
        MBIST simulation on the final netlist (planned); sign-off crossings
-       check (planned)
+       check, which passes on the placed netlist of 0cc5d3d with the
+       synchronizers and qualified data listed in the sign-off configuration
    * - R9
      - medium
      - An error response on the second beat of a segment arrives after the
