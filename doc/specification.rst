@@ -1293,17 +1293,18 @@ the die width 1.5 H, both snapped to 2.16 um.
    * - Quantity
      - Value
    * - cells
-     - 89,214
+     - 89,056
    * - standard cell area ``A_cells``
-     - 14,309 um2
+     - 14,298 um2
    * - core area ``A_core``
-     - (14,309 + 6,741.5) / 0.56 = 37,590 um2
+     - (14,298 + 6,741.5) / 0.56 = 37,571 um2
    * - die
      - about 244 x 162 um (core about 240 x 158 um)
    * - switched strip
      - about 86 um wide, full core height
    * - clamp channel
-     - 2.16 um wide, 978 clamps
+     - 2.16 um wide, 980 clamps (978 on link outputs, 2 on the strip's
+       scan chains)
 
 Scan flops, which are larger than the plain flops of the synthesis, and hold
 buffers come after this measure. The hold buffers at the macro inputs are
