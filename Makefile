@@ -31,6 +31,7 @@ include tb/bench.mk
 include model/model.mk
 include model/murphi/murphi.mk
 include flow/flow.mk
+include tb/netlist.mk
 
 clean:
 	rm -rf build/*
