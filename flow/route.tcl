@@ -7,31 +7,50 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # signals on M2 to M7, M8 and M9 for the grid alone
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/route/congestion.rpt -verbose
+set_routing_adjustments
+file mkdir $build/route
+
+# the router's own loop against overflow is bounded, and any overflow that it reports stops the stage
+set report $build/route/congestion.rpt
+file delete $report
+tee -file $report.log "global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report -verbose"
+set overflow 0
+if {[file exists $report]} {
+  set channel [open $report]
+  set overflow [regexp -all {bbox} [read $channel]]
+  close $channel
+}
+puts "global route: $overflow congested places"
+if {$overflow} { error "global routing overflows in $overflow places, see $report" }
 
 estimate_parasitics -global_routing
+report_slack "global route"
+
+# repair on the global routes
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_timing -setup -setup_margin 5 -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+set_dont_use [get_lib_cells */HB*]
 join_strip_buffers $before
 legalize_by_domain
 check_strip
 check_placement -verbose
-global_route -end_incremental
-
-# fill cells inside the strip join it, then every new cell goes on its domain's supply
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-set strip_box [lindex [[$block findRegion strip] getBoundaries] 0]
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] || [strip_member $inst]} continue
-  set box [$inst getBBox]
-  if {[$box xMin] >= [$strip_box xMin]} { [$block findRegion strip] addInst $inst }
-}
 check_supplies
+global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_slack "global route repaired"
+save_stage groute
 
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/route/drc.rpt -verbose 1
 save_stage route
-write_def $build/route/$design.def
+
+# parasitics of the routed wires at both corners, extracted once the database is saved
+# because extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route/$design.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
+report_slack "routed"

@@ -75,6 +75,13 @@ proc set_rc {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# the layers above M3 carry no pins and take the strip's buses across its boundary,
+# so global routing keeps more of their tracks
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-M7 0.15
+}
+
 # stage databases and constraints
 proc stage_db {stage} { return $::build/$stage/$::design.odb }
 
@@ -151,8 +158,31 @@ proc join_strip_buffers {before} {
   puts "strip: [llength $fresh] new instances, $joined joined the strip"
 }
 
-# always-on cells that repair dropped inside the strip or the clamp channel move to
-# just west of the channel, so that the legalizer needs only a short search
+# where a cell's neighbours are: the mean of the other pins on its nets, leaving out
+# nets of more than 40 pins such as resets and enables
+proc pin_centroid {inst} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 40} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      lassign [$other getAvgXY] found x y
+      if {!$found} continue
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} { return {} }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# always-on cells that repair dropped inside the strip or the clamp channel move west of
+# the channel, towards their neighbours; moved to the channel edge alone they pile up there
+# and crowd the routing where the strip's buses cross
 proc evict_from_strip {} {
   set block [ord::get_db_block]
   set west [[lindex [[$block findRegion clamp] getBoundaries] 0] xMin]
@@ -173,7 +203,14 @@ proc evict_from_strip {} {
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     if {$x + $width <= $west} continue
-    $inst setLocation [expr {$west - $width - 2 * $site}] $y
+    set x [expr {$west - $width - 2 * $site}]
+    set centroid [pin_centroid $inst]
+    if {[llength $centroid]} {
+      lassign $centroid centroid_x y
+      set x [expr {int(min($x, $centroid_x - $width / 2))}]
+      set y [expr {int($y)}]
+    }
+    $inst setLocation $x $y
     incr moved
   }
   puts "strip: $moved always-on instances moved out"
@@ -212,7 +249,8 @@ proc legalize_by_domain {} {
     if {$right < [$core xMax]} {
       lappend blockages [odb::dbBlockage_create $block $right [$core yMin] [$core xMax] [$core yMax]]
     }
-    detailed_placement
+    # hold buffers can fill the pockets between macros, so a cell may move up to 60 um
+    detailed_placement -max_displacement {60 60}
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
     foreach inst $frozen { $inst setPlacementStatus PLACED }
   }

@@ -1,0 +1,83 @@
+source [file dirname [info script]]/setup.tcl
+
+open_stage route {ss ff}
+set ::clock_tree_built 1
+read_constraints flow
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# parasitics of the routed wires, extracted by the route stage; extracting here would drop
+# the router's patches from the database that this stage saves
+file mkdir $build/eco
+foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
+report_slack "routed"
+
+# each cell's master, place and nets, to find what the repairs touched
+proc signature {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# placed cells are locked, so that only new and resized cells move
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# the repairs estimate the nets that they change from placement, after a global routing that
+# the router's callbacks need (they crash without it); on those global routes instead, a few
+# nets have no complete tree (RSZ-0074); every other net keeps its extracted parasitics
+set_routing_adjustments
+global_route -congestion_iterations 30
+estimate_parasitics -placement
+foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
+report_slack "routed, read again"
+repair_timing -setup -setup_margin 0 -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -verbose
+set_dont_use [get_lib_cells */HB*]
+join_strip_buffers $before
+legalize_by_domain
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_strip
+check_placement -verbose
+check_supplies
+
+# the wires of every net on a new, resized, moved or reconnected cell are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+set_routing_adjustments
+global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
+if {[dict size $touched]} {
+  detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+}
+save_stage eco
+
+# slack on the new wires, once the database is saved
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/eco.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/eco/eco.spef }
+report_slack "after eco"
