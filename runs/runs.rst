@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow or of synthesis. Hold is at SS with ideal
-clocks, before any clock tree. Routing has not been run, so overflow and DRC
-are not measured.
+clocks up to placement, and as the row says after the clock tree. Overflow is
+the global router's total, DRC the detailed router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,27 @@ are not measured.
      - not run
      - 17,847
      - Placement: reset copies and clamp-enable copies
+
+   * - clock tree and routing on the previous RTL's placement (back end of 9fc4d41)
+     - 9a9e337
+     - detailed routing, fill, GDS
+     - -145.9 (SS, extracted)
+     - -6,511.3
+     - -1.7 (FF)
+     - 0
+     - 0
+     - not measured
+     - Clock tree and routing: first pass; First full sign-off run
+   * - clock tree on the placement of the committed RTL (back end of 9fc4d41)
+     - 0cc5d3d
+     - global routing, stopped on overflow
+     - -86.1 (SS, after the tree)
+     - -1,122.5
+     - -43.4 (FF)
+     - 9,872
+     - not run
+     - not measured
+     - Clock tree and routing: first pass
 
 ``place.png`` is the placement of commit 0cc5d3d, drawn by
 ``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with
