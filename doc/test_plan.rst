@@ -407,3 +407,43 @@ replaced. The checks below catch mutants that survived earlier runs.
        rate, count, order or acceptance rule tells the two apart, so no port
        check can catch it without a requirement that the documents do not
        make.
+
+Gate-level and four-state runs
+------------------------------
+
+Four runs of the project's own check the netlists in Icarus Verilog, four
+state, with the platform's cell models. Each has a bad case that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - What it checks
+     - Bad case
+   * - ``tb/fourstate`` (CI, synthesized netlist)
+     - 30 control outputs known from the first edge after reset, once with
+       the strip powered and once with every net driven by links 2 and 3
+       unknown from time zero
+     - a ready register left out of reset; a link 2 request with no clamp
+   * - ``netlist-scan``
+     - with ``scan_en`` and ``test_mode`` high, every chain's length and
+       inversion against the chain record of the scan stage
+     - one scan cell bypassed
+   * - ``netlist-power``
+     - drain-then-isolate through the configuration path, then every net of
+       links 2 and 3 forced unknown while links 0 and 1 run the sustained
+       workload: no unknown on an always-on output, one word a cycle each
+       way, every segment delivered once and in order
+     - the clamps of link 2 opened
+   * - ``netlist-mbist``
+     - MBIST through the TAP with the strip powered (all 12 macros pass)
+       and isolated (macros 8 to 11 reported untested)
+     - a write-data bit of a macro tied low
+
+The netlist runs start every flop and macro row from a seeded random value,
+because from an all-unknown start a four-state simulation cannot clear some
+registers through reset logic of the form q & !q, and they force the clock
+tree's nets to follow its root, because a four-state simulation with zero
+cell delays lets data race ahead of late clock edges. On the placed netlist
+of commit 7f239bc all three pass (scan 425 s, power-down 161 s, MBIST 242 s).
