@@ -411,7 +411,7 @@ replaced. The checks below catch mutants that survived earlier runs.
 Gate-level and four-state runs
 ------------------------------
 
-Four runs of the project's own check the netlists in Icarus Verilog, four
+Four runs of the project check netlists in Icarus Verilog, four
 state, with the platform's cell models. Each has a bad case that must fail.
 
 .. list-table::

@@ -22,7 +22,7 @@ proc signature {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# placed cells are locked, so that only new and resized cells move
+# placed cells are locked, and freed again once resized, so that only new and resized cells move
 set before [dict create]
 set locked {}
 foreach inst [$block getInsts] {
@@ -33,18 +33,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the repairs estimate the nets that they change from placement, after a global routing that
-# the router's callbacks need (they crash without it); on those global routes instead, a few
-# nets have no complete tree (RSZ-0074); every other net keeps its extracted parasitics
+# the router's callbacks crash in the repairs unless global routing has run in the session;
+# on the routes that it then has, buffering moves stop on a few nets without a complete tree
+# (RSZ-0074), so setup is repaired by sizing, pin swaps and thresholds alone, while the
+# other nets keep their extracted parasitics
 set_routing_adjustments
 global_route -congestion_iterations 30
-estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
-report_slack "routed, read again"
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -sequence sizeup,swap,vt_swap -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} { $inst setPlacementStatus PLACED }
+}
 join_strip_buffers $before
 legalize_by_domain
 foreach inst $locked { $inst setPlacementStatus PLACED }
