@@ -18,16 +18,21 @@ ci-early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/brayer_te.odb --out build/signoff/early
 
 # the flow to gds, then every check of signoff and the project's own scripts on it; the
-# configuration's bump list must be the grid's
+# configuration's bump list must be the grid's. The netlist simulations and their bad cases
+# run beside signoff, on threads of their own
+SIGNOFF_NETSIM_LOG = build/netsim/$(notdir $(FLOW_DIR)).log
 signoff: final
 	@diff <(grep '^sources\.' $(FLOW_DIR)/pdn/sources.toml) <(grep '^sources\.' $(SIGNOFF_CONFIG)) || \
 	  { echo "the power sources in $(SIGNOFF_CONFIG) differ from $(FLOW_DIR)/pdn/sources.toml"; exit 1; }
+	mkdir -p $(dir $(SIGNOFF_NETSIM_LOG))
 	status=0; \
+	$(MAKE) -f tb/netlist.mk -k -j6 netlist-sims netlist-bad NETLIST=$(FLOW_DIR)/final/brayer_te.v \
+	  NETSIM_CHAINS=$(FLOW_DIR)/cts/scan_chains.json > $(SIGNOFF_NETSIM_LOG) 2>&1 & sims=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(FLOW_DIR)) || status=1; \
 	$(MAKE) -f scripts/own_checks.mk own-checks OWN_CHECK_DB=$(FLOW_DIR)/final/brayer_te.odb \
 	  FOURSTATE_NETLIST=$(FLOW_DIR)/synth/brayer_te.v OWN_CHECK_DIR=build/owncheck/$(notdir $(FLOW_DIR)) || status=1; \
-	$(MAKE) -f tb/netlist.mk -j3 netlist-sims NETLIST=$(FLOW_DIR)/final/brayer_te.v || status=1; \
-	$(MAKE) -f tb/netlist.mk netlist-bad NETLIST=$(FLOW_DIR)/final/brayer_te.v || status=1; \
+	wait $$sims || status=1; \
+	cat $(SIGNOFF_NETSIM_LOG); \
 	exit $$status
 
 # the project's own checks on their bad cases, and the four-state run on the synthesized netlist

@@ -31,12 +31,97 @@ foreach inst [$block getInsts] {
 
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-# the tree builder gives every gated net an H-tree of its own, about one buffer for four
-# registers; BUFx12 below the root, dummy loads and double spacing on its nets took the
-# tracks where the strip's buses cross the boundary
+
+# each clock gate drives at most 16 registers, split by halving its registers' spread
+# along the longer side; a copy takes the same clock, enable and test enable. The gate
+# is then the last stage of the tree: the tree builder left an H-tree of its own below
+# every gate, one buffer for four registers and three levels deeper than the free registers
+set gate_limit 16
+proc halves {loads limit} {
+  if {[llength $loads] <= $limit} { return [list $loads] }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach load $loads x $xs y $ys { lappend keyed [list [expr {$wide ? $x : $y}] $load] }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set parts [expr {int(ceil([llength $loads] / double($limit)))}]
+  set first [expr {max(1, $parts / 2) * $limit}]
+  return [concat [halves [lrange $sorted 0 $first-1] $limit] [halves [lrange $sorted $first end] $limit]]
+}
+proc move_to_centroid {inst loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+}
+set copies 0
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst eq $strip_gate} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  set groups [halves $loads $gate_limit]
+  move_to_centroid $inst [lindex $groups 0]
+  lappend gated_nets [$gated getName]
+  set region [$inst getRegion]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    move_to_centroid $copy $group
+    $copy setPlacementStatus PLACED
+    if {$region ne "NULL"} { $region addInst $copy }
+    dict set before [$copy getName] 1
+    lappend gated_nets [$net getName]
+    incr copies
+  }
+}
+puts "clock gates: $copies copies, [llength $gated_nets] gates of at most $gate_limit registers"
+# the tree ends at the gates
+set_cts_config -skip_nets $gated_nets
+
+# one tie cell beside each constant pin, since synthesis leaves a single tie driving up to 936 pins
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# the strip's gate sits on the root net: below the tree it set the latency of every other
+# branch, since the tree builder balanced them all against its doubly gated registers.
+# Its output is the root of a tree of its own while the tree is built
+set strip_clock [$strip_gate findITerm CLK]
+create_generated_clock -name strip_clk -source [get_ports clk] -divide_by 1 [get_pins u_strip_clock_gate.u_icg/GCLK]
+$strip_clock disconnect
+
+# BUFx12 below the root, no dummy loads and single spacing on the tree's nets, since dummy
+# loads and double spacing took the tracks where the strip's buses cross the boundary
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets \
   -apply_ndr none -dont_use_dummy_load
+
+set root_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
+$strip_clock connect $root_net
+delete_generated_clock [get_clocks strip_clk]
+puts "strip: clock gate on the root net [$root_net getName]"
 
 # each macro clock pin goes to the nearest leaf buffer below its own root net
 proc root_of {net} {
@@ -80,6 +165,201 @@ foreach pair $macro_clocks {
   $iterm connect $best
 }
 
+# the tree builder ends at the gates and does not count their delay, so the gated registers
+# of each side come later than its free registers, and the strip's gate adds its own delay.
+# Buffers at the top of the earlier branch bring each side's gated and free registers to
+# one mean arrival, and then the always-on side to the strip's
+proc branch_of {iterm} {
+  set side [expr {[strip_member [$iterm getInst]] ? "strip" : "always_on"}]
+  set driver [[$iterm getNet] getFirstOutput]
+  set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+  return [list $side [expr {$gated ? "gated" : "free"}]]
+}
+# mean arrival at the slow corner of each branch's register clock pins, in ps, and a pin of each
+proc branch_arrivals {} {
+  set sums [dict create]
+  set pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {[SD][DFL][FHL]*} [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set branch [branch_of $iterm]
+    dict lappend sums $branch $arrival
+    if {![dict exists $pins $branch]} { dict set pins $branch $iterm }
+  }
+  set means [dict create]
+  dict for {branch values} $sums {
+    dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return [list $means $pins]
+}
+# the cell of a branch just below the net where it leaves the rest of the tree
+proc branch_top {iterm stop} {
+  set net [$iterm getNet]
+  set top NULL
+  while {$net ne "NULL" && $net ne $stop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set top [$driver getInst]
+    set pin [$top findITerm [expr {[string match ICG* [[$top getMaster] getName]] ? "CLK" : "A"}]]
+    if {$pin eq "NULL"} { return NULL }
+    set net [$pin getNet]
+  }
+  return $top
+}
+set pad_count 0
+proc pad {net loads} {
+  set net_name [$net getName]
+  set driver [$net getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name clkpad_[incr ::pad_count]
+  set made [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $loads] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] -buffer_name $name]
+  foreach candidate [list $made [get_full_name $made] $name] {
+    if {[catch {set inst [[ord::get_db_block] findInst $candidate]}]} continue
+    if {$inst ne "NULL"} { return $inst }
+  }
+  error "insert_buffer returned '$made', and no cell of that name or $name exists"
+}
+proc pad_below {top count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[$top findITerm [expr {[string match ICG* [[$top getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    set top [pad $net $loads]
+  }
+}
+# one BUFx12 on a short net at the slow corner
+set stage_ps 24.0
+set strip_net [[$strip_gate findITerm GCLK] getNet]
+set ::clock_tree_built 1
+read_constraints flow
+estimate_parasitics -placement
+lassign [branch_arrivals] means pins
+puts "clock branches before padding: [dict map {branch mean} $means {format %.1f $mean}]"
+foreach side {always_on strip} {
+  set stop [expr {$side eq "strip" ? $strip_net : $root_net}]
+  set early [expr {[dict get $means [list $side gated]] > [dict get $means [list $side free]] ? "free" : "gated"}]
+  set late [expr {$early eq "free" ? "gated" : "free"}]
+  set count [expr {int(round(([dict get $means [list $side $late]] - [dict get $means [list $side $early]]) / $stage_ps))}]
+  set top [branch_top [dict get $pins [list $side $early]] $stop]
+  puts "clock branches: $count buffers below [$top getName] for the $early registers of the $side side"
+  pad_below $top $count
+}
+estimate_parasitics -placement
+lassign [branch_arrivals] means pins
+set side_mean [dict create]
+foreach side {always_on strip} {
+  dict set side_mean $side [expr {([dict get $means [list $side gated]] + [dict get $means [list $side free]]) / 2}]
+}
+set count [expr {int(round(([dict get $side_mean strip] - [dict get $side_mean always_on]) / $stage_ps))}]
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $strip_gate} continue
+  lappend root_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+if {$count > 0} {
+  puts "clock branches: $count buffers on the root net ahead of the always-on side"
+  pad_below [pad $root_net $root_loads] [expr {$count - 1}]
+} elseif {$count < 0} {
+  puts "clock branches: [expr {-$count}] buffers on the root net ahead of the strip's gate"
+  set top [pad $root_net [list u_strip_clock_gate.u_icg/CLK]]
+  pad_below $top [expr {-$count - 1}]
+}
+estimate_parasitics -placement
+lassign [branch_arrivals] means pins
+puts "clock branches after padding: [dict map {branch mean} $means {format %.1f $mean}]"
+
+# scan chains in clock order: a chain was stitched by place before the tree existed, so that
+# neighbours in it hung on different gates and leaves, and most shift paths, which have no
+# logic, needed hold buffers. Inside each chain the registers of one clock net now follow one
+# another, the nets in the order of their registers' mean place in the chain. The first and
+# last register of the chain's clk part stay, with the lockup latch and the tck registers behind it
+package require json
+set channel [open $build/gplace/scan_chains.json]
+set chains [json::json2dict [read $channel]]
+close $channel
+set by_name [dict create]
+foreach inst [$block getInsts] { dict set by_name [string map {\\ {}} [$inst getName]] $inst }
+set restitched {}
+set joins 0
+foreach chain $chains {
+  set cells {}
+  foreach cell [dict get $chain cells] {
+    set name [lindex $cell 0]
+    if {![dict exists $by_name $name]} { error "scan chain [dict get $chain index] names $name, which is not in the database" }
+    lappend cells [dict get $by_name $name]
+  }
+  set end [llength $cells]
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    if {[string match DLL* [[[lindex $cells $i] getMaster] getName]]} {
+      set end $i
+      break
+    }
+  }
+  if {$end > 3} {
+    set head [lindex $cells 0]
+    set tail [lindex $cells $end-1]
+    set groups [dict create]
+    set index 0
+    foreach inst [lrange $cells 1 $end-2] {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $index $inst]
+      incr index
+    }
+    set keyed {}
+    dict for {net members} $groups {
+      lappend keyed [list [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}] $members]
+    }
+    set middle {}
+    foreach item [lsort -real -index 0 $keyed] {
+      foreach member [lindex $item 1] { lappend middle [lindex $member 1] }
+    }
+    set previous $head
+    foreach inst [concat $middle [list $tail]] {
+      set net [[$previous findITerm QN] getNet]
+      if {$net eq "NULL"} { error "scan register [$previous getName] has no QN net" }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set previous $inst
+    }
+    set cells [concat [list $head] $middle [lrange $cells $end-1 end]]
+    incr joins [expr {[dict size $groups] + 1}]
+  }
+  lappend restitched [list [dict get $chain index] [dict get $chain domain] $cells]
+}
+# buffers that drove an SI pin in the old order and now drive nothing
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match {BUF*} [[$inst getMaster] getName]] && ![string match {HB*} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ([$out getITermCount] > 1 || [$out getBTermCount] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    incr removed
+    set found 1
+  }
+}
+file mkdir $build/cts
+set record [open $build/cts/scan_chains.json w]
+set entries {}
+foreach entry $restitched {
+  lassign $entry index domain cells
+  set names [lmap inst $cells {format {["%s", "%s"]} [string map {\\ {} \" {}} [$inst getName]] [expr {[strip_member $inst] ? "strip" : "always_on"}]}]
+  lappend entries [format {{"index": %d, "domain": "%s", "length": %d, "cells": [%s]}} $index $domain [llength $cells] [join $names ", "]]
+}
+puts $record "\[\n[join $entries ",\n"]\n\]"
+close $record
+puts "scan: chains stitched again in clock order, $joins clock nets in them, $removed unloaded buffers removed"
+
 # tree buffers of the gated strip branch join the strip, the others are legalized west of the channel
 join_strip_buffers $before
 legalize_by_domain
@@ -95,6 +375,9 @@ read_constraints flow
 estimate_parasitics -placement
 report_slack "tree built"
 report_clock_skew -digits 1
+
+# slew and load of the signal nets, which the new tie cells and the restitched chains changed
+repair_design -slew_margin 10 -cap_margin 10
 
 repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
 report_slack "setup repaired"

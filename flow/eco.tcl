@@ -72,8 +72,24 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 set_routing_adjustments
 global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
-if {[dict size $touched]} {
-  detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+# the router can stop on a pin without an access point (DRT-1231) on a net that the
+# repairs did not touch; that net's wires are destroyed too and the router runs again
+for {set round 1} {[dict size $touched]} {incr round} {
+  set log $build/eco/detailed_route_$round.log
+  if {![catch {tee -file $log "detailed_route -output_drc $build/eco/drc.rpt -verbose 1"} message]} break
+  set channel [open $log]
+  append message \n [read $channel]
+  close $channel
+  if {$round >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin]} {
+    error "detailed routing in round $round: $message"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "detailed routing stopped on $inst_name/$pin, which is not in the database" }
+  set net [[$inst findITerm $pin] getNet]
+  puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
 }
 save_stage eco
 

@@ -1,5 +1,5 @@
 NETLIST ?= $(or $(FLOW_DIR),build/flow)/final/brayer_te.v
-NETSIM_CHAINS ?= $(or $(FLOW_DIR),build/flow)/gplace/scan_chains.json
+NETSIM_CHAINS ?= $(or $(FLOW_DIR),build/flow)/cts/scan_chains.json
 NETSIM_DIR ?= build/netsim
 NETSIM_SEED ?= 1
 # Icarus 13 cannot read tb/models/fakeram_256x64.v (a method called on the result of substr), so the
@@ -12,6 +12,7 @@ NETSIM_COMMON = --netlist $(NETLIST) --seed $(NETSIM_SEED) --macros $(NETSIM_MAC
 
 .PHONY: netlist-sims netlist-scan netlist-power netlist-mbist netlist-write
 .PHONY: netlist-bad netlist-scan-bad netlist-power-bad netlist-mbist-bad
+.PHONY: netlist-bad-scan netlist-bad-power netlist-bad-mbist
 
 netlist-sims: netlist-scan netlist-power netlist-mbist
 
@@ -49,9 +50,15 @@ define netsim_bad_case
 	if ! grep -q -F '$(3)' $(NETSIM_DIR)/$(1)_bad.txt; then echo "netlist-$(1)-bad: no line with '$(3)'"; exit 1; fi
 endef
 
-netlist-bad:
+netlist-bad: netlist-bad-scan netlist-bad-power netlist-bad-mbist
+
+netlist-bad-scan:
 	$(call netsim_bad_case,scan,$(NETSIM_SCAN_BAD),bits wrong; the lone one came out after)
+
+netlist-bad-power:
 	$(call netsim_bad_case,power,$(NETSIM_POWER_BAD),unknown on always-on output)
+
+netlist-bad-mbist:
 	$(call netsim_bad_case,mbist,$(NETSIM_MBIST_BAD),a macro failed March C-)
 
 # a netlist of a placed or routed database, for work before the final one exists (NETLIST=$(NETSIM_PLACED))
