@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/brayer_te.toml
 
-.PHONY: check ci-signoff ci-early ci-own signoff clean
+.PHONY: check ci-signoff ci-early ci-own signoff ir-maps clean
 
 # the test command of CI
 check: model-test ci-signoff ci-flow ci-early ci-floorplan ci-own
@@ -34,6 +34,13 @@ signoff: final
 	wait $$sims || status=1; \
 	cat $(SIGNOFF_NETSIM_LOG); \
 	exit $$status
+
+# IR maps of the three supply nets, drawn from the voltage files of a signoff run
+IR_RUN ?= build/signoff/$(notdir $(FLOW_DIR))
+ir-maps:
+	for net in VDD VDD_SW VSS; do \
+	  python3 scripts/ir_map.py $(IR_RUN)/ir/$$net.voltage.csv --out runs/ir_$$net.png $$([ $$net = VSS ] && echo --ground) || exit 1; \
+	done
 
 # the project's own checks on their bad cases, and the four-state run on the synthesized netlist
 ci-own: synth

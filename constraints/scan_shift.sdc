@@ -31,4 +31,8 @@ set_input_delay {*}$test_clock -min 0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$test_clock -max 4000 [get_ports {tdo scan_out[5]}]
 set_output_delay {*}$test_clock -min 0 [get_ports {tdo scan_out[5]}]
 
+# the reset synchronizers take rst_n and trst_n with no clock in every mode, and their
+# outputs are bypassed in this one, so their own reset release has no removal check here either
+set_false_path -hold -from [get_ports {rst_n trst_n}] -to [get_pins {u_core_reset_sync.stage*_reg/RESETN u_tap_reset_sync.stage*_reg/RESETN}]
+
 source constraints/crossings.tcl

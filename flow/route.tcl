@@ -11,17 +11,19 @@ set_routing_adjustments
 file mkdir $build/route
 
 # the router's own loop against overflow is bounded, and any overflow that it reports stops the stage
-set report $build/route/congestion.rpt
-file delete $report
-tee -file $report.log "global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report -verbose"
-set overflow 0
-if {[file exists $report]} {
-  set channel [open $report]
-  set overflow [regexp -all {bbox} [read $channel]]
-  close $channel
+proc route_globally {report} {
+  file delete $report
+  tee -file $report.log "global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report -verbose"
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set overflow [regexp -all {bbox} [read $channel]]
+    close $channel
+  }
+  puts "global route: $overflow congested places"
+  if {$overflow} { error "global routing overflows in $overflow places, see $report" }
 }
-puts "global route: $overflow congested places"
-if {$overflow} { error "global routing overflows in $overflow places, see $report" }
+route_globally $build/route/congestion.rpt
 
 estimate_parasitics -global_routing
 report_slack "global route"
@@ -39,7 +41,11 @@ legalize_by_domain
 check_strip
 check_placement -verbose
 check_supplies
-global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion
+
+# the incremental router can leave overflow where legalizing moved cells, which the
+# full router's own loop clears, so the repaired placement is routed again in full
+route_globally $build/route/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack "global route repaired"
 save_stage groute
