@@ -51,7 +51,10 @@ setattr -set keep 1 w:iso_hold %ci1 c:* %i
 
 # generic synthesis, flattened once the flops carry names inside their modules, because
 # flattening first names a register after the shortest net it drives, often a top-level wire
-synth -top $top -noabc -run :check
+# state machines keep their encoding and no flop is merged into a memory read port, because
+# one-hot recoding reuses the names of the binary state bits and a merged FIFO pointer leaves
+# an unnamed copy, and either one breaks the register pairing of the RTL comparison
+synth -top $top -noabc -nofsm -nordff -run :check
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 autoname {t:$_*DFF*}
 

@@ -50,6 +50,11 @@ sdc = ["constraints/scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
 
+# event code bits that every load sets to 1, unknown only until the first load
+[[retimed]]
+registers = ["u_wq_ingress.slot_data[4][29]", "u_wq_ingress.slot_data[6][30]"]
+reason = "synthesis replaces each of these flops with the constant 1 that is its only load value"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
