@@ -32,6 +32,7 @@ signoff: final
 	$(MAKE) -f scripts/own_checks.mk own-checks OWN_CHECK_DB=$(FLOW_DIR)/final/brayer_te.odb \
 	  FOURSTATE_NETLIST=$(FLOW_DIR)/synth/brayer_te.v OWN_CHECK_DIR=build/owncheck/$(notdir $(FLOW_DIR)) || status=1; \
 	wait $$sims || status=1; \
+	if [ -f $(FLOW_DIR)/eco/not_applied.txt ]; then cat $(FLOW_DIR)/eco/not_applied.txt; status=1; fi; \
 	cat $(SIGNOFF_NETSIM_LOG); \
 	exit $$status
 

@@ -73,15 +73,22 @@ puts "eco: [dict size $touched] nets routed again"
 set_routing_adjustments
 global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
 # the router can stop on a pin without an access point (DRT-1231) on a net that the
-# repairs did not touch; that net's wires are destroyed too and the router runs again
+# repairs did not touch; that net's wires are destroyed too and the router runs again.
+# A second stop keeps the routed database as this stage's result, with the reason in
+# eco/not_applied.txt, since each round reroutes the whole scan enable net
+set applied 1
 for {set round 1} {[dict size $touched]} {incr round} {
   set log $build/eco/detailed_route_$round.log
   if {![catch {tee -file $log "detailed_route -output_drc $build/eco/drc.rpt -verbose 1"} message]} break
   set channel [open $log]
   append message \n [read $channel]
   close $channel
-  if {$round >= 4 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin]} {
-    error "detailed routing in round $round: $message"
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message stop inst_name pin]} {
+    error "detailed routing in round $round: [string range $message 0 2000]"
+  }
+  if {$round >= 2} {
+    set applied 0
+    break
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
@@ -90,6 +97,15 @@ for {set round 1} {[dict size $touched]} {incr round} {
   puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
+}
+if {!$applied} {
+  set channel [open $build/eco/not_applied.txt w]
+  puts $channel "detailed routing of the ECO stopped in round $round: $stop"
+  close $channel
+  puts "eco: NOT APPLIED, detailed routing stopped in round $round ($stop); the routed database is kept"
+  file copy -force [stage_db route] [stage_db eco]
+  file copy -force $build/route/$design.spef $build/eco/eco.spef
+  exit
 }
 save_stage eco
 
