@@ -428,7 +428,8 @@ state, with the platform's cell models. Each has a bad case that must fail.
      - a ready register left out of reset; a link 2 request with no clamp
    * - ``netlist-scan``
      - with ``scan_en`` and ``test_mode`` high, every chain's length and
-       inversion against the chain record of the scan stage
+       inversion against the chain record of the clock tree stage, which
+       stitches the chains again in clock order
      - one scan cell bypassed
    * - ``netlist-power``
      - drain-then-isolate through the configuration path, then every net of

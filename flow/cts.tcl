@@ -32,13 +32,15 @@ foreach inst [$block getInsts] {
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# each clock gate drives at most 16 registers, split by halving its registers' spread
-# along the longer side; a copy takes the same clock, enable and test enable. The gate
-# is then the last stage of the tree: the tree builder left an H-tree of its own below
-# every gate, one buffer for four registers and three levels deeper than the free registers
+# each clock gate drives at most 16 registers within 20 um (half perimeter), split by
+# halving its registers' spread along the longer side; a copy takes the same clock,
+# enable and test enable. The gate is then the last stage of the tree: the tree builder
+# left an H-tree of its own below every gate, one buffer for four registers and three
+# levels deeper than the free registers. Gates whose registers lay up to 107 um apart
+# reached them at 533 ps of slew after routing
 set gate_limit 16
+set gate_span [expr {20 * [$block getDbUnitsPerMicron]}]
 proc halves {loads limit} {
-  if {[llength $loads] <= $limit} { return [list $loads] }
   set xs {}
   set ys {}
   foreach load $loads {
@@ -46,12 +48,15 @@ proc halves {loads limit} {
     lappend xs $x
     lappend ys $y
   }
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $loads]
+  if {$count <= 1 || ($count <= $limit && $width + $height <= $::gate_span)} { return [list $loads] }
   set keyed {}
-  foreach load $loads x $xs y $ys { lappend keyed [list [expr {$wide ? $x : $y}] $load] }
+  foreach load $loads x $xs y $ys { lappend keyed [list [expr {$width >= $height ? $x : $y}] $load] }
   set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set parts [expr {int(ceil([llength $loads] / double($limit)))}]
-  set first [expr {max(1, $parts / 2) * $limit}]
+  set parts [expr {int(ceil($count / double($limit)))}]
+  set first [expr {$parts > 1 ? max(1, $parts / 2) * $limit : $count / 2}]
   return [concat [halves [lrange $sorted 0 $first-1] $limit] [halves [lrange $sorted $first end] $limit]]
 }
 proc move_to_centroid {inst loads} {
@@ -97,7 +102,7 @@ foreach inst [$block getInsts] {
     incr copies
   }
 }
-puts "clock gates: $copies copies, [llength $gated_nets] gates of at most $gate_limit registers"
+puts "clock gates: $copies copies, [llength $gated_nets] gates of at most $gate_limit registers within [expr {$gate_span / [$block getDbUnitsPerMicron]}] um"
 # the tree ends at the gates
 set_cts_config -skip_nets $gated_nets
 

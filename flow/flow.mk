@@ -11,7 +11,7 @@ FLOW_MODES := func func_sw_off scan_shift mbist
 FLOW_COMMON := flow/setup.tcl
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan gplace place cts route eco final ci-flow ci-floorplan flow-force
+.PHONY: synth floorplan gplace place cts route eco final final-picture ci-flow ci-floorplan flow-force
 .DELETE_ON_ERROR:
 flow-force:
 
@@ -93,6 +93,12 @@ $(FLOW_DIR)/final/$(FLOW_DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256
 	$(call flow_openroad,flow/finish.tcl,final/finish)
 
 $(FLOW_DIR)/final/$(FLOW_DESIGN).gds: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb
+
+# the routed layout's picture
+$(FLOW_DIR)/final/$(FLOW_DESIGN).png: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb flow/picture.tcl
+	STAGE=final PICTURE_ROUTES=1 $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
+
+final-picture: $(FLOW_DIR)/final/$(FLOW_DESIGN).png
 
 synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb

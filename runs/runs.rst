@@ -129,6 +129,16 @@ the global router's total, DRC the detailed router's violation count.
      - not run
      - not measured
      - Clock tree and routing: first pass
+   * - clock tree with split gates, strip gate on the root and chains in clock order (run e5, flow of 2c0a6aa)
+     - 0cc5d3d
+     - clock tree, legalized
+     - +3.3 (SS, placement parasitics)
+     - 0.0
+     - +9.6 (FF)
+     - 0 at global route
+     - not run
+     - not measured
+     - Clock tree: gates as the last stage, chains in clock order
 
 ``place.png`` is the placement of commit 0cc5d3d, drawn by
 ``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with
