@@ -36,11 +36,13 @@ signoff: final
 	cat $(SIGNOFF_NETSIM_LOG); \
 	exit $$status
 
-# IR maps of the three supply nets, drawn from the voltage files of a signoff run
+# IR maps of the three supply nets, drawn from the voltage files of a signoff run at the
+# typical corner's 0.7 V
 IR_RUN ?= build/signoff/$(notdir $(FLOW_DIR))
 ir-maps:
 	for net in VDD VDD_SW VSS; do \
-	  python3 scripts/ir_map.py $(IR_RUN)/ir/$$net.voltage.csv --out runs/ir_$$net.png $$([ $$net = VSS ] && echo --ground) || exit 1; \
+	  python3 scripts/ir_map.py $(IR_RUN)/ir/$$net.voltage.csv --out runs/ir_$$net.png \
+	    $$([ $$net = VSS ] && echo --ground --supply 0 || echo --supply 0.7) || exit 1; \
 	done
 
 # the project's own checks on their bad cases, and the four-state run on the synthesized netlist

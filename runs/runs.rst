@@ -139,6 +139,22 @@ the global router's total, DRC the detailed router's violation count.
      - not run
      - not measured
      - Clock tree: gates as the last stage, chains in clock order
+   * - make signoff from a clean checkout (run B)
+     - 0cc5d3d (flow of 8eea89f, ECO of 30ae725)
+     - detailed routing, ECO, fill, GDS, sign-off
+     - -93.0 (SS, sign-off)
+     - -2,073
+     - met (sign-off, every mode and corner)
+     - 0
+     - 0
+     - see Full pass
+     - Full pass: make signoff from a clean checkout
+
+``layout.png`` is the routed layout of run B, drawn by ``flow/picture.tcl``
+(``make final-picture``) and scaled the same way; the M8 and M9 supply straps
+lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
+``scripts/ir_map.py`` (``make ir-maps``) from run B's voltage files, blue for
+no drop and red for the net's worst.
 
 ``place.png`` is the placement of commit 0cc5d3d, drawn by
 ``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with

@@ -56,12 +56,16 @@ def main():
     parser.add_argument("voltages", help="ir/NET.voltage.csv of a signoff run")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--ground", action="store_true", help="the net is a ground net")
+    parser.add_argument("--supply", type=float, help="the net's ideal voltage; default the best pin's")
     parser.add_argument("--bin", type=float, default=1.0, help="bin size in um")
     parser.add_argument("--scale", type=int, default=3, help="pixels per bin")
     arguments = parser.parse_args()
 
     points = read_points(arguments.voltages)
-    reference = min(v for _, _, v in points) if arguments.ground else max(v for _, _, v in points)
+    if arguments.supply is not None:
+        reference = arguments.supply
+    else:
+        reference = min(v for _, _, v in points) if arguments.ground else max(v for _, _, v in points)
     drops = [(x, y, abs(v - reference)) for x, y, v in points]
     worst = max(d for _, _, d in drops)
     left = min(x for x, _, _ in drops)
