@@ -70,8 +70,15 @@ The ECO repairs setup by sizing, pin swaps and threshold swaps only.
 Sign-off
 --------
 
-Every check reported. The verdict line failed, because the pending list of
-8eea89f still named the earlier database's misses; ``signoff/pending`` now
+Every check reported, and the run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL brayer_te (not signed off): 19 passed; failed: gatesim, equiv, structure, power, clocks, record; open: ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   figures: synth_cells=88893 die_area_um2=39541 core_area_um2=37805 cell_area_um2=18567 wire_length_um=1.1501e+06 power_mw=90.54 setup_slack_ns=-0.093026 hold_slack_ns=0.004772
+
+gatesim, equiv, structure and power failed only on rows of the pending list
+of 8eea89f that named the earlier database's misses; ``signoff/pending`` now
 holds this run's. The flow's own figures after the ECO come from the
 flow's SDC, which leaves ``scan_en`` free, so they differ from sign-off's.
 
@@ -90,8 +97,14 @@ flow's SDC, which leaves ``scan_en`` free, so they differ from sign-off's.
      - 865 pins over the slew limit at SS, worst 846 ps on the SE pins of clock gate copies; one capacitance miss
    * - ir
      - VSS 9.76% (68.3 mV at the link 3 window macro), VDD 5.30% (37.1 mV at a context bank macro); VDD_SW passes
-   * - lock, antenna, frozen, rebuilt
-     - not applicable (no lock folder beside this clone, no antenna rules in the kit, nothing frozen or rebuilt)
+   * - clocks
+     - clock slew up to 181.9 ps at TT against 60 ps at 9,723 of 29,028 register clock pins (``u_link1.u_tx.slot_data[6][120]_reg/CLK``); port skew 56.9 ps at SS against 55.6 ps at 15 of 1,477 port registers
+   * - record
+     - ``runs/signoff.csv`` has no row; it is to be written with ``--record`` once the figures settle
+   * - sdc, constrained, exceptions, routing, goals
+     - pass
+   * - lock, antenna, frozen, rebuilt, levels, faults
+     - not applicable (no lock folder beside this clone, no antenna rules in the kit, nothing frozen, rebuilt or hardened, no fault listed)
 
 The VSS map (``runs/ir_VSS.png``, drawn by ``scripts/ir_map.py``) rises from
 west to east. The bump map of ``flow/pdn.tcl`` puts all eight VSS points at
