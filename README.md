@@ -35,7 +35,7 @@ power and IR drop.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -93.0 ps at SS in func, func_sw_off and mbist (100 endpoints, -2.07 ns in all); setup at TT and FF, hold, recovery and removal met in every mode and corner | run B, `signoff` slack |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -93.0 ps at SS in func, func_sw_off and mbist (100 endpoints, -2.07 ns in all); setup at TT (+84.5 ps) and FF (+151.6 ps), hold (worst +4.8 ps at FF), recovery and removal met in every mode and corner | run B, `signoff` slack |
 | placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist (TNS -3.6 ps), ideal clocks | placement of 0cc5d3d |
 | routing on M2 to M7 with no overflow, DRC clean | met: no overflow at either global route, no violation after detailed routing and the ECO; signoff drc and lvs pass | run B |
 | clock slew and port skew | **missed**: clock pins up to 181.9 ps at TT against 60 ps (9,723 of 29,028), behind clock gate copies that drive their registers unbuffered; port skew 56.9 ps at SS against 55.6 ps at 15 of 1,477 port registers | run B, `signoff` clocks |
@@ -45,7 +45,7 @@ power and IR drop.
 | static IR drop at most 2.4% (3% at 1.25 x workload power) | **missed**: VSS 9.76% (68.3 mV), VDD 5.30% (37.1 mV); VDD_SW 1.8% (12.6 mV). No VSS bump lies over the strip, and the VSS maps show the rise growing eastward. Maps: `runs/ir_VDD.png`, `runs/ir_VDD_SW.png`, `runs/ir_VSS.png` | run B, `signoff` ir |
 | SLVT at most 35% of instances | 8.44% of 101,595 standard cells | run B, `scripts/check_slvt.py` |
 | no always-on instance inside the strip; a clamp on every VDD_SW output into VDD | none in the strip, and every strip instance on VDD_SW; 980 clamps and no unclamped crossing | run B, `scripts/check_strip_domain.py`, `scripts/check_clamps.py` |
-| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 101,595 standard cells after routing, 18,567 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | run B |
+| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 101,595 standard cells after routing, 18,567 um2 of cell area in a 37,805 um2 core, 67.4% utilization with the macros; the specification corrects the planned size | run B |
 | power | 90.5 mW on the bench workload at 900 MHz, TT (an estimate: the SRAM views are typical only) | run B, `signoff` power |
 | scan shift, power-down and MBIST simulations on the final netlist | pass on the final netlist (every chain shifts; links 0 and 1 carry 1.000 words a cycle each way with links 2 and 3 unknown; all 12 macros pass MBIST, macros 8 to 11 untested while isolated), and each bad case fails | run B, `tb/netlist.mk` |
 | no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate`, synthesized netlist, in CI |
