@@ -71,15 +71,13 @@ foreach inst $strip_insts {
 }
 set strip_cell_area [area_of $strip_cells]
 
-# outline
+# outline of the frozen RTL, the 3:2 die that 56% starting utilization gave it; the
+# utilization below is what the current synthesis reaches in it
 set utilization 0.56
-set aspect 1.5
 set margin 2.16
 set grid 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(2.0 * $margin * (1.0 + $aspect) + sqrt(pow(2.0 * $margin * (1.0 + $aspect), 2) - 4.0 * $aspect * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect)}]
-set die_height [snap $die_height $grid]
-set die_width [snap [expr {$aspect * $die_height}] $grid]
+set die_width 244.08
+set die_height 162.0
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$die_width - $margin}]

@@ -78,3 +78,8 @@ min = 1.0
 [[goal]]
 figure = "bench_entry_to_segment_cycles"
 max = 8
+
+# outline of the frozen RTL: 3:2 die at 56% starting utilization, 244.08 x 162.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 39541
