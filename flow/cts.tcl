@@ -10,11 +10,12 @@ set strip_gate [$block findInst u_strip_clock_gate.u_icg]
 $strip_gate setPlacementStatus LOCKED
 
 # synthesis gives every clock gate the smallest size, whose delay counts twice on the
-# strip's registers, behind the strip's gate and their own; the tree builder sizes no gate
+# strip's registers, behind the strip's gate and their own; the tree builder sizes no gate.
+# A gate drives its registers directly, and ICGx5 meets the clock slew limit at 12 registers
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  $inst swapMaster [$db findMaster [expr {$inst eq $strip_gate ? "ICGx4_ASAP7_75t_L" : "ICGx3_ASAP7_75t_L"}]]
+  $inst swapMaster [$db findMaster [expr {$inst eq $strip_gate ? "ICGx4_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]]
 }
 
 # macro clock pins leave the tree builder's macro tree and join the register tree after it,
@@ -32,13 +33,14 @@ foreach inst [$block getInsts] {
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
-# each clock gate drives at most 16 registers within 20 um (half perimeter), split by
+# each clock gate drives at most 12 registers within 20 um (half perimeter), split by
 # halving its registers' spread along the longer side; a copy takes the same clock,
 # enable and test enable. The gate is then the last stage of the tree: the tree builder
 # left an H-tree of its own below every gate, one buffer for four registers and three
 # levels deeper than the free registers. Gates whose registers lay up to 107 um apart
-# reached them at 533 ps of slew after routing
-set gate_limit 16
+# reached them at 533 ps of slew after routing, and 16 registers within 20 um on ICGx3
+# up to 43 ps at TT before routing, about 60 after
+set gate_limit 12
 set gate_span [expr {20 * [$block getDbUnitsPerMicron]}]
 proc halves {loads limit} {
   set xs {}
@@ -120,7 +122,7 @@ $strip_clock disconnect
 # BUFx12 below the root, no dummy loads and single spacing on the tree's nets, since dummy
 # loads and double spacing took the tracks where the strip's buses cross the boundary
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -repair_clock_nets \
   -apply_ndr none -dont_use_dummy_load
 
 set root_net [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
@@ -128,7 +130,10 @@ $strip_clock connect $root_net
 delete_generated_clock [get_clocks strip_clk]
 puts "strip: clock gate on the root net [$root_net getName]"
 
-# each macro clock pin goes to the nearest leaf buffer below its own root net
+# each macro clock pin gets a buffer of its own beside the pin, fed from the input net of the
+# nearest leaf buffer below its own root net, so that the macro is clocked one level below
+# that net as the leaf's registers are; hung on a leaf's output it took that leaf to 111 ps
+# of slew at TT before routing
 proc root_of {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -152,10 +157,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set macro_buffers 0
 foreach pair $macro_clocks {
   lassign $pair iterm clock_root
-  lassign [[$iterm getInst] getLocation] x y
-  set best $clock_root
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  set best NULL
   set distance inf
   foreach buffer $leaves {
     set net [[$buffer findITerm Y] getNet]
@@ -164,11 +171,24 @@ foreach pair $macro_clocks {
     set length [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$length < $distance} {
       set distance $length
-      set best $net
+      set best $buffer
     }
   }
-  $iterm connect $best
+  if {$best eq "NULL"} {
+    $iterm connect $clock_root
+    continue
+  }
+  incr macro_buffers
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clkmacro_$macro_buffers]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block clkmacro_net_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
 }
+puts "macros: $macro_buffers clock pins on buffers of their own"
 
 # the tree builder ends at the gates and does not count their delay, so the gated registers
 # of each side come later than its free registers, and the strip's gate adds its own delay.
@@ -364,6 +384,91 @@ foreach entry $restitched {
 puts $record "\[\n[join $entries ",\n"]\n\]"
 close $record
 puts "scan: chains stitched again in clock order, $joins clock nets in them, $removed unloaded buffers removed"
+
+# scan enable tree from the port, rebuilt once the gates are split: repair had left the
+# copies' test enables on their gate's old leaf, a net of 97 pins across 65 um whose
+# routed slew reached 846 ps at SS. Leaves of at most 20 loads within 20 um, then levels of
+# at most 12 buffers, each side of the strip boundary apart
+set scan_root [[$block findBTerm scan_en] getNet]
+set scan_loads {}
+set pending [list $scan_root]
+set old_buffers {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend old_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    } else {
+      lappend scan_loads $iterm
+    }
+  }
+}
+foreach inst $old_buffers {
+  set out [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$out ne "NULL"} { odb::dbNet_destroy $out }
+}
+proc located {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  return [list [expr {int($x)}] [expr {int($y)}] $iterm]
+}
+proc groups_of {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count <= 1 || ($count <= $limit && $width + $height <= $span)} { return [list $items] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set parts [expr {int(ceil($count / double($limit)))}]
+  set first [expr {$parts > 1 ? max(1, $parts / 2) * $limit : $count / 2}]
+  return [concat [groups_of [lrange $sorted 0 $first-1] $limit $span] [groups_of [lrange $sorted $first end] $limit $span]]
+}
+set scan_buffers 0
+set micron [$block getDbUnitsPerMicron]
+foreach side {always_on strip} {
+  set items {}
+  foreach iterm $scan_loads {
+    if {[strip_member [$iterm getInst]] == ($side eq "strip")} { lappend items [located $iterm] }
+  }
+  set levels [list [list 20 [expr {20 * $micron}] BUFx4_ASAP7_75t_R] [list 12 [expr {60 * $micron}] BUFx8_ASAP7_75t_R]]
+  set side_loads [llength $items]
+  set level 0
+  while {[llength $items] > 1 || $level == 0} {
+    lassign [lindex $levels [expr {min($level, 1)}]] limit span master
+    if {$level >= 2} { set span [expr {1000 * $micron}] }
+    set next {}
+    foreach group [groups_of $items $limit $span] {
+      set buffer [odb::dbInst_create $block [$db findMaster $master] scan_en_tree_[incr scan_buffers]]
+      set net [odb::dbNet_create $block scan_en_tree_net_$scan_buffers]
+      [$buffer findITerm Y] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item x y iterm
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      if {$side eq "strip"} { [$block findRegion strip] addInst $buffer }
+      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set items $next
+    incr level
+  }
+  [lindex $items 0 2] connect $scan_root
+  puts "scan: $side enable tree of $side_loads loads in $level levels"
+}
+puts "scan: enable tree of $scan_buffers buffers for [llength $scan_loads] loads, [llength $old_buffers] old buffers removed"
 
 # tree buffers of the gated strip branch join the strip, the others are legalized west of the channel
 join_strip_buffers $before
