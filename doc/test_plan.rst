@@ -448,3 +448,37 @@ registers through reset logic of the form q & !q, and they force the clock
 tree's nets to follow its root, because a four-state simulation with zero
 cell delays lets data race ahead of late clock edges. On the placed netlist
 of commit 7f239bc all three pass (scan 425 s, power-down 161 s, MBIST 242 s).
+
+Power intent against the layout
+-------------------------------
+
+``scripts/check_upf.py`` (``check-upf`` in ``scripts/own_checks.mk``) reads
+``flow/brayer_te.upf`` and compares it with the final database. Every
+instance under ``u_link2``, ``u_link3``, ``u_link2_port_gate`` and
+``u_link3_port_gate`` must lie inside the strip with its power pins on VDD_SW,
+and every other cell and macro must lie outside it on VDD. Every ground pin
+must be on VSS. Ties, buffers, inverters, fill and taps take the domain of the
+place where they stand, because the flow adds them under names of its own.
+Each supply net of the UPF must be a supply net of the same type in the
+database, and each supply port must be a block terminal on its net, of the
+same type as the net. Every net from PD_SW into PD_TOP must end at an AND gate
+of an ``iso_clamp`` instance that is on VDD and VSS outside the strip. Two
+isolation strategies cover PD_SW. ``iso_scan_outputs`` names the inputs of
+``u_scan_clamp``, where the flow ends scan chains 6 and 7, and takes
+precedence there, and ``iso_strip_outputs`` covers every other output, which
+enters ``u_link2_clamp`` or ``u_link3_clamp``. The other input of each gate is
+traced through buffers and inverters to the wrapper's ``pass`` net. That net
+is the complement of the signal that ``rtl/brayer_te.sv`` connects to the
+wrapper's ``iso_enable``, which must be the strategy's isolation signal
+(``iso_enable`` for the link clamps, and ``scan_clamp_enable``, high while
+``iso_enable[0]`` is high outside test mode, for the scan clamp). Synthesis
+folds the inversion into the logic in front, so neither signal is left as a
+net. Evaluated from its Liberty function, the gate must hold the strategy's
+clamp value while the isolation signal is asserted and pass the data while it
+is released. The ports of links 2 and 3 face stacks on VDD_SW and are not
+taken as entries into PD_TOP. A UPF command, option or line that the script
+does not read stops it with exit 2. The bad
+cases (``check-upf-bad``) run four altered copies of the UPF against a small
+layout in ``tests/cases/upf``, with link 3's port gate left out of PD_SW, clamp
+value 1, isolation sense low, and ``iso_enable`` as the isolation signal of the
+scan clamp.

@@ -22,13 +22,19 @@ connect_supply_net VSS -ports VSS
 set_domain_supply_net PD_TOP -primary_power_net VDD -primary_ground_net VSS
 set_domain_supply_net PD_SW -primary_power_net VDD_SW -primary_ground_net VSS
 
-# isolation of every PD_SW output that enters PD_TOP, clamped to 0 and enabled high by iso_enable.
+# isolation of every other PD_SW output that enters PD_TOP, clamped to 0 and enabled high by iso_enable.
 # The clamps are already in the RTL (u_link2_clamp and u_link3_clamp, one AND2x2_ASAP7_75t_R a bit,
 # on VDD in the parent), so this strategy describes them and no tool inserts cells for it.
 # The link 2 and 3 ports go to UniPro stacks on VDD_SW and need no isolation.
 set_isolation iso_strip_outputs -domain PD_SW -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -clamp_value 0 -isolation_signal iso_enable -isolation_sense high -location parent
+
+# scan chains 6 and 7 end at registers of links 2 and 3 that the flow picks by place, so the clamp inputs
+# they reach are named instead. scan_clamp_enable is iso_enable[0] and not test_mode, so the chains shift out.
+set_isolation iso_scan_outputs -domain PD_SW -elements {u_scan_clamp/data_in} -applies_to outputs \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal scan_clamp_enable -isolation_sense high -location parent
 
 # supply states: VDD_SW may be off while VDD is on
 add_port_state VDD -state {on 0.70}

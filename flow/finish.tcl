@@ -22,6 +22,28 @@ check_strip
 check_placement -verbose
 check_supplies
 
+# supply ports on the M9 straps, where the bumps land
+foreach name {VDD VDD_SW VSS} {
+  set net [$block findNet $name]
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} { set port [odb::dbBTerm_create $net $name] }
+  $port setSigType [$net getSigType]
+  $port setIoType INOUT
+  $port setSpecial
+  set pin [odb::dbBPin_create $port]
+  set shapes 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr shapes
+    }
+  }
+  if {!$shapes} { error "$name has no M9 strap for its port" }
+  $pin setPlacementStatus FIRM
+  puts "supply port $name on $shapes M9 straps"
+}
+
 save_stage final
 write_def $build/final/$design.def
 write_verilog $build/final/$design.v

@@ -8,11 +8,11 @@ FOURSTATE_SOURCE ?= netlist
 FOURSTATE_NETLIST ?= build/flow/synth/brayer_te.v
 FOURSTATE := python3 tb/fourstate/fourstate.py --source $(FOURSTATE_SOURCE) --netlist $(FOURSTATE_NETLIST)
 
-.PHONY: own-checks own-checks-bad check-slvt check-strip check-clamps fourstate
-.PHONY: check-slvt-bad check-strip-bad check-clamps-bad fourstate-bad
+.PHONY: own-checks own-checks-bad check-slvt check-strip check-clamps check-upf fourstate
+.PHONY: check-slvt-bad check-strip-bad check-clamps-bad check-upf-bad fourstate-bad
 
-own-checks: check-slvt check-strip check-clamps fourstate
-own-checks-bad: check-slvt-bad check-strip-bad check-clamps-bad fourstate-bad
+own-checks: check-slvt check-strip check-clamps check-upf fourstate
+own-checks-bad: check-slvt-bad check-strip-bad check-clamps-bad check-upf-bad fourstate-bad
 
 check-slvt:
 	$(OWN_OPENROAD) scripts/check_slvt.py $(OWN_CHECK_DB)
@@ -22,6 +22,9 @@ check-strip:
 
 check-clamps:
 	$(OWN_OPENROAD) scripts/check_clamps.py $(OWN_CHECK_DB)
+
+check-upf:
+	$(OWN_OPENROAD) scripts/check_upf.py --upf flow/brayer_te.upf $(OWN_CHECK_DB)
 
 fourstate:
 	$(FOURSTATE) --out $(OWN_CHECK_DIR)/fourstate
@@ -43,6 +46,23 @@ check-strip-bad:
 
 check-clamps-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_clamps.py tests/cases/clamps/bad.def,clamps_bad,FAIL$(OWN_COMMA) 2 clamps$(OWN_COMMA) 5 unclamped crossings)
+
+# layout.def agrees with flow/brayer_te.upf, and each bad UPF differs from it in one place (link 3's
+# port gate left out of PD_SW, clamp value 1, isolation sense low, iso_enable for the scan clamp)
+UPF_CASES := tests/cases/upf
+check-upf-bad:
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_elements.upf $(UPF_CASES)/layout.def,upf_bad_elements,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 2 domain$(OWN_COMMA) 1 isolation misses)
+	@grep -q -F 'u_link3_port_gate.g_bit\[0\].u_and (AND2x2_ASAP7_75t_R) of PD_TOP has its power pins on VDD_SW' $(OWN_CHECK_DIR)/upf_bad_elements.txt || \
+	{ echo "upf_bad_elements: the port gate was not taken as a PD_TOP cell on VDD_SW"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_clamp_value.upf $(UPF_CASES)/layout.def,upf_bad_clamp_value,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 3 isolation misses)
+	@grep -q -F 'the clamp holds 0, not the clamp value 1' $(OWN_CHECK_DIR)/upf_bad_clamp_value.txt || \
+	{ echo "upf_bad_clamp_value: no clamp was found holding the wrong value"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_sense.upf $(UPF_CASES)/layout.def,upf_bad_sense,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 3 isolation misses)
+	@grep -q -F 'with iso_enable asserted the output follows A' $(OWN_CHECK_DIR)/upf_bad_sense.txt || \
+	{ echo "upf_bad_sense: no clamp was found open with the enable asserted"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_scan_signal.upf $(UPF_CASES)/layout.def,upf_bad_scan_signal,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 2 isolation misses)
+	@grep -q -F 'u_scan_clamp.pass is the complement of scan_clamp_enable, not of iso_enable' $(OWN_CHECK_DIR)/upf_bad_scan_signal.txt || \
+	{ echo "upf_bad_scan_signal: the scan clamp was not traced to scan_clamp_enable"; exit 1; }
 
 # bad_reset leaves a ready register out of reset; bad_clamp takes a request from link 2 with no clamp,
 # which only the strip_off run can see
