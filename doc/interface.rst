@@ -511,6 +511,33 @@ middle of a sent segment leaves it cut, and the next segment starts with
 ``first``. The credit rules are given in the Brayer-TE specification,
 Segments, sequence numbers and credit.
 
+Credit-only segments
+~~~~~~~~~~~~~~~~~~~~
+
+A link returns owed credit in the header of its next data segment on the
+connection, or in a credit-only segment when no data segment can carry it
+(Brayer-TE specification, Segments, sequence numbers and credit, rule 6). A
+credit-only segment is one header word with ``first`` and ``last``, payload
+words 0 and error bit 0. Its credit return is the whole credit owed on its
+connection and is never 0, since a request made on stale owed flags is
+answered with credit 0 and dropped inside the link. Its sequence number is not
+used and is not checked on receive. No credit-only segment is sent on CPort 0
+of link 0, nor by links 2 and 3 while drain-then-isolate stops their credit
+grants. Otherwise owed credit never waits for data: a link with no data
+segment to carry it sends it in credit-only segments as long as its port
+takes words.
+
+Within these rules the timing of credit-only segments is free. No minimum or
+maximum gap is specified between two credit-only segments of one link, or
+between a credit-only segment and a data segment. A credit-only segment can
+leave in the cycle after any other word of the link, and two can leave back to
+back, for example when ``linkN_tx_ready`` has been low. The engine waits a few
+cycles after each credit-only operation so that its next request sees the
+owed flags that the last one cleared, but that wait only saves context
+operations and is not part of the interface. A device must take credit-only
+segments at any spacing, and the engine takes them from the device at any
+spacing in the same way.
+
 Configuration
 -------------
 
@@ -542,6 +569,21 @@ response segment of the previous one, and ends a segment with a read (of ID,
 for instance) when another must follow. The agent then holds every segment,
 one command in execution and up to 30 in its command FIFO. A word that arrives
 while 30 commands wait is lost.
+
+A configuring side that keeps this rule never meets the case. If it does not,
+the lost word leaves no trace in the engine: no counter or status bit records
+it, and writes are not acknowledged. This is a known limitation. The loss can
+be found only from the responses, because every read returns exactly one word
+that carries its own address, in command order, in one response segment for
+each configuration segment that held reads:
+
+- a lost read leaves its response word missing;
+- a lost last word of a segment leaves the segment unfinished in the agent,
+  so its response segment does not come, or its responses open the response
+  segment of the next configuration segment;
+- a lost write shows only when the register is read back, directly for
+  DRAIN_TIMEOUT, ROUTE and CONTEXT, and through POWER_STATUS for
+  POWER_CONTROL.
 
 .. list-table:: Registers
    :header-rows: 1
