@@ -248,7 +248,11 @@ Runs
        words early, a ``last`` missing from the final word, a header with
        ``last`` and four words, a credit-only header without ``last`` (each
        TRUNCATED), a sequence error, a credit error and a whole segment
-       after them.
+       after them. Then on every link, segments of 10, 16, 17, 27 and 31
+       words back to back on one connection, in an order rotated by link,
+       with gaps between words on links 1 and 3: every word written once at
+       its address, RECV_DONE when the last segment fills the 101-word
+       buffer with no credit to spare.
      -
      - S1
      - pass
@@ -285,7 +289,7 @@ Coverage
 --------
 
 ``signoff run signoff/brayer_te.toml --only coverage`` with the run list above
-reaches 99.70% of lines (1,668 of 1,673) and 99.39% of branches (817 of 822).
+reaches 99.70% of lines (1,686 of 1,691) and 99.39% of branches (819 of 824).
 The coupling fault of the MBIST run reaches the compare mismatch of
 ``mbist_ctrl``. Points not reached:
 
@@ -296,10 +300,10 @@ The coupling fault of the MBIST run reaches the compare mismatch of
    * - Point
      - Reason
    * - ``link_tx.sv:635`` (case default), ``mbist_ctrl.sv:242`` (case
-       default), ``power_ctrl.sv:154`` (case default)
+       default), ``power_ctrl.sv:158`` (case default)
      - defaults of state cases that no input sequence from the specification
        reached
-   * - ``power_ctrl.sv:174`` and ``power_ctrl.sv:180`` (drain timer and idle
+   * - ``power_ctrl.sv:178`` and ``power_ctrl.sv:184`` (drain timer and idle
        count at their limits)
      - not reached by any run
 
@@ -328,13 +332,13 @@ pass.
    * - resets
      - 4,640
    * - crossing
-     - 7,173
+     - 7,171
    * - power
-     - 8,186
+     - 8,189
    * - mbist
      - 1,510
    * - credit
-     - 242
+     - 394
    * - flush
      - 72
 
@@ -381,6 +385,11 @@ replaced. The checks below catch mutants that survived earlier runs.
        cycle 275), and the workload and nine-word runs meet it after the
        receive entries are in, where the check starts 32 cycles after the
        last one is taken.
+   * - ``rx_drain.sv:129``, bit 4 of link 2's drain word index stuck at 0
+     - the long segments of the credit run. From the seventeenth word of a
+       segment on, the drain places words again from the segment's first
+       address, which the memory model reports as written twice. No other
+       run sends the engine a segment longer than nine words on link 2.
 
 .. list-table:: Survivors
    :header-rows: 1

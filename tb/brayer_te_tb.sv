@@ -19,6 +19,9 @@ module brayer_te_tb;
   // configuration latency of the power-down write, the four-cycle idle hold of the abort step and steps 4 to 6
   localparam int ABORT_MARGIN_CYCLES = 64;
   localparam real WORDS_PER_CYCLE_LIMIT = 1.0;
+  // received segment lengths above nine words, up to the longest, and the buffer that they fill
+  localparam int LONG_SEGMENT_WORDS [5] = '{10, 16, 17, 27, 31};
+  localparam int LONG_BUFFER_WORDS = 101;
 
   // event codes
   localparam logic [3:0] BAD_ENTRY = 4'd1;
@@ -2908,6 +2911,26 @@ module brayer_te_tb;
       cfg_read_many(addresses, data);
       if (data[0] < 4 || data[0] > 8 || data[1] != 4 || data[2] != 20)
         fail($sformatf("SEQ_ERRORS %0d CREDIT_ERRORS %0d TRUNCATED %0d after malformed segments", data[0], data[1], data[2]));
+
+      // on every link, segments of 10 to 31 words back to back, the last filling the buffer with no credit to spare
+      for (int link = 0; link < 4; link++)
+        map_queue_pair(56 + 2 * link, link, 11);
+      write_routes();
+      cfg_sync();
+      for (int link = 0; link < 4; link++)
+        post_buffer(56 + 2 * link, LONG_BUFFER_WORDS, receive_buffer(link * 64 + 11, 2));
+      `WAIT_UNTIL(credit_from_engine[11] == LONG_BUFFER_WORDS && credit_from_engine[75] == LONG_BUFFER_WORDS
+                  && credit_from_engine[139] == LONG_BUFFER_WORDS && credit_from_engine[203] == LONG_BUFFER_WORDS,
+                  1000, "credit for the long segments")
+      for (int link = 0; link < 4; link++) begin
+        set_gap(link, link % 2 == 1 ? 30 : 0);
+        for (int i = 0; i < $size(LONG_SEGMENT_WORDS); i++)
+          device_manual(link, 11, device_seq[link * 64 + 11], LONG_SEGMENT_WORDS[(i + link) % $size(LONG_SEGMENT_WORDS)],
+                        0, 1);
+      end
+      wait_quiet(3000, "long segments");
+      for (int link = 0; link < 4; link++)
+        set_gap(link, 0);
       final_checks();
     endtask
 
