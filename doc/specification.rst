@@ -1359,11 +1359,10 @@ at the edge. ``jtag_tap``, ``mbist_ctrl``, ``cfg_agent`` and ``power_ctrl`` sit
 near the west edge. Macros keep their pin edge vertical, because the pins are
 on M4, which runs horizontally. Signals route on M2 to M7, and M8 and M9 carry
 the two power meshes, which share one VSS joined in metal. Bumps sit at 45 um
-pitch, centred on the die, and every bump over the strip carries VDD_SW, so
-VSS is fed from always-on sites only and the bump map gives most of those to
-VSS, because VSS returns the current of both domains. The strip's grid has
-the same pattern as the core's, and its VSS straps are joined to the core's
-across the boundary. Rows that cross the boundary are split there, with a
+pitch, and every bump over the strip carries VDD_SW, so VSS is fed from
+always-on sites only and returns the current of both domains (see IR drop for
+the bump map). The strip's grid has the same pattern as the core's, and its
+VSS straps are joined to the core's across the boundary. Rows that cross the boundary are split there, with a
 two-site gap on the always-on side, so the VDD and VDD_SW rails never touch.
 Link ports sit on the south edge under their own logic, AXI and work-entry
 ports on the north edge west of the strip, and clock, reset, TAP, scan and
@@ -1502,3 +1501,129 @@ estimated at 2.0 mW for each 256x64 and 2.5 mW for each 128x64 two-port, so
 18 mW on VDD (four window and four context macros) and 8 mW on VDD_SW, and is
 added to the macros' own views. The bump array's offset is chosen with an IR
 run on every net, VSS first, before the outline is frozen.
+
+At the workload the nets carry the currents below (0.7 V, TT, from the power
+check of the full run of 8eea89f). VDD_SW's current returns on VSS, which has
+no bump over the strip, so VSS carries the most current and the longest
+paths, and it sets the grid.
+
+.. list-table:: Supply currents at the workload power
+   :header-rows: 1
+
+   * - Net
+     - Power
+     - Current
+     - Limit (2.4%)
+   * - VDD
+     - 66.3 mW
+     - 94.7 mA
+     - 16.8 mV
+   * - VDD_SW
+     - 24.2 mW
+     - 34.6 mA
+     - 16.8 mV
+   * - VSS
+     - 90.5 mW
+     - 129.3 mA
+     - 16.8 mV
+
+The 16.8 mV are shared between the levels of the grid as follows. All metal
+from M5 to M9 has about 0.4 ohm a square in the kit, so a layer's share of
+the width sets its resistance.
+
+.. list-table:: Drop budget of the power grid (each net)
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Needs
+     - Grid
+   * - bump to M9
+     - 3.0 mV
+     - at least two straps of the net under every 16 um pad
+     - M9 straps 2.0 um wide, one of each net every 6.0 um, so two or three
+       under each pad
+   * - M9 and M8 mesh
+     - 8.0 mV
+     - VSS across the strip at 0.94 ohm a square or less on M8, 43% of the
+       layer
+     - M8 straps 2.0 um wide at 1.0 um spacing in groups of three on a 9.0 um
+       pitch, two VSS and one VDD or VDD_SW (VSS 44%, the other 22%). M9 33%
+       for each net.
+   * - M7 to M5 straps and vias
+     - 3.0 mV
+     - a context macro's 10.7 mA on each net taken from its M4 pins to M8
+     - M5 0.12 um every 5.4 um, M6 0.288 um every 5.4 um and M7 0.544 um
+       every 10.8 um for each net. Over the context macros M5 every 1.08 um
+       and M7 every 4.352 um.
+   * - rails and via stack to M5
+     - 2.8 mV
+     - an M5 strap of the net every 5.4 um along each row
+     - M1 and M2 rails 0.018 um wide on every row
+
+The mesh figure follows from the strip's ground current. The strip returns
+34.6 mA on VSS, spread over its 86.4 um width, to the pads of the bump
+column just west of it, whose straps end about 2 um short of the strip. The
+horizontal layers of VSS then drop ``I R_sq (W_strip / 2 + 2 um) / H_core``
+(``H_core`` = 157.7 um), so 8.0 mV needs ``R_sq`` of 0.81 ohm a square or
+less. M6 and the rails add 5.8 ohm a square in parallel, which leaves 0.94 ohm
+a square to M8, 43% of the layer at 0.401 ohm a square. M8's maximum width of
+2.0 um and its spacing of 1.0 um between wide straps set the groups of three.
+
+A context macro draws 7.5 mW (10.7 mA on each net) through 45 M4 rails of
+each net across its 8.36 um width. The core grid crosses it with two M5 straps and at most one M7
+strap of each net, which dropped 11 to 13 mV between the macro's pins and M8
+in the IR trials.
+The context macros' own grid carries M5 every 1.08 um and M7 every 4.352 um
+for each net over the macro and its 1.0 um halo. It takes about a fifth of M5
+and a quarter of M7 over these four macros (1,124 um2), and the M5 to M7
+straps elsewhere are unchanged. The window macros draw 4.3 to 4.6 mW over
+twice the area and need no change (a denser M7 over them moved the drop by
+less than 0.05%).
+
+The bumps form six columns of four at 45 um pitch, centred in y (13.5 um
+from the bottom edge) and shifted 0.96 um east of centre, so the fourth
+column's pads end at 153.5 um, at the clamp channel. The two columns over
+the strip carry VDD_SW. Of the sixteen always-on sites, VDD takes eight: the
+site over context bank 1, three of the four in the column over the link 0 and
+1 windows (all but the one beside context bank 0), and alternate sites in the
+two western columns. VSS takes the other eight, among them three of the four
+in the column beside the strip, which collects the strip's ground current.
+
+.. list-table:: Bump map (column 0 at x = 10.5 um, row 0 at y = 13.5 um)
+   :header-rows: 1
+
+   * - Row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+     - Columns 4 and 5
+   * - 3 (148.5 um)
+     - VSS
+     - VDD
+     - VDD
+     - VSS
+     - VDD_SW
+   * - 2 (103.5 um)
+     - VDD
+     - VSS
+     - VSS
+     - VDD
+     - VDD_SW
+   * - 1 (58.5 um)
+     - VSS
+     - VDD
+     - VDD
+     - VSS
+     - VDD_SW
+   * - 0 (13.5 um)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD_SW
+
+On the full run's database with this grid the static drop is 2.05% on VSS,
+2.10% on VDD and 1.17% on VDD_SW, estimates because the macro power is one
+(run record "IR: power grid and bump map").

@@ -44,15 +44,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name SW -region strip -power VDD_SW -ground VSS
 
 # core and strip grids alike: rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
-foreach {grid domain} {core_grid CORE strip_grid SW} {
+foreach {grid domain power} {core_grid CORE VDD strip_grid SW VDD_SW} {
   define_pdn_grid -name $grid -voltage_domains $domain
   add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
-  add_pdn_stripe -grid $grid -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.16
+  # M8 takes the strip's ground current west to the always-on bumps, so two of every three
+  # straps are VSS, at the layer's maximum width of 2.0 um
+  add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.0 -pitch 9.0 -offset 1.08 -nets [list VSS VSS $power]
+  add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.08 -nets [list VSS $power]
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
@@ -74,6 +76,14 @@ define_pdn_grid -name strip_windows -voltage_domains SW -macro -instances [dict 
 foreach grid {context_macros core_windows strip_windows} {
   add_pdn_connect -grid $grid -layers {M4 M5}
 }
+
+# a context macro draws about 11 mA on each net through its M4 pins, more than the core grid's
+# two M5 straps and one M7 strap over it carry within the drop budget, so its own grid is denser
+add_pdn_stripe -grid context_macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid context_macros -layer M7 -width 0.544 -spacing 0.544 -pitch 4.352 -offset 0.5
+add_pdn_connect -grid context_macros -layers {M5 M6}
+add_pdn_connect -grid context_macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid context_macros -layers {M7 M8}
 
 pdngen
 
@@ -99,24 +109,33 @@ dict for {y west} $west_ends {
 if {!$bridges} { error "no M8 VSS strap crosses the strip boundary" }
 puts "VSS: $bridges M8 straps joined across the strip boundary"
 
-# bumps at 45 um pitch, centred on the die: VDD_SW over the strip, elsewhere mostly VSS
+# bumps at 45 um pitch, centred in y and shifted 0.96 um east of centre, towards the strip,
+# which leaves the east pads 0.58 um inside the die
 set bump_pitch 45.0
+set pad_half 8.0
 set die [$pdn_block getDieArea]
 set die_width [expr {[$die xMax] / double($pdn_dbu)}]
 set die_height [expr {[$die yMax] / double($pdn_dbu)}]
-set columns [expr {int(floor($die_width / $bump_pitch))}]
-set rows [expr {int(floor($die_height / $bump_pitch))}]
-set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+set columns [expr {int(floor(($die_width - 2 * $pad_half) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($die_height - 2 * $pad_half) / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0 + 0.96}]
 set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 set strip_west [expr {[$strip_box xMin] / double($pdn_dbu)}]
+
+# every pad over the strip carries VDD_SW, the always-on sites below (column, row) VDD and the
+# rest VSS, which holds three of the four sites beside the strip for the strip's ground current
+set vdd_sites {{3 2} {2 0} {2 1} {2 3} {1 1} {1 3} {0 0} {0 2}}
 set bumps {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    if {$x >= $strip_west} {
+    if {$x - $pad_half < 0 || $x + $pad_half > $die_width || $y - $pad_half < 0 || $y + $pad_half > $die_height} {
+      error "bump pad at $x $y leaves the die"
+    }
+    if {$x + $pad_half > $strip_west} {
       set net VDD_SW
-    } elseif {($column + $row) % 5 in {1 3}} {
+    } elseif {[list $column $row] in $vdd_sites} {
       set net VDD
     } else {
       set net VSS
@@ -137,7 +156,6 @@ proc m9_straps {name} {
   }
   return $found
 }
-set pad_half 8.0
 file mkdir $build/pdn
 set sources [open $build/pdn/sources.toml w]
 set bump_list [open $build/pdn/bumps.csv w]
