@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 # (RSZ-0074), so setup is repaired by sizing, pin swaps and thresholds alone, while the
 # other nets keep their extracted parasitics
 set_routing_adjustments
-global_route -congestion_iterations 30
+global_route -congestion_iterations 30 -resistance_aware
 foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
 repair_timing -setup -setup_margin 0 -sequence sizeup,swap,vt_swap -verbose
 unset_dont_use [get_lib_cells */HB*]
@@ -71,11 +71,11 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets routed again"
 set_routing_adjustments
-global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
+global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/eco/congestion.rpt
 # the router can stop on a pin without an access point (DRT-1231) on a net that the
 # repairs did not touch; that net's wires are destroyed too and the router runs again.
-# A second stop keeps the routed database as this stage's result, with the reason in
-# eco/not_applied.txt, since each round reroutes the whole scan enable net
+# A fourth stop keeps the routed database as this stage's result, with the reason in
+# eco/not_applied.txt. Such a net is a scan enable leaf of at most 20 pins, so a round is short
 set applied 1
 for {set round 1} {[dict size $touched]} {incr round} {
   set log $build/eco/detailed_route_$round.log
@@ -86,7 +86,7 @@ for {set round 1} {[dict size $touched]} {incr round} {
   if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message stop inst_name pin]} {
     error "detailed routing in round $round: [string range $message 0 2000]"
   }
-  if {$round >= 2} {
+  if {$round >= 4} {
     set applied 0
     break
   }
@@ -96,7 +96,7 @@ for {set round 1} {[dict size $touched]} {incr round} {
   set net [[$inst findITerm $pin] getNet]
   puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  global_route -congestion_iterations 30 -congestion_report_file $build/eco/congestion.rpt
+  global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/eco/congestion.rpt
 }
 if {!$applied} {
   set channel [open $build/eco/not_applied.txt w]

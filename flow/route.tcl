@@ -10,16 +10,20 @@ set block [ord::get_db_block]
 set_routing_adjustments
 file mkdir $build/route
 
-# the router's own loop against overflow is bounded, and any overflow that it reports stops the stage
+# the router's own loop against overflow is bounded, and any overflow that it reports stops
+# the stage. Layers are assigned by resistance: without it long nets stayed on M2 and M3 and
+# read -364 ps of setup at SS after the tree, against -32 ps with it and -4 ps placed
+proc congestion_count {report} {
+  if {![file exists $report]} { return 0 }
+  set channel [open $report]
+  set count [regexp -all {bbox} [read $channel]]
+  close $channel
+  return $count
+}
 proc route_globally {report} {
   file delete $report
-  tee -file $report.log "global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report -verbose"
-  set overflow 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    set overflow [regexp -all {bbox} [read $channel]]
-    close $channel
-  }
+  tee -file $report.log "global_route -congestion_iterations 30 -allow_congestion -resistance_aware -congestion_report_file $report -verbose"
+  set overflow [congestion_count $report]
   puts "global route: $overflow congested places"
   if {$overflow} { error "global routing overflows in $overflow places, see $report" }
 }
@@ -28,26 +32,51 @@ route_globally $build/route/congestion.rpt
 estimate_parasitics -global_routing
 report_slack "global route"
 
-# repair on the global routes
+# repair on the global routes: slew and load first, since the routes are longer than the
+# placer's estimate where they pass the macros, then setup and hold
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -verbose
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
-set_dont_use [get_lib_cells */HB*]
-join_strip_buffers $before
-legalize_by_domain
-check_strip
-check_placement -verbose
-check_supplies
-global_route -end_incremental -allow_congestion
+proc repair_round {margin} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $margin -verbose
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+  set_dont_use [get_lib_cells */HB*]
+  join_strip_buffers $::before
+  legalize_by_domain
+  check_strip
+  check_placement -verbose
+  check_supplies
+}
+repair_round 10
 
 # the incremental router can leave overflow where legalizing moved cells, which the
 # full router's own loop clears, so the repaired placement is routed again in full
+global_route -end_incremental -allow_congestion -resistance_aware
 route_globally $build/route/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_slack "global route repaired"
+
+# smaller rounds on the full routes, kept incremental unless one overflows: each full route
+# after a round moved the repaired nets again (+10 ps repaired, -209 ps routed in full)
+proc worst {check} {
+  set slack inf
+  foreach corner [expr {$check eq "max" ? "ss" : "ss ff"}] {
+    set slack [expr {min($slack, [sta::worst_slack_scene [sta::find_scene $corner] $check] * 1e12)}]
+  }
+  return $slack
+}
+for {set round 2} {$round <= 4} {incr round} {
+  if {[worst max] >= 0 && [worst min] >= 0} break
+  repair_round 5
+  set report $build/route/congestion_round$round.rpt
+  file delete $report
+  global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $report
+  if {[congestion_count $report]} { route_globally $report }
+  estimate_parasitics -global_routing
+  report_slack "global route round $round"
+}
 save_stage groute
 
 detailed_route -output_drc $build/route/drc.rpt -verbose 1
