@@ -17,9 +17,9 @@ ci-signoff:
 ci-early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/brayer_te.odb --out build/signoff/early
 
-# the flow to gds, then every check of signoff and the project's own scripts on it; the
-# configuration's bump list must be the grid's. The netlist simulations and their bad cases
-# run beside signoff, on threads of their own
+# the flow to gds, then every check of signoff, recording its figures in runs/signoff.csv, the
+# project's own scripts on it, and the hand-off views with their read-back; the configuration's bump list must be the grid's. The
+# netlist simulations and their bad cases run beside signoff, on threads of their own
 SIGNOFF_NETSIM_LOG = build/netsim/$(notdir $(FLOW_DIR)).log
 signoff: final
 	@diff <(grep '^sources\.' $(FLOW_DIR)/pdn/sources.toml) <(grep '^sources\.' $(SIGNOFF_CONFIG)) || \
@@ -28,11 +28,12 @@ signoff: final
 	status=0; \
 	$(MAKE) -f tb/netlist.mk -k -j6 netlist-sims netlist-bad NETLIST=$(FLOW_DIR)/final/brayer_te.v \
 	  NETSIM_CHAINS=$(FLOW_DIR)/cts/scan_chains.json > $(SIGNOFF_NETSIM_LOG) 2>&1 & sims=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(FLOW_THREADS) --out build/signoff/$(notdir $(FLOW_DIR)) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(FLOW_THREADS) --record --out build/signoff/$(notdir $(FLOW_DIR)) || status=1; \
 	$(MAKE) -f scripts/own_checks.mk own-checks OWN_CHECK_DB=$(FLOW_DIR)/final/brayer_te.odb \
 	  FOURSTATE_NETLIST=$(FLOW_DIR)/synth/brayer_te.v OWN_CHECK_DIR=build/owncheck/$(notdir $(FLOW_DIR)) || status=1; \
 	wait $$sims || status=1; \
 	if [ -f $(FLOW_DIR)/eco/not_applied.txt ]; then cat $(FLOW_DIR)/eco/not_applied.txt; status=1; fi; \
+	$(MAKE) views || status=1; \
 	cat $(SIGNOFF_NETSIM_LOG); \
 	exit $$status
 

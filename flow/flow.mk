@@ -11,7 +11,7 @@ FLOW_MODES := func func_sw_off scan_shift mbist
 FLOW_COMMON := flow/setup.tcl
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan gplace place cts route eco final final-picture ci-flow ci-floorplan flow-force
+.PHONY: synth floorplan gplace place cts route eco final final-picture views views-check views-check-bad ci-flow ci-floorplan flow-force
 .DELETE_ON_ERROR:
 flow-force:
 
@@ -37,6 +37,8 @@ CTS_INPUTS := $(FLOW_DIR)/place/$(FLOW_DESIGN).odb flow/cts.tcl $(FLOW_CONSTRAIN
 ROUTE_INPUTS := $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb flow/route.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 ECO_INPUTS := $(FLOW_DIR)/route/$(FLOW_DESIGN).odb flow/eco.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb flow/finish.tcl $(FLOW_COMMON)
+VIEWS_INPUTS := $(FLOW_DIR)/final/$(FLOW_DESIGN).odb $(FLOW_DIR)/final/$(FLOW_DESIGN).gds flow/views.tcl \
+  scripts/abstract_supplies.py scripts/views_boundary.tcl flow/$(FLOW_DESIGN).upf $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
 $(eval $(call flow_inputs,floorplan,$(FLOORPLAN_INPUTS)))
@@ -47,6 +49,7 @@ $(eval $(call flow_inputs,cts,$(CTS_INPUTS)))
 $(eval $(call flow_inputs,route,$(ROUTE_INPUTS)))
 $(eval $(call flow_inputs,eco,$(ECO_INPUTS)))
 $(eval $(call flow_inputs,final,$(FINAL_INPUTS)))
+$(eval $(call flow_inputs,views,$(VIEWS_INPUTS)))
 
 $(FLOW_DIR)/synth/$(FLOW_DESIGN).v: $(FLOW_DIR)/synth/inputs.sha256
 	TMPDIR=/tmp WQ_DEPTH=$(WQ_DEPTH) $(YOSYS) -q -l $(FLOW_DIR)/synth/log.txt -c flow/synth.tcl
@@ -99,6 +102,83 @@ $(FLOW_DIR)/final/$(FLOW_DESIGN).png: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb flow/
 	STAGE=final PICTURE_ROUTES=1 $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
 
 final-picture: $(FLOW_DIR)/final/$(FLOW_DESIGN).png
+
+# hand-off views of the final database: abstract, netlists and parasitics in one session, then
+# each mode's constraints and each corner's timing model in a session of its own
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_BASE := $(VIEWS_DIR)/$(FLOW_DESIGN)
+VIEW_FILES := $(addprefix $(VIEW_BASE),.gds .lef .v .pg.v .upf $(foreach corner,$(VIEW_CORNERS),.$(corner).spef .$(corner).lib) \
+  $(foreach mode,$(FLOW_MODES),.$(mode).sdc))
+
+$(VIEW_BASE).lef: $(VIEWS_DIR)/inputs.sha256
+	VIEW=layout $(call flow_openroad,flow/views.tcl,views/layout)
+
+$(VIEW_BASE).v $(VIEW_BASE).pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEW_BASE).$(corner).spef $(VIEWS_DIR)/libraries.$(corner).txt) \
+  $(VIEWS_DIR)/database.txt: $(VIEW_BASE).lef
+
+$(VIEW_BASE).%.sdc: $(VIEW_BASE).lef
+	VIEW=sdc MODE=$* $(call flow_openroad,flow/views.tcl,views/sdc_$*)
+
+$(VIEWS_DIR)/database.timing.txt: $(VIEW_BASE).func.sdc
+
+$(VIEWS_DIR)/database.ss.txt: $(VIEW_BASE).ss.lib
+$(VIEWS_DIR)/database.tt.txt: $(VIEW_BASE).tt.lib
+$(VIEWS_DIR)/database.ff.txt: $(VIEW_BASE).ff.lib
+
+$(VIEW_BASE).%.lib: $(VIEW_BASE).lef
+	VIEW=liberty CORNER=$* $(call flow_openroad,flow/views.tcl,views/liberty_$*)
+
+$(VIEW_BASE).gds: $(VIEWS_DIR)/inputs.sha256
+	cp $(FLOW_DIR)/final/$(FLOW_DESIGN).gds $@
+
+$(VIEW_BASE).upf: $(VIEWS_DIR)/inputs.sha256
+	cp flow/$(FLOW_DESIGN).upf $@
+
+views: views-check views-check-bad
+
+# read-back: the abstract by OpenROAD, the timing models and the netlist with its parasitics and
+# constraints by OpenSTA, the GDS by KLayout, each compared with the database's own figures
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+STA ?= sta -no_init -no_splash -threads $(FLOW_THREADS) -exit
+PYTHON_EXE ?= python3
+VIEWS_READ := VIEWS_DIR=$(VIEWS_DIR) VIEWS_DESIGN=$(FLOW_DESIGN) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)
+VIEWS_DATABASE := $(addprefix $(VIEWS_DIR)/database.,txt timing.txt $(addsuffix .txt,$(VIEW_CORNERS)))
+VIEWS_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/liberty.$(corner).txt)
+VIEWS_COMPARE := $(PYTHON_EXE) scripts/views_check.py --design $(FLOW_DESIGN) --gds $(VIEW_BASE).gds \
+  --database $(VIEWS_DATABASE) --liberty $(VIEWS_LIBERTY) --netlist $(VIEWS_CHECK_DIR)/netlist.txt
+
+# run one reader, and show the end of its output when it fails
+define views_read
+@mkdir -p $(VIEWS_CHECK_DIR)
+$(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+$(VIEWS_CHECK_DIR)/abstract.txt: $(VIEW_BASE).lef scripts/views_abstract.tcl
+	$(call views_read,VIEWS_LEF=$< $(OPENROAD) scripts/views_abstract.tcl,$@)
+
+$(VIEWS_CHECK_DIR)/liberty.%.txt: $(VIEW_BASE).%.lib scripts/views_liberty.tcl scripts/views_boundary.tcl
+	$(call views_read,$(VIEWS_READ) VIEWS_CORNER=$* $(STA) scripts/views_liberty.tcl,$@)
+
+$(VIEWS_CHECK_DIR)/netlist.txt: $(VIEW_BASE).v $(VIEW_BASE).ss.spef $(foreach mode,$(FLOW_MODES),$(VIEW_BASE).$(mode).sdc) \
+  $(VIEWS_DIR)/libraries.ss.txt scripts/views_netlist.tcl
+	$(call views_read,$(VIEWS_READ) $(STA) scripts/views_netlist.tcl,$@)
+
+VIEWS_CHECK_INPUTS := $(VIEW_FILES) $(VIEWS_DATABASE) $(VIEWS_LIBERTY) $(VIEWS_CHECK_DIR)/netlist.txt scripts/views_check.py
+
+views-check: $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_DIR)/abstract.txt
+	$(VIEWS_COMPARE) --abstract $(VIEWS_CHECK_DIR)/abstract.txt > $(VIEWS_CHECK_DIR)/report.txt 2>&1; \
+	status=$$?; cat $(VIEWS_CHECK_DIR)/report.txt; exit $$status
+
+# the check must give its own verdict (exit 1) on the abstract without one pin
+views-check-bad: $(VIEWS_CHECK_INPUTS) tests/cases/views/missing_pin.sed
+	sed -f tests/cases/views/missing_pin.sed $(VIEW_BASE).lef > $(VIEWS_CHECK_DIR)/missing_pin.lef
+	$(call views_read,VIEWS_LEF=$(VIEWS_CHECK_DIR)/missing_pin.lef $(OPENROAD) scripts/views_abstract.tcl,$(VIEWS_CHECK_DIR)/missing_pin.txt)
+	@$(VIEWS_COMPARE) --abstract $(VIEWS_CHECK_DIR)/missing_pin.txt > $(VIEWS_CHECK_DIR)/missing_pin.report 2>&1; \
+	status=$$?; grep '^FAIL' $(VIEWS_CHECK_DIR)/missing_pin.report; \
+	if [ $$status -ne 1 ]; then echo "views-check-bad: exit $$status on the bad case, not 1"; exit 1; fi; \
+	grep -q -F '1 missing (link0_rx_valid)' $(VIEWS_CHECK_DIR)/missing_pin.report || \
+	  { echo "views-check-bad: no line with '1 missing (link0_rx_valid)'"; exit 1; }
 
 synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb

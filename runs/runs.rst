@@ -149,6 +149,26 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - see Full pass
      - Full pass: make signoff from a clean checkout
+   * - hand-off views of run B's final database (make views)
+     - 0cc5d3d (flow of 8eea89f, ECO of 30ae725)
+     - views and their read-back
+     - -93.0 (SS, final netlist with the written SDC and SPEF)
+     -
+     -
+     -
+     -
+     - 25,172 (25,177 in the Liberty models)
+     - Hand-off views of run B
+   * - power grid trials on run B's final database, grid rebuilt (t1 to t17)
+     - 0cc5d3d (flow of 8eea89f, ECO of 30ae725); grid of the ``flow/pdn.tcl`` after ddcf253
+     - power grid, sign-off ir
+     -
+     -
+     -
+     -
+     - 147 markers in 4 rules, all between run B's signal wires and the new straps
+     -
+     - IR: power grid and bump map
 
 ``layout.png`` is the routed layout of run B, drawn by ``flow/picture.tcl``
 (``make final-picture``) and scaled the same way; the M8 and M9 supply straps
