@@ -188,43 +188,54 @@ gated.
 Supplies and bumps
 ------------------
 
-Bumps sit at 45 um pitch on a grid of five columns and three rows. Each bump
-lands on one or two M9 straps of its net under a 16 um pad. Every bump over the
-switched strip carries VDD_SW, so VSS is fed from always-on sites only.
+Bumps sit at 45 um pitch on a grid of six columns and four rows, the first
+centre at (10.5, 13.5) um, and every 16 um pad lies inside the die. Each bump
+lands on the M9 straps of its net under its pad. Every bump whose pad lies
+over the switched strip carries VDD_SW, so VSS is fed from always-on sites
+only, and three of the four always-on sites beside the strip carry VSS for
+the strip's ground current. The grid's current budget is given in the
+Brayer-TE specification, IR drop.
 
-.. list-table:: Bump map of run B (bump centres in um)
+.. list-table:: Bump map (bump centres in um), written by ``flow/pdn.tcl`` to
+   ``pdn/bumps.csv``
    :header-rows: 1
    :stub-columns: 1
 
    * - y \\ x
-     - 32.04
-     - 77.04
-     - 122.04
-     - 167.04
-     - 212.04
-   * - 126.0
+     - 10.5
+     - 55.5
+     - 100.5
+     - 145.5
+     - 190.5
+     - 235.5
+   * - 148.5
+     - VSS
+     - VDD
+     - VDD
+     - VSS
+     - VDD_SW
+     - VDD_SW
+   * - 103.5
+     - VDD
+     - VSS
+     - VSS
+     - VDD
+     - VDD_SW
+     - VDD_SW
+   * - 58.5
+     - VSS
+     - VDD
+     - VDD
+     - VSS
+     - VDD_SW
+     - VDD_SW
+   * - 13.5
+     - VDD
      - VSS
      - VDD
      - VSS
      - VDD_SW
      - VDD_SW
-   * - 81.0
-     - VDD
-     - VSS
-     - VDD
-     - VDD_SW
-     - VDD_SW
-   * - 36.0
-     - VSS
-     - VDD
-     - VSS
-     - VDD_SW
-     - VDD_SW
-
-The bump map is being reworked for IR drop. Run B missed the static IR drop
-limit of 2.4% on VSS (9.76%) and VDD (5.30%), because no VSS bump lies over
-the strip and the always-on part has four VDD bumps, so this map and the
-currents below hold for run B only.
 
 The currents follow from the power of the sustained workload of the
 testbench (all links full duplex, eight-word segments) in run B, at TT and
