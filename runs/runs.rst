@@ -169,12 +169,33 @@ the global router's total, DRC the detailed router's violation count.
      - 147 markers in 4 rules, all between run B's signal wires and the new straps
      -
      - IR: power grid and bump map
+   * - t1 and t3: tree of 22116a2 and route stage of b6998fa on run B's placement
+     - 0cc5d3d (flow of 8eea89f to placement)
+     - t1 tree, t3 detailed route
+     - -55.2 (t3 routed)
+     - -2,473
+     - -0.8 (FF)
+     - 0
+     - 0
+     -
+     - Clock tree: clock-pin slew and the scan enable tree; Route stage: setup at SS on the global routes
+   * - closing run: make signoff of 678080a
+     - 0cc5d3d
+     - sign-off
+     - -75.2
+     - -1,857
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 19,907
+     - Closing run: make signoff of 678080a
 
 ``layout.png`` is the routed layout of run B, drawn by ``flow/picture.tcl``
 (``make final-picture``) and scaled the same way; the M8 and M9 supply straps
 lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
-``scripts/ir_map.py`` (``make ir-maps``) from run B's voltage files, blue for
-no drop and red for the net's worst.
+``scripts/ir_map.py`` (``make ir-maps``) from the closing run's voltage files
+(worst drop VDD 15.35 mV, VDD_SW 8.41 mV, VSS rise 15.53 mV), blue for no drop
+and red for the net's worst; the bumps are not marked on them.
 
 ``place.png`` is the placement of commit 0cc5d3d, drawn by
 ``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with

@@ -10,88 +10,83 @@ in a fenced strip at the east end of the core.
 
 ![routed layout of run B, with the M8 and M9 supply straps on top](runs/layout.png)
 
-The design is **not signed off**. The whole flow, from synthesis to a
-DRC-clean GDS, then `signoff run` with every check in all four modes at SS,
-TT and FF, the project's own checks and the netlist simulations, ran as one
-`make signoff` from a clean checkout of commit 8eea89f (run B,
-`runs/signoff-full-pass.rst`). Its ECO stage used `flow/eco.tcl` of commit
-30ae725, brought into the checkout before the stage began; every earlier
-stage has the same inputs in both commits. Every check reported, and the
-run ended `SIGNOFF FAIL`. Setup at SS, signal and clock slew, port skew and
-static IR drop miss their limits, and `runs/signoff.csv` has not been
-recorded yet; `signoff/pending` now lists each with its figure. The run's
-gatesim, equiv, structure and power checks failed only on pending rows of
-an earlier database that no longer failed, and those rows are gone.
+The design is **not signed off**. The closing run, one uninterrupted
+`make signoff` of commit 678080a from a clean clone at the Makefile's eight
+threads (`runs/signoff-closing.rst`), built the GDS with no routing violation
+and ran every check of `signoff` in all four modes at SS, TT and FF. It ended
+`SIGNOFF FAIL ... failed: ir, record; open: slack, clocks, electrical`. ir
+and record failed only on their pending rows: static IR drop now passes on
+every net and the run recorded `runs/signoff.csv`, so both rows are removed.
+Three misses stay in `signoff/pending` with the figures of that run: setup
+at SS (-75.2 ps), clock slew at one register pin (87.1 ps at TT) and signal
+slew at 28 pins. With the pending list of this commit the run's verdict is
+SIGNOFF OPEN. `signoff run --release` has not been run.
 
-Commit 4428232, after that run, bounds the register spread of each clock
-gate copy, the cause of the worst hold misses before the ECO. It has been
-judged at the clock tree stage only.
+The layout picture is still that of run B (`runs/signoff-full-pass.rst`,
+commit 8eea89f); the closing run's picture was not drawn.
 
 ## Targets against results
 
-Figures come from run B unless the last column says otherwise. Timing
-figures rest on the typical-only macro views and are estimates, and so do
-power and IR drop.
+Figures come from the closing run unless the last column says otherwise.
+Timing, power and IR drop rest on the typical-only macro views and the
+estimated SRAM power, and are estimates.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -93.0 ps at SS in func, func_sw_off and mbist (100 endpoints, -2.07 ns in all); setup at TT (+84.5 ps) and FF (+151.6 ps), hold (worst +4.8 ps at FF), recovery and removal met in every mode and corner | run B, `signoff` slack |
-| placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist (TNS -3.6 ps), ideal clocks | placement of 0cc5d3d |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at either global route, no violation after detailed routing and the ECO; signoff drc and lvs pass | run B |
-| clock slew and port skew | **missed**: clock pins up to 181.9 ps at TT against 60 ps (9,723 of 29,028), behind clock gate copies that drive their registers unbuffered; port skew 56.9 ps at SS against 55.6 ps at 15 of 1,477 port registers | run B, `signoff` clocks |
-| slew, capacitance and fanout limits | **missed**: 865 pins over the 320 ps slew limit at SS (worst 846 ps, on the SE pins of clock gate copies), one output over its capacitance limit | run B, `signoff` electrical |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -75.2 ps at SS in func, func_sw_off and mbist (132 endpoints, -1.86 ns in all); setup at TT (+116.9 ps) and FF (+192.8 ps), hold (worst +5.1 ps at FF), recovery and removal met in every mode and corner | closing run, `signoff` slack |
+| placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist, ideal clocks | placement of 0cc5d3d |
+| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.9% with the macros | closing run, `signoff` goals |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc, lvs and routing pass | closing run |
+| clock slew and port skew | **missed** at one pin: clock slew 87.1 ps at TT against 60 ps at 1 of 29,028 register clock pins, the next 48.2 ps (181.9 ps and 9,723 pins in run B); port skew met at every corner, 39.2 ps at SS against 55.6 ps | closing run, `signoff` clocks |
+| slew, capacitance and fanout limits | **missed**: 28 pins over the 320 ps slew limit at SS, worst 449 ps (865 pins and 846 ps in run B); no capacitance miss; 37 ports meet logic without a buffer | closing run, `signoff` electrical |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | **missed**: VSS 9.76% (68.3 mV), VDD 5.30% (37.1 mV); VDD_SW 1.8% (12.6 mV). No VSS bump lies over the strip, and the VSS maps show the rise growing eastward. Maps: `runs/ir_VDD.png`, `runs/ir_VDD_SW.png`, `runs/ir_VSS.png` | run B, `signoff` ir |
-| SLVT at most 35% of instances | 8.44% of 101,595 standard cells | run B, `scripts/check_slvt.py` |
-| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD | none in the strip, and every strip instance on VDD_SW; 980 clamps and no unclamped crossing | run B, `scripts/check_strip_domain.py`, `scripts/check_clamps.py` |
-| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 101,595 standard cells after routing, 18,567 um2 of cell area in a 37,805 um2 core, 67.4% utilization with the macros; the specification corrects the planned size | run B |
-| power | 90.5 mW on the bench workload at 900 MHz, TT (an estimate: the SRAM views are typical only) | run B, `signoff` power |
-| scan shift, power-down and MBIST simulations on the final netlist | pass on the final netlist (every chain shifts; links 0 and 1 carry 1.000 words a cycle each way with links 2 and 3 unknown; all 12 macros pass MBIST, macros 8 to 11 untested while isolated), and each bad case fails | run B, `tb/netlist.mk` |
-| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate`, synthesized netlist, in CI |
-| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | run B |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.22% (15.5 mV), VDD 2.19% (15.3 mV), VDD_SW 1.20% (8.4 mV) | closing run, `signoff` ir |
+| SLVT at most 35% of instances | 8.06% of 107,611 standard cells | closing run, `scripts/check_slvt.py` |
+| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 980 clamps and no unclamped crossing; `check_upf` finds no miss | closing run, own checks |
+| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 107,611 standard cells after routing, 19,907 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | closing run |
+| power | 99.8 mW on the bench workload at 900 MHz, TT | closing run, `signoff` power |
+| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate`, synthesized netlist |
+| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | closing run |
 
-Verification status: all eleven bench runs pass under `signoff run --only bench`;
-mutants 30 of 30 and 19 of 20 caught, with the one control survivor (105,
-the spacing of credit-only segments, which no document constrains) listed in
-`doc/test_plan.rst`; line coverage 99.7% and branch coverage 99.4% under
-`signoff run --only coverage`, part of CI; both Murphi models pass; the
-reference model accepts the traces of all eleven runs.
+Verification status: all eleven bench runs pass under `signoff run --only bench`,
+the credit run now with received segments of up to 31 words; mutants 30 of 30
+and 19 of 20 caught, with the one control survivor (105, the spacing of
+credit-only segments, which `doc/interface.rst` now leaves free) listed in
+`doc/test_plan.rst`; line coverage 99.7% and branch coverage 99.4%; both
+Murphi models pass; the reference model accepts the traces of all eleven
+runs.
 
-**RTL freeze** is declared at commit 0cc5d3d. A later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
-No RTL has changed since.
+**RTL freeze** is declared at commit 0cc5d3d. No RTL has changed since.
 
 ## What is closed and what is open
 
-Closed: specification, interface and review documents; the RTL of every unit
+Closed: specification, interface, integration and review documents; the RTL
 at full size; the testbench and reference model; constraints for the four
-modes; synthesis, floorplan, power grid, global placement with scan
-stitching, and detailed placement with the strip fenced; the clock tree with
-the strip's gate on the root net and the chains restitched in clock order
-(`runs/cts-gates-and-chains.rst`); routing with no overflow and no
-violation, ECO, fill and GDS of the committed RTL; signoff's rtl check
-(`runs/signoff-rtl-pairing.rst`); coverage, mutants and the own checks in
-CI; one full `make signoff` with every check reporting.
+modes; synthesis, the frozen outline, the power grid and bump map with static
+IR drop under 2.4% on every net (`runs/ir-grid.rst`); placement with the
+strip fenced; the clock tree with gates of at most 12 registers, macro clock
+buffers and a scan enable tree (`runs/cts-clock-slew.rst`); global routes
+with layers assigned by resistance and repair on them
+(`runs/route-setup.rst`); routing with no overflow and no violation, ECO,
+fill, GDS and supply ports; the hand-off views with their read-back
+(`make views`, `runs/views-handoff.rst`); the power-intent check
+(`scripts/check_upf.py`); `runs/signoff.csv`.
 
 Open:
-- setup at SS (-93.0 ps): weak cells driving long routed nets, which the
-  ECO repairs by sizing and threshold swaps only (`runs/signoff-full-pass.rst`);
-- slew on the SE pins of the clock gate copies, which hang unbuffered on the
-  scan enable net, and one capacitance miss;
-- clock slew at the registers behind the gate copies (181.9 ps at TT against
-  60 ps), which the bounded spread of commit 4428232 addresses in part, and
-  port skew 1.3 ps over its limit;
-- `runs/signoff.csv`: the figures are to be recorded with `signoff run --record`
-  once timing, slew and IR drop settle;
-- static IR drop on VSS and VDD: the bump map has no VSS bump over the strip
-  and four VDD bumps for the always-on part;
-- the bounded-spread clock gate copies of commit 4428232, not yet routed;
-- the ECO's detailed routing stopped once on a flop's SE pin without an
-  access point (DRT-1231) and completed in its second round;
-- `flow/brayer_te.upf` states the power intent for hand-off, but OpenROAD's
-  `read_upf` rejects its supply commands, so the flow builds the strip's
-  region, rows and supplies in its own Tcl and does not read the UPF;
+- setup at SS (-75.2 ps): paths from the AXI read master to link 1's
+  transmit slots and from the MBIST controller to link 2's window macro cross
+  the die; link 1's logic sits beside the clamp channel, away from its
+  registers; the ECO sizes and swaps only;
+- clock slew at one register pin (87.1 ps at TT), and signal slew at 28 pins;
+- `port_buffers`: 37 ports meet logic without a buffer, not yet examined;
+- the ECO's detailed routing stops on a pin without an access point on
+  flops it did not change, and each round retries the first such pin only;
+- the LEF abstract's M1 to M8 obstruction covers the edge signal pins, and
+  the timing models list the supply ports as pins; neither was tried in a top;
+- the UPF's scan-clamp strategy names clamp inputs of PD_TOP in `-elements`,
+  which a strict IEEE 1801-2009 reader rejects;
+- `signoff run --release` and release 1.0;
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written.
 
@@ -109,7 +104,8 @@ models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make -f tb/bench.mk bench-check` | runs every bench run with traces and checks them against the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each saving a database under `build/flow/` (`FLOW_DIR` and `FLOW_THREADS` choose the folder and the thread count) |
-| `make signoff` | the flow to GDS, then `signoff run` with every check, the own checks and the netlist simulations with their bad cases |
+| `make signoff` | the flow to GDS, then `signoff run --record` with every check, the own checks, the netlist simulations with their bad cases and `make views` |
+| `make views` | the hand-off views of the final database into `build/flow/views/`, each read back once |
 | `make ir-maps` | draws the IR maps of VDD, VDD_SW and VSS into `runs/` from a signoff run's voltage files (`IR_RUN=` its folder) |
 | `make final-picture` | draws the routed layout of the final database |
 | `make -f tb/netlist.mk netlist-sims` | scan shift, power-down and MBIST simulations on a netlist (`NETLIST=`) |
@@ -126,7 +122,7 @@ models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `constraints/` | one SDC per mode, and the flow's own view |
 | `flow/` | Tcl flow library and the UPF |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, test plan |
+| `doc/` | specification, interface, integration, design review, test plan |
 | `runs/` | run table, run records and the placement picture |
 | `scripts/` | the project's own checks |
 | `tests/cases/` | inputs written for the project's own checks |
