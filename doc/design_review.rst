@@ -181,8 +181,9 @@ Plan review
      - The bump map gives most always-on sites to VSS, with VSS straps on the
        lower layers and one VSS joined in metal. An IR run on every net, VSS
        first, sets the bump offset before the outline is frozen.
-     - IR run on every net, VSS first, on the placed database (open);
-       sign-off ir (open)
+     - IR runs on every net, VSS first, over the grid rebuilt on a routed
+       database (run record "IR: power grid and bump map"); sign-off ir of
+       the closing run: VSS 2.22%, VDD 2.19%, VDD_SW 1.20% (closed)
 
 Second review
 -------------
