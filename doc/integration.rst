@@ -13,7 +13,10 @@ clock, reset, test and power handshake on the west edge. The block runs on
 given in the Brayer-TE interface. This document gives what the chip needs in
 order to place, supply, clock, reset and test the block.
 
-Layout figures come from ``make signoff`` of commit 8eea89f (run B, run record
+The bump map and the rail currents come from the closing run, ``make
+signoff`` of commit 678080a (run record "Closing run: make signoff of
+678080a"). The other layout figures come from ``make signoff`` of commit
+8eea89f (run B, run record
 "Full pass: make signoff from a clean checkout", build folders ``build/flow``
 and ``build/signoff/flow`` of that checkout). The outline, pins and bumps can
 still change with the floorplan and the bump rework, so each table names its
@@ -238,11 +241,13 @@ Brayer-TE specification, IR drop.
      - VDD_SW
 
 The currents follow from the power of the sustained workload of the
-testbench (all links full duplex, eight-word segments) in run B, at TT and
-0.7 V. The IR drop limit is set at 1.25 times that power. The current per bump
-is the rail's current shared evenly, which the grid does not do exactly.
+testbench (all links full duplex, eight-word segments) in the closing run
+(make signoff of 678080a), at TT and 0.7 V. The IR drop limit is set at 1.25
+times that power. The current per bump is the rail's current shared evenly,
+which the grid does not do exactly. The static drop of that run is 2.19% on
+VDD, 1.20% on VDD_SW and 2.22% on VSS.
 
-.. list-table:: Rail currents of run B (estimates)
+.. list-table:: Rail currents of the closing run (estimates)
    :header-rows: 1
 
    * - Rail
@@ -252,23 +257,23 @@ is the rail's current shared evenly, which the grid does not do exactly.
      - Bumps
      - Mean per bump
    * - VDD
-     - 66.3 mW
-     - 94.7 mA
-     - 118.4 mA
-     - 4
-     - 23.7 mA
+     - 72.3 mW
+     - 103.3 mA
+     - 129.1 mA
+     - 8
+     - 12.9 mA
    * - VDD_SW
-     - 24.2 mW
-     - 34.6 mA
-     - 43.2 mA
-     - 6
-     - 5.8 mA
+     - 27.5 mW
+     - 39.3 mA
+     - 49.1 mA
+     - 8
+     - 4.9 mA
    * - VSS
-     - 90.5 mW
-     - 129.3 mA
-     - 161.6 mA
-     - 5
-     - 25.9 mA
+     - 99.8 mW
+     - 142.6 mA
+     - 178.2 mA
+     - 8
+     - 17.8 mA
 
 Clocks
 ------
