@@ -3,7 +3,7 @@ Closing run: make signoff of 678080a
 
 ``make signoff`` ran once, uninterrupted, in a fresh clone of commit 678080a,
 at the thread count that ``flow/flow.mk`` pins (``FLOW_THREADS`` 8, and
-``signoff run -j 8 --record``), from 03:32 to 07:5x UTC. No commit was brought
+``signoff run -j 8 --record``), from 03:32 to 07:58 UTC (266 minutes). No commit was brought
 into the clone and no stage was started by hand. The home folder was not
 emptied for this run (CI runs with an empty one). The run wrote
 ``runs/signoff.csv``, which is committed from it.
@@ -119,6 +119,25 @@ What limits the misses
 Not run
 -------
 
-``signoff run --release`` was not run on this database. The own checks, the
-three netlist simulations and ``make views`` ran after sign-off in the same
-``make signoff``; their results are in the README.
+``signoff run --release`` was not run on this database.
+
+Own checks, netlist simulations and views
+-----------------------------------------
+
+The same ``make signoff`` ran them on the final database and netlist, and
+every one passed:
+
+.. code-block:: text
+
+   check_slvt: PASS, SLVT 8.06% of 107611 standard cells (limit 35%)
+   check_strip_domain: PASS, no always-on instance inside the strip and none on VDD_SW outside it
+   check_clamps: PASS, 980 clamps, 0 unclamped crossings
+   check_upf: PASS, flow/brayer_te.upf agrees with build/flow/final/brayer_te.odb: 0 supply, 0 domain, 0 isolation misses
+   fourstate: PASS, no control output unknown after reset in either run
+   netlist scan: PASS (chains 0 to 7, every bit out as sent)
+   netlist power: PASS (links 0 and 1 at 1.000 words a cycle each way with links 2 and 3 unknown)
+   netlist mbist: PASS (strip on: no macro fails; strip isolated: macros 8 to 11 untested)
+   PASS views: 30 figures match the database
+
+Each netlist simulation's bad case failed, as it must. ``make signoff`` ended
+with exit status 2, from the sign-off verdict.

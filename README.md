@@ -20,7 +20,11 @@ every net and the run recorded `runs/signoff.csv`, so both rows are removed.
 Three misses stay in `signoff/pending` with the figures of that run: setup
 at SS (-75.2 ps), clock slew at one register pin (87.1 ps at TT) and signal
 slew at 28 pins. With the pending list of this commit the run's verdict is
-SIGNOFF OPEN. `signoff run --release` has not been run.
+SIGNOFF OPEN. The own checks, the scan, power-down and MBIST simulations on
+the final netlist (every chain shifts; links 0 and 1 carry 1.000 words a cycle
+each way with links 2 and 3 unknown; no macro fails MBIST, macros 8 to 11
+untested while isolated) and `make views` (30 figures of the views match the
+database) all pass in that run. `signoff run --release` has not been run.
 
 The layout picture is still that of run B (`runs/signoff-full-pass.rst`,
 commit 8eea89f); the closing run's picture was not drawn.
