@@ -190,9 +190,9 @@ the global router's total, DRC the detailed router's violation count.
      - 19,907
      - Closing run: make signoff of 678080a
 
-``layout.png`` is the routed layout of run B, drawn by ``flow/picture.tcl``
-(``make final-picture``) and scaled the same way; the M8 and M9 supply straps
-lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
+``layout.png`` is the routed layout of the closing run, drawn by
+``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
+and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from the closing run's voltage files
 (worst drop VDD 15.35 mV, VDD_SW 8.41 mV, VSS rise 15.53 mV), blue for no drop
 and red for the net's worst; the bumps are not marked on them.

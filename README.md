@@ -8,7 +8,7 @@ It is one flat block, `brayer_te`, in ASAP7 at 900 MHz with 12 SRAM macros.
 Links 2 and 3 and their four window macros sit on the switched supply VDD_SW
 in a fenced strip at the east end of the core.
 
-![routed layout of run B, with the M8 and M9 supply straps on top](runs/layout.png)
+![routed layout of the closing run, with the M8 and M9 supply straps on top](runs/layout.png)
 
 The design is **not signed off**. The closing run, one uninterrupted
 `make signoff` of commit 678080a from a clean clone at the Makefile's eight
@@ -25,9 +25,6 @@ the final netlist (every chain shifts; links 0 and 1 carry 1.000 words a cycle
 each way with links 2 and 3 unknown; no macro fails MBIST, macros 8 to 11
 untested while isolated) and `make views` (30 figures of the views match the
 database) all pass in that run. `signoff run --release` has not been run.
-
-The layout picture is still that of run B (`runs/signoff-full-pass.rst`,
-commit 8eea89f); the closing run's picture was not drawn.
 
 ## Targets against results
 
