@@ -38,9 +38,13 @@ proc place_macro_at {inst x y orientation width height} {
 place_window_column u_link2 [expr {$strip_left + $back_halo}] MY
 place_window_column u_link3 [expr {$core_right - $window_width}] R0
 
-# links 0 and 1 back to back just west of the clamp channel: link 1's logic between its column and the
-# channel, link 0's in the open always-on area west of its column, where the placer puts it
-set link1_x [expr {$clamp_left - $logic_column - $pin_channel - $back_halo - $window_width}]
+# links 0 and 1 back to back west of the clamp channel, mirror images like links 2 and 3: the always-on
+# width beside the two columns is shared equally, link 0's logic west of its column and link 1's between
+# its column and the channel (with the strip's logic column alone, link 1 had 21 um and the placer put
+# two thirds of its transmit slots west of both columns)
+set link_columns [expr {2 * ($window_width + $back_halo + $pin_channel)}]
+set link_logic [expr {($clamp_left - $core_left - $link_columns) / 2.0}]
+set link1_x [expr {$clamp_left - $link_logic - $pin_channel - $back_halo - $window_width}]
 set link0_x [expr {$link1_x - 2 * $back_halo - $window_width}]
 place_window_column u_link0 $link0_x R0
 place_window_column u_link1 $link1_x MY
