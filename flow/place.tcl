@@ -8,6 +8,41 @@ set block [ord::get_db_block]
 # repair at the slow corner, with the strip's new buffers joined to its region
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# a buffer of its own at each signal port whose net reaches logic, so that the port's load and
+# drive are one known cell: in make signoff of 678080a 37 ports met logic directly. The clock
+# ports get the tree and scan_en the tree of its own, each built from the port
+set db [ord::get_db]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk tck scan_en}} continue
+  if {![llength [$net getITerms]]} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] port_buffer_[incr port_buffers]]
+  set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+puts "ports: $port_buffers buffers at ports that met logic"
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -repair_tns 20
