@@ -190,6 +190,50 @@ foreach pair $macro_clocks {
 }
 puts "macros: $macro_buffers clock pins on buffers of their own"
 
+# the tree builder hung a few registers on the nets of its upper levels, which span tens of
+# microns (in make signoff of 678080a five registers, one at 87 ps of slew at TT against the
+# 60 ps limit): each moves to the nearest leaf below the same root, whose net is short
+proc drives_tree {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    if {![dict exists $::before [[$load getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+set true_leaves {}
+foreach buffer $leaves {
+  if {![drives_tree [[$buffer findITerm Y] getNet]]} { lappend true_leaves $buffer }
+}
+set moved_registers 0
+foreach buffer $leaves {
+  set net [[$buffer findITerm Y] getNet]
+  if {![drives_tree $net]} continue
+  set root [root_of $net]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || ![dict exists $before [[$load getInst] getName]]} continue
+    if {[string match ICG* [[[$load getInst] getMaster] getName]]} continue
+    lassign [[$load getInst] getLocation] x y
+    set best NULL
+    set distance inf
+    foreach leaf $true_leaves {
+      if {[root_of [[$leaf findITerm Y] getNet]] ne $root} continue
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$length < $distance} {
+        set distance $length
+        set best $leaf
+      }
+    }
+    if {$best eq "NULL"} continue
+    $load disconnect
+    $load connect [[$best findITerm Y] getNet]
+    incr moved_registers
+    puts [format "clock: [[$load getInst] getName] from [$net getName] to the leaf [$best getName], %.1f um away" \
+      [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "clock: $moved_registers registers moved from upper tree levels to leaves"
+
 # the tree builder ends at the gates and does not count their delay, so the gated registers
 # of each side come later than its free registers, and the strip's gate adds its own delay.
 # Buffers at the top of the earlier branch bring each side's gated and free registers to
