@@ -33,17 +33,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the router's callbacks crash in the repairs unless global routing has run in the session;
-# on the routes that it then has, buffering moves stop on a few nets without a complete tree
-# (RSZ-0074), so setup is repaired by sizing, pin swaps and thresholds alone, while the
-# other nets keep their extracted parasitics
+# repairs on the routed wires' parasitics, with the global router's incremental mode open so that
+# the repairs' new and moved nets get routes of their own: slew and load first (the routes made
+# some long nets slower than the global-route estimate), then setup with every move, buffering
+# included, then hold. The other nets keep their extracted parasitics
 set_routing_adjustments
-global_route -congestion_iterations 30 -resistance_aware
+global_route -start_incremental
 foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
-repair_timing -setup -setup_margin 0 -sequence sizeup,swap,vt_swap -verbose
+report_slack "routed, read again"
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells */HB*]
+report_slack "repaired"
 foreach inst $locked {
   if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} { $inst setPlacementStatus PLACED }
 }
@@ -70,12 +73,11 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco: [dict size $touched] nets routed again"
-set_routing_adjustments
-global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/eco/congestion.rpt
-# the router can stop on a pin without an access point (DRT-1231) on a net that the
-# repairs did not touch; that net's wires are destroyed too and the router runs again.
-# A fourth stop keeps the routed database as this stage's result, with the reason in
-# eco/not_applied.txt. Such a net is a scan enable leaf of at most 20 pins, so a round is short
+global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion.rpt
+# the router can stop on pins without an access point (DRT-1231) on nets that the repairs did
+# not touch; the wires of every net on each reported pin are destroyed too and the router runs
+# again. A sixth stop keeps the routed database as this stage's result, with the reason in
+# eco/not_applied.txt. A stop comes in the router's first passes, so a round is short
 set applied 1
 for {set round 1} {[dict size $touched]} {incr round} {
   set log $build/eco/detailed_route_$round.log
@@ -83,19 +85,23 @@ for {set round 1} {[dict size $touched]} {incr round} {
   set channel [open $log]
   append message \n [read $channel]
   close $channel
-  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message stop inst_name pin]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message]
+  if {![llength $pins]} {
     error "detailed routing in round $round: [string range $message 0 2000]"
   }
-  if {$round >= 4} {
+  set stop [lindex $pins 0]
+  if {$round >= 6} {
     set applied 0
     break
   }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-  if {$inst eq "NULL"} { error "detailed routing stopped on $inst_name/$pin, which is not in the database" }
-  set net [[$inst findITerm $pin] getNet]
-  puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  foreach {line inst_name pin} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "detailed routing stopped on $inst_name/$pin, which is not in the database" }
+    set net [[$inst findITerm $pin] getNet]
+    puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
   global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/eco/congestion.rpt
 }
 if {!$applied} {
