@@ -38,11 +38,13 @@ signoff: final
 	exit $$status
 
 # IR maps of the three supply nets, drawn from the voltage files of a signoff run at the
-# typical corner's 0.7 V
+# typical corner's 0.7 V, with the net's bumps as black crosses, the other nets' as grey dots
+# and the worst point as a magenta square
 IR_RUN ?= build/signoff/$(notdir $(FLOW_DIR))
 ir-maps:
 	for net in VDD VDD_SW VSS; do \
 	  python3 scripts/ir_map.py $(IR_RUN)/ir/$$net.voltage.csv --out runs/ir_$$net.png \
+	    --sources $(SIGNOFF_CONFIG) --net $$net \
 	    $$([ $$net = VSS ] && echo --ground --supply 0 || echo --supply 0.7) || exit 1; \
 	done
 

@@ -195,7 +195,10 @@ the global router's total, DRC the detailed router's violation count.
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from the closing run's voltage files
 (worst drop VDD 15.35 mV, VDD_SW 8.41 mV, VSS rise 15.53 mV), blue for no drop
-and red for the net's worst; the bumps are not marked on them.
+and red for the net's worst. The net's own bumps are black crosses (three
+points on the M9 straps under each 16 um pad), the other nets' bumps grey dots,
+and the worst point a magenta square; macros, which have no rail points, are
+white.
 
 ``place.png`` is the placement of commit 0cc5d3d, drawn by
 ``flow/picture.tcl`` during ``make place`` and scaled to 800 pixels with

@@ -28,6 +28,16 @@ def read_points(path):
     return points
 
 
+def read_sources(path):
+    import tomllib
+    with open(path, "rb") as stream:
+        configuration = tomllib.load(stream)
+    sources = configuration.get("power", {}).get("sources") or configuration.get("sources")
+    if not sources:
+        raise SystemExit(f"{path}: no power sources")
+    return sources
+
+
 def colour(fraction):
     # blue, cyan, green, yellow, red
     stops = [(0, 0, 160), (0, 170, 230), (40, 190, 60), (240, 220, 0), (220, 30, 20)]
@@ -59,6 +69,8 @@ def main():
     parser.add_argument("--supply", type=float, help="the net's ideal voltage; default the best pin's")
     parser.add_argument("--bin", type=float, default=1.0, help="bin size in um")
     parser.add_argument("--scale", type=int, default=3, help="pixels per bin")
+    parser.add_argument("--sources", help="signoff configuration whose power sources (bumps) are marked")
+    parser.add_argument("--net", help="the net whose sources are marked with crosses; other nets' with dots")
     arguments = parser.parse_args()
 
     points = read_points(arguments.voltages)
@@ -87,9 +99,38 @@ def main():
         for line in range(top, top + scale):
             start = line * width + column * scale
             pixels[start:start + scale] = [shade] * scale
+    def mark(x, y, shade, shape):
+        column = int((x - left) / arguments.bin)
+        row = rows - 1 - int((y - bottom) / arguments.bin)
+        reach = 2 * scale
+        for dx in range(-reach, reach + 1):
+            for dy in range(-reach, reach + 1):
+                if shape == "cross" and abs(dx) != abs(dy) and dx != 0 and dy != 0:
+                    continue
+                if shape == "dot" and dx * dx + dy * dy > (scale * scale):
+                    continue
+                px, py = column * scale + scale // 2 + dx, row * scale + scale // 2 + dy
+                if 0 <= px < width and 0 <= py < height:
+                    pixels[py * width + px] = shade
+
+    marked = 0
+    if arguments.sources:
+        sources = read_sources(arguments.sources)
+        if arguments.net not in sources:
+            raise SystemExit(f"{arguments.sources}: no sources.{arguments.net}")
+        for net, places in sources.items():
+            for place in places:
+                if net == arguments.net:
+                    mark(place[1], place[2], (0, 0, 0), "cross")
+                    marked += 1
+                else:
+                    mark(place[1], place[2], (120, 120, 120), "dot")
+    x, y, _ = max(drops, key=lambda point: point[2])
+    mark(x, y, (255, 0, 255), "square")
     write_png(arguments.out, pixels, width, height)
     print(f"{arguments.voltages}: {len(points)} points, reference {reference * 1e3:.1f} mV, "
           f"worst {'rise' if arguments.ground else 'drop'} {worst * 1e3:.2f} mV; "
+          f"at ({x:.1f}, {y:.1f}) um (magenta square); {marked} sources of {arguments.net} marked; "
           f"{columns} x {rows} bins of {arguments.bin:g} um written to {arguments.out}")
     return 0
 
