@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/brayer_te.toml
 .PHONY: check ci-signoff ci-early ci-own signoff ir-maps clean
 
 # the test command of CI
-check: model-test ci-signoff bench-bad ci-flow ci-early ci-floorplan ci-own
+check: model-test ci-signoff ci-flow ci-early ci-floorplan ci-own
 
 # lock, design, bench, mutants and coverage, each judged by signoff
 ci-signoff:

@@ -7,7 +7,6 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/ports_at_speed.tcl
 source constraints/resets.tcl
 source constraints/crossings.tcl
-source constraints/mbist_handover.tcl
 
 # scan_en is held at 0 in every at-speed mode and timed at 10 ns in scan_shift;
 # the flow keeps its hold checks into SE and SI and drops its at-speed setup

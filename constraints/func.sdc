@@ -8,4 +8,3 @@ set_case_analysis 0 [get_ports test_mode]
 source constraints/ports_at_speed.tcl
 source constraints/resets.tcl
 source constraints/crossings.tcl
-source constraints/mbist_handover.tcl

@@ -14,4 +14,3 @@ set_disable_timing -from A -to Y [get_cells {u_link2_clamp.g_bit*.u_and u_link3_
 source constraints/ports_at_speed.tcl
 source constraints/resets.tcl
 source constraints/crossings.tcl
-source constraints/mbist_handover.tcl

@@ -26,7 +26,7 @@ define BENCH_PLUSARGS
 endef
 export BENCH_PLUSARGS
 
-.PHONY: bench bench-build bench-trace bench-check bench-plusargs bench-bad
+.PHONY: bench bench-build bench-trace bench-check bench-plusargs
 
 bench-build: $(BENCH_SIM)
 
@@ -68,12 +68,3 @@ bench-check: $(BENCH_SIM)
 
 bench-plusargs:
 	@printf '%s\n' "$$BENCH_PLUSARGS" | sed 's/.*/"&"/' | paste -sd, | sed 's/^/[/; s/$$/]/'
-
-# the hand-over check of the window macros must fail when one stays enabled through a change
-# of bist_enable (+handover_fault), and say so
-bench-bad: $(BENCH_SIM)
-	$(BENCH_SIM) +test=mbist +handover_fault +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/handover_fault.log 2>&1; \
-	if ! grep -q '^BENCH FAIL' $(BENCH_DIR)/handover_fault.log || \
-	   ! grep -q 'window macro enables .* in the cycle after bist_enable changed' $(BENCH_DIR)/handover_fault.log; then \
-	  echo "bench-bad: the hand-over check did not fail on +handover_fault"; exit 1; fi; \
-	grep 'window macro enables' $(BENCH_DIR)/handover_fault.log | head -1

@@ -368,39 +368,6 @@ module brayer_te_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // Hand-over of the window macros between the links and MBIST (constraints/mbist_handover.tcl
-  // gives the paths from the MBIST enable register to these macros' inputs two cycles): in the
-  // cycle after bist_enable changes, no window macro is enabled, whichever side its input
-  // multiplexers select. Read at each edge, bist_enable_q is the enable of the cycle before
-  logic bist_enable_q = 0;
-  int handover_errors = 0;
-  logic [7:0] window_ce;
-  assign window_ce = {dut.u_link3.u_window.u_window_odd.u_macro.ce_in, dut.u_link3.u_window.u_window_even.u_macro.ce_in,
-                      dut.u_link2.u_window.u_window_odd.u_macro.ce_in, dut.u_link2.u_window.u_window_even.u_macro.ce_in,
-                      dut.u_link1.u_window.u_window_odd.u_macro.ce_in, dut.u_link1.u_window.u_window_even.u_macro.ce_in,
-                      dut.u_link0.u_window.u_window_odd.u_macro.ce_in, dut.u_link0.u_window.u_window_even.u_macro.ce_in};
-  int handovers = 0;
-  // +handover_fault holds link 0's even window macro enabled through the first hand-over, the
-  // bad case that this check must fail on
-  initial begin
-    if ($test$plusargs("handover_fault")) begin
-      @(posedge dut.bist_enable);
-      force dut.u_link0.u_window.u_window_even.u_macro.ce_in = 1'b1;
-      repeat (2) @(posedge clk);
-      release dut.u_link0.u_window.u_window_even.u_macro.ce_in;
-    end
-  end
-  always @(posedge clk) begin
-    bist_enable_q <= dut.bist_enable;
-    if (dut.bist_enable !== bist_enable_q)
-      handovers++;
-    if (dut.bist_enable !== bist_enable_q && window_ce !== 8'd0) begin
-      handover_errors++;
-      $display("ERROR cycle %0d: window macro enables %b in the cycle after bist_enable changed to %b",
-               cycle, window_ce, dut.bist_enable);
-    end
-  end
-
   typedef struct packed {
     logic [47:0] addr;
     logic [4:0] words;
@@ -516,7 +483,7 @@ module brayer_te_tb;
     endfunction
 
     function automatic int total_errors();
-      return errors + handover_errors + memory.errors + check_wq.errors + check_evt.errors + check_ar.errors + check_r.errors
+      return errors + memory.errors + check_wq.errors + check_evt.errors + check_ar.errors + check_r.errors
              + check_aw.errors + check_w.errors + check_b.errors
              + g_link[0].peer.errors + g_link[1].peer.errors + g_link[2].peer.errors + g_link[3].peer.errors + tap.errors
              + g_link[0].check_rx.errors + g_link[0].check_tx.errors
@@ -2857,9 +2824,6 @@ module brayer_te_tb;
       regulator.fault = 0;
       core_reset(CORE_RESET_CYCLES);
       mbist_traffic(5);
-      if (handovers < 2)
-        fail($sformatf("the hand-over check saw %0d changes of bist_enable", handovers));
-      $display("- window macro hand-overs checked: %0d", handovers);
       final_checks();
     endtask
 
