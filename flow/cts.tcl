@@ -192,13 +192,26 @@ puts "macros: $macro_buffers clock pins on buffers of their own"
 
 # the tree builder hung a few registers on the nets of its upper levels, which span tens of
 # microns (in make signoff of 678080a five registers, one at 87 ps of slew at TT against the
-# 60 ps limit): each moves to the nearest leaf below the same root, whose net is short
+# 60 ps limit): each moves to the nearest leaf of the same tree, whose net is short. A tree is
+# known by its topmost buffer, since the gated and free trees of a side share their root net
 proc drives_tree {net} {
   foreach load [$net getITerms] {
     if {[$load isOutputSignal]} continue
     if {![dict exists $::before [[$load getInst] getName]]} { return 1 }
   }
   return 0
+}
+proc tree_top {net} {
+  set top NULL
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[dict exists $::before [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+    set top $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $top
 }
 set true_leaves {}
 foreach buffer $leaves {
@@ -208,7 +221,7 @@ set moved_registers 0
 foreach buffer $leaves {
   set net [[$buffer findITerm Y] getNet]
   if {![drives_tree $net]} continue
-  set root [root_of $net]
+  set top [tree_top $net]
   foreach load [$net getITerms] {
     if {[$load isOutputSignal] || ![dict exists $before [[$load getInst] getName]]} continue
     if {[string match ICG* [[[$load getInst] getMaster] getName]]} continue
@@ -216,7 +229,7 @@ foreach buffer $leaves {
     set best NULL
     set distance inf
     foreach leaf $true_leaves {
-      if {[root_of [[$leaf findITerm Y] getNet]] ne $root} continue
+      if {[tree_top [[$leaf findITerm Y] getNet]] ne $top} continue
       lassign [$leaf getLocation] leaf_x leaf_y
       set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$length < $distance} {
