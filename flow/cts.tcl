@@ -295,7 +295,14 @@ set pad_count 0
 proc pad {net loads} {
   set net_name [$net getName]
   set driver [$net getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    # a net that the clock port drives itself: the buffer starts at the port
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
   set name clkpad_[incr ::pad_count]
   set made [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $net_name] -load_pins [get_pins $loads] \
