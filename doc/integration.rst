@@ -404,7 +404,11 @@ pin. At chip level an external path to or from a port is therefore timed
 against the clock edge at the block's registers, which comes the mean
 insertion delay after the edge at the clock pin. In scan_shift the mean of
 ``clk`` covers the registers outside the strip only. Inputs are driven by
-BUFx4_ASAP7_75t_L, and outputs drive 10 fF. The constraints are
+BUFx4_ASAP7_75t_L, and outputs drive 10 fF. Inside the block every signal
+port meets one buffer before any logic (``port_buffer_N``, sized by repair;
+``clk`` and ``tck`` feed their clock trees and ``scan_en`` its own buffer
+tree), so an input loads the chip with one buffer's pin and an output is
+driven by one buffer. The constraints are
 ``constraints/ports_at_speed.tcl`` for the three at-speed modes and
 ``constraints/scan_shift.sdc``.
 
