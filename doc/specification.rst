@@ -1350,8 +1350,13 @@ legalizes one domain at a time with the other domain fixed (run record
 Always-on region
 ~~~~~~~~~~~~~~~~
 
-The windows of links 0 and 1 are placed the same way just west of the strip,
-mirrored. The two context banks sit in the middle of the always-on region,
+The windows of links 0 and 1 are placed back to back west of the clamp
+channel, mirrored like those of links 2 and 3: link 0's pins face west and
+link 1's east, and the always-on width beside the two columns is shared
+equally, link 0's logic west of its column and link 1's between its column and
+the channel (about 53 um each). With the strip's 21 um logic column for link 1,
+the placer had put two thirds of link 1's transmit unit west of both columns
+(run record "Closure, third attempt"). The two context banks sit in the middle of the always-on region,
 north of links 0 and 1, pin edges facing the ``ctx_engine`` logic between them.
 The north band holds ``axi_write_master``, ``axi_read_master``,
 ``wq_ingress`` and ``route_table`` along the north pins, with port registers
