@@ -116,10 +116,29 @@ proc strip_member {inst} {
   return [expr {$region ne "NULL" && [$region getName] eq "strip"}]
 }
 
-# a new buffer joins the strip when everything it drives is in the strip, a clamp input or a port of links 2 and 3
+# a new buffer joins the strip when everything it drives is in the strip, a clamp input or a port of
+# links 2 and 3, and it is driven from the strip or lies in it. A repeater that repair put west of the
+# strip on a net from an always-on driver stays always-on where it is: joined, it was moved to the
+# strip's west edge, and a chain of 20 such repeaters on one MBIST net piled up there (run record
+# "Closure, third attempt")
+proc driven_from_strip {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [strip_member [$other getInst]]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match {link[23]_*} [$bterm getName]] && [$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+  }
+  return 0
+}
 proc join_strip_buffers {before} {
   set block [ord::get_db_block]
   set strip [$block findRegion strip]
+  set strip_west [[lindex [$strip getBoundaries] 0] xMin]
   set fresh {}
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend fresh $inst }
@@ -148,7 +167,7 @@ proc join_strip_buffers {before} {
           if {![string match {link[23]_*} [$bterm getName]]} { set inside 0 }
         }
       }
-      if {$inside && $loads} {
+      if {$inside && $loads && ([lindex [$inst getLocation] 0] >= $strip_west || [driven_from_strip $inst])} {
         $strip addInst $inst
         incr joined
         set changed 1
