@@ -154,4 +154,94 @@ buffer before placement repair (clk, tck and scan_en keep their trees); in
 trial A2 1,342 ports took one, placed hold at SS rose from -7.7 to +16.0 ps,
 and no port path is among the worst endpoints.
 
-The result of these changes is the closing run of 82b19d6; see the README.
+Closing runs of the attempt
+---------------------------
+
+Three starts of the closing run stopped early on faults of this attempt's own
+scripts, each fixed at its cause before the next start: the leaf move of the
+tree stage overwrote the repository root that ``read_constraints`` needs
+(STA-0340, c42020f); the tree stage's padding buffer met a root net that the
+clock port drives itself (c6960dc); and the route stage's repair_design would
+not buffer the strip's clock enable into the dont_touch clock gate (RSZ-3006,
+070ff28). The closing run of 070ff28 is the one that ran through; the README
+gives its figures.
+
+Its tree stage, against the closing run of 678080a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, SS (ps)
+     - 678080a
+     - 070ff28
+   * - setup with the tree built, before repair
+     - -377.9
+     - -156.4
+   * - setup repaired
+     - +11.4
+     - +10.3
+   * - setup after legalization
+     - -16.7
+     - +2.5
+   * - hold SS / FF after legalization
+     - +25.7 / +8.5
+     - +27.2 / +8.1
+   * - registers moved from upper tree levels to leaves
+     - (none moved)
+     - 1
+
+Route stage: a pile of repeaters
+--------------------------------
+
+The route stage of 070ff28 read -10.0 ps on the first global route (-30.6 ps
+in 678080a), but -92.4 ps after the first repair and full route, and -90.3,
+-87.8 and -112.3 ps after rounds 2 to 4, on 6 to 8 endpoints. Trial E, the same
+stage on a copy, was stopped before detailed routing, and its saved global
+routes were read again with their parasitics (own probe):
+
+.. code-block:: text
+
+   groute again: ss setup -115.3 (tns -487.7) ss hold 13.9 (tns 0.0) ff hold 9.4 (tns 0.0), failing setup 9 hold 0
+   651.4  3.4 _97473_/B                NOR2x1_ASAP7_75t_R    (29.9,52.9)
+   817.1 165.7 _97473_/Y               NOR2x1_ASAP7_75t_R    (29.9,52.9)
+   908.9 62.6 wire10341/Y              BUFx4f_ASAP7_75t_L    (176.3,50.5)
+   ...   (19 more BUFx4f and BUFx3 repeaters, all within 1 um of (176, 50) um, about 20 ps each)
+   1485.1  1.2 u_link2.u_window.u_window_even.u_macro/we_in fakeram_256x64 (156.6,2.2)
+
+The MBIST controller sits at the west edge; its state decode drives the
+window macros of links 2 and 3 in the strip. Each repair round buffered the
+146 um net with repeaters along it, all of whose loads were in the strip, so
+``join_strip_buffers`` made them strip members and legalization moved every
+one to the strip's west edge, leaving the wire unbuffered and the repeaters
+in series at one spot. The next round saw the same long wire and added more.
+Commit 95f39ba joins a new cell to the strip only if it is driven from the
+strip or lies in it. Trial F, the route stage of 95f39ba on the same tree
+(4 threads), joined 114 of 647 new cells instead of 200, moved none into the
+strip instead of 86, and its rounds converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route stage, SS (ps)
+     - 070ff28 (closing run)
+     - 95f39ba (trial F)
+   * - first global route
+     - -10.0
+     - -10.0
+   * - after the first repair and full route
+     - -92.4
+     - -89.1
+   * - round 2
+     - -90.3 (8 failing)
+     - +5.6 (none failing; the rounds stop)
+   * - round 3
+     - -87.8 (6 failing)
+     -
+   * - round 4
+     - -112.3 (7 failing)
+     -
+
+Trial F was stopped at the start of detailed routing, which would have run
+beside the closing run's and exceeded the machine's memory; its routed figures
+are not known. The fix came after the closing run had started and is not in
+it.
