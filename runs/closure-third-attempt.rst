@@ -186,9 +186,9 @@ Its tree stage, against the closing run of 678080a:
    * - hold SS / FF after legalization
      - +25.7 / +8.5
      - +27.2 / +8.1
-   * - registers moved from upper tree levels to leaves
-     - (none moved)
-     - 1
+   * - registers on upper tree levels, moved to leaves
+     - 5, not moved (no such step)
+     - 1, moved
 
 Route stage: a pile of repeaters
 --------------------------------
