@@ -189,6 +189,66 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - 19,907
      - Closing run: make signoff of 678080a
+   * - trial A: links 0 and 1 share the width beside their columns (13bb30e)
+     - 0cc5d3d
+     - placement
+     - -120.5
+     - -144.1
+     - -7.7
+     -
+     -
+     - 17,773
+     - Closure, third attempt
+   * - trial B: trial A with the synthesis buffers removed
+     - 0cc5d3d
+     - placement
+     - -50.9
+     - -333.1
+     - -7.7
+     -
+     -
+     - 17,746
+     - Closure, third attempt
+   * - trial A2: trial A with a buffer at each port (72ebee5)
+     - 0cc5d3d
+     - placement
+     - -103.5
+     - -294.6
+     - +16.0
+     -
+     -
+     - 17,931
+     - Closure, third attempt
+   * - trial C: buffering ECO (9c1e007) on the routed database of 678080a, repair estimate
+     - 0cc5d3d
+     - ECO repair (detailed route killed, out of memory)
+     - +0.4
+     - 0
+     - +5.1 (FF)
+     -
+     -
+     -
+     - Closure, third attempt
+   * - trial E: route stage of 070ff28, saved global routes read again
+     - 0cc5d3d
+     - global route, round 4
+     - -115.3
+     - -487.7
+     - +9.4 (FF)
+     - 0
+     -
+     -
+     - Closure, third attempt
+   * - trial F: route stage of 95f39ba on the tree of 070ff28
+     - 0cc5d3d
+     - global route, round 2
+     - +5.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - Closure, third attempt
 
 ``layout.png`` is the routed layout of the closing run, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
