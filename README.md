@@ -10,25 +10,41 @@ in a fenced strip at the east end of the core.
 
 ![routed layout of the closing run, with the M8 and M9 supply straps on top](runs/layout.png)
 
-The design is **not signed off**. The closing run, one uninterrupted
-`make signoff` of commit 678080a from a clean clone at the Makefile's eight
-threads (`runs/signoff-closing.rst`), built the GDS with no routing violation
-and ran every check of `signoff` in all four modes at SS, TT and FF. It ended
-`SIGNOFF FAIL ... failed: ir, record; open: slack, clocks, electrical`. ir
-and record failed only on their pending rows: static IR drop now passes on
-every net and the run recorded `runs/signoff.csv`, so both rows are removed.
-Three misses stay in `signoff/pending` with the figures of that run: setup
-at SS (-75.2 ps), clock slew at one register pin (87.1 ps at TT) and signal
-slew at 28 pins. With the pending list of this commit the run's verdict is
-SIGNOFF OPEN. The own checks, the scan, power-down and MBIST simulations on
-the final netlist (every chain shifts; links 0 and 1 carry 1.000 words a cycle
-each way with links 2 and 3 unknown; no macro fails MBIST, macros 8 to 11
-untested while isolated) and `make views` (30 figures of the views match the
-database) all pass in that run. `signoff run --release` has not been run.
+The design is **not signed off**. The last closing run that ended is one
+uninterrupted `make signoff` of commit 678080a from a clean clone at the
+Makefile's eight threads (`runs/signoff-closing.rst`): it built the GDS with
+no routing violation, ran every check of `signoff` in all four modes at SS,
+TT and FF, and ended `SIGNOFF FAIL ... failed: ir, record; open: slack,
+clocks, electrical`, where ir and record failed only on stale pending rows.
+Its misses are setup at SS (-75.2 ps), clock slew at one register pin
+(87.1 ps at TT) and signal slew at 28 pins with 37 unbuffered ports; they
+stand in `signoff/pending`. The own checks, the scan, power-down and MBIST
+simulations on its final netlist (every chain shifts; links 0 and 1 carry
+1.000 words a cycle each way with links 2 and 3 unknown; no macro fails
+MBIST, macros 8 to 11 untested while isolated) and `make views` (30 figures
+of the views match the database) all pass in that run.
+
+A third closure attempt (`runs/closure-third-attempt.rst`) found the cause of
+each miss on that run's databases and fixed it: links 0 and 1 now share the
+always-on width beside their macro columns (link 1's transmit logic had
+spilled across both columns), a buffer stands at every signal port,
+registers that the tree builder hung on upper tree levels move to leaves, and
+the ECO buffers as well as sizes, on the routed parasitics. Its closing run,
+`make signoff` of 070ff28 from a clean clone with an empty home folder, had
++2.5 ps of setup at SS after the tree (-16.7 ps in 678080a) and -10.0 ps on
+the first global route (-30.6 ps), but its repair rounds ended at -112.3 ps on
+seven endpoints: repeaters that repair put on the MBIST controller's nets into
+the strip were made strip members and piled up at the strip's edge. Commit
+95f39ba fixes that, and on the same tree the route stage's rounds then reach
++5.6 ps with no failing endpoint (trial F, global route only); it came after
+the run had started and is not in it. The run of 070ff28 was still in
+detailed routing when this was written, and its sign-off verdict is not
+recorded here. `signoff run --release` ran on the database of 678080a (see
+Release).
 
 ## Targets against results
 
-Figures come from the closing run unless the last column says otherwise.
+Figures come from the closing run of 678080a unless the last column says otherwise.
 Timing, power and IR drop rest on the typical-only macro views and the
 estimated SRAM power, and are estimates.
 
@@ -72,24 +88,43 @@ with layers assigned by resistance and repair on them
 (`runs/route-setup.rst`); routing with no overflow and no violation, ECO,
 fill, GDS and supply ports; the hand-off views with their read-back
 (`make views`, `runs/views-handoff.rst`); the power-intent check
-(`scripts/check_upf.py`); `runs/signoff.csv`.
+(`scripts/check_upf.py`); `runs/signoff.csv`; the IR maps with the bumps and
+the worst point marked (`make ir-maps`).
 
 Open:
-- setup at SS (-75.2 ps): paths from the AXI read master to link 1's
-  transmit slots and from the MBIST controller to link 2's window macro cross
-  the die; link 1's logic sits beside the clamp channel, away from its
-  registers; the ECO sizes and swaps only;
-- clock slew at one register pin (87.1 ps at TT), and signal slew at 28 pins;
-- `port_buffers`: 37 ports meet logic without a buffer, not yet examined;
-- the ECO's detailed routing stops on a pin without an access point on
-  flops it did not change, and each round retries the first such pin only;
+- setup at SS: -75.2 ps in the closing run of 678080a; the third attempt's
+  fixes (link columns, buffering ECO, the repeater pile of 95f39ba) have not
+  yet run together to sign-off;
+- clock slew at one register pin (87.1 ps at TT in 678080a); the leaf move of
+  fb9170c moved one register in the run of 070ff28, whose clocks check has not
+  been read;
+- signal slew at 28 pins and 37 unbuffered ports (678080a); the port buffers
+  of 72ebee5 and the ECO's repair_design are in the run of 070ff28, not yet
+  judged by `signoff`;
+- the ECO's detailed routing can stop on pins without an access point on
+  flops that it did not change; every reported pin is now rerouted, up to six
+  rounds, but the cause is not found;
 - the LEF abstract's M1 to M8 obstruction covers the edge signal pins, and
-  the timing models list the supply ports as pins; neither was tried in a top;
+  the timing models list the supply ports as pins (removing the supply
+  terminals in the model's session after the database is read did not drop
+  them); neither view was tried in a top;
 - the UPF's scan-clamp strategy names clamp inputs of PD_TOP in `-elements`,
   which a strict IEEE 1801-2009 reader rejects;
-- `signoff run --release` and release 1.0;
+- release 1.0 (see Release);
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written.
+
+## Release
+
+Release 1.0 is **not made**, because the design is not signed off.
+`signoff run signoff/brayer_te.toml --release` ran once, on the database of
+the closing run of 678080a, and ended `SIGNOFF FAIL brayer_te (not signed
+off): 25 passed; failed: slack, clocks, electrical`: the release bars count
+that run's three open misses as failures (setup -75.2 ps at SS, clock slew
+87.1 ps at one register pin at TT, 28 slew misses and 37 unbuffered ports).
+That run was made outside the project's working copy, where the locked
+limits are not at hand, so `lock` was not applicable in it; `make check`
+runs `lock`. No release commit is named.
 
 ## Using the repository
 
