@@ -97,6 +97,10 @@ for {set round 1} {[dict size $touched]} {incr round} {
     set applied 0
     break
   }
+  # the retry routes incrementally like the first pass: a full global route here gave every
+  # net new guides around its routed wires, and the closing run of 070ff28 ended its second
+  # round with 1,379 violations over the whole die
+  global_route -start_incremental
   foreach {line inst_name pin} $pins {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
@@ -105,7 +109,17 @@ for {set round 1} {[dict size $touched]} {incr round} {
     puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -congestion_iterations 30 -resistance_aware -congestion_report_file $build/eco/congestion.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion.rpt
+}
+# a detailed route that ends with violations is not applied either
+if {$applied && [file exists $build/eco/drc.rpt]} {
+  set channel [open $build/eco/drc.rpt]
+  set violations [regexp -all {violation type:} [read $channel]]
+  close $channel
+  if {$violations} {
+    set applied 0
+    set stop "$violations violations left by detailed routing in round $round"
+  }
 }
 if {!$applied} {
   set channel [open $build/eco/not_applied.txt w]
