@@ -30,17 +30,20 @@ always-on width beside their macro columns (link 1's transmit logic had
 spilled across both columns), a buffer stands at every signal port,
 registers that the tree builder hung on upper tree levels move to leaves, and
 the ECO buffers as well as sizes, on the routed parasitics. Its closing run,
-`make signoff` of 070ff28 from a clean clone with an empty home folder, had
-+2.5 ps of setup at SS after the tree (-16.7 ps in 678080a) and -10.0 ps on
-the first global route (-30.6 ps), but its repair rounds ended at -112.3 ps on
-seven endpoints: repeaters that repair put on the MBIST controller's nets into
-the strip were made strip members and piled up at the strip's edge. Commit
-95f39ba fixes that, and on the same tree the route stage's rounds then reach
-+5.6 ps with no failing endpoint (trial F, global route only); it came after
-the run had started and is not in it. The run of 070ff28 was still in
-detailed routing when this was written, and its sign-off verdict is not
-recorded here. `signoff run --release` ran on the database of 678080a (see
-Release).
+`make signoff` of 070ff28 from a clean clone with an empty home folder
+(`runs/signoff-closing-070ff28.rst`), had +2.5 ps of setup at SS after the
+tree (-16.7 ps in 678080a) and -10.0 ps on the first global route (-30.6 ps),
+but its route rounds ended at -112.3 ps: repeaters that repair put on the
+MBIST controller's nets into the strip were made strip members and piled up
+at the strip's edge. Routed it read -89.6 ps, and after the ECO -67.0 ps on
+18 endpoints with hold met, but the ECO's second detailed-route round, after
+a full global route for its pin-access retry, left 1,379 routing violations.
+Commits 95f39ba (the repeaters stay always-on where repair put them; on the
+same tree the route rounds then reach +5.6 ps with no failing endpoint,
+trial F, global route only) and a0f550e (the retry routes incrementally, and
+an ECO that leaves violations is not applied) came after that run started
+and are not in it; a0f550e has not yet run. `signoff run --release` ran on
+the database of 678080a (see Release).
 
 ## Targets against results
 
