@@ -95,18 +95,18 @@ fill, GDS and supply ports; the hand-off views with their read-back
 the worst point marked (`make ir-maps`).
 
 Open:
-- setup at SS: -75.2 ps in the closing run of 678080a; the third attempt's
-  fixes (link columns, buffering ECO, the repeater pile of 95f39ba) have not
-  yet run together to sign-off;
+- setup at SS: -75.2 ps in the closing run of 678080a; -67.0 ps on 18
+  endpoints after the ECO in the closing run of 070ff28, whose route rounds
+  did not converge (the repeater pile that 95f39ba fixes);
+- routing of the ECO: in the run of 070ff28 the pin-access retry's full global
+  route left 1,379 violations; a0f550e routes the retry incrementally and
+  keeps the routed database when violations remain, not yet run; the cause of
+  the missing access points on flops that the ECO does not change is not
+  found;
 - clock slew at one register pin (87.1 ps at TT in 678080a); the leaf move of
-  fb9170c moved one register in the run of 070ff28, whose clocks check has not
-  been read;
+  fb9170c moved one register in the run of 070ff28;
 - signal slew at 28 pins and 37 unbuffered ports (678080a); the port buffers
-  of 72ebee5 and the ECO's repair_design are in the run of 070ff28, not yet
-  judged by `signoff`;
-- the ECO's detailed routing can stop on pins without an access point on
-  flops that it did not change; every reported pin is now rerouted, up to six
-  rounds, but the cause is not found;
+  of 72ebee5 and the ECO's repair_design ran in 070ff28;
 - the LEF abstract's M1 to M8 obstruction covers the edge signal pins, and
   the timing models list the supply ports as pins (removing the supply
   terminals in the model's session after the database is read did not drop
