@@ -25,18 +25,19 @@ foreach bterm [$block getBTerms] {
   if {!$bare} continue
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] port_buffer_[incr port_buffers]]
   set inner [odb::dbNet_create $block port_buffer_net_$port_buffers]
+  # the port keeps its net, which carries the port's name, and the cells move to the new net:
+  # moving an output port to the new net left its name on the driver's side, and the netlist
+  # then tied each output buffer's input to its own output (701 loops in the closing run of 070ff28)
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner
   } else {
-    $bterm disconnect
-    $bterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
   }
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
