@@ -152,7 +152,10 @@ signoff's ``port_buffers`` item found 37 ports meeting logic directly. Commit
 72ebee5 puts a buffer at every signal port whose net reaches anything but a
 buffer before placement repair (clk, tck and scan_en keep their trees); in
 trial A2 1,342 ports took one, placed hold at SS rose from -7.7 to +16.0 ps,
-and no port path is among the worst endpoints.
+and no port path is among the worst endpoints. That version tied each output
+buffer's input to its own output in the written netlist (the sign-off of
+070ff28 found 701 loops; run record "Closing run of the third attempt"), so
+trial A2's port-path figures are not reliable; 8293cae fixes it.
 
 Closing runs of the attempt
 ---------------------------

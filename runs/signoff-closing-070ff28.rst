@@ -58,6 +58,42 @@ not in this run and has not yet run.
 Sign-off
 --------
 
-The sign-off of this run had not ended when this record was written; it runs
-on the ECO's database with its 1,379 violations, so drc and routing cannot
-pass. The README's figures stay those of the closing run of 678080a.
+The checks that had ended when this record was written (the run goes on with
+clocks, routing and the rest):
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed
+           fail loop: 701 combinational loops not listed under [[allow]] what = "loop"
+           fail drivers: 701 nets with drivers that can fight not listed under [[allow]] what = "drivers":
+                axi_araddr[10], axi_araddr[11], axi_araddr[12], axi_araddr[13], axi_araddr[14] and 696 more
+   ERROR gatesim      11 of 12 items passed
+           error final/build: the bench does not build: ... Wire inputs its own output, creating circular logic
+   FAIL  equiv        4 of 7 items passed
+           fail outputs: 699 of 732 outputs differ from the synthesised netlist
+   ERROR power, ERROR ir: the activity bench does not build (the same circular logic)
+   FAIL  rtl          3 of 7 items passed (outputs, registers, macro inputs and loops differ)
+   FAIL  electrical   21 of 25 items passed
+           fail slew/func/SS: 2 pins over; worst _98231_/A 0.3435 ns (at most 0.32),
+                u_strip_clock_gate.u_icg/SE 0.3435 ns (at most 0.32)
+   FAIL  slack        81 of 84 items passed
+           fail setup/func/SS: -0.088807 ns (at least 0), link2_tx_ready to u_link2.gate_9352_copy1/ENA;
+                28 of 63607 endpoints miss, by 0.8867 ns in all
+   PASS  size, placement, bench, design, coverage, lvs, crossings, grid, mutants, macros, drc,
+         parasitics, corners
+
+The loops come from the port buffers of 72ebee5. Each output port was moved to
+the buffer's new net, and the net that the driver kept still carried the
+port's name, so the written netlist drives ``axi_arvalid`` from the logic,
+feeds it to ``port_buffer_51`` and adds ``assign axi_arvalid =
+port_buffer_net_51;``: 701 output ports drive themselves. Commit 8293cae keeps
+each port on its own net and moves the cells to the new one; its netlist on
+trial A2's placement has 1,342 port buffers and only the 6 assign statements
+of the scan outputs (707 in this run). Trial A2's placed timing was read with
+the same fault, so its figures for port paths are not reliable.
+
+What the run does show: ``port_buffers`` passes (no port meets logic
+directly), the slew misses fell from 28 pins (678080a) to 2 on the scan-clamp
+enable and the strip gate's SE pin, and drc passes on its sampled windows.
+The setup figure, with the output loops cut by the timer, cannot be compared
+with 678080a's. The README's figures stay those of the closing run of 678080a.
