@@ -38,12 +38,17 @@ MBIST controller's nets into the strip were made strip members and piled up
 at the strip's edge. Routed it read -89.6 ps, and after the ECO -67.0 ps on
 18 endpoints with hold met, but the ECO's second detailed-route round, after
 a full global route for its pin-access retry, left 1,379 routing violations.
+Its sign-off also found 701 combinational loops: the port buffers of 72ebee5
+tied each output buffer's input to its own output in the written netlist, so
+structure, rtl and equiv failed and the gate-level benches did not build; it
+showed `port_buffers` passing and the slew misses down from 28 pins to 2.
 Commits 95f39ba (the repeaters stay always-on where repair put them; on the
 same tree the route rounds then reach +5.6 ps with no failing endpoint,
-trial F, global route only) and a0f550e (the retry routes incrementally, and
-an ECO that leaves violations is not applied) came after that run started
-and are not in it; a0f550e has not yet run. `signoff run --release` ran on
-the database of 678080a (see Release).
+trial F, global route only), a0f550e (the pin-access retry routes
+incrementally, and an ECO that leaves violations is not applied) and 8293cae
+(each output port keeps its net, and its buffer drives it) came after that
+run started and are not in it; none of them has run to sign-off.
+`signoff run --release` ran on the database of 678080a (see Release).
 
 ## Targets against results
 
@@ -105,8 +110,10 @@ Open:
   found;
 - clock slew at one register pin (87.1 ps at TT in 678080a); the leaf move of
   fb9170c moved one register in the run of 070ff28;
-- signal slew at 28 pins and 37 unbuffered ports (678080a); the port buffers
-  of 72ebee5 and the ECO's repair_design ran in 070ff28;
+- signal slew at 28 pins and 37 unbuffered ports (678080a); in 070ff28 the
+  port buffers and the ECO's repair_design left 2 slew pins (343 ps at SS on
+  the scan-clamp enable and the strip gate's SE) and no unbuffered port, but
+  the output-port buffers made 701 loops, which 8293cae fixes (not yet run);
 - the LEF abstract's M1 to M8 obstruction covers the edge signal pins, and
   the timing models list the supply ports as pins (removing the supply
   terminals in the model's session after the database is read did not drop
