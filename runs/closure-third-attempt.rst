@@ -155,7 +155,12 @@ trial A2 1,342 ports took one, placed hold at SS rose from -7.7 to +16.0 ps,
 and no port path is among the worst endpoints. That version tied each output
 buffer's input to its own output in the written netlist (the sign-off of
 070ff28 found 701 loops; run record "Closing run of the third attempt"), so
-trial A2's port-path figures are not reliable; 8293cae fixes it.
+trial A2's port-path figures are not reliable; 8293cae fixes it. Trial A3,
+``make place`` of 8293cae from trial A's synthesis (4 threads), wrote a placed
+netlist with 1,342 port buffers and 6 assign statements (the scan outputs),
+and read placed WNS -103.4 ps at SS (the same reset-copy endpoint as A2),
+TNS -292.7 ps and hold +16.0 ps; with 95f39ba 2,280 new cells joined the
+strip and none was moved into it (2,568 and 288 in A2).
 
 Closing runs of the attempt
 ---------------------------

@@ -229,6 +229,16 @@ the global router's total, DRC the detailed router's violation count.
      -
      -
      - Closure, third attempt
+   * - trial A3: place stage of 8293cae (port buffers on their own nets, strip join fix)
+     - 0cc5d3d
+     - placement
+     - -103.4
+     - -292.7
+     - +16.0
+     -
+     -
+     - 17,931
+     - Closure, third attempt
    * - trial E: route stage of 070ff28, saved global routes read again
      - 0cc5d3d
      - global route, round 4
