@@ -58,8 +58,27 @@ not in this run and has not yet run.
 Sign-off
 --------
 
-The checks that had ended when this record was written (the run goes on with
-clocks, routing and the rest):
+The sign-off ran from 14:29 to 15:26 UTC and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL brayer_te (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure,
+           power, ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  clocks       35 of 35 items passed
+           slew/func/TT 32.561 ps (at most 60), worst u_link3.u_window.u_window_even.bist_mismatch_reg/CLK; 0 of 29028 pins over
+           port_skew/func/SS/clk 0.028076 ns (at most 0.05555); 0 of 1478 port registers over
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed (the deck ran on 85 of the die's 425 windows)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+``record`` was not applicable because the commit had no pending row to
+compare; the run's ``runs/signoff.csv`` is not committed, since the README's
+figures stay those of 678080a. ``drc`` and ``routing`` passed although the
+ECO's router reported 1,379 violations in its own report; the deck judged a
+sample of windows, so the layout is not taken as clean. Clock slew and port
+skew, missed at one pin in 678080a, pass at every corner.
+
+The checks in detail:
 
 .. code-block:: text
 
@@ -96,4 +115,5 @@ What the run does show: ``port_buffers`` passes (no port meets logic
 directly), the slew misses fell from 28 pins (678080a) to 2 on the scan-clamp
 enable and the strip gate's SE pin, and drc passes on its sampled windows.
 The setup figure, with the output loops cut by the timer, cannot be compared
-with 678080a's. The README's figures stay those of the closing run of 678080a.
+with 678080a's. The README's figures stay those of the closing run of 678080a,
+except where it names this run.
