@@ -38,7 +38,10 @@ MBIST controller's nets into the strip were made strip members and piled up
 at the strip's edge. Routed it read -89.6 ps, and after the ECO -67.0 ps on
 18 endpoints with hold met, but the ECO's second detailed-route round, after
 a full global route for its pin-access retry, left 1,379 routing violations.
-Its sign-off also found 701 combinational loops: the port buffers of 72ebee5
+Its sign-off ended `SIGNOFF FAIL ... 19 passed; failed: gatesim, equiv, rtl,
+structure, power, ir, slack, electrical`. Clock slew (worst 32.6 ps at TT)
+and port skew (28.1 ps at SS) now pass at every corner. It also found 701
+combinational loops: the port buffers of 72ebee5
 tied each output buffer's input to its own output in the written netlist, so
 structure, rtl and equiv failed and the gate-level benches did not build; it
 showed `port_buffers` passing and the slew misses down from 28 pins to 2.
@@ -62,7 +65,7 @@ estimated SRAM power, and are estimates.
 | placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist, ideal clocks | placement of 0cc5d3d |
 | outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.9% with the macros | closing run, `signoff` goals |
 | routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc, lvs and routing pass | closing run |
-| clock slew and port skew | **missed** at one pin: clock slew 87.1 ps at TT against 60 ps at 1 of 29,028 register clock pins, the next 48.2 ps (181.9 ps and 9,723 pins in run B); port skew met at every corner, 39.2 ps at SS against 55.6 ps | closing run, `signoff` clocks |
+| clock slew and port skew | met in the closing run of 070ff28 (slew 32.6 ps at TT, port skew 28.1 ps at SS); in 678080a **missed** at one pin: clock slew 87.1 ps at TT against 60 ps at 1 of 29,028 register clock pins, the next 48.2 ps (181.9 ps and 9,723 pins in run B); port skew met at every corner, 39.2 ps at SS against 55.6 ps | closing run, `signoff` clocks |
 | slew, capacitance and fanout limits | **missed**: 28 pins over the 320 ps slew limit at SS, worst 449 ps (865 pins and 846 ps in run B); no capacitance miss; 37 ports meet logic without a buffer | closing run, `signoff` electrical |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
@@ -108,8 +111,9 @@ Open:
   keeps the routed database when violations remain, not yet run; the cause of
   the missing access points on flops that the ECO does not change is not
   found;
-- clock slew at one register pin (87.1 ps at TT in 678080a); the leaf move of
-  fb9170c moved one register in the run of 070ff28;
+- clock slew and port skew pass in the run of 070ff28 (32.6 ps at TT,
+  28.1 ps at SS) after the leaf move of fb9170c; 678080a had missed at one
+  pin;
 - signal slew at 28 pins and 37 unbuffered ports (678080a); in 070ff28 the
   port buffers and the ECO's repair_design left 2 slew pins (343 ps at SS on
   the scan-clamp enable and the strip gate's SE) and no unbuffered port, but
