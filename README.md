@@ -17,8 +17,9 @@ no routing violation, ran every check of `signoff` in all four modes at SS,
 TT and FF, and ended `SIGNOFF FAIL ... failed: ir, record; open: slack,
 clocks, electrical`, where ir and record failed only on stale pending rows.
 Its misses are setup at SS (-75.2 ps), clock slew at one register pin
-(87.1 ps at TT) and signal slew at 28 pins with 37 unbuffered ports; they
-stand in `signoff/pending`. The own checks, the scan, power-down and MBIST
+(87.1 ps at TT) and signal slew at 28 pins with 37 unbuffered ports. The
+setup and slew misses stand in `signoff/pending` with the figures of both
+closing runs; the clock miss is met in the run of 070ff28 below. The own checks, the scan, power-down and MBIST
 simulations on its final netlist (every chain shifts; links 0 and 1 carry
 1.000 words a cycle each way with links 2 and 3 unknown; no macro fails
 MBIST, macros 8 to 11 untested while isolated) and `make views` (30 figures
