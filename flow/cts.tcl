@@ -551,7 +551,7 @@ report_slack "tree built"
 report_clock_skew -digits 1
 
 # slew and load of the signal nets, which the new tie cells and the restitched chains changed
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew 10
 
 repair_timing -setup -setup_margin 10 -repair_tns 50 -verbose
 report_slack "setup repaired"

@@ -41,10 +41,7 @@ set_routing_adjustments
 global_route -start_incremental
 foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
 report_slack "routed, read again"
-# the strip's clock gate is free for repair_design only, as in the route stage
-unset_dont_touch [get_cells u_strip_clock_gate.u_icg]
-repair_design -slew_margin 10 -cap_margin 10
-set_dont_touch [get_cells u_strip_clock_gate.u_icg]
+repair_slew 10
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -verbose

@@ -45,7 +45,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $port_buffers buffers at ports that met logic"
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew 10
 repair_timing -setup -setup_margin 20 -repair_tns 20
 join_strip_buffers $before
 legalize_by_domain

@@ -38,13 +38,7 @@ set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 proc repair_round {margin} {
   global_route -start_incremental
-  # the strip's clock gate is dont_touch so that it keeps the size its channel was cut for, and
-  # repair_design will not buffer a net into a dont_touch pin (RSZ-3006 on its enable in the
-  # first closing run of the third attempt); the gate drives only a clock net, which
-  # repair_design leaves alone, so it is free for this step only
-  unset_dont_touch [get_cells u_strip_clock_gate.u_icg]
-  repair_design -slew_margin 20 -cap_margin 20
-  set_dont_touch [get_cells u_strip_clock_gate.u_icg]
+  repair_slew 20
   repair_timing -setup -setup_margin $margin -verbose
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose

@@ -339,6 +339,24 @@ proc check_macros {} {
   puts "macros: [llength $macros] fixed inside the core, none overlapping"
 }
 
+# slew and load repair of every signal net. The flow holds test_mode at 0 by case analysis, and
+# repair_design sees no slew on a net whose value is constant, so the test_mode net from its port
+# buffer on the west edge to the scan clamp and the strip's clock gate in the east was never
+# buffered (343 ps at 5 pins in make signoff of 070ff28, in every mode, against 320 ps). The case
+# is lifted for this step only. The strip's clock gate is dont_touch from the tree on, so that it
+# keeps the size its channel was cut for, and repair_design will not buffer a net into a
+# dont_touch pin (RSZ-3006 on its enable); the gate drives only a clock net, which repair_design
+# leaves alone, so it is free for this step too
+proc repair_slew {margin} {
+  set gate [[ord::get_db_block] findInst u_strip_clock_gate.u_icg]
+  set fixed [expr {$gate ne "NULL" && [$gate isDoNotTouch]}]
+  if {$fixed} { unset_dont_touch [get_cells u_strip_clock_gate.u_icg] }
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $margin -cap_margin $margin
+  set_case_analysis 0 [get_ports test_mode]
+  if {$fixed} { set_dont_touch [get_cells u_strip_clock_gate.u_icg] }
+}
+
 # setup at the slow corner, hold at both, in ps, with the count of failing endpoints
 proc report_slack {label} {
   set line "$label:"
