@@ -751,12 +751,16 @@ committed.
    * - GDS
      - the routed layout with fill
    * - LEF
-     - an abstract: outline, signal pins, obstructions, and supply pins cut
+     - an abstract: outline, signal pins, obstructions on M1 to M8 with a
+       notch 0.1 um wider than each signal pin on its layer, so that the
+       chip's router reaches the pins from the die edge, and supply pins cut
        down to the M9 straps that the bumps land on
    * - Liberty
      - a timing model of the ports in func mode at SS (0.63 V, 100 C), TT
        and FF, built without the driving cell of the port budgets, so that
-       the chip's own drivers time the inputs
+       the chip's own drivers time the inputs, each corner in a session of
+       its own; VDD and VDD_SW are supply pins of type primary_power and VSS
+       of type primary_ground, with a voltage_map at the corner's voltage
    * - netlist
      - Verilog of the final layout without fill and tap cells, and without
        supply pins

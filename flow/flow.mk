@@ -38,7 +38,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb flow/route.tcl $(FLOW_CONSTRA
 ECO_INPUTS := $(FLOW_DIR)/route/$(FLOW_DESIGN).odb flow/eco.tcl $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 FINAL_INPUTS := $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb flow/finish.tcl $(FLOW_COMMON)
 VIEWS_INPUTS := $(FLOW_DIR)/final/$(FLOW_DESIGN).odb $(FLOW_DIR)/final/$(FLOW_DESIGN).gds flow/views.tcl \
-  scripts/abstract_supplies.py scripts/views_boundary.tcl flow/$(FLOW_DESIGN).upf $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
+  scripts/abstract_supplies.py scripts/liberty_supplies.py scripts/views_boundary.tcl flow/$(FLOW_DESIGN).upf $(FLOW_CONSTRAINTS) $(FLOW_COMMON)
 
 $(eval $(call flow_inputs,synth,$(SYNTH_INPUTS)))
 $(eval $(call flow_inputs,floorplan,$(FLOORPLAN_INPUTS)))
@@ -170,8 +170,9 @@ views-check: $(VIEWS_CHECK_INPUTS) $(VIEWS_CHECK_DIR)/abstract.txt
 	$(VIEWS_COMPARE) --abstract $(VIEWS_CHECK_DIR)/abstract.txt > $(VIEWS_CHECK_DIR)/report.txt 2>&1; \
 	status=$$?; cat $(VIEWS_CHECK_DIR)/report.txt; exit $$status
 
-# the check must give its own verdict (exit 1) on the abstract without one pin
-views-check-bad: $(VIEWS_CHECK_INPUTS) tests/cases/views/missing_pin.sed
+# the check must give its own verdict (exit 1) on the abstract without one pin, and on the
+# abstract whose obstructions cover the pins
+views-check-bad: $(VIEWS_CHECK_INPUTS) tests/cases/views/missing_pin.sed tests/cases/views/covered_pins.sed
 	sed -f tests/cases/views/missing_pin.sed $(VIEW_BASE).lef > $(VIEWS_CHECK_DIR)/missing_pin.lef
 	$(call views_read,VIEWS_LEF=$(VIEWS_CHECK_DIR)/missing_pin.lef $(OPENROAD) scripts/views_abstract.tcl,$(VIEWS_CHECK_DIR)/missing_pin.txt)
 	@$(VIEWS_COMPARE) --abstract $(VIEWS_CHECK_DIR)/missing_pin.txt > $(VIEWS_CHECK_DIR)/missing_pin.report 2>&1; \
@@ -179,6 +180,13 @@ views-check-bad: $(VIEWS_CHECK_INPUTS) tests/cases/views/missing_pin.sed
 	if [ $$status -ne 1 ]; then echo "views-check-bad: exit $$status on the bad case, not 1"; exit 1; fi; \
 	grep -q -F '1 missing (link0_rx_valid)' $(VIEWS_CHECK_DIR)/missing_pin.report || \
 	  { echo "views-check-bad: no line with '1 missing (link0_rx_valid)'"; exit 1; }
+	sed -f tests/cases/views/covered_pins.sed $(VIEW_BASE).lef > $(VIEWS_CHECK_DIR)/covered_pins.lef
+	$(call views_read,VIEWS_LEF=$(VIEWS_CHECK_DIR)/covered_pins.lef $(OPENROAD) scripts/views_abstract.tcl,$(VIEWS_CHECK_DIR)/covered_pins.txt)
+	@$(VIEWS_COMPARE) --abstract $(VIEWS_CHECK_DIR)/covered_pins.txt > $(VIEWS_CHECK_DIR)/covered_pins.report 2>&1; \
+	status=$$?; grep '^FAIL' $(VIEWS_CHECK_DIR)/covered_pins.report; \
+	if [ $$status -ne 1 ]; then echo "views-check-bad: exit $$status on the covered pins, not 1"; exit 1; fi; \
+	grep -q -E '^FAIL: lef pins under obstructions: [1-9]' $(VIEWS_CHECK_DIR)/covered_pins.report || \
+	  { echo "views-check-bad: no line 'FAIL: lef pins under obstructions'"; exit 1; }
 
 synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb

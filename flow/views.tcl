@@ -48,7 +48,7 @@ if {$view eq "layout"} {
   puts $channel "core [microns [$block getCoreArea]]"
   foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] isSpecial]} {
-      puts $channel "supply_port [$bterm getName]"
+      puts $channel "supply_port [$bterm getName] [string tolower [$bterm getSigType]]"
       continue
     }
     foreach bpin [$bterm getBPins] {
@@ -120,7 +120,11 @@ if {$view eq "liberty"} {
     rename $command {}
     rename views_$command $command
   }
-  write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
+  # the writer lists the supply ports as signal inputs; they become the model's supply pins
+  write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.raw.lib
+  puts [exec python3 $root/scripts/liberty_supplies.py $views/$design.$corner.raw.lib $views/$design.$corner.lib \
+    --power VDD VDD_SW --ground VSS]
+  file delete $views/$design.$corner.raw.lib
 
   # the database's own boundary timing, measured as the read-back measures the model, without
   # the uncertainty and derates that the model leaves out

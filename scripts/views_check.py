@@ -108,6 +108,17 @@ def check_abstract(report, abstract, database, design):
     text = f"{len(moved)} pins differ" + (f" ({' '.join(moved[:5])})" if moved else "")
     report.compare("lef", "pin layers and shapes", text, "0 pins differ", not moved)
 
+    # a top reaches each signal pin: no obstruction of the pin's layer overlaps it
+    obstructions = collections.defaultdict(list)
+    for row in abstract.get("lef_obstruction", []):
+        obstructions[row[0]].append([float(value) for value in row[1:5]])
+    blocked = sorted({row[0] for row in pins
+                      if any(min(box[2], float(row[5])) > max(box[0], float(row[3]))
+                             and min(box[3], float(row[6])) > max(box[1], float(row[4]))
+                             for box in obstructions[row[2]])})
+    text = f"{len(blocked)} pins" + (f" ({' '.join(blocked[:5])})" if blocked else "")
+    report.compare("lef", "pins under obstructions", text, "0 pins", not blocked)
+
     # supply pins are the M9 straps
     supplies = collections.defaultdict(list)
     for row in abstract.get("lef_supply", []):
@@ -143,9 +154,13 @@ def check_liberty(report, liberty, database):
     for corner in ("ss", "tt", "ff"):
         view = f"lib {corner}"
         pins = pin_names([row[1:] for row in liberty.get("lib_pin", []) if row[0] == corner])
-        # the model writer lists the supply ports among its pins, with a signal direction
-        supplies = {row[0]: pins[row[0]] for row in database.get("supply_port", []) if row[0] in pins}
-        compare_pins(report, view, pins, {**expected, **supplies})
+        compare_pins(report, view, pins, expected)
+        # each supply port of the database is a supply pin of the model, of its own type
+        supplies = pin_names([row[1:] for row in liberty.get("lib_supply", []) if row[0] == corner])
+        ports = {row[0]: "ground" if row[1] == "ground" else "power" for row in database.get("supply_port", [])}
+        wrong = sorted(name for name in set(supplies) | set(ports) if supplies.get(name) != ports.get(name))
+        report.compare(view, "supply pins", " ".join(f"{name}:{kind}" for name, kind in sorted(supplies.items())),
+                       " ".join(f"{name}:{kind}" for name, kind in sorted(ports.items())), bool(ports) and not wrong)
         report.compare(view, "cell area um2", areas.get(corner), f"{area:.3f}",
                        corner in areas and abs(areas[corner] - area) <= AREA_SHARE * area)
 

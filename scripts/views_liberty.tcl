@@ -16,6 +16,11 @@ while {[$ports has_next]} {
   set port [$ports next]
   set name [$port name]
   set direction [sta::liberty_port_direction $port]
+  # supply pins stay out of the top, which joins signals only
+  if {$direction in {power ground}} {
+    puts "figure lib_supply $corner $name $direction"
+    continue
+  }
   if {[$port is_bus]} {
     set indices {}
     set members [$port member_iterator]
