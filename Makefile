@@ -4,10 +4,10 @@ export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/brayer_te.toml
 
-.PHONY: check ci-signoff ci-early ci-own signoff ir-maps clean
+.PHONY: check ci-signoff ci-early ci-own signoff ir-maps integration-tables integration-tables-bad clean
 
 # the test command of CI
-check: model-test ci-signoff ci-flow ci-early ci-floorplan ci-own
+check: model-test ci-signoff ci-flow ci-early ci-floorplan ci-own integration-tables-bad
 
 # lock, design, bench, mutants and coverage, each judged by signoff
 ci-signoff:
@@ -47,6 +47,34 @@ ir-maps:
 	    --sources $(SIGNOFF_CONFIG) --net $$net \
 	    $$([ $$net = VSS ] && echo --ground --supply 0 || echo --supply 0.7) || exit 1; \
 	done
+
+# layout tables of doc/integration.rst from the files of one flow run and its signoff run, whose
+# name goes into every caption (for example INTEGRATION_RUN="make signoff of 070ff28")
+INTEGRATION_FLOW ?= $(FLOW_DIR)
+INTEGRATION_SIGNOFF ?= build/signoff/$(notdir $(FLOW_DIR))
+INTEGRATION_RUN ?=
+integration-tables:
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-tables: INTEGRATION_RUN must name the run"; exit 1; }
+	python3 scripts/integration_tables.py --database $(INTEGRATION_FLOW)/views/database.txt \
+	  --floorplan $(INTEGRATION_FLOW)/floorplan/floorplan.json --bumps $(INTEGRATION_FLOW)/pdn/bumps.csv \
+	  --sources $(INTEGRATION_FLOW)/pdn/sources.toml --chains $(INTEGRATION_FLOW)/cts/scan_chains.json \
+	  --report $(INTEGRATION_SIGNOFF)/report.json --run "$(INTEGRATION_RUN)" --out doc/integration_tables.rst
+
+# the small case must give its tables, and each bad case (a pin line cut short, a report
+# without the clocks check) must end the generator with exit 1 and its own message
+INTEGRATION_CASES := tests/cases/integration
+INTEGRATION_CASE = python3 scripts/integration_tables.py --floorplan $(INTEGRATION_CASES)/floorplan.json \
+  --bumps $(INTEGRATION_CASES)/bumps.csv --sources $(INTEGRATION_CASES)/sources.toml \
+  --chains $(INTEGRATION_CASES)/scan_chains.json --run "tests/cases/integration" --out /dev/null
+define integration_bad_case
+	@output=$$($(INTEGRATION_CASE) $(1) 2>&1); status=$$?; echo "$$output"; \
+	if [ $$status -ne 1 ]; then echo "integration-tables-bad: exit $$status on $(2), not 1"; exit 1; fi; \
+	grep -q -F '$(3)' <<< "$$output" || { echo "integration-tables-bad: no line with '$(3)' on $(2)"; exit 1; }
+endef
+integration-tables-bad:
+	$(INTEGRATION_CASE) --database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/report.json
+	$(call integration_bad_case,--database $(INTEGRATION_CASES)/bad_pin_database.txt --report $(INTEGRATION_CASES)/report.json,bad_pin_database.txt,bad_pin_database.txt:15: unparsed line: pin axi_rvalid)
+	$(call integration_bad_case,--database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/no_clocks_report.json,no_clocks_report.json,the report has no clocks check)
 
 # the project's own checks on their bad cases, and the four-state run on the synthesized netlist
 ci-own: synth
