@@ -150,13 +150,14 @@ models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make check` | the test command of CI: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan check, the own checks on their bad cases and the four-state run |
+| `make check` | the test command of CI: reference-model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint and supply checks, `signoff run --early` on the placed database, the floorplan check, the own checks on their bad cases, the four-state run and the integration tables' bad cases |
 | `make bench` | builds the testbench with Verilator and runs its eleven runs |
 | `make -f tb/bench.mk bench-check` | runs every bench run with traces and checks them against the reference model |
 | `make model` | runs the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each saving a database under `build/flow/` (`FLOW_DIR` and `FLOW_THREADS` choose the folder and the thread count) |
 | `make signoff` | the flow to GDS, then `signoff run --record` with every check, the own checks, the netlist simulations with their bad cases and `make views` |
 | `make views` | the hand-off views of the final database into `build/flow/views/`, each read back once |
+| `make integration-tables` | writes the outline, pin, bump, clock insertion and scan chain tables of `doc/integration.rst` from one run's files (`INTEGRATION_RUN=` names the run) |
 | `make ir-maps` | draws the IR maps of VDD, VDD_SW and VSS into `runs/` from a signoff run's voltage files (`IR_RUN=` its folder) |
 | `make final-picture` | draws the routed layout of the final database |
 | `make -f tb/netlist.mk netlist-sims` | scan shift, power-down and MBIST simulations on a netlist (`NETLIST=`) |
