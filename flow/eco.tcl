@@ -1,113 +1,138 @@
 source [file dirname [info script]]/setup.tcl
 
-open_stage route {ss ff}
-set ::clock_tree_built 1
-read_constraints flow
-set_dont_use $dont_use
-set block [ord::get_db_block]
-
-# parasitics of the routed wires, extracted by the route stage; extracting here would drop
-# the router's patches from the database that this stage saves
-file mkdir $build/eco
-foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
-report_slack "routed"
-
-# each cell's master, place and nets, to find what the repairs touched
-proc signature {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
-
-# placed cells are locked, and freed again once resized, so that only new and resized cells move
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [signature $inst]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# repairs on the routed wires' parasitics, with the global router's incremental mode open so that
-# the repairs' new and moved nets get routes of their own: slew and load first (the routes made
-# some long nets slower than the global-route estimate), then setup with every move, buffering
-# included, then hold. The other nets keep their extracted parasitics
-set_routing_adjustments
-global_route -start_incremental
-foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
-report_slack "routed, read again"
-repair_slew 10
-repair_timing -setup -setup_margin 0 -verbose
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 5 -verbose
-set_dont_use [get_lib_cells */HB*]
-report_slack "repaired"
-foreach inst $locked {
-  if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} { $inst setPlacementStatus PLACED }
-}
-join_strip_buffers $before
-legalize_by_domain
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_strip
-check_placement -verbose
-check_supplies
-
-# the wires of every net on a new, resized, moved or reconnected cell are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion.rpt
 # the router can stop on pins without an access point (DRT-1231) on nets that the repairs did
-# not touch; the wires of every net on each reported pin are destroyed too and the router runs
-# again. A sixth stop keeps the routed database as this stage's result, with the reason in
-# eco/not_applied.txt. A stop comes in the router's first passes, so a round is short
-set applied 1
-for {set round 1} {[dict size $touched]} {incr round} {
-  set log $build/eco/detailed_route_$round.log
-  if {![catch {tee -file $log "detailed_route -output_drc $build/eco/drc.rpt -verbose 1"} message]} break
-  set channel [open $log]
-  append message \n [read $channel]
-  close $channel
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message]
-  if {![llength $pins]} {
-    error "detailed routing in round $round: [string range $message 0 2000]"
+# not touch. A second detailed_route in the same session starts from the stopped router's state:
+# in the closing run of af16d43 it began with 671 violations and ended its first pass with
+# 56,474. So each retry is a session of its own (ECO_ROUND 2 and up), which opens the database
+# saved before detailed routing, destroys the wires of every net on a reported pin and routes
+# again; the pins of all earlier rounds stay in eco/retry.txt
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set retry_file $build/eco/retry.txt
+set before_route $build/eco/before_route.odb
+file mkdir $build/eco
+if {$round == 1} {
+  file delete -force $retry_file $build/eco/not_applied.txt [stage_db eco]
+  open_stage route {ss ff}
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_dont_use $dont_use
+  set block [ord::get_db_block]
+
+  # parasitics of the routed wires, extracted by the route stage; extracting here would drop
+  # the router's patches from the database that this stage saves
+  file mkdir $build/eco
+  foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
+  report_slack "routed"
+
+  # each cell's master, place and nets, to find what the repairs touched
+  proc signature {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
-  set stop [lindex $pins 0]
-  if {$round >= 6} {
-    set applied 0
-    break
+
+  # placed cells are locked, and freed again once resized, so that only new and resized cells move
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [signature $inst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  # the retry routes incrementally like the first pass: a full global route here gave every
-  # net new guides around its routed wires, and the closing run of 070ff28 ended its second
-  # round with 1,379 violations over the whole die
+
+  # repairs on the routed wires' parasitics, with the global router's incremental mode open so that
+  # the repairs' new and moved nets get routes of their own: slew and load first (the routes made
+  # some long nets slower than the global-route estimate), then setup with every move, buffering
+  # included, then hold. The other nets keep their extracted parasitics
+  set_routing_adjustments
   global_route -start_incremental
-  foreach {line inst_name pin} $pins {
+  foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
+  report_slack "routed, read again"
+  repair_slew 10
+  repair_timing -setup -setup_margin 0 -verbose
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 5 -verbose
+  set_dont_use [get_lib_cells */HB*]
+  report_slack "repaired"
+  foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} { $inst setPlacementStatus PLACED }
+  }
+  join_strip_buffers $before
+  legalize_by_domain
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_strip
+  check_placement -verbose
+  check_supplies
+
+  # the wires of every net on a new, resized, moved or reconnected cell are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [signature $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion.rpt
+  write_db $before_route
+} else {
+  read_libraries {ss ff}
+  read_db $before_route
+  set_rc
+  set ::clock_tree_built 1
+  read_constraints flow
+  set block [ord::get_db_block]
+  set channel [open $retry_file]
+  set pins [read $channel]
+  close $channel
+  set_routing_adjustments
+  global_route -start_incremental
+  foreach {inst_name pin} $pins {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
     if {$inst eq "NULL"} { error "detailed routing stopped on $inst_name/$pin, which is not in the database" }
     set net [[$inst findITerm $pin] getNet]
-    puts "eco: round $round stopped on $inst_name/$pin, net [$net getName] routed again"
+    puts "eco: round $round routes net [$net getName] of $inst_name/$pin again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion.rpt
+  global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion_$round.rpt
 }
+
+set applied 1
+set log $build/eco/detailed_route_$round.log
+if {[catch {tee -file $log "detailed_route -output_drc $build/eco/drc.rpt -verbose 1"} message]} {
+  set channel [open $log]
+  append message \n [read $channel]
+  close $channel
+  set stops [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $message]
+  if {![llength $stops]} {
+    error "detailed routing in round $round: [string range $message 0 2000]"
+  }
+  set stop [lindex $stops 0]
+  if {$round < 6} {
+    set pins [expr {[file exists $retry_file] ? [string trim [exec cat $retry_file]] : ""}]
+    foreach {line inst_name pin} $stops { lappend pins $inst_name $pin }
+    set channel [open $retry_file w]
+    puts $channel $pins
+    close $channel
+    puts "eco: round $round stopped on [lindex $stops 1]/[lindex $stops 2] (DRT-1231); round [expr {$round + 1}] follows"
+    exit
+  }
+  set applied 0
+}
+file delete -force $retry_file
 # a detailed route that ends with violations is not applied either
 if {$applied && [file exists $build/eco/drc.rpt]} {
   set channel [open $build/eco/drc.rpt]
