@@ -326,9 +326,9 @@ proc pad_below {top count} {
 # one BUFx12 on a short net at the slow corner
 set stage_ps 24.0
 set strip_net [[$strip_gate findITerm GCLK] getNet]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints flow
-estimate_parasitics -placement
 lassign [branch_arrivals] means pins
 puts "clock branches before padding: [dict map {branch mean} $means {format %.1f $mean}]"
 foreach side {always_on strip} {
@@ -543,10 +543,10 @@ check_strip
 # needs it free, since it reconnects the gate's clock pin
 set_dont_touch [get_cells u_strip_clock_gate.u_icg]
 
-# budgets from the mean arrival of the built tree
+# budgets from the mean arrival of the built tree, with its wires estimated
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints flow
-estimate_parasitics -placement
 report_slack "tree built"
 report_clock_skew -digits 1
 

@@ -13,15 +13,17 @@ file mkdir $build/eco
 if {$round == 1} {
   file delete -force $retry_file $build/eco/not_applied.txt [stage_db eco]
   open_stage route {ss ff}
+
+  # parasitics of the routed wires, extracted by the route stage; extracting here would drop
+  # the router's patches from the database that this stage saves. They are read before the
+  # constraints, whose port budgets take the register nearest the mean clock arrival as it is
+  # timed then: read first without wires, it read 23 ps later than signoff's in the ECO of af16d43
+  file mkdir $build/eco
+  foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
   set ::clock_tree_built 1
   read_constraints flow
   set_dont_use $dont_use
   set block [ord::get_db_block]
-
-  # parasitics of the routed wires, extracted by the route stage; extracting here would drop
-  # the router's patches from the database that this stage saves
-  file mkdir $build/eco
-  foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
   report_slack "routed"
 
   # each cell's master, place and nets, to find what the repairs touched
@@ -91,8 +93,6 @@ if {$round == 1} {
   read_libraries {ss ff}
   read_db $before_route
   set_rc
-  set ::clock_tree_built 1
-  read_constraints flow
   set block [ord::get_db_block]
   set channel [open $retry_file]
   set pins [read $channel]
@@ -159,4 +159,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco/eco.spef
 foreach corner {ss ff} { read_spef -corner $corner $build/eco/eco.spef }
+if {$round > 1} {
+  set ::clock_tree_built 1
+  read_constraints flow
+}
 report_slack "after eco"

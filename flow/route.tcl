@@ -1,6 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
 open_stage cts {ss ff}
+
+# the port budgets take the register nearest the mean clock arrival as it is timed when the
+# constraints are read, so the wires are estimated first
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints flow
 set_dont_use $dont_use
