@@ -259,12 +259,33 @@ the global router's total, DRC the detailed router's violation count.
      -
      -
      - Closure, third attempt
+   * - closing run of the third attempt: make signoff of 070ff28
+     - 0cc5d3d
+     - sign-off (701 output-port loops)
+     - -88.8
+     - -886.7
+     - +6.0 (FF)
+     - 0
+     - 1,379 (ECO)
+     - 19,701
+     - Closing run of the third attempt: make signoff of 070ff28
+   * - make signoff of af16d43, stopped in the ECO and continued at 6309097
+     - 0cc5d3d
+     - sign-off
+     - -71.0
+     - -613.4
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 19,675
+     - Closing run of af16d43, continued at 6309097
 
-``layout.png`` is the routed layout of the closing run, drawn by
+``layout.png`` is the routed layout of make signoff of af16d43 continued at
+6309097, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
-``scripts/ir_map.py`` (``make ir-maps``) from the closing run's voltage files
-(worst drop VDD 15.35 mV, VDD_SW 8.41 mV, VSS rise 15.53 mV), blue for no drop
+``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files
+(worst drop VDD 15.11 mV, VDD_SW 8.38 mV, VSS rise 15.36 mV), blue for no drop
 and red for the net's worst. The net's own bumps are black crosses (three
 points on the M9 straps under each 16 um pad), the other nets' bumps grey dots,
 and the worst point a magenta square; macros, which have no rail points, are

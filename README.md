@@ -10,73 +10,54 @@ in a fenced strip at the east end of the core.
 
 ![routed layout of the closing run, with the M8 and M9 supply straps on top](runs/layout.png)
 
-The design is **not signed off**. The last closing run that ended is one
-uninterrupted `make signoff` of commit 678080a from a clean clone at the
-Makefile's eight threads (`runs/signoff-closing.rst`): it built the GDS with
-no routing violation, ran every check of `signoff` in all four modes at SS,
-TT and FF, and ended `SIGNOFF FAIL ... failed: ir, record; open: slack,
-clocks, electrical`, where ir and record failed only on stale pending rows.
-Its misses are setup at SS (-75.2 ps), clock slew at one register pin
-(87.1 ps at TT) and signal slew at 28 pins with 37 unbuffered ports. The
-setup and slew misses stand in `signoff/pending` with the figures of both
-closing runs; the clock miss is met in the run of 070ff28 below. The own checks, the scan, power-down and MBIST
-simulations on its final netlist (every chain shifts; links 0 and 1 carry
-1.000 words a cycle each way with links 2 and 3 unknown; no macro fails
-MBIST, macros 8 to 11 untested while isolated) and `make views` (30 figures
-of the views match the database) all pass in that run.
+The design is **not signed off**. The last sign-off run is `make signoff` of
+commit af16d43 from a clean clone with an empty home folder at the Makefile's
+eight threads, stopped by hand in its ECO stage and continued in the same
+clone at 6309097, which kept every stage up to routing and ran the ECO,
+finish, sign-off and views again (`runs/signoff-closing-af16d43.rst`). It is
+therefore not the one uninterrupted closing run that sign-off asks for. It
+ended `SIGNOFF OPEN brayer_te (not signed off): 26 passed; open: slack`.
+Setup at SS is missed by 71.0 ps on 23 endpoints, and setup at TT and FF,
+hold, recovery and removal are met in every mode. Clocks, slew and
+capacitance, IR drop, DRC on the sampled windows, LVS, routing, the logic
+checks and the bench pass. The one open item stands in `signoff/pending`.
 
-A third closure attempt (`runs/closure-third-attempt.rst`) found the cause of
-each miss on that run's databases and fixed it: links 0 and 1 now share the
-always-on width beside their macro columns (link 1's transmit logic had
-spilled across both columns), a buffer stands at every signal port,
-registers that the tree builder hung on upper tree levels move to leaves, and
-the ECO buffers as well as sizes, on the routed parasitics. Its closing run,
-`make signoff` of 070ff28 from a clean clone with an empty home folder
-(`runs/signoff-closing-070ff28.rst`), had +2.5 ps of setup at SS after the
-tree (-16.7 ps in 678080a) and -10.0 ps on the first global route (-30.6 ps),
-but its route rounds ended at -112.3 ps: repeaters that repair put on the
-MBIST controller's nets into the strip were made strip members and piled up
-at the strip's edge. Routed it read -89.6 ps, and after the ECO -67.0 ps on
-18 endpoints with hold met, but the ECO's second detailed-route round, after
-a full global route for its pin-access retry, left 1,379 routing violations.
-Its sign-off ended `SIGNOFF FAIL ... 19 passed; failed: gatesim, equiv, rtl,
-structure, power, ir, slack, electrical`. Clock slew (worst 32.6 ps at TT)
-and port skew (28.1 ps at SS) now pass at every corner. It also found 701
-combinational loops: the port buffers of 72ebee5
-tied each output buffer's input to its own output in the written netlist, so
-structure, rtl and equiv failed and the gate-level benches did not build; it
-showed `port_buffers` passing and the slew misses down from 28 pins to 2.
-Commits 95f39ba (the repeaters stay always-on where repair put them; on the
-same tree the route rounds then reach +5.6 ps with no failing endpoint,
-trial F, global route only), a0f550e (the pin-access retry routes
-incrementally, and an ECO that leaves violations is not applied) and 8293cae
-(each output port keeps its net, and its buffer drives it) came after that
-run started and are not in it; none of them has run to sign-off.
-`signoff run --release` ran on the database of 678080a (see Release).
+The ECO stopped twice on scan enable pins without an access point
+(DRT-1231). A second detailed route in the same session started from the
+stopped router's state and did not converge (56,474 violations after its
+first pass), so each retry now runs in a session of its own (6309097), and the
+ECO then routed clean in its third round. The run also showed why the flow
+read setup 21 to 23 ps better than sign-off in this run and in the run of
+070ff28: the port budgets take the register nearest the mean clock arrival
+as the timer holds it when the SDC is read, and the flow read its SDC before
+any wire was estimated. Its hold repair then put a 157 ps delay cell on the
+worst path. Commit d15d772 reads the SDC after the parasitics; it has not run
+through routing. `signoff run --release` ran on the database of 678080a (see
+Release).
 
 ## Targets against results
 
-Figures come from the closing run of 678080a unless the last column says otherwise.
+Figures come from the run that the last column names: af16d43/6309097 is `make signoff` of af16d43 continued at 6309097, and "closing run" is that of 678080a.
 Timing, power and IR drop rest on the typical-only macro views and the
 estimated SRAM power, and are estimates.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -75.2 ps at SS in func, func_sw_off and mbist (132 endpoints, -1.86 ns in all); setup at TT (+116.9 ps) and FF (+192.8 ps), hold (worst +5.1 ps at FF), recovery and removal met in every mode and corner | closing run, `signoff` slack |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -71.0 ps at SS in func, func_sw_off and mbist (23 endpoints, -0.61 ns in all); setup at TT (+137.8 ps) and FF (+213.6 ps), hold (worst +5.6 ps at FF), recovery and removal met in every mode and corner | af16d43/6309097, `signoff` slack |
 | placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist, ideal clocks | placement of 0cc5d3d |
-| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.9% with the macros | closing run, `signoff` goals |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc, lvs and routing pass | closing run |
-| clock slew and port skew | met in the closing run of 070ff28 (slew 32.6 ps at TT, port skew 28.1 ps at SS); in 678080a **missed** at one pin: clock slew 87.1 ps at TT against 60 ps at 1 of 29,028 register clock pins, the next 48.2 ps (181.9 ps and 9,723 pins in run B); port skew met at every corner, 39.2 ps at SS against 55.6 ps | closing run, `signoff` clocks |
-| slew, capacitance and fanout limits | **missed**: 28 pins over the 320 ps slew limit at SS, worst 449 ps (865 pins and 846 ps in run B); no capacitance miss; 37 ports meet logic without a buffer | closing run, `signoff` electrical |
+| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.3% with the macros | af16d43/6309097, `signoff` goals |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc (85 of 425 windows), lvs and routing pass | af16d43/6309097 |
+| clock slew and port skew | met: clock slew 32.6 ps at TT against 60 ps at 29,028 register clock pins; port skew 24.6 ps at SS against 55.6 ps | af16d43/6309097, `signoff` clocks |
+| slew, capacitance and fanout limits | met: worst slew 289 ps at SS against 320 ps, worst load 16.2 fF; a buffer at each of 1,342 signal ports | af16d43/6309097, `signoff` electrical |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.22% (15.5 mV), VDD 2.19% (15.3 mV), VDD_SW 1.20% (8.4 mV) | closing run, `signoff` ir |
-| SLVT at most 35% of instances | 8.06% of 107,611 standard cells | closing run, `scripts/check_slvt.py` |
-| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 980 clamps and no unclamped crossing; `check_upf` finds no miss | closing run, own checks |
-| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 107,611 standard cells after routing, 19,907 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | closing run |
-| power | 99.8 mW on the bench workload at 900 MHz, TT | closing run, `signoff` power |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.19% (15.4 mV), VDD 2.16% (15.1 mV), VDD_SW 1.20% (8.4 mV) | af16d43/6309097, `signoff` ir |
+| SLVT at most 35% of instances | 8.12% of 106,900 standard cells | af16d43/6309097, `scripts/check_slvt.py` |
+| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 971 clamps and no unclamped crossing; `check_upf` finds no miss | af16d43/6309097, own checks |
+| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 106,900 standard cells after routing, 19,675 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | af16d43/6309097 |
+| power | 98.4 mW on the bench workload at 900 MHz, TT | af16d43/6309097, `signoff` power |
 | no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate`, synthesized netlist |
-| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | closing run |
+| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | af16d43/6309097 |
 
 Verification status: all eleven bench runs pass under `signoff run --only bench`,
 the credit run now with received segments of up to 31 words; mutants 30 of 30
@@ -104,30 +85,27 @@ fill, GDS and supply ports; the hand-off views with their read-back
 the worst point marked (`make ir-maps`).
 
 Open:
-- setup at SS: -75.2 ps in the closing run of 678080a; -67.0 ps on 18
-  endpoints after the ECO in the closing run of 070ff28, whose route rounds
-  did not converge (the repeater pile that 95f39ba fixes);
-- routing of the ECO: in the run of 070ff28 the pin-access retry's full global
-  route left 1,379 violations; a0f550e routes the retry incrementally and
-  keeps the routed database when violations remain, not yet run; the cause of
-  the missing access points on flops that the ECO does not change is not
-  found;
-- clock slew and port skew pass in the run of 070ff28 (32.6 ps at TT,
-  28.1 ps at SS) after the leaf move of fb9170c; 678080a had missed at one
-  pin;
-- signal slew at 28 pins and 37 unbuffered ports (678080a); in 070ff28 the
-  port buffers and the ECO's repair_design left 2 slew pins (343 ps at SS on
-  the scan-clamp enable and the strip gate's SE) and no unbuffered port, but
-  the output-port buffers made 701 loops, which 8293cae fixes (not yet run);
-- the LEF abstract's M1 to M8 obstruction covers the edge signal pins, and
-  the timing models list the supply ports as pins (removing the supply
-  terminals in the model's session after the database is read did not drop
-  them); neither view was tried in a top;
+- setup at SS: -71.0 ps on 23 endpoints in the run of af16d43/6309097
+  (-75.2 ps in 678080a); the flow's reading order of SDC and parasitics,
+  which made it 21 to 23 ps optimistic and put a delay cell on the worst
+  path, is fixed in d15d772 and not yet run through routing;
+- the closing run: no uninterrupted `make signoff` of one commit has reached
+  sign-off with this ECO;
+- the ECO's router finds no access point on some scan enable pins of flops
+  that the repair did not change (u_link0.u_tx.slot_data[2][251]_reg/SE in
+  two runs); each retry now runs in a session of its own, which routed clean
+  in its third round, but the cause is not found;
 - the UPF's scan-clamp strategy names clamp inputs of PD_TOP in `-elements`,
   which a strict IEEE 1801-2009 reader rejects;
+- the rail currents in `doc/integration.rst` are from 678080a, since the
+  signoff report gives no current per net;
 - release 1.0 (see Release);
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written.
+
+The hand-off views of the run of af16d43/6309097 give the timing models'
+supply pins as Liberty pg_pins and notch the abstract's obstructions around
+every signal pin (b7527a4); their read-back is in that run's `make views`.
 
 ## Release
 
