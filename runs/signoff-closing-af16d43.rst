@@ -102,11 +102,37 @@ every mode and corner, recovery and removal are met. Power is 98.4 mW on the
 bench workload at TT. The SRAM views are typical only, so every timing, power
 and IR figure is an estimate.
 
+Beside the sign-off, the own checks passed (SLVT 8.12% of 106,900 standard
+cells, no always-on instance in the strip, 971 clamps and no unclamped
+crossing, ``check_upf`` with no miss, the four-state run), and so did the
+netlist simulations on the final netlist with their bad cases: every one of
+the eight chains shifts its bits out as sent, links 0 and 1 carry 1.000 words
+a cycle each way with links 2 and 3 unknown, and MBIST finds no failing macro
+(macros 8 to 11 untested while the strip is isolated).
+
 Against the closing run of 070ff28, the 701 output-port loops are gone, and
 with them the failures of structure, gatesim, equiv, rtl, power and ir. The
 test_mode net is buffered (the ECO's repair_design found it among 15 slew
 violations), so no slew miss is left. Setup missed by 71.0 ps against
 88.8 ps.
+
+Views
+-----
+
+``make views`` ran at 6309097, with the timing models' supply pins written as
+Liberty pg_pins and the abstract's obstructions notched around each signal
+pin (b7527a4), and ended ``PASS views: 34 figures match the database``:
+
+.. code-block:: text
+
+   lef      pins under obstructions   0 pins                             0 pins     pass
+   lib ss   supply pins               VDD:power VDD_SW:power VSS:ground  (same)     pass
+   lib ss   worst setup arc ps        293.2 (link2_tx_ready)             293.2      pass
+   lib ff   worst clock to output ps  559.0 (scan_out[6])                559.0      pass
+   netlist  worst setup ss func ps    -71.039                            -71.039    pass
+
+Both bad cases of the read-back (one pin removed, one obstruction over every
+pin) failed it as they must. ``make signoff`` ended with exit 0 at 20:54 UTC.
 
 Setup: the flow against signoff
 -------------------------------

@@ -105,7 +105,10 @@ Open:
 
 The hand-off views of the run of af16d43/6309097 give the timing models'
 supply pins as Liberty pg_pins and notch the abstract's obstructions around
-every signal pin (b7527a4); their read-back is in that run's `make views`.
+every signal pin (b7527a4). In that run `make views` reads them back and 34
+figures match the database; the scan, power-down and MBIST simulations on its
+final netlist pass (every chain shifts, links 0 and 1 carry 1.000 words a
+cycle each way with links 2 and 3 unknown, no macro fails MBIST).
 
 ## Release
 
