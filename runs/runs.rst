@@ -279,6 +279,16 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - 19,675
      - Closing run of af16d43, continued at 6309097
+   * - trial H: tree and route stages of d15d772 (SDC after the parasitics) on the placement of af16d43
+     - 0cc5d3d
+     - global route, round 2
+     - +4.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - Closing run of af16d43, continued at 6309097
 
 ``layout.png`` is the routed layout of make signoff of af16d43 continued at
 6309097, drawn by

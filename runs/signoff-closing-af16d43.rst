@@ -183,7 +183,37 @@ register (401 ps), since a gate sits one level above the leaves. Commit d15d772 
 parasitics in the tree, route and ECO stages. It was tried on the tree stage
 of this placement (legalized: setup +2.5 ps, hold +27.2 ps at SS and +8.9 ps
 at FF, as before) and on the ECO's first steps (the second and fourth rows),
-but has not run through routing.
+but has not run through routing. Its route stage on that tree (trial H,
+stopped before detailed routing) reads, against the route stage of this run:
+
+.. list-table:: Route stage, SDC read first (this run) and after the parasitics (trial H)
+   :header-rows: 1
+
+   * - Step
+     - Setup at SS (ps), this run
+     - Hold SS / FF (ps), this run
+     - Setup at SS (ps), trial H
+     - Hold SS / FF (ps), trial H
+   * - first global route
+     - -16.0
+     - +16.2 / -3.5
+     - -12.0
+     - +26.2 / +5.0
+   * - repaired
+     - -69.7
+     - +16.3 / +4.3
+     - -109.4
+     - +27.6 / +5.6
+   * - round 2
+     - +4.5
+     - +16.3 / +8.9
+     - +4.1
+     - +28.2 / +10.0
+
+So repair on the global routes now closes setup against the reference that
+signoff takes, where before the same +4 ps hid about 23 ps. Whether the
+routed database keeps it is not known: this run lost 36.6 ps between global
+route round 2 and extraction.
 
 Not done
 --------
