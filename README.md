@@ -31,8 +31,9 @@ read setup 21 to 23 ps better than sign-off in this run and in the run of
 070ff28: the port budgets take the register nearest the mean clock arrival
 as the timer holds it when the SDC is read, and the flow read its SDC before
 any wire was estimated. Its hold repair then put a 157 ps delay cell on the
-worst path. Commit d15d772 reads the SDC after the parasitics; it has not run
-through routing. `signoff run --release` ran on the database of 678080a (see
+worst path. Commit d15d772 reads the SDC after the parasitics. On the same
+placement its route stage reaches +4.1 ps at global route against that
+reference (trial H), but it has not run through detailed routing. `signoff run --release` ran on the database of 678080a (see
 Release).
 
 ## Targets against results
