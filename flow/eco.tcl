@@ -56,7 +56,10 @@ if {$round == 1} {
   foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
   report_slack "routed, read again"
   repair_slew 10
-  repair_timing -setup -setup_margin 0 -verbose
+  # the repaired nets are estimated until they are routed again; in the ECO of af16d43 they lost
+  # 50 ps from the repair's estimate (+0.1 ps) to the extraction after routing (-50.1 ps, same
+  # reference register), so setup is repaired with a margin
+  repair_timing -setup -setup_margin 25 -verbose
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 5 -verbose
   set_dont_use [get_lib_cells */HB*]

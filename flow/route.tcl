@@ -63,7 +63,12 @@ estimate_parasitics -global_routing
 report_slack "global route repaired"
 
 # smaller rounds on the full routes, kept incremental unless one overflows: each full route
-# after a round moved the repaired nets again (+10 ps repaired, -209 ps routed in full)
+# after a round moved the repaired nets again (+10 ps repaired, -209 ps routed in full).
+# Their setup margin is the loss measured from global route to the routed extraction: on the
+# routed database of af16d43 the 22 endpoints that failed had lost 23 to 74 ps (median 39)
+# against their global-route slack, mostly on nets that the detailed router lengthened
+# (net3092: 98 um of half-perimeter, 175 um routed, 20.4 fF estimated against 32.7 extracted)
+set route_setup_margin 30
 proc worst {check} {
   set slack inf
   foreach corner [expr {$check eq "max" ? "ss" : "ss ff"}] {
@@ -73,7 +78,7 @@ proc worst {check} {
 }
 for {set round 2} {$round <= 4} {incr round} {
   if {[worst max] >= 0 && [worst min] >= 0} break
-  repair_round 5
+  repair_round $route_setup_margin
   set report $build/route/congestion_round$round.rpt
   file delete $report
   global_route -end_incremental -allow_congestion -resistance_aware -congestion_report_file $report
