@@ -58,10 +58,12 @@ integration-tables:
 	python3 scripts/integration_tables.py --database $(INTEGRATION_FLOW)/views/database.txt \
 	  --floorplan $(INTEGRATION_FLOW)/floorplan/floorplan.json --bumps $(INTEGRATION_FLOW)/pdn/bumps.csv \
 	  --sources $(INTEGRATION_FLOW)/pdn/sources.toml --chains $(INTEGRATION_FLOW)/cts/scan_chains.json \
-	  --report $(INTEGRATION_SIGNOFF)/report.json --run "$(INTEGRATION_RUN)" --out doc/integration_tables.rst
+	  --report $(INTEGRATION_SIGNOFF)/report.json --ir $(INTEGRATION_SIGNOFF)/ir --run "$(INTEGRATION_RUN)" \
+	  --out doc/integration_tables.rst
 
 # the small case must give its tables, and each bad case (a pin line cut short, a report
-# without the clocks check) must end the generator with exit 1 and its own message
+# without the clocks check, a watts list cut short) must end the generator with exit 1 and its
+# own message
 INTEGRATION_CASES := tests/cases/integration
 INTEGRATION_CASE = python3 scripts/integration_tables.py --floorplan $(INTEGRATION_CASES)/floorplan.json \
   --bumps $(INTEGRATION_CASES)/bumps.csv --sources $(INTEGRATION_CASES)/sources.toml \
@@ -72,9 +74,11 @@ define integration_bad_case
 	grep -q -F '$(3)' <<< "$$output" || { echo "integration-tables-bad: no line with '$(3)' on $(2)"; exit 1; }
 endef
 integration-tables-bad:
-	$(INTEGRATION_CASE) --database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/report.json
-	$(call integration_bad_case,--database $(INTEGRATION_CASES)/bad_pin_database.txt --report $(INTEGRATION_CASES)/report.json,bad_pin_database.txt,bad_pin_database.txt:15: unparsed line: pin axi_rvalid)
-	$(call integration_bad_case,--database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/no_clocks_report.json,no_clocks_report.json,the report has no clocks check)
+	$(INTEGRATION_CASE) --database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/report.json \
+	  --ir $(INTEGRATION_CASES)/ir
+	$(call integration_bad_case,--database $(INTEGRATION_CASES)/bad_pin_database.txt --report $(INTEGRATION_CASES)/report.json --ir $(INTEGRATION_CASES)/ir,bad_pin_database.txt,bad_pin_database.txt:15: unparsed line: pin axi_rvalid)
+	$(call integration_bad_case,--database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/no_clocks_report.json --ir $(INTEGRATION_CASES)/ir,no_clocks_report.json,the report has no clocks check)
+	$(call integration_bad_case,--database $(INTEGRATION_CASES)/database.txt --report $(INTEGRATION_CASES)/report.json --ir $(INTEGRATION_CASES)/cut_watts_ir,cut_watts_ir/VDD_SW.tcl,cut_watts_ir/VDD_SW.tcl:4: unparsed watts entry 2)
 
 # the project's own checks on their bad cases, and the four-state run on the synthesized netlist
 ci-own: synth

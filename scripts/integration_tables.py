@@ -49,6 +49,12 @@ PAD_HALF = 8.0
 # the chain record gives names only, and flow/scan.tcl names its lockup latches so
 LOCKUP = re.compile(r"^scan_lockup_\d+$")
 
+# settings of the ir scripts of signoff, each on one line, the watts a flat list of name and power
+IR_SETTING = re.compile(r"^set ::so::(net|volts|watts) (.*)$")
+IR_WATTS_ENTRY = re.compile(r' "((?:[^"\\]|\\.)+)" "(\d+(?:\.\d+)?(?:[eE][-+]?\d+)?)"')
+IR_MARGIN = 1.25
+POWER_TOLERANCE = 0.001
+
 
 class Failure(Exception):
     pass
@@ -226,6 +232,62 @@ def read_clocks(path):
     if not skews:
         raise Failure(f"{path}: the clocks check, status {clocks.get('status')}, has no port_skew item")
     return skews
+
+
+def read_power(path):
+    figures = field(read_json(path), path, "figures", dict)
+    if "power_mw" not in figures:
+        raise Failure(f"{path}: no figures/power_mw")
+    power = figures["power_mw"]
+    if not isinstance(power, (int, float)) or isinstance(power, bool) or power <= 0:
+        raise Failure(f"{path}: figures/power_mw is {power!r}, not a positive number")
+    return float(power)
+
+
+def read_ir(path, net):
+    settings = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        match = IR_SETTING.match(line)
+        if not match:
+            continue
+        if match.group(1) in settings:
+            raise Failure(f"{path}:{number}: second {match.group(1)} line")
+        settings[match.group(1)] = (number, match.group(2))
+    for key in ("net", "volts", "watts"):
+        if key not in settings:
+            raise Failure(f"{path}: no 'set ::so::{key}' line")
+
+    number, value = settings["net"]
+    if value != f'"{net}"':
+        raise Failure(f"{path}:{number}: the net is {value}, not \"{net}\"")
+
+    number, value = settings["volts"]
+    match = re.fullmatch(r'"(\d+(?:\.\d+)?)"', value)
+    if not match or float(match.group(1)) <= 0:
+        raise Failure(f"{path}:{number}: unparsed volts: {value}")
+    volts = float(match.group(1))
+
+    # a list of some MB, so it is matched entry by entry
+    number, value = settings["watts"]
+    if not value.startswith("[list"):
+        raise Failure(f"{path}:{number}: the watts are not a list: {value[:60]}")
+    names = set()
+    watts = 0.0
+    position = len("[list")
+    while match := IR_WATTS_ENTRY.match(value, position):
+        if match.group(1) in names:
+            raise Failure(f"{path}:{number}: instance {match.group(1)} appears twice in the watts")
+        names.add(match.group(1))
+        watts += float(match.group(2))
+        position = match.end()
+    rest = value[position:]
+    if not rest:
+        raise Failure(f"{path}:{number}: the watts list ends without ']' after {len(names):,} entries")
+    if rest != "]":
+        raise Failure(f"{path}:{number}: unparsed watts entry {len(names) + 1:,}: {rest[:60]}")
+    if not names:
+        raise Failure(f"{path}:{number}: the watts list is empty")
+    return volts, watts * 1000.0
 
 
 # tables
@@ -417,6 +479,39 @@ def scan_table(run, database, chains):
     return list_table(f"{len(chains)} scan chains ({run})", header, rows)
 
 
+def rail_table(run, database, bumps, directory, report):
+    counts = {}
+    for net, _, _ in bumps:
+        counts[net] = counts.get(net, 0) + 1
+    rails = {}
+    for net in sorted(counts):
+        path = os.path.join(directory, f"{net}.tcl")
+        if not os.path.isfile(path):
+            raise Failure(f"the bumps carry {net}, but {directory} has no {net}.tcl")
+        rails[net] = read_ir(path, net)
+
+    # both power nets return on ground, so each side carries the whole power of the report
+    power = read_power(report)
+    for kind in ("power", "ground"):
+        nets = [net for net in rails if database["supplies"].get(net) == kind]
+        if not nets:
+            raise Failure(f"no {kind} net among the bump nets {', '.join(rails)}")
+        total = sum(rails[net][1] for net in nets)
+        if abs(total - power) > POWER_TOLERANCE * power:
+            raise Failure(f"the watts of {', '.join(nets)} in {directory} sum to {total:.3f} mW, "
+                          f"more than 0.1% off figures/power_mw of {report} ({power:.3f} mW)")
+
+    rows = []
+    for net, (volts, milliwatts) in rails.items():
+        current = milliwatts / volts
+        rows.append([net, f"{milliwatts:.1f} mW", f"{current:.1f} mA", f"{IR_MARGIN * current:.1f} mA",
+                     str(counts[net]), f"{IR_MARGIN * current / counts[net]:.1f} mA"])
+    header = ["Rail", "Power", "Current", "At 1.25 x power", "Bumps", "Mean per bump"]
+    caption = (f"Rail currents with all links at full duplex and eight-word segments, "
+               f"and at 1.25 times that power (estimates, {run})")
+    return list_table(caption, header, rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--database", required=True, help="views/database.txt")
@@ -425,6 +520,7 @@ def main():
     parser.add_argument("--sources", required=True, help="pdn/sources.toml")
     parser.add_argument("--chains", required=True, help="cts/scan_chains.json")
     parser.add_argument("--report", required=True, help="report.json of the signoff run")
+    parser.add_argument("--ir", required=True, help="ir folder of the signoff run")
     parser.add_argument("--run", required=True, help="the run, as the captions name it")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -435,15 +531,17 @@ def main():
         database = read_database(arguments.database)
         edges = pin_edges(database)
         run = arguments.run.strip()
+        bumps = read_bumps(arguments.bumps)
         tables = [
             ("outline", outline_table(run, database, read_floorplan(arguments.floorplan))),
             ("pin-shapes", shapes_table(run, edges)),
             ("west-edge", west_table(run, database, edges)),
             ("north-edge", edge_groups_table(run, database, edges, "north", NORTH_GROUPS)),
             ("south-edge", edge_groups_table(run, database, edges, "south", SOUTH_GROUPS)),
-            ("bump-map", bump_table(run, database, read_bumps(arguments.bumps), read_sources(arguments.sources))),
+            ("bump-map", bump_table(run, database, bumps, read_sources(arguments.sources))),
             ("clock-insertion", clock_table(run, read_clocks(arguments.report))),
             ("scan-chains", scan_table(run, database, read_chains(arguments.chains))),
+            ("rail-currents", rail_table(run, database, bumps, arguments.ir, arguments.report)),
         ]
     except Failure as failure:
         print(f"integration_tables: {failure}", file=sys.stderr)
@@ -451,6 +549,7 @@ def main():
 
     inputs = [arguments.database, arguments.floorplan, arguments.bumps, arguments.sources,
               arguments.chains, arguments.report]
+    inputs += [os.path.join(arguments.ir, f"{net}.tcl") for net in sorted({net for net, _, _ in bumps})]
     parts = [f".. Generated by scripts/integration_tables.py from {run}. Do not edit.",
              ".. Inputs: " + ", ".join("/".join(os.path.normpath(path).split(os.sep)[-2:]) for path in inputs)]
     for name, table in tables:
