@@ -36,6 +36,14 @@ placement its route stage reaches +4.1 ps at global route against that
 reference (trial H), but it has not run through detailed routing. `signoff run --release` ran on the database of 678080a (see
 Release).
 
+A closing run of fafb0b4 (`runs/signoff-closing-fafb0b4.rst`) carries
+d15d772 and setup margins taken from the measured loss between global route
+and extraction: 30 ps in the route stage's rounds on full global routes and
+25 ps in the ECO. It reached +29.2 ps at global route round 2, with hold at
++28.2 ps (SS) and +10.0 ps (FF) and no overflow. Its detailed routing was
+still running when this was written, with 376 violations left after 24
+iterations where the run of af16d43 had 8, so it has no sign-off verdict.
+
 ## Targets against results
 
 Figures come from the run that the last column names: af16d43/6309097 is `make signoff` of af16d43 continued at 6309097, and "closing run" is that of 678080a.
@@ -83,23 +91,27 @@ with layers assigned by resistance and repair on them
 fill, GDS and supply ports; the hand-off views with their read-back
 (`make views`, `runs/views-handoff.rst`); the power-intent check
 (`scripts/check_upf.py`); `runs/signoff.csv`; the IR maps with the bumps and
-the worst point marked (`make ir-maps`).
+the worst point marked (`make ir-maps`); the integration tables of
+`doc/integration.rst`, the rail currents included, generated from one run's
+files (`make integration-tables`).
 
 Open:
 - setup at SS: -71.0 ps on 23 endpoints in the run of af16d43/6309097
   (-75.2 ps in 678080a); the flow's reading order of SDC and parasitics,
   which made it 21 to 23 ps optimistic and put a delay cell on the worst
-  path, is fixed in d15d772 and not yet run through routing;
+  path, is fixed in d15d772, and the margins of fafb0b4 cover the measured
+  loss after global route, but neither has reached sign-off;
 - the closing run: no uninterrupted `make signoff` of one commit has reached
-  sign-off with this ECO;
+  sign-off with this ECO; the run of fafb0b4 was in detailed routing when
+  this was written;
 - the ECO's router finds no access point on some scan enable pins of flops
   that the repair did not change (u_link0.u_tx.slot_data[2][251]_reg/SE in
   two runs); each retry now runs in a session of its own, which routed clean
-  in its third round, but the cause is not found;
+  in its third round. Those pins keep their access points, their nets and
+  their neighbours through the ECO, so nothing in the layout blocks them,
+  and the cause inside the router is not found;
 - the UPF's scan-clamp strategy names clamp inputs of PD_TOP in `-elements`,
   which a strict IEEE 1801-2009 reader rejects;
-- the rail currents in `doc/integration.rst` are from 678080a, since the
-  signoff report gives no current per net;
 - release 1.0 (see Release);
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written.
