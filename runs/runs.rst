@@ -289,14 +289,14 @@ the global router's total, DRC the detailed router's violation count.
      -
      -
      - Closing run of af16d43, continued at 6309097
-   * - make signoff of fafb0b4 (setup margins 30 ps at global route, 25 ps in the ECO), in detailed routing when recorded
+   * - make signoff of fafb0b4 (setup margins 30 ps at global route, 25 ps in the ECO), stopped in detailed routing
      - 0cc5d3d
      - global route, round 2
      - +29.2
      - 0
      - +10.0 (FF)
      - 0
-     - 376 at the 24th iteration
+     - 447 at the 30th iteration
      -
      - Closing run of fafb0b4
 

@@ -44,19 +44,22 @@ Detailed routing
 
 Detailed routing started at about 22:36 UTC. Its violation count fell as in
 the run of af16d43 up to the 16th iteration, then rose twice where the router
-rips up and reroutes whole regions, and it had not ended when this record
-was written:
+rips up and reroutes whole regions, and stayed near 450:
 
 .. code-block:: text
 
    iterations 0-16   54808 13792 12532 2026 1125 856 690 559 547 484 454 433 415 362 362 342 342
-   iterations 17-25  2247 911 597 509 477 392 392 376 3306
+   iterations 17-30  2247 911 597 509 477 392 392 376 3306 1124 842 497 447 447
    af16d43, 0-29     55667 14776 13147 2551 1504 1218 928 861 804 557 426 380 353 300 265 208 152
                      152 43 22 20 19 19 8 8 8 8 2 2 0
 
 The 17th and 25th iterations took about 25 minutes each, against 3 to 6 for
-the others. The router writes its violations only at the end, so where they
-sit is not known yet. Round 2 resized 155 cells (55 up, 100 by Vt) and added
+the others. The run was stopped by hand at 03:02 UTC, in the 31st iteration
+and after 4 h 26 min of detailed routing, as not converging: at 447
+violations it would have needed more time than the session had left for
+the ECO, sign-off and views, and the run of af16d43 had none left at the
+29th. The router writes its violations only at the end, so where they sat
+is not known. Round 2 resized 155 cells (55 up, 100 by Vt) and added
 25 buffers and 42 hold buffers, against 48, 6 and 28 in the run of af16d43,
 which is too small a change to name as the cause without the violation map.
 
@@ -123,8 +126,8 @@ with the stopped pins' nets destroyed, stands.
 Not done
 --------
 
-- The run has no verdict yet: the ECO, finish, sign-off and views stages
-  had not started when this record was written, so setup at SS after
+- The run has no verdict: it was stopped in detailed routing, so the ECO,
+  finish, sign-off and views stages did not run, and setup at SS after
   routing and the sign-off figures are not known for fafb0b4.
 - Whether the 30 ps and 25 ps margins cover the loss after routing is not
   known.

@@ -40,9 +40,9 @@ A closing run of fafb0b4 (`runs/signoff-closing-fafb0b4.rst`) carries
 d15d772 and setup margins taken from the measured loss between global route
 and extraction: 30 ps in the route stage's rounds on full global routes and
 25 ps in the ECO. It reached +29.2 ps at global route round 2, with hold at
-+28.2 ps (SS) and +10.0 ps (FF) and no overflow. Its detailed routing was
-still running when this was written, with 376 violations left after 24
-iterations where the run of af16d43 had 8, so it has no sign-off verdict.
++28.2 ps (SS) and +10.0 ps (FF) and no overflow. Its detailed routing did
+not converge (447 violations after 30 iterations, where the run of af16d43
+had none after 29) and was stopped, so it has no sign-off verdict.
 
 ## Targets against results
 
@@ -102,8 +102,9 @@ Open:
   path, is fixed in d15d772, and the margins of fafb0b4 cover the measured
   loss after global route, but neither has reached sign-off;
 - the closing run: no uninterrupted `make signoff` of one commit has reached
-  sign-off with this ECO; the run of fafb0b4 was in detailed routing when
-  this was written;
+  sign-off with this ECO; the run of fafb0b4 was stopped in detailed
+  routing, which did not converge;
+- why detailed routing of fafb0b4 stayed near 450 violations is not known;
 - the ECO's router finds no access point on some scan enable pins of flops
   that the repair did not change (u_link0.u_tx.slot_data[2][251]_reg/SE in
   two runs); each retry now runs in a session of its own, which routed clean
