@@ -67,8 +67,12 @@ report_slack "global route repaired"
 # Their setup margin is the loss measured from global route to the routed extraction: on the
 # routed database of af16d43 the 22 endpoints that failed had lost 23 to 74 ps (median 39)
 # against their global-route slack, mostly on nets that the detailed router lengthened
-# (net3092: 98 um of half-perimeter, 175 um routed, 20.4 fF estimated against 32.7 extracted)
-set route_setup_margin 30
+# (net3092: 98 um of half-perimeter, 175 um routed, 20.4 fF estimated against 32.7 extracted).
+# A margin of 30 ps here (commit fafb0b4) changed 155 cells and added 25 buffers in round 2,
+# and detailed routing then stayed near 450 violations for 30 iterations (4.4 h) where the
+# route of af16d43 at 5 ps reached none at the 29th (1.7 h). The rounds keep 5 ps, and the
+# measured loss is taken in the ECO, which repairs on the routed extraction (flow/eco.tcl)
+set route_setup_margin 5
 proc worst {check} {
   set slack inf
   foreach corner [expr {$check eq "max" ? "ss" : "ss ff"}] {
@@ -88,7 +92,9 @@ for {set round 2} {$round <= 4} {incr round} {
 }
 save_stage groute
 
-detailed_route -output_drc $build/route/drc.rpt -verbose 1
+# the violation map is written every fifth iteration, so that a route that does not converge
+# shows where it stalls (one file each, named after drc.rpt and the iteration)
+detailed_route -output_drc $build/route/drc.rpt -drc_report_iter_step 5 -verbose 1
 save_stage route
 
 # parasitics of the routed wires at both corners, extracted once the database is saved

@@ -42,7 +42,9 @@ and extraction: 30 ps in the route stage's rounds on full global routes and
 25 ps in the ECO. It reached +29.2 ps at global route round 2, with hold at
 +28.2 ps (SS) and +10.0 ps (FF) and no overflow. Its detailed routing did
 not converge (447 violations after 30 iterations, where the run of af16d43
-had none after 29) and was stopped, so it has no sign-off verdict.
+had none after 29) and was stopped, so it has no sign-off verdict. The
+route stage's rounds are back at 5 ps since then, and the 25 ps margin is
+taken in the ECO alone, which repairs on the routed extraction.
 
 ## Targets against results
 
