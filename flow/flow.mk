@@ -11,7 +11,7 @@ FLOW_MODES := func func_sw_off scan_shift mbist
 FLOW_COMMON := flow/setup.tcl
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan gplace place cts route eco final final-picture views views-check views-check-bad ci-flow ci-floorplan flow-force
+.PHONY: synth floorplan gplace place cts route eco final final-picture views views-check views-check-bad views-top ci-flow ci-floorplan flow-force
 .DELETE_ON_ERROR:
 flow-force:
 
@@ -195,6 +195,21 @@ views-check-bad: $(VIEWS_CHECK_INPUTS) tests/cases/views/missing_pin.sed tests/c
 	if [ $$status -ne 1 ]; then echo "views-check-bad: exit $$status on the covered pins, not 1"; exit 1; fi; \
 	grep -q -E '^FAIL: lef pins under obstructions: [1-9]' $(VIEWS_CHECK_DIR)/covered_pins.report || \
 	  { echo "views-check-bad: no line 'FAIL: lef pins under obstructions'"; exit 1; }
+
+# the views in a small top as chip integration reads them: the block as a fixed macro among
+# registers on some of its ports, placed and globally routed, then timed at SS and at FF in a
+# session each, since a second corner loaded beside the first gives the fast model slow delays
+TRIAL_VIEWS ?= $(VIEWS_DIR)
+TRIAL_DIR := $(FLOW_DIR)/top
+TRIAL_RUN := TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_DIR=$(TRIAL_DIR) $(OPENROAD) tests/cases/top/trial.tcl
+
+views-top:
+	@mkdir -p $(TRIAL_DIR)
+	@rm -f $(TRIAL_DIR)/figures.*.txt
+	TRIAL_STEP=layout TRIAL_CORNER=ss $(TRIAL_RUN) > $(TRIAL_DIR)/layout.log 2>&1 || { tail -20 $(TRIAL_DIR)/layout.log; exit 1; }
+	TRIAL_STEP=timing TRIAL_CORNER=ss $(TRIAL_RUN) > $(TRIAL_DIR)/timing_ss.log 2>&1 || { tail -20 $(TRIAL_DIR)/timing_ss.log; exit 1; }
+	TRIAL_STEP=timing TRIAL_CORNER=ff $(TRIAL_RUN) > $(TRIAL_DIR)/timing_ff.log 2>&1 || { tail -20 $(TRIAL_DIR)/timing_ff.log; exit 1; }
+	@cat $(TRIAL_DIR)/figures.layout.txt $(TRIAL_DIR)/figures.ss.txt $(TRIAL_DIR)/figures.ff.txt
 
 synth: $(FLOW_DIR)/synth/$(FLOW_DESIGN).v
 floorplan: $(FLOW_DIR)/floorplan/$(FLOW_DESIGN).odb
