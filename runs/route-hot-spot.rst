@@ -1,0 +1,191 @@
+Routing hot spot beside the clamp channel
+=========================================
+
+The detailed route of the closing run of 87f001d
+(``/var/cache/brayer_close6/build/flow``) stalls in one place on the south
+edge. This place is x 142.5 to 150 um and y 4 to 15 um, in link 1's transmit
+slots, just west of the clamp channel (x 153.36 to 155.52 um). The router
+writes its violation map every fifth iteration. 773 of the 897 violations
+after iteration 5 lie in that place, then 363 of 365 after iteration 10, and
+all 215 after iteration 15. Most of them are end-of-line keep-out, shorts,
+metal spacing and cut spacing on M2 to M4:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+       srcs: net:u_link1.u_tx.fill_data\[207\] net:u_link1.u_tx.ready_push_data\[34\]
+       bbox = (149.1120, 11.2370) - (149.1300, 11.2450) on Layer M3
+   violation type: Short
+       srcs: net:_51308_ net:_51310_
+       bbox = (146.2450, 5.5080) - (146.3630, 5.5260) on Layer M2
+   violation type: Lef58CutSpacingTable
+       srcs: net:_43303_ net:_43307_
+       bbox = (147.3300, 6.7920) - (147.3480, 6.8160) on Layer V3
+
+.. list-table:: Violations after each iteration (DRT-0199 in ``route/route.log``)
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 3
+     - 5
+     - 10
+     - 13
+     - 16
+     - 17
+   * - violations
+     - 55,901
+     - 13,900
+     - 2,059
+     - 897
+     - 365
+     - 216
+     - 215
+     - 2,457
+
+From iteration 13 to iteration 16 the count stayed at about 215. Iteration 17
+is the router's first large rip-up.
+
+Cause
+-----
+
+The cells in that place were counted on each stage database of the run, by
+the centre of each cell. The place's area is 82.5 um2.
+
+.. list-table:: Cells in x 142.5 to 150, y 4 to 15 um, run of 87f001d
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - area (um2)
+     - fill
+     - added by the stage
+   * - global placement
+     - 276
+     - 46.3
+     - 56%
+     -
+   * - placement
+     - 354
+     - 62.0
+     - 75%
+     - 12.4 um2 of cells moved in from the east, 4.1 um2 of new buffers
+   * - tree stage
+     - 445
+     - 80.5
+     - 98%
+     - 40 clock gate copies (12.8 um2), clock, scan enable and tie cells
+   * - global route
+     - 447
+     - 80.7
+     - 98%
+     -
+
+Global placement fences only the members of a group with a region, and the
+clamp channel has no group. The placer therefore spread always-on cells into
+the channel as if it were free space. After global placement 782 always-on
+cells (taps aside) reached past the channel's west edge, 439 of them from
+``u_link1``. The place stage moves every always-on cell that it finds in
+the channel or the strip to the channel's west edge (960 moved in the run).
+Legalization then pushed the cells already there, mostly link 1's slot
+multiplexers (``OAI22x1``) and ``slot_data`` registers, westwards into the
+hot spot. The tree stage then adds the clock gate copies. In link 1's slot
+field the registers of 33 gates of 64 registers each are interleaved bit by
+bit, so every few microns needs a copy of most of these gates. In the 5 um
+bin at x 145, y 10, the tree stage added 13 copies beside 43 registers. The
+place went from 56% at global placement to 98% at the tree stage.
+
+Change
+------
+
+``flow/global_place.tcl`` covers the clamp channel with a placement
+blockage for the routability-driven global placement and removes it after.
+The first placement, which the pins follow, is unchanged, and the pins came
+out at the same positions as in the run. The clamps are still put into
+their channel slots after placement, as before.
+
+Run
+---
+
+The stages floorplan to tree were copied to
+``/var/cache/brayer_hottrial/flow`` and run with ``make gplace place cts
+FLOW_DIR=/var/cache/brayer_hottrial/flow FLOW_THREADS=4`` from the checkout
+of 0aefd01 with the change. Its flow scripts equal those of 87f001d apart
+from this change. The floorplan was run again because its input checksums
+name the build folder, and its database came out identical to the run's.
+Global routing ran with a copy of ``flow/route.tcl`` that ends after
+``save_stage groute``, in the same environment as the flow. Density counts
+every standard cell overlapping a 5 x 5 um bin, over the bins that macros
+leave at least half free. Route usage is the number of nets whose global
+route guides cover a 0.57 um gcell, over the 266 gcells of the hot spot.
+Timing is the flow's own ``report_slack`` (SS setup, SS and FF hold, in ps),
+on estimated parasitics and the typical-only SRAM views, so all figures are
+estimates.
+
+.. list-table:: Before (87f001d) and after the change
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - always-on cells in the channel after global placement
+     - 782
+     - 75
+   * - always-on cells moved out of the strip and the channel at placement
+     - 960
+     - 233
+   * - hot spot fill: global placement / placement / tree stage
+     - 56% / 75% / 98%
+     - 60% / 62% / 75%
+   * - densest 5 um bin of the hot spot at the tree stage
+     - 0.98 (x 145, y 5)
+     - 0.96 (x 145, y 10)
+   * - densest 5 um bin of the die at the tree stage
+     - 0.985 (the hot spot)
+     - 0.976 (link 0, x 5, y 25)
+   * - 5 um bins of 0.9 or more at the tree stage
+     - 115
+     - 129
+   * - clock gate copies (in the hot spot)
+     - 4,004 (40)
+     - 3,843 (29)
+   * - tree stage, legalized: setup / hold SS / hold FF
+     - +2.5 / +27.2 / +8.9
+     - +6.6 / +26.3 / +7.5
+   * - hot spot route usage, mean nets per gcell, M2 / M3 / M4 / M5
+     - 10.8 / 14.2 / 10.7 / 7.6
+     - 8.0 / 8.8 / 6.3 / 2.1
+   * - hot spot route usage, most nets in one gcell, M2 / M3 / M4
+     - 21 / 21 / 16
+     - 17 / 17 / 14
+   * - global route repaired, full route: setup / hold SS / hold FF
+     - -109.4 / +27.6 / +5.6
+     - -69.2 / +27.9 / +7.5
+   * - global route round 2: setup / hold SS / hold FF
+     - +4.1 / +28.2 / +10.0
+     - +5.7 / +29.6 / +10.1
+   * - global route overflow
+     - 0
+     - 0
+
+The hot spot now has about the same fill as the rest of link 1's slot field
+and link 0's, which are at 85 to 97% after the tree stage in both runs and
+routed clean in the run of 87f001d. Die-wide the dense bins did not fall: the
+cells that the channel no longer takes spread over the always-on area. Their
+count at 0.9 or more rose from 115 to 129. One bin of the hot spot (x 145,
+y 10) is still at 0.96, mostly registers and 17 gate copies. The change is
+kept, since global route round 2 is 1.6 ps better in setup and no worse in
+hold.
+
+Not checked
+-----------
+
+No detailed route ran, so whether the router now converges, and how long it
+takes, is not shown. The next closing run will show it. Clock-pin slew and
+sign-off were not run on the trial. In the run of 87f001d, 2,396 of the
+4,663 gates and copies drive 3 registers or fewer, because each gate's
+registers are halved until a group lies within 20 um. An offline replay of
+that splitting, on this placement, showed that a limit on each copy's load
+(clock pins and wire) would leave about 2,660 copies instead of 3,843. It
+would not thin the copies in the hot spot, so it was not tried.
