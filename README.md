@@ -46,6 +46,19 @@ had none after 29) and was stopped, so it has no sign-off verdict. The
 route stage's rounds are back at 5 ps since then, and the 25 ps margin is
 taken in the ECO alone, which repairs on the routed extraction.
 
+The closing run of 87f001d (`runs/signoff-closing-87f001d.rst`) reached
++4.1 ps at global route round 2 and then stalled in detailed routing as
+well (405 violations after 21 iterations). It was stopped, so it has no
+verdict either. The router's violation maps, now written every fifth
+iteration, put every remaining violation in one spot of link 1's transmit
+slots beside the clamp channel. The global placer had filled the unfenced
+channel with 782 always-on cells, and placement crowded them into that spot
+(98% full after the tree stage). Commit d6a2004 blocks the channel during
+global placement (`runs/route-hot-spot.rst`): the spot is 75% full after the
+tree stage, and global route round 2 reads +5.7 ps with hold at +29.6 ps
+(SS) and +10.1 ps (FF), estimates at global route that no sign-off has
+checked yet.
+
 ## Targets against results
 
 Figures come from the run that the last column names: af16d43/6309097 is `make signoff` of af16d43 continued at 6309097, and "closing run" is that of 678080a.
@@ -95,18 +108,27 @@ fill, GDS and supply ports; the hand-off views with their read-back
 (`scripts/check_upf.py`); `runs/signoff.csv`; the IR maps with the bumps and
 the worst point marked (`make ir-maps`); the integration tables of
 `doc/integration.rst`, the rail currents included, generated from one run's
-files (`make integration-tables`).
+files (`make integration-tables`); the views tried in a small top
+(`make views-top`, `runs/views-top-trial.rst`), where the abstract's size and
+1,429 pins and the timing models' worst arcs match the block's.
 
 Open:
 - setup at SS: -71.0 ps on 23 endpoints in the run of af16d43/6309097
   (-75.2 ps in 678080a); the flow's reading order of SDC and parasitics,
   which made it 21 to 23 ps optimistic and put a delay cell on the worst
   path, is fixed in d15d772, and the margins of fafb0b4 cover the measured
-  loss after global route, but neither has reached sign-off;
+  loss after global route, but neither has reached sign-off. Clock skew is
+  as large as the miss at each of the 23 endpoints, 36 to 38 ps of it from
+  the 5% derates on port paths, whose reference register gets no
+  pessimism removal (`runs/clock-skew-setup-af16d43.rst`). Buffering the
+  strip gate's root feed and the gates of port-fed enables gained 1 to 2 ps
+  at global route and was not kept (`runs/clock-tree-trial-I.rst`);
 - the closing run: no uninterrupted `make signoff` of one commit has reached
   sign-off with this ECO; the run of fafb0b4 was stopped in detailed
   routing, which did not converge;
-- why detailed routing of fafb0b4 stayed near 450 violations is not known;
+- detailed routing of fafb0b4 and of 87f001d stalled at one crowded spot
+  beside the clamp channel; the placement fix of d6a2004 has not been
+  through a closing run;
 - the ECO's router finds no access point on some scan enable pins of flops
   that the repair did not change (u_link0.u_tx.slot_data[2][251]_reg/SE in
   two runs); each retry now runs in a session of its own, which routed clean
