@@ -174,9 +174,22 @@ and link 0's, which are at 85 to 97% after the tree stage in both runs and
 routed clean in the run of 87f001d. Die-wide the dense bins did not fall: the
 cells that the channel no longer takes spread over the always-on area. Their
 count at 0.9 or more rose from 115 to 129. One bin of the hot spot (x 145,
-y 10) is still at 0.96, mostly registers and 17 gate copies. The change is
-kept, since global route round 2 is 1.6 ps better in setup and no worse in
-hold.
+y 10) is still at 0.96, mostly registers and 17 gate copies. Global route
+round 2 is 1.6 ps better in setup and no worse in hold.
+
+The change is not kept. With it, the project's floorplan check on the
+placed database (``make ci-floorplan``, run by CI on a clean checkout of
+d6a2004) fails:
+
+.. code-block:: text
+
+   FAIL macro u_ctx_engine.g_bank[1].u_bank.u_ram_b.u_macro (FN) has its pins away from u_ctx_engine: 7 cells in front, 8 behind
+
+That macro's pins face east, and only 4.3 um separate its pin edge from the
+clamp channel, so with the channel blocked the cells that its pins connect
+to were placed behind it. The macro facing the channel at that distance is
+a floorplan matter, left for the floorplan stage together with the
+blockage. ``flow/global_place.tcl`` is back as in 87f001d.
 
 Not checked
 -----------

@@ -53,11 +53,12 @@ verdict either. The router's violation maps, now written every fifth
 iteration, put every remaining violation in one spot of link 1's transmit
 slots beside the clamp channel. The global placer had filled the unfenced
 channel with 782 always-on cells, and placement crowded them into that spot
-(98% full after the tree stage). Commit d6a2004 blocks the channel during
-global placement (`runs/route-hot-spot.rst`): the spot is 75% full after the
-tree stage, and global route round 2 reads +5.7 ps with hold at +29.6 ps
-(SS) and +10.1 ps (FF), estimates at global route that no sign-off has
-checked yet.
+(98% full after the tree stage). Blocking the channel during global
+placement (`runs/route-hot-spot.rst`) left the spot 75% full after the tree
+stage, and global route round 2 read +5.7 ps with hold at +29.6 ps (SS) and
++10.1 ps (FF). It also turned a context bank macro whose pins face the
+channel from 4.3 um away into a floorplan check failure, so the change is
+not in the flow: it waits for a floorplan that moves that macro.
 
 ## Targets against results
 
@@ -127,8 +128,8 @@ Open:
   sign-off with this ECO; the run of fafb0b4 was stopped in detailed
   routing, which did not converge;
 - detailed routing of fafb0b4 and of 87f001d stalled at one crowded spot
-  beside the clamp channel; the placement fix of d6a2004 has not been
-  through a closing run;
+  beside the clamp channel; the channel blockage that clears it fails the
+  floorplan check on a macro facing the channel, and is not in the flow;
 - the ECO's router finds no access point on some scan enable pins of flops
   that the repair did not change (u_link0.u_tx.slot_data[2][251]_reg/SE in
   two runs); each retry now runs in a session of its own, which routed clean
