@@ -299,6 +299,46 @@ the global router's total, DRC the detailed router's violation count.
      - 447 at the 30th iteration
      -
      - Closing run of fafb0b4
+   * - make signoff of 87f001d (route rounds at 5 ps, ECO at 25 ps), stopped in detailed routing
+     - 0cc5d3d
+     - global route, round 2
+     - +4.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 405 at the 21st iteration
+     -
+     - Closing run of 87f001d
+   * - clock tree trial I, A: buffers on the root feed of the strip's gate, placement of 87f001d
+     - 0cc5d3d
+     - global route, round 2
+     - +5.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - Clock tree trial I
+   * - clock tree trial I, B: A and a buffer ahead of each gate of a port-fed enable
+     - 0cc5d3d
+     - global route, round 2
+     - +6.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - Clock tree trial I
+   * - hot spot trial: clamp channel blocked during global placement, floorplan of 87f001d
+     - 0cc5d3d
+     - global route, round 2
+     - +5.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     -
+     -
+     - Routing hot spot beside the clamp channel
 
 ``layout.png`` is the routed layout of make signoff of af16d43 continued at
 6309097, drawn by
