@@ -191,11 +191,25 @@ to were placed behind it. The macro facing the channel at that distance is
 a floorplan matter, left for the floorplan stage together with the
 blockage. ``flow/global_place.tcl`` is back as in 87f001d.
 
+Detailed route of the trial
+---------------------------
+
+The trial's global-route database was routed in detail in a session of its
+own (8 threads, ``detailed_route`` as the route stage calls it, started at
+07:28 UTC), in the slot freed by stopping the closing run of 87f001d:
+
+.. code-block:: text
+
+   iteration     0      1
+   trial         51741  11508
+   87f001d       55901  13900
+
 Not checked
 -----------
 
-No detailed route ran, so whether the router now converges, and how long it
-takes, is not shown. The next closing run will show it. Clock-pin slew and
+The trial's detailed route had not ended when this record was written, so
+whether the router converges with the channel blocked, and how long it
+takes, is not shown here. Clock-pin slew and
 sign-off were not run on the trial. In the run of 87f001d, 2,396 of the
 4,663 gates and copies drive 3 registers or fewer, because each gate's
 registers are halved until a group lies within 20 um. An offline replay of
