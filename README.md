@@ -177,6 +177,7 @@ models, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make synth`, `make floorplan`, `make gplace`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each saving a database under `build/flow/` (`FLOW_DIR` and `FLOW_THREADS` choose the folder and the thread count) |
 | `make signoff` | the flow to GDS, then `signoff run --record` with every check, the own checks, the netlist simulations with their bad cases and `make views` |
 | `make views` | the hand-off views of the final database into `build/flow/views/`, each read back once |
+| `make views-top` | places the hand-off views in a small top (`tests/cases/top/`), routes it globally and times it at SS and FF (`TRIAL_VIEWS=` the views folder) |
 | `make integration-tables` | writes the outline, pin, bump, clock insertion and scan chain tables of `doc/integration.rst` from one run's files (`INTEGRATION_RUN=` names the run) |
 | `make ir-maps` | draws the IR maps of VDD, VDD_SW and VSS into `runs/` from a signoff run's voltage files (`IR_RUN=` its folder) |
 | `make final-picture` | draws the routed layout of the final database |
