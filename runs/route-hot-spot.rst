@@ -200,16 +200,40 @@ own (8 threads, ``detailed_route`` as the route stage calls it, started at
 
 .. code-block:: text
 
-   iteration     0      1
-   trial         51741  11508
-   87f001d       55901  13900
+   iteration     0      1      2     3    4   5   6   7   8
+   trial         51741  11508  9609  434  22  12  12  7   0
+   87f001d       55901  13900  12562 2059 1309 897 861 787 646   (405 after the 21st, stopped)
+
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1098405 um.
+   Total number of vias = 1489627.
+   [INFO DRT-0267] cpu time = 06:55:00, elapsed time = 00:57:00, memory = 19786.04 (MB), peak = 21194.79 (MB)
+
+It routed with no violation after the 8th iteration, in 57 minutes, against
+3 h 10 min without convergence for the closing run of 87f001d and 1 h 44 min
+for that of af16d43. The map after the 5th iteration held 12 violations.
+The routed database was then extracted as the route stage extracts it, and
+timed at SS and FF with the flow's constraints read after the parasitics, as
+the ECO reads them:
+
+.. code-block:: text
+
+   routed: ss setup -24.6 (tns -273.2) ss hold 23.7 (tns 0.0) ff hold 3.5 (tns 0.0), failing setup 33 hold 0
+
+   u_link2.u_tx.tx_slot_data[0][51]_reg/D   -24.64
+   u_cfg_agent.e_data[1]_reg/D              -20.43
+   u_link2.u_tx.tx_slot_data[0][55]_reg/D   -20.05
+
+Global route round 2 read +5.7 ps, so the routed loss is 30 ps at the worst
+endpoint. The routed database of af16d43 read -32.1 ps in the flow before
+its ECO, with the constraints read before any wire (21 to 23 ps better than
+sign-off's reading).
 
 Not checked
 -----------
 
-The trial's detailed route had not ended when this record was written, so
-whether the router converges with the channel blocked, and how long it
-takes, is not shown here. Clock-pin slew and
+The trial ran no ECO, sign-off, IR analysis or views, so its setup after the
+ECO and its sign-off verdict are not known. Clock-pin slew and
 sign-off were not run on the trial. In the run of 87f001d, 2,396 of the
 4,663 gates and copies drive 3 registers or fewer, because each gate's
 registers are halved until a group lies within 20 um. An offline replay of
