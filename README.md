@@ -56,7 +56,10 @@ channel with 782 always-on cells, and placement crowded them into that spot
 (98% full after the tree stage). Blocking the channel during global
 placement (`runs/route-hot-spot.rst`) left the spot 75% full after the tree
 stage, and global route round 2 read +5.7 ps with hold at +29.6 ps (SS) and
-+10.1 ps (FF). It also turned a context bank macro whose pins face the
++10.1 ps (FF). Its global routes were then routed in detail with no
+violation after 8 iterations in 57 minutes, and read -24.6 ps of setup at
+SS before any ECO (hold +23.7 ps at SS, +3.5 ps at FF), in the flow's own
+timing. The blockage also turned a context bank macro whose pins face the
 channel from 4.3 um away into a floorplan check failure, so the change is
 not in the flow: it waits for a floorplan that moves that macro.
 
