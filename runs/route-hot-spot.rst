@@ -229,11 +229,40 @@ endpoint. The routed database of af16d43 read -32.1 ps in the flow before
 its ECO, with the constraints read before any wire (21 to 23 ps better than
 sign-off's reading).
 
+Trial through the ECO and sign-off
+----------------------------------
+
+The trial's routed database was then taken through the ECO, finish and
+sign-off by ``make signoff`` in a clone of f9d43ad with the
+``flow/global_place.tcl`` of d6a2004, its stages up to route copied from the
+trial (``/var/cache/brayer_trialso``, 8 threads, started 08:51 UTC). This is
+a trial, not a closing run. The ECO repaired to +25.2 ps on its estimate,
+stopped twice on DRT-1231 (``u_axi_write_master.in_data[1][54]_reg/SE``,
+then ``u_route_table.target[9][1]_reg/D``) and routed in its third session:
+
+.. code-block:: text
+
+   after eco: ss setup -16.9 (tns -16.9) ss hold 18.8 (tns 0.0) ff hold 3.5 (tns 0.0), failing setup 1 hold 0
+
+   OPEN  slack        81 of 84 items passed
+         fail setup/func/SS: -0.016907 ns (at least 0), reset_copy_ingress_reg/QN to u_wq_ingress.ready_q_reg/D; 1 of 63446 endpoints miss
+   FAIL  electrical   17 of 25 items passed
+         fail slew/func/TT: 2 pins over; worst u_link1.gate_2722/B 0.3202 ns (at most 0.32)
+         fail slew/func/FF: 32 pins over; worst u_link1.gate_2722/B 0.3437 ns (at most 0.32)
+
+Setup at SS is missed by 16.9 ps on one endpoint in func, func_sw_off and
+mbist, against 71.0 ps on 23 endpoints in the run of af16d43, and the
+flow's own reading after the ECO equals sign-off's. The slew limit is
+broken on the B inputs of two link 1 gates, by 0.2 ps at TT and by up to
+23.7 ps on 32 pins at FF. The checks listed here had reported when this
+record was written; the rest of the run (IR, clocks and the other checks,
+the netlist simulations and views) had not.
+
 Not checked
 -----------
 
-The trial ran no ECO, sign-off, IR analysis or views, so its setup after the
-ECO and its sign-off verdict are not known. Clock-pin slew and
+The cause of the slew misses at FF and of the remaining setup miss was not
+read, and this trial's figures are not a closing run's. Clock-pin slew and
 sign-off were not run on the trial. In the run of 87f001d, 2,396 of the
 4,663 gates and copies drive 3 registers or fewer, because each gate's
 registers are halved until a group lies within 20 um. An offline replay of
