@@ -59,7 +59,10 @@ stage, and global route round 2 read +5.7 ps with hold at +29.6 ps (SS) and
 +10.1 ps (FF). Its global routes were then routed in detail with no
 violation after 8 iterations in 57 minutes, and read -24.6 ps of setup at
 SS before any ECO (hold +23.7 ps at SS, +3.5 ps at FF), in the flow's own
-timing. The blockage also turned a context bank macro whose pins face the
+timing. Taken on through the ECO and `signoff run` as a trial (not a
+closing run), it missed setup at SS by 16.9 ps on one endpoint, against
+71.0 ps on 23, and broke the slew limit at two link 1 gates (320.2 ps at TT,
+343.7 ps at FF, against 320 ps). The blockage also turned a context bank macro whose pins face the
 channel from 4.3 um away into a floorplan check failure, so the change is
 not in the flow: it waits for a floorplan that moves that macro.
 
