@@ -9,9 +9,14 @@ set_dont_use $dont_use
 global_placement -skip_io -density 0.62
 source $root/flow/pins.tcl
 
-global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1
-
+# the placer fences the strip alone, so it filled the clamp channel with always-on cells (780 in
+# the closing run of 87f001d), and place then moved them to the channel's west edge, where they
+# crowded the transmit slots of link 1. The channel is blocked while the cells are placed
 set block [ord::get_db_block]
+set channel [lindex [[$block findRegion clamp] getBoundaries] 0]
+set channel_blockage [odb::dbBlockage_create $block [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]]
+global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $channel_blockage
 
 # clamps into their channel in the order of the heights of the data nets they clamp (the
 # shared enable would pull every clamp to the middle), each on the free slot nearest that

@@ -50,12 +50,15 @@ place_window_column u_link0 $link0_x R0
 place_window_column u_link1 $link1_x MY
 
 # context banks in a row above links 0 and 1, each bank's macros back to back with their pins outward,
-# so that bank logic lies west of the pair, between the banks and east of the pair
+# so that bank logic lies west of the pair, between the banks and east of the pair. The row ends a
+# logic column short of the clamp channel: placed against the channel, bank 1's east macro faced it
+# from 4.3 um, with no room for the logic at its pins but the channel itself
 set context_width 8.36
 set context_height 33.6
 set context_y [expr {$core_bottom + 2 * $window_height + 4 * $back_halo + $grid}]
 set context_gap [expr {2 * ($pin_channel + $back_halo) + $logic_column}]
-set context_left [expr {$clamp_left - 4 * $context_width - 4 * $back_halo - $context_gap - $pin_channel - $back_halo}]
+set context_right [expr {$clamp_left - $logic_column - $pin_channel - $back_halo}]
+set context_left [expr {$context_right - 4 * $context_width - 4 * $back_halo - $context_gap}]
 foreach bank {0 1} {
   set pair [macros_of fakeregfile_128x64 "g_bank\[$bank\]"]
   if {[llength $pair] != 2} { error "context bank $bank has [llength $pair] macros, not 2" }

@@ -346,8 +346,13 @@ proc check_macros {} {
 # is lifted for this step only. The strip's clock gate is dont_touch from the tree on, so that it
 # keeps the size its channel was cut for, and repair_design will not buffer a net into a
 # dont_touch pin (RSZ-3006 on its enable); the gate drives only a clock net, which repair_design
-# leaves alone, so it is free for this step too
+# leaves alone, so it is free for this step too. The repair also splits every net of more than 48
+# loads: repair_design judges slew at the slow corner, where six nets of 93 to 98 XOR inputs in
+# link 1 read under the limit, while at FF, where those inputs load more, 32 of their pins read
+# up to 343.7 ps in a sign-off trial, against 320 ps. No SDC limits fanout, so this is the flow's
+# own bound, at half the load that broke the slew limit
 proc repair_slew {margin} {
+  set_max_fanout 48 [current_design]
   set gate [[ord::get_db_block] findInst u_strip_clock_gate.u_icg]
   set fixed [expr {$gate ne "NULL" && [$gate isDoNotTouch]}]
   if {$fixed} { unset_dont_touch [get_cells u_strip_clock_gate.u_icg] }
