@@ -1358,6 +1358,14 @@ the channel (about 53 um each). With the strip's 21 um logic column for link 1,
 the placer had put two thirds of link 1's transmit unit west of both columns
 (run record "Closure, third attempt"). The two context banks sit in the middle of the always-on region,
 north of links 0 and 1, pin edges facing the ``ctx_engine`` logic between them.
+The row ends one logic column (22.16 um) short of the clamp channel, so that
+bank 1's east macro has logic room of its own at its pins, and the channel is
+blocked while the always-on cells are placed globally: placed against the
+channel, the row left that macro 4.3 um from it, and the placer filled the
+channel with 782 always-on cells, which placement then crowded into link 1's
+transmit slots, the one spot where detailed routing stalled (run records
+"Routing hot spot beside the clamp channel" and "Context row and the clamp
+channel").
 The north band holds ``axi_write_master``, ``axi_read_master``,
 ``wq_ingress`` and ``route_table`` along the north pins, with port registers
 at the edge. ``jtag_tap``, ``mbist_ctrl``, ``cfg_agent`` and ``power_ctrl`` sit
@@ -1590,10 +1598,16 @@ The bumps form six columns of four at 45 um pitch, centred in y (13.5 um
 from the bottom edge) and shifted 0.96 um east of centre, so the fourth
 column's pads end at 153.5 um, at the clamp channel. The two columns over
 the strip carry VDD_SW. Of the sixteen always-on sites, VDD takes eight: the
-site over context bank 1, three of the four in the column over the link 0 and
-1 windows (all but the one beside context bank 0), and alternate sites in the
-two western columns. VSS takes the other eight, among them three of the four
-in the column beside the strip, which collects the strip's ground current.
+site beside the east end of the context row, three of the four in the column
+over the link 0 and 1 windows (all but the one beside context bank 1), the
+middle two of column 1, beside context bank 0, and alternate sites in column
+0. VSS takes the other eight, among them three of the four in the column
+beside the strip, which collects the strip's ground current. The context row
+ends a logic column short of the clamp channel (Always-on region), which put
+bank 0 beside column 1; site (1, 2) took VDD from (1, 3) then, which lowered
+the worst VDD drop from 2.12% to 2.06% in a relative estimate on a trial's
+tree stage, with VSS at 2.13% in both (run record "Context row and the
+clamp channel").
 
 .. list-table:: Bump map (column 0 at x = 10.5 um, row 0 at y = 13.5 um)
    :header-rows: 1
@@ -1606,13 +1620,13 @@ in the column beside the strip, which collects the strip's ground current.
      - Columns 4 and 5
    * - 3 (148.5 um)
      - VSS
-     - VDD
+     - VSS
      - VDD
      - VSS
      - VDD_SW
    * - 2 (103.5 um)
      - VDD
-     - VSS
+     - VDD
      - VSS
      - VDD
      - VDD_SW

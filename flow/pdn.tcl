@@ -123,8 +123,11 @@ set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 set strip_west [expr {[$strip_box xMin] / double($pdn_dbu)}]
 
 # every pad over the strip carries VDD_SW, the always-on sites below (column, row) VDD and the
-# rest VSS, which holds three of the four sites beside the strip for the strip's ground current
-set vdd_sites {{3 2} {2 0} {2 1} {2 3} {1 1} {1 3} {0 0} {0 2}}
+# rest VSS, which holds three of the four sites beside the strip for the strip's ground current.
+# Site (1, 2) is beside context bank 0 since the row moved west by a logic column, and carries
+# VDD in place of (1, 3): with VSS there, the worst VDD cell at bank 0's north-east corner read
+# 2.12% in a relative estimate on the trial's tree stage, 2.06% with this swap, VSS 2.13% in both
+set vdd_sites {{3 2} {2 0} {2 1} {2 3} {1 1} {1 2} {0 0} {0 2}}
 set bumps {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {

@@ -36,8 +36,9 @@ its orientations and moves west by that column:
    set context_right [expr {$clamp_left - $logic_column - $pin_channel - $back_halo}]
    set context_left [expr {$context_right - 4 * $context_width - 4 * $back_halo - $context_gap}]
 
-Neither change is in the flow. They wait for a closing run that can carry
-them, since the check passes by one cell and the pins move (see below).
+Both changes are in the flow since b1f7caa, with the fanout bound of the
+slew repair, for the closing run (see Static IR drop below for the bump
+site that followed).
 
 ``flow/global_place.tcl`` covers the clamp channel with a placement
 blockage for the routability-driven global placement and removes it after,
@@ -213,8 +214,59 @@ Not checked
 -----------
 
 No detailed route was run, so whether the router converges with this
-floorplan is not shown. The static IR drop was not analysed with the
-context macros at their new places, whose own grid moved with them. The
-CI constraint checks (``check/passed``), clock-pin slew and sign-off were
+floorplan is not shown. The CI constraint checks (``check/passed``), clock-pin slew and sign-off were
 not run. The hand-off views and the integration tables were not rebuilt for
 the moved pins.
+
+Static IR drop
+--------------
+
+The bump map was chosen with the context row against the channel: VDD took
+the site over bank 1, (3, 2), and the VDD worst was over bank 0
+(run record "IR: power grid and bump map"). After the move bank 0 spans
+x 58.3 to 77.2 um, beside bump column 1, whose sites at rows 2 and 3 were
+VSS and VDD.
+
+Sign-off's ir check needs the final netlist and the workload, so the drop
+was estimated relatively instead: ``analyze_power_grid`` on a tree-stage
+database, with the bump sites as M9 pins, the SS libraries and a uniform
+activity of 0.15 on every net. The same estimate on the tree stage of
+af16d43, whose sign-off read VDD 2.16% and VSS 2.19%, reads VDD 1.98% and
+VSS 2.14%. The script was a scratch file (``/tmp/brayer/irest.tcl``) and
+is not in the repository; these figures are estimates of an estimate.
+
+.. list-table:: Relative IR estimate, worst drop (% of 0.7 V)
+   :header-rows: 1
+
+   * - database and bump map
+     - VDD
+     - VSS
+     - worst VDD cell
+   * - tree stage of af16d43, committed map
+     - 1.98
+     - 2.14
+     - (100.7, 124.5), at bank 0 B's north-east corner
+   * - this trial's tree stage, committed map
+     - 2.12
+     - 2.13
+     - (78.5, 124.5), at bank 0 B's north-east corner
+   * - this trial, (1, 2) VDD and (1, 3) VSS
+     - 2.06
+     - 2.13
+     - (78.5, 124.5)
+   * - this trial, (2, 2) VDD and (2, 3) VSS
+     - 2.03
+     - 2.18
+     - (78.5, 124.5)
+   * - this trial, both swaps
+     - 2.03
+     - 2.21
+     - (78.5, 124.5)
+
+Scaled by the ratio of sign-off to estimate on af16d43 (1.09 for VDD, 1.02
+for VSS), the committed map would read about 2.31% on VDD, 0.09% under the
+limit of 2.4%. ``flow/pdn.tcl`` now gives site (1, 2) to VDD and (1, 3) to
+VSS, the swap with the lowest worst of the two nets: about 2.25% on VDD and
+2.18% on VSS by the same scaling. The ``[power]`` sources of
+``signoff/brayer_te.toml`` are those that a floorplan stage with the change
+wrote on the synthesis of the closing run of b1f7caa.
