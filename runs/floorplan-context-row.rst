@@ -232,8 +232,8 @@ was estimated relatively instead: ``analyze_power_grid`` on a tree-stage
 database, with the bump sites as M9 pins, the SS libraries and a uniform
 activity of 0.15 on every net. The same estimate on the tree stage of
 af16d43, whose sign-off read VDD 2.16% and VSS 2.19%, reads VDD 1.98% and
-VSS 2.14%. The script was a scratch file (``/tmp/brayer/irest.tcl``) and
-is not in the repository; these figures are estimates of an estimate.
+VSS 2.14%. The script is ``scripts/ir_estimate.tcl``; these figures are estimates of
+an estimate.
 
 .. list-table:: Relative IR estimate, worst drop (% of 0.7 V)
    :header-rows: 1
