@@ -1,0 +1,108 @@
+ECO: what the repair sees on the nets it touches
+================================================
+
+The trial that took the hot-spot trial's routed database through the ECO
+and sign-off (run record "Routing hot spot beside the clamp channel") ended
+its ECO's repair at +25.2 ps of setup at SS in the repair's own view, and
+at -16.9 ps on one endpoint after the ECO's detailed route and extraction,
+``reset_copy_ingress_reg/QN`` to ``u_wq_ingress.ready_q_reg/D``. Signoff
+read the same -16.9 ps. The ECO of af16d43 had lost 50 ps the same way
+(from +0.1 to -50.1 ps). This record finds where the loss on that endpoint
+comes from.
+
+Runs
+----
+
+All runs are read-only sessions on the trial's databases
+(``/var/cache/brayer_trialso/build/flow``), at three threads, with the
+flow's own ``flow/setup.tcl`` of 12057a0. Each opens the route stage's
+database with its SPEF at SS and FF, opens the global router's incremental
+mode and runs ``repair_slew 10`` and ``repair_timing -setup -setup_margin
+25`` as ``flow/eco.tcl`` does. The slew repair of 12057a0 also bounds fanout
+at 48 loads, which the trial's ECO did not, so it buffered 25 to 37 nets
+where the trial's buffered 18, and the sizing moves differ in number from
+the trial's (91 to 113 instances against 82). The timing reports of the
+worst path were read at each step. ``scripts/eco_view.tcl`` is that probe
+(``ECO_ENDPOINT`` names the endpoint, ``ECO_ESTIMATE`` the estimate source
+of the two variants below); the runs here were made with scratch copies of
+it that printed the same reports.
+
+The path before and after the ECO
+---------------------------------
+
+Routed and extracted, before the ECO, the path is -13.7 ps. Its stage that
+matters is one net, ``_24807_``: ``_96036_`` (AO21x2 at x 121, y 79 um)
+drives ``_96037_/B`` (OA211x2 at x 62, y 115 um) and one more input, about
+95 um away, with 24.0 fF of wire.
+
+.. code-block:: text
+
+   route stage's SPEF, before the repair
+        2   24.9005  111.3219   52.3742 1295.5756 v _96036_/Y (AO21x2_ASAP7_75t_SL)
+                     143.9026   33.9335 1329.5090 v _96037_/B (OA211x2_ASAP7_75t_SL)
+        1    0.6238   24.8700   71.2719 1400.7809 v _96037_/Y (OA211x2_ASAP7_75t_SL)
+                                         -13.7372   slack (VIOLATED)
+
+The repair swapped the inputs of ``_96037_`` so that the net lands on pin C
+(``Swapped pins on 7 instances`` in the trial's ECO, 8 in this run), and in
+its own view the wire was then free:
+
+.. code-block:: text
+
+   after repair_timing, in the repair's view
+        2   24.5088  109.6488   52.1951 1295.3965 v _96036_/Y (AO21x2_ASAP7_75t_SL)
+                     109.6488    0.0000 1295.3965 v _96037_/C (OA211x2_ASAP7_75t_SL)
+        1    0.6238   23.0749   65.7978 1361.1942 v _96037_/Y (OA211x2_ASAP7_75t_SL)
+                                          26.2340   slack (MET)
+
+The swap took the net's parasitics away from the SPEF. In the global
+router's incremental mode, with no ``estimate_parasitics`` in the session,
+the touched net was timed with a wire capacitance (23.7 fF) but no wire
+delay, and the driver's slew reached the far pin unchanged. Which model the
+resizer used for it was seen only in these reports, not read in its
+source. That gave 33.9 ps of wire
+delay and 5.5 ps of the OA211's delay, about 40 ps, which the routed
+extraction took back: after the ECO signoff reads ``_96037_/Y`` at 108.4 ps
+from C, and the path at -16.9 ps. No cell of the path changed size.
+
+Two ways to give the touched nets an estimate were tried in the same
+session, before the SPEF is read again:
+
+- ``estimate_parasitics -global_routing``: the endpoint reads +7.3 ps by
+  the global routes' estimate, 21 ps better than the extraction, and the slew
+  repair then stops on a net without a complete route tree
+  (``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  '_87190_/Y' and net 'u_axi_read_master.take_addr[6]' ... found route to 1
+  pins, expected 2``), the error that had kept the ECO to sizing before
+  9c1e007;
+- ``estimate_parasitics -placement``: the endpoint reads +41.0 ps by that
+  estimate alone, and the repairs run to +25.2 ps. After the pin swap the net's
+  estimated wire is 16.6 fF against 24.0 fF extracted, so the repair's view
+  of the touched nets stays optimistic, by less.
+
+Findings
+--------
+
+- The ECO's loss between its repair and the extraction after its route
+  comes from the nets that the repair touches: pin swaps, resizes and new
+  buffers take a net off the routed SPEF, and the repair then times it
+  with no wire resistance. On the one endpoint that the trial missed, that
+  is about 40 ps, as large as the 25 ps margin and the miss together.
+- The placement estimate and the global routes' estimate both read long
+  nets better than the extraction (16.6 against 24.0 fF; +7.3 against
+  -13.7 ps at this endpoint), so neither alone makes the repair's view exact.
+
+Not done
+--------
+
+No change is in the flow, and no ECO with a change was routed: the closing
+run of 12057a0 needed the machine's memory for its detailed route. Ways open
+for the next attempt, each to be judged on the routed and extracted ECO:
+
+- set an estimate source in the ECO session before reading the SPEF
+  (``-placement``, which runs), with wire resistance and capacitance per
+  micron taken from the extraction of the route stage's long nets;
+- leave pin swaps out of the ECO (``-skip_pin_swap``), since a swap moves a
+  net to the far side of a cell without changing its wire;
+- a second repair on the ECO's own extraction when the first ends short,
+  with the nets it touches routed again.
