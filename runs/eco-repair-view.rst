@@ -80,23 +80,57 @@ session, before the SPEF is read again:
   estimated wire is 16.6 fF against 24.0 fF extracted, so the repair's view
   of the touched nets stays optimistic, by less.
 
+The closing run of 12057a0
+--------------------------
+
+The closing run of 12057a0 (run record "Closing run of 12057a0") showed the
+same loss at its worst endpoint. Its route stage read -34.3 ps at
+``u_link3.u_tx.tx_slot_data[0][61]_reg/D``, the ECO's repair +25.6 ps over
+the whole design, and the extraction after the ECO's route -36.8 ps at the
+same endpoint. Of the path's cells the ECO changed only ``fanout2539``
+(BUFx2 to BUFx3) and swapped the inputs of ``u_link3.gate_7229``, whose
+input net from ``u_link3.gate_4825`` carries 57.4 ps of wire delay and
+reaches the OR5 at 182.8 ps of slew in the route stage's extraction:
+
+.. code-block:: text
+
+   route stage's SPEF, before the ECO
+                   88.8    7.7 1084.7 v u_link3.gate_4825/A (BUFx3_ASAP7_75t_SL)
+       10   27.5   83.4   43.9 1128.6 v u_link3.gate_4825/Y (BUFx3_ASAP7_75t_SL)
+                  182.8   57.4 1186.0 v u_link3.gate_7229/B (OR5x2_ASAP7_75t_SL)
+        1   14.0   82.4  111.2 1297.2 v u_link3.gate_7229/Y (OR5x2_ASAP7_75t_SL)
+                                -34.3   slack (VIOLATED)
+
+   after the ECO's route and extraction
+                   88.8    7.7 1081.1 v u_link3.gate_4825/A (BUFx3_ASAP7_75t_SL)
+       10   28.3   86.0   43.8 1124.9 v u_link3.gate_4825/Y (BUFx3_ASAP7_75t_SL)
+                  186.5   58.6 1183.6 v u_link3.gate_7229/A (OR5x2_ASAP7_75t_SL)
+        1   14.3   83.3  115.5 1299.0 v u_link3.gate_7229/Y (OR5x2_ASAP7_75t_SL)
+                                -36.8   slack (VIOLATED)
+
+The repair's view of this path after its moves was not printed in that
+run, so the share of the pin swap is inferred from the trial's case, not
+measured here.
+
 Findings
 --------
 
 - The ECO's loss between its repair and the extraction after its route
-  comes from the nets that the repair touches: pin swaps, resizes and new
-  buffers take a net off the routed SPEF, and the repair then times it
-  with no wire resistance. On the one endpoint that the trial missed, that
-  is about 40 ps, as large as the 25 ps margin and the miss together.
+  comes from the nets that the repair touches. In both cases the worst
+  endpoint after the ECO is one whose long input net the repair moved by a
+  pin swap. The swap took the net off the routed SPEF, and the repair then
+  timed it with no wire delay: about 40 ps at the trial's endpoint, as large
+  as the 25 ps margin and the miss together. Whether resizes and new
+  buffers do the same to their nets was not checked.
 - The placement estimate and the global routes' estimate both read long
   nets better than the extraction (16.6 against 24.0 fF; +7.3 against
-  -13.7 ps at this endpoint), so neither alone makes the repair's view exact.
+  -13.7 ps at the trial's endpoint), so neither alone makes the repair's view exact.
 
 Not done
 --------
 
 No change is in the flow, and no ECO with a change was routed: the closing
-run of 12057a0 needed the machine's memory for its detailed route. Ways open
+run of 12057a0 needed the machine's memory for its detailed routes. Ways open
 for the next attempt, each to be judged on the routed and extracted ECO:
 
 - set an estimate source in the ECO session before reading the SPEF

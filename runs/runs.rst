@@ -339,13 +339,42 @@ the global router's total, DRC the detailed router's violation count.
      -
      -
      - Routing hot spot beside the clamp channel
+   * - context row trial: row a logic column short of the channel, channel blocked, synthesis of 87f001d
+     - 0cc5d3d
+     - global route, round 2
+     - +4.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - Context row and the clamp channel
+   * - make signoff of 12057a0 (closing run; channel blocked, row moved, bump (1, 2) on VDD, fanout bound 48)
+     - 0cc5d3d
+     - global route, round 2
+     - +5.6
+     - 0
+     - +10.0 (FF)
+     - 0
+     -
+     -
+     - Closing run of 12057a0
+   * - make signoff of 12057a0, signoff
+     - 0cc5d3d
+     - sign-off (SIGNOFF OPEN, slack)
+     - -36.8
+     - -126
+     - +4.7 (FF)
+     - 0
+     - 0 after 10 iterations
+     - 19,574
+     - Closing run of 12057a0
 
-``layout.png`` is the routed layout of make signoff of af16d43 continued at
-6309097, drawn by
+``layout.png`` is the routed layout of make signoff of 12057a0, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files
-(worst drop VDD 15.11 mV, VDD_SW 8.38 mV, VSS rise 15.36 mV), blue for no drop
+(worst drop VDD 15.29 mV, VDD_SW 8.32 mV, VSS rise 14.64 mV), blue for no drop
 and red for the net's worst. The net's own bumps are black crosses (three
 points on the M9 straps under each 16 um pad), the other nets' bumps grey dots,
 and the worst point a magenta square; macros, which have no rail points, are
