@@ -10,85 +10,80 @@ in a fenced strip at the east end of the core.
 
 ![routed layout of the closing run, with the M8 and M9 supply straps on top](runs/layout.png)
 
-The design is **not signed off**. The last sign-off run is `make signoff` of
-commit af16d43 from a clean clone with an empty home folder at the Makefile's
-eight threads, stopped by hand in its ECO stage and continued in the same
-clone at 6309097, which kept every stage up to routing and ran the ECO,
-finish, sign-off and views again (`runs/signoff-closing-af16d43.rst`). It is
-therefore not the one uninterrupted closing run that sign-off asks for. It
-ended `SIGNOFF OPEN brayer_te (not signed off): 26 passed; open: slack`.
-Setup at SS is missed by 71.0 ps on 23 endpoints, and setup at TT and FF,
-hold, recovery and removal are met in every mode. Clocks, slew and
-capacitance, IR drop, DRC on the sampled windows, LVS, routing, the logic
-checks and the bench pass. The one open item stands in `signoff/pending`.
+The design is **not signed off**. The closing run is `make signoff` of
+commit 12057a0, one uninterrupted run from a clean clone with an empty home
+folder at the Makefile's eight threads (11:22 to 15:34 UTC on
+2026-12-27, `runs/signoff-closing-12057a0.rst`). It ended
+`SIGNOFF OPEN brayer_te (not signed off): 26 passed; open: slack`. Setup at
+SS is missed by 36.8 ps on 6 of 63,559 endpoints, all on paths from the AXI
+read master to link 3's transmit slots; setup at TT and FF, hold, recovery
+and removal are met in every mode. Clocks, slew and capacitance (also at
+FF), static IR drop, DRC on the sampled windows, LVS, routing, the logic
+checks, the bench and the mutants pass. The one open item stands in
+`signoff/pending`.
 
-The ECO stopped twice on scan enable pins without an access point
-(DRT-1231). A second detailed route in the same session started from the
-stopped router's state and did not converge (56,474 violations after its
-first pass), so each retry now runs in a session of its own (6309097), and the
-ECO then routed clean in its third round. The run also showed why the flow
-read setup 21 to 23 ps better than sign-off in this run and in the run of
-070ff28: the port budgets take the register nearest the mean clock arrival
-as the timer holds it when the SDC is read, and the flow read its SDC before
-any wire was estimated. Its hold repair then put a 157 ps delay cell on the
-worst path. Commit d15d772 reads the SDC after the parasitics. On the same
-placement its route stage reaches +4.1 ps at global route against that
-reference (trial H), but it has not run through detailed routing. `signoff run --release` ran on the database of 678080a (see
-Release).
+That commit carries four changes against the closing runs of fafb0b4 and
+87f001d, which had stalled in detailed routing:
 
-A closing run of fafb0b4 (`runs/signoff-closing-fafb0b4.rst`) carries
-d15d772 and setup margins taken from the measured loss between global route
-and extraction: 30 ps in the route stage's rounds on full global routes and
-25 ps in the ECO. It reached +29.2 ps at global route round 2, with hold at
-+28.2 ps (SS) and +10.0 ps (FF) and no overflow. Its detailed routing did
-not converge (447 violations after 30 iterations, where the run of af16d43
-had none after 29) and was stopped, so it has no sign-off verdict. The
-route stage's rounds are back at 5 ps since then, and the 25 ps margin is
-taken in the ECO alone, which repairs on the routed extraction.
+- the clamp channel is blocked during routability-driven global placement,
+  which had filled it with always-on cells that placement then crowded into
+  link 1's transmit slots, the one spot where both stalled runs kept their
+  violations (`runs/route-hot-spot.rst`);
+- the context row ends one logic column short of the channel, so that
+  bank 1's east macro has logic room at its pins and the floorplan check
+  passes with the blockage (`runs/floorplan-context-row.rst`);
+- bump site (1, 2) carries VDD in place of (1, 3), beside context bank 0
+  after the move, chosen by a relative IR estimate (`scripts/ir_estimate.tcl`;
+  sign-off then read VDD 2.18% at the point that the estimate named);
+- slew repair splits every net of more than 48 loads, which removed the FF
+  slew misses (343.7 ps against 320 ps) of the trial that first carried the
+  blockage.
 
-The closing run of 87f001d (`runs/signoff-closing-87f001d.rst`) reached
-+4.1 ps at global route round 2 and then stalled in detailed routing as
-well (405 violations after 21 iterations). It was stopped, so it has no
-verdict either. The router's violation maps, now written every fifth
-iteration, put every remaining violation in one spot of link 1's transmit
-slots beside the clamp channel. The global placer had filled the unfenced
-channel with 782 always-on cells, and placement crowded them into that spot
-(98% full after the tree stage). Blocking the channel during global
-placement (`runs/route-hot-spot.rst`) left the spot 75% full after the tree
-stage, and global route round 2 read +5.7 ps with hold at +29.6 ps (SS) and
-+10.1 ps (FF). Its global routes were then routed in detail with no
-violation after 8 iterations in 57 minutes, and read -24.6 ps of setup at
-SS before any ECO (hold +23.7 ps at SS, +3.5 ps at FF), in the flow's own
-timing. Taken on through the ECO and `signoff run` as a trial (not a
-closing run), it missed setup at SS by 16.9 ps on one endpoint, against
-71.0 ps on 23, and broke the slew limit at two link 1 gates (320.2 ps at TT,
-343.7 ps at FF, against 320 ps). The blockage also turned a context bank macro whose pins face the
-channel from 4.3 um away into a floorplan check failure, so the change is
-not in the flow: it waits for a floorplan that moves that macro.
+Detailed routing converged with no violation after 10 iterations in about
+65 minutes. The ECO routed in its first session, with no pin-access stop.
+
+Why setup still misses: the ECO's repair read +25.6 ps and the extraction
+after its route -36.8 ps. The worst endpoint was the worst before the ECO
+(-34.3 ps), and the repair swapped the inputs of the gate at the end of the
+path's longest net. On the trial's endpoint the same kind of swap took
+33.9 ps of wire delay off a 95 um net in the repair's view, because a net
+that the ECO touches is timed without wire delay until it is routed again
+(`runs/eco-repair-view.rst`, probe `scripts/eco_view.tcl`). The fixes that
+record lists (an estimate source in the ECO session, no pin swaps in the
+ECO, a second repair on the ECO's own extraction) are not in the flow and
+were not routed.
+
+Earlier runs: `make signoff` of af16d43 continued at 6309097 missed setup
+by 71.0 ps on 23 endpoints (`runs/signoff-closing-af16d43.rst`), the run of
+678080a by 75.2 ps; the closing runs of fafb0b4 and 87f001d were stopped in
+detailed routing and have no verdict (`runs/signoff-closing-fafb0b4.rst`,
+`runs/signoff-closing-87f001d.rst`). `signoff run --release` ran on the
+database of 12057a0 (see Release).
 
 ## Targets against results
 
-Figures come from the run that the last column names: af16d43/6309097 is `make signoff` of af16d43 continued at 6309097, and "closing run" is that of 678080a.
-Timing, power and IR drop rest on the typical-only macro views and the
-estimated SRAM power, and are estimates.
+Figures come from the run that the last column names: 12057a0 is the
+closing run, `make signoff` of 12057a0. Timing, power and IR drop rest on
+the typical-only macro views and the estimated SRAM power, and are
+estimates.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -71.0 ps at SS in func, func_sw_off and mbist (23 endpoints, -0.61 ns in all); setup at TT (+137.8 ps) and FF (+213.6 ps), hold (worst +5.6 ps at FF), recovery and removal met in every mode and corner | af16d43/6309097, `signoff` slack |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -36.8 ps at SS in func, func_sw_off and mbist (6 endpoints, -0.126 ns in all); setup at TT (+150.2 ps) and FF (+205.6 ps), hold (worst +4.7 ps at FF), recovery and removal met in every mode and corner | 12057a0, `signoff` slack |
 | placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist, ideal clocks | placement of 0cc5d3d |
-| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.3% with the macros | af16d43/6309097, `signoff` goals |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc (85 of 425 windows), lvs and routing pass | af16d43/6309097 |
-| clock slew and port skew | met: clock slew 32.6 ps at TT against 60 ps at 29,028 register clock pins; port skew 24.6 ps at SS against 55.6 ps | af16d43/6309097, `signoff` clocks |
-| slew, capacitance and fanout limits | met: worst slew 289 ps at SS against 320 ps, worst load 16.2 fF; a buffer at each of 1,342 signal ports | af16d43/6309097, `signoff` electrical |
+| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.0% with the macros | 12057a0, `signoff` goals |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc (85 of 425 windows), lvs and routing pass | 12057a0 |
+| clock slew and port skew | met: clock slew 30.4 ps at TT against 60 ps at 29,028 register clock pins; port skew 29.5 ps at SS against 55.6 ps | 12057a0, `signoff` clocks |
+| slew, capacitance and fanout limits | met: worst slew 286 ps at SS and 220 ps at FF against 320 ps, worst load 16.3 fF; a buffer at each of 1,342 signal ports; no net of more than 48 loads by the flow's own bound | 12057a0, `signoff` electrical |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.19% (15.4 mV), VDD 2.16% (15.1 mV), VDD_SW 1.20% (8.4 mV) | af16d43/6309097, `signoff` ir |
-| SLVT at most 35% of instances | 8.12% of 106,900 standard cells | af16d43/6309097, `scripts/check_slvt.py` |
-| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 971 clamps and no unclamped crossing; `check_upf` finds no miss | af16d43/6309097, own checks |
-| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 106,900 standard cells after routing, 19,675 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | af16d43/6309097 |
-| power | 98.4 mW on the bench workload at 900 MHz, TT | af16d43/6309097, `signoff` power |
-| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate`, synthesized netlist |
-| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | af16d43/6309097 |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VDD 2.18% (15.3 mV), VSS 2.09% (14.6 mV), VDD_SW 1.19% (8.3 mV) | 12057a0, `signoff` ir |
+| SLVT at most 35% of instances | 8.09% of 105,518 standard cells | 12057a0, `scripts/check_slvt.py` |
+| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 971 clamps and no unclamped crossing; `check_upf` finds no miss | 12057a0, own checks |
+| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 105,518 standard cells after routing, 19,574 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | 12057a0 |
+| power | 98.1 mW on the bench workload at 900 MHz, TT | 12057a0, `signoff` power |
+| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | 12057a0, `tb/fourstate` on the synthesized netlist |
+| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | 12057a0 |
 
 Verification status: all eleven bench runs pass under `signoff run --only bench`,
 the credit run now with received segments of up to 31 words; mutants 30 of 30
@@ -116,44 +111,41 @@ fill, GDS and supply ports; the hand-off views with their read-back
 the worst point marked (`make ir-maps`); the integration tables of
 `doc/integration.rst`, the rail currents included, generated from one run's
 files (`make integration-tables`); the views tried in a small top
-(`make views-top`, `runs/views-top-trial.rst`), where the abstract's size and
-1,429 pins and the timing models' worst arcs match the block's.
+(`make views-top`, `runs/views-top-trial.rst`, on the views of
+af16d43/6309097), where the abstract's size and 1,429 pins and the timing
+models' worst arcs match the block's; the floorplan with the clamp channel
+blocked during global placement and the context row a logic column short of
+it (`runs/floorplan-context-row.rst`).
 
 Open:
-- setup at SS: -71.0 ps on 23 endpoints in the run of af16d43/6309097
-  (-75.2 ps in 678080a); the flow's reading order of SDC and parasitics,
-  which made it 21 to 23 ps optimistic and put a delay cell on the worst
-  path, is fixed in d15d772, and the margins of fafb0b4 cover the measured
-  loss after global route, but neither has reached sign-off. Clock skew is
-  as large as the miss at each of the 23 endpoints, 36 to 38 ps of it from
-  the 5% derates on port paths, whose reference register gets no
-  pessimism removal (`runs/clock-skew-setup-af16d43.rst`). Buffering the
-  strip gate's root feed and the gates of port-fed enables gained 1 to 2 ps
-  at global route and was not kept (`runs/clock-tree-trial-I.rst`);
-- the closing run: no uninterrupted `make signoff` of one commit has reached
-  sign-off with this ECO; the run of fafb0b4 was stopped in detailed
-  routing, which did not converge;
-- detailed routing of fafb0b4 and of 87f001d stalled at one crowded spot
-  beside the clamp channel; the channel blockage that clears it fails the
-  floorplan check on a macro facing the channel, and is not in the flow;
-- the ECO's router finds no access point on some scan enable pins of flops
-  that the repair did not change (u_link0.u_tx.slot_data[2][251]_reg/SE in
-  two runs); each retry now runs in a session of its own, which routed clean
-  in its third round. Those pins keep their access points, their nets and
-  their neighbours through the ECO, so nothing in the layout blocks them,
-  and the cause inside the router is not found;
+- setup at SS: -36.8 ps on 6 endpoints in the closing run of 12057a0
+  (-71.0 ps on 23 in af16d43/6309097). The ECO's repair times the nets it
+  touches without wire delay, so it reads about 40 to 60 ps better than the
+  extraction after its route (`runs/eco-repair-view.rst`); the fixes are
+  not in the flow. Clock skew with the 5% derates on port paths was as
+  large as each miss of af16d43 (`runs/clock-skew-setup-af16d43.rst`);
+  the six misses of 12057a0 are register-to-register paths from the AXI
+  read master into link 3's transmit slots;
+- the ECO's router found no access point on some scan enable pins of flops
+  that the repair did not change in earlier runs (DRT-1231; not in the run
+  of 12057a0, whose ECO routed in its first session). Each retry runs in a
+  session of its own, and the cause inside the router is not found;
+- the floorplan check passes with the channel blocked, but by a small
+  count at bank 1's east macro (8 cells in front against 7 behind in the
+  trial that first carried the move);
 - the UPF's scan-clamp strategy names clamp inputs of PD_TOP in `-elements`,
-  which a strict IEEE 1801-2009 reader rejects;
+  which a strict IEEE 1801-2009 reader rejects; a strict form needs scan
+  ports declared on `u_link2` and `u_link3`, an RTL change after the freeze;
 - release 1.0 (see Release);
+- the views were tried in a small top with an ideal clock only: no top
+  clock tree, and no detailed routing, netlist, SPEF or UPF in the top;
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written.
 
-The hand-off views of the run of af16d43/6309097 give the timing models'
-supply pins as Liberty pg_pins and notch the abstract's obstructions around
-every signal pin (b7527a4). In that run `make views` reads them back and 34
-figures match the database; the scan, power-down and MBIST simulations on its
-final netlist pass (every chain shifts, links 0 and 1 carry 1.000 words a
-cycle each way with links 2 and 3 unknown, no macro fails MBIST).
+The hand-off views of the closing run of 12057a0 are built by `make views`
+at the end of `make signoff` and read back there (see the run record); the
+scan, power-down and MBIST simulations run on its final netlist beside the
+sign-off.
 
 ## Release
 
