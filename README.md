@@ -149,15 +149,26 @@ sign-off.
 
 ## Release
 
-Release 1.0 is **not made**, because the design is not signed off.
-`signoff run signoff/brayer_te.toml --release` ran once, on the database of
-the closing run of 678080a, and ended `SIGNOFF FAIL brayer_te (not signed
-off): 25 passed; failed: slack, clocks, electrical`: the release bars count
-that run's three open misses as failures (setup -75.2 ps at SS, clock slew
-87.1 ps at one register pin at TT, 28 slew misses and 37 unbuffered ports).
-That run was made outside the project's working copy, where the locked
-limits are not at hand, so `lock` was not applicable in it; `make check`
-runs `lock`. No release commit is named.
+Release 1.0 is **not made**, because the design is not signed off, and no
+release commit is named. `signoff run signoff/brayer_te.toml --release -D
+flow=... -j 4` ran once on the database of the closing run of 12057a0, from
+15:16 to 16:24 UTC on 2026-12-27, in the project's working copy (at 1eee77b
+when it started; `runs/signoff.csv` and `signoff/pending` of c189b7b, which
+record the closing run, were committed while it ran, and its `record` check
+read the new `runs/signoff.csv`). It ended:
+
+```
+SIGNOFF FAIL brayer_te (not signed off): 28 passed; failed: slack;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The release bars count the one open miss as a failure: setup at SS
+-36.8 ps on 6 endpoints in func, func_sw_off and mbist. `lock`, `record`,
+`clocks`, `electrical`, `ir` and every other check passed. Each miss before a
+release, with its best figure:
+
+- setup at SS: -36.8 ps on 6 endpoints (12057a0), limited by the ECO's
+  repair view of the nets it touches (`runs/eco-repair-view.rst`).
 
 ## Using the repository
 
