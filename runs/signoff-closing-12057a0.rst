@@ -136,3 +136,20 @@ Since the pins follow the first placement, the moved context row moved
 most pins within their edge spans; ``doc/integration_tables.rst`` is
 generated again from this run (``make integration-tables``), and so are
 the IR maps (``make ir-maps``) and the layout picture.
+
+Release run
+-----------
+
+``signoff run signoff/brayer_te.toml --release -D
+flow=/var/cache/brayer_close8/build/flow -j 4 --out /var/cache/brayer_rel2/out``
+ran on this database from the project's working copy, 15:16 to 16:24 UTC
+(at 1eee77b when it started; ``runs/signoff.csv`` of this run was in the
+working copy before its ``record`` check read it):
+
+.. code-block:: text
+
+   SIGNOFF FAIL brayer_te (not signed off): 28 passed; failed: slack;
+           not applicable: frozen, antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed there; the failure is the open setup miss,
+which the release bars do not accept.
