@@ -58,8 +58,14 @@ if {$round == 1} {
   repair_slew 10
   # the repaired nets are estimated until they are routed again; in the ECO of af16d43 they lost
   # 50 ps from the repair's estimate (+0.1 ps) to the extraction after routing (-50.1 ps, same
-  # reference register), so setup is repaired with a margin
-  repair_timing -setup -setup_margin 25 -verbose
+  # reference register), so setup is repaired with a margin.
+  # Setup is repaired by sizing and threshold swaps only. This session has no estimate source,
+  # so a net whose pins a move changes keeps no wire parasitics: a pin swap, a new buffer's nets,
+  # a clone or a removed buffer are timed without their wires (runs/eco-repair-view.rst). In the
+  # closing run of 12057a0 the repair read +25.6 ps and the extraction after its route -36.8 ps,
+  # with a pin swap on the worst path's 57 ps net. A resized cell keeps its nets' extracted wires
+  repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -verbose
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 5 -verbose
   set_dont_use [get_lib_cells */HB*]
