@@ -126,12 +126,71 @@ Findings
   nets better than the extraction (16.6 against 24.0 fF; +7.3 against
   -13.7 ps at the trial's endpoint), so neither alone makes the repair's view exact.
 
+Sizing only: the ECO trial on the route database of 12057a0
+-----------------------------------------------------------
+
+The second of the ways listed at the end of this record was taken, with the
+third of the moves that change a net's pins left out as well:
+``repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning
+-skip_buffering -skip_buffer_removal`` (commit f7b058f), so that setup is
+repaired by resizing and threshold swaps only, and a resized cell keeps its
+nets' extracted wires. The slew and hold repairs are as before.
+
+The trial ran ``flow/eco.tcl`` of f7b058f in a session of its own at eight
+threads on a copy of the closing run's route database of 12057a0
+(``/var/cache/brayer_ecotrial``, 16:43 to 17:11 UTC on 2026-12-27): the
+repair, the ECO's incremental global route, detailed routing and extraction
+of the whole stage, as ``make`` runs it. The figures are the flow's
+``report_slack`` lines of that session (SS setup, SS and FF hold, flow
+SDC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ECO of 12057a0 (every move)
+     - trial (sizing and threshold only)
+   * - routed, before the ECO
+     - -34.3 ps, 27 endpoints
+     - -34.3 ps, 27 endpoints
+   * - moves of the setup repair
+     - 79 resized (34 up, 45 threshold), 9 pin swaps, 4 split-load buffers
+     - 86 resized (34 up, 52 threshold)
+   * - repair's own view
+     - +25.6 ps
+     - +25.6 ps
+   * - nets routed again
+     - 395
+     - 285
+   * - detailed routing
+     - 0 violations
+     - 0 violations (11 min 44 s, 28.0 GB peak)
+   * - extracted, after the ECO
+     - **-36.8 ps**, 6 endpoints; hold +15.3 (SS), +4.7 (FF)
+     - **+24.8 ps**, none failing; hold +15.3 (SS), +4.8 (FF)
+
+With sizing only, the repair's view and the extraction after the ECO's
+route agree within 0.8 ps, against 62.4 ps with every move. The worst
+endpoint before the ECO, ``u_link3.u_tx.tx_slot_data[0][61]_reg/D``, was
+held at +12.7 ps through most of the repair and ended above the margin. This
+settles the question left open above: a resize keeps its nets' extracted
+parasitics in this session; a pin swap, a buffer's new nets, a clone or a
+removed buffer do not. The 15 buffers of the slew repair and the 3 hold
+buffers still come in with nets that have no wire until they are routed;
+since no path failed after the trial's extraction, their share of the
+0.8 ps was not measured.
+
+The closing run of f7b058f takes its ECO from this change; its figures are
+in its own run record.
+
 Not done
 --------
 
-No change is in the flow, and no ECO with a change was routed: the closing
-run of 12057a0 needed the machine's memory for its detailed routes. Ways open
-for the next attempt, each to be judged on the routed and extracted ECO:
+Up to 12057a0 no change was in the flow and no ECO with a change was
+routed, since the closing run of 12057a0 needed the machine's memory for its
+detailed routes. The ways that record listed for the next attempt, each to
+be judged on the routed and extracted ECO (the second was taken in f7b058f,
+above):
 
 - set an estimate source in the ECO session before reading the SPEF
   (``-placement``, which runs), with wire resistance and capacitance per

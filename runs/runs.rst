@@ -369,6 +369,16 @@ the global router's total, DRC the detailed router's violation count.
      - 0 after 10 iterations
      - 19,574
      - Closing run of 12057a0
+   * - ECO trial: setup repair by sizing and threshold only (f7b058f) on the route database of 12057a0
+     - 0cc5d3d
+     - ECO, extracted
+     - +24.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     -
+     - ECO: what the repair sees on the nets it touches
 
 ``layout.png`` is the routed layout of make signoff of 12057a0, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
