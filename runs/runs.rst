@@ -379,8 +379,18 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      -
      - ECO: what the repair sees on the nets it touches
+   * - make signoff of f7b058f (closing run; ECO setup repair by sizing and threshold only; stages to routing from 12057a0's build by checksum)
+     - 0cc5d3d
+     - sign-off (SIGNOFF PASS)
+     - +24.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 19,574
+     - Closing run of f7b058f
 
-``layout.png`` is the routed layout of make signoff of 12057a0, drawn by
+``layout.png`` is the routed layout of make signoff of f7b058f, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files

@@ -10,80 +10,70 @@ in a fenced strip at the east end of the core.
 
 ![routed layout of the closing run, with the M8 and M9 supply straps on top](runs/layout.png)
 
-The design is **not signed off**. The closing run is `make signoff` of
-commit 12057a0, one uninterrupted run from a clean clone with an empty home
-folder at the Makefile's eight threads (11:22 to 15:34 UTC on
-2026-12-27, `runs/signoff-closing-12057a0.rst`). It ended
-`SIGNOFF OPEN brayer_te (not signed off): 26 passed; open: slack`. Setup at
-SS is missed by 36.8 ps on 6 of 63,559 endpoints, all on paths from the AXI
-read master to link 3's transmit slots; setup at TT and FF, hold, recovery
-and removal are met in every mode. Clocks, slew and capacitance (also at
-FF), static IR drop, DRC on the sampled windows, LVS, routing, the logic
-checks, the bench and the mutants pass. The one open item stands in
-`signoff/pending`.
+The design is **signed off**: `make signoff` of commit f7b058f ended
+`SIGNOFF PASS brayer_te: 27 passed` (17:13 to 18:36 UTC on 2026-12-27,
+`runs/signoff-closing-f7b058f.rst`), from a clean clone with an empty home
+folder at the Makefile's eight threads. Its build folder was a copy of the
+closing run of 12057a0's, whose stages from synthesis to routing have the
+same inputs, so `make` ran the ECO, the finish, sign-off and the views
+again; a second `make signoff` of f7b058f with an empty build folder is
+recorded in the same run record. Setup at SS is met by 24.8 ps, hold by
+4.8 ps (FF), in every mode; clocks, slew and capacitance (also at FF),
+static IR drop, DRC on the sampled windows, LVS, routing, the logic checks,
+the bench and the mutants pass. `signoff/pending` is empty and removed.
 
-That commit carries four changes against the closing runs of fafb0b4 and
-87f001d, which had stalled in detailed routing:
+The one change against 12057a0, which missed setup by 36.8 ps on
+6 endpoints: the ECO repairs setup by resizing and threshold swaps only.
+In the ECO's session a net whose pins a move changes (a pin swap, a new
+buffer's nets, a clone, a removed buffer) has no wire parasitics until it is
+routed again, so those moves looked better to the repair than they were:
++25.6 ps in the repair's view against -36.8 ps after the ECO's route and
+extraction in 12057a0. With sizing only, the two read +25.6 and +24.8 ps
+(`runs/eco-repair-view.rst`, probe `scripts/eco_view.tcl`).
+
+The commit 12057a0 had brought the routing to convergence:
 
 - the clamp channel is blocked during routability-driven global placement,
   which had filled it with always-on cells that placement then crowded into
-  link 1's transmit slots, the one spot where both stalled runs kept their
-  violations (`runs/route-hot-spot.rst`);
+  link 1's transmit slots (`runs/route-hot-spot.rst`);
 - the context row ends one logic column short of the channel, so that
   bank 1's east macro has logic room at its pins and the floorplan check
   passes with the blockage (`runs/floorplan-context-row.rst`);
-- bump site (1, 2) carries VDD in place of (1, 3), beside context bank 0
-  after the move, chosen by a relative IR estimate (`scripts/ir_estimate.tcl`;
-  sign-off then read VDD 2.18% at the point that the estimate named);
-- slew repair splits every net of more than 48 loads, which removed the FF
-  slew misses (343.7 ps against 320 ps) of the trial that first carried the
-  blockage.
+- bump site (1, 2) carries VDD in place of (1, 3), chosen by a relative IR
+  estimate (`scripts/ir_estimate.tcl`; sign-off then read VDD 2.18% at the
+  point that the estimate named);
+- slew repair splits every net of more than 48 loads.
 
-Detailed routing converged with no violation after 10 iterations in about
-65 minutes. The ECO routed in its first session, with no pin-access stop.
-
-Why setup still misses: the ECO's repair read +25.6 ps and the extraction
-after its route -36.8 ps. The worst endpoint was the worst before the ECO
-(-34.3 ps), and the repair swapped the inputs of the gate at the end of the
-path's longest net. On the trial's endpoint the same kind of swap took
-33.9 ps of wire delay off a 95 um net in the repair's view, because a net
-that the ECO touches is timed without wire delay until it is routed again
-(`runs/eco-repair-view.rst`, probe `scripts/eco_view.tcl`). The fixes that
-record lists (an estimate source in the ECO session, no pin swaps in the
-ECO, a second repair on the ECO's own extraction) are not in the flow and
-were not routed.
-
-Earlier runs: `make signoff` of af16d43 continued at 6309097 missed setup
-by 71.0 ps on 23 endpoints (`runs/signoff-closing-af16d43.rst`), the run of
-678080a by 75.2 ps; the closing runs of fafb0b4 and 87f001d were stopped in
-detailed routing and have no verdict (`runs/signoff-closing-fafb0b4.rst`,
-`runs/signoff-closing-87f001d.rst`). `signoff run --release` ran on the
-database of 12057a0 (see Release).
+Earlier runs: `make signoff` of 12057a0 missed setup by 36.8 ps
+(`runs/signoff-closing-12057a0.rst`), af16d43 continued at 6309097 by
+71.0 ps (`runs/signoff-closing-af16d43.rst`), 678080a by 75.2 ps; the
+closing runs of fafb0b4 and 87f001d were stopped in detailed routing
+(`runs/signoff-closing-fafb0b4.rst`, `runs/signoff-closing-87f001d.rst`).
 
 ## Targets against results
 
-Figures come from the run that the last column names: 12057a0 is the
-closing run, `make signoff` of 12057a0. Timing, power and IR drop rest on
+Figures come from the run that the last column names: f7b058f is the
+closing run, `make signoff` of f7b058f. Timing, power and IR drop rest on
 the typical-only macro views and the estimated SRAM power, and are
 estimates.
 
 | target (specification) | result | run |
 |---|---|---|
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | **missed**: setup -36.8 ps at SS in func, func_sw_off and mbist (6 endpoints, -0.126 ns in all); setup at TT (+150.2 ps) and FF (+205.6 ps), hold (worst +4.7 ps at FF), recovery and removal met in every mode and corner | 12057a0, `signoff` slack |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner | met: setup +24.8 ps at SS (func and mbist; +25.5 ps in func_sw_off), +150.6 ps at TT, +205.6 ps at FF; hold +4.8 ps at FF, +13.6 ps at SS; recovery and removal met in every mode and corner | f7b058f, `signoff` slack |
 | placed WNS no worse than -55 ps | met: -3.6 ps in func and mbist, ideal clocks | placement of 0cc5d3d |
-| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.0% with the macros | 12057a0, `signoff` goals |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc (85 of 425 windows), lvs and routing pass | 12057a0 |
-| clock slew and port skew | met: clock slew 30.4 ps at TT against 60 ps at 29,028 register clock pins; port skew 29.5 ps at SS against 55.6 ps | 12057a0, `signoff` clocks |
-| slew, capacitance and fanout limits | met: worst slew 286 ps at SS and 220 ps at FF against 320 ps, worst load 16.3 fF; a buffer at each of 1,342 signal ports; no net of more than 48 loads by the flow's own bound | 12057a0, `signoff` electrical |
+| outline at most 39,541 um2 | met: 244.08 x 162.0 um, 39,541 um2; utilization 70.0% with the macros | f7b058f, `signoff` goals |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc (85 of 425 windows), lvs and routing pass | route stage of 12057a0, ECO and `signoff` of f7b058f |
+| clock slew and port skew | met: clock slew 30.4 ps at TT against 60 ps at 29,028 register clock pins; port skew 29.5 ps at SS against 55.6 ps | f7b058f, `signoff` clocks |
+| slew, capacitance and fanout limits | met: worst slew 286 ps at SS and 220 ps at FF against 320 ps, worst load 16.3 fF at SS and 17.1 fF at FF against 23.0 fF; a buffer at each of 1,342 signal ports; no net of more than 48 loads by the flow's own bound | f7b058f, `signoff` electrical |
 | one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VDD 2.18% (15.3 mV), VSS 2.09% (14.6 mV), VDD_SW 1.19% (8.3 mV) | 12057a0, `signoff` ir |
-| SLVT at most 35% of instances | 8.09% of 105,518 standard cells | 12057a0, `scripts/check_slvt.py` |
-| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 971 clamps and no unclamped crossing; `check_upf` finds no miss | 12057a0, own checks |
-| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 105,518 standard cells after routing, 19,574 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | 12057a0 |
-| power | 98.1 mW on the bench workload at 900 MHz, TT | 12057a0, `signoff` power |
-| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | 12057a0, `tb/fourstate` on the synthesized netlist |
-| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | 12057a0 |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VDD 2.18% (15.3 mV), VSS 2.09% (14.6 mV), VDD_SW 1.19% (8.3 mV) | f7b058f, `signoff` ir |
+| SLVT at most 35% of instances | 8.10% of 105,514 standard cells | f7b058f, `scripts/check_slvt.py` |
+| no always-on instance inside the strip; a clamp on every VDD_SW output into VDD; layout as the UPF says | none in the strip; 971 clamps and no unclamped crossing; `check_upf` finds no miss | f7b058f, own checks |
+| about 50,000 cells (planned) | 88,905 at synthesis with WQ_DEPTH 2; 105,514 standard cells after routing, 19,574 um2 of cell area in a 37,805 um2 core; the specification corrects the planned size | synthesis of 12057a0, f7b058f |
+| power | 98.1 mW on the bench workload at 900 MHz, TT | f7b058f, `signoff` power |
+| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | f7b058f, `tb/fourstate` on the synthesized netlist |
+| signoff's logic checks | rtl, equiv, structure, crossings and gatesim pass on the final netlist | f7b058f |
 
 Verification status: all eleven bench runs pass under `signoff run --only bench`,
 the credit run now with received segments of up to 31 words; mutants 30 of 30
@@ -117,18 +107,13 @@ models' worst arcs match the block's; the floorplan with the clamp channel
 blocked during global placement and the context row a logic column short of
 it (`runs/floorplan-context-row.rst`).
 
+Setup at SS is closed by the ECO's sizing-only setup repair
+(`runs/eco-repair-view.rst`, `runs/signoff-closing-f7b058f.rst`).
+
 Open:
-- setup at SS: -36.8 ps on 6 endpoints in the closing run of 12057a0
-  (-71.0 ps on 23 in af16d43/6309097). The ECO's repair times the nets it
-  touches without wire delay, so it reads about 40 to 60 ps better than the
-  extraction after its route (`runs/eco-repair-view.rst`); the fixes are
-  not in the flow. Clock skew with the 5% derates on port paths was as
-  large as each miss of af16d43 (`runs/clock-skew-setup-af16d43.rst`);
-  the six misses of 12057a0 are register-to-register paths from the AXI
-  read master into link 3's transmit slots;
 - the ECO's router found no access point on some scan enable pins of flops
-  that the repair did not change in earlier runs (DRT-1231; not in the run
-  of 12057a0, whose ECO routed in its first session). Each retry runs in a
+  that the repair did not change in earlier runs (DRT-1231; not in the runs
+  of 12057a0 and f7b058f, whose ECOs routed in their first session). Each retry runs in a
   session of its own, and the cause inside the router is not found;
 - the floorplan check passes with the channel blocked, but by a small
   count at bank 1's east macro (8 cells in front against 7 behind in the
@@ -140,9 +125,13 @@ Open:
 - the views were tried in a small top with an ideal clock only: no top
   clock tree, and no detailed routing, netlist, SPEF or UPF in the top;
 - the SDCs set no clock-path slew limit, so the own script that measures
-  clock-path slew in that case is not written.
+  clock-path slew in that case is not written;
+- margins that sign-off accepts but that are small: hold +4.8 ps at FF on a
+  scan path into the route table, and the ECO's 15 slew buffers and 3 hold
+  buffers, whose new nets its repair times without wires (their share of the
+  0.8 ps between the repair's view and the extraction was not measured).
 
-The hand-off views of the closing run of 12057a0 are built by `make views`
+The hand-off views of the closing run of f7b058f are built by `make views`
 at the end of `make signoff` and read back there (see the run record); the
 scan, power-down and MBIST simulations run on its final netlist beside the
 sign-off.
