@@ -146,3 +146,33 @@ Against the closing run of 12057a0
    * - power (TT)
      - 98.1 mW
      - 98.1 mW
+
+Release run
+-----------
+
+``signoff run signoff/brayer_te.toml --release -D
+flow=/var/cache/brayer_close9/build/flow -j 8 --out /var/cache/brayer_rel3/out``
+ran on this run's database from a clone of 3ab4d2c (f7b058f with this run's
+``runs/signoff.csv``) beside the project's working copy, 18:37 to 19:22 UTC:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS brayer_te: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check gave the figures of the sign-off above (setup +24.8 ps at
+SS, hold +4.8 ps at FF, IR 2.18 / 2.09 / 1.19%).
+
+Full rebuild
+------------
+
+A second ``make signoff`` of f7b058f in a fresh clone with an empty build
+folder and an empty home folder (``/var/cache/brayer_close10``) rebuilds
+every stage. Its first attempt, started at 17:13 UTC beside the run above,
+was stopped by the kernel's out-of-memory killer in the route stage's
+detailed routing at 18:22 UTC, while the run above ran its sign-off and
+netlist simulations (two jobs of about 25 GB on a 47 GB machine); its
+stages up to the clock tree had given the figures of 12057a0 (legalized
++3.4 ps setup, +26.6 ps SS hold, +8.8 ps FF hold). It was started again at
+18:37 UTC.

@@ -121,7 +121,6 @@ Open:
 - the UPF's scan-clamp strategy names clamp inputs of PD_TOP in `-elements`,
   which a strict IEEE 1801-2009 reader rejects; a strict form needs scan
   ports declared on `u_link2` and `u_link3`, an RTL change after the freeze;
-- release 1.0 (see Release);
 - the views were tried in a small top with an ideal clock only: no top
   clock tree, and no detailed routing, netlist, SPEF or UPF in the top;
 - the SDCs set no clock-path slew limit, so the own script that measures
@@ -138,26 +137,43 @@ sign-off.
 
 ## Release
 
-Release 1.0 is **not made**, because the design is not signed off, and no
-release commit is named. `signoff run signoff/brayer_te.toml --release -D
-flow=... -j 4` ran once on the database of the closing run of 12057a0, from
-15:16 to 16:24 UTC on 2026-12-27, in the project's working copy (at 1eee77b
-when it started; `runs/signoff.csv` and `signoff/pending` of c189b7b, which
-record the closing run, were committed while it ran, and its `record` check
-read the new `runs/signoff.csv`). It ended:
+**Release 1.0 is commit 3ab4d2c**: the design and flow of f7b058f with
+`runs/signoff.csv` recorded by its closing run. It is supported by
+`make signoff` of f7b058f (`runs/signoff-closing-f7b058f.rst`; 3ab4d2c
+changes only `runs/` and `doc/integration_tables.rst`, which no stage
+reads). `signoff run signoff/brayer_te.toml --release -D
+flow=/var/cache/brayer_close9/build/flow -j 8` ran once on that run's
+database, from a clone of 3ab4d2c beside the project's working copy so
+that `lock` compares the locked limits, 18:37 to 19:22 UTC on 2026-12-27,
+and ended:
 
 ```
-SIGNOFF FAIL brayer_te (not signed off): 28 passed; failed: slack;
-  not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS brayer_te: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The release bars count the one open miss as a failure: setup at SS
--36.8 ps on 6 endpoints in func, func_sw_off and mbist. `lock`, `record`,
-`clocks`, `electrical`, `ir` and every other check passed. Each miss before a
-release, with its best figure:
+`lock` (2 of 2) and `record` (18 of 18, the figures of `runs/signoff.csv`
+within 2% or 2% of the period) passed with the rest. No pending row is
+left. The release before it, on the database of 12057a0, had ended
+`SIGNOFF FAIL` on setup (-36.8 ps; `runs/signoff-closing-12057a0.rst`).
 
-- setup at SS: -36.8 ps on 6 endpoints (12057a0), limited by the ECO's
-  repair view of the nets it touches (`runs/eco-repair-view.rst`).
+The hand-off views of the release, each built by `make views` into
+`build/flow/views/` from the final database and read back there by a tool
+that consumes it (`runs/views-handoff.rst`; in the closing run, 34 figures
+match the database); none is committed:
+
+| view | file | built by | read back by |
+|---|---|---|---|
+| filled GDS | `brayer_te.gds` | `flow/finish.tcl` (`make final`), copied by `make views` | KLayout: top cell, bounding box |
+| LEF abstract | `brayer_te.lef` | `flow/views.tcl` (`VIEW=layout`), supplies by `scripts/abstract_supplies.py` | OpenROAD, `scripts/views_abstract.tcl`: size, pins, supply shapes, pins under obstructions |
+| Liberty at SS, TT, FF (func) | `brayer_te.ss.lib`, `.tt.lib`, `.ff.lib` | `flow/views.tcl` (`VIEW=liberty`, one session a corner), supplies by `scripts/liberty_supplies.py` | OpenSTA, `scripts/views_liberty.tcl`: pins, supply pins, area, worst arcs |
+| netlist, with and without supplies | `brayer_te.v`, `brayer_te.pg.v` | `flow/views.tcl` (`VIEW=layout`) | OpenSTA with SPEF and SDC, `scripts/views_netlist.tcl`: pins, worst setup at SS |
+| SPEF at SS, TT, FF | `brayer_te.ss.spef`, `.tt.spef`, `.ff.spef` | `flow/views.tcl` (`VIEW=layout`) | OpenSTA: unannotated drivers |
+| SDC per mode | `brayer_te.func.sdc` and the other three modes | `flow/views.tcl` (`VIEW=sdc`, after the clock tree) | OpenSTA: warnings on reading |
+| UPF | `brayer_te.upf` | committed as `flow/brayer_te.upf`, copied by `make views` | `scripts/check_upf.py` against the final database, in `make signoff` |
+
+A clean checkout of 3ab4d2c builds every view with `make signoff` and the
+installed tools alone; the run that rebuilt every stage from an empty build
+folder is in `runs/signoff-closing-f7b058f.rst` (Full rebuild).
 
 ## Using the repository
 
