@@ -20,7 +20,9 @@ again; a second `make signoff` of f7b058f with an empty build folder is
 recorded in the same run record. Setup at SS is met by 24.8 ps, hold by
 4.8 ps (FF), in every mode; clocks, slew and capacitance (also at FF),
 static IR drop, DRC on the sampled windows, LVS, routing, the logic checks,
-the bench and the mutants pass. `signoff/pending` is empty and removed.
+the bench and the mutants pass. No pending row is left, and
+`signoff/pending` is removed. Timing, power and IR figures rest on the
+typical-only SRAM views and the estimated SRAM power, and are estimates.
 
 The one change against 12057a0, which missed setup by 36.8 ps on
 6 endpoints: the ECO repairs setup by resizing and threshold swaps only.
