@@ -389,6 +389,16 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - 19,574
      - Closing run of f7b058f
+   * - make signoff of f7b058f, full rebuild from an empty build folder
+     - 0cc5d3d
+     - sign-off (SIGNOFF PASS)
+     - +24.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 after 10 iterations
+     - 19,574
+     - Closing run of f7b058f
 
 ``layout.png`` is the routed layout of make signoff of f7b058f, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8

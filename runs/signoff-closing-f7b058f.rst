@@ -167,12 +167,32 @@ SS, hold +4.8 ps at FF, IR 2.18 / 2.09 / 1.19%).
 Full rebuild
 ------------
 
-A second ``make signoff`` of f7b058f in a fresh clone with an empty build
-folder and an empty home folder (``/var/cache/brayer_close10``) rebuilds
-every stage. Its first attempt, started at 17:13 UTC beside the run above,
-was stopped by the kernel's out-of-memory killer in the route stage's
-detailed routing at 18:22 UTC, while the run above ran its sign-off and
-netlist simulations (two jobs of about 25 GB on a 47 GB machine); its
-stages up to the clock tree had given the figures of 12057a0 (legalized
-+3.4 ps setup, +26.6 ps SS hold, +8.8 ps FF hold). It was started again at
-18:37 UTC.
+A second ``make signoff`` of f7b058f ran in a fresh clone with an empty
+build folder and an empty home folder (``/var/cache/brayer_close10``), so
+that every stage was built again from the committed files and the installed
+tools. Its first attempt, started at 17:13 UTC beside the run above, was
+stopped by the kernel's out-of-memory killer in the route stage's detailed
+routing at 18:22 UTC, while the run above ran its sign-off and netlist
+simulations (two jobs of about 25 GB on a 47 GB machine). The second
+attempt ran uninterrupted from 18:37 to 21:30 UTC (172.5 minutes, exit 0;
+the release run and a CI run shared the machine during its first hour):
+
+.. code-block:: text
+
+   synthesis       18:38    (netlist written)
+   clock tree      19:05    legalized: ss setup 3.4 (tns 0.0) ss hold 26.6 ff hold 8.8
+   route stage     20:06    global route round 2: ss setup 5.6 ss hold 23.2 ff hold 10.0
+                            routed: ss setup -34.3 (tns -337.2) ss hold -1.5 ff hold 2.3, failing setup 27
+   ECO             20:31    repaired: ss setup 25.6; 285 nets routed again
+                            after eco: ss setup 24.8 (tns 0.0) ss hold 15.3 ff hold 4.8, failing setup 0 hold 0
+   sign-off                 SIGNOFF PASS brayer_te: 27 passed; not applicable: lock, frozen, antenna,
+                            rebuilt, levels, faults, record
+   own checks               check_slvt 8.10%, check_strip_domain, check_clamps (971), check_upf, fourstate: PASS
+   views                    PASS views: 34 figures match the database
+   netlist simulations      power, scan, mbist: PASS; their bad cases FAIL
+
+Every stage figure above equals the closing run of 12057a0's up to routing
+and the run above's from the ECO on, and the ``runs/signoff.csv`` that its
+``--record`` wrote equals the committed one in every figure. The stages are
+repeatable at the pinned thread count, so the database that the release run
+read is the one that a clean checkout builds.

@@ -16,8 +16,10 @@ The design is **signed off**: `make signoff` of commit f7b058f ended
 folder at the Makefile's eight threads. Its build folder was a copy of the
 closing run of 12057a0's, whose stages from synthesis to routing have the
 same inputs, so `make` ran the ECO, the finish, sign-off and the views
-again; a second `make signoff` of f7b058f with an empty build folder is
-recorded in the same run record. Setup at SS is met by 24.8 ps, hold by
+again. A second `make signoff` of f7b058f from an empty build folder, which
+built every stage again (18:37 to 21:30 UTC, 172.5 minutes), also ended
+`SIGNOFF PASS` with the same figures in every stage and the same
+`runs/signoff.csv` (same run record, Full rebuild). Setup at SS is met by 24.8 ps, hold by
 4.8 ps (FF), in every mode; clocks, slew and capacitance (also at FF),
 static IR drop, DRC on the sampled windows, LVS, routing, the logic checks,
 the bench and the mutants pass. No pending row is left, and
