@@ -112,13 +112,17 @@ blocked during global placement and the context row a logic column short of
 it (`runs/floorplan-context-row.rst`).
 
 Setup at SS is closed by the ECO's sizing-only setup repair
-(`runs/eco-repair-view.rst`, `runs/signoff-closing-f7b058f.rst`).
+(`runs/eco-repair-view.rst`, `runs/signoff-closing-f7b058f.rst`); with it,
+sign-off of the full-size design (SIGNOFF PASS in `make signoff` of
+f7b058f, in its full rebuild and in the release run) and release 1.0
+(3ab4d2c, see Release).
 
 Open:
 - the ECO's router found no access point on some scan enable pins of flops
   that the repair did not change in earlier runs (DRT-1231; not in the runs
-  of 12057a0 and f7b058f, whose ECOs routed in their first session). Each retry runs in a
-  session of its own, and the cause inside the router is not found;
+  of 12057a0 and f7b058f, whose ECOs routed in their first session). Each
+  retry runs in a session of its own, and the cause inside the router is
+  not found;
 - the floorplan check passes with the channel blocked, but by a small
   count at bank 1's east macro (8 cells in front against 7 behind in the
   trial that first carried the move);
