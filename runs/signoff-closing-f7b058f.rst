@@ -84,7 +84,7 @@ where the locked limits are not at hand; ``make check`` and the release run
 below run it. ``record`` is not applicable in a run that writes
 ``runs/signoff.csv``, which is committed from this run (3ab4d2c). Power is
 98.1 mW on the bench workload at TT; 105,514 standard cells, 19,574 um2 of
-cell area, utilization 70.0%; 1.112 mm of wire. The SRAM views are typical
+cell area, utilization 70.0%; 1.112 m of wire (1.11155e6 um). The SRAM views are typical
 only, so every timing, power and IR figure is an estimate.
 
 Beside the sign-off, the own checks passed: SLVT 8,547 of 105,514 standard

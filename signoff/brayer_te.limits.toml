@@ -69,9 +69,16 @@ macro_mw = { fakeram_256x64 = 2.0, fakeregfile_128x64 = 2.5 }
 [routing]
 top_layer = "M7"
 
-# one word per cycle on every link, each way
+# one word per cycle on every link, each way, with eight-word segments (the workload run)
 [[goal]]
 figure = "bench_link_words_per_cycle"
+min = 1.0
+
+# one word per cycle on every link, each way, all four at once, at every segment length
+# from 8 to 31 words: the least rate of the bench's sweep run (sends of whole buffers cut
+# into segments, receives with one, two and four connections interleaved on each link)
+[[goal]]
+figure = "bench_sweep_words_per_cycle"
 min = 1.0
 
 # entry acceptance to first segment word, AXI read latency excluded

@@ -10,7 +10,14 @@ in a fenced strip at the east end of the core.
 
 ![routed layout of the closing run, with the M8 and M9 supply straps on top](runs/layout.png)
 
-The design is **signed off**: `make signoff` of commit f7b058f ended
+Release 1.0 meets the throughput target of the requirements only for
+eight-word segments: every link moves one word a cycle each way, all four at
+once, with eight-word segments, but not at every segment length of eight
+words or more (see the throughput rows below). Release 1.1, which closes
+that gap, is in progress; until it signs off, release 1.0 is the released
+design.
+
+Release 1.0 is **signed off**: `make signoff` of commit f7b058f ended
 `SIGNOFF PASS brayer_te: 27 passed` (17:13 to 18:36 UTC on 2026-12-27,
 `runs/signoff-closing-f7b058f.rst`), from a clean clone with an empty home
 folder at the Makefile's eight threads. Its build folder was a copy of the
@@ -69,7 +76,12 @@ estimates.
 | routing on M2 to M7 with no overflow, DRC clean | met: no overflow at any global route, no violation after detailed routing and the ECO; signoff drc (85 of 425 windows), lvs and routing pass | route stage of 12057a0, ECO and `signoff` of f7b058f |
 | clock slew and port skew | met: clock slew 30.4 ps at TT against 60 ps at 29,028 register clock pins; port skew 29.5 ps at SS against 55.6 ps | f7b058f, `signoff` clocks |
 | slew, capacitance and fanout limits | met: worst slew 286 ps at SS and 220 ps at FF against 320 ps, worst load 16.3 fF at SS and 17.1 fF at FF against 23.0 fF; a buffer at each of 1,342 signal ports; no net of more than 48 loads by the flow's own bound | f7b058f, `signoff` electrical |
-| one word a cycle on every link, each way, eight-word segments | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
+| every link moves one word per cycle each way, all four at once, for segments of eight words or more | **not met**: met only for eight-word segments, see the rows below | bench runs of 0cc5d3d |
+| (throughput) eight-word segments, all links both ways, AXI read latency 12 cycles | 1.000 words a cycle, least of the eight directions | bench `test=workload` |
+| (throughput) receive, nine-word segments, two connections interleaved on every link | **not met**: 0.833 words a cycle; the drain closes a partial beat at every change of connection, so four links ask 1.2 beats a cycle of the one W channel | bench `test=nine` |
+| (throughput) transmit, one-segment sends of nine words on four links | **not met**: 0.833 words a cycle, computed (3 beats per 10 link words, 1.2 beats a cycle of the one R channel); no run | computed, specification, Throughput |
+| (throughput) transmit, segments of 17 to 31 words, AXI read latency 16 cycles | **not met**: about 0.76 words a cycle at 24 words and 0.6 at 31, computed (the header waits for every beat and nine payload slots do not hide the read latency); no run | computed, specification, Throughput |
+| (throughput) transmit and receive at 9 to 31 words with one connection a link, and transmit at 8 to 16 words with a read latency of 16 cycles | not measured: no run at these lengths and latency | none |
 | at most 8 cycles from entry to first segment word | 6 cycles | bench `test=latency` |
 | static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VDD 2.18% (15.3 mV), VSS 2.09% (14.6 mV), VDD_SW 1.19% (8.3 mV) | f7b058f, `signoff` ir |
 | SLVT at most 35% of instances | 8.10% of 105,514 standard cells | f7b058f, `scripts/check_slvt.py` |
@@ -181,7 +193,16 @@ match the database); none is committed:
 
 A clean checkout of 3ab4d2c builds every view with `make signoff` and the
 installed tools alone; the run that rebuilt every stage from an empty build
-folder is in `runs/signoff-closing-f7b058f.rst` (Full rebuild).
+folder is in `runs/signoff-closing-f7b058f.rst` (Full rebuild). A later
+`make signoff` from a clean checkout of 6b6c1f2 at eight threads (22:01 on
+2026-12-27 to 02:11 UTC) matched every stage figure, the verdict
+(`SIGNOFF PASS brayer_te: 27 passed`) and `runs/signoff.csv`, but make
+exited 2: the netlist MBIST simulation with the strip powered, and its bad
+case, ran past the fixed limit of 1800 s
+(`netlist mbist: ERROR, Failure: vvp ran past 1800 s`), since the six netlist
+simulations ran with six jobs beside `signoff run -j 8`. The same
+simulation alone on the idle machine passed in 35 minutes. Until a
+clean-checkout `make signoff` exits 0, this claim stands with that failure.
 
 ## Using the repository
 
