@@ -267,3 +267,78 @@ Second review
      - test=mbist and test=crossing: a run, then ``rst_n`` alone, then
        ``trst_n`` alone, with MBIST not running again and traffic working
 
+
+Release 1.1 review
+------------------
+
+Release 1.0 moved one word a cycle only with eight-word segments. The plan for
+release 1.1 was reviewed once, by reading the released specification,
+interface and RTL against the requirements, for faults at limits and against
+the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - 31-word segments on four links at a 16-cycle read latency, with the
+       header waiting for every beat: the next segment's last beat must be
+       requested about 20 cycles before its header, when the segment on the
+       wire has freed only 2 or 3 beats, so about 16 payload beats a link are
+       needed, against 9. Shorter segments may also fall short at 16 cycles,
+       since 1.000 was measured at 12.
+     - Cut-through: the header waits only for the beat of the segment's first
+       word, so the nine slots cover the read latency and not a whole
+       segment; a link's request length is limited while other links read.
+     - test=sweep at 16 cycles of read latency, every length 8 to 31
+   * - T2
+     - high
+     - Keeping the header behind every beat with about 16 slots a link adds
+       about 7,000 flops and a wider payload multiplexer in a core that was
+       70% full, and link 1's transmit slots were the routing hot spot of
+       release 1.0.
+     - Cut-through chosen over deeper buffering, by the synthesized count of
+       ``link_tx`` in both forms and a placement trial in the fixed outline.
+       A read error on a beat after the header cuts the segment (final word
+       without ``last``), which the receiver skips with its sequence number
+       moved on, so the next segment stays in sequence.
+     - synthesis and placement trial of release 1.1; test=errors (error on a
+       later beat)
+   * - T3
+     - high
+     - One connection receiving 31-word segments into 4 KB buffers: after
+       each buffer the peer has no credit until the new post's credit
+       returns, so the rate across buffers is 0.80 to 0.94.
+     - The goal's receive patterns are measured inside posted buffers; the
+       turnover rate is a figure of its own with the bound
+       T_buf / (T_buf + T_return) in the specification. A queued next buffer
+       per connection is named as the fix, and not taken in this release.
+     - test=sweep; test=bounds (turnover)
+   * - T4
+     - medium
+     - A send of one L-word segment on four links needs
+       4 x ceil(L/4) / (L + 1) beats a cycle: 1.20 at 9 words but exactly 1.00
+       at 11, 15, ... 31, so "not a multiple of four" misclassified the
+       impossible cases. More interleaved connections than the drain merges
+       is a limit of the design.
+     - The bound 4 x ceil(nL/4) / (n(L + 1)) decides which patterns the figure
+       holds (below 1), which run with no margin (exactly 1), and which are
+       listed bounds (above 1). The merge limit of four connections a link is
+       listed as not met.
+     - test=sweep with one-, two- and three-segment sends; test=bounds (five
+       connections)
+   * - T5
+     - medium
+     - Reset forces every valid low and the abort step does not wait for the
+       write master, so a held partial beat can't be written at reset, and
+       one written at abort is lost at the clamps or lands in a buffer that
+       the host has reused.
+     - Held beats are discarded at reset and when ``abort`` rises, like the
+       window's words, with no RECV_DONE; the interface states the loss.
+     - test=resets and test=power with beats held

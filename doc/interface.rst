@@ -505,8 +505,11 @@ Segment header
 
 ``first`` is high on the header word and ``last`` on the final word, both on
 the header of a credit-only segment. After a core reset the receiver drops
-words until one with ``first``, and a ``first`` before the expected ``last``
-ends the cut segment, which is skipped with TRUNCATED. A core reset in the
+words until one with ``first``. A ``first`` before the expected ``last``, an
+early ``last``, or a final word without ``last`` ends the cut segment, which
+is skipped with TRUNCATED. The engine sends a segment without ``last`` on its
+final word when a read error arrives on a beat of the segment after its
+header has left without the error bit. A core reset in the
 middle of a sent segment leaves it cut, and the next segment starts with
 ``first``. The credit rules are given in the Brayer-TE specification,
 Segments, sequence numbers and credit.
@@ -785,6 +788,29 @@ request has the effect it would have alone in that order.
        RECV_DONE of the old buffer may come before or after the post (order
        free). The old buffer's memory belongs to the engine until its
        RECV_DONE.
+   * - a held beat and the next segment of its connection
+     - the drain holds the trailing partial beat of up to four connections a
+       link; the next segment of the same connection whose address continues
+       it fills it, and the beat is written once, whole or at the end of the
+       buffer. Beats of one connection reach ``axi_aw*`` and ``axi_w*`` in
+       address order, but a held beat may be written after beats of other
+       connections that arrived later on the link
+   * - a held beat and a receive entry or a configuration context write for
+       the same connection
+     - the held beat is written with its old address and strobes, ahead of
+       any beat that the drain closes after the fifth port takes the entry or
+       write. No event marks it: RECV_DONE comes only after the B response of
+       the beat that ends a buffer, so a buffer that a cut segment ended gets
+       none, and its held beat is written without one
+   * - a held beat and a quiet link
+     - after DRAIN_FLUSH_CYCLES = 16 cycles with no word drained on the link,
+       every held beat is written with the lanes it has. If the connection's
+       next segment then continues that beat, the rest of it is written as a
+       second beat at the same address, with only the new lanes' strobes
+   * - a held beat at a reset or an abort
+     - discarded, never written, like the words in the window; the buffer that
+       it belonged to gets no RECV_DONE, and its words in that beat stay
+       unwritten in host memory
    * - a receive entry for a connection whose buffer is open (busy)
      - refused with RECV_BUSY, the context unchanged; ``wq_ready`` is not
        held, and the next entry is taken in the next cycle

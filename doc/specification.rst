@@ -96,10 +96,12 @@ context operation run in parallel. The read master fetches whole 32-byte beats
 into the link's payload buffer, and ``link_tx`` cuts the stream into segments
 of the entry's segment length (the last one may be shorter). For each segment
 the context engine reserves the sequence number and takes the credit. The
-header leaves once the context answer is in and every beat that the segment
-spans has arrived, so that an AXI error on any of them still sets the header's
-error bit. SEND_DONE is raised when the last word of the entry leaves the
-link port.
+header leaves once the context answer is in and the beat that holds the
+segment's first payload word has arrived, and the payload words follow as
+their beats arrive. An AXI error on a beat that has arrived when the header
+leaves sets the header's error bit. An error on a later beat cuts the
+segment, which the receiver skips (see Errors, events and counters).
+SEND_DONE is raised when the last word of the entry leaves the link port.
 
 Receive
 ~~~~~~~
@@ -112,9 +114,11 @@ written to the link's reassembly window as they arrive, before the verdict. A
 descriptor of each finished segment (connection, words, host address, whether
 to deliver) then goes to a flop FIFO beside the window, so the drain needs no
 context access. ``rx_drain`` reads the window in arrival order, packs words
-into 256-bit beats at their host addresses with byte strobes, merges
-consecutive segments of one connection into whole beats, and hands the beats to
-the write master. RECV_DONE follows the write response of the beat that ends a
+into 256-bit beats at their host addresses with byte strobes, and hands the
+beats to the write master. It merges the segments of each connection into
+whole beats: the trailing partial beat of a segment is held in the drain until
+the same connection's next segment fills it, for up to four connections a
+link. RECV_DONE follows the write response of the beat that ends a
 buffer.
 
 Configuration
@@ -558,7 +562,7 @@ the drain beat before the write master.
      - 4
      - flops
    * - drain
-     - one beat under assembly, one offered
+     - one beat under assembly, four held, one offered
      - flops
 
 ``link_work_queue`` holds send entries in order, ``WQ_DEPTH`` deep. The
@@ -569,12 +573,13 @@ after this cycle's pops, without this cycle's push.
 
 ``link_tx`` takes an entry when its read requester and segment generator are
 free and fewer than four entries are in flight. The read requester reads the
-send buffer as a stream of whole beats into nine payload slots, which is the
-most a 31-word segment can span (starting at word 2 or 3 of a beat). A request
+send buffer as a stream of whole beats into nine payload slots. A request
 covers at most the free slots, the rest of the entry and the rest of the 4 KB
-page, and is made when two slots are free or the rest fits, which keeps the
-link at one word a cycle with AXI read latency up to 16 cycles for segments of
-up to 16 words. The generator
+page, and is made when two slots are free or the rest fits. The header of a
+data segment waits for its context answer and for the beat of its first
+payload word, and each payload word for its own beat. A word whose beat has
+not arrived leaves a cycle with ``tx_valid`` low inside the segment. The
+generator
 makes one context operation per segment, one at a time. A refused
 operation is retried after a credit return on the link or after 16 cycles, and
 later segments wait behind it. Answered segments wait in a two-entry queue.
@@ -609,12 +614,34 @@ from the drain's read pointer, and a skipped segment frees its words at once.
 ``rx_drain`` reads delivered words in window order, takes each word's
 connection and address from the head descriptor, and places it in lane
 ``address[1:0]`` of the beat at ``address[44:2]``. A word joins the open beat
-only if it has the same connection, the same beat address and the next lane,
-so consecutive segments of one connection whose addresses continue are merged.
-A beat closes when lane 3 is filled, when the next word does not continue it,
-when its last word ends the buffer (``buffer_end``), or when no word has
-joined it for DRAIN_FLUSH_CYCLES = 16 cycles. Lanes that a beat does not cover
-are zero and their strobes low.
+only if it has the same connection, the same beat address and the next lane.
+A beat is written when lane 3 is filled or when its last word ends the buffer
+(``buffer_end``). Lanes that a beat does not cover are zero and their strobes
+low.
+
+When the next word does not continue a partial open beat, the beat is held in
+one of HOLD_ENTRIES = 4 hold entries of the link instead of being written.
+When the first word of a segment continues a held beat of its connection
+(same beat address, next lane), that beat becomes the open beat again in the
+same cycle and the word joins it, so the drain keeps one word a cycle across
+changes of connection. A held beat of the segment's connection that the word
+does not continue (an address gap after a cut segment) is written ahead of
+the new beat. With all four entries in use, a beat that would be held is
+written instead, so a fifth interleaved connection on a link loses the merge
+(see Throughput).
+
+A held beat, and a partial open beat, is also written
+
+- when the fifth context port takes a receive entry or a configuration
+  context write for its connection, ahead of any beat that the drain closes
+  later;
+- while ``rx_close`` is high (links 2 and 3, from step 3 of drain-then-isolate
+  on), when no new beat is held either;
+- when no word has been drained on the link for DRAIN_FLUSH_CYCLES = 16
+  cycles, so that a link that goes quiet has its data in memory.
+
+Held beats are discarded, never written, at a reset of the link and when
+``abort`` rises, like the words still in the window (see Drain-then-isolate).
 
 power_ctrl and iso_clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,9 +738,16 @@ Errors, events and counters
      - updated if it was accepted
      - skipped
      - TRUNCATED with the link; TRUNCATED
-   * - AXI read error on a send
+   * - AXI read error on a send, on a beat that has arrived when the
+       segment's header leaves
      - updated
      - sent with the header error bit
+     - READ_ERROR, then SEND_DONE; AXI_ERRORS
+   * - AXI read error on a send, on a later beat of a segment whose header
+       left without the error bit
+     - updated
+     - sent in full with ``last`` low on the final word, so the receiver skips
+       it as cut
      - READ_ERROR, then SEND_DONE; AXI_ERRORS
    * - AXI write error
      - updated
@@ -729,7 +763,10 @@ Errors, events and counters
      - event lost; EVENT_DROPS
 
 A received segment whose header has the error bit set is delivered like any
-other, and READ_ERROR is raised for its connection. An accepted segment that
+other, and READ_ERROR is raised for its connection. A segment whose final
+word comes without ``last`` is cut. The receiver accepted its header, so its
+``rx_seq`` has moved on exactly as the sender's ``tx_seq`` did, and the
+sender's next segment is in sequence. An accepted segment that
 is later cut has moved the sequence number and the buffer address on, and its
 place in the buffer stays unwritten. If it ended the buffer, no RECV_DONE
 follows.
@@ -888,7 +925,8 @@ cycles after ``abort`` has fallen, and at the latest after a further
 DRAIN_TIMEOUT cycles. The sequence then goes on at step 4. ``rx_ready`` is
 closed while ``abort`` is high. Afterwards it opens only to finish a segment
 in progress, as in step 3. Words still in the windows of links 2 and 3 are
-lost. POWER_STATUS bit 2 is raised and stays set until the next sequence
+lost, and so are beats held in their drains, which are discarded when
+``abort`` rises. A buffer that loses words this way gets no RECV_DONE. POWER_STATUS bit 2 is raised and stays set until the next sequence
 starts, and ABORTS counts one. After a power-down that timed out, the contexts
 of links 2 and 3 count segments that were answered but never sent, so
 ``tx_seq``, ``tx_credit``, ``rx_seq`` and ``owed`` of every connection of
@@ -1420,6 +1458,13 @@ has the period less the external budget and the setup uncertainty.
 The context loop in stage U is the tightest internal path, with 838 ps after
 the macro read, as derived under ctx_engine.
 
+Hold is closed with 10 ps of margin at FF in every mode, beyond the 8 ps
+uncertainty. At a chip top, flat timing reads hold inside a block 4 to 6 ps
+worse than the block timed alone, so a block that passes by less may fail
+there. The flow repairs hold to 10 ps after the clock tree, to 15 ps at
+global route, and to 15 ps in the ECO on the routed parasitics, whose view
+read hold at FF 0.5 ps above the extraction after its route in release 1.0.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
@@ -1483,25 +1528,57 @@ measures 6 cycles.
 Throughput
 ~~~~~~~~~~
 
-Each link moves one word a cycle each way, so an eight-word segment takes nine
-cycles and delivers eight payload words, two whole beats with 32-byte aligned
-buffers in any interleaving of connections. Four links then move
-4 x 8 / 9 words a cycle, 8/9 of a beat, so each AXI master runs at 8/9 of its
-peak. Credit-only segments, one after every four data segments while credit is
-owed, take link cycles but no AXI beat. The workload run measures 1.000 word a
-cycle in the slowest of the eight link directions.
+Each link moves one word a cycle each way, so a segment of L payload words
+takes L + 1 link cycles. The shared AXI channels set the rest. Buffers are
+32-byte aligned, so a send of n segments of L words reads ceil(nL/4) beats in
+n(L + 1) link cycles, and four links ask
 
-With interleaved connections and nine-word segments, each segment is ten link
-words and its nine words span three beats at every alignment (two whole and
-one partial), since the drain closes a partial beat at each change of
-connection. One link then needs 0.3 beats a cycle, and four links 1.2, which
-the single W channel cannot carry, so each link is held to 1/1.2 = 0.83 words
-a cycle. The same holds on the read side for sends of a single nine-word
-segment, while long entries of nine-word segments are read as a stream and run
-at one word a cycle. The nine-word run measures 0.833 words a cycle. Segments
-longer than 16 words are sent correctly, but the nine payload slots no longer
-hide a read latency of 16 cycles, which gives about 0.76 words a cycle at 24
-words and 0.6 at 31.
+    4 x ceil(nL/4) / (n(L + 1))
+
+beats a cycle of the one R channel. Where this is above 1, the read master
+bounds the link to its inverse. Long sends (a 4 KB buffer cut into segments)
+stay below 1 at every length. Between 8 and 31 words, only sends of a single
+segment exceed 1:
+
+.. list-table:: Bounds of the read master, sends of one L-word segment on all four links
+   :header-rows: 1
+
+   * - L
+     - beats a cycle asked
+     - words a cycle, bound
+   * - 9, 13, 17, 21, 25, 29
+     - 1.200, 1.143, 1.111, 1.091, 1.077, 1.067
+     - 0.833, 0.875, 0.900, 0.917, 0.929, 0.938
+   * - 10, 14, 18, 22, 26, 30
+     - 1.091, 1.067, 1.053, 1.043, 1.037, 1.032
+     - 0.917, 0.938, 0.950, 0.958, 0.964, 0.969
+
+Sends of one segment at 11, 15, 19, 23, 27 and 31 words, of two segments at
+every odd length, and of three segments at 11, 15, ... 31 words ask exactly
+one beat a cycle and have no margin. Every other pattern asks less than one.
+
+On receive the drain merges each connection's segments into whole beats (see
+cport_link), so a link writes L/4 beats for every L + 1 link cycles with any
+interleaving of up to four connections, and four links ask L/(L + 1) beats a
+cycle of the one W channel. A fifth connection interleaved on a link finds no
+free hold entry, and its partial beats are written as they close, as in
+release 1.0 for every connection.
+
+On transmit the header waits only for the beat of the segment's first word,
+so the payload buffer has to cover the read latency and not a whole segment.
+A slot freed in cycle r lets a request form in cycle r + 1, the AR handshake
+follows in r + 3, and its first beat arrives 16 cycles of read latency later,
+so a word's beat must be requested about 20 cycles before the word leaves. At
+one word a cycle a link uses a beat every four cycles.
+
+Buffer turnover is outside the one-word target. A connection holds one open
+buffer, and the peer has no credit from the end of a buffer until the credit
+of the next post returns in a TX header, so across buffers a connection
+receives at most T_buf / (T_buf + T_return) of the link rate, where T_buf is
+the time to fill a buffer at one word a cycle and T_return the time from the
+buffer's last word to the first word sent on the new credit. A queued next
+buffer per connection would remove the gap. This release does not take it,
+because each connection's 128 bits of context fill the four context macros.
 
 IR drop
 ~~~~~~~

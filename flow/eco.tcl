@@ -66,8 +66,9 @@ if {$round == 1} {
   # with a pin swap on the worst path's 57 ps net. A resized cell keeps its nets' extracted wires
   repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -verbose
+  # hold to 15 ps, so that sign-off keeps 10 ps at FF for a chip top's flat timing
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
   set_dont_use [get_lib_cells */HB*]
   report_slack "repaired"
   foreach inst $locked {

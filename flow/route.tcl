@@ -45,7 +45,7 @@ proc repair_round {margin} {
   repair_slew 20
   repair_timing -setup -setup_margin $margin -verbose
   unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
   set_dont_use [get_lib_cells */HB*]
   join_strip_buffers $::before
   legalize_by_domain
