@@ -70,7 +70,7 @@
   "plusargs": [
    "+test=workload",
    "+test=latency",
-   "+test=nine",
+   "+test=bounds",
    "+test=config",
    "+test=errors",
    "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
@@ -78,7 +78,8 @@
    "+test=power",
    "+test=mbist +ram_fault=u_link3.u_window.u_window_odd:0:1",
    "+test=credit",
-   "+test=flush"
+   "+test=flush",
+   "+test=sweep"
   ],
   "timescale": "1ns/1ps"
  },

@@ -10,8 +10,8 @@ driven on ``tck`` at 40 ns with TMS and TDI changed 10 ns after the rising
 edge, inside the 16 ns input budget. Configuration segments travel on CPort 0
 of link 0. The bench is built by ``make -f tb/bench.mk bench`` and runs once
 for each entry of the list printed by ``make -f tb/bench.mk bench-plusargs``,
-with ``+period_ns=1.111`` added. The eleven runs take about 4 s together, and
-the sign-off bench check, which builds the bench first, about 32 s.
+with ``+period_ns=1.111`` added. The twelve runs take about 7 s together, 3 s
+of them the sweep, and building the bench takes about 16 s with four jobs.
 
 The behavioural model of the window macro (fakeram_256x64) takes
 ``+ram_fault=PATH:AGGRESSOR:VICTIM``, which gives every instance whose path
@@ -67,8 +67,8 @@ Checks in every run
        with the words not sent; no expected event missing at the end
      - bench
    * - ``wq_ready`` high while the ingress holds only sends offered under
-       ``wq_space`` and no route read is under way (workload, nine-word and
-       credit runs)
+       ``wq_space`` and no route read is under way (workload, bounds, credit
+       and sweep runs)
      - bench
    * - no AR or AW of links 2 and 3 while ``pwr_sw_ready`` is high or the rail
        is down; no ``rx_ready`` of links 2 and 3 while the rail is not up
@@ -120,13 +120,16 @@ Runs
      - R4
      -
      - pass, 6
-   * - ``+test=nine``
-     - As the workload with nine-word segments and single-segment sends,
-       some of whose reads cross a 4 KB page. Prints
-       ``FIGURE nine_word_words_per_cycle``; the specification expects 0.83.
-     - R2
+   * - ``+test=bounds``
+     - The nine-word measurement of release 1.0: as the workload with
+       nine-word segments and single-segment sends, some of whose reads
+       cross a 4 KB page (``FIGURE nine_word_words_per_cycle``). Then, at a
+       read latency of 16 cycles, buffer turnover and a fifth interleaved
+       connection, each printed with its bound (see Throughput runs).
+     - R2, T3, T4
      -
-     - pass, 0.8333
+     - pass, 0.8333; turnover 0.726 (bound 0.726); five connections 0.833
+       (bound 1.000)
    * - ``+test=config``
      - A configuration packet (route write and reads) and a send entry
        offered in the last reset cycle: the send is refused UNMAPPED, the
@@ -264,6 +267,19 @@ Runs
      - R2
      - S3
      - pass, 33 cycles
+   * - ``+test=sweep``
+     - All four links both ways at every segment length from 8 to 31 words,
+       read latency 16 cycles, AW and W always ready: 4 KB sends with one,
+       two and four connections, sends of one, two and three segments, and
+       receives with one, two and four connections interleaved (see
+       Throughput runs). Prints one line for each pattern and length and
+       ``FIGURE sweep_words_per_cycle``, the least rate of the patterns in
+       the figure. The goal of 1.0 is judged by sign-off, not by the run.
+       Once the buffers are posted, no send offered under ``wq_space`` waits
+       for ``wq_ready``.
+     - T1, T3, T4
+     -
+     - pass, 0.596
 
 Findings R10 to R12 concern the floorplan, the cell count and the power grid
 and are not covered by the testbench.
@@ -284,6 +300,98 @@ judge:
 - ABORTED counts the words in the port stage as sent, except for an entry
   whose last word is there, which reports the words held. The bench follows
   this reading of Drain-then-isolate.
+
+Throughput runs
+~~~~~~~~~~~~~~~
+
+The sweep runs six phases for each segment length L. A phase starts with all
+links idle and runs one transmit and one receive pattern on all four links at
+once, until every link has closed both windows. On transmit, 4 KB sends (512
+words from 32-byte aligned buffers that start 1 KB into a page, so each
+crosses one page) take turns among one, two or four connections of a link,
+and sends of n = 1, 2 or 3 segments of L words take turns among four. The
+host keeps up to six sends, and less than 192 unsent words, ahead of each
+link. On receive, L-word segments of one, two or four connections are
+interleaved segment by segment into buffers of 65,535 words posted before
+the first phase, so no buffer ends inside a window. A connection's data ends
+each phase on a beat boundary, so its next phase starts aligned like a new
+buffer. Each receive pattern runs twice for every length, beside a 4 KB and
+an n-segment transmit pattern, and the lower rate is listed.
+
+Rates count link words, headers included, over whole periods of the pattern
+after a warm-up of at least 128 words. A transmit window runs from a segment
+header to the header at the same place of the pattern a period later: from
+the middle segment of the first 4 KB send to that of the second (one send
+boundary and one page crossing), or over whole n-segment sends, at least 512
+words. A receive window covers whole rounds of the connections over the beat
+alignments that the length returns to (k x 4 / gcd(L, 4) segments, at least
+512 words), and is timed where the first payload word of its first and last
+segment is written to memory. The receive port is not a good place to time
+it, because the 512-word reassembly window lets the port run at one word a
+cycle for hundreds of cycles after a slower drain has fallen behind: the
+nine-word measurement reads 0.844 at its receive ports over 900 cycles
+against 0.833 sustained. In a steady state the two rates are equal.
+``+warm_words`` and ``+window_words`` lengthen both windows for a run by
+hand.
+
+A send pattern of n segments asks 4 x ceil(nL/4) / (n(L + 1)) beats a cycle
+of the R channel (Brayer-TE specification, Throughput). Below 1 it belongs to
+the figure, at exactly 1 it is listed as "no margin", and above 1 as "bound";
+neither of the last two enters the figure. 4 KB sends and the receive
+patterns are always below 1. Each line gives the pattern, L, the
+connections, n, the least rate of the four links, the beats a cycle asked
+and the class. On the RTL as it stands, the receive and 4 KB lines are the
+same to 0.001 with a warm-up of 200 words and windows of 1,200 words. The
+n-segment lines below 1.0 move by up to 0.025, because links that stall on
+the shared R channel do not settle into a common period. No line changes
+between 1.000 and less.
+
+.. list-table:: Sweep on the RTL as it stands
+   :header-rows: 1
+
+   * - Pattern
+     - 1.000 at L
+     - Least (L)
+   * - 4 KB sends, one, two or four connections (same rates)
+     - 8, 9, 10, 12
+     - 0.596 (31)
+   * - sends of one segment
+     - 8, 11, 12, 16
+     - 0.619 (25, bound)
+   * - sends of two segments
+     - 8, 10, 12, 16
+     - 0.625 (31, no margin)
+   * - sends of three segments
+     - 8, 9, 12
+     - 0.609 (31, no margin)
+   * - receive, one connection
+     - 8 to 31
+     - 1.000
+   * - receive, two or four connections (same rates)
+     - 8, 12, 16, 20, 24, 28
+     - 0.833 (9)
+
+The receive rates with interleaved connections are those of a drain that
+closes a partial beat at every change of connection (0.857 at 11, 0.916 at
+10). The 4 KB rates fall from 13 words on, where the nine payload slots no
+longer hide the read latency while the header waits for every beat of its
+segment, and a 4 KB send can lose two cycles where it crosses a page.
+
+The bounds run measures buffer turnover on one connection a link with
+31-word segments into 512-word buffers and sends of 4 KB on the same
+connection. The host posts the next buffer when it takes RECV_DONE, and the
+device starts the next buffer when the credit arrives in a transmit header.
+Over buffers 1 to 3 it prints the rate (``FIGURE turnover_words_per_cycle``),
+T_buf from the first to the last word of a buffer at the receive port,
+T_return from that last word to the next buffer's first, and the bound
+T_buf / (T_buf + T_return). It measures 0.726 with T_buf 529 and T_return
+about 197 cycles: RECV_DONE 47 cycles after the last word, then the credit
+waits about 140 cycles for the first data header answered after the post,
+behind two slow 31-word segments. It then interleaves five connections on
+every link with nine-word segments (``FIGURE overmerge_words_per_cycle``).
+With four hold entries only the fifth connection writes partial beats, so
+four links ask at most 0.960 beats a cycle of the W channel (bound 1.000),
+and 1.200 without any merge (bound 0.833). It measures 0.833.
 
 Coverage
 --------
@@ -311,7 +419,7 @@ Reference model
 ---------------
 
 ``make -f tb/bench.mk bench-check`` runs every entry of the list again with
-``+trace`` and checks each trace with ``model/check_trace.py``. All eleven
+``+trace`` and checks each trace with ``model/check_trace.py``. All twelve
 pass.
 
 .. list-table::
@@ -323,8 +431,8 @@ pass.
      - 6,796
    * - latency
      - 3,243
-   * - nine
-     - 7,722
+   * - bounds
+     - 14,590
    * - config
      - 73,248
    * - errors
@@ -341,6 +449,8 @@ pass.
      - 394
    * - flush
      - 72
+   * - sweep
+     - 321,938
 
 The trace has no line for the rail. A power-up written while sends of links
 2 and 3 are still draining is ignored by the engine unless the rail has failed
@@ -382,9 +492,9 @@ replaced. The checks below catch mutants that survived earlier runs.
        entry). The mutant holds ``wq_ready`` low in the cycle after two
        entries are taken back to back when the first is a send with room. The
        credit run meets this with its first two sends (``wq_ready`` low in
-       cycle 275), and the workload and nine-word runs meet it after the
-       receive entries are in, where the check starts 32 cycles after the
-       last one is taken.
+       cycle 275), and the workload run and the nine-word part of the bounds
+       run meet it after the receive entries are in, where the check starts
+       32 cycles after the last one is taken.
    * - ``rx_drain.sv:129``, bit 4 of link 2's drain word index stuck at 0
      - the long segments of the credit run. From the seventeenth word of a
        segment on, the drain places words again from the segment's first
@@ -403,8 +513,9 @@ replaced. The checks below catch mutants that survived earlier runs.
        apart on an idle port instead of 8. In the workload run the segments
        for CPorts 13 and 22 leave at cycles 369 and 376 instead of 370 and
        397, where a data segment that took the context port first goes
-       between them, and in the nine-word run CPort 31 gets its first grant
-       in a credit-only segment instead of its first data header. The
+       between them, and in the nine-word part of the bounds run CPort 31
+       gets its first grant in a credit-only segment instead of its first
+       data header. The
        specification lets a credit-only segment leave whenever no answered
        data segment is ready for the port and gives no spacing between
        credit-only segments. The shorter wait still makes the next request
@@ -412,7 +523,8 @@ replaced. The checks below catch mutants that survived earlier runs.
        reflect every operation granted five or more cycles earlier, so every
        request sees the previous grant, goes to the lowest owed CPort and
        carries credit. The reference model accepts the traces of the
-       workload, nine-word, credit and power runs with the mutant. No stated
+       workload, credit and power runs with the mutant, and of the nine-word
+       run that is now the first part of the bounds run. No stated
        rate, count, order or acceptance rule tells the two apart, so no port
        check can catch it without a requirement that the documents do not
        make.

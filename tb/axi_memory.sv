@@ -54,6 +54,8 @@ module axi_memory (
   int outstanding = 0;
   logic [3:0] forbid_id = 0;
   longint last_write_cycle = 0;
+  // cycle in which each watched word was written, -1 until then
+  longint watch_cycle[longint];
 
   // beats each link may read, by {beat, link}
   logic readable[longint];
@@ -180,6 +182,15 @@ module axi_memory (
     end
   endfunction
 
+  function automatic void watch_word(input logic [47:0] address);
+    watch_cycle[longint'(address >> 3)] = -1;
+  endfunction
+
+  function automatic longint written_at(input logic [47:0] address);
+    longint key = longint'(address >> 3);
+    return watch_cycle.exists(key) ? watch_cycle[key] : -1;
+  endfunction
+
   function automatic logic word_written(input logic [47:0] address);
     longint key = longint'(address >> 3);
     return expect_data.exists(key) && written[key];
@@ -216,6 +227,8 @@ module axi_memory (
           written[key] = 1;
           outstanding--;
           last_write_cycle = cycle;
+          if (watch_cycle.exists(key))
+            watch_cycle[key] = cycle;
         end
       end
     end

@@ -14,7 +14,7 @@ BENCH_SOURCES := rtl/brayer_pkg.sv \
 define BENCH_PLUSARGS
 +test=workload
 +test=latency
-+test=nine
++test=bounds
 +test=config
 +test=errors
 +test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3
@@ -23,6 +23,7 @@ define BENCH_PLUSARGS
 +test=mbist +ram_fault=u_link3.u_window.u_window_odd:0:1
 +test=credit
 +test=flush
++test=sweep
 endef
 export BENCH_PLUSARGS
 

@@ -23,6 +23,27 @@ module brayer_te_tb;
   localparam int LONG_SEGMENT_WORDS [5] = '{10, 16, 17, 27, 31};
   localparam int LONG_BUFFER_WORDS = 101;
 
+  // sweep: read latency of the design point, warm-up and window of each measurement
+  localparam int SWEEP_READ_LATENCY = 16;
+  localparam int SWEEP_FIRST_LENGTH = 8;
+  localparam int SWEEP_LAST_LENGTH = 31;
+  localparam int WARM_SEGMENTS = 4;
+  localparam int SEND_4K_WORDS = 512;
+  // sends kept ahead of the link, in entries and in words not yet sent
+  localparam int AHEAD_SENDS = 6;
+  localparam int AHEAD_WORDS = 192;
+  localparam int BIG_BUFFER_WORDS = 65535;
+  localparam int CREDIT_FLOOR = 16384;
+  localparam int RECEIVE_FLOOR = 2048;
+  localparam int PHASE_LIMIT = 20000;
+  // buffer turnover and the merge limit
+  localparam int TURNOVER_LENGTH = 31;
+  localparam int TURNOVER_BUFFER_WORDS = 512;
+  localparam int TURNOVER_BUFFERS = 5;
+  localparam int OVERMERGE_LENGTH = 9;
+  localparam int OVERMERGE_CONNECTIONS = 5;
+  localparam int HOLD_ENTRIES = 4;
+
   // event codes
   localparam logic [3:0] BAD_ENTRY = 4'd1;
   localparam logic [3:0] UNMAPPED = 4'd2;
@@ -68,6 +89,9 @@ module brayer_te_tb;
   int seed = 1;
   logic trace = 0;
   real period_ns = 1.111;
+  // sweep warm-up and window in link words, +warm_words and +window_words
+  int warm_words = 128;
+  int window_words = 512;
   longint watchdog_cycles = 200000;
   // window macros given a coupling fault by +ram_fault, which March C- must report
   logic [11:0] faulty_macros = 0;
@@ -336,6 +360,8 @@ module brayer_te_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("warm_words=%d", warm_words));
+    void'($value$plusargs("window_words=%d", window_words));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     if ($value$plusargs("ram_fault=%s", fault))
@@ -412,6 +438,49 @@ module brayer_te_tb;
   logic [47:0] active_base [256];
   int active_len [256];
   int word_counter = 0;
+
+  // throughput phases: the pattern on each side and the markers of each link's window
+  logic phase_on = 0;
+  logic [47:0] sweep_send_offset [4];
+  int qp_of_conn [256];
+  int phase_length = 8;
+  int phase_tx_kind = 0;
+  int phase_tx_count = 1;
+  int phase_tx_slot = 0;
+  int phase_tx_cports [$];
+  int phase_rx_cports [$];
+  logic phase_stopping = 0;
+  int phase_first_send = 0;
+  int phase_window_sends = 1;
+  int phase_mark_segment = 0;
+  int tx_turn [4][8];
+  int tx_queued [4];
+  int tx_done [4];
+  longint tx_words_queued [4];
+  longint tx_words_sent [4];
+  longint tx_words_seen [4];
+  logic [47:0] tx_mark_address [4][2];
+  logic tx_mark_set [4][2];
+  logic tx_mark_seen [4][2];
+  longint tx_mark_cycle [4][2];
+  longint tx_mark_words [4][2];
+  int rx_mark_segment [2];
+  int rx_segments [4];
+  longint rx_words_made [4];
+  logic [47:0] rx_mark_address [4][2];
+  logic rx_mark_set [4][2];
+  longint rx_mark_words [4][2];
+  // the device takes credit from a header as it arrives instead of at the end of its segment
+  logic credit_at_header = 0;
+  longint credit_seen [256];
+  int recv_done_count [256];
+  // segments the engine took whole, for the turnover run
+  int turnover_cport = -1;
+  int turnover_segments [4];
+  longint turnover_words [4];
+  longint turnover_first [4][TURNOVER_BUFFERS];
+  longint turnover_last [4][TURNOVER_BUFFERS];
+  longint turnover_words_before [4][TURNOVER_BUFFERS];
 
   // links
   int link_state [4];
@@ -583,6 +652,8 @@ module brayer_te_tb;
       buffer_open[conn] = 0;
       active_base[conn] = 0;
       active_len[conn] = 0;
+      credit_seen[conn] = 0;
+      recv_done_count[conn] = 0;
     endfunction
 
     function automatic void reset_bench_state();
@@ -594,6 +665,13 @@ module brayer_te_tb;
         link_state[link] = link < 2 ? LINK_ON_STATE : LINK_OFF_STATE;
         generate_cports[link] = {};
         generate_next[link] = 0;
+        sweep_send_offset[link] = 0;
+        tx_words_seen[link] = 0;
+        rx_words_made[link] = 0;
+        turnover_words[link] = 0;
+        turnover_segments[link] = 0;
+        for (int slot = 0; slot < 8; slot++)
+          tx_turn[link][slot] = 0;
       end
       generate_on = 0;
       grants_stopped = 0;
@@ -737,7 +815,9 @@ module brayer_te_tb;
       int conn = link * 64 + cport;
       tx_expect_t expected;
       logic expect_error = 0;
+      longint words_before = tx_words_seen[link];
 
+      tx_words_seen[link] += words.size();
       if (words.size() != count + 1)
         fail($sformatf("link %0d segment %h has %0d words, header says %0d", link, head, words.size(), count + 1));
       if (head[19:0] != 0)
@@ -781,6 +861,7 @@ module brayer_te_tb;
       end
       expected = tx_expect_q[conn].pop_front();
       tx_pending--;
+      phase_tx_segment(link, expected, at, words_before);
       settle_maybe_refused(int'(expected.tag));
       if (seq != tx_seq[conn])
         fail($sformatf("connection %0d sequence %h, expected %h", conn, seq, tx_seq[conn]));
@@ -895,11 +976,13 @@ module brayer_te_tb;
         int cport = generate_cports[link][(generate_next[link] + step) % size];
         int conn = link * 64 + cport;
         int count = device_plan[conn] < device_segment_words[conn] ? device_plan[conn] : device_segment_words[conn];
-        longint available = credit_from_engine[conn] - credit_used_by_device[conn];
+        longint available = (credit_at_header ? credit_seen[conn] : credit_from_engine[conn]) - credit_used_by_device[conn];
         logic grant = device_grant[conn] > 0;
         if (grant && !grant_in_data_only[conn]) begin
+          phase_rx_segment(link, conn, 0);
           device_segment(link, cport, 0, words);
         end else if (count > 0 && available >= count) begin
+          phase_rx_segment(link, conn, count);
           device_segment(link, cport, count, words);
         end
         if (words.size() > 0) begin
@@ -962,6 +1045,7 @@ module brayer_te_tb;
                 break;
               end
             buffer_open[id] = buffer_q[id].size() > 0 || buffer_left[id] > 0;
+            recv_done_count[id]++;
           end
         ABORTED: begin
           int words;
@@ -2992,6 +3076,473 @@ module brayer_te_tb;
       final_checks();
     endtask
 
+    // throughput phases
+    function automatic int ceil_div(input int value, input int divisor);
+      return (value + divisor - 1) / divisor;
+    endfunction
+
+    // beat alignments that an L-word segment stream of one connection comes back to
+    function automatic int alignments(input int length);
+      return length % 4 == 0 ? 1 : (length % 2 == 0 ? 2 : 4);
+    endfunction
+
+    function automatic string milli_text(input int milli);
+      return $sformatf("%0d.%03d", milli / 1000, milli % 1000);
+    endfunction
+
+    function automatic void map_connection(input int qp, input int link, input int cport);
+      map_queue_pair(qp, link, cport);
+      qp_of_conn[link * 64 + cport] = qp;
+    endfunction
+
+    // a 4 KB send starts 1 KB into a page, so it crosses a page three quarters of the way, inside the window
+    function automatic logic [47:0] sweep_send_buffer(input int link, input int words);
+      logic [47:0] address;
+      if (words == SEND_4K_WORDS)
+        sweep_send_offset[link] = ((sweep_send_offset[link] + 48'hFFF) & ~48'hFFF) + 48'h400;
+      address = {SEND_BASE[47:44], 4'(link), 8'h5A, 32'd0} + sweep_send_offset[link];
+      sweep_send_offset[link] += 48'(((words * 8 + 31) / 32) * 32);
+      return address;
+    endfunction
+
+    // the window of a phase runs over whole periods of its pattern, after a warm-up past the pipeline fill
+    function automatic void phase_setup(input int length, input int tx_kind, input int tx_count, input int tx_slot,
+                                        input int tx_cports[$], input int rx_cports[$]);
+      int warm = ceil_div(warm_words, length + 1) > WARM_SEGMENTS ? ceil_div(warm_words, length + 1) : WARM_SEGMENTS;
+      int period = rx_cports.size() * alignments(length);
+      phase_length = length;
+      phase_tx_kind = tx_kind;
+      phase_tx_count = tx_count;
+      phase_tx_slot = tx_slot;
+      phase_tx_cports = tx_cports;
+      phase_rx_cports = rx_cports;
+      phase_stopping = 0;
+      // the window of 4 KB sends starts in the middle of the first, which costs no time
+      phase_mark_segment = ceil_div(SEND_4K_WORDS, length) / 2;
+      phase_first_send = ceil_div(warm, tx_count);
+      phase_window_sends = ceil_div(window_words, tx_count * (length + 1));
+      rx_mark_segment[0] = warm;
+      rx_mark_segment[1] = period == 0 ? 0 : warm + period * ceil_div(window_words, period * (length + 1));
+      for (int link = 0; link < 4; link++) begin
+        tx_queued[link] = 0;
+        tx_done[link] = 0;
+        tx_words_queued[link] = 0;
+        tx_words_sent[link] = 0;
+        rx_segments[link] = 0;
+        for (int mark = 0; mark < 2; mark++) begin
+          tx_mark_set[link][mark] = 0;
+          tx_mark_seen[link][mark] = 0;
+          rx_mark_set[link][mark] = 0;
+        end
+        generate_cports[link] = {};
+        generate_next[link] = 0;
+        foreach (rx_cports[i]) begin
+          int conn = link * 64 + rx_cports[i];
+          if (credit_from_engine[conn] - credit_used_by_device[conn] < RECEIVE_FLOOR)
+            fail($sformatf("connection %0d has %0d words of buffer left for a phase", conn,
+                           credit_from_engine[conn] - credit_used_by_device[conn]));
+          generate_cports[link].push_back(rx_cports[i]);
+          device_segment_words[conn] = length;
+          device_plan[conn] = 4 * length;
+        end
+        // credit for the sends travels in credit-only segments during the warm-up
+        foreach (tx_cports[i]) begin
+          int conn = link * 64 + tx_cports[i];
+          longint left = credit_to_engine[conn] - credit_used_by_engine[conn];
+          if (left < CREDIT_FLOOR) begin
+            device_grant[conn] = 65535 - left;
+            generate_cports[link].push_back(tx_cports[i]);
+          end
+        end
+      end
+    endfunction
+
+    // 4 KB sends mark the same middle segment of the first two sends, shorter sends mark whole sends
+    function automatic void phase_send(input int link);
+      int index = tx_queued[link];
+      int cport = phase_tx_cports[tx_turn[link][phase_tx_slot] % phase_tx_cports.size()];
+      int words = phase_tx_kind == 0 ? SEND_4K_WORDS : phase_tx_count * phase_length;
+      logic [47:0] address = sweep_send_buffer(link, words);
+      tx_turn[link][phase_tx_slot]++;
+      queue_send(qp_of_conn[link * 64 + cport], phase_length, words, address);
+      tx_queued[link]++;
+      tx_words_queued[link] += words;
+      for (int mark = 0; mark < 2; mark++)
+        if (phase_tx_kind == 0 && index == mark) begin
+          tx_mark_address[link][mark] = address + 48'(8 * phase_length * phase_mark_segment);
+          tx_mark_set[link][mark] = 1;
+        end else if (phase_tx_kind != 0 && index == phase_first_send + mark * phase_window_sends) begin
+          tx_mark_address[link][mark] = address;
+          tx_mark_set[link][mark] = 1;
+        end
+    endfunction
+
+    function automatic void phase_tx_segment(input int link, input tx_expect_t expected, input longint at,
+                                             input longint words_before);
+      if (!phase_on)
+        return;
+      tx_words_sent[link] += longint'(expected.words);
+      if (expected.last)
+        tx_done[link]++;
+      for (int mark = 0; mark < 2; mark++)
+        if (tx_mark_set[link][mark] && !tx_mark_seen[link][mark] && expected.addr == tx_mark_address[link][mark]) begin
+          tx_mark_seen[link][mark] = 1;
+          tx_mark_cycle[link][mark] = at;
+          tx_mark_words[link][mark] = words_before;
+        end
+    endfunction
+
+    // received segments are marked where the device makes them, and timed where their first word is written
+    function automatic void phase_rx_segment(input int link, input int conn, input int count);
+      longint words_before = rx_words_made[link];
+      rx_words_made[link] += longint'(count + 1);
+      if (!phase_on || count == 0 || !((conn % 64) inside {phase_rx_cports}))
+        return;
+      for (int mark = 0; mark < 2; mark++)
+        if (rx_segments[link] == rx_mark_segment[mark] && !rx_mark_set[link][mark]) begin
+          rx_mark_address[link][mark] = buffer_next[conn];
+          rx_mark_words[link][mark] = words_before;
+          rx_mark_set[link][mark] = 1;
+          memory.watch_word(buffer_next[conn]);
+        end
+      rx_segments[link]++;
+    endfunction
+
+    function automatic void phase_step();
+      for (int link = 0; link < 4; link++) begin
+        while (!phase_stopping && phase_tx_cports.size() > 0 && tx_queued[link] - tx_done[link] < AHEAD_SENDS
+               && tx_words_queued[link] - tx_words_sent[link] < AHEAD_WORDS)
+          phase_send(link);
+        foreach (phase_rx_cports[i]) begin
+          int conn = link * 64 + phase_rx_cports[i];
+          if (!phase_stopping && device_plan[conn] < 2 * phase_length)
+            device_plan[conn] += 2 * phase_length;
+        end
+      end
+    endfunction
+
+    function automatic logic phase_windows_done();
+      for (int link = 0; link < 4; link++) begin
+        if (phase_tx_cports.size() > 0 && !tx_mark_seen[link][1])
+          return 0;
+        if (phase_rx_cports.size() > 0 && !(rx_mark_set[link][1] && memory.written_at(rx_mark_address[link][1]) >= 0))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // received data ends on a beat boundary, so the connection's next phase starts aligned like a new buffer
+    function automatic void phase_stop();
+      phase_stopping = 1;
+      for (int link = 0; link < 4; link++)
+        foreach (phase_rx_cports[i]) begin
+          int conn = link * 64 + phase_rx_cports[i];
+          device_plan[conn] = (4 - int'(buffer_next[conn][4:3])) % 4;
+        end
+    endfunction
+
+    // thousandths of a word a cycle, rounded down so that a rate below one never prints as 1.000
+    function automatic int window_rate(input int link, input string side, input longint words, input longint start,
+                                       input longint stop);
+      int milli;
+      if (start < 0 || stop <= start) begin
+        fail($sformatf("link %0d %s window of the phase not seen", link, side));
+        return 0;
+      end
+      milli = int'(words * 1000 / (stop - start));
+      if (trace)
+        $display("link %0d %s: %s words per cycle, cycles %0d to %0d", link, side, milli_text(milli), start, stop);
+      return milli;
+    endfunction
+
+    // least rate of each side over the four links
+    function automatic void phase_rates(output int tx_least, output int rx_least);
+      tx_least = 1000000;
+      rx_least = 1000000;
+      for (int link = 0; link < 4; link++) begin
+        if (phase_tx_cports.size() > 0) begin
+          int milli = window_rate(link, "tx", tx_mark_words[link][1] - tx_mark_words[link][0],
+                                  tx_mark_seen[link][0] ? tx_mark_cycle[link][0] : -1, tx_mark_cycle[link][1]);
+          if (milli < tx_least)
+            tx_least = milli;
+        end
+        if (phase_rx_cports.size() > 0) begin
+          int milli = window_rate(link, "rx", rx_mark_words[link][1] - rx_mark_words[link][0],
+                                  memory.written_at(rx_mark_address[link][0]), memory.written_at(rx_mark_address[link][1]));
+          if (milli < rx_least)
+            rx_least = milli;
+        end
+      end
+    endfunction
+
+    task automatic run_phase(output int tx_least, output int rx_least);
+      longint start = cycle;
+      phase_on = 1;
+      while (!phase_windows_done() && !abort) begin
+        phase_step();
+        @(negedge clk);
+        if (cycle - start > PHASE_LIMIT)
+          fatal($sformatf("sweep phase of %0d-word segments did not finish its windows", phase_length));
+      end
+      phase_stop();
+      wait_quiet(PHASE_LIMIT, "traffic of a sweep phase");
+      phase_on = 0;
+      phase_rates(tx_least, rx_least);
+    endtask
+
+    function automatic logic credit_in(input int cports[$], input logic to_engine);
+      for (int link = 0; link < 4; link++)
+        foreach (cports[i]) begin
+          int conn = link * 64 + cports[i];
+          if (to_engine ? credit_to_engine[conn] < 65535 : credit_from_engine[conn] < posted_total[conn])
+            return 0;
+        end
+      return 1;
+    endfunction
+
+    // sends and receive buffers of every connection, credit both ways, before any measurement
+    task automatic open_connections(input int tx_cports[$], input int rx_cports[$], input int buffer_words);
+      for (int link = 0; link < 4; link++) begin
+        generate_cports[link] = {};
+        foreach (tx_cports[i]) begin
+          device_grant[link * 64 + tx_cports[i]] = 65535;
+          generate_cports[link].push_back(tx_cports[i]);
+        end
+        foreach (rx_cports[i])
+          post_buffer(qp_of_conn[link * 64 + rx_cports[i]], buffer_words, receive_buffer(link * 64 + rx_cports[i], 0));
+      end
+      generate_on = 4'hF;
+      `WAIT_UNTIL(credit_in(tx_cports, 1) && credit_in(rx_cports, 0) && host.pending() == 0, 3000,
+                  "credit for the connections")
+      wait_cycles(20);
+    endtask
+
+    // sweep of segment lengths: transmit 4 KB sends with 1, 2 and 4 connections and sends of 1, 2 and 3 segments,
+    // each phase with received segments of the same length from 1, 2 or 4 connections interleaved
+    task automatic test_sweep();
+      localparam int LENGTHS = SWEEP_LAST_LENGTH - SWEEP_FIRST_LENGTH + 1;
+      int tx_least [6][LENGTHS];
+      int rx_least [3][LENGTHS];
+      int rx_base [6] = '{12, 13, 15, 19, 20, 22};
+      int tx_sets [4][$] = '{'{1}, '{2, 3}, '{4, 5, 6, 7}, '{8, 9, 10, 11}};
+      int tx_all [$];
+      int rx_all [$];
+      int figure = 1000000;
+      for (int cport = 1; cport <= 11; cport++)
+        tx_all.push_back(cport);
+      for (int cport = 12; cport <= 25; cport++)
+        rx_all.push_back(cport);
+      for (int link = 0; link < 4; link++)
+        for (int cport = 1; cport <= 25; cport++)
+          map_connection(32 * link + cport, link, cport);
+      memory.read_latency = SWEEP_READ_LATENCY;
+      release_both();
+      bring_up(1);
+      open_connections(tx_all, rx_all, BIG_BUFFER_WORDS);
+      sends_only_from = cycle;
+      sends_only_to = watchdog_cycles;
+
+      for (int i = 0; i < LENGTHS; i++)
+        for (int k = 0; k < 3; k++)
+          rx_least[k][i] = 1000000;
+      for (int length = SWEEP_FIRST_LENGTH; length <= SWEEP_LAST_LENGTH && !abort; length++)
+        for (int slot = 0; slot < 6 && !abort; slot++) begin
+          int rx_cports [$];
+          int tx_rate;
+          int rx_rate;
+          int i = length - SWEEP_FIRST_LENGTH;
+          for (int c = 0; c < (1 << (slot % 3)); c++)
+            rx_cports.push_back(rx_base[slot] + c);
+          phase_setup(length, slot < 3 ? 0 : 1, slot < 3 ? 1 << slot : slot - 2, slot,
+                      tx_sets[slot < 3 ? slot : 3], rx_cports);
+          run_phase(tx_rate, rx_rate);
+          tx_least[slot][i] = tx_rate;
+          if (rx_rate < rx_least[slot % 3][i])
+            rx_least[slot % 3][i] = rx_rate;
+        end
+      sends_only_to = cycle;
+
+      // beats a cycle asked of the R channel by four links: 4 KB sends 128 for 512 words and their headers,
+      // n-segment sends 4 x ceil(nL/4) for n(L + 1) words; of the W channel by merged receives L/(L + 1)
+      $display("sweep pattern  L conn n rate  beats class");
+      for (int slot = 0; slot < 9; slot++)
+        for (int length = SWEEP_FIRST_LENGTH; length <= SWEEP_LAST_LENGTH; length++) begin
+          int i = length - SWEEP_FIRST_LENGTH;
+          int rate = slot < 6 ? tx_least[slot][i] : rx_least[slot - 6][i];
+          int beats = 0;
+          int words = 1;
+          string pattern = slot < 3 ? "tx_4kb" : (slot < 6 ? "tx_sends" : "rx");
+          int connections = slot < 3 ? 1 << slot : (slot < 6 ? 4 : 1 << (slot - 6));
+          string n = slot >= 3 && slot < 6 ? $sformatf("%0d", slot - 2) : "-";
+          string bound = "-";
+          string kind = "figure";
+          if (slot < 3) begin
+            beats = SEND_4K_WORDS;
+            words = SEND_4K_WORDS + ceil_div(SEND_4K_WORDS, length);
+          end else if (slot < 6) begin
+            beats = 4 * ceil_div((slot - 2) * length, 4);
+            words = (slot - 2) * (length + 1);
+          end
+          if (slot < 6)
+            bound = $sformatf("%0.3f", real'(beats) / real'(words));
+          else
+            bound = $sformatf("%0.3f", write_beats_asked(length, connections, HOLD_ENTRIES));
+          if (beats == words)
+            kind = "no margin";
+          else if (beats > words)
+            kind = "bound";
+          else if (rate < figure)
+            figure = rate;
+          $display("sweep %-8s %2d %4d %s %s %-5s %s", pattern, length, connections, n, milli_text(rate), bound, kind);
+        end
+      $display("FIGURE sweep_words_per_cycle %s", milli_text(figure));
+      final_checks();
+    endtask
+
+    // whole segments taken by the engine, for the buffer turnover
+    function automatic void turnover_segment(input int link, input logic [63:0] head, input longint first,
+                                             input longint last);
+      int count = int'(head[41:37]);
+      int per_buffer = ceil_div(TURNOVER_BUFFER_WORDS, TURNOVER_LENGTH);
+      int index;
+      longint words_before = turnover_words[link];
+      turnover_words[link] += longint'(count + 1);
+      if (!phase_on || count == 0 || int'(head[63:58]) != turnover_cport)
+        return;
+      index = turnover_segments[link]++;
+      if (index / per_buffer >= TURNOVER_BUFFERS)
+        return;
+      if (index % per_buffer == 0) begin
+        turnover_first[link][index / per_buffer] = first;
+        turnover_words_before[link][index / per_buffer] = words_before;
+      end
+      if (index % per_buffer == per_buffer - 1)
+        turnover_last[link][index / per_buffer] = last;
+    endfunction
+
+    // one 4 KB buffer open a connection, the next posted at RECV_DONE, sends on the same connection both ways
+    task automatic test_turnover(input int cport);
+      int posted [4] = '{0, 0, 0, 0};
+      int started [4] = '{0, 0, 0, 0};
+      int per_buffer = ceil_div(TURNOVER_BUFFER_WORDS, TURNOVER_LENGTH);
+      int tx_cports [$] = '{cport};
+      int none [$];
+      int least = 1000000;
+      int least_link = 0;
+      longint start = cycle;
+      real buffer_time [4];
+      real return_time [4];
+      phase_setup(TURNOVER_LENGTH, 0, 1, 6, tx_cports, none);
+      for (int link = 0; link < 4; link++) begin
+        generate_cports[link] = tx_cports;
+        device_segment_words[link * 64 + cport] = TURNOVER_LENGTH;
+        turnover_segments[link] = 0;
+      end
+      turnover_cport = cport;
+      credit_at_header = 1;
+      phase_on = 1;
+      while (!abort && (turnover_segments[0] <= per_buffer * (TURNOVER_BUFFERS - 1)
+                        || turnover_segments[1] <= per_buffer * (TURNOVER_BUFFERS - 1)
+                        || turnover_segments[2] <= per_buffer * (TURNOVER_BUFFERS - 1)
+                        || turnover_segments[3] <= per_buffer * (TURNOVER_BUFFERS - 1))) begin
+        phase_step();
+        for (int link = 0; link < 4; link++) begin
+          int conn = link * 64 + cport;
+          if (posted[link] < TURNOVER_BUFFERS && recv_done_count[conn] >= posted[link]) begin
+            post_buffer(qp_of_conn[conn], TURNOVER_BUFFER_WORDS, receive_buffer(conn, posted[link]));
+            posted[link]++;
+          end
+          if (device_plan[conn] == 0 && started[link] < TURNOVER_BUFFERS
+              && credit_seen[conn] - credit_used_by_device[conn] >= TURNOVER_BUFFER_WORDS) begin
+            device_plan[conn] = TURNOVER_BUFFER_WORDS;
+            started[link]++;
+          end
+        end
+        @(negedge clk);
+        if (cycle - start > PHASE_LIMIT)
+          fatal("buffer turnover did not reach its last buffer");
+      end
+      phase_stop();
+      wait_quiet(PHASE_LIMIT, "buffer turnover");
+      phase_on = 0;
+      credit_at_header = 0;
+      turnover_cport = -1;
+
+      // buffers 1 to 3 measured, from the first header of each to the first header of the next
+      for (int link = 0; link < 4; link++) begin
+        longint cycles = turnover_first[link][TURNOVER_BUFFERS - 1] - turnover_first[link][1];
+        int milli = window_rate(link, "rx", turnover_words_before[link][TURNOVER_BUFFERS - 1]
+                                - turnover_words_before[link][1], turnover_first[link][1],
+                                turnover_first[link][TURNOVER_BUFFERS - 1]);
+        longint busy = 0;
+        for (int b = 1; b < TURNOVER_BUFFERS - 1; b++)
+          busy += turnover_last[link][b] - turnover_first[link][b] + 1;
+        buffer_time[link] = real'(busy) / real'(TURNOVER_BUFFERS - 2);
+        return_time[link] = real'(cycles - busy) / real'(TURNOVER_BUFFERS - 2);
+        $display("turnover link %0d: %s words per cycle, T_buf %0.1f cycles, T_return %0.1f cycles, bound %0.3f", link,
+                 milli_text(milli), buffer_time[link], return_time[link],
+                 buffer_time[link] / (buffer_time[link] + return_time[link]));
+        if (milli < least) begin
+          least = milli;
+          least_link = link;
+        end
+      end
+      $display("FIGURE turnover_words_per_cycle %s", milli_text(least));
+      $display("turnover bound T_buf / (T_buf + T_return) %0.3f on link %0d", buffer_time[least_link]
+               / (buffer_time[least_link] + return_time[least_link]), least_link);
+    endtask
+
+    // W channel beats a cycle that four links ask, with up to so many connections a link merged into whole beats
+    // and the others writing every beat that their segments span, from a 32-byte aligned buffer
+    function automatic real write_beats_asked(input int length, input int connections, input int merged);
+      real spans = 0.0;
+      int whole = connections < merged ? connections : merged;
+      for (int k = 0; k < alignments(length); k++)
+        spans += real'(ceil_div((k * length) % 4 + length, 4));
+      spans = spans / real'(alignments(length));
+      return 4.0 * (real'(whole * length) / 4.0 + real'(connections - whole) * spans) / real'(connections * (length + 1));
+    endfunction
+
+    function automatic real bound_of(input real asked);
+      return asked > 1.0 ? 1.0 / asked : 1.0;
+    endfunction
+
+    // more interleaved connections on a link than the drain can merge
+    task automatic test_overmerge(input int rx_cports[$], input int tx_cport);
+      int tx_cports [$] = '{tx_cport};
+      int tx_rate;
+      int rx_rate;
+      real held = write_beats_asked(OVERMERGE_LENGTH, rx_cports.size(), HOLD_ENTRIES);
+      real none = write_beats_asked(OVERMERGE_LENGTH, rx_cports.size(), 0);
+      phase_setup(OVERMERGE_LENGTH, 0, 1, 7, tx_cports, rx_cports);
+      run_phase(tx_rate, rx_rate);
+      $display("overmerge: %0d connections a link, %0d-word segments, %s words per cycle", rx_cports.size(),
+               OVERMERGE_LENGTH, milli_text(rx_rate));
+      $display("overmerge bound %0.3f with %0d connections merged (W asked %0.3f beats a cycle), %0.3f with none (%0.3f)",
+               bound_of(held), HOLD_ENTRIES, held, bound_of(none), none);
+      $display("FIGURE overmerge_words_per_cycle %s", milli_text(rx_rate));
+    endtask
+
+    task automatic test_bounds();
+      int turnover_cports [$] = '{40};
+      int overmerge_cports [$];
+      int tx_cports [$] = '{40, 46};
+      for (int c = 0; c < OVERMERGE_CONNECTIONS; c++)
+        overmerge_cports.push_back(41 + c);
+      test_traffic(9, 45, "nine_word_words_per_cycle", 0.0);
+
+      for (int link = 0; link < 4; link++)
+        for (int cport = 40; cport <= 46; cport++)
+          map_connection(160 + 8 * link + cport - 40, link, cport);
+      write_routes();
+      cfg_sync();
+      memory.read_latency = SWEEP_READ_LATENCY;
+      open_connections(tx_cports, overmerge_cports, 4096);
+      test_turnover(40);
+      test_overmerge(overmerge_cports, 46);
+      final_checks();
+    endtask
+
     // collection from the bench modules
     function automatic void take_all();
       while (host.accepted_q.size() > 0)
@@ -3006,15 +3557,43 @@ module brayer_te_tb;
 
     function automatic void take_link(input int link);
       case (link)
-        0: take_segments(0, g_link[0].peer.segment_word_q, g_link[0].peer.segment_size_q,
-                         g_link[0].peer.segment_cycle_q, g_link[0].peer.segment_end_q, g_link[0].peer.header_q);
-        1: take_segments(1, g_link[1].peer.segment_word_q, g_link[1].peer.segment_size_q,
-                         g_link[1].peer.segment_cycle_q, g_link[1].peer.segment_end_q, g_link[1].peer.header_q);
-        2: take_segments(2, g_link[2].peer.segment_word_q, g_link[2].peer.segment_size_q,
-                         g_link[2].peer.segment_cycle_q, g_link[2].peer.segment_end_q, g_link[2].peer.header_q);
-        3: take_segments(3, g_link[3].peer.segment_word_q, g_link[3].peer.segment_size_q,
-                         g_link[3].peer.segment_cycle_q, g_link[3].peer.segment_end_q, g_link[3].peer.header_q);
+        0: begin
+          take_segments(0, g_link[0].peer.segment_word_q, g_link[0].peer.segment_size_q,
+                        g_link[0].peer.segment_cycle_q, g_link[0].peer.segment_end_q, g_link[0].peer.header_q);
+          take_records(0, g_link[0].peer.engine_header_q, g_link[0].peer.taken_header_q, g_link[0].peer.taken_first_q,
+                       g_link[0].peer.taken_last_q);
+        end
+        1: begin
+          take_segments(1, g_link[1].peer.segment_word_q, g_link[1].peer.segment_size_q,
+                        g_link[1].peer.segment_cycle_q, g_link[1].peer.segment_end_q, g_link[1].peer.header_q);
+          take_records(1, g_link[1].peer.engine_header_q, g_link[1].peer.taken_header_q, g_link[1].peer.taken_first_q,
+                       g_link[1].peer.taken_last_q);
+        end
+        2: begin
+          take_segments(2, g_link[2].peer.segment_word_q, g_link[2].peer.segment_size_q,
+                        g_link[2].peer.segment_cycle_q, g_link[2].peer.segment_end_q, g_link[2].peer.header_q);
+          take_records(2, g_link[2].peer.engine_header_q, g_link[2].peer.taken_header_q, g_link[2].peer.taken_first_q,
+                       g_link[2].peer.taken_last_q);
+        end
+        3: begin
+          take_segments(3, g_link[3].peer.segment_word_q, g_link[3].peer.segment_size_q,
+                        g_link[3].peer.segment_cycle_q, g_link[3].peer.segment_end_q, g_link[3].peer.header_q);
+          take_records(3, g_link[3].peer.engine_header_q, g_link[3].peer.taken_header_q, g_link[3].peer.taken_first_q,
+                       g_link[3].peer.taken_last_q);
+        end
       endcase
+    endfunction
+
+    // credit as the device sees it arrive, and whole segments with their cycles
+    function automatic void take_records(input int link, ref logic [63:0] engine_header_q[$], ref logic [63:0] header_q[$],
+                                         ref longint first_q[$], ref longint last_q[$]);
+      while (engine_header_q.size() > 0) begin
+        logic [63:0] head = engine_header_q.pop_front();
+        if (!(link == 0 && head[63:58] == 0))
+          credit_seen[link * 64 + int'(head[63:58])] += longint'(head[36:21]);
+      end
+      while (header_q.size() > 0)
+        turnover_segment(link, header_q.pop_front(), first_q.pop_front(), last_q.pop_front());
     endfunction
 
     function automatic void take_segments(input int link, ref logic [63:0] word_q[$], ref int size_q[$],
@@ -3157,7 +3736,8 @@ module brayer_te_tb;
     #0.002;
     case (test)
       "workload": watchdog_cycles = 20000;
-      "nine": watchdog_cycles = 20000;
+      "sweep": watchdog_cycles = 400000;
+      "bounds": watchdog_cycles = 40000;
       "latency": watchdog_cycles = 20000;
       "config": watchdog_cycles = 180000;
       "errors": watchdog_cycles = 30000;
@@ -3175,7 +3755,8 @@ module brayer_te_tb;
     bench.start_run(1);
     case (test)
       "workload": bench.test_traffic(8, 50, "link_words_per_cycle", WORDS_PER_CYCLE_LIMIT);
-      "nine": bench.test_traffic(9, 45, "nine_word_words_per_cycle", 0.0);
+      "sweep": bench.test_sweep();
+      "bounds": bench.test_bounds();
       "latency": bench.test_latency();
       "config": bench.test_config();
       "errors": bench.test_errors();

@@ -45,6 +45,14 @@ module link_peer #(
 
   // headers the engine took, for credit delivered
   logic [63:0] header_q[$];
+  // segments the engine took whole, as header, first cycle and last cycle
+  logic [63:0] taken_header_q[$];
+  longint taken_first_q[$];
+  longint taken_last_q[$];
+  logic [63:0] taken_open_header = 0;
+  longint taken_open_cycle = 0;
+  // headers from the engine, as they arrive
+  logic [63:0] engine_header_q[$];
 
   longint words_to_engine = 0;
   longint words_from_engine = 0;
@@ -142,17 +150,25 @@ module link_peer #(
         if (rx_first) begin
           flush_rx_trace(1);
           header_q.push_back(rx_data);
+          taken_open_header = rx_data;
+          taken_open_cycle = cycle;
         end else if (rx_trace_words.size() == 0) begin
           rx_trace_headless = 1;
         end
         rx_trace_words.push_back(rx_data);
-        if (rx_last)
+        if (rx_last) begin
           flush_rx_trace(0);
+          taken_header_q.push_back(taken_open_header);
+          taken_first_q.push_back(taken_open_cycle);
+          taken_last_q.push_back(cycle);
+        end
       end
     end
     if (active() && powered && rst_n && tx_valid && tx_ready) begin
       assemble(tx_first, tx_last, tx_data);
       words_from_engine++;
+      if (tx_first)
+        engine_header_q.push_back(tx_data);
       if (tx_first)
         tx_trace_words = {};
       tx_trace_words.push_back(tx_data);
