@@ -29,6 +29,7 @@ module axi_read_master (
   input  logic [1:0]   axi_rid,
 
   output logic [3:0]   read_busy,
+  output logic [3:0]   others_reading,
   output logic         axi_error
 );
 
@@ -199,6 +200,17 @@ module axi_read_master (
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       read_busy[n] = outstanding[n] != '0;
+    end
+  end
+
+  // registered, because it runs to the links at the south edge
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      others_reading <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        others_reading[n] <= (read_busy & ~(4'd1 << n)) != '0;
+      end
     end
   end
 

@@ -307,6 +307,7 @@ module brayer_te #(
   logic         read_rready;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]   read_busy;
+  logic [3:0]   others_reading;
   /* verilator lint_on UNUSEDSIGNAL */
   logic         read_axi_error;
 
@@ -640,6 +641,7 @@ module brayer_te #(
     .axi_arid      (axi_arid),
     .axi_rready    (read_rready),
     .read_busy     (read_busy),
+    .others_reading (others_reading),
     .axi_error     (read_axi_error)
   );
 
@@ -740,6 +742,7 @@ module brayer_te #(
     .rd_beat_data       (rd_beat_data),
     .rd_beat_err        (rd_beat_err),
     .rd_beat_last       (rd_beat_last),
+    .others_reading     (others_reading[0]),
     .wr_ready           (wr_ready[0]),
     .rx_valid           (link0_rx_valid),
     .rx_first           (link0_rx_first),
@@ -823,6 +826,7 @@ module brayer_te #(
     .rd_beat_data       (rd_beat_data),
     .rd_beat_err        (rd_beat_err),
     .rd_beat_last       (rd_beat_last),
+    .others_reading     (others_reading[1]),
     .wr_ready           (wr_ready[1]),
     .rx_valid           (link1_rx_valid),
     .rx_first           (link1_rx_first),
@@ -906,6 +910,7 @@ module brayer_te #(
     .rd_beat_data       (rd_beat_data),
     .rd_beat_err        (rd_beat_err),
     .rd_beat_last       (rd_beat_last),
+    .others_reading     (others_reading[2]),
     .wr_ready           (wr_ready[2]),
     .rx_valid           (link2_rx_valid),
     .rx_first           (link2_rx_first),
@@ -989,6 +994,7 @@ module brayer_te #(
     .rd_beat_data       (rd_beat_data),
     .rd_beat_err        (rd_beat_err),
     .rd_beat_last       (rd_beat_last),
+    .others_reading     (others_reading[3]),
     .wr_ready           (wr_ready[3]),
     .rx_valid           (link3_rx_valid),
     .rx_first           (link3_rx_first),

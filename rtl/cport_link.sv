@@ -44,6 +44,7 @@ module cport_link
   input  logic [255:0] rd_beat_data,
   input  logic         rd_beat_err,
   input  logic         rd_beat_last,
+  input  logic         others_reading,
 
   output logic         wr_valid,
   input  logic         wr_ready,
@@ -192,6 +193,7 @@ module cport_link
     .rd_beat_valid      (rd_beat_valid),
     .rd_beat_data       (rd_beat_data),
     .rd_beat_err        (rd_beat_err),
+    .others_reading     (others_reading),
     .cfg_tx_valid       (cfg_tx_valid),
     .cfg_tx_data        (cfg_tx_data),
     .cfg_tx_last        (cfg_tx_last),

@@ -31,6 +31,7 @@ module link_tx
   input  logic         rd_beat_valid,
   input  logic [255:0] rd_beat_data,
   input  logic         rd_beat_err,
+  input  logic         others_reading,
 
   input  logic         cfg_tx_valid,
   input  logic [63:0]  cfg_tx_data,
@@ -52,9 +53,11 @@ module link_tx
   input  logic         evt_ready
 );
 
-  // a 31-word segment at word offset 2 or 3 spans nine beats
+  // A 31-word CPort 0 segment at word offset 2 or 3 spans nine beats, and its header waits for all of them.
+  // Nine slots also cover a read latency of 16 cycles at one word a cycle.
   localparam int SLOTS = 9;
   localparam int WORDS = 4 * SLOTS;
+  localparam int SHARED_REQUEST_BEATS = 2;
   localparam int LEDGER_DEPTH = 4;
   localparam int READY_DEPTH = 2;
   localparam int READY_W = 51;
@@ -120,6 +123,7 @@ module link_tx
   logic        source_valid;
   logic [42:0] source_address;
   logic [3:0]  free_slots;
+  logic [3:0]  request_limit;
   logic [7:0]  page_beats;
   logic        source_small;
   logic [4:0]  source_low;
@@ -153,8 +157,15 @@ module link_tx
   logic          config_slot_done;
   logic [1:0]    config_lane;
 
-  // segment generator
+  // segment generator, and an entry waiting for it while its reads already run
   logic        gen_busy;
+  logic        take_direct;
+  logic        waiting_valid;
+  logic        waiting_load;
+  logic [5:0]  waiting_cport;
+  logic [4:0]  waiting_segment;
+  logic [15:0] waiting_length;
+  logic        waiting_local;
   logic [5:0]  gen_cport;
   logic [4:0]  gen_segment;
   logic [15:0] gen_left;
@@ -227,11 +238,17 @@ module link_tx
   logic             end_leaves;
   logic             abort_end;
   logic [15:0]      end_words_held;
-  logic             bypass_beat;
+  logic             beat_now;
+  logic             first_ready;
   logic             beats_ready;
   logic [3:0]       present_beats;
   logic [SLOTS-1:0] span;
   logic             header_error;
+  logic             segment_error;
+  logic             segment_cut;
+  logic             word_ready;
+  logic             word_error;
+  logic             final_whole;
   logic [15:0]      local_seq;
   logic [63:0]      header_word;
   logic [63:0]      payload_word;
@@ -307,7 +324,7 @@ module link_tx
   assign take_abort = abort_walk && ledger_empty && entry_valid;
 
   // entry intake, after any waiting configuration response
-  assign take_send = entry_valid && !abort && !abort_mode && ra_idle && !gen_busy && !ledger_full
+  assign take_send = entry_valid && !abort && !abort_mode && ra_idle && !waiting_valid && !ledger_full
                      && config_state == CONFIG_IDLE && !(LINK == 0 && cfg_tx_valid);
   assign entry_take = take_send || take_abort;
 
@@ -344,15 +361,19 @@ module link_tx
   assign free_slots = 4'(SLOTS) - reserved;
   assign page_beats = 8'd128 - {1'b0, source_address[6:0]};
 
+  // short bursts while another link reads, so that no link holds the R channel long
+  assign request_limit = (others_reading && free_slots > 4'(SHARED_REQUEST_BEATS)) ? 4'(SHARED_REQUEST_BEATS)
+                                                                                    : free_slots;
+
   always_comb begin
     logic free_below_beats;
     logic free_below_page;
     logic beats_below_page;
-    free_below_beats = !source_small || 5'(free_slots) <= source_low;
-    free_below_page = 8'(free_slots) <= page_beats;
+    free_below_beats = !source_small || 5'(request_limit) <= source_low;
+    free_below_page = 8'(request_limit) <= page_beats;
     beats_below_page = 8'(source_low) <= page_beats;
     if (free_below_beats && free_below_page) begin
-      request_beats = free_slots;
+      request_beats = request_limit;
     end else if (!free_below_beats && beats_below_page) begin
       request_beats = source_low[3:0];
     end else begin
@@ -435,7 +456,7 @@ module link_tx
 
   // configuration words, one lane at a time, only while no read is outstanding
   assign config_take = LINK == 0 && cfg_tx_valid && config_state == CONFIG_IDLE && !abort_mode && !abort
-                       && ra_idle && !gen_busy;
+                       && ra_idle && !gen_busy && !waiting_valid;
   assign config_lane = config_count[1:0];
   assign cfg_tx_ready = config_state == CONFIG_COLLECT && config_count != 5'(CONFIG_WORDS)
                         && (config_lane != 2'd0 || free_slots != 4'd0);
@@ -546,7 +567,7 @@ module link_tx
   end
 
   // segment generator, with a new entry passed straight through
-  assign rec_valid = gen_busy || take_send || config_record;
+  assign rec_valid = gen_busy || take_direct || config_record;
   assign rec_cport = gen_busy ? gen_cport : config_record ? 6'd0 : entry_cport;
   assign rec_segment = gen_busy ? gen_segment : config_record ? config_count : entry_segment;
   assign rec_left = gen_busy ? gen_left : config_record ? 16'(config_count) : entry_length;
@@ -557,28 +578,62 @@ module link_tx
   assign rec_beats = 4'((7'(rec_offset) + 7'(rec_words) + 7'd3) >> 2);
   assign rec_take = rec_valid && !op_valid && op_room && !abort && !abort_mode;
 
+  // An entry taken while the generator is busy waits here, so that its reads start before the last
+  // segment of the entry ahead has left and the stream of beats runs on across the entry boundary.
+  assign take_direct = take_send && !gen_busy;
+  assign waiting_load = waiting_valid && (!gen_busy || (rec_take && rec_last));
+
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      waiting_valid <= 1'b0;
+    end else if (take_send && gen_busy) begin
+      waiting_valid <= 1'b1;
+    end else if (waiting_load) begin
+      waiting_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_send && gen_busy) begin
+      waiting_cport <= entry_cport;
+      waiting_segment <= entry_segment;
+      waiting_length <= entry_length;
+      waiting_local <= entry_local;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       gen_busy <= 1'b0;
+    end else if (waiting_load) begin
+      gen_busy <= 1'b1;
     end else if (rec_take) begin
       gen_busy <= !rec_last;
-    end else if (take_send) begin
+    end else if (take_direct) begin
       gen_busy <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rec_take || take_send) begin
-      gen_cport <= rec_cport;
-      gen_segment <= rec_segment;
-      gen_local <= rec_local;
-    end
-    if (rec_take) begin
-      gen_left <= rec_left - 16'(rec_words);
-      gen_offset <= rec_offset + rec_words[1:0];
-    end else if (take_send) begin
-      gen_left <= entry_length;
+    if (waiting_load) begin
+      gen_cport <= waiting_cport;
+      gen_segment <= waiting_segment;
+      gen_local <= waiting_local;
+      gen_left <= waiting_length;
       gen_offset <= 2'd0;
+    end else begin
+      if (rec_take || take_direct) begin
+        gen_cport <= rec_cport;
+        gen_segment <= rec_segment;
+        gen_local <= rec_local;
+      end
+      if (rec_take) begin
+        gen_left <= rec_left - 16'(rec_words);
+        gen_offset <= rec_offset + rec_words[1:0];
+      end else if (take_direct) begin
+        gen_left <= entry_length;
+        gen_offset <= 2'd0;
+      end
     end
   end
 
@@ -748,26 +803,36 @@ module link_tx
   assign {head_credit_only, head_local, head_config, head_cport, head_words, head_beats, head_last, head_seq,
           head_credit} = ready_head;
 
-  // a header waits for every beat it spans, and the last one may arrive in this cycle
-  assign bypass_beat = rd_beat_valid && arrived + 4'd1 == head_beats;
-  assign beats_ready = arrived >= head_beats || bypass_beat;
-  assign present_beats = bypass_beat ? head_beats - 4'd1 : head_beats;
+  // A data header leaves with the beat of its first word, and its error bit covers the beats of the segment
+  // that are in by then, one of them perhaps arriving in this cycle. A header on CPort 0 of link 0 waits for every beat.
+  assign beat_now = rd_beat_valid && arrived < head_beats;
+  assign first_ready = arrived != 4'd0 || rd_beat_valid;
+  assign beats_ready = arrived >= head_beats || (rd_beat_valid && arrived + 4'd1 == head_beats);
+  assign present_beats = arrived < head_beats ? arrived : head_beats;
   assign span = span_mask(read_slot, present_beats);
-  assign header_error = |(slot_err & span) || (bypass_beat && rd_beat_err);
+  assign header_error = |(slot_err & span) || (beat_now && rd_beat_err);
   assign header_word = {head_cport, head_local ? local_seq : head_seq, head_words, head_credit,
                         header_error && !head_credit_only, 20'd0};
 
   assign tx_room = !tx_slot_valid[TX_DEPTH-1];
   assign emit_go = tx_room && !abort && !abort_mode;
   assign start_credit = emit_state == EMIT_HEADER && emit_go && !ready_empty && head_credit_only;
-  assign start_data = emit_state == EMIT_HEADER && emit_go && !ready_empty && !head_credit_only && beats_ready;
+  assign start_data = emit_state == EMIT_HEADER && emit_go && !ready_empty && !head_credit_only
+                      && (head_local ? beats_ready : first_ready);
   assign segment_end = emit_state == EMIT_DATA && emit_count == 5'd1;
   assign entry_end = segment_end && emit_last_entry && !emit_config;
   assign event_room_end = event_count <= 2'(EVENT_DEPTH - 2) && !send_done_pending && !done_waiting;
-  assign data_word_push = emit_state == EMIT_DATA && emit_go && (!entry_end || event_room_end);
+  assign data_word_push = emit_state == EMIT_DATA && emit_go && word_ready && (!entry_end || event_room_end);
   assign slot_release = data_word_push && (read_word == 2'd3 || (segment_end && emit_last_entry));
   assign ready_pop = start_credit || start_data || (abort_mode && !ready_empty);
   assign ledger_pop = (data_word_push && entry_end) || abort_ledger;
+
+  // a payload word waits for its beat, so the port may carry no word inside a segment
+  assign word_ready = arrived != 4'd0;
+  assign word_error = slot_err[read_slot];
+
+  // a beat with an error that came after a clean header cuts the segment, whose final word then leaves without last
+  assign final_whole = !segment_cut && !(word_error && !segment_error);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -775,12 +840,24 @@ module link_tx
       entry_error <= 1'b0;
     end else if (start_data) begin
       emit_state <= EMIT_DATA;
-      entry_error <= entry_error || header_error;
-    end else if (data_word_push && segment_end) begin
-      emit_state <= EMIT_HEADER;
-      if (emit_last_entry) begin
-        entry_error <= 1'b0;
+    end else if (data_word_push) begin
+      if (segment_end) begin
+        emit_state <= EMIT_HEADER;
       end
+      if (segment_end && emit_last_entry) begin
+        entry_error <= 1'b0;
+      end else if (word_error) begin
+        entry_error <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_data) begin
+      segment_error <= header_error;
+      segment_cut <= 1'b0;
+    end else if (data_word_push && word_error && !segment_error) begin
+      segment_cut <= 1'b1;
     end
   end
 
@@ -823,7 +900,7 @@ module link_tx
   always_ff @(posedge clk) begin
     if (data_word_push && entry_end) begin
       done_cport <= emit_cport;
-      done_error <= entry_error;
+      done_error <= entry_error || word_error;
     end
   end
 
@@ -886,7 +963,7 @@ module link_tx
     end else if (start_data) begin
       tx_push_word = {1'b1, 1'b0, header_word};
     end else begin
-      tx_push_word = {1'b0, emit_count == 5'd1, payload_word};
+      tx_push_word = {1'b0, emit_count == 5'd1 && final_whole, payload_word};
     end
   end
 
