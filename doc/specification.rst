@@ -571,15 +571,27 @@ Size). An entry pushed into an empty queue reaches ``link_tx`` in the same
 cycle. ``queue_free`` counts the free slots
 after this cycle's pops, without this cycle's push.
 
-``link_tx`` takes an entry when its read requester and segment generator are
-free and fewer than four entries are in flight. The read requester reads the
-send buffer as a stream of whole beats into nine payload slots. A request
-covers at most the free slots, the rest of the entry and the rest of the 4 KB
-page, and is made when two slots are free or the rest fits. The header of a
-data segment waits for its context answer and for the beat of its first
-payload word, and each payload word for its own beat. A word whose beat has
-not arrived leaves a cycle with ``tx_valid`` low inside the segment. The
-generator
+``link_tx`` takes an entry when its read requester is free, no entry waits
+for the segment generator, and fewer than four entries are in flight. An
+entry taken while the generator still cuts the entry ahead waits in a
+one-entry register, so its reads start before the last segment of that entry
+has left. The read requester reads the send buffer as a stream of whole beats
+into nine payload slots. A request covers at most the free slots, the rest of
+the entry and the rest of the 4 KB page, and is made when two slots are free
+or the rest fits. While another link has reads in flight (``others_reading``,
+a register in the read master), a request covers at most two beats, so that
+no link holds the R channel for more than two cycles.
+
+The header of a data segment leaves once its context answer is in and the
+beat that holds its first payload word has arrived, possibly in the same
+cycle. Each payload word waits for its own beat, and a cycle in which that
+beat has not arrived leaves ``tx_valid`` low inside the segment. The header's
+error bit is set when a beat of the segment that has arrived by then carries
+an error. If a later beat of the segment carries an error and the bit is 0,
+the segment is sent in full with ``last`` low on its final word, and the
+receiver skips it as cut. Segments on CPort 0 of link 0 still wait for every
+beat they span, and the nine slots hold a 31-word one at word offset 2 or 3.
+The generator
 makes one context operation per segment, one at a time. A refused
 operation is retried after a credit return on the link or after 16 cycles, and
 later segments wait behind it. Answered segments wait in a two-entry queue.
@@ -1495,20 +1507,23 @@ segment.
    * - 4
      - read master
      - AR handshake
-   * - B
+   * - F
      - AXI
-     - last R beat of the first segment (B = 5 + L for a two-beat segment)
-   * - B + 1
+     - first R beat of the first segment
+   * - F + 1
      - ``link_tx``
      - beat in the payload buffer; header decided and loaded into the port
-       stage
-   * - B + 2
+       stage (the second beat of a two-beat segment is on R)
+   * - F + 2
      - link port
      - header on ``linkN_tx`` with ``first``
 
-The budget is therefore 4 cycles up to the AR handshake and 2 after the last
-beat, 6 in all, with 2 cycles of margin, whatever the other links do. It rests
-on three conditions:
+The read latency that the count leaves out runs from the AR handshake to the
+last R beat of the first segment, which for a two-beat segment is F + 1. The
+header waits only for the first beat, so it leaves one cycle after the last
+beat: 4 cycles up to the AR handshake and 1 after the last beat, 5 in all,
+with 3 cycles of margin, whatever the other links do. Counted to the first
+R beat instead, the same path takes 6 cycles. It rests on three conditions:
 
 - The read request is the link's first since it was idle, so the read master
   grants it in the cycle it is raised, ahead of the other links' requests (see
@@ -1523,7 +1538,7 @@ on three conditions:
   the entry accepted in the cycle of that lookup takes 7 cycles.
 
 The latency run takes the worse of the other links idle and at full load and
-measures 6 cycles.
+measures 5 cycles.
 
 Throughput
 ~~~~~~~~~~
@@ -1566,10 +1581,17 @@ release 1.0 for every connection.
 
 On transmit the header waits only for the beat of the segment's first word,
 so the payload buffer has to cover the read latency and not a whole segment.
-A slot freed in cycle r lets a request form in cycle r + 1, the AR handshake
-follows in r + 3, and its first beat arrives 16 cycles of read latency later,
-so a word's beat must be requested about 20 cycles before the word leaves. At
-one word a cycle a link uses a beat every four cycles.
+A slot freed in cycle r lets a request form in r + 1. The AR handshake
+follows in r + 3, the first beat is on R in r + 19 with 16 cycles of read
+latency, and its first word can enter the port stage in r + 21. At one word a
+cycle a link frees a slot every 4(L + 1)/L cycles, 4.13 at 31 words. With no
+other link reading, a slot is then held for about 29 cycles (21 cycles of
+request and latency, up to 4 waiting for the second slot of a two-beat
+request, and 4 being read), so about seven slots are in use. The other three
+links can delay a request by up to 3 cycles at the arbiter and its beats by
+up to 6 cycles behind their two-beat bursts, which brings the need to about
+nine slots when every wait peaks at once. Keeping the header behind every
+beat would instead need about 16 slots a link for 31-word segments.
 
 Buffer turnover is outside the one-word target. A connection holds one open
 buffer, and the peer has no credit from the end of a buffer until the credit
