@@ -11,7 +11,7 @@ FLOW_MODES := func func_sw_off scan_shift mbist
 FLOW_COMMON := flow/setup.tcl
 FLOW_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 
-.PHONY: synth floorplan gplace place cts route eco final final-picture views views-check views-check-bad views-top ci-flow ci-floorplan flow-force
+.PHONY: synth floorplan gplace place cts route eco final final-picture floorplan-picture views views-check views-check-bad views-top ci-flow ci-floorplan flow-force
 .DELETE_ON_ERROR:
 flow-force:
 
@@ -110,6 +110,16 @@ $(FLOW_DIR)/final/$(FLOW_DESIGN).png: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb flow/
 	STAGE=final PICTURE_ROUTES=1 $(OPENROAD_GUI) flow/picture.tcl > $(FLOW_DIR)/final/picture.log 2>&1
 
 final-picture: $(FLOW_DIR)/final/$(FLOW_DESIGN).png
+
+# the floorplan's picture without the straps: a dump of the final database, drawn by KLayout's Qt painter
+PICTURE_DIR ?= $(FLOW_DIR)/final
+$(PICTURE_DIR)/floorplan.png: $(FLOW_DIR)/final/$(FLOW_DESIGN).odb flow/floorplan_picture.tcl scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	STAGE=final PICTURE_DUMP=$(PICTURE_DIR)/floorplan.txt $(OPENROAD) flow/floorplan_picture.tcl > $(PICTURE_DIR)/floorplan.log 2>&1 || \
+	  { tail -30 $(PICTURE_DIR)/floorplan.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen klayout -z -rd dump=$(PICTURE_DIR)/floorplan.txt -rd out=$@ -r scripts/floorplan_picture.py
+
+floorplan-picture: $(PICTURE_DIR)/floorplan.png
 
 # hand-off views of the final database: abstract, netlists and parasitics in one session, then
 # each mode's constraints and each corner's timing model in a session of its own
