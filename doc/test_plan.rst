@@ -584,8 +584,12 @@ Each supply net of the UPF must be a supply net of the same type in the
 database, and each supply port must be a block terminal on its net, of the
 same type as the net. Every net from PD_SW into PD_TOP must end at an AND gate
 of an ``iso_clamp`` instance that is on VDD and VSS outside the strip. Two
-isolation strategies cover PD_SW. ``iso_scan_outputs`` names the inputs of
-``u_scan_clamp``, where the flow ends scan chains 6 and 7, and takes
+isolation strategies cover PD_SW. ``iso_scan_outputs`` names the scan
+outputs of ``u_link2`` and ``u_link3``, which enter ``u_scan_clamp``, where
+the flow ends scan chains 6 and 7. An element must be a port of an instance
+of the strategy's domain. The flat netlist has no net named for the port, so
+the script finds the clamp gate that the port drives in the RTL and traces
+the net into that gate back to a cell of the named link. That strategy takes
 precedence there, and ``iso_strip_outputs`` covers every other output, which
 enters ``u_link2_clamp`` or ``u_link3_clamp``. The other input of each gate is
 traced through buffers and inverters to the wrapper's ``pass`` net. That net
@@ -599,7 +603,8 @@ clamp value while the isolation signal is asserted and pass the data while it
 is released. The ports of links 2 and 3 face stacks on VDD_SW and are not
 taken as entries into PD_TOP. A UPF command, option or line that the script
 does not read stops it with exit 2. The bad
-cases (``check-upf-bad``) run four altered copies of the UPF against a small
+cases (``check-upf-bad``) run five altered copies of the UPF against a small
 layout in ``tests/cases/upf``, with link 3's port gate left out of PD_SW, clamp
-value 1, isolation sense low, and ``iso_enable`` as the isolation signal of the
-scan clamp.
+value 1, isolation sense low, ``iso_enable`` as the isolation signal of the
+scan clamp, and the scan clamp's inputs as elements, and the UPF against a
+copy of the layout whose two strip chains end at each other's clamp gate.

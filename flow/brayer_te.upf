@@ -30,9 +30,9 @@ set_isolation iso_strip_outputs -domain PD_SW -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -clamp_value 0 -isolation_signal iso_enable -isolation_sense high -location parent
 
-# scan chains 6 and 7 end at registers of links 2 and 3 that the flow picks by place, so the clamp inputs
-# they reach are named instead. scan_clamp_enable is iso_enable[0] and not test_mode, so the chains shift out.
-set_isolation iso_scan_outputs -domain PD_SW -elements {u_scan_clamp/data_in} -applies_to outputs \
+# scan chains 6 and 7 leave links 2 and 3 by their scan_out ports, which the RTL ties low until the flow
+# stitches the chains. scan_clamp_enable is iso_enable[0] and not test_mode, so the chains shift out.
+set_isolation iso_scan_outputs -domain PD_SW -elements {u_link2/scan_out u_link3/scan_out} -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -clamp_value 0 -isolation_signal scan_clamp_enable -isolation_sense high -location parent
 

@@ -160,16 +160,25 @@ for {set index 0} {$index < 8} {incr index} {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  set clamp [$scan_block findInst [format {u_scan_clamp.g_bit\[%d\].u_and} [expr {$index - 6}]]]
-  if {$index >= 6 && $clamp ne "NULL"} {
-    # a strip chain leaves through its clamp; the tie cell that held the clamp goes
-    set tie [[$clamp findITerm A] getNet]
-    [$clamp findITerm A] disconnect
-    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
-      odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+  if {$index >= 6} {
+    # a strip chain leaves its link by the link's scan_out, which the RTL ties low inside the link.
+    # Flattening leaves no net of that port, only the tie on the clamp input it drives, so the chain's
+    # last QN takes the tie's place there and becomes the port's net; the tie goes once nothing else uses it
+    set clamp [$scan_block findInst [format {u_scan_clamp.g_bit\[%d\].u_and} [expr {$index - 6}]]]
+    if {$clamp eq "NULL"} { error "scan chain $index has no clamp u_scan_clamp.g_bit\[[expr {$index - 6}]\].u_and" }
+    set data [$clamp findITerm A]
+    set tie [$data getNet]
+    set driver NULL
+    if {$tie ne "NULL"} { set driver [$tie getFirstOutput] }
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      error "[$clamp getName]/A is not tied low, so it is no longer the scan_out of a link"
+    }
+    $data disconnect
+    if {[llength [$tie getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
       odb::dbNet_destroy $tie
     }
-    [$clamp findITerm A] connect $previous
+    $data connect $previous
   } else {
     # the buffer that held the port low goes with its net, which would otherwise keep the port's name
     set out [$scan_block findBTerm "scan_out\[$index\]"]

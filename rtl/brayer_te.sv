@@ -219,6 +219,8 @@ module brayer_te #(
   logic [3:1]  unused_cfg_rx_valid;
   logic [255:64] unused_cfg_rx_data;
   logic [3:1]  unused_cfg_rx_last;
+  logic [3:2]  link_scan_out;
+  logic [1:0]  unused_scan_out;
   logic [15:0] queue_free;
   logic [3:0]  link_evt_valid;
   logic [127:0] link_evt_data;
@@ -798,7 +800,9 @@ module brayer_te #(
     .seq_error          (link_out[0].seq_error),
     .credit_error       (link_out[0].credit_error),
     .truncated          (link_out[0].truncated),
-    .bist_mismatch      (link_out[0].bist_mismatch)
+    .bist_mismatch      (link_out[0].bist_mismatch),
+    .scan_in            (1'b0),
+    .scan_out           (unused_scan_out[0])
   );
 
   cport_link #(
@@ -882,7 +886,9 @@ module brayer_te #(
     .seq_error          (link_out[1].seq_error),
     .credit_error       (link_out[1].credit_error),
     .truncated          (link_out[1].truncated),
-    .bist_mismatch      (link_out[1].bist_mismatch)
+    .bist_mismatch      (link_out[1].bist_mismatch),
+    .scan_in            (1'b0),
+    .scan_out           (unused_scan_out[1])
   );
 
   cport_link #(
@@ -966,7 +972,9 @@ module brayer_te #(
     .seq_error          (link_out[2].seq_error),
     .credit_error       (link_out[2].credit_error),
     .truncated          (link_out[2].truncated),
-    .bist_mismatch      (link_out[2].bist_mismatch)
+    .bist_mismatch      (link_out[2].bist_mismatch),
+    .scan_in            (scan_in[6]),
+    .scan_out           (link_scan_out[2])
   );
 
   cport_link #(
@@ -1050,7 +1058,9 @@ module brayer_te #(
     .seq_error          (link_out[3].seq_error),
     .credit_error       (link_out[3].credit_error),
     .truncated          (link_out[3].truncated),
-    .bist_mismatch      (link_out[3].bist_mismatch)
+    .bist_mismatch      (link_out[3].bist_mismatch),
+    .scan_in            (scan_in[7]),
+    .scan_out           (link_scan_out[3])
   );
 
   // links 0 and 1 are always on
@@ -1142,15 +1152,15 @@ module brayer_te #(
     .data_out   ({link3_rx_ready, link3_tx_valid, link3_tx_first, link3_tx_last})
   );
 
-  // chains are stitched by the flow; chains 6 and 7 run through links 2 and 3 and end
-  // at these clamps, which pass in test mode
+  // chains are stitched by the flow; chains 6 and 7 run through links 2 and 3 and leave
+  // them at their scan_out, through these clamps, which pass in test mode
   assign scan_clamp_enable = iso_enable[0] && !test_mode;
 
   iso_clamp #(
     .WIDTH (2)
   ) u_scan_clamp (
     .iso_enable (scan_clamp_enable),
-    .data_in    (2'b00),
+    .data_in    (link_scan_out),
     .data_out   (scan_out[7:6])
   );
 

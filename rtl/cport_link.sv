@@ -94,7 +94,13 @@ module cport_link
   input  logic [7:0]   bist_addr,
   input  logic [63:0]  bist_data,
   input  logic         bist_compare,
-  output logic [1:0]   bist_mismatch
+  output logic [1:0]   bist_mismatch,
+
+  // chain ends in links 2 and 3, which the flow stitches after placement
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         scan_out
 );
 
   // queue to segmenter
@@ -372,5 +378,7 @@ module cport_link
       rx_idle <= receive_closed && receive_empty && window_empty && drain_empty;
     end
   end
+
+  assign scan_out = 1'b0;
 
 endmodule

@@ -27,6 +27,8 @@ WRAPPER_MODULE = "iso_clamp"
 WRAPPER_ENABLE = "iso_enable"
 WRAPPER_PASS = "pass"
 WRAPPER_DATA = "data_in"
+# each data bit of the wrapper is one gate, g_bit[i].u_and in the flat netlist
+WRAPPER_BIT = re.compile(r"^(\w+)\.g_bit\[(\d+)\]\.")
 
 VALUE, LIST, FLAG, REPEAT = "value", "list", "flag", "repeat"
 COMMANDS = {
@@ -226,8 +228,8 @@ class PowerIntent:
             if not elements:
                 raise Undecided(f"-elements of {name} is empty")
             for element in elements:
-                if not re.match(r"^\w+/%s$" % WRAPPER_DATA, element):
-                    raise Undecided(f"element {element} of {name} is not checked, only WRAPPER/{WRAPPER_DATA}")
+                if not re.match(r"^\w+/\w+$", element):
+                    raise Undecided(f"element {element} of {name} is not checked, only INSTANCE/PORT")
                 if elements.count(element) > 1 or any(element in (other.get("elements") or ())
                                                       for other in self.isolations):
                     raise Undecided(f"element {element} is named twice")
@@ -330,14 +332,87 @@ def balanced(text, start):
     return None
 
 
-def read_wrappers(path):
-    """The signal that the top level connects to the enable of each iso_clamp instance."""
-    if not os.path.isfile(path):
-        raise Undecided(f"{path} does not exist")
-    with open(path) as handle:
-        text = handle.read()
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+def connection(path, text, instance, port):
+    """The expression that the connections of instance give to port, or None."""
+    found = list(re.finditer(r"\b%s\s*\(" % re.escape(instance), text))
+    if len(found) != 1:
+        raise Undecided(f"{path}: {len(found)} instances named {instance}")
+    end = balanced(text, found[0].end() - 1)
+    if end is None:
+        raise Undecided(f"{path}: the connections of {instance} do not end")
+    connections = text[found[0].end() - 1:end]
+    given = []
+    for match in re.finditer(r"\.%s\s*\(" % re.escape(port), connections):
+        close = balanced(connections, match.end() - 1)
+        given.append(connections[match.end():close - 1].strip() if close else "")
+    if len(given) > 1:
+        raise Undecided(f"{path}: {instance} connects {port} {len(given)} times")
+    return given[0] if given else None
 
+
+def bits_of(path, text, expression):
+    """The bits of a logic signal, a select of one or a concatenation of them, least significant first."""
+    expression = expression.strip()
+    if expression.startswith("{") and expression.endswith("}"):
+        bits = []
+        for item in reversed(expression[1:-1].split(",")):
+            bits += bits_of(path, text, item)
+        return bits
+    select = re.match(r"^(\w+)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?$", expression)
+    if select is None:
+        raise Undecided(f"{path}: '{expression}' is no signal, select or concatenation of them")
+    name, high, low = select.groups()
+    declared = re.findall(r"\blogic\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*%s\s*[;,)]" % name, text)
+    if len(declared) != 1:
+        raise Undecided(f"{path}: {name} is not declared once as a logic vector")
+    top, bottom = declared[0]
+    if not top:
+        if high is not None:
+            raise Undecided(f"{path}: {expression} selects from a single bit")
+        return [(name, None)]
+    if high is None:
+        high, low = top, bottom
+    low = high if low is None else low
+    if not int(bottom) <= int(low) <= int(high) <= int(top):
+        raise Undecided(f"{path}: {expression} is not a descending select of {name}[{top}:{bottom}]")
+    return [(name, bit) for bit in range(int(low), int(high) + 1)]
+
+
+class TopLevel:
+    """The clamp wrappers of the top level: the signal on each enable, and the bits on each data input."""
+
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise Undecided(f"{path} does not exist")
+        with open(path) as handle:
+            text = handle.read()
+        self.path = path
+        self.text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
+        self.wrappers = read_wrappers(path, self.text)
+
+    def clamp_bits(self, instance, port):
+        """The (wrapper, bit) pairs whose data input the port of instance drives."""
+        expression = connection(self.path, self.text, instance, port)
+        if expression is None:
+            return []
+        wanted = bits_of(self.path, self.text, expression)
+        found = []
+        unread = []
+        for wrapper in self.wrappers:
+            try:
+                data = bits_of(self.path, self.text, connection(self.path, self.text, wrapper, WRAPPER_DATA) or "")
+            except Undecided:
+                unread.append(wrapper)
+                continue
+            found += [(wrapper, index) for index, bit in enumerate(data) if bit in wanted]
+        if len(found) < len(wanted) and unread:
+            raise Undecided(f"{self.path}: {instance}.{port} reaches no clamp read here, and "
+                            f"{WRAPPER_DATA} of {', '.join(unread)} is not read")
+        return found
+
+
+def read_wrappers(path, text):
+    """The signal that the top level connects to the enable of each iso_clamp instance."""
     wrappers = {}
     for match in re.finditer(r"\b%s\b" % WRAPPER_MODULE, text):
         position = match.end()
@@ -490,11 +565,12 @@ def supply_nets(inst, kind):
 
 
 class Layout:
-    def __init__(self, block, intent, functions, wrappers):
+    def __init__(self, block, intent, functions, top_level):
         self.block = block
         self.intent = intent
         self.functions = functions
-        self.wrappers = wrappers
+        self.top_level = top_level
+        self.wrappers = top_level.wrappers
         self.strip = region_boxes(block, STRIP_REGION)
         self.elements = {element: 0 for element in intent.domains[intent.switched]["elements"]}
         self.domains = {}
@@ -621,6 +697,27 @@ def trace_enable(layout, net, strategy):
     return None, "the enable runs through more than 64 repeaters"
 
 
+def trace_source(layout, net):
+    """The element of the switched domain whose cell drives the net, through repeaters the flow added."""
+    elements = layout.intent.domains[layout.intent.switched]["elements"]
+    for _ in range(64):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or net.getBTerms():
+            return None, f"{net.getName()} is not driven by one cell"
+        inst = drivers[0].getInst()
+        name = plain(inst.getName())
+        for element in elements:
+            if name.startswith(element + "."):
+                return element, None
+        if inst.getMaster().isBlock() or repeater(layout.functions, inst.getMaster()) is None:
+            return None, f"{net.getName()} is driven by {name} ({inst.getMaster().getName()})"
+        inputs = [iterm for iterm in signal_pins(inst) if iterm.isInputSignal()]
+        if inputs[0].getNet() is None:
+            return None, f"{name} has an open input"
+        net = inputs[0].getNet()
+    return None, "the data runs through more than 64 repeaters"
+
+
 def check_clamp(layout, inst, data_pin, strategy):
     """Problems of a clamp whose data_pin takes a net from the isolated domain."""
     intent = layout.intent
@@ -673,15 +770,26 @@ def check_isolation(layout, intent, misses):
     switched_ports = 0
     domains = {strategy["domain"] for strategy in intent.isolations}
     whole = {strategy["domain"]: strategy for strategy in intent.isolations if strategy.get("elements") is None}
+
+    # an element is an output port of an instance in the strategy's domain; the flat netlist
+    # keeps no such port, so the element stands for the clamp gates that the port drives in the RTL
     named = {}
+    owners = {}
     used = {}
     for strategy in intent.isolations:
         for element in strategy.get("elements") or ():
-            wrapper = element.split("/")[0]
-            if wrapper not in layout.wrappers:
+            instance, port = element.split("/")
+            if instance not in (intent.domains[strategy["domain"]]["elements"] or ()):
                 misses["isolation"].append(
-                    f"{strategy['name']}: element {element} is no {WRAPPER_MODULE} instance of the top level")
-            named[wrapper] = strategy
+                    f"{strategy['name']}: element {element} is no port of an instance of {strategy['domain']}")
+                continue
+            bits = layout.top_level.clamp_bits(instance, port)
+            if not bits:
+                misses["isolation"].append(
+                    f"{strategy['name']}: {element} drives no {WRAPPER_MODULE} data input in {layout.top_level.path}")
+            for wrapper, bit in bits:
+                named[(wrapper, bit)] = (strategy, element)
+            owners[element] = strategy
             used[element] = 0
 
     # supply states that need isolation
@@ -720,11 +828,18 @@ def check_isolation(layout, intent, misses):
                 crossed = True
                 pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
 
-                # a strategy naming the clamp's inputs takes precedence over the one of the whole domain
-                wrapper = layout.wrapper_of(inst)
-                strategy = named.get(wrapper)
+                # a strategy naming the port that feeds this clamp takes precedence over the one of the whole domain
+                gate = WRAPPER_BIT.match(plain(inst.getName()))
+                strategy, element = named.get((gate.group(1), int(gate.group(2))) if gate else None, (None, None))
                 if strategy is not None and strategy["domain"] == domain:
-                    used[f"{wrapper}/{WRAPPER_DATA}"] += 1
+                    used[element] += 1
+                    source, reason = trace_source(layout, net)
+                    instance = element.split("/")[0]
+                    if source != instance:
+                        misses["isolation"].append(
+                            f"{net.getName()} into {pin} ({strategy['name']}): {reason or f'the net comes from {source}'}, "
+                            f"not out of {element}")
+                        continue
                 else:
                     strategy = whole.get(domain)
                 if strategy is None:
@@ -737,9 +852,9 @@ def check_isolation(layout, intent, misses):
                     clamps[strategy["name"]].add(inst.getName())
             crossings += crossed
     for element, count in used.items():
-        strategy = named[element.split("/")[0]]
+        strategy = owners[element]
         if not count:
-            misses["isolation"].append(f"{strategy['name']}: no net from {strategy['domain']} enters {element}")
+            misses["isolation"].append(f"{strategy['name']}: no net from {strategy['domain']} leaves by {element}")
     return crossings, clamps, switched_ports
 
 
@@ -747,15 +862,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", nargs="?", default=DEFAULT_DATABASE, help="an .odb, or a .def over the platform's LEFs")
     parser.add_argument("--upf", default=DEFAULT_UPF, help="the power intent")
-    parser.add_argument("--rtl", default=DEFAULT_RTL, help="the top level, for the enables of the clamp wrappers")
+    parser.add_argument("--rtl", default=DEFAULT_RTL, help="the top level, for the connections of the clamp wrappers")
     args = parser.parse_args()
     misses = {"supply": [], "domain": [], "isolation": []}
     try:
         intent = PowerIntent(args.upf)
         functions = read_functions()
-        wrappers = read_wrappers(args.rtl)
+        top_level = TopLevel(args.rtl)
         block = open_design(args.database)
-        layout = Layout(block, intent, functions, wrappers)
+        layout = Layout(block, intent, functions, top_level)
         check_supplies(block, intent, misses)
         check_domains(layout, intent, misses)
         crossings, clamps, switched_ports = check_isolation(layout, intent, misses)

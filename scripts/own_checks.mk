@@ -48,7 +48,8 @@ check-clamps-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_clamps.py tests/cases/clamps/bad.def,clamps_bad,FAIL$(OWN_COMMA) 2 clamps$(OWN_COMMA) 5 unclamped crossings)
 
 # layout.def agrees with flow/brayer_te.upf, and each bad UPF differs from it in one place (link 3's
-# port gate left out of PD_SW, clamp value 1, isolation sense low, iso_enable for the scan clamp)
+# port gate left out of PD_SW, clamp value 1, isolation sense low, iso_enable for the scan clamp,
+# the scan clamp's PD_TOP inputs as elements); bad_scan_ends.def swaps the two strip chains' ends
 UPF_CASES := tests/cases/upf
 check-upf-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_elements.upf $(UPF_CASES)/layout.def,upf_bad_elements,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 2 domain$(OWN_COMMA) 1 isolation misses)
@@ -63,6 +64,12 @@ check-upf-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_scan_signal.upf $(UPF_CASES)/layout.def,upf_bad_scan_signal,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 2 isolation misses)
 	@grep -q -F 'u_scan_clamp.pass is the complement of scan_clamp_enable, not of iso_enable' $(OWN_CHECK_DIR)/upf_bad_scan_signal.txt || \
 	{ echo "upf_bad_scan_signal: the scan clamp was not traced to scan_clamp_enable"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_scan_elements.upf $(UPF_CASES)/layout.def,upf_bad_scan_elements,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 3 isolation misses)
+	@grep -q -F 'iso_scan_outputs: element u_scan_clamp/data_in is no port of an instance of PD_SW' $(OWN_CHECK_DIR)/upf_bad_scan_elements.txt || \
+	{ echo "upf_bad_scan_elements: the clamp inputs were taken as PD_SW elements"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf flow/brayer_te.upf $(UPF_CASES)/bad_scan_ends.def,upf_bad_scan_ends,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 2 isolation misses)
+	@grep -q -F 'the net comes from u_link3, not out of u_link2/scan_out' $(OWN_CHECK_DIR)/upf_bad_scan_ends.txt || \
+	{ echo "upf_bad_scan_ends: the swapped chain ends were not found"; exit 1; }
 
 # bad_reset leaves a ready register out of reset; bad_clamp takes a request from link 2 with no clamp,
 # which only the strip_off run can see

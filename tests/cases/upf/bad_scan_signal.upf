@@ -21,7 +21,7 @@ set_isolation iso_strip_outputs -domain PD_SW -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -clamp_value 0 -isolation_signal iso_enable -isolation_sense high -location parent
 
-set_isolation iso_scan_outputs -domain PD_SW -elements {u_scan_clamp/data_in} -applies_to outputs \
+set_isolation iso_scan_outputs -domain PD_SW -elements {u_link2/scan_out u_link3/scan_out} -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
   -clamp_value 0 -isolation_signal iso_enable -isolation_sense high -location parent
 
