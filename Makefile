@@ -18,20 +18,27 @@ ci-early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/gplace/brayer_te.odb --out build/signoff/early
 
 # the flow to gds, then every check of signoff, recording its figures in runs/signoff.csv, the
-# project's own scripts on it, and the hand-off views with their read-back; the configuration's bump list must be the grid's. The
-# netlist simulations and their bad cases run beside signoff, on threads of their own
-SIGNOFF_NETSIM_LOG = build/netsim/$(notdir $(FLOW_DIR)).log
+# project's own scripts on it, and the hand-off views with their read-back; the configuration's bump list must be the grid's
+SIGNOFF_NETSIM_LOG = $(NETSIM_DIR)/$(notdir $(FLOW_DIR)).log
+SIGNOFF_NETSIM = $(MAKE) -f tb/netlist.mk -k -j$(1) $(SIGNOFF_NETSIM_GOALS) NETLIST=$(FLOW_DIR)/final/brayer_te.v \
+  NETSIM_CHAINS=$(FLOW_DIR)/cts/scan_chains.json > $(SIGNOFF_NETSIM_LOG) 2>&1
+SIGNOFF_NETSIM_GOALS := netlist-mbist netlist-bad-mbist netlist-scan netlist-power netlist-bad-scan netlist-bad-power
+# the netlist simulations run beside signoff on the cores that its FLOW_THREADS jobs leave, so that the
+# longest (MBIST with the strip powered) ends within signoff's own time. Two of those cores are held back
+# because an MBIST job runs two simulations. Without a core to spare they run after signoff
+SIGNOFF_CORES ?= $(shell nproc)
+SIGNOFF_NETSIM_JOBS = $(shell echo $$(( $(SIGNOFF_CORES) - $(FLOW_THREADS) - 2 )))
 signoff: final
 	@diff <(grep '^sources\.' $(FLOW_DIR)/pdn/sources.toml) <(grep '^sources\.' $(SIGNOFF_CONFIG)) || \
 	  { echo "the power sources in $(SIGNOFF_CONFIG) differ from $(FLOW_DIR)/pdn/sources.toml"; exit 1; }
 	mkdir -p $(dir $(SIGNOFF_NETSIM_LOG))
 	status=0; \
-	$(MAKE) -f tb/netlist.mk -k -j6 netlist-sims netlist-bad NETLIST=$(FLOW_DIR)/final/brayer_te.v \
-	  NETSIM_CHAINS=$(FLOW_DIR)/cts/scan_chains.json > $(SIGNOFF_NETSIM_LOG) 2>&1 & sims=$$!; \
+	if [ $(SIGNOFF_NETSIM_JOBS) -ge 1 ]; then $(call SIGNOFF_NETSIM,$(SIGNOFF_NETSIM_JOBS)) & sims=$$!; fi; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(FLOW_THREADS) --record --out build/signoff/$(notdir $(FLOW_DIR)) || status=1; \
 	$(MAKE) -f scripts/own_checks.mk own-checks OWN_CHECK_DB=$(FLOW_DIR)/final/brayer_te.odb \
 	  FOURSTATE_NETLIST=$(FLOW_DIR)/synth/brayer_te.v OWN_CHECK_DIR=build/owncheck/$(notdir $(FLOW_DIR)) || status=1; \
-	wait $$sims || status=1; \
+	if [ $(SIGNOFF_NETSIM_JOBS) -ge 1 ]; then wait $$sims || status=1; \
+	else $(call SIGNOFF_NETSIM,$(shell echo $$(( $(SIGNOFF_CORES) - 2 )))) || status=1; fi; \
 	if [ -f $(FLOW_DIR)/eco/not_applied.txt ]; then cat $(FLOW_DIR)/eco/not_applied.txt; status=1; fi; \
 	$(MAKE) views || status=1; \
 	cat $(SIGNOFF_NETSIM_LOG); \

@@ -6,12 +6,22 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 import netlist_prepare
 
 ROOT = netlist_prepare.ROOT
-# runs of one check that go in parallel, each with its own plusargs
-RUNS = {"scan": [[]], "power": [[]], "mbist": [["+run=1"], ["+run=2"]]}
+# runs of one check that go in parallel, each with its name, plusargs and the cycles that it simulates on the
+# final netlist of f7b058f (the scan's follow from the chain record)
+RUNS = {"scan": [("shift", [], None)], "power": [("power-down", [], 3908)],
+        "mbist": [("strip on", ["+run=1"], 50207), ("strip isolated", ["+run=2"], 34847)]}
+# scan_tb shifts this many bits after the longest chain's length
+SCAN_PATTERN_BITS = 256
+# seconds to load a run and seconds per simulated cycle, measured on that netlist with two runs at a time
+COSTS = {"scan": (17, 0.104), "power": (18, 0.035), "mbist": (17, 0.0141)}
+# the MBIST run with the strip isolated has taken from 332 s alone to 27 minutes beside signoff on this
+# kind of machine, so a run is stopped at ten times its measured time
+MARGIN = 10.0
 BENCHES = {
     "scan": ("scan_tb", ["tb/netlist/scan_tb.v"]),
     "power": ("power_tb", ["tb/netlist/power_tb.v", "tb/netlist/link_device.v", "tb/netlist/host_memory.v",
@@ -44,7 +54,8 @@ def main():
     parser.add_argument("--case", help="bad case of tests/cases/netlist, applied to a copy of the netlist")
     parser.add_argument("--seed", type=int, default=1, help="seed of the power-on state")
     parser.add_argument("--macros", nargs="+", default=["tb/fourstate/macro_models.v"])
-    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation itself")
+    parser.add_argument("--limit-scale", type=float, default=1.0,
+                        help="factor on every run's time limit (a small one shows that the limit stops a run)")
     options = parser.parse_args()
 
     out = os.path.abspath(options.out)
@@ -77,38 +88,69 @@ def main():
         raise Failure(f"iverilog failed: {''.join(errors[:5]).strip()}")
 
     arguments = []
+    chain_cycles = None
     if options.check == "scan":
         with open(os.path.join(out, "chains.args")) as handle:
             arguments = handle.read().split()
-    # line-buffered, so that a run stopped at its time-out leaves its log
+        chain_cycles = max(int(value) for value in re.findall(r"\+length\d+=(\d+)", " ".join(arguments)))
+        chain_cycles += SCAN_PATTERN_BITS
+    load, per_cycle = COSTS[options.check]
+
+    # line-buffered, so that a run stopped at its limit leaves its log
     runs = []
-    for index, extra in enumerate(RUNS[options.check]):
+    for index, (name, extra, cycles) in enumerate(RUNS[options.check]):
+        cycles = cycles or chain_cycles
+        limit = MARGIN * options.limit_scale * (load + cycles * per_cycle)
+        print(f"{name}: {cycles} cycles expected, limit {limit:.0f} s")
         log = os.path.join(out, f"sim{index}.log")
         command = ["stdbuf", "-oL", "vvp", "-n", os.path.join(out, "sim.vvp")] + arguments + extra
-        runs.append((log, subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT, cwd=ROOT)))
+        process = subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT, cwd=ROOT)
+        runs.append((name, log, process, time.monotonic(), cycles, limit))
+
+    seconds = {}
+    while len(seconds) < len(runs):
+        time.sleep(1)
+        for name, log, process, started, cycles, limit in runs:
+            if name in seconds:
+                continue
+            elapsed = time.monotonic() - started
+            if process.poll() is not None:
+                seconds[name] = elapsed
+            elif elapsed > limit:
+                for other in runs:
+                    other[2].kill()
+                    other[2].wait()
+                message = (f"{name}: stopped after {elapsed:.0f} s at its limit, which is {MARGIN:g} x ({load} s to "
+                           f"load + {cycles} cycles x {per_cycle} s) x {options.limit_scale:g}")
+                with open(log, "a") as handle:
+                    handle.write(message + "\n")
+                raise Failure(f"vvp of {message}, see {log}")
+
     verdicts = []
-    for log, process in runs:
-        try:
-            status = process.wait(timeout=options.timeout)
-        except subprocess.TimeoutExpired:
-            for _, other in runs:
-                other.kill()
-            raise Failure(f"vvp ran past {options.timeout} s, see {log}")
+    figures = []
+    for name, log, process, _, _, _ in runs:
         with open(log) as handle:
             lines = [line.rstrip("\n") for line in handle]
+        simulated = [int(line.split()[1]) for line in lines if re.match(r"^simulated \d+ cycles", line)]
+        figure = f"{name}: {simulated[-1] if simulated else 'unknown'} cycles in {seconds[name]:.0f} s"
+        with open(log, "a") as handle:
+            handle.write(figure + "\n")
+        figures.append(figure)
         for line in lines:
             if re.match(r"^(ERROR|chain \d|strip |link \d|FIGURE|cycle \d|\d+ cycles)", line):
                 print(line)
+        print(figure)
         found = [line for line in lines if line.startswith(f"NETLIST {options.check.upper()} ")]
-        if status != 0 or not found:
-            raise Failure(f"vvp ended with status {status} and no verdict, see {log}")
+        if process.returncode != 0 or not found or not simulated:
+            raise Failure(f"vvp ended with status {process.returncode} and no verdict, see {log}")
         verdicts.append(found[-1])
+    figures = "; ".join(figures)
     failed = [verdict for verdict in verdicts if verdict != f"NETLIST {options.check.upper()} PASS"]
     if not failed:
-        print(f"netlist {options.check}: PASS on {options.netlist}")
+        print(f"netlist {options.check}: PASS on {options.netlist} ({figures})")
         return 0
     details = "; ".join(verdict[len(f"NETLIST {options.check.upper()} FAIL"):].strip(" ()") for verdict in failed)
-    print(f"netlist {options.check}: FAIL ({details}) on {options.netlist}")
+    print(f"netlist {options.check}: FAIL ({details}) on {options.netlist} ({figures})")
     return 1
 
 

@@ -7,8 +7,10 @@ NETSIM_SEED ?= 1
 NETSIM_MACROS ?= tb/fourstate/macro_models.v
 NETSIM_DB ?= build/flow/place/brayer_te.odb
 NETSIM_PLACED ?= $(NETSIM_DIR)/brayer_te_placed.v
+# factor on each run's time limit, which netlist_run.py sets from the run's cycles
+NETSIM_LIMIT_SCALE ?= 1
 NETSIM := python3 scripts/netlist_run.py
-NETSIM_COMMON = --netlist $(NETLIST) --seed $(NETSIM_SEED) --macros $(NETSIM_MACROS)
+NETSIM_COMMON = --netlist $(NETLIST) --seed $(NETSIM_SEED) --macros $(NETSIM_MACROS) --limit-scale $(NETSIM_LIMIT_SCALE)
 
 .PHONY: netlist-sims netlist-scan netlist-power netlist-mbist netlist-write
 .PHONY: netlist-bad netlist-scan-bad netlist-power-bad netlist-mbist-bad

@@ -322,4 +322,7 @@ module mbist_tb;
     $finish;
   end
 
+  final
+    $display("simulated %0d cycles", cycle);
+
 endmodule

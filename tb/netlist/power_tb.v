@@ -535,6 +535,9 @@ module power_tb;
     end
   end
 
+  final
+    $display("simulated %0d cycles", cycle);
+
   initial begin
     initialize_state();
     force_clocks();

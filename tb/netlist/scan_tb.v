@@ -9,6 +9,7 @@ module scan_tb;
   localparam integer MAX_LENGTH = 8192;
 
   reg clk = 0;
+  reg [63:0] cycle = 0;
   reg [7:0] scan_in = 0;
   wire [7:0] scan_out;
 
@@ -114,6 +115,12 @@ module scan_tb;
   endfunction
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  final
+    $display("simulated %0d cycles", cycle);
 
   // clock tree nets follow their root, written by the preparation script
   task force_clocks;
