@@ -11,6 +11,7 @@ BEAT_WORDS = 4
 STRIP_LINKS = (2, 3)
 
 DRAIN_FLUSH_CYCLES = 16
+HOLD_ENTRIES = 4
 DRAIN_TIMEOUT_RESET = 4096
 COUNTER_MAX = 0xFFFF
 ID_VALUE = 0xB7A70001
@@ -327,6 +328,9 @@ class SendJob:
     address: int
     words_sent: int = 0
     segments_sent: int = 0
+    # beat offset with a read error: True when it arrives after the header of a segment it is not first in
+    read_errors: dict = field(default_factory=dict)
+    beats_arrived: int = -1
 
     @property
     def link(self):
@@ -347,6 +351,23 @@ class SendJob:
 
     def beats(self):
         return (self.length + BEAT_WORDS - 1) // BEAT_WORDS
+
+    def segment_beats(self, words):
+        """Beat offsets, from the send's first beat, of the next segment of
+        that many words; the first one holds its first payload word."""
+        first = self.words_sent // BEAT_WORDS
+        last = (self.words_sent + words - 1) // BEAT_WORDS
+        return list(range(first, last + 1))
+
+
+def segment_marks(error_at_header, error_after_header):
+    """Header error bit and ``last`` flag of a data segment.
+
+    A read error on a beat that has arrived when the header leaves sets the
+    error bit. An error on a later beat of a segment whose header left
+    without it cuts the segment: its final word leaves with ``last`` low."""
+    cut = error_after_header and not error_at_header
+    return int(error_at_header), not cut
 
 
 def entry_refusal(entry, route_value, link_off):
@@ -379,32 +400,108 @@ def beat_word(data, lane):
     return (data >> (64 * lane)) & ((1 << 64) - 1)
 
 
-def drain_beats(words):
-    """Assemble the words of one link, (conn, word address, data, buffer end)
-    in arrival order, into beats (beat address, strobe, data, conn, buffer end).
+class DrainBeat:
+    def __init__(self, conn, beat_address):
+        self.conn = conn
+        self.address = beat_address
+        self.strobe = 0
+        self.data = 0
+        self.lane = -1
+        self.end = False
 
-    A beat closes when it is full, at a change of connection, where the
-    addresses do not continue, and at a buffer end. A partial beat left at
-    the end of the list is closed as the flush would close it."""
+    def continued_by(self, conn, word_address):
+        return conn == self.conn and word_address == self.address * BEAT_WORDS + self.lane + 1
+
+    def add(self, word_address, data, buffer_end):
+        self.lane = word_address % BEAT_WORDS
+        self.strobe |= 0xFF << (8 * self.lane)
+        self.data |= (data & ((1 << 64) - 1)) << (64 * self.lane)
+        self.end = buffer_end
+
+    def closed(self):
+        return self.end or self.lane == BEAT_WORDS - 1
+
+    def written(self):
+        return (self.address, self.strobe, self.data, self.conn, self.end)
+
+
+class Drain:
+    """Beats of one link's drain: the open beat and the hold entries.
+
+    Words come in window order. A beat is written when lane 3 is filled or
+    at a buffer end. A partial open beat that the next word does not continue
+    is held, one entry for each connection, and is reopened by the first word
+    that continues it. Each call returns the beats written, in order, as
+    (beat address, strobe, data, connection, buffer end)."""
+
+    def __init__(self, hold_entries=HOLD_ENTRIES):
+        self.hold_entries = hold_entries
+        self.open = None
+        self.held = []
+
+    def word(self, conn, word_address, data, buffer_end=False):
+        written = []
+        if self.open is not None and not self.open.continued_by(conn, word_address):
+            # the entry that the word's own held beat leaves is free only after this cycle
+            if len(self.held) < self.hold_entries:
+                self.held.append(self.open)
+            else:
+                written.append(self.open.written())
+            self.open = None
+        own = self.take_held(conn) if self.open is None else None
+        if own is not None and own.continued_by(conn, word_address):
+            self.open = own
+        elif own is not None:
+            # an address gap, after a cut segment or in a new buffer
+            written.append(own.written())
+        if self.open is None:
+            self.open = DrainBeat(conn, word_address // BEAT_WORDS)
+        self.open.add(word_address, data, buffer_end)
+        if self.open.closed():
+            written.append(self.open.written())
+            self.open = None
+        return written
+
+    def take_held(self, conn):
+        for position, beat in enumerate(self.held):
+            if beat.conn == conn:
+                return self.held.pop(position)
+        return None
+
+    def flush(self, conn=None):
+        """Write the held beats and the open beat, of one connection or all:
+        on a quiet link, a receive entry or context write, and rx_close."""
+        written = []
+        for beat in list(self.held):
+            if conn is None or beat.conn == conn:
+                self.held.remove(beat)
+                written.append(beat.written())
+        if self.open is not None and (conn is None or self.open.conn == conn):
+            written.append(self.open.written())
+            self.open = None
+        return written
+
+    def discard(self):
+        """Reset or abort: held beats and the open beat are never written."""
+        lost = [beat.written() for beat in self.held]
+        if self.open is not None:
+            lost.append(self.open.written())
+        self.held = []
+        self.open = None
+        return lost
+
+    def holding(self):
+        return [beat.conn for beat in self.held]
+
+
+def drain_beats(words, hold_entries=HOLD_ENTRIES):
+    """Beats that one link's drain writes for words (conn, word address, data,
+    buffer end) in window order, ending with the flush of a quiet link."""
+    drain = Drain(hold_entries)
     beats = []
-    current = None
-    last = None
     for conn, word_address, data, buffer_end in words:
-        if current is not None and (conn, word_address) != (last[0], last[1] + 1):
-            beats.append(tuple(current))
-            current = None
-        if current is None:
-            current = [word_address // BEAT_WORDS, 0, 0, conn, False]
-        lane = word_address % BEAT_WORDS
-        current[1] |= 0xFF << (8 * lane)
-        current[2] |= (data & ((1 << 64) - 1)) << (64 * lane)
-        current[4] = buffer_end
-        last = (conn, word_address)
-        if buffer_end or lane == BEAT_WORDS - 1:
-            beats.append(tuple(current))
-            current = None
-    if current is not None:
-        beats.append(tuple(current))
+        beats.extend(drain.word(conn, word_address, data, buffer_end))
+    beats.extend(drain.flush())
     return beats
 
 
@@ -438,6 +535,14 @@ class RxResult:
     events: list = field(default_factory=list)
     responses: list = field(default_factory=list)
     configuration: bool = False
+    beats: list = field(default_factory=list)
+    cut: bool = False
+
+
+@dataclass
+class TxSegment:
+    words: list
+    last: bool = True
 
 
 class Engine:
@@ -459,6 +564,8 @@ class Engine:
         self.draining = False
         self.timed_out = False
         self.events = []
+        self.drains = [Drain() for _ in range(NUM_LINKS)]
+        self.beats = []
 
     # lookup state
     def link_off(self):
@@ -477,6 +584,15 @@ class Engine:
         self.events.append(event)
         return event
 
+    def write_beats(self, beats):
+        for beat in beats:
+            self.beats.append((connection_link(beat[3]), beat))
+        return beats
+
+    def flush_drain(self, link, conn=None):
+        """A quiet link (conn None), or a receive entry or context write for conn."""
+        return self.write_beats(self.drains[link].flush(conn))
+
     # work entries
     def submit(self, value):
         entry = WorkEntry.decode(value)
@@ -490,13 +606,24 @@ class Engine:
             job = SendJob(entry.queue_pair, conn, entry.segment_words, entry.length, entry.address)
             self.queues[route.link].append(job)
             return Outcome(job=job)
+        # the fifth port takes the entry whatever its outcome, and the drain writes the held beat
+        self.flush_drain(route.link, conn)
         if self.context(conn).post(entry.address >> 3, entry.length):
             return Outcome(events=[self.raise_event(Event(RECV_BUSY, conn, 0))])
         return Outcome(posted=True)
 
     # transmit
+    def read_error(self, job, beat_offset, late=False):
+        """An error response on a beat of a queued send. A late one arrives
+        after the header of a segment that it does not start."""
+        job.read_errors[beat_offset] = late
+
     def next_segment(self, link):
-        """Words of the next segment link_tx sends, or None when it has none.
+        segment = self.transmit(link)
+        return None if segment is None else segment.words
+
+    def transmit(self, link):
+        """The next segment link_tx sends, or None when it has none.
 
         A send with credit goes first, then a credit-only segment for the
         lowest CPort with owed credit."""
@@ -507,14 +634,29 @@ class Engine:
             words = job.next_length()
             ok, sequence, credit = self.context(job.conn).tx_segment(words, hold)
             if ok:
-                payload = [memory_word(job.word_address(job.words_sent + i)) for i in range(words)]
+                beats = job.segment_beats(words)
+                errors = [offset for offset in beats if offset in job.read_errors]
+                # a beat shared with the previous segment has arrived already
+                arriving = [offset for offset in errors if offset > job.beats_arrived]
+                self.counters.count("AXI_ERRORS", len(arriving))
+                job.beats_arrived = beats[-1]
+                early = any(offset == beats[0] or not job.read_errors[offset] for offset in errors)
+                late = any(offset != beats[0] and job.read_errors[offset] for offset in errors)
+                error, last = segment_marks(early, late)
+                payload = []
+                for index in range(words):
+                    offset = job.words_sent + index
+                    bad = offset // BEAT_WORDS in job.read_errors
+                    payload.append(0 if bad else memory_word(job.word_address(offset)))
                 job.words_sent += words
                 job.segments_sent += 1
                 if job.finished():
                     queue.popleft()
+                    if job.read_errors:
+                        self.raise_event(Event(READ_ERROR, job.conn, 0))
                     self.raise_event(Event(SEND_DONE, job.conn, 0))
-                header = SegmentHeader(job.cport, sequence, words, credit)
-                return [header.encode()] + payload
+                header = SegmentHeader(job.cport, sequence, words, credit, error)
+                return TxSegment([header.encode()] + payload, last)
         if hold:
             return None
         for cport in range(CPORTS):
@@ -524,32 +666,48 @@ class Engine:
             context = self.contexts.get(conn)
             if context is not None and context.owed:
                 _, sequence, credit = context.tx_credit_only()
-                return [SegmentHeader(cport, sequence, 0, credit).encode()]
+                return TxSegment([SegmentHeader(cport, sequence, 0, credit).encode()])
         return None
 
     # receive
-    def receive(self, link, words):
+    def receive(self, link, words, last=True):
+        """A segment from the peer. Without ``last`` on its final word, or with
+        a length other than its header's, it is cut: the verdict on its header
+        stands, and its data is skipped with TRUNCATED."""
         header = SegmentHeader.decode(words[0])
         payload = words[1:]
+        cut = not last or header.length != len(payload)
         conn = connection(link, header.cport)
         if (link, header.cport) == (0, 0):
+            if cut:
+                return self.truncate(link, RxResult(RX_ACCEPTED, 0, configuration=True))
             return self.receive_configuration(header, payload)
         context = self.context(conn)
-        status, first, closed = context.rx_segment(header.sequence, len(payload), header.credit)
+        status, first, closed = context.rx_segment(header.sequence, header.length, header.credit)
         result = RxResult(status, conn)
         if status == RX_SEQUENCE_ERROR:
             self.counters.count("SEQ_ERRORS")
             result.events.append(self.raise_event(Event(SEQ_ERROR, conn, header.sequence)))
         elif status == RX_CREDIT_ERROR:
             self.counters.count("CREDIT_ERRORS")
-            result.events.append(self.raise_event(Event(CREDIT_ERROR, conn, len(payload))))
-        else:
+            result.events.append(self.raise_event(Event(CREDIT_ERROR, conn, header.length)))
+        elif not cut:
+            # a cut segment has moved the context on, and its place in the buffer stays unwritten
             for index, data in enumerate(payload):
                 end = closed and index == len(payload) - 1
                 result.writes.append((first + index, data, end))
-            # a segment marked bad by its sender is still delivered
-            if header.error and payload:
-                result.events.append(self.raise_event(Event(READ_ERROR, conn, 0)))
+                result.beats.extend(self.write_beats(self.drains[link].word(conn, first + index, data, end)))
+        # a segment marked bad by its sender is still delivered
+        if header.error and payload and status == RX_ACCEPTED:
+            result.events.append(self.raise_event(Event(READ_ERROR, conn, 0)))
+        if cut:
+            return self.truncate(link, result)
+        return result
+
+    def truncate(self, link, result):
+        result.cut = True
+        self.counters.count("TRUNCATED")
+        result.events.append(self.raise_event(truncated_event(link)))
         return result
 
     def receive_configuration(self, header, payload):
@@ -575,6 +733,7 @@ class Engine:
         if kind == "route":
             self.routes[index] = data & 0x1FF
         elif kind == "context":
+            self.flush_drain(connection_link(index >> 2), index >> 2)
             self.context(index >> 2).write_field(index & 3, data)
         elif kind == "drain_timeout":
             self.drain_timeout = data & MASK16
@@ -615,8 +774,15 @@ class Engine:
             self.draining = True
 
     def finish_power_down(self, timed_out=False):
-        """Isolate the strip; sends still queued on links 2 and 3 are aborted."""
+        """Isolate the strip; sends still queued on links 2 and 3 are aborted.
+
+        rx_close writes the held beats of links 2 and 3; an abort discards them."""
         aborted = []
+        for link in STRIP_LINKS:
+            if timed_out:
+                self.drains[link].discard()
+            else:
+                self.flush_drain(link)
         for link in STRIP_LINKS:
             for job in self.queues[link]:
                 aborted.append(self.raise_event(Event(ABORTED, job.conn, job.length - job.words_sent)))

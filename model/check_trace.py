@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import bisect
+import heapq
+import itertools
 import os
 import sys
 from collections import defaultdict, deque
@@ -23,10 +25,13 @@ EVENT_HORIZON = 64
 BERR_WINDOW = 256
 RESET_EVENT_MARGIN = 32
 RESET_WRITE_MARGIN = 64
+QUIET_MINIMUM = bm.DRAIN_FLUSH_CYCLES - 8
+FLUSH_SLACK = 4
 LIVENESS_MARGIN = 256
 REPORT_LIMIT = 200
 
-KINDS = ("RESET", "ENTRY", "SPACE", "RXSEG", "RXCUT", "TXSEG", "EVENT", "AR", "RERR", "AW", "BERR", "CFG")
+KINDS = ("RESET", "ENTRY", "SPACE", "RXSEG", "RXCUT", "TXSEG", "TXCUT", "EVENT", "AR", "RERR", "AW", "BERR", "CFG")
+SEGMENT_KINDS = ("RXSEG", "RXCUT", "TXSEG", "TXCUT")
 INFINITY = float("inf")
 
 
@@ -105,7 +110,7 @@ def parse_line(index, number, text):
     elif kind == "SPACE":
         need(1)
         record.value = parse_hex(args[0], 1)
-    elif kind in ("RXSEG", "RXCUT", "TXSEG"):
+    elif kind in SEGMENT_KINDS:
         need(2, at_least=True)
         record.link = parse_small(args[0], 3, "link")
         record.words = [parse_hex(token, 16) for token in args[1:]]
@@ -199,6 +204,9 @@ class Beat:
     job: Job
     issued: int = None
     error: bool = False
+    error_cycle: int = None
+    # latest cycle at which a word of the beat may have left
+    used_until: int = None
 
 
 @dataclass
@@ -208,6 +216,26 @@ class PendingWord:
     cycle: int
     end: bool
     optional: bool = False
+    written: bool = False
+    # the drain takes a segment's words once it has ended, one a cycle after the segments before it
+    drained: int = 0
+
+
+@dataclass
+class PartialWrite:
+    beat: int
+    lane: int
+    cycle: int
+    word: PendingWord
+    justified: bool
+
+
+@dataclass
+class FlushDue:
+    conn: int
+    word: PendingWord
+    after: int
+    label: str
 
 
 class LinkState:
@@ -216,6 +244,7 @@ class LinkState:
         self.beats = []
         self.read_next = 0
         self.writes = deque()
+        self.flush_due = []
 
 
 class ConnState:
@@ -235,6 +264,8 @@ class ConnState:
         self.rx_next = 0
         self.tx_records = []
         self.tx_next = 0
+        self.flush_requests = []
+        self.partial = None
 
 
 @dataclass
@@ -309,6 +340,10 @@ class Checker:
         self.drain_deadline = None
         self.last_cycle = records[-1].cycle if records else 0
         self.tally = defaultdict(int)
+        self.timers = []
+        self.timer_order = itertools.count()
+        self.isolations = []
+        self.delivered = defaultdict(list)
 
     # reporting
     def fail(self, record, message):
@@ -345,16 +380,16 @@ class Checker:
                 release = self.resets[reset_index][1]
                 floors = [max(floor, release) for floor in floors]
                 reset_index += 1
-            if record.kind in ("RXSEG", "RXCUT", "TXSEG"):
-                direction = "tx" if record.kind == "TXSEG" else "rx"
+            if record.kind in SEGMENT_KINDS:
+                direction = "tx" if record.kind in ("TXSEG", "TXCUT") else "rx"
                 previous_line = last.get((direction, record.link))
                 lower = max(floors[record.link], previous_line + 1 if previous_line is not None else 0)
                 record.hi = record.cycle - (len(record.words) - 1)
                 record.lo = min(lower, record.hi)
                 last[(direction, record.link)] = record.cycle
-                configuration = record.kind != "TXSEG" and record.link == 0 and record.words[0] >> 58 == 0
+                configuration = direction == "rx" and record.link == 0 and record.words[0] >> 58 == 0
                 record.key = record.lo if configuration else record.hi
-                if record.kind == "TXSEG":
+                if direction == "tx":
                     header = bm.SegmentHeader.decode(record.words[0])
                     conn = bm.connection(record.link, header.cport)
                     self.conns[conn].tx_records.append(record)
@@ -371,7 +406,7 @@ class Checker:
             for start, release in self.resets:
                 if record.kind != "RESET" and start < record.cycle < release:
                     self.fail(record, "transfer while the core reset is asserted")
-                if record.kind in ("RXSEG", "RXCUT", "TXSEG") and record.hi <= start < record.cycle:
+                if record.kind in SEGMENT_KINDS and record.hi <= start < record.cycle:
                     self.fail(record, "segment spans the core reset at cycle %d" % start)
 
         self.observed = []
@@ -392,9 +427,19 @@ class Checker:
                 self.entries_at[record.value & bm.ADDRESS_MASK].append(record.cycle)
 
         self.rx_by_link = defaultdict(list)
+        self.aw_cycles = defaultdict(list)
         for record in self.records:
             if record.kind in ("RXSEG", "RXCUT"):
                 self.rx_by_link[record.link].append(record)
+            elif record.kind == "AW":
+                self.aw_cycles[record.link].append(record.cycle)
+        # segments that may carry words to the drain, for the quiet links at a reset
+        self.payload_spans = defaultdict(list)
+        for link, items in self.rx_by_link.items():
+            for record in items:
+                if record.kind == "RXSEG" and len(record.words) > 1 and not (link == 0 and record.words[0] >> 58 == 0):
+                    self.payload_spans[link].append((record.lo, record.cycle))
+        self.payload_ends = {link: [cycle for _, cycle in spans] for link, spans in self.payload_spans.items()}
 
     def epoch_of(self, cycle):
         return bisect.bisect_left(self.asserts, cycle)
@@ -501,6 +546,7 @@ class Checker:
             "RXSEG": self.on_rx,
             "RXCUT": self.on_rx_cut,
             "TXSEG": self.on_tx,
+            "TXCUT": self.on_tx_cut,
             "EVENT": lambda record: None,
             "AR": self.on_read,
             "RERR": self.on_read_error,
@@ -512,11 +558,22 @@ class Checker:
         for record in sorted(self.records, key=lambda item: (item.key, item.index)):
             if record.done:
                 continue
+            self.run_timers(record.key)
             self.now = record.key
             self.expire(record.key)
             self.process(record)
+        self.run_timers(INFINITY)
         self.expire(INFINITY)
         self.finish()
+
+    def later(self, time, action):
+        """Run action once every line up to time has been taken."""
+        heapq.heappush(self.timers, (time + 0.75, next(self.timer_order), action))
+
+    def run_timers(self, time):
+        while self.timers and self.timers[0][0] < time:
+            _, _, action = heapq.heappop(self.timers)
+            action()
 
     def process(self, record):
         record.done = True
@@ -542,12 +599,26 @@ class Checker:
 
     def reset_model(self, record):
         limit = record.cycle - RESET_WRITE_MARGIN
-        for conn, state in self.conns.items():
-            for word in state.pending:
-                if not word.optional and word.cycle < limit:
-                    self.fail(record, "connection 0x%02x word address 0x%x accepted at cycle %d was not written before the reset" % (conn, word.address, word.cycle))
-                    break
+        holding = defaultdict(int)
+        for conn, state in sorted(self.conns.items()):
+            old = [word for word in state.pending if not word.optional and word.cycle < limit]
+            # a held beat is discarded at the reset unless something flushed it first
+            held = self.held_beat(old)
+            reason = self.flush_reason(conn, held[-1].cycle, record.cycle) if held else None
+            if held and reason is None:
+                holding[bm.connection_link(conn)] += 1
+                if holding[bm.connection_link(conn)] > bm.HOLD_ENTRIES + 1:
+                    reason = "the link holds more partial beats than its hold entries and open beat"
+            late = old if reason else old[:len(old) - len(held)]
+            if late:
+                word = late[0]
+                self.fail(record, "connection 0x%02x word address 0x%x accepted at cycle %d was not written before the reset%s" % (
+                    conn, word.address, word.cycle, " (held beat: %s)" % reason if reason and word in held else ""))
+            if held and not reason:
+                self.tally["held beats discarded at a reset"] += 1
             state.pending.clear()
+            state.flush_requests = []
+            state.partial = None
             state.rx_alternatives = None
             state.tx_seq_loose = False
             state.owed_loose = False
@@ -659,6 +730,7 @@ class Checker:
         if ambiguous:
             bound = self.find_event([Event(bm.RECV_BUSY, conn, 0)], time)
             busy = bound is not None
+        self.request_flush(conn, time, time, "the receive entry at cycle %d" % time)
         if busy:
             self.expect([Event(bm.RECV_BUSY, conn, 0)], time, "RECV_BUSY of the receive entry", time, bound=bound)
             self.count("REFUSED", time, optional=True)
@@ -739,8 +811,11 @@ class Checker:
         state.ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
         first = context.consume(words)
         closed = not context.open
+        spans = self.delivered[record.link]
+        start = max(record.cycle, spans[-1][1] if spans else record.cycle)
+        spans.append((start, start + words))
         for index, data in enumerate(payload):
-            state.pending.append(PendingWord(first + index, data, record.cycle, closed and index == words - 1))
+            state.pending.append(PendingWord(first + index, data, record.cycle, closed and index == words - 1, drained=start + index))
         if closed:
             state.close_time = record.hi + RX_LATENCY
             if state.deferred_post is not None:
@@ -807,12 +882,17 @@ class Checker:
             self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED after a reset", record.cycle, minimum=0)
             self.count("TRUNCATED", record.cycle, optional=True)
             return
-        if following is not None:
+        header = bm.SegmentHeader.decode(record.words[0])
+        if following is not None and len(record.words) - 1 >= header.length:
+            # the final word came without last, which ends the segment before the next first
+            self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the segment on link %d whose final word had no last" % record.link, record.cycle)
+            self.count("TRUNCATED", record.cycle)
+        elif following is not None:
             self.expect([bm.truncated_event(record.link)], following.lo, "TRUNCATED for the segment cut on link %d" % record.link, record.cycle)
             self.count("TRUNCATED", following.lo)
         else:
             self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the segment cut at the trace end", record.cycle, minimum=0)
-        self.cut_verdict(record, bm.SegmentHeader.decode(record.words[0]))
+        self.cut_verdict(record, header)
 
     def cut_verdict(self, record, header):
         if header.error:
@@ -913,6 +993,7 @@ class Checker:
             return
         if kind == "context":
             conn = index >> 2
+            self.request_flush(conn, window[0], window[1], "the context write at cycle %d" % window[0])
             self.context(conn).write_field(index & 3, command.data)
             state = self.conns[conn]
             if index & 3 == 1:
@@ -954,10 +1035,8 @@ class Checker:
                 state.jobs.clear()
                 state.beats = []
                 state.read_next = 0
-            for conn, state in self.conns.items():
-                if bm.connection_link(conn) in bm.STRIP_LINKS:
-                    for word in state.pending:
-                        word.optional = True
+            self.isolate_strip(all_words=True)
+            self.isolations.append((self.power_window[0], window[1]))
             self.drain_deadline = None
         self.power = "up_pending"
         self.power_window = window
@@ -990,13 +1069,23 @@ class Checker:
             state.read_next = 0
         # any step may have run out of time, so a sequence that leaves no send behind may count one too
         self.count("ABORTS", self.drain_deadline[1], optional=not aborted)
-        if aborted:
-            for conn, state in self.conns.items():
-                if bm.connection_link(conn) in bm.STRIP_LINKS:
-                    for word in state.pending:
-                        word.optional = True
+        self.isolate_strip(all_words=bool(aborted))
+        self.isolations.append(self.drain_deadline)
         self.power = "off"
         self.drain_deadline = None
+
+    def isolate_strip(self, all_words):
+        """Words in the windows of links 2 and 3 are lost at an abort or a
+        failing rail, and so are the beats held in their drains."""
+        for link in bm.STRIP_LINKS:
+            self.links[link].flush_due = []
+        for conn, state in self.conns.items():
+            if bm.connection_link(conn) not in bm.STRIP_LINKS:
+                continue
+            state.partial = None
+            lost = state.pending if all_words else self.held_beat([word for word in state.pending if not word.optional])
+            for word in lost:
+                word.optional = True
 
     def config_read(self, record, command, window):
         kind, index = bm.classify_register(command.address)
@@ -1087,8 +1176,15 @@ class Checker:
         if conn == 0:
             self.on_config_response(record, header, payload)
             return
+        if not self.tx_credit_return(record, header, conn):
+            return
+        self.data_segment(record, header, payload, conn)
+        self.note_context(conn, record.hi)
+
+    def tx_credit_return(self, record, header, conn):
+        """Credit return of a sent header; False for a credit-only segment."""
         context = self.context(conn)
-        if header.error and not payload:
+        if header.error and not header.length:
             self.fail(record, "error bit set on a credit-only segment")
         stopped = self.credit_stopped(record.link, record.lo)
         if header.credit > context.owed:
@@ -1096,15 +1192,67 @@ class Checker:
         elif stopped and header.credit:
             self.fail(record, "credit return %d on connection 0x%02x while credit grants are stopped" % (header.credit, conn))
         context.owed = max(0, context.owed - header.credit)
-        if not payload:
-            if stopped:
-                self.fail(record, "credit-only segment while credit grants are stopped")
-            self.note_context(conn, record.hi)
+        if header.length:
+            return True
+        if stopped:
+            self.fail(record, "credit-only segment while credit grants are stopped")
+        self.note_context(conn, record.hi)
+        return False
+
+    def on_tx_cut(self, record):
+        """A sent segment whose final word came without last.
+
+        A read error on a later beat cuts a whole segment; a reset or an
+        abort leaves a segment cut short."""
+        header = bm.SegmentHeader.decode(record.words[0])
+        payload = record.words[1:]
+        if not self.strip_evidence(record):
             return
-        self.data_segment(record, header, payload, conn)
+        self.tally["sent segments cut"] += 1
+        if header.reserved:
+            self.fail(record, "header reserved bits 0x%05x are not zero" % header.reserved)
+        conn = bm.connection(record.link, header.cport)
+        if len(payload) > header.length:
+            self.fail(record, "cut segment of %d payload words with header length %d" % (len(payload), header.length))
+            return
+        if not header.length or len(payload) < header.length:
+            # the reset or abort that cut it resets or rewrites the context, and ends its send
+            if not self.tx_cut_allowed(record):
+                self.fail(record, "segment of %d of %d payload words cut with no reset or abort" % (len(payload), header.length))
+            return
+        if conn == 0:
+            self.fail(record, "configuration response sent without last")
+            return
+        self.tx_credit_return(record, header, conn)
+        self.data_segment(record, header, payload, conn, cut=True)
         self.note_context(conn, record.hi)
 
-    def data_segment(self, record, header, payload, conn):
+    def tx_cut_allowed(self, record):
+        # the peer may print the words of a cut segment at the reset or isolation, or at the next first
+        for start, _ in self.resets:
+            if record.lo <= start <= record.cycle + 1:
+                return True
+        if record.link not in bm.STRIP_LINKS:
+            return False
+        windows = list(self.isolations)
+        if self.power == "draining" and self.drain_deadline is not None:
+            windows.append(self.drain_deadline)
+        return any(record.cycle >= lo - ABORT_SLACK and record.lo <= hi + ABORT_SLACK for lo, hi in windows)
+
+    def tx_sequence(self, record, header, conn, words):
+        context = self.context(conn)
+        state = self.conns[conn]
+        if state.tx_seq_loose:
+            if (header.sequence - context.tx_seq) & bm.MASK16 >= 4:
+                self.fail(record, "sequence %d on connection 0x%02x after an abort, expected %d to %d" % (header.sequence, conn, context.tx_seq, (context.tx_seq + 3) & bm.MASK16))
+            state.tx_seq_loose = False
+        elif header.sequence != context.tx_seq:
+            self.fail(record, "wrong sequence number %d on connection 0x%02x, expected %d" % (header.sequence, conn, context.tx_seq))
+        context.tx_seq = (header.sequence + 1) & bm.MASK16
+        context.tx_credit = max(0, context.tx_credit - words)
+        state.ledger_uses.append((record.hi, words, record))
+
+    def data_segment(self, record, header, payload, conn, cut=False):
         link = self.links[record.link]
         words = len(payload)
         job = link.jobs[0] if link.jobs else None
@@ -1121,47 +1269,80 @@ class Checker:
             if match is None:
                 return
             job = match
-        context = self.context(conn)
-        state = self.conns[conn]
-        if state.tx_seq_loose:
-            if (header.sequence - context.tx_seq) & bm.MASK16 >= 4:
-                self.fail(record, "sequence %d on connection 0x%02x after an abort, expected %d to %d" % (header.sequence, conn, context.tx_seq, (context.tx_seq + 3) & bm.MASK16))
-            state.tx_seq_loose = False
-        elif header.sequence != context.tx_seq:
-            self.fail(record, "wrong sequence number %d on connection 0x%02x, expected %d" % (header.sequence, conn, context.tx_seq))
-        context.tx_seq = (header.sequence + 1) & bm.MASK16
-        context.tx_credit = max(0, context.tx_credit - words)
-        state.ledger_uses.append((record.hi, words, record))
+        self.tx_sequence(record, header, conn, words)
 
         first_beat = job.beat_base + job.words_sent // bm.BEAT_WORDS
         last_beat = job.beat_base + (job.words_sent + words - 1) // bm.BEAT_WORDS
-        error = False
+        beats = []
         for index in range(first_beat, last_beat + 1):
             beat = link.beats[index] if index < len(link.beats) else None
-            if beat is None or beat.issued is None or beat.issued >= record.hi:
-                self.fail(record, "header left before the read of beat 0x%x was issued" % ((job.address >> 5) + index - job.beat_base))
-            elif beat.error:
-                error = True
-        if header.error != int(error):
-            self.fail(record, "header error bit %d on connection 0x%02x, expected %d" % (header.error, conn, int(error)))
-        if error:
-            job.error_segments += 1
-        for index, data in enumerate(payload):
-            offset = job.words_sent + index
-            beat = link.beats[job.beat_base + offset // bm.BEAT_WORDS] if job.beat_base + offset // bm.BEAT_WORDS < len(link.beats) else None
-            if beat is not None and beat.error:
-                continue
-            expected = bm.memory_word(job.word_address(offset))
-            if data != expected:
-                self.fail(record, "payload word %d of connection 0x%02x is 0x%016x, expected 0x%016x" % (index, conn, data, expected))
+            if beat is not None:
+                beat.used_until = record.cycle
+            beats.append(beat)
+        offset = job.words_sent
         job.words_sent += words
         job.segments_sent += 1
+        finished = job.finished()
         self.tally["sent payload words"] += words
-        if job.finished():
+        if finished:
             link.jobs.remove(job)
             self.expect([Event(bm.SEND_DONE, conn, 0)], record.lo, "SEND_DONE of the send on connection 0x%02x" % conn, record.cycle)
-            if job.error_beats:
-                self.read_error_expectation(job)
+        # beats of later words may arrive, and their reads be issued, after the header has left
+        self.later(record.cycle, lambda: self.check_segment(record, header, payload, conn, job, beats, offset, cut, finished))
+
+    def check_segment(self, record, header, payload, conn, job, beats, offset, cut, finished):
+        words = len(payload)
+        first = beats[0]
+        base = offset // bm.BEAT_WORDS
+
+        def latest(index):
+            # the cycle by which payload word index has left, with the words back to back at the end
+            return record.cycle - (words - 1 - index)
+
+        def beat_of(index):
+            return beats[(offset + index) // bm.BEAT_WORDS - base]
+
+        def name(index):
+            return (job.address >> 5) + (offset + index) // bm.BEAT_WORDS
+
+        if first is None or first.issued is None or first.issued >= record.hi:
+            self.fail(record, "header left before the read of beat 0x%x was issued" % name(0))
+        for index in range(words):
+            beat = beat_of(index)
+            if beat is None or beat.issued is None or beat.issued >= latest(index):
+                if beat is not first:
+                    self.fail(record, "payload word %d left before the read of beat 0x%x was issued" % (index, name(index)))
+                break
+        errors = [beat for beat in beats if beat is not None and beat.error]
+        for index in range(words):
+            beat = beat_of(index)
+            if beat is not None and beat.error and beat.error_cycle >= latest(index):
+                self.fail(record, "payload word %d left before beat 0x%x arrived with its read error at cycle %d" % (index, name(index), beat.error_cycle))
+                break
+        first_error = first is not None and first.error
+        early = [beat for beat in errors if beat.error_cycle < record.hi]
+        if header.error:
+            if not early:
+                self.fail(record, "header error bit set on connection 0x%02x with no read error on the segment's beats before it left" % conn)
+            if cut:
+                self.fail(record, "segment with the header error bit on connection 0x%02x ended without last" % conn)
+        elif first_error:
+            self.fail(record, "header error bit 0 on connection 0x%02x, expected 1: the beat of its first word had a read error" % conn)
+        elif errors and not cut:
+            self.fail(record, "segment on connection 0x%02x ended with last after a read error on beat 0x%x that arrived after its header, expected it cut" % (conn, errors[0].address))
+        elif cut and not errors:
+            self.fail(record, "segment on connection 0x%02x ended without last, with no read error on its beats" % conn)
+        if errors:
+            job.error_segments += 1
+        for index, data in enumerate(payload):
+            beat = beat_of(index)
+            if beat is not None and beat.error:
+                continue
+            expected = bm.memory_word(job.word_address(offset + index))
+            if data != expected:
+                self.fail(record, "payload word %d of connection 0x%02x is 0x%016x, expected 0x%016x" % (index, conn, data, expected))
+        if finished and job.error_beats:
+            self.read_error_expectation(job)
 
     def read_error_expectation(self, job, minimum=1):
         maximum = len(job.error_beats) + job.error_segments
@@ -1245,19 +1426,20 @@ class Checker:
         link = self.links[record.link]
         self.count("AXI_ERRORS", record.cycle)
         beat_address = record.address >> 5
-        floor = len(link.beats)
-        if link.jobs:
-            job = link.jobs[0]
-            floor = job.beat_base + job.words_sent // bm.BEAT_WORDS
-        for index in range(floor, link.read_next):
+        # the beat's words may have left no earlier than it arrived
+        for index in range(link.read_next):
             beat = link.beats[index]
-            if beat.address == beat_address and beat.issued is not None and beat.issued < record.cycle and not beat.error:
-                beat.error = True
-                job = beat.job
-                job.error_beats.add(index)
-                if job.first_error is None:
-                    job.first_error = record.cycle
-                return
+            if beat.address != beat_address or beat.error or beat.issued is None or beat.issued >= record.cycle:
+                continue
+            if beat.used_until is not None and beat.used_until < record.cycle:
+                continue
+            beat.error = True
+            beat.error_cycle = record.cycle
+            job = beat.job
+            job.error_beats.add(index)
+            if job.first_error is None:
+                job.first_error = record.cycle
+            return
         self.fail(record, "read error for 0x%x, which no outstanding read covers" % record.address)
 
     # AXI write
@@ -1289,6 +1471,7 @@ class Checker:
             self.misplaced_write(record, first)
             return
         state = self.conns[conn]
+        taken = []
         for lane in lanes:
             word_address = beat * bm.BEAT_WORDS + lane
             if not state.pending or state.pending[0].address != word_address:
@@ -1296,6 +1479,8 @@ class Checker:
                 self.fail(record, "write to the wrong address 0x%x (lane %d) for connection 0x%02x, expected %s" % (word_address << 3, lane, conn, expected))
                 break
             word = state.pending.popleft()
+            word.written = True
+            taken.append(word)
             self.tally["written words"] += 1
             data = bm.beat_word(record.value, lane)
             if data != word.data:
@@ -1303,6 +1488,137 @@ class Checker:
             if word.end:
                 self.expect([Event(bm.RECV_DONE, conn, 0)], record.cycle, "RECV_DONE of the buffer of connection 0x%02x" % conn, record.cycle)
         self.links[link].writes.append((record.cycle, conn))
+        if taken:
+            self.drain_order(record, conn, beat, lanes[:len(taken)], taken)
+
+    # drain holds
+    def drain_order(self, record, conn, beat, lanes, taken):
+        """A beat split in two needs a flush between its parts, and a held beat
+        that a receive entry or context write flushed goes ahead of later beats."""
+        link = record.link
+        state = self.conns[conn]
+        partial = state.partial
+        if partial is not None and partial.beat == beat and lanes[0] == partial.lane + 1:
+            self.tally["beats written in two parts"] += 1
+            reason = self.split_reason(link, conn, partial)
+            if reason is None:
+                self.fail(record, "beat 0x%x of connection 0x%02x written in two parts (lanes to %d at cycle %d, the rest now) with no quiet link, "
+                          "receive entry, context write, close or full hold entries between" % (beat << 5, conn, partial.lane, partial.cycle))
+        state.partial = None
+        if lanes[-1] < bm.BEAT_WORDS - 1 and not taken[-1].end:
+            justified = self.holds_elsewhere(link, conn, record.cycle) >= bm.HOLD_ENTRIES or self.closing(link, record.cycle)
+            state.partial = PartialWrite(beat, lanes[-1], record.cycle, taken[-1], justified)
+        for due in list(self.links[link].flush_due):
+            if due.word.written:
+                self.links[link].flush_due.remove(due)
+            elif due.conn != conn and any(word.cycle > due.after for word in taken):
+                self.fail(record, "held beat of connection 0x%02x at 0x%x not written ahead of this beat of connection 0x%02x, which closed after %s" % (
+                    due.conn, (due.word.address >> 2) << 5, conn, due.label))
+                self.links[link].flush_due.remove(due)
+
+    def split_reason(self, link, conn, partial):
+        if partial.justified:
+            return "hold entries full or link closing"
+        word, end = partial.word, partial.cycle
+        if self.quiet_possible(link, word.drained, end, QUIET_MINIMUM):
+            return "quiet link"
+        if self.write_gap(link, word.cycle, end, QUIET_MINIMUM):
+            return "drain held up at the write master"
+        for lo, hi in self.conns[conn].flush_requests:
+            if lo <= end and hi + POST_LATENCY >= word.cycle:
+                return "receive entry or context write"
+        return None
+
+    def holds_elsewhere(self, link, conn, time):
+        """Other connections of the link that may hold a partial beat."""
+        count = 0
+        for cport in range(bm.CPORTS):
+            other = bm.connection(link, cport)
+            state = self.conns.get(other)
+            if other != conn and state is not None and state.pending and state.pending[0].cycle <= time:
+                count += 1
+        return count
+
+    def closing(self, link, time):
+        # rx_close rises at step 3, some time after the write that starts the drain
+        return link in bm.STRIP_LINKS and self.power == "draining" and time >= self.power_window[0]
+
+    def quiet_possible(self, link, start, end, length):
+        """True if the drain of the link may have taken no word for length
+        cycles after it took a word at start and before end. The drain takes
+        the delivered segments in order, each once it has ended; its verdict
+        may come some cycles later, which the length allows for."""
+        spans = self.delivered[link]
+        position = bisect.bisect_right(spans, (start, INFINITY))
+        busy = start + 1
+        for begin, finish in itertools.islice(spans, max(0, position - 1), None):
+            if finish <= busy:
+                continue
+            if min(begin, end) - busy >= length:
+                return True
+            if begin >= end:
+                return False
+            busy = finish
+        return end - busy >= length
+
+    def write_gap(self, link, start, end, length):
+        cycles = self.aw_cycles[link]
+        position = bisect.bisect_left(cycles, start)
+        previous = max(cycles[position - 1] if position else start - 1, start - 1)
+        while position < len(cycles) and cycles[position] <= end:
+            if cycles[position] - previous - 1 >= length:
+                return True
+            previous = cycles[position]
+            position += 1
+        return end - previous >= length
+
+    def quiet_sure(self, link, start, end, length):
+        """True if no word can have reached the link for length cycles
+        between start and end."""
+        spans = self.payload_spans[link]
+        position = bisect.bisect_right(self.payload_ends[link], start)
+        previous = start
+        while position < len(spans):
+            lo, cycle = spans[position]
+            if min(lo - 1, end) - previous >= length:
+                return True
+            previous = max(previous, cycle)
+            if previous >= end:
+                return False
+            position += 1
+        return end - previous >= length
+
+    def held_beat(self, words):
+        """The trailing words of a connection's list that a hold entry may keep."""
+        if not words or words[-1].end or words[-1].address % bm.BEAT_WORDS == bm.BEAT_WORDS - 1:
+            return []
+        held = [words[-1]]
+        for word in reversed(words[:-1]):
+            if word.address != held[0].address - 1 or word.address // bm.BEAT_WORDS != held[0].address // bm.BEAT_WORDS:
+                break
+            held.insert(0, word)
+        return held
+
+    def request_flush(self, conn, lo, hi, label):
+        """A receive entry or configuration context write that the fifth port
+        takes between lo and hi + POST_LATENCY."""
+        state = self.conns[conn]
+        state.flush_requests.append((lo, hi))
+        drained = [word for word in state.pending if not word.optional and word.cycle < lo - RESET_WRITE_MARGIN]
+        held = self.held_beat(drained)
+        if held:
+            self.links[bm.connection_link(conn)].flush_due.append(FlushDue(conn, held[0], hi + POST_LATENCY + FLUSH_SLACK, label))
+
+    def flush_reason(self, conn, arrived, time):
+        """Why a held beat of words that arrived by cycle arrived must be in
+        memory by cycle time, or None."""
+        link = bm.connection_link(conn)
+        if self.quiet_sure(link, arrived, time, bm.DRAIN_FLUSH_CYCLES + RESET_WRITE_MARGIN):
+            return "the link was quiet for %d cycles" % (bm.DRAIN_FLUSH_CYCLES + RESET_WRITE_MARGIN)
+        for lo, hi in self.conns[conn].flush_requests:
+            if lo >= arrived + RESET_WRITE_MARGIN and hi + POST_LATENCY + RESET_WRITE_MARGIN <= time:
+                return "a receive entry or context write at cycle %d flushed it" % lo
+        return None
 
     def misplaced_write(self, record, word_address):
         for conn, state in self.conns.items():

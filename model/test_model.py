@@ -272,6 +272,67 @@ def test_segments_and_credit_only():
     assert engine.events[-1] == Event(bm.SEND_DONE, bm.connection(1, 3), 0)
 
 
+def read_error_send(late):
+    engine = bm.Engine()
+    route(engine, 2, 1, 3)
+    engine.receive(1, [bm.SegmentHeader(3, 0, 0, 16).encode()])
+    job = engine.submit(send(2, 16, segment_words=8, address=0x4000)).job
+    engine.read_error(job, 1, late=late)
+    return engine, [engine.transmit(1), engine.transmit(1)]
+
+
+def test_read_error_before_the_header_sets_the_error_bit():
+    engine, segments = read_error_send(late=False)
+    header = bm.SegmentHeader.decode(segments[0].words[0])
+    assert (header.error, segments[0].last) == (1, True)
+    assert segments[0].words[1:5] == [bm.memory_word(0x4000 + 8 * index) for index in range(4)]
+    assert bm.SegmentHeader.decode(segments[1].words[0]).error == 0
+    assert engine.events[-2:] == [Event(bm.READ_ERROR, 0x43, 0), Event(bm.SEND_DONE, 0x43, 0)]
+    assert engine.config_read(bm.COUNTER_BASE + 4) == 1
+
+
+def test_read_error_after_the_header_cuts_the_segment():
+    engine, segments = read_error_send(late=True)
+    header = bm.SegmentHeader.decode(segments[0].words[0])
+    assert (header.error, header.length, len(segments[0].words), segments[0].last) == (0, 8, 9, False)
+    assert segments[1].last and bm.SegmentHeader.decode(segments[1].words[0]).sequence == 1
+    assert engine.events[-2:] == [Event(bm.READ_ERROR, 0x43, 0), Event(bm.SEND_DONE, 0x43, 0)]
+
+
+def test_read_error_on_the_first_beat_of_a_segment():
+    engine = bm.Engine()
+    route(engine, 2, 1, 3)
+    engine.receive(1, [bm.SegmentHeader(3, 0, 0, 12).encode()])
+    job = engine.submit(send(2, 12, segment_words=6, address=0x4000)).job
+    # beat 1 holds words 4 to 7: the tail of the first segment and the head of the second
+    engine.read_error(job, 1, late=True)
+    first, second = engine.transmit(1), engine.transmit(1)
+    assert (bm.SegmentHeader.decode(first.words[0]).error, first.last) == (0, False)
+    assert (bm.SegmentHeader.decode(second.words[0]).error, second.last) == (1, True)
+    assert bm.segment_marks(True, True) == (1, True)
+
+
+def test_cut_segment_keeps_the_receiver_in_sequence():
+    sender = bm.Engine()
+    receiver = bm.Engine()
+    for engine in (sender, receiver):
+        route(engine, 2, 1, 3)
+    receiver.submit(receive(2, 16, 0x8000))
+    sender.receive(1, receiver.transmit(1).words)
+    job = sender.submit(send(2, 16, segment_words=8, address=0x4000)).job
+    sender.read_error(job, 1, late=True)
+    cut = sender.transmit(1)
+    result = receiver.receive(1, cut.words, last=cut.last)
+    assert result.cut and not result.writes
+    assert result.events == [bm.truncated_event(1)]
+    assert (receiver.context(0x43).rx_seq, receiver.context(0x43).address) == (1, (0x8000 >> 3) + 8)
+    result = receiver.receive(1, sender.transmit(1).words)
+    assert result.status == bm.RX_ACCEPTED
+    assert [write[0] for write in result.writes] == [(0x8000 >> 3) + 8 + index for index in range(8)]
+    assert result.writes[-1][2]
+    assert receiver.config_read(bm.COUNTER_BASE + 6) == 1
+
+
 def test_credit_only_lowest_cport_first():
     engine = bm.Engine()
     route(engine, 1, 1, 9)
@@ -298,9 +359,92 @@ def test_drain_merges_one_connection():
     assert beats[-1][4]
 
 
-def test_drain_closes_at_connection_change():
+def test_drain_partial_beats_written_by_the_flush():
     words = [(0x43, 0x800, 1, False), (0x44, 0x901, 2, False)]
     assert [(beat[0], beat[1], beat[3]) for beat in bm.drain_beats(words)] == [(0x200, 0xFF, 0x43), (0x240, 0xFF00, 0x44)]
+
+
+def interleave(conns, segment_words, segments):
+    """Words of segments sent round robin over conns, each into its own buffer."""
+    words = []
+    for segment in range(segments):
+        for number, conn in enumerate(conns):
+            base = 0x1000 * (number + 1)
+            for index in range(segment_words):
+                offset = segment * segment_words + index
+                end = segment == segments - 1 and index == segment_words - 1
+                words.append((conn, base + offset, (conn << 32) | offset, end))
+    return words
+
+
+def test_drain_merges_four_interleaved_connections():
+    conns = [0x41, 0x4A, 0x53, 0x5C]
+    beats = bm.drain_beats(interleave(conns, 9, 4))
+    # 36 words a connection: nine whole beats each, every one written once
+    assert len(beats) == 36
+    assert all(beat[1] == 0xFFFFFFFF for beat in beats)
+    for conn in conns:
+        addresses = [beat[0] for beat in beats if beat[3] == conn]
+        assert addresses == sorted(addresses) and len(set(addresses)) == 9
+    # the beat that word 8 of 0x41 opened is written after beats of later words of 0x5c
+    order = [beat[0] for beat in beats]
+    assert order.index(0x402) > order.index(0x1001)
+    assert [beat[4] for beat in beats].count(True) == 4
+
+
+def test_drain_fifth_connection_loses_the_merge():
+    conns = [0x41, 0x4A, 0x53, 0x5C, 0x65]
+    beats = bm.drain_beats(interleave(conns, 9, 4))
+    partial = [beat for beat in beats if beat[1] != 0xFFFFFFFF]
+    assert partial and {beat[3] for beat in partial} == {0x65}
+    assert len(beats) == 45 + len(partial) // 2
+    assert len(bm.drain_beats(interleave(conns, 9, 4), hold_entries=5)) == 45
+
+
+def test_drain_address_gap_writes_the_held_beat_ahead():
+    drain = bm.Drain()
+    assert drain.word(0x43, 0x800, 1) == []
+    assert drain.word(0x44, 0x900, 2) == []
+    assert drain.holding() == [0x43]
+    # after a cut segment the next segment starts beyond the held lanes
+    written = drain.word(0x43, 0x805, 3)
+    assert [(beat[0], beat[1]) for beat in written] == [(0x200, 0xFF)]
+    assert drain.holding() == [0x44]
+
+
+def test_drain_flush_then_rest_of_the_beat():
+    drain = bm.Drain()
+    drain.word(0x43, 0x800, 1)
+    drain.word(0x43, 0x801, 2)
+    assert drain.flush() == [(0x200, 0xFFFF, (2 << 64) | 1, 0x43, False)]
+    written = drain.word(0x43, 0x802, 3) + drain.word(0x43, 0x803, 4)
+    assert [(beat[0], beat[1]) for beat in written] == [(0x200, 0xFFFF0000)]
+
+
+def test_drain_discards_held_beats():
+    drain = bm.Drain()
+    drain.word(0x43, 0x800, 1)
+    drain.word(0x44, 0x900, 2)
+    assert len(drain.discard()) == 2
+    assert drain.flush() == []
+
+
+def test_receive_entry_flushes_the_held_beat():
+    engine = bm.Engine()
+    route(engine, 2, 1, 3)
+    route(engine, 4, 1, 5)
+    engine.submit(receive(2, 12, 0x8000))
+    engine.submit(receive(4, 12, 0x9000))
+    engine.next_segment(1)
+    engine.next_segment(1)
+    result = engine.receive(1, [bm.SegmentHeader(3, 0, 6, 0).encode()] + list(range(6)))
+    assert [beat[1] for beat in result.beats] == [0xFFFFFFFF]
+    result = engine.receive(1, [bm.SegmentHeader(5, 0, 6, 0).encode()] + list(range(6)))
+    assert engine.drains[1].holding() == [0x43]
+    before = len(engine.beats)
+    assert engine.submit(receive(2, 8, 0xA000)).events == [Event(bm.RECV_BUSY, 0x43, 0)]
+    assert engine.beats[before:] == [(1, (0x8020 >> 5, 0xFFFF, (5 << 64) | 4, 0x43, False))]
+    assert engine.drains[1].holding() == []
 
 
 def test_strobe_lanes():
@@ -342,6 +486,13 @@ BAD = {
     "bad_unknown_line.trace": "unknown kind 'TXBEAT'",
     "bad_unparsed_line.trace": "expected 32 hex digits",
     "bad_empty.trace": "trace holds no TRACE line",
+    "bad_transmit_word_early.trace": "payload word 4 left before the read of beat 0x1001 was issued",
+    "bad_transmit_not_cut.trace": "ended with last after a read error on beat 0x1801 that arrived after its header, expected it cut",
+    "bad_transmit_cut_no_error.trace": "ended without last, with no read error on its beats",
+    "bad_receive_no_last.trace": "missing event: TRUNCATED for the segment on link 1 whose final word had no last",
+    "bad_drain_split.trace": "beat 0x10020 of connection 0x43 written in two parts",
+    "bad_drain_entry.trace": "held beat of connection 0x43 at 0x10020 not written ahead of this beat of connection 0x45",
+    "bad_reset_quiet.trace": "was not written before the reset (held beat: the link was quiet",
 }
 
 
@@ -404,10 +555,37 @@ class TraceBuilder:
         self.cycle = 0
         self.granted = {}
         self.events_seen = 0
+        self.beats_seen = 0
+        self.last_word = {}
+        self.emitting = False
+        self.errors_sent = set()
 
     def emit(self, text, gap=0):
+        self.flush_quiet(self.cycle + gap)
         self.cycle += gap
         self.lines.append("TRACE %d %s" % (self.cycle, text))
+
+    def flush_quiet(self, until):
+        # a drain that had no word for DRAIN_FLUSH_CYCLES writes its held beats
+        if self.emitting:
+            return
+        for link, cycle in sorted(self.last_word.items()):
+            due = cycle + bm.DRAIN_FLUSH_CYCLES + 2
+            if due <= until:
+                del self.last_word[link]
+                self.engine.flush_drain(link)
+                self.cycle = max(self.cycle, due)
+                self.emit_beats()
+
+    def emit_beats(self):
+        beats = self.engine.beats[self.beats_seen:]
+        self.beats_seen = len(self.engine.beats)
+        self.emitting = True
+        for link, (beat_address, strobe, data, conn, end) in beats:
+            self.emit("AW %d %x %08x %064x" % (link, beat_address << 5, strobe, data), 3)
+            if end:
+                self.emit("EVENT %08x" % Event(bm.RECV_DONE, conn, 0).encode(), 4)
+        self.emitting = False
 
     def flush_events(self):
         for event in self.engine.events[self.events_seen:]:
@@ -419,16 +597,18 @@ class TraceBuilder:
         self.emit("RESET core 0", 8)
         self.engine.reset()
         self.events_seen = 0
+        self.beats_seen = 0
+        self.last_word = {}
 
     def receive(self, link, words):
         self.cycle += 2
         self.emit("RXSEG %d %s" % (link, " ".join("%016x" % word for word in words)), len(words) - 1)
         result = self.engine.receive(link, words)
+        if result.writes:
+            # the drain takes the words once the segment has ended, one a cycle
+            self.last_word[link] = max(self.cycle, self.last_word.get(link, 0)) + len(result.writes)
         self.flush_events()
-        for beat_address, strobe, data, conn, end in bm.drain_beats([(result.conn,) + write for write in result.writes]):
-            self.emit("AW %d %x %08x %064x" % (link, beat_address << 5, strobe, data), 3)
-            if end:
-                self.emit("EVENT %08x" % Event(bm.RECV_DONE, conn, 0).encode(), 4)
+        self.emit_beats()
         if result.responses:
             self.transmit_words(0, self.engine.config_response(result.responses))
         return result
@@ -441,6 +621,7 @@ class TraceBuilder:
         self.emit("ENTRY %032x" % value, 2)
         outcome = self.engine.submit(value)
         self.flush_events()
+        self.emit_beats()
         if outcome.job is not None:
             job = outcome.job
             beat = job.address >> 5
@@ -451,19 +632,40 @@ class TraceBuilder:
                 beat += count
         return outcome
 
-    def transmit_words(self, link, words):
+    def transmit_words(self, link, words, late=()):
         self.cycle += 2
-        self.emit("TXSEG %d %s" % (link, " ".join("%016x" % word for word in words)), len(words) - 1)
+        text = " ".join("%016x" % word for word in words)
+        if late:
+            # errors after the header left, and the line the peer prints at the next first
+            for address in late:
+                self.emit("RERR %d %x" % (link, address), 1)
+            self.emit("TXCUT %d %s" % (link, text), len(words) - len(late))
+        else:
+            self.emit("TXSEG %d %s" % (link, text), len(words) - 1)
         header = bm.SegmentHeader.decode(words[0])
         conn = bm.connection(link, header.cport)
         self.granted[conn] = self.granted.get(conn, 0) + header.credit
 
     def transmit(self, link):
         while True:
-            words = self.engine.next_segment(link)
-            if words is None:
+            queue = self.engine.queues[link]
+            job = queue[0] if queue else None
+            beats = job.segment_beats(job.next_length()) if job else []
+            segment = self.engine.transmit(link)
+            if segment is None:
                 break
-            self.transmit_words(link, words)
+            late = []
+            if job is not None and bm.SegmentHeader.decode(segment.words[0]).length:
+                for offset in beats:
+                    if offset in job.read_errors and (job.conn, job.address, offset) not in self.errors_sent:
+                        self.errors_sent.add((job.conn, job.address, offset))
+                        address = job.address + 32 * offset
+                        if offset != beats[0] and job.read_errors[offset]:
+                            late.append(address)
+                        else:
+                            self.emit("RERR %d %x" % (link, address), 1)
+            assert segment.last == (not late)
+            self.transmit_words(link, segment.words, late)
             self.flush_events()
 
     def peer_data(self, conn, sequence, words):
@@ -474,9 +676,10 @@ class TraceBuilder:
         self.receive(link, [bm.SegmentHeader(cport, sequence, words, credit).encode()] + payload)
 
 
-def build_trace(seed):
+def build_trace(seed, hold_entries=bm.HOLD_ENTRIES):
     builder = TraceBuilder(seed)
     builder.reset()
+    builder.engine.drains = [bm.Drain(hold_entries) for _ in range(bm.NUM_LINKS)]
     conns = {2: (0, 5), 4: (1, 9), 6: (1, 10), 8: (0, 63), 10: (2, 4), 12: (3, 33)}
     routes = [command(bm.CFG_WRITE, bm.ROUTE_BASE + qp, bm.Route(True, *conns[qp]).encode()) for qp in conns]
     builder.configure(routes + [command(bm.CFG_WRITE, bm.REG_POWER_CONTROL, 2)])
@@ -498,7 +701,9 @@ def build_trace(seed):
             sequence[conn] = (sequence[conn] + 1) & bm.MASK16
             builder.transmit(link)
         elif action < 0.8:
-            builder.entry(send(queue_pair, builder.random.randint(1, 50), builder.random.randint(1, 31), address))
+            job = builder.entry(send(queue_pair, builder.random.randint(1, 50), builder.random.randint(1, 31), address)).job
+            if job is not None and builder.random.random() < 0.3:
+                builder.engine.read_error(job, builder.random.randrange(job.beats()), late=builder.random.random() < 0.7)
             address += 0x1000
             builder.transmit(link)
         else:
@@ -534,3 +739,74 @@ def test_model_trace_mutations_fail():
     for message, mutant in mutants.items():
         _, problems = check_trace.check(mutant)
         assert any(message in text for _, text in problems), (message, problems[:3])
+
+
+def test_model_trace_transmit_cuts_fail_when_changed():
+    lines = build_trace(1)
+    cut = next(index for index, line in enumerate(lines) if " TXCUT " in line)
+    errors = [index for index, line in enumerate(lines) if " RERR " in line]
+    late = max(index for index in errors if index < cut)
+    mutants = {
+        "expected it cut": lines[:cut] + [lines[cut].replace(" TXCUT ", " TXSEG ")] + lines[cut + 1:],
+        "with no read error on its beats": [line for index, line in enumerate(lines) if index != late],
+    }
+    for message, mutant in mutants.items():
+        _, problems = check_trace.check(mutant)
+        assert any(message in text for _, text in problems), (message, problems[:3])
+
+
+def interleaved_trace(cports, hold_entries, segment_words=9, segments=4):
+    """Back-to-back segments of several connections on link 1, drained one
+    word a cycle from the end of each segment, as the drain of the
+    specification would with hold_entries."""
+    builder = TraceBuilder(7)
+    builder.reset()
+    builder.configure([command(bm.CFG_WRITE, bm.ROUTE_BASE + 2 * cport, bm.Route(True, 1, cport).encode()) for cport in cports])
+    length = segment_words * segments
+    for cport in cports:
+        builder.entry(receive(2 * cport, length, 0x10000 * cport))
+    builder.transmit(1)
+    lines = []
+    drain = bm.Drain(hold_entries)
+    start = builder.cycle + 10
+    busy = start
+
+    def written(beats, cycle):
+        for beat_address, strobe, data, conn, end in beats:
+            lines.append((cycle, "AW 1 %x %08x %064x" % (beat_address << 5, strobe, data)))
+            if end:
+                lines.append((cycle + 4, "EVENT %08x" % Event(bm.RECV_DONE, conn, 0).encode()))
+
+    for segment in range(segments):
+        for cport in cports:
+            payload = [(cport << 48) | (segment << 8) | index for index in range(segment_words)]
+            end = start + segment_words
+            lines.append((end, "RXSEG 1 %016x %s" % (bm.SegmentHeader(cport, segment, segment_words, 0).encode(), " ".join("%016x" % word for word in payload))))
+            result = builder.engine.receive(1, [bm.SegmentHeader(cport, segment, segment_words, 0).encode()] + payload)
+            busy = max(busy, end)
+            for address, data, last in result.writes:
+                written(drain.word(result.conn, address, data, last), busy + 2)
+                busy += 1
+            start = end + 1
+    written(drain.flush(), busy + bm.DRAIN_FLUSH_CYCLES + 2)
+    lines.sort(key=lambda item: item[0])
+    return builder.lines + ["TRACE %d %s" % item for item in lines]
+
+
+@pytest.mark.parametrize("cports, hold_entries, message", [
+    ((1, 10, 19, 28), bm.HOLD_ENTRIES, None),
+    ((1, 10, 19, 28, 37), bm.HOLD_ENTRIES, None),
+    ((1, 10, 19, 28), 0, "written in two parts"),
+    ((1, 10, 19, 28, 37), 3, "written in two parts"),
+])
+def test_interleaved_drain(cports, hold_entries, message):
+    lines = interleaved_trace(cports, hold_entries)
+    summary = []
+    _, problems = check_trace.check(lines, summary)
+    if message is None:
+        assert not problems, problems[:3]
+    else:
+        assert any(message in text for _, text in problems), problems[:3]
+    splits = "beats written in two parts" in summary[1]
+    # four connections merge every beat; a fifth loses the merge
+    assert splits == (len(cports) > hold_entries)
