@@ -14,6 +14,7 @@ package brayer_pkg;
   localparam int QENTRY_W = 70;
   localparam int WINDOW_WORDS = 512;
   localparam int DRAIN_FLUSH_CYCLES = 16;
+  localparam int HOLD_ENTRIES = 4;
 
   // work entry opcodes
   localparam logic [1:0] OP_SEND = 2'b01;

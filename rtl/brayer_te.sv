@@ -230,6 +230,8 @@ module brayer_te #(
   logic [3:0]  seq_error;
   logic [3:0]  credit_error;
   logic [3:0]  truncated;
+  logic [3:0]  drain_flush;
+  logic [23:0] drain_flush_cport;
 
   // ingress and route table
   logic        ingress_wq_ready;
@@ -718,6 +720,25 @@ module brayer_te #(
     .drain_timeout     (drain_timeout)
   );
 
+  // A buffer post or a context write taken at the fifth port makes the drain of the connection's
+  // link write the beat that it holds for it. One bank serves both, so a link gets one a cycle.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (reset_copy_context) begin
+        drain_flush[n] <= 1'b0;
+      end else begin
+        drain_flush[n] <= (post_valid && post_ready && post_conn[7:6] == 2'(n))
+                          || (ctx_valid && ctx_write && ctx_ready && ctx_conn[7:6] == 2'(n));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      drain_flush_cport[6*n +: 6] <= post_valid && post_ready && post_conn[7:6] == 2'(n) ? post_conn[5:0] : ctx_conn[5:0];
+    end
+  end
+
   // link slices, 2 and 3 on the switched supply and the strip clock
   cport_link #(
     .LINK     (0),
@@ -758,6 +779,8 @@ module brayer_te #(
     .credit_stop        (1'b0),
     .rx_close           (1'b0),
     .abort              (1'b0),
+    .flush_request      (drain_flush[0]),
+    .flush_cport        (drain_flush_cport[5:0]),
     .bist_enable        (bist_enable),
     .bist_select        (bist_select[5:4]),
     .bist_write         (bist_write),
@@ -844,6 +867,8 @@ module brayer_te #(
     .credit_stop        (1'b0),
     .rx_close           (1'b0),
     .abort              (1'b0),
+    .flush_request      (drain_flush[1]),
+    .flush_cport        (drain_flush_cport[11:6]),
     .bist_enable        (bist_enable),
     .bist_select        (bist_select[7:6]),
     .bist_write         (bist_write),
@@ -930,6 +955,8 @@ module brayer_te #(
     .credit_stop        (credit_stop[2]),
     .rx_close           (rx_close[2]),
     .abort              (abort[2]),
+    .flush_request      (drain_flush[2]),
+    .flush_cport        (drain_flush_cport[17:12]),
     .bist_enable        (bist_enable),
     .bist_select        (bist_select[9:8]),
     .bist_write         (bist_write),
@@ -1016,6 +1043,8 @@ module brayer_te #(
     .credit_stop        (credit_stop[3]),
     .rx_close           (rx_close[3]),
     .abort              (abort[3]),
+    .flush_request      (drain_flush[3]),
+    .flush_cport        (drain_flush_cport[23:18]),
     .bist_enable        (bist_enable),
     .bist_select        (bist_select[11:10]),
     .bist_write         (bist_write),
