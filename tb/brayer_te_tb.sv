@@ -41,7 +41,7 @@ module brayer_te_tb;
   localparam int TURNOVER_BUFFER_WORDS = 512;
   localparam int TURNOVER_BUFFERS = 5;
   localparam int OVERMERGE_LENGTH = 9;
-  localparam int OVERMERGE_CONNECTIONS = 5;
+  localparam int OVERMERGE_CONNECTIONS = 8;
   localparam int HOLD_ENTRIES = 4;
 
   // event codes
@@ -3528,12 +3528,12 @@ module brayer_te_tb;
       int overmerge_cports [$];
       int tx_cports [$] = '{40, 46};
       for (int c = 0; c < OVERMERGE_CONNECTIONS; c++)
-        overmerge_cports.push_back(41 + c);
+        overmerge_cports.push_back(50 + c);
       test_traffic(9, 45, "nine_word_words_per_cycle", 0.0);
 
       for (int link = 0; link < 4; link++)
-        for (int cport = 40; cport <= 46; cport++)
-          map_connection(160 + 8 * link + cport - 40, link, cport);
+        for (int cport = 40; cport < 50 + OVERMERGE_CONNECTIONS; cport++)
+          map_connection(96 + 32 * link + cport - 40, link, cport);
       write_routes();
       cfg_sync();
       memory.read_latency = SWEEP_READ_LATENCY;
