@@ -61,8 +61,17 @@ module axi_memory (
   logic readable[longint];
   logic read_error[longint];
   logic write_error[longint];
+  // extra cycles before a beat is returned, by beat
+  int read_delay[longint];
+  longint delay_until = -1;
   longint ar_cycle_of[longint];
   longint r_cycle_of[longint];
+
+  // write beats by beat address, and the cycles in which each word was written and answered
+  longint write_cycle_q[longint][$];
+  logic [31:0] write_strobe_q[longint][$];
+  longint word_write_cycle[longint];
+  longint word_response_cycle[longint];
 
   typedef struct packed {
     logic [1:0] id;
@@ -89,6 +98,8 @@ module axi_memory (
     logic [1:0] id;
     logic [1:0] resp;
     logic [63:0] due;
+    logic [42:0] beat;
+    logic [31:0] strb;
   } write_response_t;
 
   read_burst_t read_q[$];
@@ -196,6 +207,69 @@ module axi_memory (
     return expect_data.exists(key) && written[key];
   endfunction
 
+  // unwritten words of one link or of one address range are no longer expected
+  function automatic void forget_link(input logic [1:0] link);
+    longint keys[$];
+    foreach (expect_data[key])
+      if (!written[key] && expect_link[key] == link)
+        keys.push_back(key);
+    foreach (keys[i]) begin
+      expect_data.delete(keys[i]);
+      expect_link.delete(keys[i]);
+      written.delete(keys[i]);
+      outstanding--;
+    end
+  endfunction
+
+  function automatic void forget_range(input logic [47:0] address, input int words);
+    for (int i = 0; i < words; i++) begin
+      longint key = longint'((address >> 3) + 48'(i));
+      if (expect_data.exists(key) && !written[key]) begin
+        expect_data.delete(key);
+        expect_link.delete(key);
+        written.delete(key);
+        outstanding--;
+      end
+    end
+  endfunction
+
+  // write beats at the beat of an address from a cycle on
+  function automatic int beat_writes(input logic [47:0] address, input longint since);
+    longint beat = longint'(address >> 5);
+    int count = 0;
+    if (write_cycle_q.exists(beat))
+      foreach (write_cycle_q[beat][i])
+        if (write_cycle_q[beat][i] >= since)
+          count++;
+    return count;
+  endfunction
+
+  // cycle and strobes of the nth such write, cycle -1 if there is none
+  function automatic void beat_write(input logic [47:0] address, input longint since, input int index,
+                                     output longint at, output logic [31:0] strobes);
+    longint beat = longint'(address >> 5);
+    int count = 0;
+    at = -1;
+    strobes = 0;
+    if (write_cycle_q.exists(beat))
+      foreach (write_cycle_q[beat][i])
+        if (write_cycle_q[beat][i] >= since) begin
+          if (count == index) begin
+            at = write_cycle_q[beat][i];
+            strobes = write_strobe_q[beat][i];
+          end
+          count++;
+        end
+  endfunction
+
+  // the write response of a word's latest write, -1 while it is outstanding
+  function automatic longint response_cycle(input logic [47:0] address);
+    longint key = longint'(address >> 3);
+    if (!word_write_cycle.exists(key) || !word_response_cycle.exists(key) || word_response_cycle[key] < word_write_cycle[key])
+      return -1;
+    return word_response_cycle[key];
+  endfunction
+
   // write beat against the expected buffers
   function automatic void write_beat(input write_address_t aw, input write_data_t w);
     logic [42:0] beat = aw.addr[47:5];
@@ -205,6 +279,8 @@ module axi_memory (
       report($sformatf("write burst fields: addr %h len %0d size %0d burst %0d last %0d", aw.addr, aw.len, aw.size, aw.burst, w.last));
     if (w.strb == 0)
       report($sformatf("write beat at %h with no strobe", aw.addr));
+    write_cycle_q[longint'(beat)].push_back(cycle);
+    write_strobe_q[longint'(beat)].push_back(w.strb);
     for (int lane = 0; lane < 4; lane++) begin
       logic [7:0] strobes = w.strb[8*lane +: 8];
       logic [47:0] address = {beat, 5'b0} + 48'(8 * lane);
@@ -230,9 +306,10 @@ module axi_memory (
           if (watch_cycle.exists(key))
             watch_cycle[key] = cycle;
         end
+        word_write_cycle[key] = cycle;
       end
     end
-    b_q.push_back({aw.id, write_error.exists(longint'(beat)) ? SLVERR : OKAY, 64'(cycle + write_latency)});
+    b_q.push_back({aw.id, write_error.exists(longint'(beat)) ? SLVERR : OKAY, 64'(cycle + write_latency), beat, w.strb});
   endfunction
 
   always @(negedge rst_n) begin
@@ -243,6 +320,7 @@ module axi_memory (
     w_q = {};
     b_q = {};
     beat_index = 0;
+    delay_until = -1;
     r_presenting = 0;
     r_taken = 0;
     b_presenting = 0;
@@ -303,6 +381,9 @@ module axi_memory (
 
       if (b_presenting && bvalid && bready) begin
         b_taken = 1;
+        for (int lane = 0; lane < 4; lane++)
+          if (b_q[0].strb[8*lane])
+            word_response_cycle[longint'({b_q[0].beat, 2'(lane)})] = cycle;
         if (trace && bresp != OKAY)
           $display("TRACE %0d BERR %0d", cycle, bid);
       end
@@ -335,10 +416,18 @@ module axi_memory (
       w_q = {};
       b_q = {};
       beat_index = 0;
+      delay_until = -1;
     end
 
-    if (!r_presenting && read_q.size() > 0 && read_q[0].due <= cycle)
-      r_presenting = 1;
+    if (!r_presenting && read_q.size() > 0 && read_q[0].due <= cycle) begin
+      longint held = longint'(read_q[0].beat + 43'(beat_index));
+      if (read_delay.exists(held) && delay_until < 0)
+        delay_until = longint'(cycle) + read_delay[held];
+      if (longint'(cycle) >= delay_until) begin
+        r_presenting = 1;
+        delay_until = -1;
+      end
+    end
     rvalid = r_presenting;
     if (r_presenting) begin
       logic [42:0] beat;

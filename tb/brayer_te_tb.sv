@@ -805,7 +805,7 @@ module brayer_te_tb;
 
     // segments sent by the engine
     function automatic void engine_segment(input int link, input logic [63:0] words[$], input longint at,
-                                           input longint at_end);
+                                           input longint at_end, input logic cut);
       logic [63:0] head = words[0];
       int cport = int'(head[63:58]);
       logic [15:0] seq = head[57:42];
@@ -813,6 +813,8 @@ module brayer_te_tb;
       logic [15:0] credit = head[36:21];
       logic error = head[20];
       int conn = link * 64 + cport;
+      logic later_error = 0;
+      logic later_after_header = 0;
       tx_expect_t expected;
       logic expect_error = 0;
       longint words_before = tx_words_seen[link];
@@ -822,6 +824,9 @@ module brayer_te_tb;
         fail($sformatf("link %0d segment %h has %0d words, header says %0d", link, head, words.size(), count + 1));
       if (head[19:0] != 0)
         fail($sformatf("link %0d header %h reserved bits set", link, head));
+
+      if (cut && link == 0 && cport == 0)
+        fail($sformatf("configuration response %h without last", head));
 
       if (link == 0 && cport == 0) begin
         if (seq != cfg_engine_seq)
@@ -872,14 +877,32 @@ module brayer_te_tb;
         fail($sformatf("connection %0d sent %0d words with %0d credit", conn, count,
                        credit_to_engine[conn] - credit_used_by_engine[conn]));
       credit_used_by_engine[conn] += count;
-      for (logic [47:0] beat = expected.addr >> 5; beat <= (expected.addr + 48'(8 * expected.words) - 1) >> 5; beat++)
-        if (memory.read_error.exists(longint'(beat)))
-          expect_error = 1;
-      if (error != expect_error)
-        fail($sformatf("connection %0d segment at %h error bit %0d, expected %0d", conn, expected.addr, error, expect_error));
+      // an error on the first word's beat sets the header bit. One on a later beat does so only if the beat had
+      // arrived when the header left, and otherwise cuts the segment; a beat that the read master took after
+      // the header was on the port must cut it
+      expect_error = memory.read_error.exists(longint'(expected.addr >> 5));
+      for (logic [47:0] beat = (expected.addr >> 5) + 1; beat <= (expected.addr + 48'(8 * expected.words) - 1) >> 5; beat++)
+        if (memory.read_error.exists(longint'(beat))) begin
+          later_error = 1;
+          if (!memory.r_cycle_of.exists(longint'({beat[42:0], 2'(link)})) || memory.r_cycle_of[longint'({beat[42:0], 2'(link)})] > at)
+            later_after_header = 1;
+        end
+      if (expect_error && (!error || cut))
+        fail($sformatf("connection %0d segment at %h with an error on its first beat: error bit %0d, cut %0d", conn,
+                       expected.addr, error, cut));
+      else if (!expect_error && later_error && later_after_header && (error || !cut))
+        fail($sformatf("connection %0d segment at %h with an error on a beat after its header: error bit %0d, cut %0d",
+                       conn, expected.addr, error, cut));
+      else if (!expect_error && later_error && error == cut)
+        fail($sformatf("connection %0d segment at %h with an error on a later beat: error bit %0d, cut %0d", conn,
+                       expected.addr, error, cut));
+      else if (!expect_error && !later_error && (error || cut))
+        fail($sformatf("connection %0d segment at %h without a read error: error bit %0d, cut %0d", conn, expected.addr,
+                       error, cut));
       if (!error)
         for (int i = 1; i < words.size() && i <= int'(expected.words); i++)
-          if (words[i] != memory_word(expected.addr + 48'(8 * (i - 1))))
+          if (!memory.read_error.exists(longint'((expected.addr + 48'(8 * (i - 1))) >> 5))
+              && words[i] != memory_word(expected.addr + 48'(8 * (i - 1))))
             fail($sformatf("connection %0d payload word %0d is %h, expected %h", conn, i - 1, words[i],
                            memory_word(expected.addr + 48'(8 * (i - 1)))));
       if (!entry_first_tx_cycle.exists(int'(expected.tag)))
@@ -1039,11 +1062,15 @@ module brayer_te_tb;
             fail($sformatf("RECV_DONE for connection %0d with no full buffer", id));
           end else begin
             buffer_t closed = closed_q[id].pop_front();
+            longint response;
             for (int i = 0; i < int'(closed.len); i++)
               if (!memory.word_written(closed.base + 48'(8 * i))) begin
                 fail($sformatf("RECV_DONE for connection %0d before word %h was written", id, closed.base + 48'(8 * i)));
                 break;
               end
+            response = memory.response_cycle(closed.base + 48'(8 * (int'(closed.len) - 1)));
+            if (response < 0 || response >= at)
+              fail($sformatf("RECV_DONE for connection %0d before the write response of the beat that ends its buffer", id));
             buffer_open[id] = buffer_q[id].size() > 0 || buffer_left[id] > 0;
             recv_done_count[id]++;
           end
@@ -1258,6 +1285,16 @@ module brayer_te_tb;
         1: return g_link[1].peer.open_payload(cport);
         2: return g_link[2].peer.open_payload(cport);
         default: return g_link[3].peer.open_payload(cport);
+      endcase
+    endfunction
+
+    // whether the peer's oldest segment from the engine came without last
+    function automatic logic segment_cut(input int link);
+      case (link)
+        0: return g_link[0].peer.segment_cut_q.pop_front();
+        1: return g_link[1].peer.segment_cut_q.pop_front();
+        2: return g_link[2].peer.segment_cut_q.pop_front();
+        default: return g_link[3].peer.segment_cut_q.pop_front();
       endcase
     endfunction
 
@@ -2020,6 +2057,7 @@ module brayer_te_tb;
       device_plan[13] = 32;
       generate_cports[0].push_back(13);
       final_checks();
+      held_beat_context_write();
 
       // every route, valid or not, read back after the traffic is done
       for (int qp = 0; qp < 256; qp++)
@@ -2047,6 +2085,7 @@ module brayer_te_tb;
     task automatic test_errors();
       logic [65:0] words [$];
       logic [47:0] address;
+      int cut_before;
       logic [47:0] carry_bases [3] = '{48'h7654_3210_0800, 48'h7654_3218_0000, 48'h7654_3800_0000};
       release_both();
       map_queue_pair(10, 1, 5);
@@ -2084,16 +2123,31 @@ module brayer_te_tb;
       device_manual(1, 5, 16'h7777, 0, 16, 1);
       wait_quiet(2000, "sends after the credit-only segment");
 
-      // read error on the second beat of a segment
-      device_grant[9] = 16;
+      // read error on the second beat of a segment. The header waits only for beat 0 and its context answer, and
+      // the slave returns beat 1 40 cycles after beat 0, so the header has left and the segment must be cut
+      device_grant[9] = 32;
       generate_cports[0].push_back(9);
       generate_on = 4'h3;
-      `WAIT_UNTIL(credit_to_engine[9] == 16, 500, "credit on connection 9")
+      `WAIT_UNTIL(credit_to_engine[9] == 32, 500, "credit on connection 9")
       address = send_buffer(9, 0, 16);
       memory.read_error[longint'(address >> 5) + 1] = 1;
+      memory.read_delay[longint'(address >> 5) + 1] = 40;
       expect_evt(event_word(READ_ERROR, 9, 0));
+      cut_before = g_link[0].peer.segments_cut;
       queue_send(12, 8, 16, address);
       wait_quiet(2000, "send with a read error");
+      if (g_link[0].peer.segments_cut != cut_before + 1)
+        fail($sformatf("read error after the header: %0d segments cut, expected 1", g_link[0].peer.segments_cut - cut_before));
+
+      // read error on the first beat of a segment sets its header error bit
+      address = send_buffer(9, 1, 16);
+      memory.read_error[longint'(address >> 5) + 2] = 1;
+      expect_evt(event_word(READ_ERROR, 9, 0));
+      cut_before = g_link[0].peer.segments_cut;
+      queue_send(12, 8, 16, address);
+      wait_quiet(2000, "send with a read error on a first beat");
+      if (g_link[0].peer.segments_cut != cut_before)
+        fail("read error on the first beat of a segment cut it");
 
       // write error on the first beat of a buffer
       post_buffer(16, 16, receive_buffer(17, 0));
@@ -2177,8 +2231,80 @@ module brayer_te_tb;
       end
       wait_quiet(2000, "sequence errors behind refusals");
 
-      expect_counters(5, 2, 40, 3, 0, 1, "after errors");
+      held_beat_new_buffer();
+      expect_counters(5, 2, 40, 4, 0, 2, "after errors");
       final_checks();
+    endtask
+
+    // a segment that ends inside a beat leaves it held while other connections stream on the link
+    function automatic void hold_segment(input int link, input int cport, input int count);
+      device_manual(link, cport, device_seq[link * 64 + cport], count, 0, 1);
+    endfunction
+
+    function automatic void stream(input int link, input int cport, input int words);
+      int conn = link * 64 + cport;
+      device_plan[conn] += words;
+      device_segment_words[conn] = 8;
+      if (!(generate_cports[link].size() > 0 && cport inside {generate_cports[link]}))
+        generate_cports[link].push_back(cport);
+      generate_on[link] = 1;
+    endfunction
+
+    task automatic wait_credit(input int conn, input int words);
+      `WAIT_UNTIL(credit_from_engine[conn] == longint'(words), 1000, $sformatf("credit on connection %0d", conn))
+    endtask
+
+    // the held beat of a buffer that a cut segment ended, when a new buffer is posted for its connection
+    task automatic held_beat_new_buffer();
+      logic [47:0] old_beat = receive_buffer(106, 0) + 48'd32;
+      longint posted;
+      longint taken;
+      longint held_at;
+      longint first_new;
+      logic [31:0] strobes;
+      int idle;
+      map_queue_pair(40, 1, 42);
+      map_queue_pair(42, 1, 43);
+      write_routes();
+      cfg_sync();
+      post_buffer(40, 9, receive_buffer(106, 0));
+      post_buffer(42, 512, receive_buffer(107, 0));
+      wait_credit(106, 9);
+      wait_credit(107, 512);
+
+      // five words leave lane 0 of beat 1 held, and a cut segment of four accepted words ends the buffer
+      taken = g_link[1].peer.words_to_engine;
+      hold_segment(1, 42, 5);
+      expect_evt(event_word(TRUNCATED, 1, 0));
+      device_cut(1, 42, 1);
+      stream(1, 43, 400);
+      g_link[1].peer.longest_idle = 0;
+      `WAIT_UNTIL(g_link[1].peer.words_to_engine >= taken + 9, 200, "the cut segment")
+      wait_cycles(40);
+      buffer_open[106] = 0;
+      if (memory.beat_writes(old_beat, 0) != 0)
+        fail("held beat written before the new buffer was posted, with the link busy");
+      post_buffer(40, 16, receive_buffer(106, 1));
+      `WAIT_UNTIL(host.pending() == 0 && !host.presenting, 100, "the new receive entry")
+      posted = entry_accept_cycle[entries_accepted - 1];
+      wait_cycles(FLUSH_PIPELINE_CYCLES + DRAIN_FLUSH_CYCLES);
+      idle = g_link[1].peer.longest_idle;
+      wait_credit(106, 25);
+      hold_segment(1, 42, 8);
+      wait_quiet(3000, "held beat and a new buffer");
+
+      // written once with its own lane, within the entry's latency, and ahead of every beat of the new buffer
+      memory.beat_write(receive_buffer(106, 1), 0, 0, first_new, strobes);
+      memory.beat_write(old_beat, 0, 0, held_at, strobes);
+      if (memory.beat_writes(old_beat, 0) != 1)
+        fail($sformatf("held beat of a buffer ended by a cut segment written %0d times", memory.beat_writes(old_beat, 0)));
+      else if (held_at < posted || held_at > posted + FLUSH_PIPELINE_CYCLES + DRAIN_FLUSH_CYCLES || held_at >= first_new)
+        fail($sformatf("held beat written at %0d: entry taken at %0d, first beat of the new buffer at %0d", held_at,
+                       posted, first_new));
+      if (strobes != lane_strobes(0, 1))
+        fail($sformatf("held beat written with strobes %h, expected lane 0", strobes));
+      if (idle != 0)
+        fail($sformatf("bench: link 1 had nothing to offer for %0d cycles while the beat was held", idle));
     endtask
 
     // resets run
@@ -2311,6 +2437,7 @@ module brayer_te_tb;
       bring_up(0);
       reset_traffic(4, 10);
       wait_quiet(8000, "traffic after both resets");
+      held_beats_at_reset();
 
       // rst_n after word 4 of a nine-word segment, the stack offering the rest
       set_tx_ready(0, 50);
@@ -2533,6 +2660,7 @@ module brayer_te_tb;
       `WAIT_UNTIL(tx_expect_q[134].size() == 6 && device_plan[133] == 0 && credit_to_engine[197] == 128, 2000,
                   "two segments of the long send")
       wait_cycles(10);
+      held_beats_before_drain();
       fork
         power_down(6000, status);
         begin
@@ -2554,6 +2682,7 @@ module brayer_te_tb;
       for (int i = 0; i < 16; i++)
         if (!memory.word_written(receive_buffer(133, 0) + 48'(8 * i)))
           fail("exhausted buffer not drained before isolation");
+      held_beats_drained();
 
       // off, with links 0 and 1 running
       wait_rail(0);
@@ -2589,6 +2718,7 @@ module brayer_te_tb;
         fail($sformatf("after rst_n with the rail off POWER_STATUS reads %h", status));
       power_up();
       background(1);
+      held_beats_before_abort();
 
       // a send that never gets credit runs into the timeout
       cfg_write(REG_DRAIN_TIMEOUT, 300);
@@ -2598,12 +2728,133 @@ module brayer_te_tb;
       power_down(3000, status, 300);
       if (!status[2])
         fail($sformatf("power-down with a stuck send did not time out, POWER_STATUS %h", status));
+      held_beats_aborted();
       wait_quiet(8000, "abort");
       cfg_expect(REG_ABORTS, 1, "ABORTS");
       wait_rail(0);
       power_faults();
       stop_traffic();
       final_checks();
+    endtask
+
+    // beats held in link 1's drain at rst_n are discarded: written neither before the reset, with the link busy,
+    // nor after it
+    task automatic held_beats_at_reset();
+      logic [47:0] held [2];
+      longint since = cycle;
+      longint reset_at;
+      held[0] = receive_buffer(74, 7) + 48'd32;
+      held[1] = receive_buffer(75, 7) + 48'd32;
+      map_queue_pair(10, 1, 10);
+      map_queue_pair(12, 1, 11);
+      map_queue_pair(14, 1, 12);
+      write_routes();
+      cfg_sync();
+      post_buffer(10, 64, receive_buffer(74, 7));
+      post_buffer(12, 64, receive_buffer(75, 7));
+      post_buffer(14, 512, receive_buffer(76, 7));
+      wait_credit(74, 64);
+      wait_credit(75, 64);
+      wait_credit(76, 512);
+      hold_segment(1, 10, 5);
+      hold_segment(1, 11, 6);
+      stream(1, 12, 400);
+      wait_cycles(80);
+      for (int i = 0; i < 2; i++)
+        if (memory.beat_writes(held[i], since) != 0)
+          fail($sformatf("beat of connection %0d written before the reset, with the link busy", 74 + i));
+      if (device_plan[76] == 0)
+        fail("bench: link 1 quiet before the reset");
+      reset_at = cycle;
+      core_reset_begin();
+      wait_cycles(CORE_RESET_CYCLES - 1);
+      core_reset_end();
+      wait_cycles(200);
+      for (int i = 0; i < 2; i++)
+        if (memory.beat_writes(held[i], reset_at) != 0)
+          fail($sformatf("beat of connection %0d held at a reset was written", 74 + i));
+      reset_routes();
+      bring_up(0);
+    endtask
+
+    // beats held in link 2's drain when a power-down starts are written before isolation. Connections 152 and 153
+    // end a segment inside a beat, and 154 streams until the receive step closes the port, so that the link never
+    // goes quiet before it
+    task automatic held_beats_before_drain();
+      map_queue_pair(80, 2, 24);
+      map_queue_pair(82, 2, 25);
+      map_queue_pair(84, 2, 26);
+      write_routes();
+      cfg_sync();
+      post_buffer(80, 64, receive_buffer(152, 0));
+      post_buffer(82, 64, receive_buffer(153, 0));
+      post_buffer(84, 1024, receive_buffer(154, 0));
+      wait_credit(152, 64);
+      wait_credit(153, 64);
+      wait_credit(154, 1024);
+      hold_segment(2, 24, 5);
+      hold_segment(2, 25, 6);
+      stream(2, 26, 1024);
+      wait_cycles(40);
+      if (memory.beat_writes(receive_buffer(152, 0) + 48'd32, 0) != 0
+          || memory.beat_writes(receive_buffer(153, 0) + 48'd32, 0) != 0)
+        fail("held beats written before the power-down, with link 2 busy");
+    endtask
+
+    // the streaming connection's words that the stack still holds were never taken; every word taken is written
+    task automatic held_beats_drained();
+      int untaken = 0;
+      logic [47:0] taken_end;
+      for (int i = 0; i < 5; i++)
+        if (!memory.word_written(receive_buffer(152, 0) + 48'(8 * i)))
+          fail($sformatf("word %0d of connection 152 not written before isolation", i));
+      for (int i = 0; i < 6; i++)
+        if (!memory.word_written(receive_buffer(153, 0) + 48'(8 * i)))
+          fail($sformatf("word %0d of connection 153 not written before isolation", i));
+      foreach (g_link[2].peer.offer_q[i])
+        if (!g_link[2].peer.offer_q[i][65])
+          untaken++;
+      taken_end = buffer_next[154] - 48'(8 * untaken);
+      if (device_plan[154] == 0 && untaken == 0)
+        fail("bench: connection 154 stopped before the receive step");
+      for (logic [47:0] address = receive_buffer(154, 0); address < taken_end; address += 8)
+        if (!memory.word_written(address)) begin
+          fail($sformatf("word %h of connection 154 taken but not written before isolation", address));
+          break;
+        end
+      memory.forget_range(taken_end, untaken);
+      g_link[2].peer.offer_q = {};
+      device_plan[154] = 0;
+    endtask
+
+    // beats held in link 2's drain when the drain timeout raises abort are discarded and never written.
+    // Connection 150 streams through the timeout, so that the link does not go quiet before the abort
+    task automatic held_beats_before_abort();
+      map_queue_pair(60, 2, 20);
+      map_queue_pair(62, 2, 21);
+      map_queue_pair(64, 2, 22);
+      write_routes();
+      cfg_sync();
+      post_buffer(60, 64, receive_buffer(148, 0));
+      post_buffer(62, 64, receive_buffer(149, 0));
+      post_buffer(64, 1024, receive_buffer(150, 0));
+      wait_credit(148, 64);
+      wait_credit(149, 64);
+      wait_credit(150, 1024);
+      hold_segment(2, 20, 5);
+      hold_segment(2, 21, 6);
+      stream(2, 22, 1024);
+    endtask
+
+    task automatic held_beats_aborted();
+      if (memory.beat_writes(receive_buffer(148, 0) + 48'd32, 0) != 0
+          || memory.beat_writes(receive_buffer(149, 0) + 48'd32, 0) != 0)
+        fail("beats held on link 2 at the abort were written");
+      if (device_plan[150] == 0)
+        fail("bench: connection 150 stopped before the abort");
+      memory.forget_link(2'd2);
+      g_link[2].peer.offer_q = {};
+      device_plan[150] = 0;
     endtask
 
     // the rail fails without a power-down
@@ -3042,6 +3293,210 @@ module brayer_te_tb;
       buffer_left[conn] -= 4;
     endfunction
 
+    function automatic logic [31:0] lane_strobes(input int first, input int count);
+      logic [31:0] strobes = 0;
+      for (int lane = first; lane < first + count && lane < 4; lane++)
+        strobes[8*lane +: 8] = 8'hFF;
+      return strobes;
+    endfunction
+
+    // a configuration context write for a connection with a held beat writes the beat with its old address and
+    // strobes, and the connection's next segment writes the rest of it as a second beat
+    task automatic held_beat_context_write();
+      logic [47:0] held = receive_buffer(100, 0) + 48'd32;
+      longint offered;
+      longint answered;
+      longint written_at;
+      logic [31:0] strobes;
+      int idle;
+      map_queue_pair(70, 1, 36);
+      map_queue_pair(72, 1, 37);
+      write_routes();
+      cfg_sync();
+      post_buffer(70, 64, receive_buffer(100, 0));
+      post_buffer(72, 512, receive_buffer(101, 0));
+      wait_credit(100, 64);
+      wait_credit(101, 512);
+      hold_segment(1, 36, 6);
+      stream(1, 37, 400);
+      g_link[1].peer.longest_idle = 0;
+      wait_cycles(60);
+      offered = cycle;
+      context_write(100, 0, tx_seq[100]);
+      cfg_sync();
+      answered = cycle;
+      idle = g_link[1].peer.longest_idle;
+      wait_cycles(FLUSH_PIPELINE_CYCLES);
+      memory.beat_write(held, 0, 0, written_at, strobes);
+      if (written_at < offered || written_at > answered + FLUSH_PIPELINE_CYCLES)
+        fail($sformatf("held beat written at %0d, context write sent at %0d and done by %0d", written_at, offered, answered));
+      if (strobes != lane_strobes(0, 2))
+        fail($sformatf("held beat written with strobes %h at a context write, expected %h", strobes, lane_strobes(0, 2)));
+      if (idle != 0)
+        fail($sformatf("bench: link 1 had nothing to offer for %0d cycles while the beat was held", idle));
+      hold_segment(1, 36, 6);
+      wait_quiet(3000, "held beat and a context write");
+      memory.beat_write(held, 0, 1, written_at, strobes);
+      if (memory.beat_writes(held, 0) != 2 || strobes != lane_strobes(2, 2))
+        fail($sformatf("beat continued after a context write: %0d writes, second strobes %h", memory.beat_writes(held, 0),
+                       strobes));
+    endtask
+
+    // held beats of several connections on a link that goes quiet are written after DRAIN_FLUSH_CYCLES, each with
+    // the lanes it has, and each connection's next segment writes the rest of its beat as a second beat
+    task automatic held_beats_quiet();
+      int counts [4] = '{5, 6, 7, 9};
+      int more [4] = '{3, 2, 1, 3};
+      logic [47:0] beats [4];
+      longint last;
+      longint since = cycle;
+      longint written_at;
+      logic [31:0] strobes;
+      for (int i = 0; i < 4; i++)
+        map_queue_pair(60 + 2 * i, 1, 20 + i);
+      write_routes();
+      cfg_sync();
+      for (int i = 0; i < 4; i++)
+        post_buffer(60 + 2 * i, 64, receive_buffer(84 + i, 0));
+      for (int i = 0; i < 4; i++) begin
+        wait_credit(84 + i, 64);
+        beats[i] = receive_buffer(84 + i, 0) + 48'(32 * (counts[i] / 4));
+      end
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++)
+        hold_segment(1, 20 + i, counts[i]);
+      `WAIT_UNTIL(g_link[1].peer.offer_q.size() == 0, 200, "the segments that leave beats held")
+      last = g_link[1].peer.last_to_engine_cycle;
+      `WAIT_UNTIL(memory.beat_writes(beats[0], since) > 0 && memory.beat_writes(beats[1], since) > 0
+                  && memory.beat_writes(beats[2], since) > 0 && memory.beat_writes(beats[3], since) > 0,
+                  DRAIN_FLUSH_CYCLES + FLUSH_PIPELINE_CYCLES + 200, "the held beats of a quiet link")
+      wait_cycles(20);
+      for (int i = 0; i < 4; i++) begin
+        memory.beat_write(beats[i], since, 0, written_at, strobes);
+        if (memory.beat_writes(beats[i], since) != 1 || strobes != lane_strobes(0, counts[i] % 4))
+          fail($sformatf("quiet link: beat %h of connection %0d written %0d times, strobes %h", beats[i], 84 + i,
+                         memory.beat_writes(beats[i], since), strobes));
+        if (written_at - last < DRAIN_FLUSH_CYCLES
+            || written_at - last > DRAIN_FLUSH_CYCLES + FLUSH_PIPELINE_CYCLES + 2 * $size(counts))
+          fail($sformatf("quiet link: beat of connection %0d written %0d cycles after the last word, flush after %0d",
+                         84 + i, written_at - last, DRAIN_FLUSH_CYCLES));
+      end
+      for (int i = 0; i < 4; i++)
+        hold_segment(1, 20 + i, more[i]);
+      wait_quiet(1000, "held beats continued after a flush");
+      for (int i = 0; i < 4; i++) begin
+        memory.beat_write(beats[i], since, 1, written_at, strobes);
+        if (memory.beat_writes(beats[i], since) != 2 || strobes != lane_strobes(counts[i] % 4, more[i]))
+          fail($sformatf("quiet link: beat %h continued with %0d writes, second strobes %h, expected %h", beats[i],
+                         memory.beat_writes(beats[i], since), strobes, lane_strobes(counts[i] % 4, more[i])));
+      end
+    endtask
+
+    // a held beat that the connection's next segment ends its buffer in is written once, then RECV_DONE
+    task automatic held_beat_buffer_end();
+      logic [47:0] held = receive_buffer(92, 0) + 48'd32;
+      longint since = cycle;
+      longint written_at;
+      logic [31:0] strobes;
+      map_queue_pair(84, 1, 28);
+      map_queue_pair(86, 1, 29);
+      write_routes();
+      cfg_sync();
+      post_buffer(84, 7, receive_buffer(92, 0));
+      post_buffer(86, 64, receive_buffer(93, 0));
+      wait_credit(92, 7);
+      wait_credit(93, 64);
+      hold_segment(1, 28, 5);
+      hold_segment(1, 29, 6);
+      hold_segment(1, 28, 2);
+      wait_quiet(1000, "held beat at the end of its buffer");
+      memory.beat_write(held, since, 0, written_at, strobes);
+      if (memory.beat_writes(held, since) != 1 || strobes != lane_strobes(0, 3))
+        fail($sformatf("held beat that ends its buffer written %0d times, first strobes %h", memory.beat_writes(held, since),
+                       strobes));
+    endtask
+
+    // interleaved connections on links 0 and 1, lengths not a multiple of four: with up to HOLD_ENTRIES a link
+    // every beat is written once and in address order, and with more the data is still right
+    task automatic merge_interleaved();
+      int lengths [4][6] = '{'{5, 7, 9, 11, 0, 0}, '{6, 10, 13, 3, 0, 0}, '{5, 6, 7, 9, 10, 0}, '{3, 5, 6, 7, 9, 11}};
+      int segments = 10;
+      int conns [$];
+      int qp = 120;
+      longint since;
+      int idle [2];
+      for (int round = 0; round < 2; round++) begin
+        conns = {};
+        for (int link = 0; link < 2; link++)
+          for (int i = 0; i < 6 && lengths[2 * round + link][i] > 0; i++) begin
+            int conn = link * 64 + 40 + 8 * round + i;
+            map_queue_pair(qp + 2 * conns.size(), link, conn % 64);
+            device_segment_words[conn] = lengths[2 * round + link][i];
+            conns.push_back(conn);
+          end
+        write_routes();
+        cfg_sync();
+        foreach (conns[i])
+          post_buffer(qp + 2 * i, segments * device_segment_words[conns[i]], receive_buffer(conns[i], 0));
+        qp += 2 * conns.size();
+        foreach (conns[i])
+          wait_credit(conns[i], segments * device_segment_words[conns[i]]);
+        wait_cycles(40);
+        since = cycle;
+        foreach (conns[i]) begin
+          device_plan[conns[i]] = segments * device_segment_words[conns[i]];
+          generate_cports[conns[i] / 64].push_back(conns[i] % 64);
+        end
+        g_link[0].peer.longest_idle = 0;
+        g_link[1].peer.longest_idle = 0;
+        generate_on = 4'h3;
+        fork
+          wait_generated(0, idle[0]);
+          wait_generated(1, idle[1]);
+        join
+        wait_quiet(4000, $sformatf("interleaved connections, round %0d", round));
+        if (idle[0] != 0 || idle[1] != 0)
+          fail($sformatf("bench: links 0 and 1 had nothing to offer for %0d and %0d cycles during the merge", idle[0],
+                         idle[1]));
+        if (round == 0)
+          foreach (conns[i])
+            check_merged(conns[i], segments * device_segment_words[conns[i]], since);
+      end
+    endtask
+
+    task automatic wait_generated(input int link, output int idle);
+      int left;
+      do begin
+        @(negedge clk);
+        left = 0;
+        foreach (generate_cports[link][i])
+          left += device_plan[link * 64 + generate_cports[link][i]];
+      end while (left > 0);
+      case (link)
+        0: idle = g_link[0].peer.longest_idle;
+        default: idle = g_link[1].peer.longest_idle;
+      endcase
+    endtask
+
+    // every beat of a buffer written exactly once, in address order
+    function automatic void check_merged(input int conn, input int words, input longint since);
+      logic [47:0] base = receive_buffer(conn, 0);
+      longint previous = -1;
+      longint written_at;
+      logic [31:0] strobes;
+      for (int beat = 0; beat < (words + 3) / 4; beat++) begin
+        memory.beat_write(base + 48'(32 * beat), since, 0, written_at, strobes);
+        if (memory.beat_writes(base + 48'(32 * beat), since) != 1) begin
+          fail($sformatf("connection %0d: beat %0d of its buffer written %0d times", conn, beat,
+                         memory.beat_writes(base + 48'(32 * beat), since)));
+          return;
+        end
+        if (written_at <= previous)
+          fail($sformatf("connection %0d: beat %0d written at %0d, before the beat ahead of it", conn, beat, written_at));
+        previous = written_at;
+      end
+    endfunction
+
     // short message flushed from the drain
     task automatic test_flush();
       longint last_word;
@@ -3073,6 +3528,10 @@ module brayer_te_tb;
       generate_cports[1].push_back(9);
       generate_cports[0].push_back(9);
       generate_on = 4'h3;
+      final_checks();
+      held_beats_quiet();
+      held_beat_buffer_end();
+      merge_interleaved();
       final_checks();
     endtask
 
@@ -3603,7 +4062,7 @@ module brayer_te_tb;
         segment = {};
         repeat (size_q.pop_front())
           segment.push_back(word_q.pop_front());
-        engine_segment(link, segment, cycle_q.pop_front(), end_q.pop_front());
+        engine_segment(link, segment, cycle_q.pop_front(), end_q.pop_front(), segment_cut(link));
       end
       while (header_q.size() > 0)
         device_header_taken(link, header_q.pop_front());

@@ -35,6 +35,9 @@ module link_peer #(
   int segment_size_q[$];
   longint segment_cycle_q[$];
   longint segment_end_q[$];
+  // a segment whose final word came without last is cut
+  logic segment_cut_q[$];
+  int segments_cut = 0;
   logic [63:0] assembly[$];
   longint assembly_cycle = 0;
   logic assembly_open = 0;
@@ -57,6 +60,9 @@ module link_peer #(
   longint words_to_engine = 0;
   longint words_from_engine = 0;
   longint last_to_engine_cycle = 0;
+  // longest run of cycles with no word to offer, cleared by the test
+  int idle_run = 0;
+  int longest_idle = 0;
 
   // trace assembly
   logic [63:0] rx_trace_words[$];
@@ -108,12 +114,15 @@ module link_peer #(
       return;
     end
     assembly.push_back(data);
-    if (last) begin
+    if (last || (assembly[0][41:37] != 0 && assembly.size() == int'(assembly[0][41:37]) + 1)) begin
       foreach (assembly[i])
         segment_word_q.push_back(assembly[i]);
       segment_size_q.push_back(assembly.size());
       segment_cycle_q.push_back(assembly_cycle);
       segment_end_q.push_back(cycle);
+      segment_cut_q.push_back(!last);
+      if (!last)
+        segments_cut++;
       assembly_open = 0;
     end
   endfunction
@@ -176,6 +185,10 @@ module link_peer #(
         if (trace)
           $display("TRACE %0d TXSEG %0d%s", cycle, LINK, words_text(tx_trace_words));
         tx_trace_words = {};
+      end else if (tx_trace_words[0][41:37] != 0 && tx_trace_words.size() == int'(tx_trace_words[0][41:37]) + 1) begin
+        if (trace)
+          $display("TRACE %0d TXCUT %0d%s", cycle, LINK, words_text(tx_trace_words));
+        tx_trace_words = {};
       end
     end
   end
@@ -197,6 +210,9 @@ module link_peer #(
     end else begin
       if (!presenting && offer_q.size() > 0 && $urandom_range(99) >= gap_pct)
         presenting = 1;
+      idle_run = offer_q.size() == 0 ? idle_run + 1 : 0;
+      if (idle_run > longest_idle)
+        longest_idle = idle_run;
       if (presenting) begin
         rx_valid = 1;
         rx_first = offer_q[0][65];
