@@ -71,13 +71,14 @@ foreach inst $strip_insts {
 }
 set strip_cell_area [area_of $strip_cells]
 
-# outline of the frozen RTL, the 3:2 die that 56% starting utilization gave it; the
-# utilization below is what the current synthesis reaches in it
+# The 3:2 die that 56% starting utilization gives the RTL of release 1.1: 17,079 um2 of cells
+# and 6,742 of macros need 42,537 um2 of core, which a 259.2 x 172.8 die (120 x 80 logic columns
+# of 2.16 um) gives with 2.16 um margins. Release 1.0's 244.08 x 162.0 would start at 63%.
 set utilization 0.56
 set margin 2.16
 set grid 2.16
-set die_width 244.08
-set die_height 162.0
+set die_width 259.2
+set die_height 172.8
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$die_width - $margin}]
