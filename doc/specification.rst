@@ -1317,12 +1317,23 @@ depth").
      - 30,830
      - 15,098 um2
 
+Release 1.1 adds the drain's hold entries (four of 256 bits a link, with
+their addresses and lanes) and the transmit side's waiting entry. Its first
+synthesis, at ``WQ_DEPTH`` 2, gave 105,490 cells, 34,216 flops and
+17,081 um2 of cell area (synthesis of 4694f50), 16,604 cells, 5,098 flops and
+2,792 um2 more than release 1.0, almost all of it in the four drains. Keeping
+the transmit header behind every beat with 16 payload slots a link, the
+alternative to cut-through, would have added about 7,350 flops and 30,000
+cells in the four links (``link_tx`` synthesized alone: 13,959 cells with
+cut-through against 21,182 with 16 slots).
+
 ``WQ_DEPTH`` is 2, which gives the count nearest the plan. The plan's figure
 of 50,000 cells is corrected to the measured one, because the plan counted
 15,000 to 20,000 flops and the design has about 29,000, most of them in the
 link payload buffers (nine 256-bit beats a link), the drain registers, the
-write master's input registers and the route table. Nothing was padded or cut,
-and the locked ceiling of 100,000 cells holds at synthesis.
+write master's input registers and the route table. Nothing was padded or cut.
+The locked setting of 100,000 cells allows synthesis 1.5 times as many, which
+release 1.1 keeps with 105,490.
 
 Outline
 ~~~~~~~
@@ -1336,25 +1347,37 @@ each). The core area is
 and the die height H solves ``(1.5 H - 4.32 um)(H - 4.32 um) = A_core``, with
 the die width 1.5 H, both snapped to 2.16 um.
 
-.. list-table:: Outline from the synthesis at ``WQ_DEPTH`` 2 with the link
-   hierarchy kept
+.. list-table:: Outline from the first synthesis of each release, ``WQ_DEPTH`` 2
    :header-rows: 1
 
    * - Quantity
-     - Value
+     - Release 1.0
+     - Release 1.1
    * - cells
      - 89,056
+     - 105,490
    * - standard cell area ``A_cells``
      - 14,298 um2
+     - 17,081 um2
    * - core area ``A_core``
-     - (14,298 + 6,741.5) / 0.56 = 37,571 um2
+     - 37,571 um2
+     - 42,537 um2
    * - die
-     - about 244 x 162 um (core about 240 x 158 um)
+     - 244.08 x 162.0 um
+     - 259.2 x 172.8 um (core 254.88 x 168.48 um)
    * - switched strip
      - about 86 um wide, full core height
+     - about 95 um wide, full core height
    * - clamp channel
-     - 2.16 um wide, 980 clamps (978 on link outputs, 2 on the strip's
-       scan chains)
+     - 2.16 um wide, 980 clamps (978 on link outputs, 2 on the strip's scan
+       chains)
+     - the same
+
+In release 1.0's outline the cells of release 1.1 would start at 63%, and
+after scan, repair and the clock tree, which added 5,300 um2 in release 1.0,
+at about 77%, against 70% for release 1.0 at hand-off. The larger outline
+exceeds the specification's die area limit of 39,541 um2, which was set from
+release 1.0's synthesis, and is listed as open until the limits change.
 
 Scan flops, which are larger than the plain flops of the synthesis, and hold
 buffers come after this measure. The hold buffers at the macro inputs are

@@ -14,9 +14,9 @@ gds = "$flow/final/brayer_te.gds"
 # bumps as the power grid stage writes them to pdn/sources.toml, one point on each M9 strap
 # under a 16 um pad; make signoff stops when the two lists differ
 [power]
-sources.VDD = [["M9", 18.240, 13.500], ["M9", 12.240, 13.500], ["M9", 6.240, 13.500], ["M9", 18.240, 103.500], ["M9", 12.240, 103.500], ["M9", 6.240, 103.500], ["M9", 60.240, 58.500], ["M9", 54.240, 58.500], ["M9", 48.240, 58.500], ["M9", 60.240, 103.500], ["M9", 54.240, 103.500], ["M9", 48.240, 103.500], ["M9", 108.240, 13.500], ["M9", 102.240, 13.500], ["M9", 96.240, 13.500], ["M9", 108.240, 58.500], ["M9", 102.240, 58.500], ["M9", 96.240, 58.500], ["M9", 108.240, 148.500], ["M9", 102.240, 148.500], ["M9", 96.240, 148.500], ["M9", 150.240, 103.500], ["M9", 144.240, 103.500], ["M9", 138.240, 103.500]]
-sources.VDD_SW = [["M9", 195.600, 13.500], ["M9", 189.600, 13.500], ["M9", 183.600, 13.500], ["M9", 195.600, 58.500], ["M9", 189.600, 58.500], ["M9", 183.600, 58.500], ["M9", 195.600, 103.500], ["M9", 189.600, 103.500], ["M9", 183.600, 103.500], ["M9", 195.600, 148.500], ["M9", 189.600, 148.500], ["M9", 183.600, 148.500], ["M9", 237.600, 13.500], ["M9", 231.600, 13.500], ["M9", 237.600, 58.500], ["M9", 231.600, 58.500], ["M9", 237.600, 103.500], ["M9", 231.600, 103.500], ["M9", 237.600, 148.500], ["M9", 231.600, 148.500]]
-sources.VSS = [["M9", 15.240, 58.500], ["M9", 9.240, 58.500], ["M9", 3.240, 58.500], ["M9", 15.240, 148.500], ["M9", 9.240, 148.500], ["M9", 3.240, 148.500], ["M9", 63.240, 13.500], ["M9", 57.240, 13.500], ["M9", 51.240, 13.500], ["M9", 63.240, 148.500], ["M9", 57.240, 148.500], ["M9", 51.240, 148.500], ["M9", 105.240, 103.500], ["M9", 99.240, 103.500], ["M9", 93.240, 103.500], ["M9", 153.240, 13.500], ["M9", 147.240, 13.500], ["M9", 141.240, 13.500], ["M9", 153.240, 58.500], ["M9", 147.240, 58.500], ["M9", 141.240, 58.500], ["M9", 153.240, 148.500], ["M9", 147.240, 148.500], ["M9", 141.240, 148.500]]
+sources.VDD = [["M9", 24.240, 18.900], ["M9", 18.240, 18.900], ["M9", 12.240, 18.900], ["M9", 24.240, 108.900], ["M9", 18.240, 108.900], ["M9", 12.240, 108.900], ["M9", 66.240, 63.900], ["M9", 60.240, 63.900], ["M9", 66.240, 108.900], ["M9", 60.240, 108.900], ["M9", 114.240, 18.900], ["M9", 108.240, 18.900], ["M9", 102.240, 18.900], ["M9", 114.240, 63.900], ["M9", 108.240, 63.900], ["M9", 102.240, 63.900], ["M9", 114.240, 153.900], ["M9", 108.240, 153.900], ["M9", 102.240, 153.900], ["M9", 156.240, 108.900], ["M9", 150.240, 108.900]]
+sources.VDD_SW = [["M9", 202.080, 18.900], ["M9", 196.080, 18.900], ["M9", 190.080, 18.900], ["M9", 202.080, 63.900], ["M9", 196.080, 63.900], ["M9", 190.080, 63.900], ["M9", 202.080, 108.900], ["M9", 196.080, 108.900], ["M9", 190.080, 108.900], ["M9", 202.080, 153.900], ["M9", 196.080, 153.900], ["M9", 190.080, 153.900], ["M9", 250.080, 18.900], ["M9", 244.080, 18.900], ["M9", 238.080, 18.900], ["M9", 250.080, 63.900], ["M9", 244.080, 63.900], ["M9", 238.080, 63.900], ["M9", 250.080, 108.900], ["M9", 244.080, 108.900], ["M9", 238.080, 108.900], ["M9", 250.080, 153.900], ["M9", 244.080, 153.900], ["M9", 238.080, 153.900]]
+sources.VSS = [["M9", 21.240, 63.900], ["M9", 15.240, 63.900], ["M9", 21.240, 153.900], ["M9", 15.240, 153.900], ["M9", 69.240, 18.900], ["M9", 63.240, 18.900], ["M9", 57.240, 18.900], ["M9", 69.240, 153.900], ["M9", 63.240, 153.900], ["M9", 57.240, 153.900], ["M9", 111.240, 108.900], ["M9", 105.240, 108.900], ["M9", 159.240, 18.900], ["M9", 153.240, 18.900], ["M9", 147.240, 18.900], ["M9", 159.240, 63.900], ["M9", 153.240, 63.900], ["M9", 147.240, 63.900], ["M9", 159.240, 153.900], ["M9", 153.240, 153.900], ["M9", 147.240, 153.900]]
 
 [[macro]]
 name = "fakeregfile_128x64"
