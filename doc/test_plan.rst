@@ -10,8 +10,8 @@ driven on ``tck`` at 40 ns with TMS and TDI changed 10 ns after the rising
 edge, inside the 16 ns input budget. Configuration segments travel on CPort 0
 of link 0. The bench is built by ``make -f tb/bench.mk bench`` and runs once
 for each entry of the list printed by ``make -f tb/bench.mk bench-plusargs``,
-with ``+period_ns=1.111`` added. The twelve runs take about 7 s together, 3 s
-of them the sweep, and building the bench takes about 16 s with four jobs.
+with ``+period_ns=1.111`` added. The twelve runs take about 9 s together, 4 s
+of them the sweep, and building the bench takes about 17 s with four jobs.
 
 The behavioural model of the window macro (fakeram_256x64) takes
 ``+ram_fault=PATH:AGGRESSOR:VICTIM``, which gives every instance whose path
@@ -52,10 +52,12 @@ Checks in every run
        ``awid``; every expected word written by the end
      - ``axi_memory``
    * - every segment from the engine: ``first`` and ``last``, length,
-       reserved bits, CPort, sequence number, payload against memory, error
-       bit exactly when a spanned beat had an error response, words within
-       the credit that the device returned; a credit-only segment carries
-       credit
+       reserved bits, CPort, sequence number, payload against memory, words
+       within the credit that the device returned; the header error bit when
+       the beat of the first word had an error response, and a segment
+       without ``last`` on its final word when a later beat's error response
+       came after the header left, and neither without an error response; a
+       credit-only segment carries credit
      - bench, per link and connection
    * - credit returned by the engine never exceeds the buffers posted (and
        configured ``owed``), none while grants are stopped, all of it by the
@@ -63,7 +65,8 @@ Checks in every run
      - bench
    * - every event expected; SEND_DONE only after the last word of its send
        has left, READ_ERROR before SEND_DONE, WRITE_ERROR before the RECV_DONE
-       of its buffer, RECV_DONE only once the whole buffer is written; ABORTED
+       of its buffer, RECV_DONE only once the whole buffer is written and
+       after the B response of the beat that ends it; ABORTED
        with the words not sent; no expected event missing at the end
      - bench
    * - ``wq_ready`` high while the ingress holds only sends offered under
@@ -119,17 +122,18 @@ Runs
        worse) and fails above 8.
      - R4
      -
-     - pass, 6
+     - pass, 5
    * - ``+test=bounds``
      - The nine-word measurement of release 1.0: as the workload with
        nine-word segments and single-segment sends, some of whose reads
-       cross a 4 KB page (``FIGURE nine_word_words_per_cycle``). Then, at a
-       read latency of 16 cycles, buffer turnover and a fifth interleaved
-       connection, each printed with its bound (see Throughput runs).
+       cross a 4 KB page (``FIGURE nine_word_words_per_cycle``, the transmit
+       side at its bound, receive 1.0000). Then, at a read latency of 16
+       cycles, buffer turnover and eight interleaved connections a link for
+       the merge limit, each printed with its bound (see Throughput runs).
      - R2, T3, T4
      -
-     - pass, 0.8333; turnover 0.726 (bound 0.726); five connections 0.833
-       (bound 1.000)
+     - pass, 0.8333; turnover 0.805 (bound 0.805); eight connections 0.937
+       (bound 0.952)
    * - ``+test=config``
      - A configuration packet (route write and reads) and a send entry
        offered in the last reset cycle: the send is refused UNMAPPED, the
@@ -146,15 +150,23 @@ Runs
        holds a power-down with DRAIN_TIMEOUT 0xFFFF until it times out
        (ABORTS 1). Fifteen context writes and reads through the fifth port
        while ten receive entries post to both banks. All 256 routes written,
-       some invalid, and read back.
+       some invalid, and read back. A configuration context write for a
+       connection of link 1 with a held beat of two words, while another
+       connection streams on the link: the beat is written with its two
+       lanes no later than 24 cycles after the write is answered, and the
+       connection's next segment writes the other two lanes as a second
+       beat.
      - R3
      -
      - pass
    * - ``+test=errors``
      - Sequence wrap from 16'hFFFD both ways, a sequence error, a credit
        error, a segment with no buffer, a credit-only segment with any
-       sequence number whose credit releases waiting sends, SLVERR on the
-       second beat of a segment (header error bit, READ_ERROR, AXI_ERRORS),
+       sequence number whose credit releases waiting sends. SLVERR on the
+       second beat of a send, returned 40 cycles after the first so that the
+       header has left: the segment goes out in full without ``last``, the
+       next one in sequence (READ_ERROR, AXI_ERRORS). SLVERR on the beat of a
+       segment's first word sets its header error bit, with no cut segment.
        SLVERR on the first and on the last write beat of a buffer
        (WRITE_ERROR, then RECV_DONE), a segment cut by the next ``first``
        (TRUNCATED), a received segment with the error bit (delivered,
@@ -162,8 +174,14 @@ Runs
        bits 8, 16 and 24, filled by one- and two-word segments back to back.
        AR, AW and W ready 30 to 40% of cycles with traffic both ways on links
        0 and 1. Four sequence errors on link 1 while refusals take the event
-       queue in every cycle. Counters.
-     - R9
+       queue in every cycle. A nine-word buffer on link 1 whose five-word
+       segment leaves lane 0 of a beat held and whose next segment, four
+       words with ``last`` on the second, ends the buffer at its header,
+       while another connection streams: the held beat is not written before
+       the next receive entry for the connection, which is taken with no
+       RECV_BUSY, and is then written once with lane 0, within 40 cycles and
+       ahead of the new buffer's first beat, with no RECV_DONE. Counters.
+     - R9, T2
      -
      - pass
    * - ``+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3``
@@ -176,8 +194,11 @@ Runs
        offers words 5 to 9 (made to look like configuration commands), then
        a configuration segment; a send cut on the transmit side. ``rst_n``
        with and without ``test_mode``: the ports open no later than the third
-       edge, and earlier with the synchronizer bypassed.
-     - R3, R7
+       edge, and earlier with the synchronizer bypassed. Two connections of
+       link 1 holding partial beats of five and six words while a third
+       streams, then ``rst_n``: the held beats are written neither before the
+       reset nor after it.
+     - R3, R7, T5
      - S2
      - pass
    * - ``+test=crossing``
@@ -215,8 +236,14 @@ Runs
        abort must be isolated within DRAIN_TIMEOUT and 64 cycles of its write.
        The rail failing at each of 16 cycles from its rise through the reset
        hold into the powered step, and in the receive, sends and ingress
-       steps of a drain, each going to isolation without an abort.
-     - R5, R6
+       steps of a drain, each going to isolation without an abort. Before
+       the first power-down two connections of link 2 hold partial beats of
+       five and six words while a third streams until the receive step
+       closes the port: every word taken, held ones included, is written
+       before isolation. Before the timed-out power-down the same pattern on
+       three other connections: the held beats are discarded at the abort
+       and never written.
+     - R5, R6, T5
      - S4
      - pass
    * - ``+test=mbist +ram_fault=u_link3.u_window.u_window_odd:0:1``
@@ -263,8 +290,18 @@ Runs
      - A nine-word segment into a 64-word buffer on link 1 (and a five-word
        one on link 0), then silence: the last word must reach memory within
        16 + 24 cycles of its arrival; repeated so that later data continues
-       at the next word, then the buffers are filled to RECV_DONE.
-     - R2
+       at the next word, then the buffers are filled to RECV_DONE. Held
+       beats on link 1: four connections leave partial beats of 5, 6, 7 and 9
+       words and the link goes quiet, so each beat is written once with its
+       lanes, 16 to 48 cycles after the last word, and each connection's next
+       segment writes the rest as a second beat; a seven-word buffer whose
+       held beat the connection's next segment ends is written once with
+       three lanes, then RECV_DONE. Interleaved connections with lengths that
+       are not a multiple of four, four on each of links 0 and 1 (5, 7, 9,
+       11 and 3, 6, 10, 13 words), ten segments each with the links never
+       idle: every beat written once and in address order. Then five on link
+       0 and six on link 1, beyond the hold entries, with the data checked.
+     - R2, T4
      - S3
      - pass, 33 cycles
    * - ``+test=sweep``
@@ -279,12 +316,12 @@ Runs
        for ``wq_ready``.
      - T1, T3, T4
      -
-     - pass, 0.596
+     - pass, 1.000
 
 Findings R10 to R12 concern the floorplan, the cell count and the power grid
 and are not covered by the testbench.
 
-Every run passes on the RTL as it stands.
+Every run passes on the RTL of commit 6e587c2 (release 1.1).
 
 Observations that the specification leaves open and the bench does not
 judge:
@@ -328,9 +365,11 @@ alignments that the length returns to (k x 4 / gcd(L, 4) segments, at least
 512 words), and is timed where the first payload word of its first and last
 segment is written to memory. The receive port is not a good place to time
 it, because the 512-word reassembly window lets the port run at one word a
-cycle for hundreds of cycles after a slower drain has fallen behind: the
-nine-word measurement reads 0.844 at its receive ports over 900 cycles
-against 0.833 sustained. In a steady state the two rates are equal.
+cycle for hundreds of cycles after a slower drain has fallen behind. On the
+RTL of release 1.0 (commit 0cc5d3d), whose drain wrote a partial beat at
+every change of connection, the nine-word measurement read 0.844 at its
+receive ports over 900 cycles against 0.833 sustained. In a steady state the
+two rates are equal.
 ``+warm_words`` and ``+window_words`` lengthen both windows for a run by
 hand.
 
@@ -340,42 +379,39 @@ the figure, at exactly 1 it is listed as "no margin", and above 1 as "bound";
 neither of the last two enters the figure. 4 KB sends and the receive
 patterns are always below 1. Each line gives the pattern, L, the
 connections, n, the least rate of the four links, the beats a cycle asked
-and the class. On the RTL as it stands, the receive and 4 KB lines are the
-same to 0.001 with a warm-up of 200 words and windows of 1,200 words. The
-n-segment lines below 1.0 move by up to 0.025, because links that stall on
+and the class. On the RTL of commit 6e587c2, every line is the same with a
+warm-up of 200 words and windows of 1,200 words except the bound lines of
+one-segment sends, which move by up to 0.003, because links that stall on
 the shared R channel do not settle into a common period. No line changes
 between 1.000 and less.
 
-.. list-table:: Sweep on the RTL as it stands
+.. list-table:: Sweep on the RTL of commit 6e587c2
    :header-rows: 1
 
    * - Pattern
      - 1.000 at L
      - Least (L)
    * - 4 KB sends, one, two or four connections (same rates)
-     - 8, 9, 10, 12
-     - 0.596 (31)
-   * - sends of one segment
-     - 8, 11, 12, 16
-     - 0.619 (25, bound)
-   * - sends of two segments
-     - 8, 10, 12, 16
-     - 0.625 (31, no margin)
-   * - sends of three segments
-     - 8, 9, 12
-     - 0.609 (31, no margin)
-   * - receive, one connection
      - 8 to 31
      - 1.000
-   * - receive, two or four connections (same rates)
-     - 8, 12, 16, 20, 24, 28
-     - 0.833 (9)
+   * - sends of one segment
+     - 8, 11, 12, 15, 16, 19, 20, 23, 24, 27, 28, 31
+     - 0.833 (9, bound 1.200)
+   * - sends of two or three segments (same rates)
+     - 8 to 31
+     - 1.000
+   * - receive, one, two or four connections (same rates)
+     - 8 to 31
+     - 1.000
 
-The receive rates with interleaved connections are those of a drain that
-closes a partial beat at every change of connection (0.857 at 11, 0.916 at
-10). The 4 KB rates fall from 13 words on, where the nine payload slots no
-longer hide the read latency while the header waits for every beat of its
-segment, and a 4 KB send can lose two cycles where it crosses a page.
+Every line of the figure, and every line with no margin, reads 1.000. The
+bound lines of one-segment sends lie within 0.005 of the inverse of the
+beats they ask. On the RTL of release 1.0 (commit 0cc5d3d) the figure was
+0.596, at 4 KB sends of 31 words. There the 4 KB rates fell from 13 words
+on, where the nine payload slots no longer hid the read latency while the
+header waited for every beat of its segment, and the receive rates with
+interleaved connections were those of a drain that wrote a partial beat at
+every change of connection (0.833 at 9, 0.857 at 11).
 
 The bounds run measures buffer turnover on one connection a link with
 31-word segments into 512-word buffers and sends of 4 KB on the same
@@ -384,20 +420,25 @@ device starts the next buffer when the credit arrives in a transmit header.
 Over buffers 1 to 3 it prints the rate (``FIGURE turnover_words_per_cycle``),
 T_buf from the first to the last word of a buffer at the receive port,
 T_return from that last word to the next buffer's first, and the bound
-T_buf / (T_buf + T_return). It measures 0.726 with T_buf 529 and T_return
-about 197 cycles: RECV_DONE 47 cycles after the last word, then the credit
-waits about 140 cycles for the first data header answered after the post,
-behind two slow 31-word segments. It then interleaves five connections on
+T_buf / (T_buf + T_return). It measures 0.805 with T_buf 529 and T_return
+128 cycles: RECV_DONE 47 cycles after the last word, the post 2 cycles
+later, then the credit waits about 78 cycles for the first data header
+answered after the post (0.726 with T_return about 197 on the RTL of
+release 1.0, commit 0cc5d3d). It then interleaves eight connections on
 every link with nine-word segments (``FIGURE overmerge_words_per_cycle``).
-With four hold entries only the fifth connection writes partial beats, so
-four links ask at most 0.960 beats a cycle of the W channel (bound 1.000),
-and 1.200 without any merge (bound 0.833). It measures 0.833.
+With four hold entries the other four connections write every beat that
+their segments span, so four links ask 1.050 beats a cycle of the W channel
+(bound 0.952), and 1.200 without any merge (bound 0.833). It measures 0.937.
+Five connections would ask only 0.960 beats a cycle once four merge, within
+the channel, and would not show the limit.
 
 Coverage
 --------
 
-``signoff run signoff/brayer_te.toml --only coverage`` with the run list above
-reaches 99.70% of lines (1,686 of 1,691) and 99.39% of branches (819 of 824).
+``signoff run signoff/brayer_te.toml --only coverage`` with the run list of
+commit b7f2085 reached 99.70% of lines (1,686 of 1,691) and 99.39% of
+branches (819 of 824) on the RTL of release 1.0 (commit 0cc5d3d). The line
+numbers below are of that RTL, and no figure for release 1.1 is recorded yet.
 The coupling fault of the MBIST run reaches the compare mismatch of
 ``mbist_ctrl``. Points not reached:
 
@@ -420,7 +461,7 @@ Reference model
 
 ``make -f tb/bench.mk bench-check`` runs every entry of the list again with
 ``+trace`` and checks each trace with ``model/check_trace.py``. All twelve
-pass.
+pass on commit 6e587c2.
 
 .. list-table::
    :header-rows: 1
@@ -428,29 +469,57 @@ pass.
    * - Run
      - Transfers checked
    * - workload
-     - 6,796
+     - 6,802
    * - latency
      - 3,243
    * - bounds
-     - 14,590
+     - 14,690
    * - config
-     - 73,248
+     - 73,439
    * - errors
-     - 694
+     - 884
    * - resets
-     - 4,640
+     - 4,681
    * - crossing
      - 7,171
    * - power
-     - 8,189
+     - 8,967
    * - mbist
      - 1,510
    * - credit
      - 394
    * - flush
-     - 72
+     - 820
    * - sweep
-     - 321,938
+     - 281,434
+
+A segment whose final word came without ``last`` is traced as TXCUT or
+RXCUT. A TXCUT segment with all its payload words must have a beat, other
+than that of its first word, whose error response arrived after its header
+left, and it moves the sequence number and the credit on like a
+whole segment. A shorter one is allowed only at a reset or at isolation of
+its link. A received segment that is cut (RXCUT, or RXSEG with fewer words
+than its header) has the verdict of the model's context on its header. An
+accepted header moves the sequence number and the buffer address on and
+closes the buffer that it ends, so the next receive entry is taken with no
+RECV_BUSY and that buffer gets no RECV_DONE. A refused one must raise its
+SEQ_ERROR or CREDIT_ERROR beside TRUNCATED. The specification does not say
+whether a data header with ``last`` on its own word reaches the context, so
+its error event is optional when it is refused, and the checker fails it as
+not modelled when it is in sequence and within credit.
+
+Held beats are followed for each connection. The trailing words of a
+partial beat may stay unwritten until the connection's next segment
+continues the beat, its buffer ends, a receive entry or configuration
+context write for the connection is taken, the link has been quiet for 16
+cycles, or the strip is closing. A beat written in two parts needs one of
+these causes between its parts, and a beat that a receive entry or context
+write flushed must be written ahead of the beats of other connections that
+closed after it. At a core reset a held beat with no such cause is
+discarded, and every other accepted word must have been written.
+``make -f model/model.mk model-test`` runs the model's unit tests and the
+cases in ``tests/cases/trace``, each bad case with the message that it must
+fail with.
 
 The trace has no line for the rail. A power-up written while sends of links
 2 and 3 are still draining is ignored by the engine unless the rail has failed
@@ -465,9 +534,11 @@ Mutants
 -------
 
 ``signoff run signoff/brayer_te.toml --only bench,mutants`` with the run list
-above catches all 30 mutants drawn over all modules (26 needed) and 19 of the
-20 in control logic (14 needed). Eight more were proved equivalent and
-replaced. The checks below catch mutants that survived earlier runs.
+of commit 49e2b45 caught all 30 mutants drawn over all modules (26 needed)
+and 19 of the 20 in control logic (14 needed). The line numbers below are of
+the RTL of that commit, and no figure for release 1.1 is recorded yet. Eight
+more were proved equivalent and replaced. The checks below catch mutants
+that survived earlier runs.
 
 .. list-table::
    :header-rows: 1

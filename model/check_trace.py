@@ -250,7 +250,6 @@ class LinkState:
 class ConnState:
     def __init__(self):
         self.pending = deque()
-        self.rx_alternatives = None
         self.tx_seq_loose = False
         self.owed_loose = False
         self.deferred_post = None
@@ -619,7 +618,6 @@ class Checker:
             state.pending.clear()
             state.flush_requests = []
             state.partial = None
-            state.rx_alternatives = None
             state.tx_seq_loose = False
             state.owed_loose = False
             state.deferred_post = None
@@ -777,18 +775,39 @@ class Checker:
             self.note_context(conn, record.hi)
             return
         words = len(payload)
-        if state.rx_alternatives and not self.resolve_rx_alternatives(record, header, conn):
-            return
-        extra = self.future_grants(conn, record.hi + GRANT_SLACK)
-        status = context.rx_verdict(header.sequence, words, extra)
-        bound = None
-        if status == bm.RX_ACCEPTED and context.rx_verdict(header.sequence, words) == bm.RX_CREDIT_ERROR:
-            bound = self.find_event([Event(bm.CREDIT_ERROR, conn, words)], record.lo)
-            if bound is not None:
-                status = bm.RX_CREDIT_ERROR
+        status, bound = self.rx_status(record, header, conn)
         if status != bm.RX_ACCEPTED:
             self.tally["received segments rejected"] += 1
+            self.rx_rejected(record, header, conn, status, bound)
+            return
+        self.tally["received segments accepted"] += 1
+        if header.error:
+            delivered.minimum = 1
+        first, closed = self.rx_accepted(record, header, conn)
+        spans = self.delivered[record.link]
+        start = max(record.cycle, spans[-1][1] if spans else record.cycle)
+        spans.append((start, start + words))
+        for index, data in enumerate(payload):
+            state.pending.append(PendingWord(first + index, data, record.cycle, closed and index == words - 1, drained=start + index))
+
+    def rx_status(self, record, header, conn):
+        """Verdict on a data header. A grant still on its way may decide it,
+        and then a CREDIT_ERROR in the trace binds the refusal."""
+        context = self.context(conn)
+        extra = self.future_grants(conn, record.hi + GRANT_SLACK)
+        status = context.rx_verdict(header.sequence, header.length, extra)
+        bound = None
+        if status == bm.RX_ACCEPTED and context.rx_verdict(header.sequence, header.length) == bm.RX_CREDIT_ERROR:
+            bound = self.find_event([Event(bm.CREDIT_ERROR, conn, header.length)], record.lo)
+            if bound is not None:
+                status = bm.RX_CREDIT_ERROR
+        return status, bound
+
+    def rx_rejected(self, record, header, conn, status, bound):
+        context = self.context(conn)
+        words = header.length
         if status == bm.RX_SEQUENCE_ERROR:
+            extra = self.future_grants(conn, record.hi + GRANT_SLACK)
             credit_too = not context.open or words > context.remaining - max(0, context.owed - extra)
             alternatives = [Event(bm.SEQ_ERROR, conn, header.sequence)]
             if credit_too:
@@ -798,24 +817,19 @@ class Checker:
             if credit_too:
                 self.count("CREDIT_ERRORS", record.hi, optional=True)
             return
-        if status == bm.RX_CREDIT_ERROR:
-            label = "credit error of connection 0x%02x (%d words, %d granted, buffer %s)" % (
-                conn, words, context.remaining - context.owed, "open" if context.open else "closed")
-            self.expect([Event(bm.CREDIT_ERROR, conn, words)], record.lo, label, record.cycle, bound=bound)
-            self.count("CREDIT_ERRORS", record.hi)
-            return
-        self.tally["received segments accepted"] += 1
-        if header.error:
-            delivered.minimum = 1
+        label = "credit error of connection 0x%02x (%d words, %d granted, buffer %s)" % (
+            conn, words, context.remaining - context.owed, "open" if context.open else "closed")
+        self.expect([Event(bm.CREDIT_ERROR, conn, words)], record.lo, label, record.cycle, bound=bound)
+        self.count("CREDIT_ERRORS", record.hi)
+
+    def rx_accepted(self, record, header, conn):
+        """Context update of an accepted data header, whole or cut."""
+        state = self.conns[conn]
+        context = self.context(conn)
         context.tx_credit = bm.saturate16(context.tx_credit + header.credit)
         state.ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
-        first = context.consume(words)
+        first = context.consume(header.length)
         closed = not context.open
-        spans = self.delivered[record.link]
-        start = max(record.cycle, spans[-1][1] if spans else record.cycle)
-        spans.append((start, start + words))
-        for index, data in enumerate(payload):
-            state.pending.append(PendingWord(first + index, data, record.cycle, closed and index == words - 1, drained=start + index))
         if closed:
             state.close_time = record.hi + RX_LATENCY
             if state.deferred_post is not None:
@@ -824,6 +838,7 @@ class Checker:
                 context.post(address, length)
                 state.last_post = time
         self.note_context(conn, record.hi)
+        return first, closed
 
     def receive_error(self, record, conn, required):
         self.tally["received segments with the error bit"] += 1
@@ -842,26 +857,6 @@ class Checker:
             if not record.done:
                 total += bm.SegmentHeader.decode(record.words[0]).credit
         return total
-
-    def resolve_rx_alternatives(self, record, header, conn):
-        state = self.conns[conn]
-        context = self.context(conn)
-        alternatives = state.rx_alternatives
-        matching = [item for item in alternatives if item[0] == header.sequence]
-        if not matching:
-            self.expect([Event(bm.SEQ_ERROR, conn, header.sequence)], record.lo, "sequence error after a cut segment", record.cycle)
-            self.count("SEQ_ERRORS", record.hi)
-            return False
-        bound = self.find_event([Event(bm.SEQ_ERROR, conn, header.sequence)], record.lo)
-        others = [item for item in alternatives if item[0] != header.sequence]
-        chosen = others[0] if bound is not None and others else matching[0]
-        context.rx_seq, context.address, context.remaining, context.open = chosen
-        state.rx_alternatives = None
-        if bound is not None and others:
-            self.expect([bound.event], record.lo, "sequence error after a cut segment", record.cycle, bound=bound)
-            self.count("SEQ_ERRORS", record.hi)
-            return False
-        return True
 
     def on_rx_cut(self, record):
         if not self.strip_evidence(record):
@@ -895,42 +890,37 @@ class Checker:
         self.cut_verdict(record, header)
 
     def cut_verdict(self, record, header):
-        if header.error:
-            self.receive_error(record, bm.connection(record.link, header.cport), required=False)
+        conn = bm.connection(record.link, header.cport)
         if record.link == 0 and header.cport == 0:
+            if header.error:
+                self.receive_error(record, conn, required=False)
             self.cut_config(record, header, record.words[1:])
             return
-        conn = bm.connection(record.link, header.cport)
         if header.length == 0:
             # whether the credit of a broken credit-only header is applied is open, so it only raises the bound
             self.conns[conn].ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
             return
-        state = self.conns[conn]
-        context = self.context(conn)
-        extra = self.future_grants(conn, record.hi + GRANT_SLACK)
-        # one cut after another: each earlier one may or may not have moved the context on
-        current = (context.rx_seq, context.address, context.remaining, context.open)
-        alternatives = []
-        errors = []
-        for item in state.rx_alternatives or [current]:
-            context.rx_seq, context.address, context.remaining, context.open = item
-            status = context.rx_verdict(header.sequence, header.length, extra)
-            if item not in alternatives:
-                alternatives.append(item)
+        status, bound = self.rx_status(record, header, conn)
+        if record.kind == "RXSEG" and len(record.words) == 1:
+            # last on a data header breaks the header itself
             if status == bm.RX_ACCEPTED:
-                remaining = item[2] - header.length
-                advanced = ((item[0] + 1) & bm.MASK16, item[1] + header.length, max(0, remaining), remaining > 0)
-                if advanced not in alternatives:
-                    alternatives.append(advanced)
-            else:
-                errors.append(Event(bm.SEQ_ERROR, conn, header.sequence) if status == bm.RX_SEQUENCE_ERROR else Event(bm.CREDIT_ERROR, conn, header.length))
-        context.rx_seq, context.address, context.remaining, context.open = current
-        for error in errors:
-            self.expect([error], record.lo, "error event of a cut segment", record.cycle, minimum=0)
+                self.fail(record, "not modelled: data header with last on connection 0x%02x in sequence and within credit" % conn)
+                return
+            error = Event(bm.SEQ_ERROR, conn, header.sequence) if status == bm.RX_SEQUENCE_ERROR else Event(bm.CREDIT_ERROR, conn, header.length)
+            self.expect([error], record.lo, "error event of a malformed header", record.cycle, minimum=0)
             self.count("SEQ_ERRORS" if error.code == bm.SEQ_ERROR else "CREDIT_ERRORS", record.hi, optional=True)
-        if len(alternatives) > 1:
-            state.rx_alternatives = alternatives
-            state.ledger_grants.append((record.lo, record.hi + RX_LATENCY, header.credit))
+            return
+        # every cut header has its verdict, and an accepted one moves the context as a whole segment would
+        if header.error:
+            self.receive_error(record, conn, required=status == bm.RX_ACCEPTED)
+        if status != bm.RX_ACCEPTED:
+            self.tally["cut segments rejected"] += 1
+            self.rx_rejected(record, header, conn, status, bound)
+            return
+        self.tally["cut segments accepted"] += 1
+        _, closed = self.rx_accepted(record, header, conn)
+        if closed:
+            self.tally["buffers ended by a cut segment"] += 1
 
     # configuration
     def command_window(self, record, position):

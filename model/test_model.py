@@ -333,6 +333,30 @@ def test_cut_segment_keeps_the_receiver_in_sequence():
     assert receiver.config_read(bm.COUNTER_BASE + 6) == 1
 
 
+def test_cut_segment_that_ends_the_buffer_closes_it():
+    engine = bm.Engine()
+    route(engine, 2, 1, 3)
+    engine.submit(receive(2, 9, 0x8000))
+    engine.next_segment(1)
+    result = engine.receive(1, [bm.SegmentHeader(3, 0, 5, 0).encode()] + list(range(5)))
+    assert [beat[1] for beat in result.beats] == [0xFFFFFFFF]
+    assert engine.drains[1].open.conn == 0x43
+    # four words declared, last on the second: accepted at the header, which ends the buffer
+    result = engine.receive(1, [bm.SegmentHeader(3, 1, 4, 0).encode(), 5, 6])
+    assert result.cut and result.status == bm.RX_ACCEPTED and not result.writes
+    context = engine.context(0x43)
+    assert (context.open, context.rx_seq, context.address) == (False, 2, (0x8000 >> 3) + 9)
+    before = len(engine.beats)
+    outcome = engine.submit(receive(2, 16, 0xA000))
+    assert outcome.posted and not outcome.events
+    # the held beat goes out with its own lane and no buffer end, so no RECV_DONE
+    assert engine.beats[before:] == [(1, (0x8020 >> 5, 0xFF, 4, 0x43, False))]
+    engine.next_segment(1)
+    result = engine.receive(1, [bm.SegmentHeader(3, 2, 8, 0).encode()] + list(range(8)))
+    assert result.status == bm.RX_ACCEPTED
+    assert result.writes[0][0] == 0xA000 >> 3 and not result.writes[-1][2]
+
+
 def test_credit_only_lowest_cport_first():
     engine = bm.Engine()
     route(engine, 1, 1, 9)
@@ -493,6 +517,8 @@ BAD = {
     "bad_drain_split.trace": "beat 0x10020 of connection 0x43 written in two parts",
     "bad_drain_entry.trace": "held beat of connection 0x43 at 0x10020 not written ahead of this beat of connection 0x45",
     "bad_reset_quiet.trace": "was not written before the reset (held beat: the link was quiet",
+    "bad_cut_buffer_busy.trace": "unexpected event RECV_BUSY key 0x43",
+    "bad_cut_buffer_done.trace": "unexpected event RECV_DONE key 0x43",
 }
 
 
@@ -544,6 +570,17 @@ def test_segment_on_isolated_link_fails():
     ])
     _, problems = check_trace.check(text.splitlines())
     assert any("while the strip is isolated" in message for _, message in problems)
+
+
+def test_cut_segment_verdict_is_strict():
+    lines = (CASES / "good_receive_no_last.trace").read_text().splitlines()
+    cut = [line.replace("RXCUT 1 0c00008000000000", "RXCUT 1 0c001c8000000000") for line in lines]
+    _, problems = check_trace.check(cut)
+    assert any("missing event: sequence error of connection 0x43 (expected 0, got 7)" in message for _, message in problems)
+    header = [line for line in lines if " RXCUT " not in line]
+    header.insert(header.index("TRACE 70 EVENT c0100000"), "TRACE 60 RXSEG 1 0c00008000000000")
+    _, problems = check_trace.check(header)
+    assert any("not modelled: data header with last on connection 0x43" in message for _, message in problems)
 
 
 # end-to-end trace from the sequential model
