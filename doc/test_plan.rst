@@ -311,7 +311,8 @@ Runs
        receives with one, two and four connections interleaved (see
        Throughput runs). Prints one line for each pattern and length and
        ``FIGURE sweep_words_per_cycle``, the least rate of the patterns in
-       the figure. The goal of 1.0 is judged by sign-off, not by the run.
+       the figure. The run fails when a pattern of the figure moves less
+       than one word a cycle, and sign-off judges the goal again.
        Once the buffers are posted, no send offered under ``wq_space`` waits
        for ``wq_ready``.
      - T1, T3, T4
@@ -425,7 +426,10 @@ T_buf / (T_buf + T_return). It measures 0.805 with T_buf 529 and T_return
 later, then the credit waits about 78 cycles for the first data header
 answered after the post (0.726 with T_return about 197 on the RTL of
 release 1.0, commit 0cc5d3d). It then interleaves eight connections on
-every link with nine-word segments (``FIGURE overmerge_words_per_cycle``).
+every link with nine-word segments (``FIGURE overmerge_words_per_cycle``),
+and fails when that rate is below the bound with no merge (0.833), since a
+connection that finds no free hold entry still writes its beats as they
+close.
 With four hold entries the other four connections write every beat that
 their segments span, so four links ask 1.050 beats a cycle of the W channel
 (bound 0.952), and 1.200 without any merge (bound 0.833). It measures 0.937.
@@ -546,6 +550,14 @@ that survived earlier runs.
 
    * - Mutant
      - Check that catches it
+   * - ``rx_drain.sv:279``, ``!hold_ok`` stuck at 0 in ``leave``
+     - with no free hold entry the open beat neither leaves nor is held, so
+       the drain waits for the 16-cycle flush; the bounds run measures 0.809
+       with eight connections and fails below 0.833, the rate with no merge
+   * - ``rx_drain.sv:282``, ``!beat_move`` stuck at 0 in ``park_closed``
+     - a beat that must leave while the write master is busy can no longer
+       wait in a free entry; the sweep measures 0.986 in a pattern of the
+       figure and fails below one word a cycle
    * - ``mbist_ctrl.sv:90``, ``next_descending`` stuck at 1
      - the run of all twelve macros is done 19,524 cycles after the command,
        against 38,400 for March C-, and the coupling fault of macro 11 is

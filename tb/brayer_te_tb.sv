@@ -3855,6 +3855,9 @@ module brayer_te_tb;
           $display("sweep %-8s %2d %4d %s %s %-5s %s", pattern, length, connections, n, milli_text(rate), bound, kind);
         end
       $display("FIGURE sweep_words_per_cycle %s", milli_text(figure));
+      // one word a cycle on every link is the requirement for every pattern of the figure
+      if (figure < 1000)
+        fail($sformatf("sweep: %s words a cycle in a pattern of the figure, below one", milli_text(figure)));
       final_checks();
     endtask
 
@@ -3980,6 +3983,9 @@ module brayer_te_tb;
       $display("overmerge bound %0.3f with %0d connections merged (W asked %0.3f beats a cycle), %0.3f with none (%0.3f)",
                bound_of(held), HOLD_ENTRIES, held, bound_of(none), none);
       $display("FIGURE overmerge_words_per_cycle %s", milli_text(rx_rate));
+      // a connection that finds no free entry writes its partial beats, so the rate is at least that of no merge
+      if (real'(rx_rate) / 1000.0 < bound_of(none) - 0.001)
+        fail($sformatf("overmerge: %s words a cycle, below %0.3f with no merge", milli_text(rx_rate), bound_of(none)));
     endtask
 
     task automatic test_bounds();
