@@ -299,6 +299,9 @@ def main():
         return 2
     for problem in problems:
         print(f"FAIL {problem}")
+    die = floorplan["die"]
+    print(f"check_floorplan: die {die[0]:.2f} x {die[1]:.2f} um, utilization {floorplan['utilization']:.3f} "
+          f"at the floorplan (target {UTILIZATION}), strip {floorplan['strip_utilization']:.3f}")
     print(f"check_floorplan: {len(problems)} problems in {args.def_file}")
     return 1 if problems else 0
 
