@@ -399,6 +399,36 @@ the global router's total, DRC the detailed router's violation count.
      - 0 after 10 iterations
      - 19,574
      - Closing run of f7b058f
+   * - synthesis of release 1.1, WQ_DEPTH 2
+     - 4694f50
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 17,081
+     - Outline of release 1.1
+   * - placement trial, release 1.0's outline 244.08 x 162.0 um
+     - 4694f50
+     - placement
+     - -3.1
+     - -3.1
+     - +16.1
+     -
+     -
+     - 21,221
+     - Outline of release 1.1
+   * - placement trial, outline 259.2 x 172.8 um
+     - 4694f50 (flow of 64eb5bd)
+     - placement
+     - 0.0
+     - 0
+     - +16.0
+     -
+     -
+     - 21,324
+     - Outline of release 1.1
 
 ``layout.png`` is the routed layout of make signoff of f7b058f, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
