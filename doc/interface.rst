@@ -808,9 +808,13 @@ request has the effect it would have alone in that order.
        next segment then continues that beat, the rest of it is written as a
        second beat at the same address, with only the new lanes' strobes
    * - a held beat at a reset or an abort
-     - discarded, never written, like the words in the window; the buffer that
-       it belonged to gets no RECV_DONE, and its words in that beat stay
+     - discarded, never written, like the words in the window, and so is a
+       closed beat that waits in a hold entry for the write master; the buffer
+       that it belonged to gets no RECV_DONE, and its words in that beat stay
        unwritten in host memory
+   * - a write error on a merged beat
+     - one WRITE_ERROR for the beat, which may cover words of two segments of
+       the connection
    * - a receive entry for a connection whose buffer is open (busy)
      - refused with RECV_BUSY, the context unchanged; ``wq_ready`` is not
        held, and the next entry is taken in the next cycle

@@ -626,34 +626,43 @@ from the drain's read pointer, and a skipped segment frees its words at once.
 ``rx_drain`` reads delivered words in window order, takes each word's
 connection and address from the head descriptor, and places it in lane
 ``address[1:0]`` of the beat at ``address[44:2]``. A word joins the open beat
-only if it has the same connection, the same beat address and the next lane.
-A beat is written when lane 3 is filled or when its last word ends the buffer
-(``buffer_end``). Lanes that a beat does not cover are zero and their strobes
-low.
+only at its next lane, for the same connection and beat address. The open
+beat closes when lane 3 is filled, when its last word ends the buffer, or when
+the next word does not continue it and it cannot be held. Lanes that a beat
+does not cover are zero and their strobes low.
 
-When the next word does not continue a partial open beat, the beat is held in
-one of HOLD_ENTRIES = 4 hold entries of the link instead of being written.
-When the first word of a segment continues a held beat of its connection
-(same beat address, next lane), that beat becomes the open beat again in the
-same cycle and the word joins it, so the drain keeps one word a cycle across
-changes of connection. A held beat of the segment's connection that the word
-does not continue (an address gap after a cut segment) is written ahead of
-the new beat. With all four entries in use, a beat that would be held is
-written instead, so a fifth interleaved connection on a link loses the merge
-(see Throughput).
+When the next word does not continue a partial open beat of another
+connection, the beat is held in a free entry of the link's HOLD_ENTRIES = 4
+hold entries. When the first word of a segment continues a held beat of its
+connection (same beat address, next lane), that beat becomes the open beat
+again in the same cycle and the word joins it, so the drain keeps one word a
+cycle across changes of connection. A held beat of the segment's connection
+that the word does not continue (an address gap after a cut segment) is
+closed and written ahead of the new beat, and an open beat that the next
+word of its own connection does not continue is written, not held. The entry
+that a restore frees is not used again in that cycle, so with all four
+entries in use a beat that would be held is written instead, and a fifth
+interleaved connection on a link loses the merge (see Throughput).
 
-A held beat, and a partial open beat, is also written
+A held beat is also closed
 
-- when the fifth context port takes a receive entry or a configuration
-  context write for its connection, ahead of any beat that the drain closes
-  later;
-- while ``rx_close`` is high (links 2 and 3, from step 3 of drain-then-isolate
-  on), when no new beat is held either;
+- in the cycle after the fifth context port grants a receive entry or a
+  configuration context write for its connection;
+- in every cycle in which ``rx_close`` is high (links 2 and 3, from step 3 of
+  drain-then-isolate on), when no partial beat is held either;
 - when no word has been drained on the link for DRAIN_FLUSH_CYCLES = 16
-  cycles, so that a link that goes quiet has its data in memory.
+  cycles, which closes the open beat too, so that a link that goes quiet has
+  its data in memory.
 
-Held beats are discarded, never written, at a reset of the link and when
-``abort`` rises, like the words still in the window (see Drain-then-isolate).
+Closed beats are written one at a time in the order in which they closed, and
+of beats that close in the same cycle the held ones go first. A closed beat
+that must leave the open register while the write master is busy waits in a
+free entry, so the drain keeps one word a cycle through bursts of beats, for
+example when four links start a round at lane 3 together and ask 1.2 beats a
+cycle of the W channel for a while. For this an entry holds all four lanes.
+While ``abort`` is high, and at a reset of the link, every entry is cleared
+and nothing in it is written, closed beats included, like the words still in
+the window (see Drain-then-isolate).
 
 power_ctrl and iso_clamp
 ~~~~~~~~~~~~~~~~~~~~~~~~
