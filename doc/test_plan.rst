@@ -578,11 +578,12 @@ that survived earlier runs.
        cycle 275), and the workload run and the nine-word part of the bounds
        run meet it after the receive entries are in, where the check starts
        32 cycles after the last one is taken.
-   * - ``rx_drain.sv:129``, bit 4 of link 2's drain word index stuck at 0
-     - the long segments of the credit run. From the seventeenth word of a
-       segment on, the drain places words again from the segment's first
-       address, which the memory model reports as written twice. No other
-       run sends the engine a segment longer than nine words on link 2.
+   * - ``rx_drain.sv:187`` (129 in release 1.0), bit 4 of link 2's drain
+       word index stuck at 0
+     - the long segments of the credit run, and since release 1.1 the sweep.
+       From the seventeenth word of a segment on, the drain places words
+       again from the segment's first address, which the memory model
+       reports as written twice.
 
 .. list-table:: Survivors
    :header-rows: 1
