@@ -429,6 +429,16 @@ the global router's total, DRC the detailed router's violation count.
      -
      - 21,324
      - Outline of release 1.1
+   * - make signoff of 88d9df1, from an empty build folder
+     - 88d9df1
+     - sign-off (rtl, electrical and ir fail)
+     - +17.6 (ECO view)
+     - 0
+     - +13.7 (FF, ECO view)
+     - 0
+     - 0
+     -
+     - Closing run of 88d9df1
 
 ``layout.png`` is the routed layout of make signoff of f7b058f, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
