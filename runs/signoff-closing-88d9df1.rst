@@ -23,7 +23,7 @@ Every stage was built in this run. The stage figures (the flow's own view,
                       after eco: ss setup 17.6 ss hold 32.5 ff hold 13.7, failing setup 0 hold 0
    finish      08:26  fill and GDS
 
-Sign-off then ran. Its lines as far as this record goes (09:20 UTC):
+Sign-off then ran:
 
 ::
 
@@ -64,7 +64,17 @@ failures are the next work, each in ``signoff/pending``:
   VSS to about 2.37% at sign-off, too small a margin to take without an IR
   run on the routed design. It is not committed.
 
-The rest of the run (sign-off's remaining checks, the own checks, the
-netlist simulations with their new limits, and ``make views``) had not ended
-when this record was written, so ``runs/signoff.csv`` is not rewritten and no
-release run followed. Release 1.0 stays the released design.
+Sign-off ended at about 09:40 UTC, 69 minutes after it started, with
+
+::
+
+   PASS  clocks       35 of 35 items passed
+   PASS  sdc          39 of 39 items passed
+   PASS  routing      5 of 5 items passed
+   SIGNOFF FAIL brayer_te (not signed off): 23 passed; failed: rtl, ir, electrical; open: goals;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The own checks, the netlist simulations with their new limits and
+``make views`` that follow it had not ended when this record was written.
+``runs/signoff.csv`` is not rewritten, since the run failed, and no release
+run followed. Release 1.0 stays the released design.

@@ -30,8 +30,9 @@ with an empty build folder (from 05:40 UTC on 2026-12-28,
 `runs/signoff-closing-88d9df1.rst`), built every stage to GDS with no
 overflow and no routing violation, and sign-off passed setup and hold in
 every mode and corner, LVS, DRC, equivalence with the synthesis, the netlist
-simulations of the bench and the mutants. It failed three checks, each now
-in `signoff/pending` with its figure: `rtl` (the strip drains keep a
+simulations of the bench and the mutants. It ended `SIGNOFF FAIL brayer_te (not signed off): 23 passed; failed: rtl,
+ir, electrical; open: goals`. The three failures are each now in
+`signoff/pending` with its figure: `rtl` (the strip drains keep a
 constant register of the order matrix that the RTL check cannot pair),
 `electrical` (four pins at 0.356 ns of slew against 0.32 ns at SS) and `ir`
 (VSS 2.49% against 2.4%). Release 1.1 is therefore **not signed off**. Until it
@@ -90,8 +91,8 @@ and their scheduling beside sign-off; the floorplan picture.
 Open:
 - sign-off of release 1.1 and its release run: `rtl`, `electrical` and `ir`
   fail in the closing run of 88d9df1 (`signoff/pending`, run record);
-  the rest of that run (the remaining checks, own checks, netlist
-  simulations and views) had not ended when the record was written;
+  the own checks, netlist simulations and views after its sign-off had
+  not ended when the record was written;
 - the die area (`signoff/pending`);
 - VSS static IR drop: the strip's ground current reaches the always-on bumps
   along M8 from the strip's east edge, now 95 um from the nearest VSS bump
