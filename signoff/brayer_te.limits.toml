@@ -23,7 +23,15 @@ uncertainty_ns = [0.008, 0.033]
 
 [[timing.clock]]
 name = ["tck"]
+modes = ["func", "func_sw_off", "mbist"]
 period_ns = 40.0
+uncertainty_ns = [0.008, 0.033]
+
+# scan shift at 100 MHz on every chain, TAP flops included
+[[timing.clock]]
+name = ["tck"]
+modes = ["scan_shift"]
+period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
 
 # scan shift, every port
