@@ -49,6 +49,7 @@ module rx_drain
   localparam int WORD_DEPTH = 3;
   localparam int OPEN = HOLD_ENTRIES;
   localparam int ITEMS = HOLD_ENTRIES + 1;
+  localparam int PAIRS = ITEMS * (ITEMS - 1) / 2;
   localparam int IDLE_W = $clog2(DRAIN_FLUSH_CYCLES);
 
   // reader
@@ -130,6 +131,8 @@ module rx_drain
   logic [ITEMS-1:0] oldest;
   logic [ITEMS-1:0] lower_first [ITEMS];
   logic [ITEMS-1:0] lower_first_next [ITEMS];
+  logic [PAIRS-1:0] order;
+  logic [PAIRS-1:0] order_next;
 
   // flush of a quiet link
   logic [IDLE_W-1:0] idle_count;
@@ -377,13 +380,38 @@ module rx_drain
     end
   end
 
-  always_ff @(posedge clk) begin
+  // one register for each pair of items, lower index first
+  always_comb begin
+    int pair;
+    pair = 0;
     for (int item = 0; item < ITEMS; item++) begin
-      if (reset) begin
-        lower_first[item] <= '0;
-      end else begin
-        lower_first[item] <= lower_first_next[item];
+      for (int other = 0; other < ITEMS; other++) begin
+        lower_first[item][other] = 1'b0;
+        if (other > item) begin
+          lower_first[item][other] = order[pair];
+          pair++;
+        end
       end
+    end
+  end
+
+  always_comb begin
+    int pair;
+    pair = 0;
+    order_next = '0;
+    for (int item = 0; item < ITEMS; item++) begin
+      for (int other = item + 1; other < ITEMS; other++) begin
+        order_next[pair] = lower_first_next[item][other];
+        pair++;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order <= '0;
+    end else begin
+      order <= order_next;
     end
   end
 
