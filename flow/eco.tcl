@@ -55,7 +55,10 @@ if {$round == 1} {
   global_route -start_incremental
   foreach corner {ss ff} { read_spef -corner $corner $build/route/$design.spef }
   report_slack "routed, read again"
-  repair_slew 10
+  # the detailed route below reroutes thousands of untouched nets as well, and in the closing run
+  # of 88d9df1 it took nets that this repair saw under 0.288 ns to 0.356 ns, so slew and load
+  # are repaired to 75% of their limits here
+  repair_slew 25
   # the repaired nets are estimated until they are routed again; in the ECO of af16d43 they lost
   # 50 ps from the repair's estimate (+0.1 ps) to the extraction after routing (-50.1 ps, same
   # reference register), so setup is repaired with a margin.
