@@ -229,11 +229,16 @@ Runs
        with the rail off, on, and a send that never gets credit: timeout,
        ABORTED with its 16 words, POWER_STATUS bit 2, ABORTS. Then drain
        timeouts with a send held by the stack in the middle of a segment (the
-       two words in the port stage count as sent) and at its last word
+       two words in the port stage are not sent) and at its last word
        (ABORTED with the two words held, no SEND_DONE), with a received segment
        that never ends, and with link 2's queue and push stage full of sends
        without credit; a timed-out power-down with nothing left after the
        abort must be isolated within DRAIN_TIMEOUT and 64 cycles of its write.
+       Two more on link 2: a send of 391 words in 14-word segments held after
+       its first segment and the next header (ABORTED with 377), and a send
+       held at its last two words that releases the first of them once the
+       header of a second send is behind it in the port stage (ABORTED with
+       1 for the first send and 16 for the second).
        The rail failing at each of 16 cycles from its rise through the reset
        hold into the powered step, and in the receive, sends and ingress
        steps of a drain, each going to isolation without an abort. Before
@@ -335,9 +340,6 @@ judge:
   queue, ``wq_ready`` stays low (more than 3,000 cycles seen) until the strip
   is powered again or ``rst_n``, so a product that keeps the strip off after
   the failure cannot post entries.
-- ABORTED counts the words in the port stage as sent, except for an entry
-  whose last word is there, which reports the words held. The bench follows
-  this reading of Drain-then-isolate.
 
 Throughput runs
 ~~~~~~~~~~~~~~~
@@ -530,9 +532,9 @@ The trace has no line for the rail. A power-up written while sends of links
 and isolated the strip, so the checker takes it as such a failure and drops
 those sends without expecting an event. The words of a transmit segment cut at
 isolation are not traced, so ABORTED may report any count from the words left
-down to those left after the next segment. A broken credit-only header may or
-may not have its credit applied, and the checker only raises its bound of the
-peer's credit.
+down to one more than those left after the next segment. A broken credit-only
+header may or may not have its credit applied, and the checker only raises its
+bound of the peer's credit.
 
 Mutants
 -------

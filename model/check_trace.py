@@ -1041,9 +1041,10 @@ class Checker:
         for link in bm.STRIP_LINKS:
             state = self.links[link]
             for job in state.jobs:
-                # words of a segment cut at the port count as sent, and the trace does not show them
+                # words of the next segment that left the port count as sent. The trace shows a segment only
+                # once all its words have left, so up to one less than its length may have gone unseen
                 left = job.length - job.words_sent
-                alternatives = [Event(bm.ABORTED, job.conn, left - words) for words in range(min(left, job.next_length()) + 1)]
+                alternatives = [Event(bm.ABORTED, job.conn, left - words) for words in range(job.next_length())]
                 expectation = self.expect(alternatives, self.drain_deadline[0] - ABORT_SLACK, "ABORTED for the send on connection 0x%02x" % job.conn, self.drain_deadline[1])
                 # a send that waited in the accept stage is looked up again when it moves on, and may be refused then
                 if job.words_sent == 0 and job is not state.jobs[0]:

@@ -519,6 +519,7 @@ BAD = {
     "bad_reset_quiet.trace": "was not written before the reset (held beat: the link was quiet",
     "bad_cut_buffer_busy.trace": "unexpected event RECV_BUSY key 0x43",
     "bad_cut_buffer_done.trace": "unexpected event RECV_DONE key 0x43",
+    "bad_abort_stage_words.trace": "unexpected event ABORTED key 0x81 detail 0x4",
 }
 
 

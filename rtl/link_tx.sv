@@ -111,6 +111,8 @@ module link_tx
   logic        ledger_full;
   logic [2:0]  ledger_count;
   logic [15:0] head_sent;
+  logic [15:0] head_unsent;
+  logic [15:0] head_unsent_leaving;
 
   // read requests
   logic [42:0] ra_address;
@@ -278,11 +280,15 @@ module link_tx
   logic [TX_DEPTH-1:0] tx_slot_last;
   logic [TX_DEPTH-1:0] tx_slot_end;
   logic                tx_push_end;
+  logic                tx_push_counted;
+  logic [TX_DEPTH-1:0] tx_slot_counted;
+  logic                head_leaving;
   logic [63:0]         tx_slot_data [TX_DEPTH];
   logic [TX_DEPTH:0]   shift_valid;
   logic [TX_DEPTH:0]   shift_first;
   logic [TX_DEPTH:0]   shift_last;
   logic [TX_DEPTH:0]   shift_end;
+  logic [TX_DEPTH:0]   shift_counted;
   logic [63:0]         shift_data [TX_DEPTH+1];
 
   logic idle_now;
@@ -343,13 +349,19 @@ module link_tx
     .count     (ledger_count)
   );
 
+  // a word of the head entry is sent once it leaves the port
   always_ff @(posedge clk) begin
     if (reset || ledger_pop) begin
       head_sent <= '0;
-    end else if (data_word_push && !emit_config) begin
+    end else if (head_leaving) begin
       head_sent <= head_sent + 16'd1;
     end
   end
+
+  // A word of the head entry that leaves at the edge where its ABORTED is raised counts as sent. Both
+  // differences come from flops, so that tx_ready only selects between them.
+  assign head_unsent = ledger_head[15:0] - head_sent;
+  assign head_unsent_leaving = ledger_head[15:0] + ~head_sent;
 
   // read requests, the first one straight from the entry
   // the source is chosen by ra_idle, a flop, and the three limits are compared side by side
@@ -932,7 +944,8 @@ module link_tx
       event_push_data = {EVT_ABORTED, LINK_ID, done_cport, 4'd0, end_words_held};
     end else if (abort_ledger) begin
       event_push = 1'b1;
-      event_push_data = {EVT_ABORTED, LINK_ID, ledger_head[21:16], 4'd0, ledger_head[15:0] - head_sent};
+      event_push_data = {EVT_ABORTED, LINK_ID, ledger_head[21:16], 4'd0,
+                         head_leaving ? head_unsent_leaving : head_unsent};
     end else if (take_abort) begin
       event_push = 1'b1;
       event_push_data = {EVT_ABORTED, LINK_ID, entry_cport, 4'd0, entry_length};
@@ -969,7 +982,9 @@ module link_tx
 
   assign tx_push = start_credit || start_data || data_word_push;
   assign tx_push_end = data_word_push && entry_end;
+  assign tx_push_counted = data_word_push && !emit_config;
   assign tx_pop = tx_slot_valid[0] && tx_ready;
+  assign head_leaving = tx_pop && tx_slot_counted[0];
 
   always_comb begin
     tx_fill = '0;
@@ -983,6 +998,7 @@ module link_tx
   assign shift_first = {1'b0, tx_slot_first};
   assign shift_last = {1'b0, tx_slot_last};
   assign shift_end = {1'b0, tx_slot_end};
+  assign shift_counted = {1'b0, tx_slot_counted};
 
   always_comb begin
     for (int i = 0; i < TX_DEPTH; i++) begin
@@ -1022,6 +1038,21 @@ module link_tx
         tx_slot_end[i] <= tx_push_end;
       end else if (tx_pop) begin
         tx_slot_end[i] <= 1'b0;
+      end
+    end
+  end
+
+  // payload words of the head entry, dropped when it leaves the ledger
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TX_DEPTH; i++) begin
+      if (reset || ledger_pop) begin
+        tx_slot_counted[i] <= 1'b0;
+      end else if (tx_pop && shift_valid[i+1]) begin
+        tx_slot_counted[i] <= shift_counted[i+1];
+      end else if (tx_push && tx_fill == 2'(i)) begin
+        tx_slot_counted[i] <= tx_push_counted;
+      end else if (tx_pop) begin
+        tx_slot_counted[i] <= 1'b0;
       end
     end
   end

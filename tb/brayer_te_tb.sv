@@ -419,7 +419,6 @@ module brayer_te_tb;
   longint credit_used_by_engine [256];
   longint send_done_after [256][$];
   int tx_pending = 0;
-  int port_stage_words [256];
 
   // device to engine, by connection
   longint posted_total [256];
@@ -636,7 +635,6 @@ module brayer_te_tb;
       credit_to_engine[conn] = 0;
       credit_used_by_engine[conn] = 0;
       send_done_after[conn] = {};
-      port_stage_words[conn] = 0;
       posted_total[conn] = 0;
       credit_from_engine[conn] = 0;
       credit_used_by_device[conn] = 0;
@@ -1083,8 +1081,7 @@ module brayer_te_tb;
             tag = int'(tx_expect_q[id][0].tag);
             settle_maybe_refused(tag);
             drop_entry_segments(id, tag, words);
-            words -= open_payload(id / 64, id % 64) + port_stage_words[id];
-            port_stage_words[id] = 0;
+            words -= open_payload(id / 64, id % 64);
             if (words != detail)
               fail($sformatf("ABORTED for connection %0d reports %0d words, %0d were left", id, detail, words));
             unexpect_evt(event_word(SEND_DONE, id, 0));
@@ -2932,6 +2929,8 @@ module brayer_te_tb;
       map_queue_pair(44, 3, 10);
       map_queue_pair(46, 3, 11);
       map_queue_pair(48, 2, 12);
+      map_queue_pair(1, 2, 5);
+      map_queue_pair(3, 2, 6);
       write_routes();
       cfg_sync();
 
@@ -2955,16 +2954,54 @@ module brayer_te_tb;
         queue_send(44, 8, words, send_buffer(202, round, words));
         `WAIT_UNTIL(g_link[3].peer.words_from_engine == g_link[3].peer.tx_hold_at, 500, "the send held by the stack")
         wait_cycles(20);
-        // the two-word port stage is full behind the held stack. Its words count as sent, except that an
-        // entry whose last word is there reports the words held
-        port_stage_words[202] = round == 0 ? 2 : 0;
-        expect_evt(event_word(ABORTED, 202, round == 0 ? words - taken - 2 : 2));
+        // the two words in the full port stage behind the held stack are not sent
+        expect_evt(event_word(ABORTED, 202, words - taken));
         power_down(3000, status);
         if (!status[2])
           fail($sformatf("power-down with a held send did not time out, POWER_STATUS %h", status));
         flush_link(3);
         set_tx_hold(3, -1);
         cfg_expect(REG_ABORTS, 1, "ABORTS after a held send");
+        wait_rail(0);
+      end
+
+      // Link 2's stack holds a long send after its first segment and the header of its second. Then it holds
+      // the last two words of a send, and takes the first of them once the send queued behind has its header
+      // waiting, so that the port stage ends with words of both sends.
+      for (int round = 0; round < 2; round++) begin
+        power_up();
+        if (round == 0) begin
+          context_write(133, 1, 16'd391);
+        end else begin
+          context_write(133, 0, tx_seq[133]);
+          context_write(133, 1, 16'd16);
+          context_write(134, 1, 16'd16);
+        end
+        cfg_sync();
+        set_tx_hold(2, g_link[2].peer.words_from_engine + 16);
+        if (round == 0) begin
+          queue_send(1, 14, 391, send_buffer(133, 0, 391));
+        end else begin
+          queue_send(1, 8, 16, send_buffer(133, 1, 16));
+          queue_send(3, 8, 16, send_buffer(134, 0, 16));
+        end
+        `WAIT_UNTIL(g_link[2].peer.words_from_engine == g_link[2].peer.tx_hold_at, 500, "the sends held by link 2's stack")
+        wait_cycles(20);
+        if (round == 0) begin
+          expect_evt(event_word(ABORTED, 133, 377));
+        end else begin
+          set_tx_hold(2, g_link[2].peer.tx_hold_at + 1);
+          `WAIT_UNTIL(g_link[2].peer.words_from_engine == g_link[2].peer.tx_hold_at, 100, "the word before the last")
+          wait_cycles(20);
+          expect_evt(event_word(ABORTED, 133, 1));
+          expect_evt(event_word(ABORTED, 134, 16));
+        end
+        power_down(3000, status);
+        if (!status[2])
+          fail($sformatf("power-down with sends held on link 2 did not time out, POWER_STATUS %h", status));
+        flush_link(2);
+        set_tx_hold(2, -1);
+        cfg_expect(REG_ABORTS, 1, "ABORTS after sends held on link 2");
         wait_rail(0);
       end
 
