@@ -617,7 +617,10 @@ each configuration segment that held reads:
      - DRAIN_TIMEOUT
      - RW, [15:0]
      - 4096
-     - cycles allowed for the drain before the abort
+     - cycles allowed for the drain before the abort. ``power_ctrl``
+       compares its count with the register as it stands, so a write during a
+       sequence applies at once. An MBIST run resets the register to 4096,
+       which then bounds a sequence that the run overlaps.
    * - 0x000010
      - SEQ_ERRORS
      - RO, clear on read

@@ -495,7 +495,10 @@ cfg_agent
 
 Command words arrive on ``cfg_rx_*`` at most one a cycle with no
 backpressure. They are registered, decoded and pushed into a 30-entry command
-FIFO, from which one command at a time moves into execution. The configuring
+FIFO, from which one command at a time moves into execution. Configuration
+words pass through link 0's window and drain in arrival order, so a segment's
+commands execute only after the drain has taken every data word received ahead
+of it on link 0. The configuring
 side keeps one configuration segment outstanding: it sends the next only after
 the response segment of the previous one, and ends a segment with a read when
 another must follow. Every segment therefore finds the agent idle, and its
@@ -613,8 +616,9 @@ When its verdict and its end are both known, a descriptor is pushed that
 either delivers the segment or makes the drain skip it. Credit-only segments
 need only the context operation. CPort 0 segments of link 0 are checked
 against the configuration sequence flop and delivered whole to ``cfg_rx_*``,
-or not at all. After reset, and after a malformed segment, words are dropped
-until one with ``first``.
+or not at all. A cut CPort 0 segment whose header was in sequence advances the
+configuration sequence, and none of its commands execute. After reset, and
+after a malformed segment, words are dropped until one with ``first``.
 
 ``rx_window`` is a ring of 512 words. Word k is in the even or the odd macro
 (bit 0 of k) at row k[8:1]. The receive path writes one word a cycle and
@@ -860,9 +864,13 @@ Power-up
      - 0
      - POWER_CONTROL bit 0 is written
 
-A power-down is signalled whenever ``pwr_sw_ready`` rises from one of these
-steps. The regulator must then hold ``pwr_sw_good`` low for at least three
-``clk`` cycles before raising it again. The reset state does not count as a
+If the synchronized ``pwr_sw_good`` falls in the reset hold or the reset
+release, the strip returns to isolated through the last three steps of a
+power-down, and ``pwr_sw_ready`` rises. A power-down is signalled whenever
+``pwr_sw_ready`` rises from one of these steps. The regulator must then hold
+``pwr_sw_good`` low for at least three ``clk`` cycles before raising it again.
+A low pulse that the synchronizer does not see leaves the next power-up in the
+rail wait. The reset state does not count as a
 signalled power-down, so a product that keeps VDD_SW on can power the strip up
 directly after ``rst_n``. After ``rst_n`` alone following a power-down, a rail
 that is still falling can be taken as good. The clamps then close again as
@@ -949,11 +957,19 @@ DRAIN_TIMEOUT cycles. The sequence then goes on at step 4. ``rx_ready`` is
 closed while ``abort`` is high. Afterwards it opens only to finish a segment
 in progress, as in step 3. Words still in the windows of links 2 and 3 are
 lost, and so are beats held in their drains, which are discarded when
-``abort`` rises. A buffer that loses words this way gets no RECV_DONE. POWER_STATUS bit 2 is raised and stays set until the next sequence
+``abort`` rises. A buffer that loses words this way gets no RECV_DONE.
+A received segment that has not reached the drain when the strip isolates is
+lost with the window, and its SEQ_ERROR, CREDIT_ERROR or TRUNCATED and its
+count may be missing.
+POWER_STATUS bit 2 is raised and stays set until the next sequence
 starts, and ABORTS counts one. After a power-down that timed out, the contexts
 of links 2 and 3 count segments that were answered but never sent, so
 ``tx_seq``, ``tx_credit``, ``rx_seq`` and ``owed`` of every connection of
 those links must be rewritten by configuration before traffic resumes.
+After a timeout or a rail failure, an open buffer of links 2 and 3 stays open
+with the address and remaining count that its accepted segments left, lost
+words included. Configuration can neither read nor close it, so it closes only
+when the peer fills it, or when ``rst_n`` or an MBIST run clears the contexts.
 
 If the synchronized ``pwr_sw_good`` falls while the strip is powered or being
 drained, the clamps close at once and the sequence jumps to step 4. A write of
@@ -1557,7 +1573,7 @@ last R beat of the first segment, which for a two-beat segment is F + 1. The
 header waits only for the first beat, so it leaves one cycle after the last
 beat: 4 cycles up to the AR handshake and 1 after the last beat, 5 in all,
 with 3 cycles of margin, whatever the other links do. Counted to the first
-R beat instead, the same path takes 6 cycles. It rests on three conditions:
+R beat instead, the same path takes 6 cycles. It rests on four conditions:
 
 - The read request is the link's first since it was idle, so the read master
   grants it in the cycle it is raised, ahead of the other links' requests (see
@@ -1570,6 +1586,9 @@ R beat instead, the same path takes 6 cycles. It rests on three conditions:
 - A configuration read of a route that meets a lookup takes the route table in
   the next cycle. An entry then in the accept stage moves on a cycle later, so
   the entry accepted in the cycle of that lookup takes 7 cycles.
+- The bound holds for a host that offers a send only while its link's
+  ``wq_space`` bit is high. An entry taken behind a send that waits for a full
+  queue waits with it.
 
 The latency run takes the worse of the other links idle and at full load and
 measures 5 cycles.

@@ -77,9 +77,9 @@ Checks in every run
        is down; no ``rx_ready`` of links 2 and 3 while the rail is not up
        (three edges allowed after a rail failure, for the synchronizer)
      - bench
-   * - ``axi_rready`` and ``axi_bready`` high from the third edge after
+   * - ``axi_rready`` and ``axi_bready`` high from the fourth edge after
        ``rst_n`` rises, except while an MBIST command may hold the functional
-       logic; ``wq_space`` 0 for three edges after ``rst_n`` rises, and
+       logic; ``wq_space`` 0 for four edges after ``rst_n`` rises, and
        ``wq_space[3:2]`` 0 while ``pwr_sw_ready`` is high
      - bench
    * - ``tdo`` low outside Shift-DR and Shift-IR, against a model of the TAP
@@ -193,7 +193,7 @@ Runs
        reset; ``rst_n`` after word 4 of a nine-word segment while the stack
        offers words 5 to 9 (made to look like configuration commands), then
        a configuration segment; a send cut on the transmit side. ``rst_n``
-       with and without ``test_mode``: the ports open no later than the third
+       with and without ``test_mode``: the ports open no later than the fourth
        edge, and earlier with the synchronizer bypassed. Two connections of
        link 1 holding partial beats of five and six words while a third
        streams, then ``rst_n``: the held beats are written neither before the
@@ -332,9 +332,10 @@ Every run passes on the RTL of commit 6e587c2 (release 1.1).
 Observations that the specification leaves open and the bench does not
 judge:
 
-- With ``test_mode`` high the ports open one ``clk`` edge after ``rst_n``
-  rises where they open on the third edge without it, one edge earlier; a
-  bypass of both synchronizer stages would give two.
+- With ``test_mode`` high the ports open on the second ``clk`` edge after
+  ``rst_n`` rises, two edges before they open without it. The bench counts
+  three, because in its Verilator run the bypassed reset follows ``rst_n``
+  only at the next ``clk`` edge.
 - When the rail fails in the ingress step of a drain while a send for link 2
   from a host that ignores ``wq_space`` waits in the push stage for a full
   queue, ``wq_ready`` stays low (more than 3,000 cycles seen) until the strip

@@ -56,7 +56,7 @@ SRAM power, and are estimates.
 | (throughput) one-segment sends of L words on four links, where 4 x ceil(L/4) / (L + 1) beats a cycle of the one R channel exceed 1 | bounds of the read master, not of the design: 9 words 0.833 (bound 0.833), 10: 0.916 (0.917), 13: 0.872 (0.875), 14: 0.935 (0.938), 17: 0.895 (0.900), 18: 0.950 (0.950), 21: 0.916 (0.917), 22: 0.958 (0.958), 25: 0.926 (0.929), 26: 0.964 (0.964), 29: 0.937 (0.938), 30: 0.968 (0.969) | bench `test=sweep` |
 | (throughput) receive with more interleaved connections on a link than the drain merges | **not met**: the drain merges four connections a link; eight interleaved nine-word connections move 0.937 words a cycle (0.952 with four merged, 0.833 with none) | bench `test=bounds` |
 | (throughput) buffer turnover: one connection, 31-word segments into 4 KB buffers, one open buffer per connection | outside the target: 0.805 words a cycle, at its bound T_buf / (T_buf + T_return) = 529 / (529 + 128); a queued next buffer would remove the gap and is not in this release | bench `test=bounds` |
-| at most 8 cycles from entry to first segment word, AXI read latency excluded | 5 cycles; the read latency left out runs from the AR handshake to the last R beat of the first segment, as the specification counts it (6 cycles counted to the first R beat) | bench `test=latency` |
+| at most 8 cycles from entry to first segment word, AXI read latency excluded | 5 cycles, for a host that offers a send only while its link's `wq_space` bit is high; the read latency left out runs from the AR handshake to the last R beat of the first segment, as the specification counts it (6 cycles counted to the first R beat) | bench `test=latency` |
 | 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | met at sign-off (slack, 84 of 84 items); the ECO's view after its route: setup +17.6 ps at SS, hold +32.5 ps at SS and +13.7 ps at FF | closing run of 88d9df1 |
 | placed WNS no worse than -55 ps | met: 0.0 ps in func and mbist, ideal clocks | placement of 88d9df1 (and of the trial of 64eb5bd) |
 | outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.555 at the floorplan); in release 1.0's outline the cells of release 1.1 start at 63% | floorplan of 88d9df1, `signoff/pending` |
