@@ -677,7 +677,7 @@ of ``u_link2`` and ``u_link3`` that enters always-on logic passes through an
 link output ANDed with the inverse of its clamp enable. A closed clamp gives 0.
 The enable has 16 copies, ``iso_enable[7:0]`` for link 2 and
 ``iso_enable[15:8]`` for link 3, each serving about 61 consecutive bits, so
-that no net reaches all 978 clamps along the 160 um channel.
+that no net reaches all 978 clamps along the 168 um channel.
 Each link has 489 clamped bits (queue space 4, TX context request 14, RX
 context request 44, read request 48, drain beat 339, event 33, idle status 2,
 counter pulses 3, MBIST 2), 978 clamps in all. The link ports of links 2 and 3
@@ -1432,13 +1432,13 @@ the width that holds its contents at 56%:
 
 At the synthesis above the area term governs over the columns and gives the
 strip width in the outline table, so each logic column between the macro
-columns is about 22 um wide. A column of two window macros is 84 um plus
-halos, which leaves about 70 um of the strip's height above the macros for
+columns is about 26 um wide. A column of two window macros is 84 um plus
+halos, which leaves about 82 um of the strip's height above the macros for
 logic.
 
 The clamps (978 AND2x2 cells, about 86 um2) and the strip clock gate sit in a
 channel just west of the strip, sized at 35% utilization with a floor of
-2.16 um. They would need 1.56 um at that utilization, so the floor sets the
+2.16 um. They would need 1.46 um at that utilization, so the floor sets the
 width. The clamps are placed by script in the channel, each at the height of
 the net it clamps, and legalized there.
 
@@ -1454,11 +1454,11 @@ The windows of links 0 and 1 are placed back to back west of the clamp
 channel, mirrored like those of links 2 and 3: link 0's pins face west and
 link 1's east, and the always-on width beside the two columns is shared
 equally, link 0's logic west of its column and link 1's between its column and
-the channel (about 53 um each). With the strip's 21 um logic column for link 1,
-the placer had put two thirds of link 1's transmit unit west of both columns
+the channel (about 56 um and 58 um). With the strip's 21 um logic column for
+link 1, the placer had put two thirds of link 1's transmit unit west of both columns
 (run record "Closure, third attempt"). The two context banks sit in the middle of the always-on region,
 north of links 0 and 1, pin edges facing the ``ctx_engine`` logic between them.
-The row ends one logic column (22.16 um) short of the clamp channel, so that
+The row ends one logic column (26.48 um) short of the clamp channel, so that
 bank 1's east macro has logic room of its own at its pins, and the channel is
 blocked while the always-on cells are placed globally: placed against the
 channel, the row left that macro 4.3 um from it, and the placer filled the
@@ -1710,7 +1710,7 @@ the width sets its resistance.
        under each pad
    * - M9 and M8 mesh
      - 8.0 mV
-     - VSS across the strip at 0.94 ohm a square or less on M8, 43% of the
+     - VSS across the strip at 0.91 ohm a square or less on M8, 44% of the
        layer
      - M8 straps 2.0 um wide at 1.0 um spacing in groups of three on a 9.0 um
        pitch, two VSS and one VDD or VDD_SW (VSS 44%, the other 22%). M9 33%
@@ -1727,12 +1727,12 @@ the width sets its resistance.
      - M1 and M2 rails 0.018 um wide on every row
 
 The mesh figure follows from the strip's ground current. The strip returns
-34.6 mA on VSS, spread over its 86.4 um width, to the pads of the bump
+34.6 mA on VSS, spread over its 95.04 um width, to the pads of the bump
 column just west of it, whose straps end about 2 um short of the strip. The
 horizontal layers of VSS then drop ``I R_sq (W_strip / 2 + 2 um) / H_core``
-(``H_core`` = 157.7 um), so 8.0 mV needs ``R_sq`` of 0.81 ohm a square or
-less. M6 and the rails add 5.8 ohm a square in parallel, which leaves 0.94 ohm
-a square to M8, 43% of the layer at 0.401 ohm a square. M8's maximum width of
+(``H_core`` = 168.5 um), so 8.0 mV needs ``R_sq`` of 0.79 ohm a square or
+less. M6 and the rails add 5.8 ohm a square in parallel, which leaves 0.91 ohm
+a square to M8, 44% of the layer at 0.401 ohm a square. M8's maximum width of
 2.0 um and its spacing of 1.0 um between wide straps set the groups of three.
 
 A context macro draws 7.5 mW (10.7 mA on each net) through 45 M4 rails of
@@ -1746,22 +1746,23 @@ straps elsewhere are unchanged. The window macros draw 4.3 to 4.6 mW over
 twice the area and need no change (a denser M7 over them moved the drop by
 less than 0.05%).
 
-The bumps form six columns of four at 45 um pitch, centred in y (13.5 um
+The bumps form six columns of four at 45 um pitch, centred in y (18.9 um
 from the bottom edge) and shifted 0.96 um east of centre, so the fourth
-column's pads end at 153.5 um, at the clamp channel. The two columns over
+column's pads end at 161.06 um, in the clamp channel. The two columns over
 the strip carry VDD_SW. Of the sixteen always-on sites, VDD takes eight: the
-site beside the east end of the context row, three of the four in the column
-over the link 0 and 1 windows (all but the one beside context bank 1), the
-middle two of column 1, beside context bank 0, and alternate sites in column
-0. VSS takes the other eight, among them three of the four in the column
-beside the strip, which collects the strip's ground current. The context row
-ends a logic column short of the clamp channel (Always-on region), which put
-bank 0 beside column 1; site (1, 2) took VDD from (1, 3) then, which lowered
-the worst VDD drop from 2.12% to 2.06% in a relative estimate on a trial's
-tree stage, with VSS at 2.13% in both (run record "Context row and the
-clamp channel").
+site beside the east end of the context row, three of the four in column 2,
+just east of the link 1 windows (all but the one beside context bank 1), the
+middle two of column 1, one over the link 0 windows and one over context
+bank 0, and alternate sites in column 0. VSS takes the other eight, among
+them three of the four in the column beside the strip, which collects the
+strip's ground current. The context row ends a logic column short of the
+clamp channel (Always-on region), which puts bank 0 under column 1, and site
+(1, 2) carries VDD in place of (1, 3). In release 1.0's outline, where bank 0
+lay beside column 1, that swap lowered the worst VDD drop from 2.12% to 2.06%
+in a relative estimate on a trial's tree stage, with VSS at 2.13% in both
+(run record "Context row and the clamp channel").
 
-.. list-table:: Bump map (column 0 at x = 10.5 um, row 0 at y = 13.5 um)
+.. list-table:: Bump map (column 0 at x = 18.06 um, row 0 at y = 18.9 um)
    :header-rows: 1
 
    * - Row
@@ -1770,25 +1771,25 @@ clamp channel").
      - Column 2
      - Column 3
      - Columns 4 and 5
-   * - 3 (148.5 um)
+   * - 3 (153.9 um)
      - VSS
      - VSS
      - VDD
      - VSS
      - VDD_SW
-   * - 2 (103.5 um)
+   * - 2 (108.9 um)
      - VDD
      - VDD
      - VSS
      - VDD
      - VDD_SW
-   * - 1 (58.5 um)
+   * - 1 (63.9 um)
      - VSS
      - VDD
      - VDD
      - VSS
      - VDD_SW
-   * - 0 (13.5 um)
+   * - 0 (18.9 um)
      - VDD
      - VSS
      - VDD

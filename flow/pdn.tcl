@@ -110,7 +110,7 @@ if {!$bridges} { error "no M8 VSS strap crosses the strip boundary" }
 puts "VSS: $bridges M8 straps joined across the strip boundary"
 
 # bumps at 45 um pitch, centred in y and shifted 0.96 um east of centre, towards the strip,
-# which leaves the east pads 0.58 um inside the die
+# which leaves the east pads 8.14 um inside the die
 set bump_pitch 45.0
 set pad_half 8.0
 set die [$pdn_block getDieArea]
@@ -124,7 +124,7 @@ set strip_west [expr {[$strip_box xMin] / double($pdn_dbu)}]
 
 # every pad over the strip carries VDD_SW, the always-on sites below (column, row) VDD and the
 # rest VSS, which holds three of the four sites beside the strip for the strip's ground current.
-# Site (1, 2) is beside context bank 0 since the row moved west by a logic column, and carries
+# Site (1, 2) lies over context bank 0 since the row moved west by a logic column, and carries
 # VDD in place of (1, 3): with VSS there, the worst VDD cell at bank 0's north-east corner read
 # 2.12% in a relative estimate on the trial's tree stage, 2.06% with this swap, VSS 2.13% in both
 set vdd_sites {{3 2} {2 0} {2 1} {2 3} {1 1} {1 2} {0 0} {0 2}}

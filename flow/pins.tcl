@@ -57,5 +57,5 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" 10.0 [expr {$strip_west - 
 set west [concat {clk rst_n tck tms tdi trst_n tdo scan_en test_mode} [ports_like scan_in*] [ports_like scan_out*] [ports_like pwr_*]]
 set_io_pin_constraint -region left:* -pin_names $west
 
-# the south edge has about 140 link pins in 10 um under each link, so both vertical layers carry pins
+# the south edge has 136 link pins under each link, in only 15.5 um under link 0, so both vertical layers carry pins
 place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 0.096
