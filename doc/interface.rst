@@ -390,7 +390,9 @@ only while ``wq_space[N]`` is high never holds ``wq_ready`` low for a full
 queue, so receive entries and entries for other links always get through.
 ``wq_space[3:2]`` is 0 while links 2 and 3 are isolated, and ``wq_space`` is 0
 in reset and in the first cycle after it. A host that ignores ``wq_space`` is
-served correctly, but its sends can hold ``wq_ready`` low.
+served correctly, but its sends can hold ``wq_ready`` low until their queue
+frees a slot or, for links 2 and 3, until a rail failure isolates the strip
+(see Requests that meet).
 
 Event word
 ----------
@@ -837,6 +839,11 @@ request has the effect it would have alone in that order.
      - a send looked up before the link is off is pushed and sent in full
        before isolation; one looked up after is refused with LINK_OFF;
        order free within the configuration latency
+   * - a rail failure and a send for link 2 or 3 in the ingress
+     - a send that waits in the push stage is refused with LINK_OFF in the
+       cycle after the synchronized ``pwr_sw_good`` falls, and one in the
+       accept stage at its lookup, so the entries behind them are taken.
+       Sends already pushed end without an event
    * - a route write and a lookup of the same queue pair
      - the write takes effect at the end of its cycle: a lookup in the same
        cycle uses the old route, and an entry that waits in the accept stage

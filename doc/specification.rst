@@ -263,9 +263,12 @@ The ingress is a two-stage pipeline behind a registered port.
 An entry is refused, in this order, as BAD_ENTRY (opcode 00 or 11, length 0,
 segment words 0 on a send, address not 32-byte aligned), UNMAPPED (route not
 valid) or LINK_OFF (a send for a link that ``power_ctrl`` has turned off). A
-refusal never waits, so it never holds ``wq_ready`` low. The cases in which
-``wq_ready`` is low are listed in the Brayer-TE interface, Work entry. The post
-port has one operation outstanding.
+send that waits in the push stage for a full queue is refused with LINK_OFF
+as well, in the cycle after its link is seen isolated (POWER_STATUS bit 0),
+because an isolated queue never frees a slot. Only a failing rail leaves a
+send waiting there at isolation. A refusal never waits, so it never holds
+``wq_ready`` low. The cases in which ``wq_ready`` is low are listed in the
+Brayer-TE interface, Work entry. The post port has one operation outstanding.
 
 ``wq_space[N]`` is registered: in cycle t+1 it is high when ``queue_free[N]``
 of cycle t exceeds the number of entries in the two stages in cycle t, plus
@@ -952,16 +955,21 @@ has been 0 for four cycles, so that a send waiting in the push stage of
 falls, because a link keeps ``tx_idle`` low until ``abort`` has fallen and its
 own abort has finished. The abort step ends as soon as ``tx_idle[3:2]`` is 1,
 ``read_busy[3:2]`` is 0 and links 2 and 3 hold no event, all held for four
-cycles after ``abort`` has fallen, and at the latest after a further
-DRAIN_TIMEOUT cycles. The sequence then goes on at step 4. ``rx_ready`` is
-closed while ``abort`` is high. Afterwards it opens only to finish a segment
-in progress, as in step 3. Words still in the windows of links 2 and 3 are
-lost, and so are beats held in their drains, which are discarded when
-``abort`` rises. A buffer that loses words this way gets no RECV_DONE.
-A received segment that has not reached the drain when the strip isolates is
-lost with the window, and its SEQ_ERROR, CREDIT_ERROR or TRUNCATED and its
-count may be missing.
-POWER_STATUS bit 2 is raised and stays set until the next sequence
+cycles after ``abort`` has fallen. Once a further DRAIN_TIMEOUT cycles have
+passed, it ends without ``tx_idle`` and ``read_busy`` as soon as links 2 and 3
+have held no event for four cycles after ``abort`` has fallen. A link's abort
+walk raises an event in every cycle in which its event queue has room, so
+this shows that both walks are done, and every ABORTED event has left the
+strip before isolation whatever the value of DRAIN_TIMEOUT. ``tx_idle`` cannot
+show it, because a stack that holds ``tx_ready`` low keeps ``tx_idle`` low.
+The sequence then goes on at step 4. ``rx_ready`` is closed while ``abort`` is
+high. Afterwards it opens only to finish a segment in progress, as in step 3.
+Words still in the windows of links 2 and 3 are lost, and so are beats held in
+their drains, which are discarded when ``abort`` rises. A buffer that loses
+words this way gets no RECV_DONE. A received segment that has not reached the
+drain when the strip isolates is lost with the window, and its SEQ_ERROR,
+CREDIT_ERROR or TRUNCATED and its count may be missing. POWER_STATUS bit 2 is
+raised and stays set until the next sequence
 starts, and ABORTS counts one. After a power-down that timed out, the contexts
 of links 2 and 3 count segments that were answered but never sent, so
 ``tx_seq``, ``tx_credit``, ``rx_seq`` and ``owed`` of every connection of
@@ -972,10 +980,13 @@ words included. Configuration can neither read nor close it, so it closes only
 when the peer fills it, or when ``rst_n`` or an MBIST run clears the contexts.
 
 If the synchronized ``pwr_sw_good`` falls while the strip is powered or being
-drained, the clamps close at once and the sequence jumps to step 4. A write of
-POWER_CONTROL that does not apply to the current step is ignored (bit 1
-outside the isolated step, bit 0 outside the powered step), except that bit 0
-during the rail wait or the reset hold returns to isolated.
+drained, the clamps close at once and the sequence jumps to step 4. Sends in
+the queues of links 2 and 3 or in flight there end without an event, and a
+send that waits in the push stage of ``wq_ingress`` is refused with LINK_OFF
+(see wq_ingress). A write of POWER_CONTROL that does not apply to the current
+step is ignored (bit 1 outside the isolated step, bit 0 outside the powered
+step), except that bit 0 during the rail wait or the reset hold returns to
+isolated.
 
 MBIST neither resets ``power_ctrl`` nor gates the POWER_CONTROL writes that
 reach it, and a sequence that is under way when a run starts goes on during

@@ -239,9 +239,21 @@ Runs
        held at its last two words that releases the first of them once the
        header of a second send is behind it in the port stage (ABORTED with
        1 for the first send and 16 for the second).
-       The rail failing at each of 16 cycles from its rise through the reset
-       hold into the powered step, and in the receive, sends and ingress
-       steps of a drain, each going to isolation without an abort. Before
+       DRAIN_TIMEOUT 0 with a send of 200 words in 7-word segments in flight
+       on link 2, its queue filled behind it under ``wq_space`` and a send of
+       200 words in 9-word segments on link 3, both stacks at full rate:
+       ABORTED for every send, and ``pwr_sw_ready`` no sooner than 14 edges
+       after the write's segment is taken. The rail failing at each of 16
+       cycles from its rise through the reset hold into the powered step,
+       and in the receive, sends and ingress steps of a drain, each going to
+       isolation without an abort. The rail failing with the strip powered,
+       20 cycles after sends for link 2 from a host that ignores
+       ``wq_space`` have held ``wq_ready`` low behind a stack that holds
+       ``tx_ready`` low: the sends in the push and accept stages are refused
+       with LINK_OFF, and four sends for link 0 and four receive entries for
+       link 1 offered after the failure are taken within 200 cycles. In the
+       ingress step, with sends for link 2 without credit, the sends behind
+       the one in the push stage are taken and refused. Before
        the first power-down two connections of link 2 hold partial beats of
        five and six words while a third streams until the receive step
        closes the port: every word taken, held ones included, is written
@@ -336,11 +348,6 @@ judge:
   ``rst_n`` rises, two edges before they open without it. The bench counts
   three, because in its Verilator run the bypassed reset follows ``rst_n``
   only at the next ``clk`` edge.
-- When the rail fails in the ingress step of a drain while a send for link 2
-  from a host that ignores ``wq_space`` waits in the push stage for a full
-  queue, ``wq_ready`` stays low (more than 3,000 cycles seen) until the strip
-  is powered again or ``rst_n``, so a product that keeps the strip off after
-  the failure cannot post entries.
 
 Throughput runs
 ~~~~~~~~~~~~~~~
@@ -531,7 +538,11 @@ fail with.
 The trace has no line for the rail. A power-up written while sends of links
 2 and 3 are still draining is ignored by the engine unless the rail has failed
 and isolated the strip, so the checker takes it as such a failure and drops
-those sends without expecting an event. The words of a transmit segment cut at
+those sends without expecting an event. A POWER_STATUS read that shows the
+strip isolated with the rail down while the checker has it powered is taken as
+a failure too. A send dropped this way that had sent nothing may have been
+refused with LINK_OFF from the ingress, and a received segment cut by an
+isolation needs no TRUNCATED. The words of a transmit segment cut at
 isolation are not traced, so ABORTED may report any count from the words left
 down to one more than those left after the next segment. A broken credit-only
 header may or may not have its credit applied, and the checker only raises its

@@ -337,6 +337,7 @@ class Checker:
         self.power_evidence = -INFINITY
         self.powered_since_reset = False
         self.drain_deadline = None
+        self.power_up_while_on = None
         self.last_cycle = records[-1].cycle if records else 0
         self.tally = defaultdict(int)
         self.timers = []
@@ -644,6 +645,7 @@ class Checker:
         self.powered_since_reset = False
         self.power_window = (-INFINITY, -INFINITY)
         self.drain_deadline = None
+        self.power_up_while_on = None
 
     # work entries
     def on_entry(self, record):
@@ -882,12 +884,21 @@ class Checker:
             # the final word came without last, which ends the segment before the next first
             self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the segment on link %d whose final word had no last" % record.link, record.cycle)
             self.count("TRUNCATED", record.cycle)
+        elif following is not None and self.isolated_between(record, following):
+            # isolation resets the link, so the next first begins afresh
+            self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the segment cut by an isolation", record.cycle, minimum=0)
+            self.count("TRUNCATED", following.lo, optional=True)
         elif following is not None:
             self.expect([bm.truncated_event(record.link)], following.lo, "TRUNCATED for the segment cut on link %d" % record.link, record.cycle)
             self.count("TRUNCATED", following.lo)
         else:
             self.expect([bm.truncated_event(record.link)], record.lo, "TRUNCATED for the segment cut at the trace end", record.cycle, minimum=0)
         self.cut_verdict(record, header)
+
+    def isolated_between(self, record, following):
+        if record.link not in bm.STRIP_LINKS:
+            return False
+        return any(hi >= record.lo and lo <= following.lo for lo, hi in self.isolations)
 
     def cut_verdict(self, record, header):
         conn = bm.connection(record.link, header.cport)
@@ -1012,25 +1023,37 @@ class Checker:
 
     def start_power_up(self, record, window):
         if self.power == "on":
+            # ignored, unless the rail has failed, which a later POWER_STATUS read may show
+            self.power_up_while_on = window
             return
         if self.power == "draining":
-            # the write is ignored while the drain runs, so the strip was isolated early by a failing rail,
-            # which ends the sends without an event. The trace does not show the rail
-            for link in bm.STRIP_LINKS:
-                state = self.links[link]
-                for job in state.jobs:
-                    self.tally["sends lost with the rail"] += 1
-                    self.conns[job.conn].tx_seq_loose = True
-                    self.conns[job.conn].owed_loose = True
-                state.jobs.clear()
-                state.beats = []
-                state.read_next = 0
-            self.isolate_strip(all_words=True)
-            self.isolations.append((self.power_window[0], window[1]))
-            self.drain_deadline = None
+            # the write is ignored while the drain runs, so the strip was isolated early by a failing rail.
+            # The trace does not show the rail
+            self.lose_rail((self.power_window[0], window[1]))
         self.power = "up_pending"
         self.power_window = window
         self.powered_since_reset = True
+
+    def lose_rail(self, window):
+        """A failing rail isolates the strip without a drain and ends its sends
+        without an event, except that a send still waiting in the ingress is
+        refused with LINK_OFF."""
+        for link in bm.STRIP_LINKS:
+            state = self.links[link]
+            for job in state.jobs:
+                self.tally["sends lost with the rail"] += 1
+                self.conns[job.conn].tx_seq_loose = True
+                self.conns[job.conn].owed_loose = True
+                if job.words_sent == 0:
+                    self.expect([Event(bm.LINK_OFF, job.queue_pair, link)], job.accepted, "refusal of the send on connection 0x%02x at the rail failure" % job.conn, window[1], minimum=0)
+                    self.count("REFUSED", window[1], optional=True)
+            state.jobs.clear()
+            state.beats = []
+            state.read_next = 0
+        self.isolate_strip(all_words=True)
+        self.isolations.append(window)
+        self.drain_deadline = None
+        self.power = "off"
 
     def expire(self, time):
         if self.power != "draining" or self.drain_deadline is None:
@@ -1107,6 +1130,15 @@ class Checker:
                 self.power_evidence = self.now
             if value >> 4:
                 return "POWER_STATUS 0x%x has reserved bits set" % value
+            if self.power == "on" and value & 9 == 1:
+                # the strip is isolated with the rail down, which only a failing rail does to a powered strip.
+                # A power-up written after the status was read then applies
+                self.lose_rail((self.power_evidence, self.now))
+                if self.power_up_while_on is not None and self.power_up_while_on[0] >= time:
+                    self.power = "up_pending"
+                    self.power_window = self.power_up_while_on
+                    self.powered_since_reset = True
+                return None
             if settled and state == "off" and value & 3 != 1:
                 return "POWER_STATUS 0x%x while the strip is isolated and idle (expected bit0 1, bit1 0)" % value
             if settled and state == "on" and value & 3:

@@ -524,6 +524,7 @@ module brayer_te #(
     .lookup_cport     (lookup_cport),
     .queue_free       (queue_free),
     .link_off         ({link_off_strip, 2'b00}),
+    .link_isolated    ({{2{power_status[0]}}, 2'b00}),
     .post_ready       (post_ready),
     .post_resp_valid  (post_resp_valid),
     .post_resp_status (post_resp_status),

@@ -66,6 +66,7 @@ module power_ctrl #(
   state_t      next_state;
   logic [15:0] timer;
   logic [1:0]  idle_count;
+  logic [1:0]  quiet_count;
   logic        need_low;
   logic        timed_out;
   controls_t   controls;
@@ -81,6 +82,8 @@ module power_ctrl #(
   logic idle_held;
   logic timer_clear;
   logic abort_release;
+  logic events_quiet;
+  logic walk_done;
 
   assign good = pwr_sw_good_sync;
 
@@ -109,6 +112,11 @@ module power_ctrl #(
   // that reaches a link queue is still aborted there, and then falls, since a link reports
   // idle only after abort has fallen
   assign abort_release = (state == DRAIN_ABORT) && controls.abort_sends && idle_held;
+
+  // a link's abort walk raises an event in every cycle that its event queue has room, so events of links 2
+  // and 3 absent for four cycles after abort has fallen mean that both walks are done
+  assign events_quiet = !(|link_event_valid);
+  assign walk_done = (state == DRAIN_ABORT) && !controls.abort_sends && events_quiet && (quiet_count == IDLE_HOLD_CYCLES);
 
   // sequence
   always_comb begin
@@ -149,7 +157,7 @@ module power_ctrl #(
         else if (idle_held) next_state = ISOLATE_CLAMP;
       end
       DRAIN_ABORT: begin
-        if (!good || timer_expired) next_state = ISOLATE_CLAMP;
+        if (!good || (timer_expired && walk_done)) next_state = ISOLATE_CLAMP;
         else if (idle_held && !controls.abort_sends) next_state = ISOLATE_CLAMP;
       end
       ISOLATE_CLAMP: next_state = ISOLATE_CLOCK;
@@ -167,6 +175,7 @@ module power_ctrl #(
       state <= ISOLATED;
       timer <= '0;
       idle_count <= '0;
+      quiet_count <= '0;
       need_low <= 1'b0;
       timed_out <= 1'b0;
       aborted <= 1'b0;
@@ -183,6 +192,12 @@ module power_ctrl #(
         idle_count <= '0;
       end else if (idle_count != IDLE_HOLD_CYCLES) begin
         idle_count <= idle_count + 2'd1;
+      end
+
+      if (state != DRAIN_ABORT || controls.abort_sends || !events_quiet) begin
+        quiet_count <= '0;
+      end else if (quiet_count != IDLE_HOLD_CYCLES) begin
+        quiet_count <= quiet_count + 2'd1;
       end
 
       // once pwr_sw_ready has risen, the rail must be seen off before it counts as good

@@ -19,6 +19,7 @@ module wq_ingress
 
   input  logic [15:0]  queue_free,
   input  logic [3:0]   link_off,
+  input  logic [3:0]   link_isolated,
   output logic [3:0]   push_valid,
   output logic [69:0]  push_entry,
 
@@ -92,6 +93,7 @@ module wq_ingress
   logic        a_valid_next;
 
   logic        b_free;
+  logic        b_stranded;
   logic        b_valid_next;
   logic        b_send_next;
   logic [1:0]  b_reason_next;
@@ -159,6 +161,9 @@ module wq_ingress
   assign a_valid_next = accept || (a_valid && !a_moves);
   assign post_taken = post_valid && post_ready;
 
+  // an isolated link's queue never frees a slot, so a send that waits for it is refused in the next cycle
+  assign b_stranded = b_valid && b_send && b_reason == REASON_NONE && link_isolated[b_link];
+
   always_comb begin
     if (b_free) begin
       b_valid_next = a_moves;
@@ -168,7 +173,7 @@ module wq_ingress
     end else begin
       b_valid_next = b_valid && !post_taken;
       b_send_next = b_send;
-      b_reason_next = b_reason;
+      b_reason_next = b_stranded ? REASON_LINK_OFF : b_reason;
       b_link_next = b_link;
     end
   end
@@ -192,6 +197,8 @@ module wq_ingress
       b_words <= a_words;
       b_length <= a_length;
       b_address <= a_address[47:5];
+    end else if (b_stranded) begin
+      b_reason <= REASON_LINK_OFF;
     end
   end
 

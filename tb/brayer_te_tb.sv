@@ -18,6 +18,8 @@ module brayer_te_tb;
   localparam int MARCH_START_CYCLES = 80;
   // configuration latency of the power-down write, the four-cycle idle hold of the abort step and steps 4 to 6
   localparam int ABORT_MARGIN_CYCLES = 64;
+  // edges from the start of a power-down write to pwr_sw_ready with DRAIN_TIMEOUT 0
+  localparam int POWER_DOWN_MIN_EDGES = 14;
   localparam real WORDS_PER_CYCLE_LIMIT = 1.0;
   // received segment lengths above nine words, up to the longest, and the buffer that they fill
   localparam int LONG_SEGMENT_WORDS [5] = '{10, 16, 17, 27, 31};
@@ -419,6 +421,8 @@ module brayer_te_tb;
   longint credit_used_by_engine [256];
   longint send_done_after [256][$];
   int tx_pending = 0;
+  // ABORTED events allowed with any word count, checked against the words left
+  int aborts_allowed [int];
 
   // device to engine, by connection
   longint posted_total [256];
@@ -677,6 +681,7 @@ module brayer_te_tb;
       maybe_refused_tag = {};
       maybe_refused_qp = {};
       refused_count.delete();
+      aborts_allowed.delete();
       expect_event.delete();
       tolerate_event.delete();
       events_pending = 0;
@@ -1039,6 +1044,8 @@ module brayer_te_tb;
           end
           return;
         end
+      end else if (code == ABORTED && aborts_allowed.exists(id) && aborts_allowed[id] > 0) begin
+        aborts_allowed[id]--;
       end else begin
         fail($sformatf("unexpected event %h", word));
         return;
@@ -1075,13 +1082,15 @@ module brayer_te_tb;
         ABORTED: begin
           int words;
           int tag;
+          logic [47:0] start;
           if (tx_expect_q[id].size() == 0) begin
             fail($sformatf("ABORTED for connection %0d with no send left", id));
           end else begin
             tag = int'(tx_expect_q[id][0].tag);
+            start = tx_expect_q[id][0].addr;
             settle_maybe_refused(tag);
             drop_entry_segments(id, tag, words);
-            words -= open_payload(id / 64, id % 64);
+            words -= open_payload(id / 64, id % 64, start);
             if (words != detail)
               fail($sformatf("ABORTED for connection %0d reports %0d words, %0d were left", id, detail, words));
             unexpect_evt(event_word(SEND_DONE, id, 0));
@@ -1276,12 +1285,12 @@ module brayer_te_tb;
       core_reset_end();
     endtask
 
-    function automatic int open_payload(input int link, input int cport);
+    function automatic int open_payload(input int link, input int cport, input logic [47:0] start);
       case (link)
-        0: return g_link[0].peer.open_payload(cport);
-        1: return g_link[1].peer.open_payload(cport);
-        2: return g_link[2].peer.open_payload(cport);
-        default: return g_link[3].peer.open_payload(cport);
+        0: return g_link[0].peer.open_payload(cport, start);
+        1: return g_link[1].peer.open_payload(cport, start);
+        2: return g_link[2].peer.open_payload(cport, start);
+        default: return g_link[3].peer.open_payload(cport, start);
       endcase
     endfunction
 
@@ -3046,6 +3055,7 @@ module brayer_te_tb;
         fail($sformatf("%0d segments for connection 139 neither aborted nor refused", tx_expect_q[139].size()));
       cfg_expect(REG_ABORTS, 1, "ABORTS after a full link queue");
       wait_rail(0);
+      timeout_zero();
 
       // the rail lost in each cycle from the rail wait to the powered step
       for (int offset = 0; offset < 16; offset++) begin
@@ -3082,8 +3092,13 @@ module brayer_te_tb;
       unexpect_evt(event_word(SEND_DONE, 203, 0));
       cfg_expect(REG_ABORTS, 0, "ABORTS after a rail lost in the drain");
 
-      // the rail lost in the ingress step, with sends for link 2 from a host that ignores wq_space. A send
-      // held in the push stage for the isolated link keeps wq_ready low, so the run ends with rst_n
+      // the rail lost with the strip powered and a send for link 2 in the push stage
+      regulator.fault = 0;
+      power_up();
+      rail_lost_behind_held_stack();
+
+      // the rail lost in the ingress step, with sends for link 2 from a host that ignores wq_space. The send
+      // that waits in the push stage is refused, so the sends behind it are taken and refused too
       regulator.fault = 0;
       power_up();
       for (int i = 0; i < 16; i++)
@@ -3092,8 +3107,139 @@ module brayer_te_tb;
       `WAIT_UNTIL(host.other_q.size() < 12, 200, "sends for link 2")
       wait_cycles(60);
       rail_lost_in_drain(100);
+      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 100, "the sends behind the one in the push stage")
+      drop_sends_lost_with_rail();
       regulator.fault = 0;
-      core_reset(CORE_RESET_CYCLES);
+      power_up();
+    endtask
+
+    // sends that the failing rail took with link 2 end without an event, and the youngest were refused
+    function automatic void drop_sends_lost_with_rail();
+      foreach (refused_count[qp])
+        for (int i = maybe_refused_qp.size() - 1; i >= 0 && refused_count[qp] > 0; i--)
+          if (maybe_refused_qp[i] == qp) begin
+            drop_refused(i);
+            refused_count[qp]--;
+          end
+      refused_count.delete();
+      for (int i = maybe_refused_tag.size() - 1; i >= 0; i--) begin
+        tolerate_event[event_word(LINK_OFF, maybe_refused_qp[i], entry_link[maybe_refused_tag[i]])]--;
+        drop_refused(i);
+      end
+    endfunction
+
+    // the rail lost with the strip powered while a send for link 2 waits in the push stage for a queue that the
+    // stack keeps full. That send and the one behind it in the accept stage are refused with LINK_OFF, and
+    // entries for links 0 and 1 offered after the failure are taken
+    task automatic rail_lost_behind_held_stack();
+      logic [31:0] status;
+      logic [31:0] refusal = event_word(LINK_OFF, 54, 2);
+      map_queue_pair(54, 2, 14);
+      map_queue_pair(56, 0, 30);
+      map_queue_pair(58, 1, 30);
+      write_routes();
+      cfg_sync();
+      device_grant[142] = 256;
+      generate_cports[2].push_back(14);
+      generate_on[2] = 1;
+      device_grant[30] = 32;
+      generate_cports[0].push_back(30);
+      `WAIT_UNTIL(credit_to_engine[142] == 256 && credit_to_engine[30] == 32, 500, "credit on connections 30 and 142")
+      set_tx_ready(2, 0);
+      for (int i = 0; i < 16; i++)
+        host.other_q.push_back(send_entry(54, 8, 8, send_buffer(142, i, 8)));
+      // the rail fails 20 cycles after wq_ready has fallen for good
+      begin
+        longint start = cycle;
+        longint low_since = cycle;
+        while (cycle - low_since < 20) begin
+          wait_cycles(1);
+          if (wq_ready || host.other_q.size() == 16)
+            low_since = cycle;
+          if (cycle - start > 500)
+            fatal("wq_ready never held low by the sends for link 2");
+        end
+      end
+      while (host.other_q.size() > 1)
+        void'(host.other_q.pop_back());
+      expect_evt(refusal);
+      expect_evt(refusal);
+      link_state[2] = LINK_OFF_STATE;
+      lose_rail();
+      for (int i = 0; i < 4; i++)
+        host.other_q.push_back(send_entry(56, 8, 8, send_buffer(30, i, 8)));
+      for (int i = 0; i < 4; i++)
+        host.other_q.push_back(receive_entry(58, 8, receive_buffer(94, i)));
+      device_plan[94] = 8;
+      generate_cports[1].push_back(30);
+      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 200, "entries for links 0 and 1 behind the send for link 2")
+      `WAIT_UNTIL(expect_event[refusal] == 0, 100, "LINK_OFF for the sends left in the ingress")
+      wait_isolated(500, status);
+      if (status[2])
+        fail($sformatf("rail lost with the strip powered reported as a timeout, POWER_STATUS %h", status));
+      while (tx_expect_q[142].size() > 0) begin
+        int words;
+        drop_entry_segments(142, int'(tx_expect_q[142][0].tag), words);
+        unexpect_evt(event_word(SEND_DONE, 142, 0));
+      end
+      set_tx_ready(2, 100);
+    endtask
+
+    // DRAIN_TIMEOUT 0 with sends in flight on links 2 and 3 and link 2's queue filled under wq_space: every send
+    // is aborted, and pwr_sw_ready rises no sooner than the minimum after the write
+    task automatic timeout_zero();
+      logic [31:0] status;
+      longint start;
+      longint words_before;
+      longint taken_at = 0;
+      int queued;
+      power_up();
+      map_queue_pair(50, 2, 13);
+      map_queue_pair(52, 3, 13);
+      write_routes();
+      cfg_sync();
+      device_grant[141] = 512;
+      device_grant[205] = 512;
+      generate_cports[2].push_back(13);
+      generate_cports[3].push_back(13);
+      generate_on[3:2] = 2'b11;
+      `WAIT_UNTIL(credit_to_engine[141] == 512 && credit_to_engine[205] == 512, 500, "credit on connections 141 and 205")
+      cfg_write(REG_DRAIN_TIMEOUT, 0);
+      cfg_sync();
+      start = cycle;
+      host.other_q.push_back(send_entry(50, 7, 200, send_buffer(141, 0, 200)));
+      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 100, "the long send for link 2")
+      wait_cycles(4);
+      for (int i = 0; i < 12; i++)
+        queue_send(50, 8, 30, send_buffer(141, 8 + i, 30));
+      `WAIT_UNTIL(host.send_q[2].size() > 0 && !host.presenting && !wq_space[2], 100, "a send held back by wq_space")
+      queued = 12 - host.send_q[2].size();
+      host.send_q[2] = {};
+      host.other_q.push_back(send_entry(52, 9, 200, send_buffer(205, 0, 200)));
+      aborts_allowed[141] = 1 + queued;
+      aborts_allowed[205] = 1;
+      `WAIT_UNTIL(cycle - start >= 60, 100, "60 cycles of the sends")
+      words_before = g_link[0].peer.words_to_engine;
+      fork
+        power_down(3000, status);
+        begin
+          `WAIT_UNTIL(g_link[0].peer.words_to_engine >= words_before + 2, 200, "the power-down write")
+          taken_at = cycle;
+        end
+      join
+      if (!status[2])
+        fail($sformatf("power-down with DRAIN_TIMEOUT 0 did not time out, POWER_STATUS %h", status));
+      if (tx_expect_q[141].size() != 0 || tx_expect_q[205].size() != 0)
+        fail($sformatf("DRAIN_TIMEOUT 0: %0d segments of connection 141 and %0d of 205 neither sent nor aborted",
+                       tx_expect_q[141].size(), tx_expect_q[205].size()));
+      if (ready_rise_cycle - taken_at < POWER_DOWN_MIN_EDGES)
+        fail($sformatf("pwr_sw_ready rose %0d cycles after the power-down write was taken with DRAIN_TIMEOUT 0",
+                       ready_rise_cycle - taken_at));
+      flush_link(2);
+      flush_link(3);
+      aborts_allowed.delete();
+      cfg_expect(REG_ABORTS, 1, "ABORTS with DRAIN_TIMEOUT 0");
+      wait_rail(0);
     endtask
 
     // MBIST run

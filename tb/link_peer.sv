@@ -127,9 +127,9 @@ module link_peer #(
     end
   endfunction
 
-  // payload words of a segment that the engine has begun and not ended, for its CPort
-  function automatic int open_payload(input int cport);
-    if (!assembly_open || int'(assembly[0][63:58]) != cport)
+  // payload words of a segment that the engine has begun at address start and not ended, for its CPort
+  function automatic int open_payload(input int cport, input logic [47:0] start);
+    if (!assembly_open || int'(assembly[0][63:58]) != cport || assembly.size() < 2 || assembly[1][47:0] != start)
       return 0;
     return assembly.size() - 1;
   endfunction
