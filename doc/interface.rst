@@ -521,7 +521,10 @@ Credit-only segments
 
 A link returns owed credit in the header of its next data segment on the
 connection, or in a credit-only segment when no data segment can carry it
-(Brayer-TE specification, Segments, sequence numbers and credit, rule 6). A
+(Brayer-TE specification, Segments, sequence numbers and credit, rule 6).
+While the link sends data segments of other connections back to back, the
+credit-only segment keeps the spacing of that rule once the credit is owed,
+and leaves behind the answered segments that already wait for the port. A
 credit-only segment is one header word with ``first`` and ``last``, payload
 words 0 and error bit 0. Its credit return is the whole credit owed on its
 connection and is never 0, since a request made on stale owed flags is
@@ -567,6 +570,18 @@ segment on link 0 TX, with credit return 0 and the next number of link 0's
 CPort 0 transmit sequence, which reset sets to 0. A segment without a read
 gets no response. Commands execute one at a time in arrival order, so a read
 returns the effect of every earlier write.
+
+The response segment goes between two data segments of link 0. It waits
+until every read of the send entries that link 0 has taken from its queue has
+arrived and the link's payload buffer of nine 256-bit beats has room for the
+response, four words a beat. It then follows the remaining segments of those
+entries, unless one of them is refused for credit. The response then leaves
+after the segments answered before the refusal, ahead of the refused
+segment and those behind it, and link 0 takes no further send entry until
+they have left. Reads stop while the buffer is full, so a response waits for
+credit only when the beats that hold unsent words of those entries (each entry
+starts a new beat) and the beats of the response together number more than
+nine.
 
 A segment holds at most 31 commands. The configuring side must keep one
 configuration segment outstanding: it sends the next one only after the
@@ -871,9 +886,8 @@ request has the effect it would have alone in that order.
        (see Work entry for ``wq_ready``). The read returns the route as left
        by every earlier command, since only configuration writes change it
    * - a configuration response and data segments on link 0
-     - the response segment goes between two data segments, once the reads of
-       the send entry in progress have arrived; order against other data
-       segments free
+     - the response segment goes between two data segments, at the point
+       given in Configuration; order against other data segments free
    * - a counter read and a count pulse in the same cycle
      - the read returns the count before the pulse; the pulse counts toward
        the next read

@@ -222,7 +222,9 @@ these:
 #. A link with owed credit on any connection sends a credit-only segment for
    the lowest such CPort when no data segment can use the context port, and
    after every fourth data segment in a row, so credit never waits for
-   traffic.
+   traffic. After four data segments in a row the link makes no further data
+   operation until the credit-only one, unless the next data segment is on
+   that CPort and carries the credit in its own header.
 #. CPort 0 of link 0 has no credit accounting in either direction. Its
    headers carry credit return 0.
 
@@ -523,7 +525,8 @@ whether it is the last, and the words of one segment leave as one response
 segment on ``cfg_tx_*``, at most one every second cycle. A segment without a
 read gets no response. ``link_tx`` of link 0 collects the words up to
 ``cfg_tx_last``, because the header carries the length, and sends them as one
-CPort 0 segment between data segments.
+CPort 0 segment between data segments, at the point given in the Brayer-TE
+interface, Configuration.
 
 The counters are 16 bits, stop at 0xFFFF and clear when read. A pulse in the
 cycle of the read is counted after the clear. SEQ_ERRORS, CREDIT_ERRORS and
@@ -578,7 +581,9 @@ cycle. ``queue_free`` counts the free slots
 after this cycle's pops, without this cycle's push.
 
 ``link_tx`` takes an entry when its read requester is free, no entry waits
-for the segment generator, and fewer than four entries are in flight. An
+for the segment generator, and fewer than four entries are in flight. On link
+0 it also waits while a configuration response is collected, and while a
+response that passed a waiting segment still holds its slots (see below). An
 entry taken while the generator still cuts the entry ahead waits in a
 one-entry register, so its reads start before the last segment of that entry
 has left. The read requester reads the send buffer as a stream of whole beats
@@ -607,6 +612,16 @@ mark through the stage, and SEND_DONE (after READ_ERROR if a read of the entry
 failed) enters the link's event queue at the edge where that word is taken.
 Room for both events is reserved when the word enters the stage, because the
 stack can hold ``tx_ready`` low for any time.
+
+On link 0 a configuration response is collected into the payload slots behind
+the beats of the entries taken, once all their reads have arrived, and
+normally enters the answered queue after their last segment. When a data
+operation is refused for credit, the response enters the answered queue ahead
+of it and is sent from its own slots. The read pointer moves to the response
+and back to the waiting segment, and steps over the response's slots once the
+beats before them have been sent. The slots stay reserved until then, and no
+entry is taken, so that a further response is collected next to the first and
+can pass the same segment.
 
 ``link_rx`` registers ``rx_valid``, ``rx_first``, ``rx_last`` and ``rx_data``
 with the value of ``rx_ready`` in that cycle and takes a word only where both

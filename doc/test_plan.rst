@@ -140,7 +140,12 @@ Runs
        response has sequence 0. Route writes and read-back, a send on a fresh
        context at sequence 0, context writes and reads used by traffic,
        written ``owed`` granted, ID, counters cleared on read, DRAIN_TIMEOUT,
-       POWER_STATUS, twelve unmapped sends and a LINK_OFF send with
+       POWER_STATUS. Responses while a send of link 0 waits for credit: one
+       read behind a one-segment send, three behind it with a second send
+       queued, and one behind the first of two segments, every read of the
+       sends in; each response must come within 3,000 cycles, ahead of the
+       waiting segments, which leave once credit is granted. Twelve
+       unmapped sends and a LINK_OFF send with
        ``wq_ready`` never low, events dropped against EVENT_DROPS, seven
        malformed entries (BAD_ENTRY), RECV_BUSY. Writes to read-only and
        unknown addresses and commands with other opcodes change nothing,
@@ -299,7 +304,12 @@ Runs
        words back to back on one connection, in an order rotated by link,
        with gaps between words on links 1 and 3: every word written once at
        its address, RECV_DONE when the last segment fills the 101-word
-       buffer with no credit to spare.
+       buffer with no credit to spare. Last, a send of 3,000 words in
+       seven-word segments on link 1 CPort 15 with credit, and a 200-word
+       receive entry for CPort 31 once it streams: that credit must leave
+       within eight data segments of CPort 15 after the entry is taken (four
+       in a row, the two answered ones and the one on the port, and one made
+       while the post reaches the owed flags).
      -
      - S1
      - pass

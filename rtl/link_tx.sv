@@ -158,6 +158,30 @@ module link_tx
   logic          config_take_slot;
   logic          config_slot_done;
   logic [1:0]    config_lane;
+  logic [3:0]    config_start;
+  logic [3:0]    config_beats;
+  logic [3:0]    write_slot;
+
+  // A response that passes a data operation refused for credit is sent from its own slots. The read pointer
+  // then returns to the waiting segment and later steps over the slots of the response.
+  logic       pass_push;
+  logic       pass_queued;
+  logic       pass_enter;
+  logic       pass_sending;
+  logic       pass_leave;
+  logic [3:0] resume_slot;
+  logic [1:0] resume_word;
+  logic       skip_pending;
+  logic       skip_now;
+  logic       skip_done;
+  logic [3:0] skip_before;
+  logic [3:0] skip_end;
+  logic [3:0] skip_slots;
+  logic       release_jump;
+  logic [3:0] jump_slot;
+  logic [1:0] jump_word;
+  logic [WORDS-1:0] jump_onehot;
+  logic [3:0] next_read_slot;
 
   // segment generator, and an entry waiting for it while its reads already run
   logic        gen_busy;
@@ -204,6 +228,7 @@ module link_tx
   logic        data_issue;
   logic [2:0]  since_credit;
   logic [1:0]  credit_cooldown;
+  logic        credit_due;
   logic        local_push;
   logic        data_push;
   logic        credit_push;
@@ -331,7 +356,8 @@ module link_tx
 
   // entry intake, after any waiting configuration response
   assign take_send = entry_valid && !abort && !abort_mode && ra_idle && !waiting_valid && !ledger_full
-                     && config_state == CONFIG_IDLE && !(LINK == 0 && cfg_tx_valid);
+                     && config_state == CONFIG_IDLE && !(LINK == 0 && cfg_tx_valid)
+                     && !pass_queued && !skip_pending;
   assign entry_take = take_send || take_abort;
 
   flop_fifo #(
@@ -454,7 +480,8 @@ module link_tx
     if (reset || abort_done) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + form_beats + {3'd0, config_take_slot} - {3'd0, slot_release};
+      reserved <= reserved + form_beats + {3'd0, config_take_slot} - {3'd0, slot_release && !pass_sending}
+                  - (skip_done ? skip_slots : 4'd0);
     end
   end
 
@@ -466,9 +493,9 @@ module link_tx
     end
   end
 
-  // configuration words, one lane at a time, only while no read is outstanding
+  // configuration words, one lane at a time, once every beat requested has arrived
   assign config_take = LINK == 0 && cfg_tx_valid && config_state == CONFIG_IDLE && !abort_mode && !abort
-                       && ra_idle && !gen_busy && !waiting_valid;
+                       && ra_idle && !pass_queued;
   assign config_lane = config_count[1:0];
   assign cfg_tx_ready = config_state == CONFIG_COLLECT && config_count != 5'(CONFIG_WORDS)
                         && (config_lane != 2'd0 || free_slots != 4'd0);
@@ -476,6 +503,22 @@ module link_tx
   assign config_take_slot = config_word && config_lane == 2'd0;
   assign config_slot_done = config_word && (config_lane == 2'd3 || cfg_tx_last || config_count == 5'(CONFIG_WORDS - 1));
   assign config_record = config_state == CONFIG_DONE;
+  assign config_beats = 4'((6'(config_count) + 6'd3) >> 2);
+
+  always_comb begin
+    write_slot = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (write_onehot[s]) begin
+        write_slot = 4'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_state == CONFIG_WAIT) begin
+      config_start <= write_slot;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -503,7 +546,7 @@ module link_tx
           end
         end
         CONFIG_DONE: begin
-          if (rec_take) begin
+          if ((rec_take && !gen_busy) || pass_push) begin
             config_state <= CONFIG_IDLE;
           end
         end
@@ -557,15 +600,89 @@ module link_tx
       if (rd_beat_valid || config_slot_done) begin
         write_onehot <= {write_onehot[SLOTS-2:0], write_onehot[SLOTS-1]};
       end
-      if (slot_release) begin
-        read_onehot <= next_slot_onehot;
-        read_slot <= (read_slot == 4'(SLOTS - 1)) ? 4'd0 : read_slot + 4'd1;
-        read_word <= '0;
+      if (pass_enter) begin
+        read_onehot <= jump_onehot;
+        read_slot <= jump_slot;
+        read_word <= jump_word;
+      end else if (slot_release) begin
+        read_onehot <= release_jump ? jump_onehot : next_slot_onehot;
+        read_slot <= release_jump ? jump_slot : next_read_slot;
+        read_word <= release_jump ? jump_word : 2'd0;
       end else if (data_word_push) begin
         read_onehot <= {read_onehot[WORDS-2:0], read_onehot[WORDS-1]};
         read_word <= read_word + 2'd1;
       end
       arrived <= arrived + {3'd0, rd_beat_valid || config_slot_done} - {3'd0, slot_release};
+    end
+  end
+
+  assign next_read_slot = (read_slot == 4'(SLOTS - 1)) ? 4'd0 : read_slot + 4'd1;
+
+  // passing a waiting segment
+  assign pass_push = LINK == 0 && config_record && op_valid && op_retry && port_state == PORT_IDLE && ready_empty
+                     && !abort_mode;
+  assign pass_enter = pass_queued && emit_state == EMIT_HEADER;
+  assign pass_leave = pass_sending && slot_release && segment_end;
+  assign skip_now = skip_pending && !pass_sending && slot_release && read_slot == skip_before;
+
+  // the target is settled from flops, so that slot_release only picks it
+  assign release_jump = pass_sending ? segment_end : skip_pending && read_slot == skip_before;
+  assign jump_slot = pass_sending ? resume_slot : pass_queued ? config_start : skip_end;
+  assign jump_word = pass_sending ? resume_word : 2'd0;
+
+  always_comb begin
+    logic [SLOTS-1:0] slot_select;
+    logic [3:0]       word_select;
+    slot_select = SLOTS'(1) << jump_slot;
+    word_select = 4'(1) << jump_word;
+    for (int s = 0; s < SLOTS; s++) begin
+      jump_onehot[4*s +: 4] = word_select & {4{slot_select[s]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_queued <= 1'b0;
+      pass_sending <= 1'b0;
+      skip_pending <= 1'b0;
+      skip_done <= 1'b0;
+      skip_slots <= '0;
+    end else begin
+      if (pass_push) begin
+        pass_queued <= 1'b1;
+      end else if (pass_enter) begin
+        pass_queued <= 1'b0;
+      end
+      if (pass_enter) begin
+        pass_sending <= 1'b1;
+      end else if (pass_leave) begin
+        pass_sending <= 1'b0;
+      end
+      if (pass_enter) begin
+        skip_pending <= 1'b1;
+      end else if (skip_now) begin
+        skip_pending <= 1'b0;
+      end
+      // the stepped-over slots are freed a cycle late, which keeps slot_release out of their count
+      skip_done <= skip_now;
+      if (skip_done) begin
+        skip_slots <= '0;
+      end else if (pass_sending && slot_release) begin
+        skip_slots <= skip_slots + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_enter) begin
+      resume_slot <= read_slot;
+      resume_word <= read_word;
+    end
+    if (pass_enter && !skip_pending) begin
+      skip_before <= (config_start == 4'd0) ? 4'(SLOTS - 1) : config_start - 4'd1;
+    end
+    if (pass_leave) begin
+      skip_end <= next_read_slot;
     end
   end
 
@@ -588,7 +705,7 @@ module link_tx
   assign rec_last = rec_left[15:5] == 11'd0 && rec_left[4:0] <= rec_segment;
   assign rec_words = rec_last ? rec_left[4:0] : rec_segment;
   assign rec_beats = 4'((7'(rec_offset) + 7'(rec_words) + 7'd3) >> 2);
-  assign rec_take = rec_valid && !op_valid && op_room && !abort && !abort_mode;
+  assign rec_take = rec_valid && !op_valid && op_room && !abort && !abort_mode && !credit_due;
 
   // An entry taken while the generator is busy waits here, so that its reads start before the last
   // segment of the entry ahead has left and the stream of beats runs on across the entry boundary.
@@ -654,7 +771,7 @@ module link_tx
   assign op_room = {1'b0, ready_count} + {2'd0, credit_pending} < 3'(READY_DEPTH);
   assign data_ready = op_valid && !op_retry && !op_local;
   assign data_arriving = rec_take && !rec_local;
-  assign credit_wanted = owed_any && !credit_stop && !abort && !abort_mode && credit_cooldown == 2'd0
+  assign credit_wanted = owed_any && !credit_stop && !abort && !abort_mode && credit_cooldown == 2'd0 && !pass_push
                          && {1'b0, ready_count} + {2'd0, op_valid || rec_take} < 3'(READY_DEPTH);
 
   // credit goes first when no data can use the port, or after every fourth data segment
@@ -730,12 +847,18 @@ module link_tx
     if (reset) begin
       since_credit <= '0;
       credit_cooldown <= '0;
+      credit_due <= 1'b0;
     end else begin
       if (credit_issue) begin
         since_credit <= '0;
       end else if (data_issue && since_credit < 3'(CREDIT_SPACING)) begin
         since_credit <= since_credit + 3'd1;
       end
+      // A credit-only request needs room for the data operation as well, which a stream of data segments
+      // keeps taken. No data operation is taken while one is due, unless it carries that credit itself.
+      credit_due <= owed_any && !credit_stop && !abort && !abort_mode && credit_cooldown == 2'd0
+                    && since_credit >= 3'(CREDIT_SPACING) && !credit_issue
+                    && !(rec_valid && rec_cport == owed_cport);
       // owed flags lag the update by a cycle or two
       if (port_state == PORT_CREDIT_WAIT && tx_resp_valid) begin
         credit_cooldown <= 2'd3;
@@ -785,13 +908,15 @@ module link_tx
   assign local_push = op_valid && op_local && port_state != PORT_CREDIT_WAIT && !abort_mode;
   assign data_push = port_state == PORT_DATA_WAIT && tx_resp_valid && tx_resp_ok && op_valid && !abort_mode;
   assign credit_push = port_state == PORT_CREDIT_WAIT && tx_resp_valid && tx_resp_credit != 16'd0 && !abort_mode;
-  assign ready_push = data_push || credit_push || local_push;
+  assign ready_push = data_push || credit_push || local_push || pass_push;
 
   always_comb begin
     if (credit_push) begin
       ready_push_data = {1'b1, 1'b0, 1'b0, tx_req_cport, 5'd0, 4'd0, 1'b0, tx_resp_seq, tx_resp_credit};
     end else if (local_push) begin
       ready_push_data = {1'b0, 1'b1, op_config, op_cport, op_words, op_beats, op_last, 16'd0, 16'd0};
+    end else if (pass_push) begin
+      ready_push_data = {1'b0, 1'b1, 1'b1, 6'd0, config_count, config_beats, 1'b1, 16'd0, 16'd0};
     end else begin
       ready_push_data = {1'b0, 1'b0, 1'b0, op_cport, op_words, op_beats, op_last, tx_resp_seq, tx_resp_credit};
     end
@@ -829,7 +954,7 @@ module link_tx
   assign tx_room = !tx_slot_valid[TX_DEPTH-1];
   assign emit_go = tx_room && !abort && !abort_mode;
   assign start_credit = emit_state == EMIT_HEADER && emit_go && !ready_empty && head_credit_only;
-  assign start_data = emit_state == EMIT_HEADER && emit_go && !ready_empty && !head_credit_only
+  assign start_data = emit_state == EMIT_HEADER && emit_go && !ready_empty && !head_credit_only && !pass_queued
                       && (head_local ? beats_ready : first_ready);
   assign segment_end = emit_state == EMIT_DATA && emit_count == 5'd1;
   assign entry_end = segment_end && emit_last_entry && !emit_config;

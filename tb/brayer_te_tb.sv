@@ -1925,6 +1925,7 @@ module brayer_te_tb;
       cfg_write(REG_DRAIN_TIMEOUT, 1000);
       cfg_expect(REG_DRAIN_TIMEOUT, 1000, "DRAIN_TIMEOUT written");
       cfg_expect(REG_POWER_STATUS, 32'h9, "POWER_STATUS with the strip isolated");
+      responses_past_credit_wait();
 
       // unmapped queue pairs never hold wq_ready
       wait_quiet(500, "registers");
@@ -2085,6 +2086,36 @@ module brayer_te_tb;
           if (data[i] != route_value(route_conn[first + i]))
             fail($sformatf("route %0d reads %h, expected %h", first + i, data[i], route_value(route_conn[first + i])));
       end
+    endtask
+
+    // Configuration responses leave between data segments once the reads of the send entries have arrived,
+    // also while a segment of link 0 waits for credit: one segment alone, one with an entry behind it, and
+    // the first of two segments
+    task automatic responses_past_credit_wait();
+      logic [23:0] addresses [$];
+      logic [31:0] data [$];
+      map_queue_pair(16, 0, 17);
+      write_routes();
+      cfg_sync();
+      queue_send(16, 25, 7, send_buffer(17, 0, 7));
+      wait_cycles(200);
+      cfg_expect(REG_ID, ID_VALUE, "ID behind a segment without credit");
+      queue_send(16, 25, 7, send_buffer(17, 1, 7));
+      addresses = '{REG_ID, REG_DRAIN_TIMEOUT, REG_ROUTE + 24'd16};
+      cfg_read_many(addresses, data);
+      if (data[0] != ID_VALUE || data[1] != 1000 || data[2] != route_value(17))
+        fail($sformatf("second response behind a segment without credit reads %h %h %h", data[0], data[1], data[2]));
+      if (tx_expect_q[17].size() != 2)
+        fail($sformatf("%0d of two segments without credit left", 2 - tx_expect_q[17].size()));
+      device_manual(0, 17, device_seq[17], 0, 16'd14, 1);
+      wait_quiet(2000, "sends after credit");
+
+      queue_send(16, 25, 32, send_buffer(17, 2, 32));
+      wait_cycles(200);
+      cfg_expect(REG_ID, ID_VALUE, "ID behind the first of two segments without credit");
+      device_manual(0, 17, device_seq[17], 0, 16'd32, 1);
+      wait_quiet(2000, "two segments after credit");
+      cfg_sync();
     endtask
 
     // errors
@@ -3449,7 +3480,32 @@ module brayer_te_tb;
       wait_quiet(3000, "long segments");
       for (int link = 0; link < 4; link++)
         set_gap(link, 0);
+      credit_during_stream();
       final_checks();
+    endtask
+
+    // A buffer posted on one connection while another streams data segments on the link gets its credit
+    // after at most four more data segments, plus the two answered ones and the one on the port, plus one
+    // made while the post reaches the owed flags.
+    task automatic credit_during_stream();
+      int left;
+      map_queue_pair(64, 1, 15);
+      map_queue_pair(66, 1, 31);
+      write_routes();
+      cfg_sync();
+      device_manual(1, 15, device_seq[79], 0, 16'd3000, 1);
+      `WAIT_UNTIL(credit_to_engine[79] == 3000, 500, "credit for the stream")
+      queue_send(64, 7, 3000, send_buffer(79, 0, 3000));
+      `WAIT_UNTIL(tx_expect_q[79].size() > 0 && tx_expect_q[79].size() < 390, 1000, "the stream under way")
+      post_buffer(66, 200, receive_buffer(95, 0));
+      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 100, "the receive entry")
+      left = tx_expect_q[79].size();
+      `WAIT_UNTIL(credit_from_engine[95] == 200, 500, "credit of CPort 31 during the stream")
+      if (left - tx_expect_q[79].size() > 8)
+        fail($sformatf("credit of CPort 31 came after %0d data segments of CPort 15", left - tx_expect_q[79].size()));
+      if (tx_expect_q[79].size() == 0)
+        fail("the stream ended before the credit of CPort 31 came");
+      wait_quiet(5000, "the stream");
     endtask
 
     // an accepted header moves the context on, and a segment cut after it leaves its words unwritten. The kinds
