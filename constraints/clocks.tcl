@@ -2,7 +2,7 @@ set_units -time ps -capacitance fF
 
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name tck -period 40000 [get_ports tck]
+create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

@@ -20,11 +20,12 @@ set results [get_cells {u_mbist_ctrl.fail*_reg u_mbist_ctrl.untested*_reg}]
 set_max_delay $clk_period -ignore_clock_latency -from $results -to [get_clocks tck]
 set_false_path -hold -from $results -to [get_clocks tck]
 
-# chain 5 passes from clk to tck through its lockup latch, which only the tester's shift
-# clocking uses, so the step into the first tck flop is bounded like any other crossing;
-# the latch exists once the flow has stitched the chains
+# chain 5 passes from clk to tck through its lockup latch, which only shift uses. Where tck runs
+# apart from clk, the step into the first tck flop is bounded like any other crossing. In
+# scan_shift the tester pulses both clocks together, so the step keeps its setup and hold checks.
+# The latch exists once the flow has stitched the chains
 set lockup [get_cells -quiet scan_lockup_5]
-if {[llength $lockup]} {
+if {[llength $lockup] && $tck_period != $clk_period} {
   set_max_delay $clk_period -ignore_clock_latency -from $lockup -to [get_clocks tck]
   set_false_path -hold -from $lockup -to [get_clocks tck]
 }

@@ -1,4 +1,5 @@
 set clk_period 1111
+set tck_period 40000
 source constraints/clocks.tcl
 
 # flow view of func: scan_en is left free so that the shift paths into SI get hold repair too

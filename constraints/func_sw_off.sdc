@@ -1,4 +1,5 @@
 set clk_period 1111
+set tck_period 40000
 source constraints/clocks.tcl
 
 # functional mode: no scan shift, no test bypass of resets and clock gates

@@ -1,4 +1,5 @@
 set clk_period 1111
+set tck_period 40000
 source constraints/clocks.tcl
 
 # mbist runs with scan off

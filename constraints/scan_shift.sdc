@@ -1,4 +1,8 @@
 set clk_period 10000
+# the tester pulses tck with clk, because chain 5 ends on tck flops, so tck has the shift
+# period and the edges of clk. Paths between the two clocks that crossings.tcl leaves
+# unbounded are timed on those edges
+set tck_period $clk_period
 source constraints/clocks.tcl
 
 # scan shift: resets come straight from the ports and clock gates are open. scan_en is
