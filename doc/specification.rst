@@ -819,8 +819,9 @@ Power domains and sequences
 
 VDD_SW feeds ``u_link2``, ``u_link3``, their four window macros and the two
 port gates. Both domains share VSS. The package regulator switches VDD_SW, so
-the block has no power switch, and the power intent is written in UPF with an
-isolation strategy that describes the clamps already in the RTL.
+the block has no power switch, and the power intent is written in UPF with one
+isolation strategy for each copy of the clamp enable, describing the clamps
+already in the RTL, and with the link 2 and 3 ports exempt from isolation.
 
 ``power_ctrl`` starts isolated: clamps closed, strip clock stopped, switched
 reset asserted, ``pwr_sw_ready`` high and links 2 and 3 off at the lookup. It
@@ -1030,7 +1031,8 @@ Clocks, resets and modes
      - as ``clk``
      - ``u_link2`` and ``u_link3`` with their window macros
    * - ``tck``
-     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``; 10 ns in scan_shift, with the
+       edges of ``clk``
      - ``jtag_tap`` and its synchronizers
 
 ``strip_clk`` is the output of ``u_strip_clock_gate``, placed on the always-on
@@ -1157,8 +1159,8 @@ ignores its toggle while it sees the TAP in reset.
    * - scan_shift
      - 1
      - 1
-     - shift at 100 MHz on ``clk``; strip clock gate forced on, reset
-       synchronizers bypassed
+     - shift at 100 MHz on ``clk`` and ``tck`` together; strip clock gate
+       forced on, reset synchronizers bypassed
    * - mbist
      - 0
      - 0

@@ -691,28 +691,38 @@ place where they stand, because the flow adds them under names of its own.
 Each supply net of the UPF must be a supply net of the same type in the
 database, and each supply port must be a block terminal on its net, of the
 same type as the net. Every net from PD_SW into PD_TOP must end at an AND gate
-of an ``iso_clamp`` instance that is on VDD and VSS outside the strip. Two
-isolation strategies cover PD_SW. ``iso_scan_outputs`` names the scan
-outputs of ``u_link2`` and ``u_link3``, which enter ``u_scan_clamp``, where
-the flow ends scan chains 6 and 7. An element must be a port of an instance
-of the strategy's domain. The flat netlist has no net named for the port, so
-the script finds the clamp gate that the port drives in the RTL and traces
-the net into that gate back to a cell of the named link. That strategy takes
-precedence there, and ``iso_strip_outputs`` covers every other output, which
-enters ``u_link2_clamp`` or ``u_link3_clamp``. The other input of each gate is
-traced through buffers and inverters to the wrapper's ``pass`` net. That net
-is the complement of the signal that ``rtl/brayer_te.sv`` connects to the
-wrapper's ``iso_enable``, which must be the strategy's isolation signal
-(``iso_enable`` for the link clamps, and ``scan_clamp_enable``, high while
-``iso_enable[0]`` is high outside test mode, for the scan clamp). Synthesis
-folds the inversion into the logic in front, so neither signal is left as a
-net. Evaluated from its Liberty function, the gate must hold the strategy's
-clamp value while the isolation signal is asserted and pass the data while it
-is released. The ports of links 2 and 3 face stacks on VDD_SW and are not
-taken as entries into PD_TOP. A UPF command, option or line that the script
-does not read stops it with exit 2. The bad
-cases (``check-upf-bad``) run five altered copies of the UPF against a small
-layout in ``tests/cases/upf``, with link 3's port gate left out of PD_SW, clamp
-value 1, isolation sense low, ``iso_enable`` as the isolation signal of the
-scan clamp, and the scan clamp's inputs as elements, and the UPF against a
-copy of the layout whose two strip chains end at each other's clamp gate.
+of an ``iso_clamp`` instance that is on VDD and VSS outside the strip, and
+every net from PD_SW to a block port must leave by a PD_SW output that a
+``-no_isolation`` strategy names. An element of a strategy must be a port of
+an instance of the strategy's domain, with or without a bit or part select.
+The flat netlist has no net named for the port, so the script reads from
+``rtl/brayer_te.sv`` (packed struct fields included) the top-level bits that
+the port drives. For an isolation strategy these bits must enter clamp gates,
+and for an exemption they must be output ports of the block. The net into
+each clamp gate, or out of each exempt port, is traced back through buffers
+and inverters to a cell of the named instance, or to a tie in the strip. No
+bit may be named by two strategies, and a strategy that names elements takes
+precedence over one of the whole domain. The other input of each clamp gate
+is traced through buffers and inverters to the wrapper's ``pass`` net. Bit i
+of that net is the complement of bit i of the signal that the top level
+connects to the wrapper's ``iso_enable``, which must be the strategy's
+isolation signal (``iso_enable[n]`` for copy n of the link clamps, and
+``scan_clamp_enable``, high while ``iso_enable[0]`` is high outside test
+mode, for the scan clamp). An isolation signal wider than one bit is a miss.
+Synthesis folds the inversion into the logic in front, so no enable is left
+as a net. Evaluated from its Liberty function, the gate must hold the
+strategy's clamp value while the isolation signal is asserted and pass the
+data while it is released. Every element must be seen leaving its domain at
+least once. A UPF command, option or line that the script does not read stops
+it with exit 2.
+
+``check-upf-bad`` first runs the UPF against a small layout in
+``tests/cases/upf``, which has at least one clamp gate for every element, one
+port gate output and one ``tx_data`` bit on each of links 2 and 3, and must
+pass. It then runs seven altered copies of the UPF against that layout, with
+link 3's port gate left out of PD_SW, clamp value 1, isolation sense low,
+``iso_enable[0]`` as the isolation signal of the scan clamp, the scan clamp's
+inputs as elements, ``iso_enable[0]`` for the first clamps of link 3, and no
+exemption of the link ports, and the UPF against a copy of the layout whose
+two strip chains end at each other's clamp gate. Each must fail with its own
+count of misses.

@@ -14,8 +14,6 @@ from check_slvt import physical_only  # noqa: E402
 DEFAULT_UPF = "flow/brayer_te.upf"
 DEFAULT_RTL = "rtl/brayer_te.sv"
 STRIP_REGION = "strip"
-# the stacks of links 2 and 3 are on VDD_SW
-SWITCHED_PORT = re.compile(r"^link[23]_")
 LIBERTY_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA")
 LIBERTY_VTS = ("LVT", "RVT", "SLVT")
 
@@ -29,6 +27,12 @@ WRAPPER_PASS = "pass"
 WRAPPER_DATA = "data_in"
 # each data bit of the wrapper is one gate, g_bit[i].u_and in the flat netlist
 WRAPPER_BIT = re.compile(r"^(\w+)\.g_bit\[(\d+)\]\.")
+# a signal or an INSTANCE/PORT element, with a bit or part select
+SIGNAL = re.compile(r"^(\w+)(?:\[(\d+)\])?$")
+ELEMENT = re.compile(r"^(\w+)/(\w+)(?:\[(\d+)(?::(\d+))?\])?$")
+TIED = "tie"
+ISOLATING = ("-isolation_power_net", "-isolation_ground_net", "-clamp_value", "-isolation_signal",
+             "-isolation_sense", "-location")
 
 VALUE, LIST, FLAG, REPEAT = "value", "list", "flag", "repeat"
 COMMANDS = {
@@ -37,9 +41,8 @@ COMMANDS = {
     "create_supply_net": {"-domain": VALUE, "-reuse": FLAG},
     "connect_supply_net": {"-ports": LIST},
     "set_domain_supply_net": {"-primary_power_net": VALUE, "-primary_ground_net": VALUE},
-    "set_isolation": dict({option: VALUE for option in (
-        "-domain", "-applies_to", "-isolation_power_net", "-isolation_ground_net",
-        "-clamp_value", "-isolation_signal", "-isolation_sense", "-location")}, **{"-elements": LIST}),
+    "set_isolation": dict({option: VALUE for option in ("-domain", "-applies_to") + ISOLATING},
+                          **{"-elements": LIST, "-no_isolation": FLAG}),
     "add_port_state": {"-state": REPEAT},
     "create_pst": {"-supplies": LIST},
     "add_pst_state": {"-pst": VALUE, "-state": LIST},
@@ -48,7 +51,7 @@ REQUIRED = {
     "create_supply_net": ("-domain",),
     "connect_supply_net": ("-ports",),
     "set_domain_supply_net": ("-primary_power_net", "-primary_ground_net"),
-    "set_isolation": tuple(option for option in COMMANDS["set_isolation"] if option != "-elements"),
+    "set_isolation": ("-domain", "-applies_to"),
     "add_port_state": ("-state",),
     "create_pst": ("-supplies",),
     "add_pst_state": ("-pst", "-state"),
@@ -96,7 +99,8 @@ def as_list(word, number):
     if kind == "word":
         return [text]
     items = text.split()
-    if any(re.search(r'[\[\]$;"{}#\\]', item) for item in items):
+    # brackets only as a trailing select, as in {iso_enable[3]}
+    if any(re.search(r'[\[\]$;"{}#\\]', re.sub(r"\[\d+(:\d+)?\]$", "", item)) for item in items):
         raise Undecided(f"UPF line {number}: cannot parse the list {{{text}}}")
     return items
 
@@ -138,9 +142,10 @@ def read_commands(path):
                     raise Undecided(f"UPF line {start}: {text} has no value")
                 value = words[index + 1]
                 if spec[text] == VALUE:
-                    if value[0] != "word":
+                    items = as_list(value, start)
+                    if len(items) != 1:
                         raise Undecided(f"UPF line {start}: {text} takes one value")
-                    options[text] = value[1]
+                    options[text] = items[0]
                 elif spec[text] == LIST:
                     options[text] = as_list(value, start)
                 else:
@@ -169,6 +174,7 @@ class PowerIntent:
         self.nets = {}
         self.net_ports = {}
         self.isolations = []
+        self.exemptions = []
         self.port_states = {}
         self.psts = {}
         self.pst_states = []
@@ -215,12 +221,16 @@ class PowerIntent:
         strategy = {key.lstrip("-"): value for key, value in options.items()}
         strategy["name"] = name
         self.domain(strategy["domain"])
-        if any(other["name"] == name for other in self.isolations):
+        if any(other["name"] == name for other in self.isolations + self.exemptions):
             raise Undecided(f"isolation strategy {name} is defined twice")
+        if strategy["applies_to"] != "outputs":
+            raise Undecided(f"-applies_to {strategy['applies_to']} is not checked, only outputs")
 
         # without -elements a strategy takes the whole domain, and one naming elements takes precedence
         elements = strategy.get("elements")
         if elements is None:
+            if strategy.get("no_isolation"):
+                raise Undecided(f"{name} exempts the whole domain; only exemptions of named elements are checked")
             if any(other["domain"] == strategy["domain"] and other.get("elements") is None
                    for other in self.isolations):
                 raise Undecided(f"domain {strategy['domain']} has a second strategy without -elements")
@@ -228,21 +238,33 @@ class PowerIntent:
             if not elements:
                 raise Undecided(f"-elements of {name} is empty")
             for element in elements:
-                if not re.match(r"^\w+/\w+$", element):
-                    raise Undecided(f"element {element} of {name} is not checked, only INSTANCE/PORT")
+                if not ELEMENT.match(element):
+                    raise Undecided(f"element {element} of {name} is not checked, "
+                                    f"only INSTANCE/PORT with or without a select")
                 if elements.count(element) > 1 or any(element in (other.get("elements") or ())
-                                                      for other in self.isolations):
+                                                      for other in self.isolations + self.exemptions):
                     raise Undecided(f"element {element} is named twice")
+
+        # an exemption gives no isolation supply, clamp or signal
+        if strategy.get("no_isolation"):
+            given = [option for option in ISOLATING if option in options]
+            if given:
+                raise Undecided(f"{name} has -no_isolation and {', '.join(given)}")
+            self.exemptions.append(strategy)
+            return
+        missing = [option for option in ISOLATING if option not in options]
+        if missing:
+            raise Undecided(f"{name} has neither -no_isolation nor {', '.join(missing)}")
         self.net(strategy["isolation_power_net"])
         self.net(strategy["isolation_ground_net"])
-        if strategy["applies_to"] != "outputs":
-            raise Undecided(f"-applies_to {strategy['applies_to']} is not checked, only outputs")
         if strategy["location"] != "parent":
             raise Undecided(f"-location {strategy['location']} is not checked, only parent")
         if strategy["isolation_sense"] not in ("high", "low"):
             raise Undecided(f"-isolation_sense {strategy['isolation_sense']} is neither high nor low")
         if strategy["clamp_value"] not in ("0", "1"):
             raise Undecided(f"-clamp_value {strategy['clamp_value']} is not checked, only 0 and 1")
+        if not SIGNAL.match(strategy["isolation_signal"]):
+            raise Undecided(f"-isolation_signal {strategy['isolation_signal']} is not a signal or a bit of one")
         self.isolations.append(strategy)
 
     def add_port_state(self, name, options):
@@ -350,36 +372,29 @@ def connection(path, text, instance, port):
     return given[0] if given else None
 
 
-def bits_of(path, text, expression):
-    """The bits of a logic signal, a select of one or a concatenation of them, least significant first."""
-    expression = expression.strip()
-    if expression.startswith("{") and expression.endswith("}"):
-        bits = []
-        for item in reversed(expression[1:-1].split(",")):
-            bits += bits_of(path, text, item)
-        return bits
-    select = re.match(r"^(\w+)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?$", expression)
-    if select is None:
-        raise Undecided(f"{path}: '{expression}' is no signal, select or concatenation of them")
-    name, high, low = select.groups()
-    declared = re.findall(r"\blogic\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*%s\s*[;,)]" % name, text)
-    if len(declared) != 1:
-        raise Undecided(f"{path}: {name} is not declared once as a logic vector")
-    top, bottom = declared[0]
-    if not top:
-        if high is not None:
-            raise Undecided(f"{path}: {expression} selects from a single bit")
-        return [(name, None)]
-    if high is None:
-        high, low = top, bottom
-    low = high if low is None else low
-    if not int(bottom) <= int(low) <= int(high) <= int(top):
-        raise Undecided(f"{path}: {expression} is not a descending select of {name}[{top}:{bottom}]")
-    return [(name, bit) for bit in range(int(low), int(high) + 1)]
+def read_structs(path, text):
+    """Packed struct types: their width and each field's lowest bit and width."""
+    structs = {}
+    for match in re.finditer(r"\btypedef\s+struct\s+packed\s*\{(.*?)\}\s*(\w+)\s*;", text, re.S):
+        fields = []
+        for field in re.finditer(r"([^;]*);", match.group(1)):
+            declared = re.match(r"^\s*logic\s*(?:\[\s*(\d+)\s*:\s*0\s*\])?\s*(\w+)\s*$", field.group(1))
+            if declared is None:
+                raise Undecided(f"{path}: field '{field.group(1).strip()}' of {match.group(2)} is not read")
+            high, name = declared.groups()
+            fields.append((name, int(high) + 1 if high else 1))
+        width = sum(size for _, size in fields)
+        layout = {}
+        low = width
+        for name, size in fields:
+            low -= size
+            layout[name] = (low, size)
+        structs[match.group(2)] = (width, layout)
+    return structs
 
 
 class TopLevel:
-    """The clamp wrappers of the top level: the signal on each enable, and the bits on each data input."""
+    """The clamp wrappers of the top level and the bits that the ports of its instances connect to."""
 
     def __init__(self, path):
         if not os.path.isfile(path):
@@ -388,31 +403,106 @@ class TopLevel:
             text = handle.read()
         self.path = path
         self.text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", text, flags=re.S)
-        self.wrappers = read_wrappers(path, self.text)
+        self.structs = read_structs(path, self.text)
+        self.outputs = set(re.findall(r"\boutput\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", self.text))
+        self.wrappers = {instance: self.bits(enable) for instance, enable in read_wrappers(path, self.text).items()}
 
-    def clamp_bits(self, instance, port):
-        """The (wrapper, bit) pairs whose data input the port of instance drives."""
+    def bits(self, expression):
+        """The bits of a signal, a select of one, a field of a struct array element or a concatenation
+        of them, least significant first. A struct array's bits are numbered through all its elements."""
+        expression = expression.strip()
+        if expression.startswith("{") and expression.endswith("}"):
+            bits = []
+            for item in reversed(expression[1:-1].split(",")):
+                bits += self.bits(item)
+            return bits
+        field = re.match(r"^(\w+)\s*\[\s*(\d+)\s*\](?:\s*\.\s*(\w+))?$", expression)
+        typed = re.findall(r"\b(\w+)\s*\[\s*(\d+)\s*:\s*0\s*\]\s*%s\s*;" % field.group(1), self.text) if field else []
+        typed = [(kind, count) for kind, count in typed if kind in self.structs]
+        if typed:
+            name, element, member = field.groups()
+            (kind, count), = typed
+            width, fields = self.structs[kind]
+            if int(element) > int(count):
+                raise Undecided(f"{self.path}: {expression} selects beyond {name}[{count}:0]")
+            if member is None:
+                low, size = 0, width
+            elif member in fields:
+                low, size = fields[member]
+            else:
+                raise Undecided(f"{self.path}: {kind} has no field {member}")
+            base = int(element) * width + low
+            return [(name, base + bit) for bit in range(size)]
+        select = re.match(r"^(\w+)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?$", expression)
+        if select is None:
+            raise Undecided(f"{self.path}: '{expression}' is no signal, select or concatenation of them")
+        name, high, low = select.groups()
+        declared = re.findall(r"\blogic\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*%s\s*[;,)]" % name, self.text)
+        if len(declared) != 1:
+            raise Undecided(f"{self.path}: {name} is not declared once as a logic vector")
+        top, bottom = declared[0]
+        if not top:
+            if high is not None:
+                raise Undecided(f"{self.path}: {expression} selects from a single bit")
+            return [(name, None)]
+        if high is None:
+            high, low = top, bottom
+        low = high if low is None else low
+        if not int(bottom) <= int(low) <= int(high) <= int(top):
+            raise Undecided(f"{self.path}: {expression} is not a descending select of {name}[{top}:{bottom}]")
+        return [(name, bit) for bit in range(int(low), int(high) + 1)]
+
+    def port_bits(self, element):
+        """The top-level bits on an INSTANCE/PORT element, only the selected ones where it has a select."""
+        instance, port, high, low = ELEMENT.match(element).groups()
         expression = connection(self.path, self.text, instance, port)
         if expression is None:
             return []
-        wanted = bits_of(self.path, self.text, expression)
+        bits = self.bits(expression)
+        if high is None:
+            return bits
+
+        # a select counts in the port's own range, which the instance's module declares
+        module = re.search(r"\b(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*%s\s*\(" % instance, self.text)
+        source = os.path.join(os.path.dirname(self.path), f"{module.group(1)}.sv") if module else None
+        if source is None or not os.path.isfile(source):
+            raise Undecided(f"{self.path}: the module of {instance} is not found, so {element} cannot be selected")
+        with open(source) as handle:
+            declared = re.findall(r"\boutput\s+logic\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*%s\b" % port, handle.read())
+        if len(declared) != 1:
+            raise Undecided(f"{source}: {port} is not declared once as an output vector with a numeric range")
+        top, bottom = map(int, declared[0])
+        low = high if low is None else low
+        if top - bottom + 1 != len(bits) or not bottom <= int(low) <= int(high) <= top:
+            raise Undecided(f"{element} does not fit {port}[{top}:{bottom}] of {instance}, "
+                            f"connected to {len(bits)} bits")
+        return bits[int(low) - bottom:int(high) - bottom + 1]
+
+    def clamp_bits(self, element):
+        """The (wrapper, bit) pairs whose data input the element drives."""
+        wanted = self.port_bits(element)
         found = []
         unread = []
         for wrapper in self.wrappers:
             try:
-                data = bits_of(self.path, self.text, connection(self.path, self.text, wrapper, WRAPPER_DATA) or "")
+                data = self.bits(connection(self.path, self.text, wrapper, WRAPPER_DATA) or "")
             except Undecided:
                 unread.append(wrapper)
                 continue
             found += [(wrapper, index) for index, bit in enumerate(data) if bit in wanted]
         if len(found) < len(wanted) and unread:
-            raise Undecided(f"{self.path}: {instance}.{port} reaches no clamp read here, and "
+            raise Undecided(f"{self.path}: {element} reaches no clamp read here, and "
                             f"{WRAPPER_DATA} of {', '.join(unread)} is not read")
         return found
 
 
+def bit_name(bit):
+    name, index = bit
+    return name if index is None else f"{name}[{index}]"
+
+
 def read_wrappers(path, text):
-    """The signal that the top level connects to the enable of each iso_clamp instance."""
+    """The expression that the top level connects to the enable of each iso_clamp instance."""
     wrappers = {}
     for match in re.finditer(r"\b%s\b" % WRAPPER_MODULE, text):
         position = match.end()
@@ -433,13 +523,12 @@ def read_wrappers(path, text):
             enables.append(connections[port.end():close - 1] if close else "")
         if len(enables) != 1:
             raise Undecided(f"{path}: {instance} has {len(enables)} connections of {WRAPPER_ENABLE}")
-        signal = re.match(r"^\s*(\w+)\s*(\[[\w:\s]*\])?\s*$", enables[0])
-        if signal is None:
+        if re.match(r"^\s*\w+\s*(\[[\w:\s]*\])?\s*$", enables[0]) is None:
             raise Undecided(f"{path}: {WRAPPER_ENABLE} of {instance} is the expression "
                             f"'{enables[0].strip()}', not a signal")
         if instance in wrappers:
             raise Undecided(f"{path}: {WRAPPER_MODULE} instance {instance} appears twice")
-        wrappers[instance] = signal.group(1)
+        wrappers[instance] = enables[0]
     if not wrappers:
         raise Undecided(f"{path} has no {WRAPPER_MODULE} instance")
     return wrappers
@@ -668,17 +757,23 @@ def check_domains(layout, intent, misses):
 def trace_enable(layout, net, strategy):
     """Polarity of the net against the isolation signal (True: same), or the reason it has none."""
     signal = strategy["isolation_signal"]
-    wrapper_pass = re.compile(r"^(%s)\.%s(\[\d+\])?$" % ("|".join(map(re.escape, layout.wrappers)), WRAPPER_PASS))
+    name, index = SIGNAL.match(signal).groups()
+    wanted = (name, None if index is None else int(index))
+    wrapper_pass = re.compile(r"^(%s)\.%s(?:\[(\d+)\])?$" % ("|".join(map(re.escape, layout.wrappers)), WRAPPER_PASS))
     same = True
     for _ in range(64):
         name = plain(net.getName())
-        if re.match(r"^%s(\[\d+\])?$" % re.escape(signal), name):
+        if name == signal:
             return same, None
         passing = wrapper_pass.match(name)
         if passing:
-            enable = layout.wrappers[passing.group(1)]
-            if enable != signal:
-                return None, f"{name} is the complement of {enable}, not of {signal}"
+            # pass[i] is the complement of bit i of the wrapper's enable
+            enables = layout.wrappers[passing.group(1)]
+            copy = int(passing.group(2) or 0)
+            if copy >= len(enables):
+                return None, f"{name} is beyond the {len(enables)} enables of {passing.group(1)}"
+            if enables[copy] != wanted:
+                return None, f"{name} is the complement of {bit_name(enables[copy])}, not of {signal}"
             return not same, None
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if len(drivers) != 1 or net.getBTerms():
@@ -698,17 +793,22 @@ def trace_enable(layout, net, strategy):
 
 
 def trace_source(layout, net):
-    """The element of the switched domain whose cell drives the net, through repeaters the flow added."""
+    """The element of the switched domain whose cell drives the net, through repeaters the flow added.
+    A tie cell of the switched domain stands for a constant output of any of its elements."""
     elements = layout.intent.domains[layout.intent.switched]["elements"]
     for _ in range(64):
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
-        if len(drivers) != 1 or net.getBTerms():
+        if len(drivers) != 1 or any(bterm.getIoType() != "OUTPUT" for bterm in net.getBTerms()):
             return None, f"{net.getName()} is not driven by one cell"
         inst = drivers[0].getInst()
         name = plain(inst.getName())
         for element in elements:
             if name.startswith(element + "."):
                 return element, None
+        if inst.getMaster().getType() in ("CORE_TIEHIGH", "CORE_TIELOW"):
+            if layout.domain_of(inst) == layout.intent.switched:
+                return TIED, None
+            return None, f"{net.getName()} is tied by {name} of {layout.domain_of(inst)}"
         if inst.getMaster().isBlock() or repeater(layout.functions, inst.getMaster()) is None:
             return None, f"{net.getName()} is driven by {name} ({inst.getMaster().getName()})"
         inputs = [iterm for iterm in signal_pins(inst) if iterm.isInputSignal()]
@@ -766,31 +866,64 @@ def check_clamp(layout, inst, data_pin, strategy):
 
 def check_isolation(layout, intent, misses):
     clamps = {strategy["name"]: set() for strategy in intent.isolations}
+    exempt_ports = {strategy["name"]: set() for strategy in intent.exemptions}
     crossings = 0
-    switched_ports = 0
-    domains = {strategy["domain"] for strategy in intent.isolations}
+    domains = {strategy["domain"] for strategy in intent.isolations + intent.exemptions}
     whole = {strategy["domain"]: strategy for strategy in intent.isolations if strategy.get("elements") is None}
 
+    # each strategy's isolation signal is one bit, a copy of the enable and not the whole vector
+    for strategy in intent.isolations:
+        signal = strategy["isolation_signal"]
+        try:
+            width = len(layout.top_level.bits(signal))
+        except Undecided as error:
+            misses["isolation"].append(f"{strategy['name']}: isolation signal {signal}: {error}")
+            continue
+        if width != 1:
+            misses["isolation"].append(
+                f"{strategy['name']}: isolation signal {signal} is {width} bits wide, not one enable")
+
     # an element is an output port of an instance in the strategy's domain; the flat netlist
-    # keeps no such port, so the element stands for the clamp gates that the port drives in the RTL
+    # keeps no such port, so the element stands for the clamp gates that the port drives in the
+    # RTL, or for the block's output ports that it drives where the strategy exempts it
     named = {}
+    exempt = {}
     owners = {}
     used = {}
-    for strategy in intent.isolations:
+    for strategy in intent.isolations + intent.exemptions:
         for element in strategy.get("elements") or ():
-            instance, port = element.split("/")
+            instance = element.split("/")[0]
             if instance not in (intent.domains[strategy["domain"]]["elements"] or ()):
                 misses["isolation"].append(
                     f"{strategy['name']}: element {element} is no port of an instance of {strategy['domain']}")
                 continue
-            bits = layout.top_level.clamp_bits(instance, port)
+            owners[element] = strategy
+            used[element] = 0
+            if strategy.get("no_isolation"):
+                bits = layout.top_level.port_bits(element)
+                if not bits:
+                    misses["isolation"].append(f"{strategy['name']}: {element} drives nothing in {layout.top_level.path}")
+                for bit in bits:
+                    port = bit_name(bit)
+                    if bit[0] not in layout.top_level.outputs:
+                        misses["isolation"].append(
+                            f"{strategy['name']}: {element} drives {port}, which is no output port of the block")
+                    elif port in exempt:
+                        misses["isolation"].append(f"{strategy['name']}: {element} drives {port}, which "
+                                                   f"{exempt[port][1]} of {exempt[port][0]['name']} drives too")
+                    else:
+                        exempt[port] = (strategy, element)
+                continue
+            bits = layout.top_level.clamp_bits(element)
             if not bits:
                 misses["isolation"].append(
                     f"{strategy['name']}: {element} drives no {WRAPPER_MODULE} data input in {layout.top_level.path}")
             for wrapper, bit in bits:
+                if (wrapper, bit) in named:
+                    other, earlier = named[(wrapper, bit)]
+                    misses["isolation"].append(f"{strategy['name']}: {element} and {earlier} of {other['name']} "
+                                               f"both drive bit {bit} of {wrapper}")
                 named[(wrapper, bit)] = (strategy, element)
-            owners[element] = strategy
-            used[element] = 0
 
     # supply states that need isolation
     for name, row in intent.pst_states:
@@ -804,6 +937,16 @@ def check_isolation(layout, intent, misses):
                     misses["isolation"].append(
                         f"{strategy['name']}: {strategy['isolation_power_net']} is not on in state {name}")
 
+    def from_element(strategy, element, net, pin):
+        """Whether the net leaves the strategy's domain by the element, with a miss where not."""
+        used[element] += 1
+        source, reason = trace_source(layout, net)
+        if source in (element.split("/")[0], TIED):
+            return True
+        misses["isolation"].append(f"{net.getName()} into {pin} ({strategy['name']}): "
+                                   f"{reason or f'the net comes from {source}'}, not out of {element}")
+        return False
+
     for net in layout.block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -811,14 +954,20 @@ def check_isolation(layout, intent, misses):
         sources = {layout.domain_of(iterm.getInst()) for iterm in drivers}
         for domain in sources & domains:
             crossed = False
+
+            # a block port leaves the domain without isolation only where an exemption names its driver
             for bterm in net.getBTerms():
                 if bterm.getIoType() == "INPUT":
                     continue
-                if SWITCHED_PORT.match(bterm.getName()):
-                    switched_ports += 1
-                    continue
-                misses["isolation"].append(f"{net.getName()}: {domain} reaches port {bterm.getName()}")
-                crossed = True
+                port = plain(bterm.getName())
+                strategy, element = exempt.get(port, (None, None))
+                if strategy is None or strategy["domain"] != domain:
+                    misses["isolation"].append(
+                        f"{net.getName()}: {domain} reaches port {port}, which no -no_isolation strategy names")
+                    crossed = True
+                elif from_element(strategy, element, net, f"port {port}"):
+                    exempt_ports[strategy["name"]].add(port)
+
             for iterm in net.getITerms():
                 if iterm.isOutputSignal() or iterm.getSigType() in ("POWER", "GROUND"):
                     continue
@@ -832,13 +981,7 @@ def check_isolation(layout, intent, misses):
                 gate = WRAPPER_BIT.match(plain(inst.getName()))
                 strategy, element = named.get((gate.group(1), int(gate.group(2))) if gate else None, (None, None))
                 if strategy is not None and strategy["domain"] == domain:
-                    used[element] += 1
-                    source, reason = trace_source(layout, net)
-                    instance = element.split("/")[0]
-                    if source != instance:
-                        misses["isolation"].append(
-                            f"{net.getName()} into {pin} ({strategy['name']}): {reason or f'the net comes from {source}'}, "
-                            f"not out of {element}")
+                    if not from_element(strategy, element, net, pin):
                         continue
                 else:
                     strategy = whole.get(domain)
@@ -855,7 +998,7 @@ def check_isolation(layout, intent, misses):
         strategy = owners[element]
         if not count:
             misses["isolation"].append(f"{strategy['name']}: no net from {strategy['domain']} leaves by {element}")
-    return crossings, clamps, switched_ports
+    return crossings, clamps, exempt_ports
 
 
 def main():
@@ -873,7 +1016,7 @@ def main():
         layout = Layout(block, intent, functions, top_level)
         check_supplies(block, intent, misses)
         check_domains(layout, intent, misses)
-        crossings, clamps, switched_ports = check_isolation(layout, intent, misses)
+        crossings, clamps, exempt_ports = check_isolation(layout, intent, misses)
     except Undecided as error:
         print(f"check_upf: FAIL, cannot decide: {error}")
         return 2
@@ -883,14 +1026,16 @@ def main():
 
     counts = layout.counts
     by_strategy = ", ".join(f"{name} {len(found)}" for name, found in clamps.items())
+    by_exemption = ", ".join(f"{name} {len(found)}" for name, found in exempt_ports.items())
     clamps = len(set().union(*clamps.values()))
+    ports = len(set().union(*exempt_ports.values()))
     print(f"{args.upf}: domains {intent.top} and {intent.switched}, supply nets {len(intent.nets)}, "
           f"supply ports {len(intent.ports)}, isolation strategies {len(intent.isolations)}, "
+          f"exemptions {len(intent.exemptions)}, "
           f"supply states {len(intent.pst_states)}")
     print(f"instances by name {counts['by name']}, ties and repeaters by place {counts['by place']}, "
           f"fill and taps by place {counts['physical']}; {crossings} nets leave {intent.switched} "
-          f"through {clamps} clamps ({by_strategy}), and {switched_ports} by the ports of links 2 and 3, "
-          f"which face VDD_SW")
+          f"through {clamps} clamps ({by_strategy}), and by {ports} exempt ports ({by_exemption})")
     for kind, found in misses.items():
         if found:
             print(f"{kind} misses {len(found)}:")
@@ -900,7 +1045,7 @@ def main():
         print(f"check_upf: FAIL, {summary} misses of {args.upf} in {args.database}")
         return 1
     print(f"check_upf: PASS, {args.upf} agrees with {args.database}: {summary} misses, "
-          f"{crossings} nets leave {intent.switched} through {clamps} clamps")
+          f"{crossings} nets leave {intent.switched} through {clamps} clamps and by {ports} exempt ports")
     return 0
 
 

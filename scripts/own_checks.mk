@@ -48,21 +48,25 @@ check-clamps-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_clamps.py tests/cases/clamps/bad.def,clamps_bad,FAIL$(OWN_COMMA) 2 clamps$(OWN_COMMA) 5 unclamped crossings)
 
 # layout.def agrees with flow/brayer_te.upf, and each bad UPF differs from it in one place (link 3's
-# port gate left out of PD_SW, clamp value 1, isolation sense low, iso_enable for the scan clamp,
-# the scan clamp's PD_TOP inputs as elements); bad_scan_ends.def swaps the two strip chains' ends
+# port gate left out of PD_SW, clamp value 1, isolation sense low, iso_enable[0] for the scan clamp,
+# the scan clamp's PD_TOP inputs as elements, link 2's enable copy for link 3's first clamps, no
+# exemption of the link 2 and 3 ports); bad_scan_ends.def swaps the two strip chains' ends
 UPF_CASES := tests/cases/upf
 check-upf-bad:
-	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_elements.upf $(UPF_CASES)/layout.def,upf_bad_elements,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 2 domain$(OWN_COMMA) 1 isolation misses)
+	@mkdir -p $(OWN_CHECK_DIR)
+	@$(OWN_OPENROAD) scripts/check_upf.py --upf flow/brayer_te.upf $(UPF_CASES)/layout.def > $(OWN_CHECK_DIR)/upf_good.txt 2>&1; \
+	status=$$?; tail -1 $(OWN_CHECK_DIR)/upf_good.txt; exit $$status
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_elements.upf $(UPF_CASES)/layout.def,upf_bad_elements,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 2 domain$(OWN_COMMA) 2 isolation misses)
 	@grep -q -F 'u_link3_port_gate.g_bit\[0\].u_and (AND2x2_ASAP7_75t_R) of PD_TOP has its power pins on VDD_SW' $(OWN_CHECK_DIR)/upf_bad_elements.txt || \
 	{ echo "upf_bad_elements: the port gate was not taken as a PD_TOP cell on VDD_SW"; exit 1; }
-	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_clamp_value.upf $(UPF_CASES)/layout.def,upf_bad_clamp_value,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 3 isolation misses)
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_clamp_value.upf $(UPF_CASES)/layout.def,upf_bad_clamp_value,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 12 isolation misses)
 	@grep -q -F 'the clamp holds 0, not the clamp value 1' $(OWN_CHECK_DIR)/upf_bad_clamp_value.txt || \
 	{ echo "upf_bad_clamp_value: no clamp was found holding the wrong value"; exit 1; }
-	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_sense.upf $(UPF_CASES)/layout.def,upf_bad_sense,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 3 isolation misses)
-	@grep -q -F 'with iso_enable asserted the output follows A' $(OWN_CHECK_DIR)/upf_bad_sense.txt || \
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_sense.upf $(UPF_CASES)/layout.def,upf_bad_sense,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 12 isolation misses)
+	@grep -q -F 'with iso_enable[0] asserted the output follows A' $(OWN_CHECK_DIR)/upf_bad_sense.txt || \
 	{ echo "upf_bad_sense: no clamp was found open with the enable asserted"; exit 1; }
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_scan_signal.upf $(UPF_CASES)/layout.def,upf_bad_scan_signal,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 2 isolation misses)
-	@grep -q -F 'u_scan_clamp.pass is the complement of scan_clamp_enable, not of iso_enable' $(OWN_CHECK_DIR)/upf_bad_scan_signal.txt || \
+	@grep -q -F 'u_scan_clamp.pass is the complement of scan_clamp_enable, not of iso_enable[0]' $(OWN_CHECK_DIR)/upf_bad_scan_signal.txt || \
 	{ echo "upf_bad_scan_signal: the scan clamp was not traced to scan_clamp_enable"; exit 1; }
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_scan_elements.upf $(UPF_CASES)/layout.def,upf_bad_scan_elements,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 3 isolation misses)
 	@grep -q -F 'iso_scan_outputs: element u_scan_clamp/data_in is no port of an instance of PD_SW' $(OWN_CHECK_DIR)/upf_bad_scan_elements.txt || \
@@ -70,6 +74,12 @@ check-upf-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf flow/brayer_te.upf $(UPF_CASES)/bad_scan_ends.def,upf_bad_scan_ends,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 2 isolation misses)
 	@grep -q -F 'the net comes from u_link3, not out of u_link2/scan_out' $(OWN_CHECK_DIR)/upf_bad_scan_ends.txt || \
 	{ echo "upf_bad_scan_ends: the swapped chain ends were not found"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_enable_copy.upf $(UPF_CASES)/layout.def,upf_bad_enable_copy,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 11 isolation misses)
+	@grep -q -F 'u_link3_clamp.pass[0] is the complement of iso_enable[8], not of iso_enable[0]' $(OWN_CHECK_DIR)/upf_bad_enable_copy.txt || \
+	{ echo "upf_bad_enable_copy: the clamps were not traced to their own enable copy"; exit 1; }
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_upf.py --upf $(UPF_CASES)/bad_exemption.upf $(UPF_CASES)/layout.def,upf_bad_exemption,FAIL$(OWN_COMMA) 0 supply$(OWN_COMMA) 0 domain$(OWN_COMMA) 4 isolation misses)
+	@grep -q -F 'PD_SW reaches port link2_tx_data[0], which no -no_isolation strategy names' $(OWN_CHECK_DIR)/upf_bad_exemption.txt || \
+	{ echo "upf_bad_exemption: the unexempted link port was not found"; exit 1; }
 
 # bad_reset leaves a ready register out of reset; bad_clamp takes a request from link 2 with no clamp,
 # which only the strip_off run can see

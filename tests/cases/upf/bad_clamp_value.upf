@@ -17,9 +17,101 @@ connect_supply_net VSS -ports VSS
 set_domain_supply_net PD_TOP -primary_power_net VDD -primary_ground_net VSS
 set_domain_supply_net PD_SW -primary_power_net VDD_SW -primary_ground_net VSS
 
-set_isolation iso_strip_outputs -domain PD_SW -applies_to outputs \
+set_isolation iso_link2_0 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/bist_mismatch u_link2/truncated u_link2/credit_error u_link2/seq_error u_link2/rx_idle \
+    u_link2/tx_idle u_link2/evt_data u_link2/evt_valid u_link2/wr_buffer_end u_link2/wr_cport \
+    u_link2/wr_strb[14:0]} \
   -isolation_power_net VDD -isolation_ground_net VSS \
-  -clamp_value 1 -isolation_signal iso_enable -isolation_sense high -location parent
+  -clamp_value 1 -isolation_signal {iso_enable[0]} -isolation_sense high -location parent
+
+set_isolation iso_link2_1 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/wr_strb[31:15] u_link2/wr_data[43:0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[1]} -isolation_sense high -location parent
+
+set_isolation iso_link2_2 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/wr_data[104:44]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[2]} -isolation_sense high -location parent
+
+set_isolation iso_link2_3 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/wr_data[165:105]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[3]} -isolation_sense high -location parent
+
+set_isolation iso_link2_4 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/wr_data[226:166]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[4]} -isolation_sense high -location parent
+
+set_isolation iso_link2_5 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/wr_data[255:227] u_link2/wr_addr[31:0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[5]} -isolation_sense high -location parent
+
+set_isolation iso_link2_6 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/wr_addr[42:32] u_link2/wr_valid u_link2/rd_req_len u_link2/rd_req_addr \
+    u_link2/rd_req_valid u_link2/rx_req_credit[0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[6]} -isolation_sense high -location parent
+
+set_isolation iso_link2_7 -domain PD_SW -applies_to outputs \
+  -elements {u_link2/rx_req_credit[15:1] u_link2/rx_req_words u_link2/rx_req_seq u_link2/rx_req_cport \
+    u_link2/rx_req_valid u_link2/tx_req_words u_link2/tx_req_cport u_link2/tx_req_hold_credit \
+    u_link2/tx_req_credit_only u_link2/tx_req_valid u_link2/queue_free} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[7]} -isolation_sense high -location parent
+
+set_isolation iso_link3_0 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/bist_mismatch u_link3/truncated u_link3/credit_error u_link3/seq_error u_link3/rx_idle \
+    u_link3/tx_idle u_link3/evt_data u_link3/evt_valid u_link3/wr_buffer_end u_link3/wr_cport \
+    u_link3/wr_strb[14:0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[8]} -isolation_sense high -location parent
+
+set_isolation iso_link3_1 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/wr_strb[31:15] u_link3/wr_data[43:0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[9]} -isolation_sense high -location parent
+
+set_isolation iso_link3_2 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/wr_data[104:44]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[10]} -isolation_sense high -location parent
+
+set_isolation iso_link3_3 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/wr_data[165:105]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[11]} -isolation_sense high -location parent
+
+set_isolation iso_link3_4 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/wr_data[226:166]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[12]} -isolation_sense high -location parent
+
+set_isolation iso_link3_5 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/wr_data[255:227] u_link3/wr_addr[31:0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[13]} -isolation_sense high -location parent
+
+set_isolation iso_link3_6 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/wr_addr[42:32] u_link3/wr_valid u_link3/rd_req_len u_link3/rd_req_addr \
+    u_link3/rd_req_valid u_link3/rx_req_credit[0]} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[14]} -isolation_sense high -location parent
+
+set_isolation iso_link3_7 -domain PD_SW -applies_to outputs \
+  -elements {u_link3/rx_req_credit[15:1] u_link3/rx_req_words u_link3/rx_req_seq u_link3/rx_req_cport \
+    u_link3/rx_req_valid u_link3/tx_req_words u_link3/tx_req_cport u_link3/tx_req_hold_credit \
+    u_link3/tx_req_credit_only u_link3/tx_req_valid u_link3/queue_free} \
+  -isolation_power_net VDD -isolation_ground_net VSS \
+  -clamp_value 0 -isolation_signal {iso_enable[15]} -isolation_sense high -location parent
+
+set_isolation no_iso_link2_ports -domain PD_SW -no_isolation -applies_to outputs \
+  -elements {u_link2/tx_data u_link2_port_gate/data_out}
+
+set_isolation no_iso_link3_ports -domain PD_SW -no_isolation -applies_to outputs \
+  -elements {u_link3/tx_data u_link3_port_gate/data_out}
 
 set_isolation iso_scan_outputs -domain PD_SW -elements {u_link2/scan_out u_link3/scan_out} -applies_to outputs \
   -isolation_power_net VDD -isolation_ground_net VSS \
