@@ -45,8 +45,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports: $port_buffers buffers at ports that met logic"
 estimate_parasitics -placement
+# the clock tree stage replaces every buffer on scan_en by a tree of its own, so repair leaves
+# its 34,000 loads alone here: a fanout repair of that net alone took over 20 minutes
+set_dont_touch [get_nets scan_en]
 repair_slew 10
 repair_timing -setup -setup_margin 20 -repair_tns 20
+unset_dont_touch [get_nets scan_en]
 join_strip_buffers $before
 legalize_by_domain
 check_strip
