@@ -3201,9 +3201,11 @@ module brayer_te_tb;
         host.other_q.push_back(send_entry(56, 8, 8, send_buffer(30, i, 8)));
       for (int i = 0; i < 4; i++)
         host.other_q.push_back(receive_entry(58, 8, receive_buffer(94, i)));
+      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 200, "entries for links 0 and 1 behind the send for link 2")
+      // the peer fills the buffer only once the last three posts have met it open
+      `WAIT_UNTIL(expect_event[event_word(RECV_BUSY, 94, 0)] == 0, 100, "RECV_BUSY for the posts behind the open buffer")
       device_plan[94] = 8;
       generate_cports[1].push_back(30);
-      `WAIT_UNTIL(host.other_q.size() == 0 && !host.presenting, 200, "entries for links 0 and 1 behind the send for link 2")
       `WAIT_UNTIL(expect_event[refusal] == 0, 100, "LINK_OFF for the sends left in the ingress")
       wait_isolated(500, status);
       if (status[2])
