@@ -52,8 +52,15 @@ foreach {grid domain power} {core_grid CORE VDD strip_grid SW VDD_SW} {
   add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.08
   # M8 takes the strip's ground current west to the always-on bumps, so two of every three
-  # straps are VSS, at the layer's maximum width of 2.0 um
-  add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.0 -pitch 9.0 -offset 1.08 -nets [list VSS VSS $power]
+  # straps are VSS, at the layer's maximum width of 2.0 um. In the strip half of the core's
+  # power tracks carry VSS as well, so five straps in six are VSS and each core VSS strap runs
+  # on across the boundary: 8% less VSS drop and 70% more VDD_SW drop in a relative estimate
+  # on a placed trial
+  if {$grid eq "strip_grid"} {
+    add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.0 -pitch 18.0 -offset 1.08 -nets [list VSS VSS $power VSS VSS VSS]
+  } else {
+    add_pdn_stripe -grid $grid -layer M8 -width 2.0 -spacing 1.0 -pitch 9.0 -offset 1.08 -nets [list VSS VSS $power]
+  }
   add_pdn_stripe -grid $grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.08 -nets [list VSS $power]
   add_pdn_connect -grid $grid -layers {M1 M2}
   add_pdn_connect -grid $grid -layers {M2 M5}
