@@ -342,3 +342,73 @@ the budgets.
      - Held beats are discarded at reset and when ``abort`` rises, like the
        window's words, with no RECV_DONE; the interface states the loss.
      - test=resets and test=power with beats held
+
+Release 1.1 repairs
+-------------------
+
+Cases that the RTL of release 1.1 failed, each shown at WQ_DEPTH 2 and 8 and
+repaired before the layout was built again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - high
+     - A stream of 7-word segments on one connection of link 1 keeps the
+       operation register refilled, so owed credit of another connection on
+       that link waits until the stream ends (375 segments).
+     - Once credit is owed and four data segments have gone in a row, no
+       further data operation is taken until the credit-only segment has
+       gone, unless the next segment is on the owed CPort.
+     - test=credit (credit during a stream)
+   * - U2
+     - high
+     - A send on link 0 refused for credit holds the operation register, so
+       no configuration response leaves until the peer grants credit.
+     - The response is collected once every read is requested and passes a
+       segment refused for credit. It still waits when the unsent beats and
+       the response need more than the nine payload slots, as the interface
+       states.
+     - test=config (responses past a send without credit)
+   * - U3
+     - medium
+     - A drain timeout with two words of a segment in the port stage reports
+       them as sent in ABORTED (375 for 377).
+     - A word counts as sent only once it has left the port, for the entry
+       that it belongs to.
+     - test=power (391-word send, two sends in the port stage)
+   * - U4
+     - high
+     - A rail failure with a send for link 2 waiting in the ingress push
+       stage for a full queue holds ``wq_ready`` low for every link.
+     - A send in the push stage for an isolated link is refused with
+       LINK_OFF.
+     - test=power (rail lost behind a held stack)
+   * - U5
+     - medium
+     - With DRAIN_TIMEOUT below about 10, isolation resets the strip before
+       its abort walks have raised ABORTED for every entry.
+     - The timeout ends the abort step only once ``abort`` has fallen and
+       links 2 and 3 have raised no event for four cycles.
+     - test=power (DRAIN_TIMEOUT 0)
+   * - U6
+     - medium
+     - The UPF isolates every PD_SW output with one 16-bit enable, so a
+       power-intent reader expects clamps on the 136 link 2 and 3 port
+       outputs, which have none.
+     - A no-isolation strategy for those outputs and one isolation strategy
+       for each enable copy; the UPF check reads both from the UPF.
+     - own check check-upf with its bad cases
+   * - U7
+     - medium
+     - ``tck`` is timed at 40 ns in scan_shift, so chain 5's TAP flops are
+       not timed at the 100 MHz shift.
+     - ``tck`` at the shift period on the edges of ``clk`` in scan_shift,
+       with the lockup latch's step timed.
+     - signoff slack in scan_shift
