@@ -11,12 +11,12 @@ yet been run on the design, and one marked open has no run yet that covers
 it.
 
 Every testbench run named below (``test=...``) passes on the RTL as it stands,
-in ``signoff run --only bench`` (15 of 15 items). Together the runs reached
-99.58% of lines and 99.39% of branches, a measurement of the testbench taken
-before the last fixes. The mutant check caught 28 of 30 mutants over all
-modules and 18 of 20 in control logic, and its four survivors are listed in
-the Brayer-TE testbench plan. ``make model`` is the pair of Murphi models
-described in the Brayer-TE specification, Protocol models, and both pass.
+in ``signoff run --only bench`` (16 of 16 items). In that run of e1baf14 the runs reach
+99.74% of lines and 99.58% of branches. The mutant check caught 30 of 30
+mutants over all modules and 19 of 20 in control logic, and its survivor is
+listed in the Brayer-TE testbench plan. ``make model`` is the pair of Murphi
+models described in the Brayer-TE specification, Protocol models, and both
+pass.
 
 Plan review
 -----------

@@ -10,7 +10,7 @@ driven on ``tck`` at 40 ns with TMS and TDI changed 10 ns after the rising
 edge, inside the 16 ns input budget. Configuration segments travel on CPort 0
 of link 0. The bench is built by ``make -f tb/bench.mk bench`` and runs once
 for each entry of the list printed by ``make -f tb/bench.mk bench-plusargs``,
-with ``+period_ns=1.111`` added. The twelve runs take about 9 s together, 4 s
+with ``+period_ns=1.111`` added. The twelve runs take about 13 s together, 6 s
 of them the sweep, and building the bench takes about 17 s with four jobs.
 
 The behavioural model of the window macro (fakeram_256x64) takes
@@ -349,7 +349,15 @@ Runs
 Findings R10 to R12 concern the floorplan, the cell count and the power grid
 and are not covered by the testbench.
 
-Every run passes on the RTL of commit 6e587c2 (release 1.1).
+Every run passes on the RTL of commit e1baf14, the RTL frozen again for
+release 1.1. One miss is known: the power run with ``+seed=20`` in place of
+its default fails with "axi: write by link 2 while its strip is isolated" at
+cycle 3205, on the RTL of 88d9df1 as well. The memory model forbids AXI
+requests of link 2 from the cycle in which the regulator model's rail starts
+to fall, before ``pwr_sw_good`` has passed its synchronizer, while the write
+master can still hold beats that link 2's drain handed over earlier. Whether
+only the check is too strict, or the write should not be issued, has not been
+decided, and the run stays at its default seed.
 
 Observations that the specification leaves open and the bench does not
 judge:
@@ -485,7 +493,7 @@ Reference model
 
 ``make -f tb/bench.mk bench-check`` runs every entry of the list again with
 ``+trace`` and checks each trace with ``model/check_trace.py``. All twelve
-pass on commit 6e587c2.
+pass on commit e1baf14.
 
 .. list-table::
    :header-rows: 1
@@ -499,19 +507,19 @@ pass on commit 6e587c2.
    * - bounds
      - 14,690
    * - config
-     - 73,439
+     - 73,483
    * - errors
      - 884
    * - resets
-     - 4,681
+     - 4,702
    * - crossing
-     - 7,171
+     - 7,172
    * - power
-     - 8,967
+     - 9,320
    * - mbist
-     - 1,510
+     - 1,516
    * - credit
-     - 394
+     - 1,215
    * - flush
      - 820
    * - sweep
@@ -615,7 +623,8 @@ that survived earlier runs.
 
    * - Mutant
      - Reason it survives
-   * - ``link_tx.sv:674``, credit-only cooldown of link 3 one cycle shorter
+   * - ``link_tx.sv:864`` (674 before the repairs of release 1.1), credit-only
+       cooldown of link 3 one cycle shorter
      - The only change at the ports is that a credit-only segment of link 3
        can follow the previous credit-only segment one cycle sooner, 7 cycles
        apart on an idle port instead of 8. In the workload run the segments
