@@ -26,8 +26,13 @@ check-clamps:
 check-upf:
 	$(OWN_OPENROAD) scripts/check_upf.py --upf flow/brayer_te.upf $(OWN_CHECK_DB)
 
+# a run listed under the key fourstate in signoff/pending may fail, and must then fail
 fourstate:
-	$(FOURSTATE) --out $(OWN_CHECK_DIR)/fourstate
+	@listed=$$(grep '^fourstate ' signoff/pending || true); \
+	if $(FOURSTATE) --out $(OWN_CHECK_DIR)/fourstate; then \
+	  if [ -n "$$listed" ]; then echo "fourstate: passes, but signoff/pending still lists it"; exit 1; fi; \
+	elif [ -n "$$listed" ]; then echo "fourstate: FAIL, listed in signoff/pending: $$listed"; \
+	else exit 1; fi
 
 # a bad case passes only when the check gives its own verdict on it (exit 1, not
 # a crash or an undecided input) and its output holds the expected line
