@@ -961,9 +961,9 @@ write that starts the sequence. On expiry ``power_ctrl`` raises ``abort[3:2]``
 and the abort step begins. The links stop passing words to the port stage,
 leave a half-sent segment cut, raise ABORTED for each entry in flight and each
 queued entry, and absorb outstanding read beats. ABORTED counts a word as sent
-only if it has left the port stage by the edge at which the event is raised.
-An entry whose last word is
-still in the port stage counts as in flight: it raises ABORTED with the one or
+only if it left the port stage before the cycle in which the event is raised.
+A word still held there, even one that the stack takes in that cycle or
+later, counts as not sent. An entry whose last word is still in the port stage counts as in flight: it raises ABORTED with the one or
 two words of it still held there, and no SEND_DONE follows even if the stack
 takes them before isolation. ``abort`` stays high until ``ingress_busy[3:2]``
 has been 0 for four cycles, so that a send waiting in the push stage of

@@ -112,7 +112,6 @@ module link_tx
   logic [2:0]  ledger_count;
   logic [15:0] head_sent;
   logic [15:0] head_unsent;
-  logic [15:0] head_unsent_leaving;
 
   // read requests
   logic [42:0] ra_address;
@@ -384,10 +383,9 @@ module link_tx
     end
   end
 
-  // A word of the head entry that leaves at the edge where its ABORTED is raised counts as sent. Both
-  // differences come from flops, so that tx_ready only selects between them.
+  // words of the head entry still to leave, from flops only: tx_ready comes 445 ps into the cycle
+  // and would otherwise reach the event queue through the subtraction
   assign head_unsent = ledger_head[15:0] - head_sent;
-  assign head_unsent_leaving = ledger_head[15:0] + ~head_sent;
 
   // read requests, the first one straight from the entry
   // the source is chosen by ra_idle, a flop, and the three limits are compared side by side
@@ -1069,8 +1067,7 @@ module link_tx
       event_push_data = {EVT_ABORTED, LINK_ID, done_cport, 4'd0, end_words_held};
     end else if (abort_ledger) begin
       event_push = 1'b1;
-      event_push_data = {EVT_ABORTED, LINK_ID, ledger_head[21:16], 4'd0,
-                         head_leaving ? head_unsent_leaving : head_unsent};
+      event_push_data = {EVT_ABORTED, LINK_ID, ledger_head[21:16], 4'd0, head_unsent};
     end else if (take_abort) begin
       event_push = 1'b1;
       event_push_data = {EVT_ABORTED, LINK_ID, entry_cport, 4'd0, entry_length};
