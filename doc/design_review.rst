@@ -380,8 +380,9 @@ repaired before the layout was built again.
      - medium
      - A drain timeout with two words of a segment in the port stage reports
        them as sent in ABORTED (375 for 377).
-     - A word counts as sent only once it has left the port, for the entry
-       that it belongs to.
+     - A word counts as sent only once it has left the port before the cycle
+       of the report, for the entry that it belongs to. The count comes from
+       flops, since ``tx_ready`` arrives late in the cycle.
      - test=power (391-word send, two sends in the port stage)
    * - U4
      - high
