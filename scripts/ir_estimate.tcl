@@ -1,7 +1,9 @@
 # relative static IR estimate on a placed database, for comparing bump maps and floorplans: the
 # bump sites of a sources file (IR_SRC, as pdn/sources.toml) become M9 pins, every net toggles at
 # 0.15, the SS libraries give the power. Not sign-off: signoff ir needs the final netlist and the
-# workload. Usage: IR_DB=x.odb IR_SRC=sources.toml IR_OUT=prefix openroad -exit scripts/ir_estimate.tcl
+# workload. IR_NETS lists the nets to analyse (VDD and VSS unless set; the strip-grid trials of
+# release 1.1 added VDD_SW). Usage:
+#   IR_DB=x.odb IR_SRC=sources.toml IR_OUT=prefix [IR_NETS="VDD VDD_SW VSS"] openroad -exit scripts/ir_estimate.tcl
 source [file dirname [info script]]/../flow/setup.tcl
 read_libraries ss
 read_db $::env(IR_DB)
@@ -25,7 +27,7 @@ foreach line [split $text \n] {
 }
 set_power_activity -global -activity 0.15 -duty 0.5
 set_power_activity -input -activity 0.15 -duty 0.5
-foreach net {VDD VSS} {
+foreach net [expr {[info exists ::env(IR_NETS)] ? $::env(IR_NETS) : {VDD VSS}}] {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VSS" ? 0 : 0.7}]
   analyze_power_grid -net $net -voltage_file $::env(IR_OUT).$net.csv
 }
