@@ -687,6 +687,14 @@ tree's nets to follow its root, because a four-state simulation with zero
 cell delays lets data race ahead of late clock edges. On the placed netlist
 of commit 7f239bc all three pass (scan 425 s, power-down 161 s, MBIST 242 s).
 
+``tb/fourstate`` starts every flop unknown, since it checks reset itself, so a
+netlist whose synthesis builds a register's next state as ``(~q | a) & (q | b)``
+fails it without a design fault: the synthesized netlists of d9706b7 to
+e1baf14 kept ``u_axi_read_master.outstanding[3][3:2]`` unknown through reset
+that way. The run is listed in ``signoff/pending`` while it fails, and
+``scripts/own_checks.mk`` then fails it if it passes. The netlist of 27182d9's
+RTL (synthesis of the closing run of f7fbec7) passes both runs.
+
 Power intent against the layout
 -------------------------------
 
