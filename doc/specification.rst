@@ -981,8 +981,10 @@ show it, because a stack that holds ``tx_ready`` low keeps ``tx_idle`` low.
 The sequence then goes on at step 4. ``rx_ready`` is closed while ``abort`` is
 high. Afterwards it opens only to finish a segment in progress, as in step 3.
 Words still in the windows of links 2 and 3 are lost, and so are beats held in
-their drains, which are discarded when ``abort`` rises. A buffer that loses
-words this way gets no RECV_DONE. A received segment that has not reached the
+their drains, which are discarded when ``abort`` rises. A beat that a drain
+handed to ``axi_write_master`` before the clamps closed is still written,
+after isolation if the master is busy, since the master is always on. A
+buffer that loses words this way gets no RECV_DONE. A received segment that has not reached the
 drain when the strip isolates is lost with the window, and its SEQ_ERROR,
 CREDIT_ERROR or TRUNCATED and its count may be missing. POWER_STATUS bit 2 is
 raised and stays set until the next sequence

@@ -349,15 +349,17 @@ Runs
 Findings R10 to R12 concern the floorplan, the cell count and the power grid
 and are not covered by the testbench.
 
-Every run passes on the RTL of commit e1baf14, the RTL frozen again for
-release 1.1. One miss is known: the power run with ``+seed=20`` in place of
-its default fails with "axi: write by link 2 while its strip is isolated" at
-cycle 3205, on the RTL of 88d9df1 as well. The memory model forbids AXI
-requests of link 2 from the cycle in which the regulator model's rail starts
-to fall, before ``pwr_sw_good`` has passed its synchronizer, while the write
-master can still hold beats that link 2's drain handed over earlier. Whether
-only the check is too strict, or the write should not be issued, has not been
-decided, and the run stays at its default seed.
+Every run passes on the RTL of commit 27182d9, the RTL of release 1.1's
+closing run, and the power run passes with ``+seed=1`` to ``+seed=40`` in
+place of its default. Once a link of the strip is isolated, the memory model
+still lets the write master issue two beats of that link, the ones that its
+input register and its AW and W port register can hold, because the master is
+always on and took them before the clamps closed (Brayer-TE specification,
+Drain-then-isolate). It reports any write beyond them, and any read. Of the
+power run's seeds 1 to 40 and the default runs of the other eleven, only
+seed 20 uses that allowance, once: in a timed-out power-down, link 2's drain
+hands a beat over at cycle 3201, the clamps close at cycle 3202, and the
+master issues the beat at cycle 3205, as ``pwr_sw_ready`` rises.
 
 Observations that the specification leaves open and the bench does not
 judge:

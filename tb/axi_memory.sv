@@ -53,6 +53,9 @@ module axi_memory (
   logic written[longint];
   int outstanding = 0;
   logic [3:0] forbid_id = 0;
+  // writes that a link may still see issued once it is forbidden: the beats that the write master's
+  // input register and its AW and W port register held for the link when its clamps closed
+  int forbid_grace[4] = '{0, 0, 0, 0};
   longint last_write_cycle = 0;
   // cycle in which each watched word was written, -1 until then
   longint watch_cycle[longint];
@@ -365,7 +368,9 @@ module axi_memory (
 
       if (awvalid && awready) begin
         aw_count++;
-        if (forbid_id[awid])
+        if (forbid_id[awid] && forbid_grace[awid] > 0)
+          forbid_grace[awid]--;
+        else if (forbid_id[awid])
           report($sformatf("write by link %0d while its strip is isolated", awid));
         aw_q.push_back({awid, awaddr, awlen, awsize, awburst});
       end

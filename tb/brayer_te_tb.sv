@@ -4326,9 +4326,17 @@ module brayer_te_tb;
     bench.finish_test();
   end
 
-  // links 2 and 3 reach the always-on side only while the rail is up and pwr_sw_ready is low
-  always @(negedge clk)
-    memory.forbid_id[3:2] <= {2{armed && rst_n && (pwr_sw_ready || !regulator.rail_up)}};
+  // links 2 and 3 reach the always-on side only while the rail is up and pwr_sw_ready is low; the write
+  // master is always on, so up to two beats that it took from a link before the clamps closed are still
+  // written (the Brayer-TE specification, Drain-then-isolate)
+  always @(negedge clk) begin
+    logic forbid;
+    forbid = armed && rst_n && (pwr_sw_ready || !regulator.rail_up);
+    for (int link = 2; link < 4; link++)
+      if (forbid && !memory.forbid_id[link])
+        memory.forbid_grace[link] = 2;
+    memory.forbid_id[3:2] <= {2{forbid}};
+  end
 
   // a strip that takes a falling rail as good opens its ports too early; a rail lost at once is seen through the
   // synchronizer, so the ports may stay open for the three edges that it and the state register take
