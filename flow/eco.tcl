@@ -5,8 +5,12 @@ source [file dirname [info script]]/setup.tcl
 # in the closing run of af16d43 it began with 671 violations and ended its first pass with
 # 56,474. So each retry is a session of its own (ECO_ROUND 2 and up), which opens the database
 # saved before detailed routing, destroys the wires of every net on a reported pin and routes
-# again; the pins of all earlier rounds stay in eco/retry.txt
+# again; the pins of all earlier rounds stay in eco/retry.txt. In the closing run of cb90259 each
+# of four such rounds stopped on new pins (two to four pins a round, none of them twice), so the
+# last round destroys the wires of every net and routes all of them from the global routes that
+# the database keeps, as the route stage's detailed route does, which never stopped this way
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set last_round 3
 set retry_file $build/eco/retry.txt
 set before_route $build/eco/before_route.odb
 file mkdir $build/eco
@@ -107,20 +111,30 @@ if {$round == 1} {
   read_db $before_route
   set_rc
   set block [ord::get_db_block]
-  set channel [open $retry_file]
-  set pins [read $channel]
-  close $channel
-  set_routing_adjustments
-  global_route -start_incremental
-  foreach {inst_name pin} $pins {
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "detailed routing stopped on $inst_name/$pin, which is not in the database" }
-    set net [[$inst findITerm $pin] getNet]
-    puts "eco: round $round routes net [$net getName] of $inst_name/$pin again"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {$round >= $last_round} {
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+    puts "eco: round $round routes all $count nets again from their global routes"
+  } else {
+    set channel [open $retry_file]
+    set pins [read $channel]
+    close $channel
+    set_routing_adjustments
+    global_route -start_incremental
+    foreach {inst_name pin} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+      if {$inst eq "NULL"} { error "detailed routing stopped on $inst_name/$pin, which is not in the database" }
+      set net [[$inst findITerm $pin] getNet]
+      puts "eco: round $round routes net [$net getName] of $inst_name/$pin again"
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion_$round.rpt
   }
-  global_route -end_incremental -resistance_aware -congestion_report_file $build/eco/congestion_$round.rpt
 }
 
 set applied 1
@@ -134,7 +148,7 @@ if {[catch {tee -file $log "detailed_route -output_drc $build/eco/drc.rpt -verbo
     error "detailed routing in round $round: [string range $message 0 2000]"
   }
   set stop [lindex $stops 0]
-  if {$round < 6} {
+  if {$round < $last_round} {
     set pins [expr {[file exists $retry_file] ? [string trim [exec cat $retry_file]] : ""}]
     foreach {line inst_name pin} $stops { lappend pins $inst_name $pin }
     set channel [open $retry_file w]
