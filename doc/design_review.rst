@@ -11,9 +11,9 @@ yet been run on the design, and one marked open has no run yet that covers
 it.
 
 Every testbench run named below (``test=...``) passes on the RTL as it stands,
-in ``signoff run --only bench`` (16 of 16 items). In that run of e1baf14 the runs reach
-99.74% of lines and 99.58% of branches. The mutant check caught 30 of 30
-mutants over all modules and 19 of 20 in control logic, and its survivor is
+in ``signoff run --only bench`` (16 of 16 items). In the closing run of cb90259 (RTL of
+27182d9) the runs reach 99.74% of lines and 99.58% of branches. The mutant check caught
+all mutants over all modules and 19 of 20 in control logic, and its survivor is
 listed in the Brayer-TE testbench plan. ``make model`` is the pair of Murphi
 models described in the Brayer-TE specification, Protocol models, and both
 pass.

@@ -471,8 +471,12 @@ Coverage
 
 ``signoff run signoff/brayer_te.toml --only coverage`` with the run list of
 commit b7f2085 reached 99.70% of lines (1,686 of 1,691) and 99.39% of
-branches (819 of 824) on the RTL of release 1.0 (commit 0cc5d3d). The line
-numbers below are of that RTL, and no figure for release 1.1 is recorded yet.
+branches (819 of 824) on the RTL of release 1.0 (commit 0cc5d3d). In the
+closing run of cb90259 (RTL of 27182d9) it reached 99.74% of lines and
+99.58% of branches, and the points not reached were ``link_tx.sv:817``,
+``mbist_ctrl.sv:242`` and ``power_ctrl.sv:166`` (case defaults) and
+``power_ctrl.sv:193`` (the idle count at its limit). The line numbers in the
+table are of release 1.0's RTL.
 The coupling fault of the MBIST run reaches the compare mismatch of
 ``mbist_ctrl``. Points not reached:
 
@@ -573,8 +577,10 @@ Mutants
 
 ``signoff run signoff/brayer_te.toml --only bench,mutants`` with the run list
 of commit 49e2b45 caught all 30 mutants drawn over all modules (26 needed)
-and 19 of the 20 in control logic (14 needed). The line numbers below are of
-the RTL of that commit, and no figure for release 1.1 is recorded yet. Eight
+and 19 of the 20 in control logic (14 needed). In the closing run of
+cb90259 (RTL of 27182d9) the check read 100% over all modules and 95% (19 of
+20) in control logic. The line numbers below are of the RTL of 49e2b45
+unless a row gives another. Eight
 more were proved equivalent and replaced. The checks below catch mutants
 that survived earlier runs.
 

@@ -439,12 +439,52 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      -
      - Closing run of 88d9df1
+   * - placement trial of the RTL frozen again (scan_en left to the tree stage), 4 threads
+     - 984eec4
+     - placement
+     - -9.3
+     - -25.7
+     - +16.0
+     -
+     -
+     - 20,830
+     - IR: VSS straps of the strip grid
+   * - IR trials: the placed trial's grid rebuilt with five M8 patterns in the strip
+     - 984eec4
+     - placement, relative IR estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - IR: VSS straps of the strip grid
+   * - make signoff of e1baf14, stopped in the route stage
+     - e1baf14
+     - global route, round 3
+     - -53.2
+     - -258.2
+     - +15.0 (FF)
+     - 0
+     -
+     -
+     - Closing run of cb90259
+   * - make signoff of cb90259, from an empty build folder; ECO round 3 (every net routed again) with 93cfe69's flow/eco.tcl
+     - 27182d9
+     - sign-off (electrical fails)
+     - +20.2
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 23,346
+     - Closing run of cb90259
 
-``layout.png`` is the routed layout of make signoff of f7b058f, drawn by
+``layout.png`` is the routed layout of make signoff of cb90259, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files
-(worst drop VDD 15.29 mV, VDD_SW 8.32 mV, VSS rise 14.64 mV), blue for no drop
+(worst drop VDD 11.38 mV, VDD_SW 10.16 mV, VSS rise 16.01 mV), blue for no drop
 and red for the net's worst. The net's own bumps are black crosses (three
 points on the M9 straps under each 16 um pad), the other nets' bumps grey dots,
 and the worst point a magenta square; macros, which have no rail points, are

@@ -10,44 +10,57 @@ in a fenced strip at the east end of the core.
 
 ![floorplan: macros, the strip and its fence, the clamp channel, cell density and port edges](runs/floorplan.png)
 
-The picture is the floorplan of release 1.0's closing database, drawn by
-`make floorplan-picture`; the routed layout is `runs/layout.png`.
+The picture is the floorplan of release 1.1's closing database (`make
+signoff` of cb90259), drawn by `make floorplan-picture`; the routed layout
+is `runs/layout.png`.
 
 **Release 1.1** moves one word a cycle on every link, each way, all four at
 once, at every segment length from 8 to 31 words: the sweep run measures
 1.000 in every pattern that the shared AXI masters allow, at the
 specification's read latency of 16 cycles (`runs/throughput-release-1.1.rst`).
 Release 1.0 did so only with eight-word segments (0.596 at 31 words). The
-transmit side now sends a segment's header with its first beat
-(cut-through), and the receive drain holds the trailing partial beat of up to
-four connections a link until the connection's next segment fills it. The RTL
-is frozen again at commit 88d9df1. Its cells need a larger outline,
-259.2 x 172.8 um, which exceeds the specification's die area and is listed in
-`signoff/pending` (`runs/outline-release-1.1.rst`).
+transmit side sends a segment's header with its first beat (cut-through),
+and the receive drain holds the trailing partial beat of up to four
+connections a link until the connection's next segment fills it.
 
-The closing run of release 1.1, `make signoff` of 88d9df1 from a clean clone
-with an empty build folder (from 05:40 UTC on 2026-12-28,
-`runs/signoff-closing-88d9df1.rst`), built every stage to GDS with no
-overflow and no routing violation, and sign-off passed setup and hold in
-every mode and corner, LVS, DRC, equivalence with the synthesis, the netlist
-simulations of the bench and the mutants. It ended `SIGNOFF FAIL brayer_te (not signed off): 23 passed; failed: rtl,
-ir, electrical; open: goals`. The three failures are each now in
-`signoff/pending` with its figure: `rtl` (the strip drains keep a
-constant register of the order matrix that the RTL check cannot pair),
-`electrical` (four pins at 0.356 ns of slew against 0.32 ns at SS) and `ir`
-(VSS 2.49% against 2.4%). Release 1.1 is therefore **not signed off**. Until it
-is, **release 1.0 (commit 3ab4d2c) is the released design**, signed off by
-`make signoff` of f7b058f (`SIGNOFF PASS brayer_te: 27 passed`,
-`runs/signoff-closing-f7b058f.rst`) and by its release run (see Release).
+After the closing run of 88d9df1, seven faults were repaired (rows U1 to U7
+of `doc/design_review.rst`, each with the bench case that failed before its
+mend): owed credit now leaves after four data segments in a row during a
+stream; a configuration response passes a send of link 0 that waits for
+credit; ABORTED counts a word as sent only once it has left the transmit
+port; a rail failure refuses a send stranded in the ingress push stage; a
+drain timeout ends the abort step only once the links' abort walks are
+done; the UPF states the link 2 and 3 port outputs as not isolated and names
+each clamp group's own enable copy; and `tck` is timed at the 10 ns shift
+period in scan_shift. The strip's power grid now carries VSS on five M8
+straps in six (`runs/ir-strip-grid.rst`). The RTL is frozen again at commit
+27182d9. Its cells need the outline of release 1.1, 259.2 x 172.8 um, which
+exceeds the specification's die area and is listed in `signoff/pending`
+(`runs/outline-release-1.1.rst`).
+
+The closing run of release 1.1, `make signoff` of cb90259 from a clean
+clone with an empty build folder (from 03:05 UTC on 2026-12-29,
+`runs/signoff-closing-cb90259.rst`), built every stage to GDS with no
+overflow and no routing violation; its ECO's last round ran by hand with the
+`flow/eco.tcl` of 93cfe69 after four rounds stopped on DRT-1231. Sign-off
+passed setup and hold in every mode and corner, static IR drop on all three
+nets, LVS, DRC, RTL and netlist equivalence, the bench, coverage and
+mutants, and the own checks, netlist simulations and views passed after it.
+It ended `SIGNOFF FAIL brayer_te (not signed off): 25 passed; failed:
+electrical; open: goals`: seven pins of link 1 reach 0.388 ns of slew at SS
+against 0.32 ns, now listed in `signoff/pending` with the die area. Release
+1.1 is therefore **not signed off**, and **release 1.0 (commit 3ab4d2c) is
+the released design**, signed off by `make signoff` of f7b058f (`SIGNOFF
+PASS brayer_te: 27 passed`, `runs/signoff-closing-f7b058f.rst`) and by its
+release run (see Release).
 
 ## Targets against results
 
 Figures come from the run that the last column names. Bench figures are of
-the RTL of release 1.1 (commit 6ea68a1 and later, the same RTL as 88d9df1).
-Layout figures marked 1.0 are from `make signoff` of f7b058f, release 1.0,
-and are replaced by the closing run of release 1.1 when it ends. Timing,
-power and IR drop rest on the typical-only macro views and the estimated
-SRAM power, and are estimates.
+the RTL of release 1.1 as frozen again (commit 27182d9; the throughput runs
+measure the same on 6ea68a1, before the repairs). Layout figures are from
+`make signoff` of cb90259. Timing, power and IR drop rest on the
+typical-only macro views and the estimated SRAM power, and are estimates.
 
 | target (specification) | result | run |
 |---|---|---|
@@ -57,59 +70,73 @@ SRAM power, and are estimates.
 | (throughput) receive with more interleaved connections on a link than the drain merges | **not met**: the drain merges four connections a link; eight interleaved nine-word connections move 0.937 words a cycle (0.952 with four merged, 0.833 with none) | bench `test=bounds` |
 | (throughput) buffer turnover: one connection, 31-word segments into 4 KB buffers, one open buffer per connection | outside the target: 0.805 words a cycle, at its bound T_buf / (T_buf + T_return) = 529 / (529 + 128); a queued next buffer would remove the gap and is not in this release | bench `test=bounds` |
 | at most 8 cycles from entry to first segment word, AXI read latency excluded | 5 cycles, for a host that offers a send only while its link's `wq_space` bit is high; the read latency left out runs from the AR handshake to the last R beat of the first segment, as the specification counts it (6 cycles counted to the first R beat) | bench `test=latency` |
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | met at sign-off (slack, 84 of 84 items); the ECO's view after its route: setup +17.6 ps at SS, hold +32.5 ps at SS and +13.7 ps at FF | closing run of 88d9df1 |
-| placed WNS no worse than -55 ps | met: 0.0 ps in func and mbist, ideal clocks | placement of 88d9df1 (and of the trial of 64eb5bd) |
-| outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.555 at the floorplan); in release 1.0's outline the cells of release 1.1 start at 63% | floorplan of 88d9df1, `signoff/pending` |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at global route, 0 violations after detailed routing and the ECO; signoff drc and lvs pass | closing run of 88d9df1 |
-| slew, capacitance and fanout limits | **not met**: 4 pins in link 0 at 0.356 ns of slew at SS against 0.32 ns, in every mode | closing run of 88d9df1, `signoff` electrical |
-| signoff's logic checks | equiv, gatesim, structure and crossings pass; **rtl fails**: 3,958 register next states unproved behind a constant register kept in the strip drains | closing run of 88d9df1 |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | **not met** on VSS: 2.49% (17.5 mV) at link 3's east window macro; VDD and VDD_SW pass | closing run of 88d9df1, `signoff` ir |
-| about 50,000 cells (planned) | 105,490 at synthesis with WQ_DEPTH 2 (1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of 4694f50 and 88d9df1 |
-| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of 88d9df1 (CI) |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | setup and hold met at sign-off (slack, 84 of 84 items): setup +20.2 ps at SS, hold +4.2 ps at FF; **the 10 ps hold margin at FF is not met** | closing run of cb90259 |
+| placed WNS no worse than -55 ps | met: +2.8 ps in func and in mbist at SS, ideal clocks, hold +16.0 ps | placed database of the closing run of cb90259, read by OpenSTA with each mode's SDC |
+| outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.556 at the floorplan); 70.5% of the core after routing | closing run of cb90259, `signoff/pending` |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at global route, 0 violations after detailed routing and after the ECO's full route; signoff drc and lvs pass | closing run of cb90259 |
+| slew, capacitance and fanout limits | **not met**: 7 pins in link 1 at 0.388 ns of slew at SS against 0.32 ns, in every mode | closing run of cb90259, `signoff` electrical |
+| signoff's logic checks | equiv, gatesim, structure, crossings and rtl pass | closing run of cb90259 |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.29% (16.0 mV, link 3's even window macro), VDD 1.63%, VDD_SW 1.45% | closing run of cb90259, `signoff` ir |
+| about 50,000 cells (planned) | 106,001 at synthesis with WQ_DEPTH 2 (105,989 as signoff counts; 1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of cb90259 |
+| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of cb90259 (closing run and CI) |
 
-Verification status of release 1.1: all twelve bench runs pass under
-`signoff run --only bench`; mutants 100% over all modules and 19 of 20 in
-control logic, the one survivor being the spacing of credit-only segments,
-which `doc/interface.rst` leaves free (`doc/test_plan.rst`); line coverage
-99.7% and branch coverage 99.6%; both Murphi models pass; the reference
-model accepts the traces of all twelve runs (`make -f tb/bench.mk
-bench-check`). CI (`.ci/run` on a clean clone with an empty home folder,
-four threads) passed at 88d9df1 in 16.5 minutes.
+Verification status of release 1.1 (RTL of 27182d9): all twelve bench runs
+pass under `signoff run --only bench` (16 of 16 items), and the power run
+with seeds 1 to 40; mutants 100% over all modules and 19 of 20 in control
+logic, the one survivor being the spacing of credit-only segments, which
+`doc/interface.rst` leaves free (`doc/test_plan.rst`); line coverage 99.74%
+and branch coverage 99.58%, all in the closing run of cb90259; both Murphi
+models pass (last run before the repairs; they model the protocol, not the RTL); the reference model accepts the traces of all twelve runs
+(`make -f tb/bench.mk bench-check`, on 84e4d50). CI (`.ci/run` on a clean
+clone with an empty home folder, four threads) passed at 84e4d50 in 38.7
+minutes beside the closing run (22.2 minutes at cb90259).
 
 ## What is closed and what is open
 
-Closed for release 1.1: the RTL of both changes with its specification,
-interface and review rows (T1 to T5 in `doc/design_review.rst`); the sweep
-and bounds runs and the bench cases of held beats and cut segments; the
-reference model and trace checker; the outline, with the floorplan check
-stating its utilization; the UPF's scan isolation naming only PD_SW's
-boundary (`u_link2/scan_out`, `u_link3/scan_out`, with `scripts/check_upf.py`
-and two new bad cases); hold repair margins of 15 ps at global route and in
-the ECO; the netlist simulations' time limits set from their cycle counts,
-and their scheduling beside sign-off; the floorplan picture.
+Closed for release 1.1: the seven repairs above, each with its bench case,
+specification or interface text and review row; the strip's M8 grid with
+VSS on five straps in six; the ECO's last retry round, which routes every
+net again; the four-state run on the synthesized netlist, which passes and
+is no longer listed in `signoff/pending`; the memory model's check of writes
+by an isolated link, which now allows the two beats that the always-on write
+master holds when the clamps close (`doc/test_plan.rst`).
 
 Open:
-- sign-off of release 1.1 and its release run: `rtl`, `electrical` and `ir`
-  fail in the closing run of 88d9df1 (`signoff/pending`, run record);
-  the own checks, netlist simulations and views after its sign-off had
-  not ended when the record was written;
-- the die area (`signoff/pending`);
-- VSS static IR drop: the strip's ground current reaches the always-on bumps
-  along M8 from the strip's east edge, now 95 um from the nearest VSS bump
-  column; a grid with three VSS straps in four on M8 read 4.8% less VSS drop
-  in a relative estimate, too little to take untried;
-- the ECO's router found no access point on some scan enable pins in runs
-  before release 1.0 (DRT-1231); the retry stays, and its cause is not found;
+- sign-off of release 1.1: `electrical` fails in the closing run of
+  cb90259 (seven pins of link 1, 0.388 ns against 0.32 ns at SS), listed in
+  `signoff/pending`; the nets were not analysed, and a slew repair on the
+  routed database is the next step;
+- the die area (`signoff/pending`), so `--release` cannot pass for release
+  1.1 until the limits change;
+- hold at FF is +4.2 ps at sign-off, met, but below the 10 ps that the flow
+  aims to leave for a chip top's flat timing (the ECO's full route lost it);
+- the ECO's router stops on pins without access point (DRT-1231) on nets
+  that the repairs did not touch; its cause is not found, and the last round
+  now routes every net again;
 - the views were tried in a small top with an ideal clock only;
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written;
-- a clean-checkout `make signoff` of release 1.0's flow exited 2 on the
-  netlist MBIST time-out (see Release); the limits now follow the cycle
-  counts, and the closing run of release 1.1 is the first `make signoff`
-  with them.
+- the mutant survivor in control logic (the credit-only cooldown of link 3,
+  `doc/test_plan.rst`) has no port check that the documents allow.
+
+## Scripts outside the flow
+
+These probes are kept for the records that name them. No make target, stage
+or CI step runs them, and each ran at the commit given.
+
+| script | what it does | ran at |
+|---|---|---|
+| `scripts/eco_view.tcl` | read-only probe of the ECO's repair view: opens a route stage's database with its SPEF and reports one endpoint's worst path after each repair step (`runs/eco-repair-view.rst`) | committed at 1eee77b; ran on the route-stage databases of a trial built with the flow of 12057a0 |
+| `scripts/ir_estimate.tcl` | relative static IR estimate on a placed database, for comparing bump maps and grids (`runs/floorplan-context-row.rst`, `runs/ir-strip-grid.rst`) | committed at 12057a0 and run there; `IR_NETS` (5f7e54f) adds VDD_SW, as the strip-grid trials of e1baf14's RTL ran it; at 5f7e54f it ran on the placed database of the closing run of cb90259 (VSS 70.3 mV, VDD 42.2 mV, VDD_SW 35.9 mV, estimates) |
+
+The trial copies of `flow/pdn.tcl` behind `runs/ir-strip-grid.rst` were
+scratch files and are not kept; the pattern taken is in `flow/pdn.tcl` from
+06a6837.
 
 ## Release
 
+Release 1.1 is not released: `signoff run --release` allows nothing open,
+and the die-area goal stays in `signoff/pending` until the limits change.
 **Release 1.0 is commit 3ab4d2c**: the design and flow of f7b058f with
 `runs/signoff.csv` recorded by its closing run. It is supported by
 `make signoff` of f7b058f (`runs/signoff-closing-f7b058f.rst`; 3ab4d2c
