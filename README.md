@@ -83,8 +83,8 @@ typical-only macro views and the estimated SRAM power, and are estimates.
 Verification status of release 1.1 (RTL of 27182d9): all twelve bench runs
 pass under `signoff run --only bench` (16 of 16 items), and the power run
 with seeds 1 to 40; mutants 100% over all modules and 19 of 20 in control
-logic, the one survivor being the spacing of credit-only segments, which
-`doc/interface.rst` leaves free (`doc/test_plan.rst`); line coverage 99.74%
+logic, the one survivor being the cooldown between two credit-only
+segments, which the documents leave free (`doc/test_plan.rst`); line coverage 99.74%
 and branch coverage 99.58%, all in the closing run of cb90259; both Murphi
 models pass (last run before the repairs; they model the protocol, not the RTL); the reference model accepts the traces of all twelve runs
 (`make -f tb/bench.mk bench-check`, on 84e4d50). CI (`.ci/run` on a clean
