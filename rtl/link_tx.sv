@@ -979,7 +979,9 @@ module link_tx
       if (segment_end) begin
         emit_state <= EMIT_HEADER;
       end
-      if (segment_end && emit_last_entry) begin
+      // the read error of an entry gathers over its segments; a configuration response that leaves
+      // between two of them is no end of the entry
+      if (entry_end) begin
         entry_error <= 1'b0;
       end else if (word_error) begin
         entry_error <= 1'b1;

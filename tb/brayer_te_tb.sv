@@ -1936,7 +1936,8 @@ module brayer_te_tb;
       wait_quiet(500, "unmapped entries");
       if (host.longest_wait != 0)
         fail($sformatf("wq_ready held an unmapped or link-off entry for %0d cycles", host.longest_wait));
-      expect_counters(0, 0, 13, 0, 0, 0, "after refusals");
+      // the two read errors are those of the sends that a configuration response passed
+      expect_counters(0, 0, 13, 2, 0, 0, "after refusals");
 
       // events dropped while the host takes none
       host.evt_ready_pct = 0;
@@ -2115,6 +2116,27 @@ module brayer_te_tb;
       cfg_expect(REG_ID, ID_VALUE, "ID behind the first of two segments without credit");
       device_manual(0, 17, device_seq[17], 0, 16'd32, 1);
       wait_quiet(2000, "two segments after credit");
+
+      // A send whose first segment read an error, with its second segment refused for credit and a
+      // configuration response passing it, still ends READ_ERROR, then SEND_DONE. The error is on the first
+      // beat (header error bit), then on the second beat behind a slow slave (the segment is cut).
+      for (int beat = 0; beat < 2; beat++) begin
+        logic [47:0] address = send_buffer(17, 3 + beat, 24);
+        device_manual(0, 17, device_seq[17], 0, 16'd8, 1);
+        `WAIT_UNTIL(credit_to_engine[17] == credit_used_by_engine[17] + 8, 500, "credit for one segment on connection 17")
+        memory.read_error[longint'(address >> 5) + beat] = 1;
+        if (beat == 1)
+          memory.read_delay[longint'(address >> 5) + 1] = 40;
+        expect_evt(event_word(READ_ERROR, 17, 0));
+        queue_send(16, 8, 24, address);
+        `WAIT_UNTIL(tx_expect_q[17].size() == 2, 500, "the first segment of a send with a read error")
+        wait_cycles(100);
+        cfg_expect(REG_ID, ID_VALUE, $sformatf("ID passing a send with a read error on beat %0d", beat));
+        if (tx_expect_q[17].size() != 2)
+          fail($sformatf("%0d of two segments without credit left", 2 - tx_expect_q[17].size()));
+        device_manual(0, 17, device_seq[17], 0, 16'd16, 1);
+        wait_quiet(2000, $sformatf("send with a read error on beat %0d after a passing response", beat));
+      end
       cfg_sync();
     endtask
 
