@@ -89,16 +89,8 @@ $(FLOW_DIR)/cts/$(FLOW_DESIGN).odb: $(FLOW_DIR)/cts/inputs.sha256
 $(FLOW_DIR)/route/$(FLOW_DESIGN).odb: $(FLOW_DIR)/route/inputs.sha256
 	$(call flow_openroad,flow/route.tcl,route/route)
 
-# a detailed route that stops on a pin without access point is retried in a session of its own,
-# the last one (flow/eco.tcl) routing every net again
 $(FLOW_DIR)/eco/$(FLOW_DESIGN).odb: $(FLOW_DIR)/eco/inputs.sha256
-	ECO_ROUND=1 $(call flow_openroad,flow/eco.tcl,eco/eco)
-	@for round in 2 3; do \
-	  [ -f $(FLOW_DIR)/eco/retry.txt ] || break; \
-	  echo "eco: round $$round in a session of its own"; \
-	  ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(FLOW_DIR)/eco/eco_$$round.log 2>&1 || \
-	    { tail -30 $(FLOW_DIR)/eco/eco_$$round.log; exit 1; }; \
-	done
+	$(call flow_openroad,flow/eco.tcl,eco/eco)
 	@test -f $@ || { echo "eco: no database written"; exit 1; }
 
 $(FLOW_DIR)/final/$(FLOW_DESIGN).odb: $(FLOW_DIR)/final/inputs.sha256

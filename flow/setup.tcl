@@ -358,8 +358,97 @@ proc repair_slew {margin} {
   if {$fixed} { unset_dont_touch [get_cells u_strip_clock_gate.u_icg] }
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $margin -cap_margin $margin
+  size_slow_drivers $margin
   set_case_analysis 0 [get_ports test_mode]
   if {$fixed} { set_dont_touch [get_cells u_strip_clock_gate.u_icg] }
+}
+
+# repair_design leaves every net whose value is constant, and logic behind a tie cell drives such
+# nets: in make signoff of cb90259 an inverter of a tie in link 1 (u_link1.gate_18, INVx1) drove
+# 105 um of wire to six loads at 388 ps at SS, against 320 ps, through every repair of the flow.
+# So each net with a pin still above the repair's slew target after repair_design has its driver
+# sized up, to the smallest cell of the same function that takes every pin of the net under the
+# target, or else to the one that comes nearest. The target is the sign-off bar (320 ps on every
+# pin) less the margin; the violators are read from the timer's own report, every line of which
+# must parse
+set slew_limit 320.0
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc size_slow_drivers {margin} {
+  set target [expr {$::slew_limit * (100 - $margin) / 100.0}]
+  set_max_transition $target [current_design]
+  set report $::build/slew_violators.txt
+  tee -quiet -file $report "report_check_types -max_slew -violators -digits 3"
+  set_max_transition $::slew_limit [current_design]
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set drivers [dict create]
+  set section 0
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {$line eq "max slew"} { set section 1; continue }
+    if {[regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {!$section || ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "size_slow_drivers: line not parsed in $report: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      puts "size_slow_drivers: $name is a port, left to its budget"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "size_slow_drivers: net [get_full_name $net] of $name has no single driving pin"
+      continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+  }
+  set sized 0
+  dict for {inst_name net} $drivers {
+    set cell [get_cells $inst_name]
+    set master [get_property $cell ref_name]
+    set before [net_slew $net]
+    # cells of the same function in every threshold flavour: the name up to the drive, checked by the timer
+    set candidates {}
+    set current [lindex [get_lib_cells */$master] 0]
+    if {![regexp {^(.+?)x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$} $master -> root]} {
+      puts [format "size_slow_drivers: %s (%s) has no other size, net %s %.1f ps" $inst_name $master \
+        [get_full_name $net] $before]
+      continue
+    }
+    set seen [dict create]
+    foreach lib_cell [get_lib_cells */${root}x*_ASAP7_75t_*] {
+      set name [get_name $lib_cell]
+      if {$name eq $master || [dict exists $seen $name] || ![sta::equiv_cells $current $lib_cell]} continue
+      dict set seen $name 1
+      set barred 0
+      foreach pattern $::dont_use { if {[string match $pattern $name]} { set barred 1 } }
+      if {!$barred} { lappend candidates [list [get_property $lib_cell area] $name] }
+    }
+    set best $master
+    set best_slew $before
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set name [lindex $candidate 1]
+      replace_cell $inst_name $name
+      set slew [net_slew $net]
+      if {$slew < $best_slew} { set best $name; set best_slew $slew }
+      if {$slew <= $target} break
+    }
+    replace_cell $inst_name $best
+    if {$best ne $master} { incr sized }
+    puts [format "size_slow_drivers: %s %s -> %s, net %s %.1f -> %.1f ps (target %.1f)" \
+      $inst_name $master $best [get_full_name $net] $before $best_slew $target]
+  }
+  puts "size_slow_drivers: [dict size $drivers] nets above $target ps after repair_design, $sized drivers sized"
 }
 
 # setup at the slow corner, hold at both, in ps, with the count of failing endpoints
