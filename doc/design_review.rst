@@ -413,3 +413,13 @@ repaired before the layout was built again.
      - ``tck`` at the shift period on the edges of ``clk`` in scan_shift,
        with the lockup latch's step timed.
      - signoff slack in scan_shift
+   * - U8
+     - medium
+     - A configuration response that leaves between two segments of a send
+       of link 0 waiting for credit clears the read error that the send's
+       earlier segments gathered: the send ends with SEND_DONE alone.
+     - The entry's read error is cleared at the end of the entry only, which
+       a configuration segment never is.
+     - test=config: a send whose first segment reads an error, passed by an
+       ID read while its second segment waits for credit (error on the first
+       beat, then on the second)

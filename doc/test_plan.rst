@@ -144,7 +144,11 @@ Runs
        read behind a one-segment send, three behind it with a second send
        queued, and one behind the first of two segments, every read of the
        sends in; each response must come within 3,000 cycles, ahead of the
-       waiting segments, which leave once credit is granted. Twelve
+       waiting segments, which leave once credit is granted. A 24-word
+       send of 8-word segments whose first segment reads an error (on its
+       first beat, then on its second beat behind a 40-cycle slave, which
+       cuts it), its second segment refused for credit and an ID read
+       passing it: READ_ERROR, then SEND_DONE, once credit is granted. Twelve
        unmapped sends and a LINK_OFF send with
        ``wq_ready`` never low, events dropped against EVENT_DROPS, seven
        malformed entries (BAD_ENTRY), RECV_BUSY. Writes to read-only and
