@@ -391,6 +391,7 @@ proc size_slow_drivers {margin} {
   set lines [split [read $channel] \n]
   close $channel
   set drivers [dict create]
+  set nets [dict create]
   set section 0
   foreach line $lines {
     if {[string trim $line] eq ""} continue
@@ -404,12 +405,22 @@ proc size_slow_drivers {margin} {
       puts "size_slow_drivers: $name is a port, left to its budget"
       continue
     }
+    # a net is judged once, however many of its pins are listed
     set net [get_nets -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-      puts "size_slow_drivers: net [get_full_name $net] of $name has no single driving pin"
+    set net_name [get_full_name $net]
+    if {[dict exists $nets $net_name]} continue
+    dict set nets $net_name 1
+    if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+      puts "size_slow_drivers: net $net_name is dont_touch, left to the stage that builds it"
       continue
     }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "size_slow_drivers: net $net_name has no single driving pin"
+      continue
+    }
+    # a tie cell's net is split by repair_tie_fanout, in the clock tree stage
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
     dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
   }
   set sized 0
@@ -417,6 +428,8 @@ proc size_slow_drivers {margin} {
     set cell [get_cells $inst_name]
     set master [get_property $cell ref_name]
     set before [net_slew $net]
+    # a pin listed for the slew that its cell passes on from a slow input is mended on that input's net
+    if {$before <= $target} continue
     # cells of the same function in every threshold flavour: the name up to the drive, checked by the timer
     set candidates {}
     set current [lindex [get_lib_cells */$master] 0]
