@@ -635,7 +635,7 @@ that survived earlier runs.
 
    * - Mutant
      - Reason it survives
-   * - ``link_tx.sv:864`` (674 before the repairs of release 1.1), credit-only
+   * - ``link_tx.sv:862`` (674 before the repairs of release 1.1), credit-only
        cooldown of link 3 one cycle shorter
      - The only change at the ports is that a credit-only segment of link 3
        can follow the previous credit-only segment one cycle sooner, 7 cycles

@@ -32,9 +32,11 @@ port; a rail failure refuses a send stranded in the ingress push stage; a
 drain timeout ends the abort step only once the links' abort walks are
 done; the UPF states the link 2 and 3 port outputs as not isolated and names
 each clamp group's own enable copy; and `tck` is timed at the 10 ns shift
-period in scan_shift. The strip's power grid now carries VSS on five M8
-straps in six (`runs/ir-strip-grid.rst`). The RTL is frozen again at commit
-27182d9. Its cells need the outline of release 1.1, 259.2 x 172.8 um, which
+period in scan_shift. After the closing run of cb90259 an eighth (U8): a
+configuration response that passes such a waiting send no longer clears the
+read error that the send's earlier segments gathered. The strip's power grid
+now carries VSS on five M8 straps in six (`runs/ir-strip-grid.rst`). The RTL
+is frozen again at commit 9742a71. Its cells need the outline of release 1.1, 259.2 x 172.8 um, which
 exceeds the specification's die area and is listed in `signoff/pending`
 (`runs/outline-release-1.1.rst`).
 
@@ -48,7 +50,12 @@ nets, LVS, DRC, RTL and netlist equivalence, the bench, coverage and
 mutants, and the own checks, netlist simulations and views passed after it.
 It ended `SIGNOFF FAIL brayer_te (not signed off): 25 passed; failed:
 electrical; open: goals`: seven pins of link 1 reach 0.388 ns of slew at SS
-against 0.32 ns, now listed in `signoff/pending` with the die area. Release
+against 0.32 ns. They are the loads of one net driven by an inverter of a
+tie cell, which `repair_design` leaves, since the net's value is constant;
+from 657c067 the flow's slew repair sizes the drivers of the nets that
+`repair_design` leaves above its target, and the ECO routes every net
+again in its own session. No closing run of those commits has a verdict in
+this README. Release
 1.1 is therefore **not signed off**, and **release 1.0 (commit 3ab4d2c) is
 the released design**, signed off by `make signoff` of f7b058f (`SIGNOFF
 PASS brayer_te: 27 passed`, `runs/signoff-closing-f7b058f.rst`) and by its
@@ -80,39 +87,42 @@ typical-only macro views and the estimated SRAM power, and are estimates.
 | about 50,000 cells (planned) | 106,001 at synthesis with WQ_DEPTH 2 (105,989 as signoff counts; 1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of cb90259 |
 | no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of cb90259 (closing run and CI) |
 
-Verification status of release 1.1 (RTL of 27182d9): all twelve bench runs
-pass under `signoff run --only bench` (16 of 16 items), and the power run
-with seeds 1 to 40; mutants 100% over all modules and 19 of 20 in control
-logic, the one survivor being the cooldown between two credit-only
-segments, which the documents leave free (`doc/test_plan.rst`); line coverage 99.74%
-and branch coverage 99.58%, all in the closing run of cb90259; both Murphi
+Verification status of release 1.1 (RTL of 9742a71): all twelve bench runs
+pass under `signoff run --only bench` (16 of 16 items); mutants 100% over
+all modules and 19 of 20 in control logic, the one survivor being the
+cooldown between two credit-only segments, which the documents leave free
+(`doc/test_plan.rst`); line coverage 99.74% and branch coverage 99.58%, all
+in CI at 9869fac; the power run passed with seeds 1 to 40 on the RTL of
+27182d9 (84e4d50); both Murphi
 models pass (last run before the repairs; they model the protocol, not the RTL); the reference model accepts the traces of all twelve runs
-(`make -f tb/bench.mk bench-check`, on 84e4d50). CI (`.ci/run` on a clean
-clone with an empty home folder, four threads) passed at 84e4d50 in 38.7
-minutes beside the closing run (22.2 minutes at cb90259).
+(`make -f tb/bench.mk bench-check`, on 9742a71). CI (`.ci/run` on a clean
+clone with an empty home folder, three flow threads) passed at 9869fac in
+24.7 minutes beside a closing run.
 
 ## What is closed and what is open
 
 Closed for release 1.1: the seven repairs above, each with its bench case,
-specification or interface text and review row; the strip's M8 grid with
-VSS on five straps in six; the ECO's last retry round, which routes every
-net again; the four-state run on the synthesized netlist, which passes and
+specification or interface text and review row, and the eighth (U8), with
+its bench case and review row; the strip's M8 grid with VSS on five straps
+in six; the four-state run on the synthesized netlist, which passes and
 is no longer listed in `signoff/pending`; the memory model's check of writes
 by an isolated link, which now allows the two beats that the always-on write
 master holds when the clamps close (`doc/test_plan.rst`).
 
 Open:
-- sign-off of release 1.1: `electrical` fails in the closing run of
-  cb90259 (seven pins of link 1, 0.388 ns against 0.32 ns at SS), listed in
-  `signoff/pending`; the nets were not analysed, and a slew repair on the
-  routed database is the next step;
+- sign-off of release 1.1: `electrical` failed in the closing run of
+  cb90259 (seven pins of link 1, 0.388 ns against 0.32 ns at SS, on one net
+  behind a tie cell); the flow's slew repair now sizes such drivers (on that
+  run's routed database with its extraction it takes the net to 0.181 ns),
+  and no closing run of the mended flow has a verdict here;
 - the die area (`signoff/pending`), so `--release` cannot pass for release
   1.1 until the limits change;
 - hold at FF is +4.2 ps at sign-off, met, but below the 10 ps that the flow
   aims to leave for a chip top's flat timing (the ECO's full route lost it);
-- the ECO's router stops on pins without access point (DRT-1231) on nets
-  that the repairs did not touch; its cause is not found, and the last round
-  now routes every net again;
+- the ECO's incremental detailed route stopped on pins without access
+  point (DRT-1231) on nets that the repairs did not touch; its cause is not
+  found, and the ECO now routes every net again in one detailed route (the
+  retry rounds are those of `flow/eco.tcl` at 93cfe69);
 - the views were tried in a small top with an ideal clock only;
 - the SDCs set no clock-path slew limit, so the own script that measures
   clock-path slew in that case is not written;
