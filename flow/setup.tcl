@@ -135,6 +135,38 @@ proc driven_from_strip {inst} {
   }
   return 0
 }
+# whether every load of a new cell is in the strip, a clamp input, a port of links 2 and 3, or a
+# new cell outside the strip whose own loads are so in turn: a chain of repeaters from the strip to
+# its clamp (wire10059, wire10058, wire9813 and wire9812 on link_out[1472] in the closing run of
+# 347339b, west of the strip, into pin B of a clamp) joins the strip as a whole, from its
+# strip-driven end
+proc strip_side_loads {inst fresh visited} {
+  if {[dict exists $visited [$inst getName]]} { return 0 }
+  dict set visited [$inst getName] 1
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      incr loads
+      set other [$load getInst]
+      if {[strip_member $other]} continue
+      # either input of a clamp: a timing repair may swap the AND's pins, and a net from the strip
+      # is never the always-on enable
+      if {[$other getRegion] ne "NULL" && [[$other getRegion] getName] eq "clamp"} continue
+      if {[dict exists $fresh [$other getName]] && [strip_side_loads $other $fresh $visited]} continue
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      incr loads
+      if {![string match {link[23]_*} [$bterm getName]]} { return 0 }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 proc join_strip_buffers {before} {
   set block [ord::get_db_block]
   set strip [$block findRegion strip]
@@ -143,31 +175,16 @@ proc join_strip_buffers {before} {
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { lappend fresh $inst }
   }
+  set fresh_names [dict create]
+  foreach inst $fresh { dict set fresh_names [$inst getName] 1 }
   set joined 0
   set changed 1
   while {$changed} {
     set changed 0
     foreach inst $fresh {
       if {[strip_member $inst]} continue
-      set inside 1
-      set loads 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach load [$net getITerms] {
-          if {$load eq $iterm} continue
-          incr loads
-          set other [$load getInst]
-          set clamp_input [expr {[$other getRegion] ne "NULL" && [[$other getRegion] getName] eq "clamp" && [[$load getMTerm] getName] eq "A"}]
-          if {![strip_member $other] && !$clamp_input} { set inside 0 }
-        }
-        foreach bterm [$net getBTerms] {
-          incr loads
-          if {![string match {link[23]_*} [$bterm getName]]} { set inside 0 }
-        }
-      }
-      if {$inside && $loads && ([lindex [$inst getLocation] 0] >= $strip_west || [driven_from_strip $inst])} {
+      if {[strip_side_loads $inst $fresh_names [dict create]] && \
+          ([lindex [$inst getLocation] 0] >= $strip_west || [driven_from_strip $inst])} {
         $strip addInst $inst
         incr joined
         set changed 1
