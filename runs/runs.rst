@@ -479,12 +479,22 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - 23,346
      - Closing run of cb90259
+   * - make final and make signoff of 347339b, from an empty build folder, no stage by hand
+     - 9742a71
+     - sign-off OPEN (die area); own check check_clamps fails
+     - +20.1
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 23,244
+     - Closing run of 347339b
 
-``layout.png`` is the routed layout of make signoff of cb90259, drawn by
+``layout.png`` is the routed layout of make signoff of 347339b, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files
-(worst drop VDD 11.38 mV, VDD_SW 10.16 mV, VSS rise 16.01 mV), blue for no drop
+(worst drop VDD 11.4 mV, VDD_SW 10.15 mV, VSS rise 15.94 mV), blue for no drop
 and red for the net's worst. The net's own bumps are black crosses (three
 points on the M9 straps under each 16 um pad), the other nets' bumps grey dots,
 and the worst point a magenta square; macros, which have no rail points, are

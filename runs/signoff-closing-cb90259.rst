@@ -147,7 +147,9 @@ non-zero because sign-off failed.
 Electrical is the one failure. The ECO repairs slew and load to 75% of their
 limits on the routed extraction, and that margin held after the incremental
 routes of earlier runs; here the ECO's last round routed every net again
-after the repair, and seven pins of link 1 reached 0.388 ns. Which nets
-they are and why they grew was not analysed in this session. The failure is
+after the repair, and seven pins of link 1 reached 0.388 ns. The closing run of 347339b
+analysed them: one net behind a tie cell, already at 0.388 ns in the route
+stage's extraction, which ``repair_design`` leaves; the full route did not
+make the slew (``runs/signoff-closing-347339b.rst``). The failure is
 listed in ``signoff/pending`` with its figure. Release 1.0 stays the
 released design.

@@ -11,7 +11,7 @@ in a fenced strip at the east end of the core.
 ![floorplan: macros, the strip and its fence, the clamp channel, cell density and port edges](runs/floorplan.png)
 
 The picture is the floorplan of release 1.1's closing database (`make
-signoff` of cb90259), drawn by `make floorplan-picture`; the routed layout
+signoff` of 347339b), drawn by `make floorplan-picture`; the routed layout
 is `runs/layout.png`.
 
 **Release 1.1** moves one word a cycle on every link, each way, all four at
@@ -40,22 +40,26 @@ is frozen again at commit 9742a71. Its cells need the outline of release 1.1, 25
 exceeds the specification's die area and is listed in `signoff/pending`
 (`runs/outline-release-1.1.rst`).
 
-The closing run of release 1.1, `make signoff` of cb90259 from a clean
-clone with an empty build folder (from 03:05 UTC on 2026-12-29,
-`runs/signoff-closing-cb90259.rst`), built every stage to GDS with no
-overflow and no routing violation; its ECO's last round ran by hand with the
-`flow/eco.tcl` of 93cfe69 after four rounds stopped on DRT-1231. Sign-off
-passed setup and hold in every mode and corner, static IR drop on all three
-nets, LVS, DRC, RTL and netlist equivalence, the bench, coverage and
-mutants, and the own checks, netlist simulations and views passed after it.
-It ended `SIGNOFF FAIL brayer_te (not signed off): 25 passed; failed:
-electrical; open: goals`: seven pins of link 1 reach 0.388 ns of slew at SS
-against 0.32 ns. They are the loads of one net driven by an inverter of a
-tie cell, which `repair_design` leaves, since the net's value is constant;
-from 657c067 the flow's slew repair sizes the drivers of the nets that
-`repair_design` leaves above its target, and the ECO routes every net
-again in its own session. No closing run of those commits has a verdict in
-this README. Release
+The closing run of cb90259 ended `SIGNOFF FAIL` on slew: seven pins of
+link 1 at 0.388 ns against 0.32 ns at SS, the loads of one net driven by an
+inverter of a tie cell, which `repair_design` leaves, since the net's value
+is constant. From 657c067 the flow's slew repair sizes the drivers of the
+nets that `repair_design` leaves above its target, and the ECO routes every
+net again in one detailed route in its own session.
+
+The closing run of release 1.1, `make final` and `make signoff` of 347339b
+from a clean clone with an empty build folder and no stage run by hand
+(from 16:53 UTC on 2026-12-29, `runs/signoff-closing-347339b.rst`), built
+every stage to GDS with no overflow and no routing violation. Sign-off
+passed every check but the die-area goal, electrical (25 of 25) and slack
+(84 of 84) among them: `SIGNOFF OPEN brayer_te (not signed off): 26 passed;
+open: goals`. The netlist simulations and views passed after it. The own
+check `check_clamps` **failed**: one strip output, `link_out[1472]`, reaches
+its clamp through four always-on repeaters that the route stage's repair
+placed west of the strip, so with the strip's supply off the first of them
+has a floating input; the UPF check and the four-state runs, which follow
+it, did not run in that make. 5589549 mends the flow's procedure that takes
+such repeaters into the strip; no layout has been built with it. Release
 1.1 is therefore **not signed off**, and **release 1.0 (commit 3ab4d2c) is
 the released design**, signed off by `make signoff` of f7b058f (`SIGNOFF
 PASS brayer_te: 27 passed`, `runs/signoff-closing-f7b058f.rst`) and by its
@@ -64,9 +68,9 @@ release run (see Release).
 ## Targets against results
 
 Figures come from the run that the last column names. Bench figures are of
-the RTL of release 1.1 as frozen again (commit 27182d9; the throughput runs
+the RTL of release 1.1 as frozen again (commit 9742a71; the throughput runs
 measure the same on 6ea68a1, before the repairs). Layout figures are from
-`make signoff` of cb90259. Timing, power and IR drop rest on the
+`make signoff` of 347339b. Timing, power and IR drop rest on the
 typical-only macro views and the estimated SRAM power, and are estimates.
 
 | target (specification) | result | run |
@@ -77,27 +81,27 @@ typical-only macro views and the estimated SRAM power, and are estimates.
 | (throughput) receive with more interleaved connections on a link than the drain merges | **not met**: the drain merges four connections a link; eight interleaved nine-word connections move 0.937 words a cycle (0.952 with four merged, 0.833 with none) | bench `test=bounds` |
 | (throughput) buffer turnover: one connection, 31-word segments into 4 KB buffers, one open buffer per connection | outside the target: 0.805 words a cycle, at its bound T_buf / (T_buf + T_return) = 529 / (529 + 128); a queued next buffer would remove the gap and is not in this release | bench `test=bounds` |
 | at most 8 cycles from entry to first segment word, AXI read latency excluded | 5 cycles, for a host that offers a send only while its link's `wq_space` bit is high; the read latency left out runs from the AR handshake to the last R beat of the first segment, as the specification counts it (6 cycles counted to the first R beat) | bench `test=latency` |
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | setup and hold met at sign-off (slack, 84 of 84 items): setup +20.2 ps at SS, hold +4.2 ps at FF; **the 10 ps hold margin at FF is not met** | closing run of cb90259 |
-| placed WNS no worse than -55 ps | met: +2.8 ps in func and in mbist at SS, ideal clocks, hold +16.0 ps | placed database of the closing run of cb90259, read by OpenSTA with each mode's SDC |
-| outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.556 at the floorplan); 70.5% of the core after routing | closing run of cb90259, `signoff/pending` |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at global route, 0 violations after detailed routing and after the ECO's full route; signoff drc and lvs pass | closing run of cb90259 |
-| slew, capacitance and fanout limits | **not met**: 7 pins in link 1 at 0.388 ns of slew at SS against 0.32 ns, in every mode | closing run of cb90259, `signoff` electrical |
-| signoff's logic checks | equiv, gatesim, structure, crossings and rtl pass | closing run of cb90259 |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.29% (16.0 mV, link 3's even window macro), VDD 1.63%, VDD_SW 1.45% | closing run of cb90259, `signoff` ir |
-| about 50,000 cells (planned) | 106,001 at synthesis with WQ_DEPTH 2 (105,989 as signoff counts; 1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of cb90259 |
-| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of cb90259 (closing run and CI) |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | setup and hold met at sign-off (slack, 84 of 84 items): setup +20.1 ps at SS, hold +4.0 ps at FF; **the 10 ps hold margin at FF is not met** | closing run of 347339b |
+| placed WNS no worse than -55 ps | met: +2.8 ps in func and in mbist at SS, ideal clocks, hold +16.0 ps | placed database of the closing run of cb90259 (RTL of 27182d9), read by OpenSTA with each mode's SDC; not measured on 347339b |
+| outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.555 at the floorplan); 70.2% of the core after routing | closing run of 347339b, `signoff/pending` |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at global route, 0 violations after detailed routing and after the ECO's full route; signoff drc and lvs pass | closing run of 347339b |
+| slew, capacitance and fanout limits | met: worst slew 0.2976 ns at SS against 0.32 ns, worst load 14.95 fF against 23.04, in every mode | closing run of 347339b, `signoff` electrical (25 of 25) |
+| signoff's logic checks | equiv, gatesim, structure, crossings and rtl pass; the own check `check_clamps` fails on one strip output behind four always-on repeaters | closing run of 347339b |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.28% (15.9 mV, link 3's even window macro), VDD 1.63%, VDD_SW 1.45% | closing run of 347339b, `signoff` ir |
+| about 50,000 cells (planned) | 105,638 at synthesis with WQ_DEPTH 2 (105,626 as signoff counts; 1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of 347339b |
+| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of cb90259 (closing run) and of 7cbc01e (CI); not run in the closing run of 347339b |
 
 Verification status of release 1.1 (RTL of 9742a71): all twelve bench runs
 pass under `signoff run --only bench` (16 of 16 items); mutants 100% over
 all modules and 19 of 20 in control logic, the one survivor being the
 cooldown between two credit-only segments, which the documents leave free
 (`doc/test_plan.rst`); line coverage 99.74% and branch coverage 99.58%, all
-in CI at 9869fac; the power run passed with seeds 1 to 40 on the RTL of
+in CI at 9869fac and in the closing run of 347339b; the power run passed with seeds 1 to 40 on the RTL of
 27182d9 (84e4d50); both Murphi
 models pass (last run before the repairs; they model the protocol, not the RTL); the reference model accepts the traces of all twelve runs
 (`make -f tb/bench.mk bench-check`, on 9742a71). CI (`.ci/run` on a clean
 clone with an empty home folder, three flow threads) passed at 9869fac in
-24.7 minutes beside a closing run.
+24.7 minutes beside a closing run, and at 7cbc01e (two flow threads) in 22.9 minutes.
 
 ## What is closed and what is open
 
@@ -110,14 +114,14 @@ by an isolated link, which now allows the two beats that the always-on write
 master holds when the clamps close (`doc/test_plan.rst`).
 
 Open:
-- sign-off of release 1.1: `electrical` failed in the closing run of
-  cb90259 (seven pins of link 1, 0.388 ns against 0.32 ns at SS, on one net
-  behind a tie cell); the flow's slew repair now sizes such drivers (on that
-  run's routed database with its extraction it takes the net to 0.181 ns),
-  and no closing run of the mended flow has a verdict here;
+- release 1.1's layout: the own check `check_clamps` fails in the closing
+  run of 347339b (one strip output reaches its clamp through four always-on
+  repeaters); 5589549 mends the flow, and a new closing run is needed, whose
+  `make signoff` also runs the UPF check and the four-state runs that this
+  one skipped;
 - the die area (`signoff/pending`), so `--release` cannot pass for release
   1.1 until the limits change;
-- hold at FF is +4.2 ps at sign-off, met, but below the 10 ps that the flow
+- hold at FF is +4.0 ps at sign-off, met, but below the 10 ps that the flow
   aims to leave for a chip top's flat timing (the ECO's full route lost it);
 - the ECO's incremental detailed route stopped on pins without access
   point (DRT-1231) on nets that the repairs did not touch; its cause is not
