@@ -107,9 +107,9 @@ After sign-off, in the same ``make signoff``
   ``check_clamps`` **fails**: 970 clamps on 64 enable nets, and one
   unclamped crossing, ``link_out[1472]`` from ``u_link3.gate_0`` (strip,
   VDD_SW) into ``wire10059``, an always-on BUFx2 west of the strip. The net
-  runs through four repeaters of the route stage's repair (``wire10059``,
-  ``wire10058``, ``wire9813``, ``wire9812``, all always-on, at x = 157 to
-  159 um, west of the strip) into pin B of ``u_link3_clamp.g_bit[5].u_and``,
+  runs through four repeaters of the repairs (``wire9812`` and
+  ``wire9813`` of the route stage, ``wire10058`` and ``wire10059`` of the
+  ECO; all always-on, at x = 157 to 159 um, west of the strip) into pin B of ``u_link3_clamp.g_bit[5].u_and``,
   whose inputs a timing repair had swapped. ``join_strip_buffers`` took a
   new buffer into the strip only if every load was in the strip or on a
   clamp's pin A, so the chain stayed always-on: with the strip's supply off,

@@ -55,8 +55,8 @@ passed every check but the die-area goal, electrical (25 of 25) and slack
 (84 of 84) among them: `SIGNOFF OPEN brayer_te (not signed off): 26 passed;
 open: goals`. The netlist simulations and views passed after it. The own
 check `check_clamps` **failed**: one strip output, `link_out[1472]`, reaches
-its clamp through four always-on repeaters that the route stage's repair
-placed west of the strip, so with the strip's supply off the first of them
+its clamp through four always-on repeaters that the route stage's and the
+ECO's repairs placed west of the strip, so with the strip's supply off the first of them
 has a floating input; the UPF check and the four-state runs, which follow
 it, did not run in that make. 5589549 mends the flow's procedure that takes
 such repeaters into the strip; no layout has been built with it. Release
