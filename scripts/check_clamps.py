@@ -10,6 +10,7 @@ from check_strip_domain import (  # noqa: E402
     DEFAULT_DATABASE, Undecided, domain_of, open_design, overlap_area, placed_box, region_boxes, show)
 
 CLAMP_MASTER = re.compile(r"^AND2x\d+_ASAP7_75t_(L|R|SL)$")
+OTHER_INPUT = {"A": "B", "B": "A"}
 # the stacks of links 2 and 3 are on VDD_SW
 SWITCHED_PORT = re.compile(r"^link[23]_")
 
@@ -93,7 +94,7 @@ def check(block):
     crossing_nets = set()
     undecided = []
 
-    # every load of a switched net that is always on must be a clamp's A input
+    # every load of a switched net that is always on must be an input of a clamp in the clamp region
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -117,32 +118,32 @@ def check(block):
             pin = f"{inst.getName()}/{iterm.getMTerm().getName()}"
             if not CLAMP_MASTER.match(inst.getMaster().getName()):
                 why = f"{inst.getMaster().getName()} is no clamp"
-            elif iterm.getMTerm().getName() != "A":
-                why = "not the clamp's A input"
             elif not domains.in_clamp_region(inst):
                 why = "the clamp lies outside the clamp region"
             else:
-                clamps[inst.getName()] = inst
+                # the AND is symmetric and timing repair may swap its inputs: the strip's net may
+                # come in on either, and the other one is then the enable
+                clamps[(inst.getName(), OTHER_INPUT[iterm.getMTerm().getName()])] = inst
                 continue
             crossings.append(f"{net.getName()}: {source} reaches {pin}, {why}")
             crossing_nets.add(net.getName())
 
     # the other input of each clamp is the enable from always-on logic
     enable_roots = {}
-    for name, inst in sorted(clamps.items()):
-        enable = inst.findITerm("B").getNet()
+    for (name, enable_pin), inst in sorted(clamps.items()):
+        enable = inst.findITerm(enable_pin).getNet()
         if enable is None:
-            crossings.append(f"{name}/B is not connected")
+            crossings.append(f"{name}/{enable_pin} is not connected")
             continue
         if enable.getName() not in enable_roots:
             enable_roots[enable.getName()] = enable_cone(enable, domains)
         problems = enable_roots[enable.getName()]
         if problems:
-            crossings.append(f"{name}/B on {enable.getName()} is fed by {', '.join(problems[:3])}")
+            crossings.append(f"{name}/{enable_pin} on {enable.getName()} is fed by {', '.join(problems[:3])}")
 
     in_region = sum(1 for inst in block.getInsts()
                     if CLAMP_MASTER.match(inst.getMaster().getName()) and domains.in_clamp_region(inst))
-    return clamps, crossings, crossing_nets, undecided, len(enable_roots), in_region
+    return {name for name, _ in clamps}, crossings, crossing_nets, undecided, len(enable_roots), in_region
 
 
 def main():

@@ -50,7 +50,7 @@ check-strip-bad:
 	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_strip_domain.py tests/cases/strip/bad.def,strip_bad,FAIL$(OWN_COMMA) 1 always-on instances inside the strip and 2 VDD_SW instances outside it)
 
 check-clamps-bad:
-	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_clamps.py tests/cases/clamps/bad.def,clamps_bad,FAIL$(OWN_COMMA) 2 clamps$(OWN_COMMA) 5 unclamped crossings)
+	$(call own_bad_case,$(OWN_OPENROAD) scripts/check_clamps.py tests/cases/clamps/bad.def,clamps_bad,FAIL$(OWN_COMMA) 3 clamps$(OWN_COMMA) 5 unclamped crossings)
 
 # layout.def agrees with flow/brayer_te.upf, and each bad UPF differs from it in one place (link 3's
 # port gate left out of PD_SW, clamp value 1, isolation sense low, iso_enable[0] for the scan clamp,
