@@ -489,8 +489,18 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - 23,244
      - Closing run of 347339b
+   * - make signoff of d80280b, from an empty build folder, no stage by hand
+     - 9742a71
+     - sign-off OPEN (die area); own check check_clamps of d80280b fails on a clamp with swapped inputs, all own checks of 14f12ad pass on its database
+     - +12.9
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 23,239
+     - Closing run of d80280b
 
-``layout.png`` is the routed layout of make signoff of 347339b, drawn by
+``layout.png`` is the routed layout of make signoff of d80280b, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files

@@ -11,7 +11,7 @@ in a fenced strip at the east end of the core.
 ![floorplan: macros, the strip and its fence, the clamp channel, cell density and port edges](runs/floorplan.png)
 
 The picture is the floorplan of release 1.1's closing database (`make
-signoff` of 347339b), drawn by `make floorplan-picture`; the routed layout
+signoff` of d80280b), drawn by `make floorplan-picture`; the routed layout
 is `runs/layout.png`.
 
 **Release 1.1** moves one word a cycle on every link, each way, all four at
@@ -47,30 +47,33 @@ is constant. From 657c067 the flow's slew repair sizes the drivers of the
 nets that `repair_design` leaves above its target, and the ECO routes every
 net again in one detailed route in its own session.
 
-The closing run of release 1.1, `make final` and `make signoff` of 347339b
-from a clean clone with an empty build folder and no stage run by hand
-(from 16:53 UTC on 2026-12-29, `runs/signoff-closing-347339b.rst`), built
-every stage to GDS with no overflow and no routing violation. Sign-off
-passed every check but the die-area goal, electrical (25 of 25) and slack
-(84 of 84) among them: `SIGNOFF OPEN brayer_te (not signed off): 26 passed;
-open: goals`. The netlist simulations and views passed after it. The own
-check `check_clamps` **failed**: one strip output, `link_out[1472]`, reaches
-its clamp through four always-on repeaters that the route stage's and the
-ECO's repairs placed west of the strip, so with the strip's supply off the first of them
-has a floating input; the UPF check and the four-state runs, which follow
-it, did not run in that make. 5589549 mends the flow's procedure that takes
-such repeaters into the strip; no layout has been built with it. Release
-1.1 is therefore **not signed off**, and **release 1.0 (commit 3ab4d2c) is
-the released design**, signed off by `make signoff` of f7b058f (`SIGNOFF
-PASS brayer_te: 27 passed`, `runs/signoff-closing-f7b058f.rst`) and by its
-release run (see Release).
+The closing run of release 1.1 is one `make signoff` of d80280b from a
+clean clone with an empty build folder and no stage run by hand (from 01:06
+UTC on 2026-12-30, `runs/signoff-closing-d80280b.rst`). It built every stage
+to GDS with no overflow and no routing violation, and sign-off passed every
+check but the die-area goal, electrical (25 of 25) and slack (84 of 84)
+among them: `SIGNOFF OPEN brayer_te (not signed off): 26 passed; open:
+goals`. In the same make, the own check `check_clamps` of d80280b failed:
+the repair repeaters of `link_out[1472]` now lie in the strip (the mend of
+5589549, after the closing run of 347339b had left four of them always-on
+west of the strip), and the last drives pin B of its clamp, whose inputs a
+timing repair had swapped; the check read only pin A as a clamp's data
+input. 14f12ad reads either input, the other being the enable: run on that
+run's final database and netlist after the make, every own check passes
+(`check_clamps` 971 clamps and 0 unclamped crossings, the UPF check, the
+four-state runs). No `make signoff` of 14f12ad has run, so no single make
+of one commit has yet passed every step. Release 1.1 is therefore **not
+signed off**, and **release 1.0 (commit 3ab4d2c) is the released design**,
+signed off by `make signoff` of f7b058f (`SIGNOFF PASS brayer_te: 27
+passed`, `runs/signoff-closing-f7b058f.rst`) and by its release run (see
+Release).
 
 ## Targets against results
 
 Figures come from the run that the last column names. Bench figures are of
 the RTL of release 1.1 as frozen again (commit 9742a71; the throughput runs
 measure the same on 6ea68a1, before the repairs). Layout figures are from
-`make signoff` of 347339b. Timing, power and IR drop rest on the
+`make signoff` of d80280b. Timing, power and IR drop rest on the
 typical-only macro views and the estimated SRAM power, and are estimates.
 
 | target (specification) | result | run |
@@ -81,27 +84,28 @@ typical-only macro views and the estimated SRAM power, and are estimates.
 | (throughput) receive with more interleaved connections on a link than the drain merges | **not met**: the drain merges four connections a link; eight interleaved nine-word connections move 0.937 words a cycle (0.952 with four merged, 0.833 with none) | bench `test=bounds` |
 | (throughput) buffer turnover: one connection, 31-word segments into 4 KB buffers, one open buffer per connection | outside the target: 0.805 words a cycle, at its bound T_buf / (T_buf + T_return) = 529 / (529 + 128); a queued next buffer would remove the gap and is not in this release | bench `test=bounds` |
 | at most 8 cycles from entry to first segment word, AXI read latency excluded | 5 cycles, for a host that offers a send only while its link's `wq_space` bit is high; the read latency left out runs from the AR handshake to the last R beat of the first segment, as the specification counts it (6 cycles counted to the first R beat) | bench `test=latency` |
-| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | setup and hold met at sign-off (slack, 84 of 84 items): setup +20.1 ps at SS, hold +4.0 ps at FF; **the 10 ps hold margin at FF is not met** | closing run of 347339b |
-| placed WNS no worse than -55 ps | met: +2.8 ps in func and in mbist at SS, ideal clocks, hold +16.0 ps | placed database of the closing run of cb90259 (RTL of 27182d9), read by OpenSTA with each mode's SDC; not measured on 347339b |
-| outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.555 at the floorplan); 70.2% of the core after routing | closing run of 347339b, `signoff/pending` |
-| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at global route, 0 violations after detailed routing and after the ECO's full route; signoff drc and lvs pass | closing run of 347339b |
-| slew, capacitance and fanout limits | met: worst slew 0.2976 ns at SS against 0.32 ns, worst load 14.95 fF against 23.04, in every mode | closing run of 347339b, `signoff` electrical (25 of 25) |
-| signoff's logic checks | equiv, gatesim, structure, crossings and rtl pass; the own check `check_clamps` fails on one strip output behind four always-on repeaters | closing run of 347339b |
-| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.28% (15.9 mV, link 3's even window macro), VDD 1.63%, VDD_SW 1.45% | closing run of 347339b, `signoff` ir |
-| about 50,000 cells (planned) | 105,638 at synthesis with WQ_DEPTH 2 (105,626 as signoff counts; 1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of 347339b |
-| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of cb90259 (closing run) and of 7cbc01e (CI); not run in the closing run of 347339b |
+| 900 MHz at SS, 33 ps setup uncertainty, 5% OCV; setup and hold met at sign-off in every mode and corner; hold closed with 10 ps at FF | met: setup and hold at sign-off (slack, 84 of 84 items): setup +12.9 ps at SS, hold +11.8 ps at FF (scan_shift; +13.2 in func) | closing run of d80280b |
+| placed WNS no worse than -55 ps | met: +2.8 ps in func and in mbist at SS, ideal clocks, hold +16.0 ps | placed database of the closing run of cb90259 (RTL of 27182d9), read by OpenSTA with each mode's SDC; not measured on d80280b |
+| outline at most 39,541 um2 | **not met**: 259.2 x 172.8 um, 44,790 um2, the 3:2 die at 56% starting utilization (0.555 at the floorplan); 70.2% of the core after routing | closing run of d80280b, `signoff/pending` |
+| routing on M2 to M7 with no overflow, DRC clean | met: no overflow at global route, 0 violations after detailed routing and after the ECO's full route; signoff drc and lvs pass | closing run of d80280b |
+| slew, capacitance and fanout limits | met: worst slew 0.285 ns at SS against 0.32 ns, worst load 14.94 fF against 23.04, in every mode | closing run of d80280b, `signoff` electrical (25 of 25) |
+| signoff's logic checks | equiv, gatesim, structure, crossings and rtl pass; the own checks of 14f12ad pass on that database (`check_clamps`: 971 clamps, 0 unclamped crossings; the UPF check); `check_clamps` of d80280b failed in the make, on a clamp with swapped inputs | closing run of d80280b; own checks of 14f12ad run after it |
+| static IR drop at most 2.4% (3% at 1.25 x workload power) | met: VSS 2.28% (15.9 mV, link 3's even window macro), VDD 1.63%, VDD_SW 1.45% | closing run of d80280b, `signoff` ir |
+| about 50,000 cells (planned) | 105,638 at synthesis with WQ_DEPTH 2 (105,626 as signoff counts; 1.0: 88,905), within 1.5 times the locked setting of 100,000; the specification corrects the planned size | synthesis of d80280b |
+| no control output unknown after reset, also with links 2 and 3 unknown from time zero | 30 control outputs known in both runs | `tb/fourstate` on the synthesized netlist of the closing run of d80280b (run by the own checks of 14f12ad after that make) and of 7cbc01e (CI) |
 
 Verification status of release 1.1 (RTL of 9742a71): all twelve bench runs
 pass under `signoff run --only bench` (16 of 16 items); mutants 100% over
 all modules and 19 of 20 in control logic, the one survivor being the
 cooldown between two credit-only segments, which the documents leave free
 (`doc/test_plan.rst`); line coverage 99.74% and branch coverage 99.58%, all
-in CI at 9869fac and in the closing run of 347339b; the power run passed with seeds 1 to 40 on the RTL of
+in CI at 9869fac and in the closing run of d80280b; the power run passed with seeds 1 to 40 on the RTL of
 27182d9 (84e4d50); both Murphi
 models pass (last run before the repairs; they model the protocol, not the RTL); the reference model accepts the traces of all twelve runs
 (`make -f tb/bench.mk bench-check`, on 9742a71). CI (`.ci/run` on a clean
 clone with an empty home folder, three flow threads) passed at 9869fac in
-24.7 minutes beside a closing run, and at 7cbc01e (two flow threads) in 22.9 minutes.
+24.7 minutes beside a closing run, at 7cbc01e (two flow threads) in 22.9
+minutes, and at d80280b in 22.3 minutes.
 
 ## What is closed and what is open
 
@@ -111,18 +115,23 @@ its bench case and review row; the strip's M8 grid with VSS on five straps
 in six; the four-state run on the synthesized netlist, which passes and
 is no longer listed in `signoff/pending`; the memory model's check of writes
 by an isolated link, which now allows the two beats that the always-on write
-master holds when the clamps close (`doc/test_plan.rst`).
+master holds when the clamps close (`doc/test_plan.rst`); the slew repair of
+nets that `repair_design` leaves (657c067, 347339b), with electrical passing
+in the closing runs of 347339b and d80280b; the repair repeaters between the
+strip and a clamp, which join the strip (5589549; in the closing run of
+d80280b, `check_clamps` of 14f12ad finds no unclamped crossing).
 
 Open:
-- release 1.1's layout: the own check `check_clamps` fails in the closing
-  run of 347339b (one strip output reaches its clamp through four always-on
-  repeaters); 5589549 mends the flow, and a new closing run is needed, whose
-  `make signoff` also runs the UPF check and the four-state runs that this
-  one skipped;
+- release 1.1's closing run: `make signoff` of d80280b exited non-zero on
+  its own check `check_clamps`, which 14f12ad mends; the own checks of
+  14f12ad pass on that run's database, but one `make signoff` of 14f12ad
+  (or later) from a clean checkout, exiting 0 but for the die area, is still
+  to run;
 - the die area (`signoff/pending`), so `--release` cannot pass for release
   1.1 until the limits change;
-- hold at FF is +4.0 ps at sign-off, met, but below the 10 ps that the flow
-  aims to leave for a chip top's flat timing (the ECO's full route lost it);
+- hold at FF is +11.8 ps at sign-off in the closing run of d80280b, above
+  the 10 ps aim; the closing run of 347339b, with the same flow up to its
+  route stage, had +4.0, so the margin is not held by construction;
 - the ECO's incremental detailed route stopped on pins without access
   point (DRT-1231) on nets that the repairs did not touch; its cause is not
   found, and the ECO now routes every net again in one detailed route (the
