@@ -92,7 +92,7 @@ After sign-off, in the same ``make signoff``
   The check, as committed at d80280b, took a strip net on pin B as
   unclamped. The own checks stop at the first failure, so the UPF check and
   the four-state runs did not run in this make, and it exits non-zero.
-- Netlist simulations and views: see the end of this record.
+- Netlist simulations and views pass: see the end of this record.
 
 With the check mended
 ---------------------
@@ -125,13 +125,18 @@ Netlist simulations and views
 -----------------------------
 
 The netlist simulations ran after ``signoff run``, on 13 jobs (no core was
-left beside 14 flow threads): scan shift (6,550 cycles in 1,051 s) and
-power-down (3,909 cycles in 285 s) pass, and their bad cases fail as they
-must.
+left beside 14 flow threads), from 05:23: scan shift (6,550 cycles in
+1,051 s), power-down (3,909 cycles in 285 s) and MBIST (strip on: 50,207
+cycles in 2,103 s; strip isolated: 34,847 cycles in 933 s) pass, and each
+bad case fails as it must. ``make views`` then built every view and read 34
+figures back that match the database; its two bad cases fail. The make
+ended at 06:16 with exit 2, for ``check_clamps`` alone.
 
 Pictures: ``runs/layout.png`` (``flow/picture.tcl`` as ``make
 final-picture`` runs it, scaled to 800 pixels), ``runs/floorplan.png``
 (``flow/floorplan_picture.tcl`` and ``scripts/floorplan_picture.py`` as
 ``make floorplan-picture`` runs them) and the IR maps (``make ir-maps``) are
-of this run's final database and signoff folder, drawn after the make, as is
-``runs/signoff.csv`` (written by ``signoff run --record``).
+of this run's final database and signoff folder, drawn after the make, as are
+``runs/signoff.csv`` (written by ``signoff run --record``) and
+``doc/integration_tables.rst`` (``make integration-tables
+INTEGRATION_RUN="make signoff of d80280b"`` on this run's folders).

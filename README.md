@@ -53,7 +53,8 @@ UTC on 2026-12-30, `runs/signoff-closing-d80280b.rst`). It built every stage
 to GDS with no overflow and no routing violation, and sign-off passed every
 check but the die-area goal, electrical (25 of 25) and slack (84 of 84)
 among them: `SIGNOFF OPEN brayer_te (not signed off): 26 passed; open:
-goals`. In the same make, the own check `check_clamps` of d80280b failed:
+goals`. The netlist simulations and the views' read-back passed in the same
+make. There, the own check `check_clamps` of d80280b failed:
 the repair repeaters of `link_out[1472]` now lie in the strip (the mend of
 5589549, after the closing run of 347339b had left four of them always-on
 west of the strip), and the last drives pin B of its clamp, whose inputs a
@@ -105,7 +106,7 @@ models pass (last run before the repairs; they model the protocol, not the RTL);
 (`make -f tb/bench.mk bench-check`, on 9742a71). CI (`.ci/run` on a clean
 clone with an empty home folder, three flow threads) passed at 9869fac in
 24.7 minutes beside a closing run, at 7cbc01e (two flow threads) in 22.9
-minutes, and at d80280b in 22.3 minutes.
+minutes, at d80280b in 22.3 minutes and at 14f12ad in 21.6 minutes.
 
 ## What is closed and what is open
 
