@@ -499,8 +499,18 @@ the global router's total, DRC the detailed router's violation count.
      - 0
      - 23,239
      - Closing run of d80280b
+   * - make signoff of 880bde0, from an empty build folder, no stage by hand
+     - 9742a71
+     - sign-off OPEN (die area); own checks, netlist simulations pass in the make; every stage figure and runs/signoff.csv equal those of d80280b
+     - +12.9
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 23,239
+     - Closing run of 880bde0
 
-``layout.png`` is the routed layout of make signoff of d80280b, drawn by
+``layout.png`` is the routed layout of make signoff of 880bde0, drawn by
 ``flow/picture.tcl`` (``make final-picture``) and scaled the same way; the M8
 and M9 supply straps, which now cover two thirds of each layer, lie on top. ``ir_VDD.png``, ``ir_VDD_SW.png`` and ``ir_VSS.png`` are drawn by
 ``scripts/ir_map.py`` (``make ir-maps``) from that run's voltage files
