@@ -501,7 +501,7 @@ the global router's total, DRC the detailed router's violation count.
      - Closing run of d80280b
    * - make signoff of 880bde0, from an empty build folder, no stage by hand
      - 9742a71
-     - sign-off OPEN (die area); own checks, netlist simulations pass in the make; every stage figure and runs/signoff.csv equal those of d80280b
+     - sign-off OPEN (die area); own checks, netlist simulations and views pass in the make, which exits 0; every stage figure and runs/signoff.csv equal those of d80280b
      - +12.9
      - 0
      - +11.8 (FF)

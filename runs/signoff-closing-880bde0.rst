@@ -101,7 +101,9 @@ left beside 14 flow threads), from 01:43: scan shift (6,550 cycles in
 990 s), power-down (3,909 cycles in 295 s) and MBIST (strip on: 50,207
 cycles in 2,273 s; strip isolated: 34,847 cycles in 1,070 s) pass, and each
 bad case fails as it must (scan: 2,826 wrong bits; power-down: 19 errors;
-MBIST: 1 error in each run). ``make views`` was still running when this record was written.
+MBIST: 1 error in each run). ``make views`` then built every view, one session a corner for the timing
+models, and read 34 figures back that match the database; its two bad cases
+fail. The make ended at 02:41 UTC with exit 0.
 
 Placed timing
 -------------

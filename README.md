@@ -47,7 +47,8 @@ sign-off passed every check but the die-area goal, electrical (25 of 25)
 and slack (84 of 84) among them: `SIGNOFF OPEN brayer_te (not signed off):
 26 passed; open: goals`. The own checks (`check_clamps`: 971 clamps, 0
 unclamped crossings; the UPF check; the four-state runs) passed in the same
-make, and so did the netlist simulations; `make views` was still running when this was written.
+make, and so did the netlist simulations and the views' read-back (34
+figures match the database); the make ended at 02:41 UTC with exit 0.
 Release 1.1 is therefore **not signed off**, for the die area alone, and
 **release 1.0 (commit 3ab4d2c) is the released design**, signed off by
 `make signoff` of f7b058f (`SIGNOFF PASS brayer_te: 27 passed`,
